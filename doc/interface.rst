@@ -1,0 +1,579 @@
+Interface
+=========
+
+This page specifies what you see at the pins of ``kvg_top`` and of its gather
+partition ``kvg_part``: every port, every packet and register field, and the
+outcome wherever two requests can meet on one address or resource. A testbench
+can be written from this page alone. Sizes derived from it are in the
+specification.
+
+Conventions
+-----------
+
+Every port is synchronous to the rising edge of ``clk``. A transfer on a
+valid/ready link completes at an edge where both valid and ready are high. A
+sender must hold its fields stable while valid is high and ready is low, and must
+not withdraw valid before the transfer. Unused and reserved input bits should be
+driven to zero and are ignored. Reserved output bits read as zero.
+
+A page key is the 11-bit value ``{head[1:0], token[12:4]}``. A slot number is
+the 5-bit value ``{half, index[1:0], partition[1:0]}``. A local slot inside a
+partition is ``{half, index[1:0]}``.
+
+Design parameters
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``WINDOW_DEPTH``
+     - 16
+     - dedup window entries
+   * - ``INTAKE_DEPTH``
+     - 4
+     - index groups buffered by the intake FIFO
+   * - ``PARK_DEPTH``
+     - 8
+     - row groups held by the parking buffer
+   * - ``REQ_DEPTH``
+     - 8
+     - row groups held by each partition's request queue (credits)
+   * - ``FETCH_DEPTH``
+     - 4
+     - entries of the fetch port's output FIFO
+
+Top level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock, 943 ps in functional mode, 10 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 20
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - scan chain outputs
+   * - ``idx_valid``
+     - in
+     - 1
+     - index link transfer request
+   * - ``idx_ready``
+     - out
+     - 1
+     - index link can accept, driven from a register
+   * - ``idx_config``
+     - in
+     - 1
+     - the transfer is a configuration packet, not an index group
+   * - ``idx_data``
+     - in
+     - 96
+     - four index lanes, or one configuration packet
+   * - ``fill_valid``
+     - in
+     - 1
+     - fill port transfer request
+   * - ``fill_ready``
+     - out
+     - 1
+     - high whenever the unit is out of reset
+   * - ``fill_op``
+     - in
+     - 2
+     - fill operation
+   * - ``fill_slot``
+     - in
+     - 5
+     - slot number
+   * - ``fill_beat``
+     - in
+     - 6
+     - ``{value, group[1:0], chunk[2:0]}``
+   * - ``fill_data``
+     - in
+     - 512
+     - one column of a page
+   * - ``fetch_valid``
+     - out
+     - 1
+     - fetch port transfer request
+   * - ``fetch_ready``
+     - in
+     - 1
+     - the DMA accepts the fetch port word
+   * - ``fetch_kind``
+     - out
+     - 2
+     - answer kind
+   * - ``fetch_slot``
+     - out
+     - 5
+     - slot number (page fetch, eviction acknowledge)
+   * - ``fetch_tag``
+     - out
+     - 8
+     - tag of the configuration packet (read-back)
+   * - ``fetch_data``
+     - out
+     - 40
+     - frame (page fetch) or read data (read-back)
+   * - ``out<p>_valid``
+     - out
+     - 1
+     - beat valid on array stream p (p = 0 to 3)
+   * - ``out<p>_ready``
+     - in
+     - 1
+     - array p accepts the beat
+   * - ``out<p>_key``
+     - out
+     - 512
+     - 64 FP8 key elements
+   * - ``out<p>_value``
+     - out
+     - 512
+     - 64 FP8 value elements
+   * - ``out<p>_tag``
+     - out
+     - 24
+     - ``{beat, mask[7:0], head[1:0], token[12:0]}``
+
+Scan chains 4p to 4p+3 run through partition p (``u_part<p>``), and chains 16
+to 19 through the top's own registers. In functional mode ``scan_en`` must be
+low.
+
+Index link
+----------
+
+With ``idx_config`` low, a transfer carries four lanes. Lane i occupies
+``idx_data[24*i+23 : 24*i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of a lane
+     - Field
+   * - 12:0
+     - token
+   * - 14:13
+     - KV head
+   * - 22:15
+     - query-head mask
+   * - 23
+     - lane valid
+
+A lane with its valid bit low, or with a mask of zero, carries nothing. A group
+may hold any mix of lanes, duplicates included.
+
+Each valid lane asks for the row of (token, head) for the query heads in its
+mask. For every accepted lane the unit delivers that row, on the stream of the
+partition that holds its page, with a tag whose mask contains the lane's mask,
+once the page is resident. Lanes that name the same (token, head) are merged
+when they meet in the dedup window. Two lanes meet there when they arrive in
+the same group, or when the later one arrives while the earlier one's entry is
+still waiting in the window. Merged lanes give a single row whose mask is the OR
+of theirs. An entry leaves the window when it is handed to translation. A lane
+that arrives after that starts a new entry and gives a second row. So, for each
+(token, head):
+
+- the OR of the masks of the delivered rows equals the OR of the accepted lanes'
+  masks,
+- every delivered row's mask is the OR of the masks of one or more accepted
+  lanes, each lane counted in exactly one row,
+- no row is delivered for a (token, head) that no accepted lane named, and no
+  row is delivered with a mask bit that no lane asked for.
+
+Lanes whose block-table entry is invalid are dropped and set error bit 0. Row
+order between indices, rows and streams is free, because each beat carries its
+tag.
+
+Configuration packets
+---------------------
+
+With ``idx_config`` high, a transfer carries one configuration packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - operation: 0 block-table write, 1 block-table read, 2 register write, 3 register read
+   * - 15:4
+     - address: a page key in bits 14:4 for the block table, a register address otherwise
+   * - 23:16
+     - tag, returned with the answer
+   * - 62:24
+     - write data, 39 bits
+   * - 95:63
+     - reserved
+
+A packet is a barrier. It takes effect after every index accepted before it has
+left translation (a row group that is parked, queued or in a partition has left
+translation), and no index accepted after it is looked up before it has taken
+effect. Each read (operations 1 and 3) gives exactly one read-back answer on
+the fetch port, with the packet's tag. Writes give no answer. Answers leave in
+packet order.
+
+The block-table word has 39 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the block-table word
+     - Field
+   * - 31:0
+     - frame: the page's address for the DMA
+   * - 36:32
+     - slot
+   * - 37
+     - resident: the slot field names the slot that was last allocated to this page
+   * - 38
+     - valid: the page may be gathered
+
+A block-table read answers the stored word in ``fetch_data[38:0]``. The host
+normally writes entries with resident low. The unit sets resident and the slot
+when it allocates a slot to the page. The block table is not cleared by reset,
+so after power-up the host must write every entry that indices can name before
+it sends them. After a later reset it need not write the table again, because
+every slot is then empty and each lookup misses (see slot states below).
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x000
+     - ``IDENT``
+     - read
+     - 23:0 the constant 0x4B5647, 31:24 revision (0 in the base revision)
+   * - 0x001
+     - ``ERROR``
+     - read, write 1 to clear
+     - sticky flags, below
+   * - 0x002
+     - ``PENDING_SEEN``
+     - read, write clears
+     - reserved for the pending-fill debug flag, reads 0 in the base revision
+   * - 0x003
+     - ``STATUS``
+     - read
+     - 4:0 allocation pointer (bit 4 is the fill half), 11:8 parked row groups
+   * - 0x100 + s
+     - ``SLOT[s]``
+     - read
+     - state of slot s (s = 0 to 31), below
+
+Any other address reads as zero, and a write to it has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ERROR`` bit
+     - Set when
+   * - 0
+     - a lookup found a block-table entry with valid low; its lanes were dropped
+   * - 1
+     - a fill data beat named a slot that is not filling; the beat was dropped
+   * - 2
+     - a fill data beat arrived for a filling slot that already had 64 beats; the beat was dropped
+   * - 3
+     - a fill beat with the reserved operation 1 arrived; the beat was dropped
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SLOT[s]`` bits
+     - Field
+   * - 1:0
+     - state: 0 empty, 1 filling, 2 ready, 3 reserved
+   * - 8:2
+     - fill data beats accepted for the current fill (0 to 64)
+   * - 15:9
+     - rows in flight: rows of row groups that have left translation and are not yet reported done
+   * - 19:16
+     - row groups parked on the slot
+   * - 30:20
+     - owner page key
+   * - 31
+     - owner valid
+
+Fill port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fill_op``
+     - Operation
+   * - 0
+     - data beat
+   * - 1
+     - reserved, dropped and flagged in ``ERROR`` bit 3
+   * - 2
+     - evict slot, reserved; the base revision ignores it
+   * - 3
+     - release slot, reserved; the base revision ignores it
+
+A data beat with ``fill_beat = {v, g, c}`` carries chunk c (elements 16c to
+16c+15) of the four tokens 4g to 4g+3 of the page in slot ``fill_slot``, from
+its key row when v is 0 and its value row when v is 1. Token 4g+j occupies
+``fill_data[128*j+127 : 128*j]``, and element 16c+k of it occupies bits
+``8*k+7 : 8*k`` of that lane. A page takes 64 data beats: 32 key beats and 32
+value beats, in any order.
+
+``fill_ready`` is high in every cycle in which the unit is out of reset, so a
+beat is accepted in the cycle it is offered. A data beat is written only while
+its slot is filling and has fewer than 64 accepted beats. The slot becomes
+ready once its 64th beat has been written in its partition, a few cycles after
+the transfer. A page fetch names the slot, and the DMA must send exactly the 64
+beats of that page to it.
+
+Fetch port
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fetch_kind``
+     - Word
+     - Fields
+   * - 0
+     - page fetch
+     - ``fetch_slot`` the allocated slot, ``fetch_data[31:0]`` the frame
+   * - 1
+     - read-back answer
+     - ``fetch_tag`` the packet's tag, ``fetch_data`` the read data
+   * - 2
+     - eviction acknowledge, reserved; the base revision never sends it
+     - ``fetch_slot``
+   * - 3
+     - reserved, never sent
+     -
+
+Unused fields of a word are zero. The port holds ``FETCH_DEPTH`` words. While
+it is full, translation stalls before a miss, and a configuration read waits.
+
+Array streams
+-------------
+
+Stream p carries the rows of the pages held by partition p, that is, of the
+slots whose bits 1:0 equal p. A row is sent as two beats, beat 0 and beat 1, on
+consecutive transfers of the stream. Beat b carries key and value elements 64b
+to 64b+63: element 64b+k occupies bits ``8*k+7 : 8*k`` of ``out<p>_key`` and of
+``out<p>_value``. The tag repeats the token, head and merged mask of the row,
+and bit 23 gives the beat. A stream transfers one beat per cycle at most, and
+one row per two cycles. ``out<p>_valid`` and the data come from registers.
+``out<p>_ready`` may fall and rise in any cycle. No beat is lost or repeated.
+
+Slot states and page translation
+--------------------------------
+
+Each of the 32 slots is empty, filling or ready. Reset makes every slot empty.
+The allocation pointer starts at slot 0 after reset.
+
+A lookup reads the block-table entry of its page key and then the owner of the
+named slot. There are four outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry and slot
+     - Outcome
+   * - valid low
+     - dropped, ``ERROR`` bit 0
+   * - valid, resident, slot owned by this page and ready
+     - hit: the row group goes to the slot's partition
+   * - valid, resident, slot owned by this page and filling
+     - pending: the row group is parked on the slot, no fetch
+   * - valid, and not resident, or the slot is owned by another page or empty
+     - miss: a slot is allocated, a page fetch is sent, and the row group is parked on it
+
+A miss allocates the slot at the allocation pointer, then advances the pointer
+by one, modulo 32. Bit 4 of the pointer is the fill half, so the halves swap
+when the pointer passes slot 15 or slot 31. A slot can be allocated when it is
+not filling, has no rows in flight and has no parked row group. If the slot at
+the pointer cannot be allocated, translation waits until it can. Rows count as
+in flight from the cycle they leave translation, so lookups still in
+translation never hold a slot. Allocation writes the block-table entry (resident
+high, the new slot, the same frame), makes the slot filling with its new owner,
+and sends exactly one page fetch. Every lookup that is younger than the miss
+repeats its reads, so it sees the allocation. Each page therefore has at most
+one fetch outstanding.
+
+A parked row group goes to its partition in a cycle in which its slot is
+ready, ahead of new hits. A lookup that sees filling in the same cycle that the
+slot becomes ready is parked and then released as soon as the slot is ready. A
+row group is never parked on a ready slot for longer than the parking buffer
+takes to drain. While the parking buffer is full, translation issues no new
+lookup.
+
+Fill against gather: a slot is gathered only while ready, and it is filled
+only while filling, so the same slot is never filled and gathered at once.
+Inside a partition, a fill write and a gather read of another slot can meet on
+the banks in one cycle. The write goes first, and the read is repeated in the
+next cycle.
+
+Configuration against lookup: the barrier rule above. A block-table write to a
+page with parked or queued row groups does not change those groups.
+
+Reset
+-----
+
+``rst_n`` is synchronous and must be held low for at least 16 rising edges of
+``clk``. Reset returns every register of the unit to its reset state and
+abandons every fetch in flight, every parked and queued row group and every
+beat not yet transferred. It does not change the block table or the slot-state
+memory. ``idx_ready``, ``fill_ready``, ``fetch_valid`` and every
+``out<p>_valid`` are low while ``rst_n`` is low. ``idx_ready`` and
+``fill_ready`` rise within 8 edges after the first edge at which ``rst_n`` is
+sampled high. A transfer offered in the first cycle after reset waits until
+then, and is then accepted as usual. The DMA must drop every fetch it received
+before the reset. A fill beat that arrives after the reset for a slot that is
+not filling is dropped and flagged as above.
+
+Latency
+-------
+
+An index that is accepted into an idle unit, for a resident page in a ready
+slot, with its array ready and no fill into its partition, leaves as the first
+beat of its row no later than 16 cycles after the edge that accepted it. This
+holds for each index of a group of four indices of one page. The bound under
+load is derived in the specification.
+
+Gather partition ports
+----------------------
+
+``kvg_part`` is instantiated four times. Its pins are listed here because they
+are the partition's sign-off boundary. The top drives ``rst_n`` of each
+partition from its own reset through pipeline registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+   * - ``req_valid``
+     - in
+     - 1
+     - a row group is sent; the top sends one only while it holds a credit
+   * - ``req_slot``
+     - in
+     - 3
+     - local slot
+   * - ``req_head``
+     - in
+     - 2
+     - KV head
+   * - ``req_page``
+     - in
+     - 9
+     - token[12:4]
+   * - ``req_row_valid``
+     - in
+     - 4
+     - rows present in the group
+   * - ``req_offset``
+     - in
+     - 16
+     - row i: token[3:0] in bits 4i+3 to 4i
+   * - ``req_mask``
+     - in
+     - 32
+     - row i: mask in bits 8i+7 to 8i
+   * - ``req_credit``
+     - out
+     - 1
+     - one pulse for each row group removed from the request queue
+   * - ``done_valid``
+     - out
+     - 1
+     - a row has been read from the banks
+   * - ``done_slot``
+     - out
+     - 3
+     - local slot of that row
+   * - ``done_fill_valid``
+     - out
+     - 1
+     - the fill beat marked last has been written
+   * - ``done_fill_slot``
+     - out
+     - 3
+     - its local slot
+   * - ``fill_valid``
+     - in
+     - 1
+     - a fill beat to be written
+   * - ``fill_slot``
+     - in
+     - 3
+     - local slot
+   * - ``fill_beat``
+     - in
+     - 6
+     - as at the top
+   * - ``fill_last``
+     - in
+     - 1
+     - the 64th accepted beat of the slot's fill
+   * - ``fill_data``
+     - in
+     - 512
+     - as at the top
+   * - ``out_valid``, ``out_ready``, ``out_key``, ``out_value``, ``out_tag``
+     - out, in, out, out, out
+     - 1, 1, 512, 512, 24
+     - array stream, as at the top
+
+The top holds ``REQ_DEPTH`` credits for each partition after reset and spends
+one for each row group it sends. ``req_credit`` returns them. A row group holds
+one to four rows, in ``req_row_valid`` order, and every row of it belongs to
+the same page. The partition sends its rows in queue order. ``done_valid`` is
+asserted once for every row, after both of its beats have been read from the
+banks, and never later than the cycle in which beat 1 leaves on ``out_``. A
+fill beat is written in the cycle after it arrives, ahead of any gather read.
+``done_fill_valid`` follows the write of a beat that had ``fill_last`` high.
+
+Inside a partition, row r = ``{local slot, token[3:0]}``. Chunk c of row r is
+held in bank (c + r) mod 4 at address ``{r, c[2]}``, in the key banks or the
+value banks. A fill beat writes its four chunks into four different banks in
+one cycle. A gather beat b reads all four key and all four value banks at
+address ``{r, b}``.
