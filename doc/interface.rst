@@ -564,13 +564,17 @@ partition from its own reset through pipeline registers.
      - array stream, as at the top
 
 The top holds ``REQ_DEPTH`` credits for each partition after reset and spends
-one for each row group it sends. ``req_credit`` returns them. A row group holds
+one for each row group it sends. ``req_credit`` returns one credit when a group
+leaves the request queue for the scheduler's current-group register, so a
+partition holds up to ``REQ_DEPTH`` queued groups and one current group. A row group holds
 one to four rows, in ``req_row_valid`` order, and every row of it belongs to
 the same page. The partition sends its rows in queue order. ``done_valid`` is
 asserted once for every row, after both of its beats have been read from the
 banks, and never later than the cycle in which beat 1 leaves on ``out_``. A
-fill beat is written in the cycle after it arrives, ahead of any gather read.
-``done_fill_valid`` follows the write of a beat that had ``fill_last`` high.
+fill beat sampled at edge f is written into its four banks at edge f+1. That
+write takes the whole bank cycle, so a gather read due at edge f+1 is made at
+the next free edge. ``done_fill_valid`` is high for the one cycle after edge
+f+1 of a beat that had ``fill_last`` high.
 
 Inside a partition, row r = ``{local slot, token[3:0]}``. Chunk c of row r is
 held in bank (c + r) mod 4 at address ``{r, c[2]}``, in the key banks or the
