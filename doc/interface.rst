@@ -34,7 +34,7 @@ Design parameters
      - dedup window entries
    * - ``INTAKE_DEPTH``
      - 4
-     - index groups buffered by the intake FIFO
+     - index groups buffered by the intake FIFO, its input register included
    * - ``PARK_DEPTH``
      - 8
      - row groups held by the parking buffer
@@ -273,7 +273,7 @@ Registers
    * - 0x000
      - ``IDENT``
      - read
-     - 23:0 the constant 0x4B5647, 31:24 revision (0 in the base revision)
+     - 23:0 the constant 0x4B5647, 31:24 revision (0 in the base revision, 1 in the ECO revision)
    * - 0x001
      - ``ERROR``
      - read, write 1 to clear
@@ -323,7 +323,7 @@ Any other address reads as zero, and a write to it has no effect.
    * - 30:20
      - owner page key
    * - 31
-     - owner valid
+     - owner valid: 1 while the slot is filling or ready
 
 Fill port
 ---------
@@ -451,12 +451,14 @@ Reset
 ``clk``. Reset returns every register of the unit to its reset state and
 abandons every fetch in flight, every parked and queued row group and every
 beat not yet transferred. It does not change the block table or the slot-state
-memory. ``idx_ready``, ``fill_ready``, ``fetch_valid`` and every
-``out<p>_valid`` are low while ``rst_n`` is low. ``idx_ready`` and
+memory. Because the reset is registered before it acts, ``idx_ready``,
+``fill_ready`` and ``fetch_valid`` are low from the first edge that samples
+``rst_n`` low, and every ``out<p>_valid`` from the fourth such edge, until the
+reset ends. A row whose beat 0 has left when the reset acts loses its beat 1. ``idx_ready`` and
 ``fill_ready`` rise within 8 edges after the first edge at which ``rst_n`` is
 sampled high. A transfer offered in the first cycle after reset waits until
 then, and is then accepted as usual. The DMA must drop every fetch it received
-before the reset. A fill beat that arrives after the reset for a slot that is
+before or during the reset. A fill beat that arrives after the reset for a slot that is
 not filling is dropped and flagged as above.
 
 Latency
