@@ -1,0 +1,5 @@
+# Landing tests
+
+.PHONY: test
+test:
+	THREADS=$(THREADS) scripts/test_steps.sh
