@@ -19,6 +19,9 @@ streams the matching key and value rows to the dot-product arrays.
    * - Integration notes
      - rules for the DMA, the host, the scoring link and the arrays, reset,
        clock and scan, port budgets, power, hand-off views
+   * - Protocol models
+     - the two Murphi models of fetches, fills and the translation pipeline,
+       what they check and leave out, and the cases they found
    * - Design review
      - the failing cases found in the plan, their fixes and the runs that cover
        them

@@ -426,14 +426,17 @@ translation never hold a slot. Allocation writes the block-table entry (resident
 high, the new slot, the same frame), makes the slot filling with its new owner,
 and sends exactly one page fetch. Every lookup that is younger than the miss
 repeats its reads, so it sees the allocation. Each page therefore has at most
-one fetch outstanding.
+one fetch outstanding, unless the host rewrites the block-table entry of a page
+whose fill is still open. The next lookup of that page then misses and fetches
+it again into another slot.
 
 A parked row group goes to its partition in a cycle in which its slot is
 ready, ahead of new hits. A lookup that sees filling in the same cycle that the
 slot becomes ready is parked and then released as soon as the slot is ready. A
 row group is never parked on a ready slot for longer than the parking buffer
 takes to drain. While the parking buffer is full, translation issues no new
-lookup.
+lookup, and a pending or missing lookup already in translation waits in the
+decision register until an entry is free.
 
 Fill against gather: a slot is gathered only while ready, and it is filled
 only while filling, so the same slot is never filled and gathered at once.
@@ -458,8 +461,12 @@ reset ends. A row whose beat 0 has left when the reset acts loses its beat 1. ``
 ``fill_ready`` rise within 8 edges after the first edge at which ``rst_n`` is
 sampled high. A transfer offered in the first cycle after reset waits until
 then, and is then accepted as usual. The DMA must drop every fetch it received
-before or during the reset. A fill beat that arrives after the reset for a slot that is
-not filling is dropped and flagged as above.
+before or during the reset. The DMA must send no beat of such a fetch after the
+reset. A stray beat that arrives before the first allocation after the reset
+is dropped and flagged as above, but one that arrives later can name a slot
+that is filling again and is then taken as a beat of the new page.
+Configuration packets that had not taken effect when the reset came are lost,
+so the host must send them again or read the entry back.
 
 Latency
 -------
