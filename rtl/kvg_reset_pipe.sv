@@ -1,0 +1,41 @@
+// Reset registers
+
+module kvg_reset_pipe (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  output logic       unit_rst_n,
+  output logic [3:0] part_rst_n,
+  output logic       ports_enable
+);
+
+  logic       reset_q;
+  logic [3:0] part_stage;
+  logic [3:0] part_pin;
+  logic       settle;
+
+  // Register the pin for the top's own logic
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  // Two stages to each partition, one pair per partition
+  always_ff @(posedge clk) begin
+    part_stage <= {4{reset_q}};
+    part_pin <= part_stage;
+  end
+
+  // Open the ports one edge after the partitions leave reset
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      settle <= 1'b0;
+    end else begin
+      settle <= &part_pin;
+    end
+  end
+
+  assign unit_rst_n = reset_q;
+  assign part_rst_n = part_pin;
+  assign ports_enable = settle & reset_q;
+
+endmodule
