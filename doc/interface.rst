@@ -315,7 +315,7 @@ Any other address reads as zero, and a write to it has no effect.
    * - 1:0
      - state: 0 empty, 1 filling, 2 ready, 3 reserved
    * - 8:2
-     - fill data beats accepted for the current fill (0 to 64)
+     - fill data beats accepted for the current fill (0 to 64), 0 for an empty slot
    * - 15:9
      - rows in flight: rows of row groups that have left translation and are not yet reported done
    * - 19:16
@@ -378,7 +378,8 @@ Fetch port
      - reserved, never sent
      -
 
-Unused fields of a word are zero. The port holds ``FETCH_DEPTH`` words. While
+Unused fields of a word are zero. Page fetches and read-back answers share
+one FIFO and leave in the order the unit produced them. The port holds ``FETCH_DEPTH`` words. While
 it is full, translation stalls before a miss, and a configuration read waits.
 
 Array streams
