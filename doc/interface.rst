@@ -221,6 +221,8 @@ With ``idx_config`` high, a transfer carries one configuration packet.
      - Field
    * - 1:0
      - operation: 0 block-table write, 1 block-table read, 2 register write, 3 register read
+   * - 3:2
+     - reserved
    * - 15:4
      - address: a page key in bits 14:4 for the block table, a register address otherwise
    * - 23:16
@@ -291,7 +293,9 @@ Registers
      - read
      - state of slot s (s = 0 to 31), below
 
-Any other address reads as zero, and a write to it has no effect.
+Any other address reads as zero, and a write to it has no effect. A write
+to ``ERROR`` clears each flag whose bit is set in write data bits 3:0. A flag
+that is set in the same cycle stays set.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +465,9 @@ memory. Because the reset is registered before it acts, ``idx_ready``,
 reset ends. A row whose beat 0 has left when the reset acts loses its beat 1. ``idx_ready`` and
 ``fill_ready`` rise within 8 edges after the first edge at which ``rst_n`` is
 sampled high. A transfer offered in the first cycle after reset waits until
-then, and is then accepted as usual. The DMA must drop every fetch it received
+then, and is then accepted as usual. An index transfer that completes at the
+edge that first samples ``rst_n`` low is lost with the rest of the unit's
+state. The DMA must drop every fetch it received
 before or during the reset. The DMA must send no beat of such a fetch after the
 reset. A stray beat that arrives before the first allocation after the reset
 is dropped and flagged as above, but one that arrives later can name a slot
@@ -577,7 +583,7 @@ The top holds ``REQ_DEPTH`` credits for each partition after reset and spends
 one for each row group it sends. ``req_credit`` returns one credit when a group
 leaves the request queue for the scheduler's current-group register, so a
 partition holds up to ``REQ_DEPTH`` queued groups and one current group. A row group holds
-one to four rows, in ``req_row_valid`` order, and every row of it belongs to
+one to four rows, packed from row 0 in ``req_row_valid``, and every row of it belongs to
 the same page. The partition sends its rows in queue order. ``done_valid`` is
 asserted once for every row, after both of its beats have been read from the
 banks, and never later than the cycle in which beat 1 leaves on ``out_``. A

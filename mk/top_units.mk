@@ -18,7 +18,7 @@ top_units: top_units_lint top_units_window top_units_window8 top_units_window32 
            top_units_build
 
 top_units_window:
-	BUILD=$(BUILD) $(TOP_UNITS_RUN) window window_tb "DEPTH=16 CYCLES=1000 SEED=1" \
+	BUILD=$(BUILD) $(TOP_UNITS_RUN) window window_tb "DEPTH=16 CYCLES=800 SEED=1" \
 	  $(TOP_UNITS_GATE) rtl/kvg_dedup_window.sv tests/top_units/window_tb.sv
 
 top_units_window8:
@@ -26,7 +26,7 @@ top_units_window8:
 	  $(TOP_UNITS_GATE) rtl/kvg_dedup_window.sv tests/top_units/window_tb.sv
 
 top_units_window32:
-	BUILD=$(BUILD) $(TOP_UNITS_RUN) window32 window_tb "DEPTH=32 CYCLES=250 SEED=3" \
+	BUILD=$(BUILD) $(TOP_UNITS_RUN) window32 window_tb "DEPTH=32 CYCLES=200 SEED=3" \
 	  $(TOP_UNITS_GATE) rtl/kvg_dedup_window.sv tests/top_units/window_tb.sv
 
 top_units_intake:

@@ -22,8 +22,8 @@ mutants=(
   "distributor :: kvg_distributor.sv :: s/assign hit_taken = hit_valid \& ~release_valid \& credit_available\[hit_group\[64:63\]\];/assign hit_taken = hit_valid \& ~release_valid;/"
   "fill :: kvg_fill_port.sv :: s/stage_load\[s\] = stage_valid\[s-1\] \& (stage_partition\[s-1\] >= 2'(s));/stage_load[s] = stage_valid[s-1] \& (stage_partition[s-1] > 2'(s));/"
   "config :: kvg_config.sv :: s/error <= (error \& ~error_clear) | error_set;/error <= error | error_set;/"
-  "translate :: kvg_slot_manager.sv :: s/assign pointer_free = ~slot_filling\[pointer\] \& slot_idle\[pointer\];/assign pointer_free = ~slot_filling[pointer];/"
-  "translate :: kvg_park.sv :: s/releasable\[e\] = entry_valid\[e\] \& slot_ready\[entry_group\[e\]\[67:63\]\] \& credit_available\[entry_group\[e\]\[64:63\]\];/releasable[e] = entry_valid[e] \& slot_ready[entry_group[e][67:63]];/"
+  "translate :: kvg_slot_manager.sv :: s/pointer_free_q <= ~slot_filling\[pointer\] \& slot_idle\[pointer\];/pointer_free_q <= ~slot_filling[pointer];/"
+  "translate :: kvg_park.sv :: s/releasable\[e\] = entry_valid\[e\] \& entry_ready\[e\] \& credit_available\[entry_group\[e\]\[64:63\]\];/releasable[e] = entry_valid[e] \& entry_ready[e];/"
   "translate :: kvg_translate.sv :: s/assign squash = decision_valid \& (decision_miss | ~advance);/assign squash = decision_valid \& ~advance;/"
 )
 

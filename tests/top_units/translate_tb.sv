@@ -600,7 +600,7 @@ module translate_tb;
     for (int k = 0; k < LOOKUPS; k++) begin
       if (k % 300 == 0) begin
         ready_percent = 10 + ($urandom % 91);
-        gather_percent = 10 + ($urandom % 91);
+        gather_percent = 2 + ($urandom % 99);
         $display("translate_tb: lookup %0d, cycle %0d, fetch ready %0d%%, gather %0d%%, %0d fetches, %0d rows gathered", k, cycle, ready_percent, gather_percent, fetches, rows_gathered);
       end
       make_lookup((($urandom % 16) == 0) ? INVALID_PAGE : (($urandom % 8) == 0) ? ($urandom % PAGES) : (k / 40 + $urandom % 6) % PAGES);
