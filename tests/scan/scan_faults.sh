@@ -15,7 +15,7 @@ ODB="$odb" NETLIST="$out/good.v" openroad -exit -no_splash -threads 2 scripts/sc
 top="$(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' "$out/good.v" | head -n 1)"
 [ -n "$top" ] || { echo "FAIL: no module in $out/good.v"; exit 1; }
 
-caught=0
+matched=0
 missed=0
 
 # Run one case, which must end as expected (fail or pass) and print a line matching its pattern
@@ -27,7 +27,7 @@ run_case() {
   echo "== case $name, expected to $expected"
   "$@" > "$log" 2>&1 || outcome=fail
   if [ "$outcome" = "$expected" ] && grep -q -E "$pattern" "$log"; then
-    caught=$((caught + 1))
+    matched=$((matched + 1))
     echo "case $name: ${expected}ed as expected"
     grep -E -e '^scan_fault:' -e "$pattern" "$log" | head -n 3 | sed 's/^/    /'
   else
@@ -55,5 +55,5 @@ for entry in "${cases[@]}"; do
     scripts/scan_shift_sim.sh --top $top --netlist '$out/$kind.v' --out '$out/$kind'"
 done
 
-echo "$caught as expected, $missed missed"
+echo "$matched as expected, $missed missed"
 [ "$missed" -eq 0 ]

@@ -6,7 +6,9 @@ module scan_shift_tb;
 
 `include "scan_params.svh"
 
-  // Two passes of the longest chain, so every chain is loaded and unloaded at least once
+  localparam real PERIOD_NS = 10.0;
+
+  // Run two passes of the longest chain, so that every chain is loaded and unloaded at least once
   localparam int CYCLES = 2 * MAX_LENGTH + 16;
 
   logic clk = 1'b0;
@@ -16,7 +18,6 @@ module scan_shift_tb;
 
 `include "scan_dut.svh"
 
-  real period_ns;
   logic [63:0] state;
   logic [CHAINS-1:0] applied [0:CYCLES-1];
   int compared [0:CHAINS-1];
@@ -25,11 +26,7 @@ module scan_shift_tb;
   int first_miss [0:CHAINS-1];
 
   // Shift clock
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 10.0;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
+  always #(PERIOD_NS / 2.0) clk = ~clk;
 
   function automatic int chain_length(input int chain);
     return LENGTHS[chain * 32 +: 32];
@@ -83,7 +80,7 @@ module scan_shift_tb;
       first_miss[chain] = -1;
     end
     $display("shifting %0d cycles through %0d chains of up to %0d flops, seed %0d, period %0.1f ns",
-             CYCLES, CHAINS, MAX_LENGTH, seed, period_ns);
+             CYCLES, CHAINS, MAX_LENGTH, seed, PERIOD_NS);
     $fflush;
 
     // Apply a new bit before each rising edge, and read scan_out once that edge has passed
@@ -108,12 +105,12 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (mismatches[chain] == 0 && unknowns[chain] == 0 && compared[chain] > chain_length(chain)) begin
         passed++;
-        $display("chain %2d: %5d flops, %s, pass, %0d bits compared", chain, chain_length(chain),
-                 INVERTED[chain] ? "inverted" : "true    ", compared[chain]);
+        $display("chain %2d: %5d flops, %0s, pass, %0d bits compared", chain, chain_length(chain),
+                 INVERTED[chain] ? "inverted" : "true", compared[chain]);
       end else begin
         failed++;
-        $display("chain %2d: %5d flops, %s, FAIL, %0d of %0d bits wrong and %0d unknown, first at cycle %0d",
-                 chain, chain_length(chain), INVERTED[chain] ? "inverted" : "true    ", mismatches[chain],
+        $display("chain %2d: %5d flops, %0s, FAIL, %0d of %0d bits wrong and %0d unknown, first at cycle %0d",
+                 chain, chain_length(chain), INVERTED[chain] ? "inverted" : "true", mismatches[chain],
                  compared[chain], unknowns[chain], first_miss[chain]);
       end
     end
