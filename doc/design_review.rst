@@ -10,7 +10,11 @@ each is fixed in the specification. No requirement was eased. A later change to
 the architecture gets the same review.
 
 A finding is high when it loses or corrupts a row, hangs the unit or misses a
-target, and medium when it misses a limit by a small margin.
+target, and medium when it misses a limit by a small margin. A bench run is one
+run of the testbench (``make sim``). Its runs are workload, duplicates, miss,
+reuse, config, backpressure, fill_errors, reset, latency, invalid and random.
+A sign-off check marked "not run yet" needs a layout stage that the flow has
+not reached.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +31,8 @@ target, and medium when it misses a limit by a small margin.
        entry in that cycle. The hit frees the entry and sends 0x01 only, so query
        head 1 never gets the row.
      - high
-     - Handed entries leave the window at once. A later duplicate starts a new
-       entry and a second row.
+     - Handed entries leave the window at once. A lane that matches an entry
+       being handed in the same cycle starts a new entry and a second row.
      - bench run duplicates
    * - 2
      - Duplicates in one group. Lanes 0 and 2 both carry (token 7, head 1), both
@@ -44,7 +48,7 @@ target, and medium when it misses a limit by a small margin.
        second slot is allocated and P is fetched twice.
      - high
      - Three outcomes: hit, pending (parked on the slot, no allocation) and miss.
-     - bench run miss_pending, protocol model: pipeline
+     - bench run miss, protocol model: pipeline
    * - 4
      - Reallocation races a lookup. A lookup of P reads slot X while a miss of Q
        allocates X, because nothing counts as in flight yet. Q's fill overwrites
@@ -52,9 +56,10 @@ target, and medium when it misses a limit by a small margin.
        free again, so allocation stopped at the 33rd page.
      - high
      - A slot is allocated only when it is not filling and has no rows in flight
-       and no parked group. After an allocation, every younger lookup in
-       translation repeats its reads. The first fix, counting a lookup from its
-       block-table read, was replaced after finding 15.
+       and no parked group. Whenever the decision register waits or allocates,
+       the younger lookups in translation are squashed and repeat their reads.
+       The first fix, counting a lookup from its block-table read, was replaced
+       after finding 15.
      - protocol model: pipeline, bench run reuse
    * - 5
      - Kit SRAM models. They OR each write into the old word, so a refilled slot
@@ -64,14 +69,15 @@ target, and medium when it misses a limit by a small margin.
      - The project writes its own model of each macro (a write replaces the word,
        the output is unknown after a cycle with ``ce_in`` low) and names it in
        both sign-off configurations.
-     - bench run reuse, which fails with the kit's models
+     - SRAM model test, which fails on the kit's 256x128 model, bench run reuse
    * - 6
      - Reset in mid-fill. The unit is reset while slot 5 has 30 of its 64 beats.
        The DMA sends the rest after the reset, and a new page allocated to slot 5
        receives them.
      - high
-     - A reset abandons every fetch in flight and the DMA must drop them. Beats to
-       a slot that is not filling, or past the 64th, are dropped and flagged.
+     - A reset abandons every fetch in flight, and the DMA sends no beat of them
+       once ``fill_ready`` has risen again. Beats to a slot that is not filling,
+       or past the 64th, are dropped and flagged.
      - bench run reset, bench run fill_errors
    * - 7
      - Skid buffer overrun. Two read stages that cannot stall feed two skid
@@ -80,7 +86,8 @@ target, and medium when it misses a limit by a small margin.
        cycles required.
      - high
      - The read pipeline stalls by holding the bank address with ``ce_in`` high,
-       so the bank reads the word again. Two entries then suffice at full rate.
+       so the bank reads the word again. The hold takes ``out_ready`` straight
+       from the pin. Two entries then suffice at full rate.
      - bench run backpressure, bench run workload
    * - 8
      - Eviction cannot stop queued gathers. Rows already queued in a partition for
@@ -91,7 +98,8 @@ target, and medium when it misses a limit by a small margin.
      - An acknowledge on the fetch port is sent once S has no rows in flight and
        no parked group, and the DMA acts only after it. The release never waits
        for configuration.
-     - protocol model: messages, bench run of the ECO revision
+     - protocol model: messages. The bench case is not yet tested, and it comes
+       with the ECO revision.
    * - 9
      - Latency of the fourth row. Four indices of one page share one partition,
        which starts a row every two cycles, so the rows started at edges 11, 13,
@@ -100,33 +108,34 @@ target, and medium when it misses a limit by a small margin.
      - Fixed path cut to 9 edges (block-table address straight from the window
        select, bank address from the partition's pins). The fourth row is valid
        at edge 15.
-     - bench run latency, bench run workload
+     - bench run latency, which checks the limit on every index, bench run
+       workload
    * - 10
      - IR share. Eight 5 mW banks in 230 x 145 um draw 1.2 W/mm2, which alone read
        about 2% at the top with one feed point per bump, against a 2% share.
      - high
      - Shares of 0.75% for the partition and 2.25% for the top, and each bump fed
        at several points under its pad.
-     - signoff ir at both levels
+     - signoff ir at both levels, not run yet
    * - 11
      - Channel limit. With the top region between P1 and P2, the partitions stood
        190 um apart against at most 12 um.
      - high
-     - Top region at the west end, three channels of 12 um.
-     - floorplan check in CI
+     - Top region at the west end, three channels of 11.664 um.
+     - floorplan check of the top (``make top-check``), outside CI
    * - 12
      - Port-register skew. Port registers split between the west end and the
        middle sat on two clock branches, 33 ps from the mean at FF against 30 ps.
      - medium
      - All top port registers in the top region, on one branch.
-     - signoff clocks at FF
+     - signoff clocks at FF, not run yet
    * - 13
      - Crossbar cut. Pairs of one key and one value bank, with pins in lane order,
        sent 1,024 wires across the middle of the south band, 109% of its tracks.
      - medium
      - Key banks in the west half and value banks in the east half, pins in lane
        order. The worst cut is 512 wires.
-     - global-route congestion map of the partition
+     - global-route congestion map of the partition, not made yet
    * - 14
      - Window depth and rate. Entries held through translation kept eight of them
        busy at peak, so a depth of 8 would lose the rate.
@@ -143,8 +152,8 @@ target, and medium when it misses a limit by a small margin.
        never wrap the pointer twice.
      - high
      - Rows count as in flight only from the cycle their group leaves
-       translation. After an allocation, every younger lookup in translation
-       repeats its block-table and slot-state reads.
+       translation. The younger lookups in translation are squashed and repeat
+       their block-table and slot-state reads.
      - protocol model: pipeline, bench run reuse
    * - 16
      - A lookup parked after the wake-up. Page A fills slot 5. A lookup of A reads
@@ -154,8 +163,9 @@ target, and medium when it misses a limit by a small margin.
        parked group and can never be reallocated, which stops allocation.
      - high
      - Parked groups are released by level, in any cycle in which their slot is
-       ready, so a group parked on a ready slot leaves in the next cycle.
-     - protocol model: pipeline, bench run miss_pending
+       ready. Each parked group's ready bit is registered from its slot's next
+       state, so a group parked on a ready slot leaves in the next cycle.
+     - protocol model: pipeline, bench run miss
    * - 17
      - A partly filled page hits after a reset. Slot 3 is being refilled with page
        A, replacing page B, when a reset comes after 20 beats. The block table and
@@ -166,7 +176,7 @@ target, and medium when it misses a limit by a small margin.
      - A third state, empty, set by reset. A lookup that finds its slot empty
        misses, whatever the memories hold. The host need not rewrite the block
        table after a reset.
-     - bench run reset
+     - protocol model: messages, bench run reset
    * - 18
      - The eviction acknowledge waits for the lookup that the eviction stalls.
        Slot 5 holds page A and the DMA evicts it. A lookup of A resolves to slot 5
@@ -177,7 +187,8 @@ target, and medium when it misses a limit by a small margin.
      - The acknowledge counts only row groups that have left translation, so the
        stalled lookup never blocks it. The base revision already provides the
        per-slot condition.
-     - protocol model: messages, bench run of the ECO revision
+     - protocol model: messages. The bench case is not yet tested, and it comes
+       with the ECO revision.
    * - 19
      - The top's IR analysis had no current for the partitions. Their banks draw
        160 of the unit's 168 mW of macro power, all through the top's mesh, but
@@ -187,7 +198,7 @@ target, and medium when it misses a limit by a small margin.
      - The top's analysis draws each partition's full signed-off power at its M5
        supply pins. Sign-off takes that power from the partition's own run and
        fails the top without it.
-     - signoff ir at both levels
+     - signoff ir at both levels, not run yet
    * - 20
      - Contents of an evicted slot undefined. The DMA evicts slot 5 (page A), gets
        the acknowledge and sends 64 beats to it. The slot is ready, so the beats
@@ -198,5 +209,67 @@ target, and medium when it misses a limit by a small margin.
      - Beats to an evicting slot are dropped and flagged, since it is not filling.
        Release makes the slot empty, so the stalled lookup repeats its reads and
        misses, and the page is fetched again.
-     - protocol model: messages, bench run fill_errors, bench run of the ECO
-       revision
+     - protocol model: messages, bench run fill_errors. The eviction case is not
+       yet tested, and it comes with the ECO revision.
+
+Protocol-model cases in the bench
+---------------------------------
+
+Each counterexample of the protocol models has a directed case, and each case
+is part of one bench run. The cases are described on the Protocol models page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Broken rule that found it
+     - Bench run
+   * - ``realloc_own_lookup``
+     - ``fault_count_from_read``
+     - reuse
+   * - ``back_to_back_miss``
+     - ``fault_no_replay``
+     - miss
+   * - ``fill_race_park``
+     - ``fault_release_on_change``
+     - miss
+   * - ``park_full_inflight``
+     - ``fault_park_check_at_issue``
+     - miss
+   * - ``reset_mid_refill``
+     - ``fault_reset_ready``
+     - reset
+   * - ``stray_beats_after_reset``
+     - ``fault_late_stray``
+     - reset
+   * - ``rewrite_pending_page``
+     - none, shown by the models without a broken rule
+     - config
+   * - ``evict_stalled_ack`` (ECO revision)
+     - ``fault_ack_waits_stalled``
+     - not yet tested, comes with the ECO revision
+   * - ``evict_reuse_release`` (ECO revision)
+     - ``fault_release_keeps_owner``
+     - not yet tested, comes with the ECO revision
+   * - ``evict_at_pointer`` (ECO revision)
+     - ``fault_allocate_evicting``
+     - not yet tested, comes with the ECO revision
+
+Changes made with the RTL
+-------------------------
+
+The RTL changed these parts of the architecture, and the changes have not had
+the review yet.
+
+- Translation squashes and replays the lookups behind a waiting or allocating
+  decision, through a three-entry replay buffer, where the architecture asked
+  for a bypass or a stall.
+- The window hands at most one entry per row number, and lane l of a group
+  takes candidate entry l, chosen a cycle ahead.
+- The two distributor stages are shared by all four partitions and sit in the
+  top region, where the architecture placed stages for each partition in the
+  channels.
+- Each partition takes ``out_ready`` unregistered into its bank address hold.
+- The first synthesis sets the sizes. The partition is 210.816 um wide and the
+  strip 1,068.336 um long, and the top has 36,862 cells against the 16,000
+  estimated.

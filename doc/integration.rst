@@ -4,19 +4,23 @@ Integration notes
 Nudibranch-KVG is delivered as the hard block ``kvg_top``, a strip that holds
 four ``kvg_part`` partitions. Place it with its north edge against the cluster's
 scoring engine, its south edge against the four dot-product arrays and its west
-end toward the DMA. Its size and pin edges are given in the Specification
-(Floorplan), and its ports and registers on the Interface page. This page lists
-what the logic around the unit must do.
+end toward the DMA. In the first placement runs its outline is 1,068.336 x
+145.8 um. Its pin edges are given in the Specification (Floorplan), and its
+ports and registers on the Interface page. This page lists what the logic
+around the unit must do.
 
 Scoring link
 ------------
 
-You may send any mix of lanes in a group, duplicates included. The unit holds
-``idx_ready`` low while its intake is full, which happens whenever translation
-waits for a slot, for the fetch port, for a full parking buffer or for a
-partition's credits. Configuration packets share the link. Each one is a
-barrier, so send it between index groups where its order against the indices
-matters, and expect it to hold younger groups until it has taken effect.
+You may send any mix of lanes in a group, duplicates included. ``idx_ready`` is
+high only while at least two intake entries are free, so it falls while the
+intake still has room for one more group. It stays low while the dedup window
+cannot take groups, which happens whenever translation waits for a slot, for
+the fetch port, for a full parking buffer or for a partition's credits.
+Configuration packets share the link. Each one is a barrier, so send it between
+index groups where its order against the indices matters, and expect it to
+hold younger groups until every older index has left translation and it has
+taken effect.
 
 Array streams
 -------------
@@ -37,6 +41,8 @@ Page fetches
    its fetch and none after its 64th beat. A beat that breaks these rules is
    dropped and flagged in ``ERROR`` when the slot is not filling or already has
    64 beats, but a duplicate beat inside the 64 replaces a missing one unseen.
+   One page can have two fetches open, to two slots, when the host rewrites its
+   block-table entry while the first fill is still open. Complete both.
 
 ``fill_ready``
    It is high in every cycle in which the unit is out of reset, so you never
@@ -55,10 +61,10 @@ Read-back
 
 Reset
    A reset of the unit abandons every fetch it has sent. Drop every fetch word
-   received before or during the reset and send no beat for it afterwards. A
-   stray beat to an empty slot is only dropped and flagged, but one that reaches
-   a slot allocated again after the reset corrupts the new page, because that
-   slot is filling.
+   received before or during the reset, and send no beat of it once
+   ``fill_ready`` has risen again. A stray beat that reaches an empty slot is
+   only dropped and flagged, but one that reaches a slot allocated again after
+   the reset corrupts the new page, because that slot is filling.
 
 Reserved operations
    Never send ``fill_op`` 1. It is dropped and sets ``ERROR`` bit 3. The base
@@ -90,7 +96,9 @@ Eviction (ECO revision)
           again, possibly into another slot
 
    Evict one slot at a time. A second eviction before the release, and a release
-   of a slot that is not evicting, are ignored. Send no data beat to S between
+   of a slot that is not evicting, are ignored. An evicting slot cannot be
+   allocated, so a miss whose allocation pointer reaches S waits, and
+   translation with it, until you release S. Send no data beat to S between
    the eviction and the release, because S is not filling and the beats are
    dropped and flagged. If S was still filling when you evicted it (its fetch may
    have been waiting in the fetch port), finish its 64 beats as usual, and the
@@ -109,7 +117,10 @@ page.
 To move a page to a new frame, write its entry with resident low and the new
 frame. To withdraw it, write valid low. A write takes effect after every older
 index has left translation, and row groups already parked or queued keep the old
-slot. The old slot is reused in its turn.
+slot. The old slot is reused in its turn. If the page's fill is still open when
+the write takes effect, the next lookup misses and the page is fetched again
+into another slot, so two fetches of it are open at once. Groups parked before
+the write get the old frame's data and later ones the new frame's.
 
 Each block-table or register read gives exactly one answer on the fetch port,
 with the packet's tag, in packet order. Writes give no answer. Clear ``ERROR``
@@ -126,21 +137,26 @@ length given on the Interface page. ``idx_ready``, ``fill_ready`` and
 (Specification, Reset). An array can therefore see beat 0 of a row without
 beat 1 at the start of a reset, and should drop it.
 
-A reset abandons every index, row, fetch and read answer in flight. Rows of
-indices accepted before it may or may not be delivered, so send again what you
-still need. The block table and the page buffer keep their contents, but every
-slot is empty, so pages are fetched again as they are looked up. After the
-reset ``idx_ready`` and ``fill_ready`` rise within the bound of the Interface
-page, and a transfer offered earlier simply waits.
+A reset abandons every index, row, fetch and read answer in flight, and every
+configuration packet that has not taken effect. Rows of indices accepted before
+it may or may not be delivered, so send again what you still need. You cannot
+tell whether a block-table write sent shortly before the reset took effect, so
+send it again or read the entry back. The block table and the page buffer keep
+their contents, but every slot is empty, so pages are fetched again as they are
+looked up. After the reset ``idx_ready`` and ``fill_ready`` rise within the
+bound of the Interface page, and a transfer offered earlier simply waits.
 
 Clock and scan
 --------------
 
 The unit has one clock, ``clk``, at 943 ps in functional mode and 10 ns in scan
 shift, on the same port. It has no other clock and no divider. There are 20
-scan chains, numbered as on the Interface page. Hold ``scan_en`` high only in
-shift, where it also opens every clock gate, and low in functional mode. The
-chain lengths come with the final netlist.
+scan chains, numbered as on the Interface page. The pins of chains 16 to 19 are
+on the west edge with ``clk``, and those of each partition's four chains on the
+north edge just west of that partition. Hold ``scan_en`` high only in shift,
+where it also opens every clock gate, and low in functional mode. In the first
+placement runs a partition chain holds 822 flops and a top chain about 1,500.
+The final lengths come with the final netlist.
 
 Port timing budgets
 -------------------

@@ -11,8 +11,8 @@ partition ``kvg_part`` (``u_part0`` to ``u_part3``, west to east).
 
 Every port, packet field and register, and the outcome wherever two requests
 meet, is specified on the Interface page. This page describes how the unit
-works inside, and derives its sizes, bounds and budgets. The rules that the
-logic around the unit must keep are in the Integration notes.
+works inside as it is built, and derives its sizes, bounds and budgets. The
+rules that the logic around the unit must keep are in the Integration notes.
 
 Data flow
 ---------
@@ -25,97 +25,158 @@ the page. The partition streams the row to its array as two tagged beats.
 Output order is free.
 
 Intake
-   A FIFO of ``INTAKE_DEPTH`` groups, the head register included, absorbs the
-   link. The head register is the intake register that accepts a transfer, and
-   ``idx_ready`` comes from a register. Configuration packets travel in the same
-   FIFO. The head group moves into the dedup window when the window has a free
-   entry for each of its valid lanes.
+   A FIFO of ``INTAKE_DEPTH`` groups absorbs the link. A transfer is written
+   from the pins straight into a FIFO entry, so the entries themselves are the
+   intake register. Configuration packets travel in the same FIFO.
+   ``idx_ready`` comes from a register and is set only while two entries are
+   free after this cycle's pop. The register is computed without
+   ``idx_valid``, so it must leave room for a transfer at the coming edge and
+   one at the edge after. The head group moves into the dedup window when
+   every one of its distinct lanes has a candidate entry (below).
 
 Dedup window
-   ``WINDOW_DEPTH`` entries, at most one per (token, head). Each cycle the four
-   lanes of the head group are first merged with one another, then compared with
-   every entry and with the previous cycle's insertions. A match ORs the mask
-   into the entry and a miss takes a free entry. This match-and-insert is a
-   one-cycle loop and the tightest logic of the top. Each cycle the window
-   selects its oldest entry and hands it to translation with up to three more
-   entries of the same page, oldest first. Handed entries leave the window at
-   once, so a later duplicate starts a new entry and becomes a second row. The
-   depth sets how many duplicates are merged, never the peak rate.
+   ``WINDOW_DEPTH`` entries, at most one per (token, head). Each cycle the lanes
+   of the head group are first merged with one another, then compared with
+   every entry, which already holds the previous cycle's insertions. A match
+   ORs the mask into the entry. A lane that misses, or that matches an entry
+   being handed to translation in the same cycle, takes a new entry. This
+   match-and-insert is a one-cycle loop and the tightest logic of the top.
+
+   Lane l of a group always goes to candidate entry l. The four candidates are
+   the first four free entries, chosen a cycle ahead from registered state, so
+   the search depends on neither the lanes nor the hand-off. A group is taken
+   only when the candidate of each of its distinct lanes exists. A group may
+   therefore need up to four free entries (a group that uses lane 3 needs
+   four), and an entry handed off at one edge can take a lane from the second
+   edge after it.
+
+   Each entry carries a row number from 0 to 3, given when it is inserted. A
+   new token takes a row number that no entry of its page holds, if one is
+   left. Each cycle the window hands its oldest entry to translation, together
+   with the oldest entry of the same page for each of the other row numbers, so
+   a hand-off holds at most one entry per row number. An entry whose row number
+   clashes with an older entry of its page waits for a later hand-off. The
+   oldest entry always leaves. Handed entries leave the window at once, so a
+   later duplicate starts a new entry and becomes a second row. The depth sets
+   how many duplicates are merged, never the peak rate.
 
 Translation
    One lookup per cycle in three stages. At edge 2 the window select drives the
    block-table address and the table reads the page's entry. At edge 3 the
-   slot-state macro reads the owner of the slot that the entry names. At edge 4
-   the decision register takes the outcome from the owner, the entry and the
-   slot's state flip-flops, as tabled on the Interface page. A hit goes to the
-   distributor, a pending lookup is parked, an invalid entry drops its lanes and
-   sets ``ERROR`` bit 0.
+   slot-state macro reads the owner word of the slot that the entry names. At
+   edge 4 the decision register takes the outcome from the entry, the owner
+   word and the slot's state flip-flops, as tabled on the Interface page. An
+   empty slot is a miss whatever its owner word holds. A hit goes to the
+   distributor, a pending lookup is parked, and an invalid entry drops its lanes
+   and sets ``ERROR`` bit 0.
 
-   A miss waits in the decision register until the slot at the allocation
-   pointer can be allocated and the fetch port has a free word. In the next
-   cycle it writes the block-table entry (resident, new slot, same frame) and the
-   slot's owner, makes the slot filling, queues one page fetch and parks its row
-   group. The two younger lookups in stages 2 and 3 are squashed and read both
-   memories again after the writes (replay), so a second lookup of the same page
-   finds it pending and no page is fetched twice. A miss costs three lookup
-   cycles. While the parking buffer is full, the window select issues no lookup,
-   and a pending lookup or a miss already in the decision register waits.
+   The decision register can wait. A hit waits while its partition has no
+   credit, and in a cycle in which a parked group is released, because releases
+   go first. A pending lookup waits while the parking buffer is full. A miss
+   waits until the slot at the allocation pointer can be allocated, the fetch
+   port has a free word and the parking buffer has a free entry. It then
+   allocates at one edge. It writes the block-table entry (resident, new slot,
+   same frame) and the owner word, makes the slot filling, queues one page
+   fetch and parks its row group.
+
+   The lookups behind the decision register are never held in place. In every
+   cycle in which the decision register waits or allocates, the lookups at
+   edges 2 and 3 and a lookup selected from the window in that cycle are
+   squashed and move into a three-entry replay buffer, oldest first. The
+   window's select then depends on registers only, which keeps the decision
+   register's wait out of the window's one-cycle loop. Replayed lookups are
+   selected ahead of the window and repeat both reads, so a lookup behind a miss
+   sees the allocation, a second lookup of the same page finds it pending, and
+   no page is fetched twice. A miss holds both memory ports for its allocation,
+   so no lookup is selected while a miss is in the decision register. A miss
+   costs three lookup cycles, and every stall costs about two cycles more than a
+   hold would.
+
+   While the parking buffer is full, neither the window nor the replay buffer
+   issues a lookup, and a pending lookup or a miss already in the decision
+   register waits there until an entry is free.
 
 Parking buffer
-   ``PARK_DEPTH`` row groups waiting on filling slots. A parked group leaves in
-   any cycle in which its slot is ready, ahead of new hits, one group per cycle.
-   Release is by level, not by the change to ready, so a lookup that saw filling
-   just as the last beat was written is parked on a ready slot and leaves in the
-   next cycle. The buffer cannot deadlock the unit, because fills complete
-   without the window or translation.
+   ``PARK_DEPTH`` row groups waiting on filling slots. Each entry keeps a ready
+   bit, registered from the next state of its slot. A group parked at the edge
+   at which its slot turns ready is therefore marked ready at once, and the slot
+   lookup stays off the hit path without a cycle of delay. A group leaves in any
+   cycle in which its ready bit is set and its partition holds a credit, the
+   oldest such group first, one per cycle and ahead of new hits. Release is by
+   level, so a lookup that saw filling just as the last beat was written is
+   parked on a ready slot and leaves in the next cycle. The buffer cannot
+   deadlock the unit, because fills complete without the window or translation.
 
 Slot manager
    Flip-flops hold each slot's state (empty, filling, ready), its accepted fill
    beats, its rows in flight and its parked groups. The slot-state macro holds
-   only the owner page key, in bits 10:0 of words 0 to 31, and the rest of each
-   word is written as zero. Rows count as in flight from the cycle their row
-   group leaves translation (to the distributor or the parking buffer) until the
-   partition reports the row on ``done_``. Lookups still in translation never
-   hold a slot. A slot can be allocated when it is not filling and has no rows
-   in flight and no parked group. The allocation pointer is a 5-bit counter
-   whose bit 4 is the fill half. A slot turns ready when ``done_fill_valid``
-   reports its 64th beat written. ``SLOT[s]`` bit 31 (owner valid) reads 1 while
-   the slot is filling or ready, because the owner word in the macro survives a
-   reset.
+   only the owner word of slots 0 to 31. The owner page key is in bits 10:0 and
+   owner valid in bit 11, and the other bits are written as zero. Rows count as
+   in flight from the edge at which their row group leaves translation (to the
+   distributor or the parking buffer) until the partition's ``done_`` report
+   has passed two return registers. Lookups still in translation never hold a
+   slot. A slot can be allocated when it is not filling and has no rows in
+   flight and no parked group.
+
+   The allocation pointer is a 5-bit counter whose bit 4 is the fill half.
+   Whether the slot at the pointer is free is registered, to keep the slot
+   lookup off the allocation path. The registered bit is blocked for one cycle
+   after anything that could take the slot (an allocation, or a row group that
+   leaves translation or is parked on it), and an event that frees the slot is
+   seen a cycle late. A slot turns ready at the edge after ``done_fill_valid``
+   has passed the two return registers. ``SLOT[s]`` bits 31:20 show the owner
+   word while the slot is filling or ready and read zero while it is empty,
+   because the owner word survives a reset.
 
 Fill decode
-   The fill port register and the fill decode register sit at the west edge. The
-   decode register checks the slot's state and beat count, drops and flags beats
-   as the Interface page states, marks the 64th accepted beat with
-   ``fill_last``, and sends the beat east to the partition given by
-   ``fill_slot[1:0]``. It also carries operations 2 and 3, with their slot, to
-   translation, which ignores them in the base revision.
+   The fill port register sits at the west edge. Each beat is checked against
+   its slot's state and beat count straight from that register, then dropped
+   and flagged as the Interface page states, or written into the decode
+   register, with ``fill_last`` on the 64th accepted beat. From there it runs
+   east on the fill bus. The decode register feeds ``u_part0``, and a register
+   in each channel feeds the partition east of it. Operations 2 and 3 are
+   registered with their slot and carried to translation, which ignores them
+   in the base revision.
 
 Distributor
-   Sends each row group to the partition of its slot through two register stages
-   for every partition, so the latency is the same for all four. The top holds
-   ``REQ_DEPTH`` credits per partition and spends one per group sent. One group
-   enters per cycle, a released parked group before a new hit. A hit for a
-   partition without a credit waits in the decision register and stalls
-   translation.
+   Two register stages (edges 5 and 6) shared by all four partitions. The
+   second stage drives the request wires of every partition, with one
+   ``req_valid`` for each. The top holds ``REQ_DEPTH`` credits per partition and
+   spends one per group sent, and ``req_credit`` comes back through two
+   registers. One group enters per cycle, a released parked group before a new
+   hit. A hit for a partition without a credit waits in the decision register.
 
 Partition
-   A request queue of ``REQ_DEPTH`` groups, bypassed when empty, a bank
+   A request queue of ``REQ_DEPTH`` groups, a current-group register, a bank
    scheduler, eight SRAM wrappers, the fill write path, the read crossbar and a
-   two-entry skid buffer on ``out_``. The scheduler reads one beat per cycle and
-   two beats per row, rows in queue order. When the registered ``out_ready`` is
-   low, the read pipeline holds the bank address register with ``ce_in`` kept
-   high, so the banks read the same word again and the two skid entries absorb
-   the beats already in flight. A fill write takes the banks ahead of a gather
-   read, which is repeated in the next cycle.
+   two-entry skid buffer on ``out_``. A group that arrives while the queue and
+   the current group are empty goes straight from the pins into the current
+   group, and its first row into the bank address register at edge 7.
+   ``req_credit`` returns a credit when a group enters the current-group
+   register, so a partition holds up to ``REQ_DEPTH`` queued groups and one
+   current group. The scheduler reads one beat per cycle and two beats per row,
+   rows in queue order.
+
+   A read is made only if the skid buffer can hold its beat even with no
+   transfer at the next edge. Otherwise the bank address register holds with
+   ``ce_in`` kept high, so the banks read the same word again. The test takes
+   ``out_ready`` straight from the pin as the last term into the hold, inside
+   the 535 ps budget of that path, because with a registered copy the two skid
+   entries cannot keep one beat per cycle. A fill write takes the whole bank
+   cycle, key and value banks alike, so a gather read due in that cycle is made
+   at the next free edge.
 
 Configuration and read-back
-   A packet is a barrier. It waits at the intake head until every older entry
-   has left the window and every older lookup has left translation, then takes
-   one cycle on the block-table port, the slot-state port or the registers.
-   Only then does the intake pass younger groups. A read queues its answer in
-   the fetch port, in order with page fetches, and waits while the port is
-   full.
+   A packet is a barrier. It waits at the intake head until the window is
+   empty and translation is idle, with no lookup in a stage, in the decision
+   register or in the replay buffer. The idle test is registered to keep it off
+   the memory address paths, so a packet takes effect one cycle after the unit
+   goes idle. The packet then takes one cycle on the block-table port, the
+   slot-state port or the registers, and only then does the intake pass younger
+   groups. A read queues its answer in the fetch port two cycles later, in
+   order with page fetches. A read waits while the port is full, and any packet
+   waits while the previous read's answer is on its way. Packets that have not
+   taken effect when a reset comes are lost with the intake.
 
 The block table follows the routing table of "Interfaz entre enlaces E1/T1 y una
 matriz de conmutación ATM de alta velocidad" (master's thesis, CINVESTAV Unidad
@@ -178,7 +239,8 @@ Memories
      - 14.63 x 6.0
      - 1
      - 1 mW
-     - owner page key of slots 0 to 31, words 32 to 63 unused
+     - owner word (page key, owner valid) of slots 0 to 31, words 32 to 63
+       unused
 
 Every macro is single-ported and sits behind a wrapper module. The kit's models
 OR a write into the old word and the 64x28 ships only a stub, so the project
@@ -201,23 +263,23 @@ its array ready and no fill into its partition, follows this path.
      - Stage
      - Where
    * - 0
-     - intake register, the accepting edge
-     - top region, below the north pins
+     - intake FIFO entry, the accepting edge
+     - top region, between the north pins and the block table
    * - 1
      - dedup window insert
      - top region
    * - 2
      - lookup select and block-table read
-     - under the west end of the block table
+     - below the block table
    * - 3
      - slot-state read
      - beside the east end of the block table
    * - 4
      - hit decision, row group register
-     - top region, next to ``u_part0``
+     - top region
    * - 5, 6
-     - distributor stages
-     - top region or channels, by partition
+     - distributor stages, shared by the four partitions
+     - top region
    * - 7
      - bank address register, fed from the partition's pins
      - partition, near the bank address pins
@@ -233,16 +295,16 @@ row every two cycles. Row k of the group (k = 0 to 3) is valid from edge 9 + 2k,
 so the fourth row is valid at edge 15, one cycle inside the 16 that the
 Interface page allows. Four resident pages in one partition give the same
 figure, because lookups issue one per cycle and the partition is the slower
-stage.
+stage. The latency run of the testbench checks this limit on every index.
 
 Bound under load
-   Under load, an index X waits for the rows that its partition reads before
-   it. Each row takes two cycles, so X's first beat is valid no later than edge
-   9 + 2R, where R counts those rows. The worst case puts every row ahead of X in
-   X's own partition, because rows in other partitions are read in parallel. The
-   table counts R from the queue depths on the Interface page. It holds while
-   every ``out<p>_ready`` is high, no fill beat is written into X's partition,
-   no configuration packet is ahead of X and no lookup ahead of X misses.
+   Under load, an index X of a resident page waits for the rows that are read
+   before it. A partition reads a row every two cycles, so X's first beat is
+   valid no later than edge 9 + 2R + 2E. R counts the rows read ahead of X, and
+   E counts the stalls of translation that no busy partition covers. The worst
+   case puts every row ahead of X in X's own partition, because rows in other
+   partitions are read in parallel. The table counts R from the queue depths on
+   the Interface page.
 
    .. list-table::
       :header-rows: 1
@@ -257,8 +319,8 @@ Bound under load
         - 32
         - 4 x ``REQ_DEPTH``
       * - lookups in translation when X is accepted
-        - 12
-        - 4 x 3 stages
+        - 16
+        - 4 x 4, the decision register and three replay entries
       * - parked groups released ahead of new hits
         - 32
         - 4 x ``PARK_DEPTH``
@@ -269,22 +331,39 @@ Bound under load
         - 45
         - 3 x (``WINDOW_DEPTH`` - 1)
       * - total R
-        - 156
+        - 160
         -
 
-   So X's first beat is valid within 9 + 2 x 156 = 321 cycles. Younger
-   companions enter only the lookups made after X reaches the window, and at most
-   ``WINDOW_DEPTH`` - 1 lookups precede X's own from then on. Each fill beat
-   written into X's partition while X waits adds at most one cycle, and each
-   configuration packet ahead of X adds its barrier drain.
+   Younger companions enter only the lookups made after X reaches the window,
+   and at most ``WINDOW_DEPTH`` - 1 lookups precede X's own from then on.
+
+   Every cycle in which the decision register waits squashes the lookups
+   behind it, and their replay costs 2 cycles more than a hold. A hit that
+   waits for a credit is covered, because its partition still has several
+   groups queued and stays busy through the replay. A hit that waits for a
+   parked group released in the same cycle is not covered. At most 43 groups
+   are released ahead of X. These are the ``PARK_DEPTH`` groups parked when X is
+   accepted and the groups of the 35 older lookups (4 in translation and at most
+   31 for the older indices) that can be parked after. So E is at most 43, and
+   X's first beat is valid within 9 + 2 x 160 + 2 x 43 = 415 cycles.
+
+   The bound holds while every ``out<p>_ready`` is high, no fill beat is
+   written into X's partition, no configuration packet is ahead of X, no lookup
+   ahead of X misses and the parking buffer does not fill. Each fill beat
+   written into X's partition while X waits adds one cycle, because the write
+   takes the whole bank cycle. Each configuration packet ahead of X adds its
+   barrier drain and one cycle for its registered idle test. A full parking
+   buffer stops the lookup select until a fill completes, which the DMA sets.
+   No bench run drives this worst case.
 
 A page that misses
    A miss adds the fetch, the fill and the path from the last beat to the row.
-   In an idle unit the miss is decided at edge 4 and the page fetch leaves the
-   fetch port after edge 5. If the DMA transfers the 64th beat D cycles after it
-   accepts the fetch, the first beat of the row is valid by edge 22 + D, where
-   the last 16 edges are the fill path below to ``u_part3``. With the beats sent
-   back to back, D is at least 64.
+   In an idle unit the miss is decided at edge 4 and allocates at edge 5, and
+   the page fetch is valid on the fetch port after edge 5. If the DMA transfers
+   the 64th beat D cycles after it accepts the fetch at edge 6, the first beat
+   of the row is valid by edge 20 + D, where the last 14 edges are the fill path
+   below to ``u_part3`` (17 + D for ``u_part0``). With the beats sent back to
+   back, D is at least 64.
 
    .. list-table::
       :header-rows: 1
@@ -300,26 +379,25 @@ A page that misses
       * - 5
         - partition fill input register
       * - 6
-        - bank write
-      * - 7
-        - ``done_fill`` register
-      * - 8, 9
-        - return stages
-      * - 10
-        - slot ready in the slot manager
-      * - 11
-        - parked group released into the distributor
-      * - 12 to 16
-        - distributor stages, bank address, read, first beat valid
+        - bank write and ``done_fill`` register
+      * - 7, 8
+        - return registers
+      * - 9
+        - slot ready in the slot manager and in the parking buffer
+      * - 10, 11
+        - parked group released into the distributor stages
+      * - 12 to 14
+        - bank address, read, first beat valid
 
    Under load the miss also waits for the slot at the pointer to become
    allocatable. When that slot has rows in flight, they drain within the
    partition's backlog, at most 2 x 4 x (``REQ_DEPTH`` + 1) = 72 cycles with
-   ready arrays. When it is still filling, the wait ends with that fill and is set
-   by the DMA. A miss also waits while the fetch port holds ``FETCH_DEPTH``
-   words, one cycle per word if the DMA takes a word every cycle, and while
-   the parking buffer is full, which again only fills can end. Every miss ahead
-   of X adds its three replay cycles.
+   ready arrays, plus the return registers and the registered free bit. When it
+   is still filling, the wait ends with that fill and is set by the DMA. A miss
+   also waits while the fetch port holds ``FETCH_DEPTH`` words, one cycle per
+   word if the DMA takes a word every cycle, and while the parking buffer is
+   full, which again only fills can end. Every miss ahead of X adds its three
+   lookup cycles.
 
 Throughput
 ----------
@@ -330,11 +408,11 @@ row pairs per cycle, 2 x 2,048 bits x 1.06 GHz = 4.3 Tb/s. Translation does one
 lookup per cycle and the distributor takes one group per cycle, so the peak
 needs at least two rows per lookup on average.
 
-The credit loop does not limit the rate. A credit spent at edge 4 returns through
-the two distributor stages, the partition's queue and ``req_credit`` register
-and the two return stages, and can be spent again at edge 11. In those 7 cycles
-a partition consumes at most 3.5 groups of one row, so four credits would do and
-``REQ_DEPTH`` gives twice that.
+The credit loop does not limit the rate. A credit spent by a group sent after
+edge 4 comes back through the two distributor stages, the partition's
+``req_credit`` register and the two return registers, and can be spent again
+after edge 10. In those 6 cycles a partition reads at most 3 groups of one row,
+so 3 credits would keep it busy, and ``REQ_DEPTH`` gives more than twice that.
 
 The workload run of the testbench keeps every page resident, spreads the pages
 evenly over the partitions, keeps the arrays ready and sends at least two
@@ -348,10 +426,12 @@ Reset
 The unit has one clock and one reset domain. ``rst_n`` arrives from the
 accelerator's reset controller synchronous to ``clk``, so it is registered, not
 synchronized. The top reset register samples it in the top region, and two
-pipeline stages carry it to each partition, the second beside the partition's
-west edge. The registers that drive ``idx_ready``, ``fill_ready`` and
-``fetch_valid`` also take the pin itself, so these outputs are low after the
-first edge that samples ``rst_n`` low.
+pipeline stages carry it to the partitions' ``rst_n`` pins. The RTL has one
+pair of stages for each partition, but synthesis merges the four copies into
+one, and the first placement put them in the top region. The registers that
+drive ``idx_ready``, ``fill_ready`` and ``fetch_valid`` also take the pin
+itself, so these outputs are low after the first edge that samples ``rst_n``
+low.
 
 .. list-table::
    :header-rows: 1
@@ -375,44 +455,52 @@ first edge that samples ``rst_n`` low.
    * - E
      - top reset register high
    * - E+1
-     - top registers run, hold-off counter starts
+     - top registers leave reset, first partition stage high
+   * - E+2
+     - partition ``rst_n`` pins high
    * - E+3
-     - partition registers run
+     - partition registers leave reset, port enable register set
    * - E+4
      - ``idx_ready`` and ``fill_ready`` rise, within the 8 edges allowed
 
-The hold-off keeps the top from sending a beat or a row group to a partition
-that is still in reset, which would lose a credit.
+The port enable register keeps the ports closed until the partitions have left
+reset, so the top never sends a beat or a row group to a partition that is
+still in reset, which would lose a credit.
 
 The minimum length of 16 edges covers the longest loop that a reset must
 clear, from the top to a partition and back. It takes the top reset register
 (1 edge), the two stages to the partitions (2), the partition's registers (1), a
 bank read launched just before them (1), the skid register (1), the two return
-stages of ``done_``, ``req_credit`` and ``done_fill`` (2) and the top's counters
-(1), 9 edges in all. After 9 edges every register on that loop has been cleared
-behind the last transfer that was in flight, so no stale pulse can reach a
-counter that has left reset. The 16 edges leave 7 for stages that timing
-closure may add between the levels. Reset has no clock of its own to wait for,
-since there is one clock and no divider.
+registers of ``done_``, ``req_credit`` and ``done_fill`` (2) and the top's
+counters (1), 9 edges in all. After 9 edges every register on that loop has
+been cleared behind the last transfer that was in flight, so no stale pulse can
+reach a counter that has left reset. The 16 edges leave 7 for stages that
+timing closure may add between the levels. Reset has no clock of its own to
+wait for, since there is one clock and no divider.
 
 Entry is not instant at the array streams. Beats already in the skid buffers
 can be transferred up to edge 4, so an array can see beat 0 of a row without
 beat 1. Rows of indices accepted before the reset may or may not be delivered.
+Configuration packets that have not taken effect are lost with the intake. The
+host cannot tell whether such a write took effect, so it must send it again or
+read the entry back.
 
 .. list-table::
    :header-rows: 1
 
    * - A reset clears
      - A reset keeps
-   * - intake FIFO, window entries, translation stages
+   * - intake FIFO, window entries and candidates, translation stages, replay
+       buffer
      - block table (``fakeram7_2048x39``)
    * - parking buffer, distributor stages, credits (``REQ_DEPTH`` each)
      - owner words in the slot-state macro
    * - slot states (all empty), beat counts, rows in flight, parked counts
      - page buffer banks
    * - allocation pointer (slot 0), fetch port, ``ERROR``, ``PENDING_SEEN``
-     - data fields of window entries, fill registers and skid entries, which have
-       no reset and are never used while their valid bits are low
+     - data fields of intake, window, replay and parking entries, fill registers
+       and skid entries, which have no reset and are never used while their
+       valid bits are low
    * - request queues, bank address registers (``ce_in`` low), skid buffers
      -
 
@@ -421,6 +509,13 @@ again, whatever the block table and the owner words still hold. The host
 therefore need not rewrite the block table after a reset. The bank outputs are
 unknown after a cycle without ``ce_in``, but no valid bit selects them until a new
 read.
+
+A reset abandons every fetch in flight. A stray beat of such a fetch that
+arrives before the first allocation after the reset names an empty slot, so it
+is dropped and sets ``ERROR`` bit 1. A later one can name a slot that is
+filling again, and it is then written as a beat of the new page. The DMA must
+therefore send no beat of a fetch it received before the reset once
+``fill_ready`` has risen again.
 
 Timing budgets
 --------------
@@ -439,21 +534,26 @@ external delays are the limits' (listed in the Integration notes).
      - Budget (ps)
      - After OCV (ps)
      - What follows
-   * - ``idx_`` inputs to the intake register, ``idx_ready`` to its pin
+   * - ``idx_`` inputs to the intake FIFO entries, ``idx_ready`` to its pin
      - 943 - 28 - 380
      - 535
      - 510
-     - intake register below the north pins
+     - intake entries between the north pins and the block table
    * - ``fill_``, ``fetch_`` and ``rst_n`` to the first register, and back out
      - 943 - 28 - 500
      - 415
      - 395
      - fill and fetch registers at the west edge
-   * - skid register to ``out<p>_`` pins, ``out<p>_ready`` to its register
+   * - skid register to ``out<p>_`` pins
      - 943 - 28 - 380
      - 535
      - 510
      - skid buffer in the south band, pins directly below
+   * - ``out<p>_ready`` through the skid test to the bank address hold
+     - 943 - 28 - 380
+     - 535
+     - 510
+     - ``out_ready`` is the last input into the hold
    * - window select to block-table address
      - 943 - 28 - 55
      - 860
@@ -474,21 +574,17 @@ external delays are the limits' (listed in the Integration notes).
      - 915
      - 871
      - one-cycle loop, window placed compactly
-   * - distributor stage, about 500 um of buffered M6 and M7
-     - 943 - 28
-     - 915
-     - 871
-     - stages in the channels
    * - bank read through the crossbar to the skid register
      - 943 - 28 - 240
      - 675, less setup
      - 643
      - crossbar in the south band under its banks
-   * - channel registers to partition pins (``req_``, ``fill_``, ``done_``)
-     - 943 - 28 - 400
+   * - distributor second stage and fill channel registers to partition pins,
+       partition pins to the return registers
+     - 400 outside the partition, 943 - 28 - 400 inside
      - 515 inside the partition
      - 490
-     - top's side is a register and the channel wire
+     - the top's side is a register and up to about 680 um of wire
    * - every port in ``shift``
      - 10,000 - 28 - 3,000
      - 6,972
@@ -499,17 +595,20 @@ The partition's own constraints carry its port budgets. They allow 400 ps
 outside for ``req_``, ``fill_``, ``done_``, ``req_credit``, ``done_fill_`` and
 its ``rst_n``, and also 400 ps for ``out_``, which is the top's 380 ps plus 20
 ps for the top's wire and clock skew. So the skid register has 515 ps to the
-partition's pins. SLVT cells are limited to 35% of the cells at each level, and
-LVT is unrestricted.
+partition's pins, and ``out_ready`` has 515 ps to the hold. Scan pins get 600
+ps outside, the top's 500 ps plus 100 ps of wire to the north edge. SLVT cells
+are limited to 35% of the cells at each level, and LVT is unrestricted.
 
 Floorplan
 ---------
 
-The die is a strip of 1146 x 145.8 um (7.9:1), 540 cell rows of 0.27 um high.
+The die is a strip of 1,068.336 x 145.8 um (7.3:1), 540 rows of 0.27 um high.
 The top region is at the west end, and the partitions follow in a row, each
-about 230 um wide, all placed R0 and reaching the north and south edges. The
+210.816 um wide, all placed R0 and reaching the north and south edges. The
 partitions' side pins are on their west edges, facing the top region or a
-channel.
+channel. The outline is the one of the first placement runs, and it follows
+the partition width that the floorplan script derives from the synthesized
+netlist (Sizes and margins).
 
 .. list-table::
    :header-rows: 1
@@ -518,69 +617,50 @@ channel.
      - x (um)
      - Holds
    * - top region
-     - 0 to 190
-     - port registers, intake, window, translation, parking, slot manager, configuration, both top macros
+     - 0 to 190.08
+     - port registers, intake, window, translation, parking, slot manager,
+       distributor, configuration, both top macros
    * - ``u_part0``
-     - 190 to 420
+     - 190.08 to 400.896
      -
    * - channel 1
-     - 420 to 432
-     - fill register, distributor and return stages
+     - 400.896 to 412.56
+     - fill bus register for ``u_part1``
    * - ``u_part1``
-     - 432 to 662
+     - 412.56 to 623.376
      -
    * - channel 2
-     - 662 to 674
-     - as channel 1
+     - 623.376 to 635.04
+     - fill bus register for ``u_part2``
    * - ``u_part2``
-     - 674 to 904
+     - 635.04 to 845.856
      -
    * - channel 3
-     - 904 to 916
-     - as channel 1
+     - 845.856 to 857.52
+     - fill bus register for ``u_part3``
    * - ``u_part3``
-     - 916 to 1146
+     - 857.52 to 1,068.336
      -
 
 Top region
-   The block table lies along the north edge in R90, 166.6 um long, with its
-   pins facing south. Turned this way its address pins lie at its west end and
-   its read data at its east end, so the window sits under the west end, the
-   slot-state macro (R90) beside the east end, and the decision logic below it,
-   next to ``u_part0``. The ``idx_`` wires cross the table on M5 to the intake
-   register just south of it. The fill, fetch and reset port registers sit in a
-   column at the west edge. All top port registers are in this region, so they
-   share one branch of the clock tree.
+   The block table lies along the strip in R90, from x = 7.67 to 174.27 um,
+   with its north edge 16.12 um below the die edge. That band is meant for the
+   intake entries, right under the ``idx_`` pins, and the first placement put
+   them partly there and partly just south of the table. Turned this way the
+   table's pins face south, its address pins lie at its west end and its read
+   data at its east end. The slot-state macro (R90) stands 2.16 um east of the
+   table, by the read data, and the window, translation and decision logic lie
+   below both. The fill, fetch and reset port registers sit in a column at the
+   west edge. All top port registers are in this region, so they share one
+   branch of the clock tree.
 
 Distributor and fill bus
-   The row group register is at the east side of the top region. The fill bus
-   runs east on M6 over the partitions with a register in each channel, which
-   also feeds the partition east of it. The distributor stages sit where they
-   keep each hop near 500 um or less.
-
-   .. list-table::
-      :header-rows: 1
-
-      * - Partition
-        - Stage at edge 5
-        - Stage at edge 6
-        - Return stages
-      * - ``u_part0``
-        - top region
-        - top region
-        - top region
-      * - ``u_part1``
-        - top region
-        - channel 1
-        - channel 1, top region
-      * - ``u_part2``
-        - channel 1
-        - channel 2
-        - channel 2, channel 1
-      * - ``u_part3``
-        - channel 2
-        - channel 3
-        - channel 3, channel 2
+   The two distributor stages and the return registers of ``req_credit``,
+   ``done_`` and ``done_fill`` serve all four partitions. The first placement
+   put them at the east side of the top region, so the second stage drives the
+   request wires up to about 680 um east to ``u_part3`` and the completions
+   come back as far. The fill bus runs east on M6 over the partitions, with one
+   register in each channel that feeds the partition east of it.
 
 Partition
    The eight banks stand in one row across the middle of the partition, in
@@ -593,8 +673,11 @@ Partition
    ``out_value`` pins follow in lane order below them, so no crossbar wire
    crosses the middle of the partition. A west band between the west edge and
    K0 takes the side pins. The west band and the four pair channels share
-   equally the width that the banks leave. The bank row is centred in the
-   height, on the 2.16 um grid.
+   equally the width that the banks leave, 13.392 um each. The bank row is
+   centred in the height, on the 2.16 um grid. The first placement left the
+   fill input register and the write rotation in the west band beside the
+   ``fill_`` pins, and band fences for them were dropped (run record Partition
+   band fences).
 
    .. list-table::
       :header-rows: 1
@@ -604,7 +687,7 @@ Partition
         - Holds
       * - 115.24 to 144.72
         - north band, 29.5 um
-        - fill input register, write rotation
+        - rotated fill lanes on their way to the pair channels
       * - 30.24 to 114.24
         - bank row, 84 um, with 1 um keep-outs above and below
         - banks, west band, pair channels
@@ -625,7 +708,8 @@ Partition
    76 near that cut. If the router keeps M2 for pin access, the crossbar alone
    takes 87% of M4. The value crossbar is the same. The north band (29.48 um,
    about 1,270 tracks) carries the 512 rotated fill lanes, 40%. Judge the band
-   heights on the global-route congestion map of the partition.
+   heights on the global-route congestion map of the partition, which has not
+   been made yet.
 
 Pins by edge
    .. list-table::
@@ -637,11 +721,15 @@ Pins by edge
       * - die north, above the top region
         - ``idx_`` (99)
         - M5
-      * - die west
+      * - die north, the 6 um west of each partition
+        - ``scan_in`` and ``scan_out`` of that partition's chains (8)
+        - M5
+      * - die west, upper 115 um
         - ``fill_`` (527)
         - M6
-      * - die west
-        - ``fetch_`` (57), ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (43)
+      * - die west, lower 27 um
+        - ``fetch_`` (57), ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and
+          ``scan_out`` of chains 16 to 19 (68 in all)
         - M4
       * - die south, under each partition
         - ``out<p>_`` (1,050), exactly at the partition's own ``out_`` pins
@@ -714,40 +802,42 @@ Sizes and margins
 Partition area
    The utilization at the start of placement is 44% in each partition, counting
    the banks, over the core (the die less a 1.08 um margin on each side, so
-   143.64 um high). The eight banks take 8 x 16.72 x 84 = 11,236 um2. With N
-   cells of average area a, the partition is W = (11,236 + N a) / (0.44 x
-   143.64) + 2.16 um wide. A width of 230 um leaves 0.44 x 143.64 x 227.84 -
-   11,236 = 3,164 um2 for the estimated 24,000 cells, an average of 0.132 um2
-   per cell. That is a plausible mix of small gates and one scan flop (0.3645
-   um2 for ``SDFHx1``) in about six cells, but the real figure comes from the
-   first synthesis, and the floorplan script computes W from it. Each 0.01 um2
-   of average cell area adds 3.8 um to W and 15 um to the strip.
+   143.64 um high). The eight banks take 8 x 16.72 x 84 = 11,236 um2. The
+   floorplan script sizes the core from the synthesized netlist. With A um2 of
+   cells, the core is (11,236 + A) / (0.44 x 143.64) wide, on the 0.432 um
+   grid, and the partition is 2.16 um wider. The first synthesis gave 14,712
+   cells of 1,955.8 um2 (0.133 um2 per cell), so the core is 208.656 um at
+   44.01% and the partition 210.816 x 145.8 um. The architecture's 230 um
+   rested on the estimate of 24,000 cells. After the scan swap and repair the
+   partition has 15,701 cells of 2,350.5 um2, 45.33% (run record Partition
+   placement). Each 100 um2 of cells adds 1.6 um to the partition and 6.3 um to
+   the strip.
 
 Strip length
-   190 + 4 x 230 + 3 x 12 = 1,146 um.
+   190.08 + 4 x 210.816 + 3 x 11.664 = 1,068.336 um.
 
 Top region
-   The block table (166.6 um), the slot-state macro in R90 (6.0 um), 2 um
-   keep-outs on three sides and a west column of 11 um for the port registers
-   make about 190 um. The top's 16,000 estimated cells at 0.132 um2 and its two
-   macros (3,475 um2) fill about 20% of the 27,700 um2 region. The region's
-   length is set by the table, not by the logic.
+   The block table (166.6 um), the 2.16 um gap, the slot-state macro in R90
+   (6.0 um) and about 7.7 um at each end, since the pair is centred, make
+   190.08 um. The region's length is set by the table, not by the logic. After
+   repair the top has 5,324 um2 of cells, about 18% of the free area of the
+   region and the channels.
 
 Channels between partitions
-   Each channel is 12 um, the requirement's maximum. It holds about 700 scan
-   flops (the 523-bit fill register and the distributor and return stages),
-   about 255 um2 or 15% of its 1,750 um2, and the drops from M6 to the
-   partition's M4 pins.
+   Each channel is 11.664 um, under the requirement's 12 um. It holds the
+   523-bit fill bus register of the partition east of it, about 200 um2 or 12%
+   of its area, and the drops from M6 to the partition's M4 pins.
 
 Pair channels and west band
-   At 230 um the banks and gaps leave 227.84 - 8 x 16.72 - 3 x 2 - 1 = 87.1 um,
-   so the west band and each pair channel get 17.28 um (on the 0.432 um grid).
-   At the south end of a pair channel the read outputs of both banks, 256
-   wires, turn south. M3 and M5 give 1 / 0.036 + 1 / 0.048 = 48.6 vertical
-   tracks per um, so 256 wires need 5.3 um at full use and 10.5 um at half,
-   which is the smallest pair channel to accept. In the west band about 320
-   fill wires from pins beside K0 turn north, which needs about 13 um at half
-   of M3 and M5.
+   The banks and gaps leave 208.656 - 8 x 16.72 - 3 x 2 - 1 = 67.9 um, so the
+   west band and each pair channel get 13.392 um (on the 0.432 um grid). At the
+   south end of a pair channel the read outputs of both banks, 256 wires, turn
+   south. M3 and M5 give 1 / 0.036 + 1 / 0.048 = 48.6 vertical tracks per um,
+   so 256 wires need 5.3 um at full use and 10.5 um at half, which is the
+   smallest pair channel to accept. The west band holds the fill input register
+   and the write rotation, and about 320 fill wires from pins beside K0 turn
+   north in it, which needs about 13 um at half of M3 and M5. This margin is
+   thin, and it is judged at the first global route.
 
 Pin density
    .. list-table::
@@ -761,50 +851,90 @@ Pin density
         - Tracks per pin
       * - die north, top region
         - 99
-        - 190
+        - 180
         - M5, 0.048
-        - 3,958
-        - 40
+        - 3,750
+        - 38
+      * - die north, west of each partition
+        - 8
+        - 6
+        - M5, 0.048
+        - 125
+        - 16
       * - die west, ``fill_``
         - 527
-        - 145.8
+        - 114.8
         - M6, 0.064
-        - 2,278
-        - 4.3
+        - 1,794
+        - 3.4
       * - die west, the rest
-        - 100
-        - 145.8
+        - 68
+        - 26.9
         - M4, 0.048
-        - 3,037
-        - 30
+        - 561
+        - 8.2
       * - die south, one partition
         - 1,050
-        - 230
+        - 208.7
         - M5, 0.048
-        - 4,791
-        - 4.6
+        - 4,347
+        - 4.1
       * - partition west, ``fill_``
         - 523
-        - 70
+        - 69.8
         - M4, 0.048
         - 1,454
         - 2.8
       * - partition west, requests and completions
         - 76
-        - 70
+        - 69.8
         - M4, 0.048
         - 1,454
         - 19
 
-   Over ``u_part0`` the top's M6 carries the fill bus and the request and return
-   wires of the three partitions beyond, about 750 wires on 2,278 tracks (33%),
-   before the M6 supply straps take their share.
+   Over ``u_part0`` the top's M6 carries the fill bus, the shared request wires
+   and the return wires of the three partitions beyond, about 620 wires on
+   2,278 tracks (27%), before the M6 supply straps take their share.
 
 Cell count
-   The estimates are 16,000 cells and 2 macros for the top and 24,000 cells and
-   8 macros for each partition, 112,000 cells and 34 macros in all. Set
-   ``WINDOW_DEPTH`` within 8 to 32 after the first synthesis, to come nearest
-   that total.
+   The requirements estimate 16,000 cells and 2 macros for the top and 24,000
+   cells and 8 macros for each partition, 112,000 cells and 34 macros in all.
+   The first runs of the flow give the counts below, at SS with scan flops and
+   repair buffers and without tap cells. The partition's figures are in the run
+   record Partition placement. The top's come from its first run through
+   repair, which has no run record yet.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Level
+        - Estimate
+        - Synthesis
+        - After placement and repair
+      * - ``kvg_part``, each
+        - 24,000
+        - 14,712
+        - 15,701
+      * - ``kvg_top``, without partitions
+        - 16,000
+        - 29,292
+        - 36,862
+      * - unit
+        - 112,000
+        - 88,140
+        - 99,666
+
+   The partition comes in under its estimate. Its largest units are the skid
+   buffer (5,293 cells), the crossbar (3,656), the fill path (2,652) and the
+   request queue (2,478). The top exceeds its estimate, mainly in the dedup
+   window, which has 10,312 cells after synthesis and 13,300 after repair at a
+   depth of 16, against 5,000 estimated. The slot manager (6,102 after repair),
+   the fill port and bus (5,656, of which 2,634 flops) and the parking buffer
+   (2,860) make most of the rest.
+
+   ``WINDOW_DEPTH`` stays 16 for now. The unit total is then 11% under 112,000,
+   and no trial synthesis at another depth is on record yet. The depth may be
+   set anywhere from 8 to 32 to come nearest the total.
 
 Clocking, scan and clock gating
 -------------------------------
@@ -818,15 +948,16 @@ flops. The port registers of the top share one branch in the top region, which
 keeps their skew within sign-off's limit at FF.
 
 Clock gates are ICG cells behind a wrapper module, with ``scan_en`` on their test
-enable, so every gate is open in shift. Gate the skid entries, the fill
-registers (port, decode, channel and partition input), the window entries and
-the entries of the intake FIFO and the fetch port.
+enable, so every gate is open in shift. The skid entries, the fill registers
+(port, decode, channel and partition input), the window entries and the
+entries of the intake FIFO and the fetch port are gated.
 
 Scan is full. After synthesis every flop is swapped to a scan flop in the
 database, and the project's own script stitches the chains by location. Each
 partition has four chains and the top four, numbered as on the Interface page,
 and the chains of a level are balanced to within one flop. Shift runs at 10 ns.
-The chain length comes from the first synthesis.
+In the first placement runs a partition chain holds 822 flops and a top chain
+about 1,500, so a full load of the top's chains takes about 1,500 shift cycles.
 
 Power and IR drop
 -----------------
@@ -854,7 +985,7 @@ their drops add. At the typical corner's 0.7 V the shares are:
      - 21 mV
      -
 
-The partition's banks draw 8 x 5 = 40 mW in 0.0335 mm2, 1.2 W/mm2 from the
+The partition's banks draw 8 x 5 = 40 mW in 0.0307 mm2, 1.3 W/mm2 from the
 macros alone, and the four partitions carry 160 of the unit's 168 mW of macro
 power. The top therefore takes the larger share, since all that current crosses
 its mesh.
@@ -897,19 +1028,22 @@ provides the following.
        the per-slot condition "no rows in flight and no parked group" exists as a
        signal, the fetch port's words already carry ``fetch_kind``
    * - pending-fill flag
-     - the pending outcome exists at the decision register, address 0x002 is
-       decoded and reads 0
+     - the pending outcome exists at the decision register, and address 0x002
+       reads 0 like every unused address
    * - both
-     - 16 spare scan flops and 128 spare gates (two-input NAND and NOR, AOI and
-       OAI, inverters), inputs tied, placed near translation after global
-       placement, the flops on ungated clock leaves and on the top's chains
+     - 10 spare scan flops and 60 spare gates (12 each of two-input NAND and
+       NOR and inverters, 6 each of AOI21, OAI21, AO22 and AOI22), inputs tied
+       low, placed after global placement in a band below the two translation
+       macros. The flops are on the ungated ``clk`` net and are stitched into
+       the top's chains.
 
 Eviction
    Fill operation 2 starts the eviction of slot S and operation 3 releases it.
    The ECO revision holds one evicting slot.
 
    - A lookup whose block-table entry names S stalls translation in the
-     decision register until the release.
+     decision register until the release. Like every wait there, it squashes
+     the lookups behind it into the replay buffer.
    - One acknowledge (``fetch_kind`` 2, ``fetch_slot`` S) is queued once S has
      no rows in flight and no parked group, counting only row groups that have
      left translation. The stalled lookup is still in translation, so it never
@@ -941,6 +1075,32 @@ Murphi models that ``make model`` runs outside CI. The messages model covers
 the DMA's fetches, data beats, evictions and releases and a reset, and treats a
 message that a state does not expect as an error. The pipeline model follows
 translation cycle by cycle with the block table, the slot states, the parking
-buffer, replay and the release by level, and only the stalls and bypasses given
-on this page. Both check ownership, data, order and deadlock at the smallest
-size at which requests collide. Each counterexample becomes a bench run.
+buffer, replay and the release by level. Both check ownership, data, order and
+deadlock at the smallest size at which requests collide. Each counterexample
+has a directed case in a bench run, as listed in the Design review.
+
+The models settled these rules. Each of the first three has a run that breaks
+it, and the last two are behaviour that the models show.
+
+- A pending lookup or a miss in the decision register waits while the parking
+  buffer is full (Translation). Stopping only the select lets the lookups
+  already in translation overflow the buffer.
+- An evicting slot cannot be allocated (Eviction, ECO revision). Otherwise a
+  miss takes the acknowledged slot and the DMA's reuse beat is written as fill
+  data.
+- The DMA sends no beat of a fetch received before a reset once ``fill_ready``
+  has risen again (Reset). A late stray beat can be written into a slot that
+  was allocated again.
+- Configuration packets that have not taken effect at a reset are lost, and
+  the host sends them again or reads the entry back (Reset).
+- A block-table write with resident low to a page whose fill is still open
+  makes the next lookup of that page miss and fetch it again into another slot.
+  A page can then have two fetches open, and groups parked before the write get
+  the old frame's data.
+
+The pipeline model holds a waiting decision and the lookups behind it in
+place and replays only after an allocation, with a two-entry replay buffer. The
+RTL squashes on every wait as well, and its third replay entry takes a lookup
+selected in the cycle of the squash. Both models leave out the dedup window,
+with its row numbers and candidate entries. Those parts of the RTL are covered
+by the testbench only.
