@@ -1,0 +1,84 @@
+# Top level settings
+
+set top_module kvg_top
+set sram_masters {fakeram7_2048x39 fakeram7_64x28}
+set block_masters {kvg_part}
+set macro_masters [concat $sram_masters $block_masters]
+set partition_views [file dirname $::env(OUT_DIR)]/kvg_part/views
+set block_views(kvg_part,lef) $partition_views/kvg_part.lef
+set block_views(kvg_part,ss) $partition_views/kvg_part_ss.lib
+set block_views(kvg_part,ff) $partition_views/kvg_part_ff.lib
+set sdc_func constraints/kvg_top.func.sdc
+set sdc_shift constraints/kvg_top.shift.sdc
+
+# synthesis
+set clock_period_ps 943
+set synth_flavors {LVT RVT}
+set keep_modules {kvg_*}
+set flatten_modules {kvg_sram_* kvg_clock_gate*}
+
+# floorplan
+set core_margin 1.08
+set macro_halo 1.0
+set top_region_width 190.08
+set channel_width 11.664
+set max_channel 12.0
+set partitions {u_part0 u_part1 u_part2 u_part3}
+set block_count 4
+set table_north_band 16.2
+set table_gap 2.16
+set macro_orientations {
+  u_part0 R0 u_part1 R0 u_part2 R0 u_part3 R0
+  *u_block_table* R90 *u_slot_state* R90
+}
+set macro_grid {0.054 0.27}
+
+# pins
+set side_pin_layer M4
+set fill_pin_layer M6
+set fill_pin_width 0.032
+set out_pin_layer M5
+set north_pin_layer M5
+set pin_width 0.024
+set pin_depth 0.48
+set pin_sides {
+  idx_* north fill_* west fetch_* west out* south clk west rst_n west scan_en west
+  {scan_in\[1[6-9]\]} west {scan_out\[1[6-9]\]} west scan_* north
+}
+set aligned_pins {out0_ u_part0 out_ out1_ u_part1 out_ out2_ u_part2 out_ out3_ u_part3 out_}
+
+# power grid
+set pdn_top_layer M9
+set pdn_pin_layer M9
+set m5_strap_pitch 5.4
+set sram_connect_layers {M4 M6}
+set bump_pitch 50.0
+set pad_size 16.0
+set bump_offsets {VDD 25.0 VSS 50.0}
+
+# placement
+set place_density 0.62
+# The top's long wires run over the partitions on M6 and M7, so signal wires are estimated on M6.
+set signal_wire_layer M6
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_first 16
+set spare_script flow/spares.tcl
+set spare_gates {
+  NAND2x1_ASAP7_75t_L 12 NOR2x1_ASAP7_75t_L 12 INVx1_ASAP7_75t_L 12
+  AOI21x1_ASAP7_75t_L 6 OAI21x1_ASAP7_75t_L 6 AO22x1_ASAP7_75t_L 6 AOI22x1_ASAP7_75t_L 6
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_flops 10
+set spare_near {*u_block_table* *u_slot_state*}
+
+# repair
+set setup_margin 20
+set max_displacement {120 27}
+set max_slvt_pct 35.0
+
+# routing
+set min_layer M2
+set max_layer M7
+set min_clock_layer M4

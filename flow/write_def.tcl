@@ -1,0 +1,4 @@
+# Placed database to DEF, for the layout picture
+
+read_db $::env(ODB)
+write_def $::env(DEF)

@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one run of the flow at 8 threads. Setup is at SS with 5 % OCV and
+28 ps of uncertainty, hold at FF, both with ideal clocks and placement
+parasitics, since no clock tree is built yet. Overflow is the placer's density
+overflow at the end of global placement, because global routing has not run. No
+run has reached routing, so there is no DRC count. SRAM timing rests on
+typical-only views, so every slack is an estimate. The top's utilization counts
+the partitions and its two macros over its core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - :doc:`kvg_part_band_fences`
+     - ``kvg_part``
+     - repair, stopped by DPL-0036
+     - -266.1
+     - -118,818.6
+     - -9.4
+     - 0.158
+     - not run
+     - 14,703
+     - 44.81 %
+   * - :doc:`kvg_part_placement`
+     - ``kvg_part``
+     - detailed placement
+     - +88.3
+     - 0
+     - -9.4
+     - 0.099
+     - not run
+     - 15,701
+     - 45.33 %
+   * - :doc:`kvg_top_placement`, earlier RTL
+     - ``kvg_top``
+     - detailed placement
+     - +5.5
+     - 0
+     - -9.4
+     - not kept
+     - not run
+     - 38,159
+     - 84.73 %
+   * - :doc:`kvg_top_placement`, earlier RTL
+     - ``kvg_top``
+     - detailed placement
+     - -39.2
+     - -1,460.6
+     - -9.2
+     - not kept
+     - not run
+     - 37,865
+     - 84.65 %
+   * - :doc:`kvg_top_placement`, earlier RTL
+     - ``kvg_top``
+     - detailed placement
+     - -2.9
+     - -5.9
+     - -9.4
+     - not kept
+     - not run
+     - 37,351
+     - 84.66 %
+   * - :doc:`kvg_top_placement`
+     - ``kvg_top``
+     - detailed placement
+     - -40.2
+     - -2,238.8
+     - -9.3
+     - 0.091
+     - not run
+     - 36,862
+     - 84.67 %
