@@ -52,7 +52,7 @@ foreach master_name $spares {
     $tie setLocation $x [expr {$south - $pitch_y}]
     $tie setPlacementStatus PLACED
     lappend untouched $tie
-    set tie_net [odb::dbNet_create $block spare_tie_$column]
+    set tie_net [odb::dbNet_create $block spare_tie_net_$column]
     [$tie findITerm [lindex $tie_low 1]] connect $tie_net
   }
   set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_$index]
