@@ -14,8 +14,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The SRAM has a typical view only, so it gets twice the derate
-set_timing_derate -early -cell_delay -cell_check 0.90 [get_lib_cells */fakeram_256x128]
+# The SRAM has a typical view only, so it gets twice the derate.
+# An early check derate above one lengthens its hold time, the safe side.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # Drivers and loads at the boundary

@@ -14,8 +14,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The SRAMs have a typical view only, so they get twice the derate
-set_timing_derate -early -cell_delay -cell_check 0.90 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x28}]
+# The SRAMs have a typical view only, so they get twice the derate.
+# An early check derate above one lengthens their hold time, the safe side.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x28}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x28}]
 set_timing_derate -late -cell_delay -cell_check 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x28}]
 
 # Drivers and loads at the boundary

@@ -7,6 +7,7 @@ set macro_masters [concat $sram_masters $block_masters]
 set partition_views [file dirname $::env(OUT_DIR)]/kvg_part/views
 set block_views(kvg_part,lef) $partition_views/kvg_part.lef
 set block_views(kvg_part,ss) $partition_views/kvg_part_ss.lib
+set block_views(kvg_part,tt) $partition_views/kvg_part_tt.lib
 set block_views(kvg_part,ff) $partition_views/kvg_part_ff.lib
 set sdc_func constraints/kvg_top.func.sdc
 set sdc_shift constraints/kvg_top.shift.sdc

@@ -11,7 +11,7 @@ FLOW_COMMON := flow/platform.tcl flow/report.tcl
 TOOL_VERSIONS = $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
 PART := $(BUILD)/kvg_part
 TOP := $(BUILD)/kvg_top
-PART_VIEWS := $(PART)/views/kvg_part.lef $(PART)/views/kvg_part_ss.lib $(PART)/views/kvg_part_ff.lib
+PART_VIEWS := $(PART)/views/kvg_part.lef $(PART)/views/kvg_part_ss.lib $(PART)/views/kvg_part_tt.lib $(PART)/views/kvg_part_ff.lib
 
 # Stamp a stage with a hash of its inputs' contents, and touch the stamp only when the hash changes.
 # $(1) input files, $(2) settings that are not files

@@ -25,10 +25,6 @@ package kvg_ref_pkg;
     return (((key >> 13) & 3) << 9) | ((key >> 4) & 511);
   endfunction
 
-  function automatic int key_of(int head, int token);
-    return ((head & 3) << 13) | (token & 8191);
-  endfunction
-
   function automatic int key_in_page(int page, int offset);
     return (((page >> 9) & 3) << 13) | ((page & 511) << 4) | (offset & 15);
   endfunction

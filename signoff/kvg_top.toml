@@ -36,7 +36,7 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "kvg_part"
 lef = "build/kvg_part/views/kvg_part.lef"
 gds = "build/kvg_part/final.gds"
-lib = { slow = "build/kvg_part/views/kvg_part_ss.lib", fast = "build/kvg_part/views/kvg_part_ff.lib" }
+lib = { slow = "build/kvg_part/views/kvg_part_ss.lib", typical = "build/kvg_part/views/kvg_part_tt.lib", fast = "build/kvg_part/views/kvg_part_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
