@@ -21,7 +21,7 @@ foreach master $macro_masters {
 lappend blackbox_args --blackboxed-module ICGx1_ASAP7_75t_R
 
 # Read the RTL
-read_slang --top $top_module --keep-hierarchy --ignore-assertions {*}$blackbox_args {*}$::env(RTL_FILES)
+read_slang --unroll-limit 100000 --top $top_module --keep-hierarchy --ignore-assertions {*}$blackbox_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top_module
 

@@ -82,3 +82,13 @@ the partitions and its two macros over its core.
      - not run
      - 36,862
      - 84.67 %
+   * - :doc:`kvg_top_window_depth`, depth 26, 4 threads
+     - ``kvg_top``
+     - detailed placement
+     - -85.0
+     - -45,301.1
+     - -9.3
+     - not kept
+     - not run
+     - 52,222
+     - 85.84 %
