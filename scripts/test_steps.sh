@@ -29,9 +29,9 @@ step() {
     fi
 }
 
-# Lock, design and bench with mutants, at each level
-step signoff-top-function signoff run signoff/kvg_top.toml -j "$THREADS" --only lock,design,bench,mutants --out build/ci/signoff-top
-step signoff-part-function signoff run signoff/kvg_part.toml -j "$THREADS" --only lock,design,bench,mutants --out build/ci/signoff-part
+# Lock, design, bench, coverage and mutants at each level
+step signoff-top-function signoff run signoff/kvg_top.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/ci/signoff-top
+step signoff-part-function signoff run signoff/kvg_part.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/ci/signoff-part
 
 # Own unit tests
 step sram-models make test-sram-models

@@ -40,6 +40,7 @@ rests on typical-only views, so all slack figures are estimates.
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | Routing layers | partition M1 to M5, top M1 to M7 | set in the flow, not yet routed at the top | |
 | Static IR drop | 0.75% partition, 2.25% top | not run | |
+| Coverage of lines and branches | 90% | top 100% and 99.6%, partition passes | `signoff --only coverage` |
 | Scan shift through every chain | all chains pass | partition 4 of 4 chains (822 flops each) | `make scan-sim-part` |
 
 Closed: the RTL of both levels, the self-checking testbench and its reference
@@ -48,7 +49,7 @@ through placement of both levels with spare cells for the two late changes.
 
 Open: clock trees, routing, GDS and the complete sign-off of both levels; the
 `make signoff` and `make views` targets; power and IR drop with the bump
-sources; flat timing across the hierarchy; coverage in CI; the ECO revisions.
+sources; flat timing across the hierarchy; the ECO revisions.
 The window depth is 16, not the depth that comes nearest 112,000 cells,
 because the window loop misses the placed timing goal at 26 entries (window
 depth trial record).
@@ -75,7 +76,7 @@ Debian's `rumur`, which it installs when it is missing.
 ## Use
 
 The landing test is `make test` (run by `.ci/run`). It runs `signoff` on both
-levels for the lock, the design description, the bench and mutants, the
+levels for the lock, the design description, the bench, coverage and mutants, the
 project's own unit tests, the partition's flow through global placement with
 its constraint and floorplan checks, and `signoff --early` at both levels.
 
