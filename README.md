@@ -31,7 +31,7 @@ rests on typical-only views, so all slack figures are estimates.
 | Hold at FF, 8 ps uncertainty | 0 ps | -9.4 ps and -9.3 ps, not repaired yet (no clock tree) | same |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0%, top 5.44% | placement records |
+| SLVT share of cells | at most 35% | partition 0%, top 5.44%, unit 2.01% | placement records, `make vt-share` |
 | Starting utilization of each partition | 44% | 44.01% | partition placement record |
 | Channels between partitions | at most 12 um | 11.664 um | top placement record |
 | Outline | strip of about 8:1 | 1,068.336 x 145.8 um, 7.33:1 | top placement record |
@@ -90,6 +90,7 @@ its constraint and floorplan checks, and `signoff --early` at both levels.
 | `make part-place`, `make top-place` | the flow of each level through detailed placement |
 | `make part-check`, `make top-check` | floorplan, pin, macro, chain and constraint checks of a placed level |
 | `make scan-sim-part`, `make scan-sim-top` | scan shift through every chain of a level |
+| `make flat-timing`, `make clock-report`, `make vt-share` | flat timing of both levels in one timer, clock arrival at port registers, and the SLVT share |
 
 Results go to `build/`, which you can make a link to a cache folder.
 Each stage reruns when the content of its inputs changes. The flow runs at
