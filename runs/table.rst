@@ -92,3 +92,13 @@ the partitions and its two macros over its core.
      - not run
      - 52,222
      - 85.84 %
+   * - :doc:`kvg_part_first_route`
+     - ``kvg_part``
+     - global route after the clock tree
+     - not timed
+     - not timed
+     - not timed
+     - 24,207
+     - not run
+     - 15,701 before the tree
+     - 45.33 %

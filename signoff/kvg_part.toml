@@ -4,8 +4,8 @@ design = "designs/kvg_part.json"
 
 [files]
 synth = "build/kvg_part/1_synth.v"
-odb = "build/kvg_part/6_final.odb"
-gds = "build/kvg_part/6_final.gds"
+odb = "build/kvg_part/final.odb"
+gds = "build/kvg_part/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,58 @@
+# Final database, DEF, netlist and GDS
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).cfg.tcl
+source flow/$::env(LEVEL).backend.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+
+read_db $out_dir/7_route.odb
+
+# Write the database, DEF and netlist
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells [concat $filler_masters $tap_cell] $out_dir/final.v
+
+# Save the layout picture
+save_image -width 900 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  $report_dir/final.png
+
+# Write KLayout's technology with the LEFs that the DEF needs
+# The paths are absolute, since KLayout reads relative LEF paths from the DEF's folder.
+set lefs [concat [list $tech_lef] [kit_cell_lefs $vt_flavors]]
+foreach master $macro_masters { lappend lefs [file normalize [macro_lef $master]] }
+set template [open $platform_dir/KLayout/asap7.lyt]
+set technology [read $template]
+close $template
+set lef_entries ""
+foreach lef $lefs { append lef_entries "<lef-files>$lef</lef-files>" }
+regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology
+set lyt [open $out_dir/final.lyt w]
+puts -nonewline $lyt $technology
+close $lyt
+
+# Stream the GDS with the platform's layer map and the kit's cell layouts
+# The kit has no layout for its SRAMs, so they stay empty cells, black boxes with their LEF pins.
+set cell_gds {}
+foreach flavor $vt_flavors {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[vt_suffix $flavor]_220121a.gds
+}
+set ::env(GDS_ALLOW_EMPTY) [join $sram_masters |]
+log_stage "streaming $out_dir/final.gds"
+set failed [catch {
+  exec klayout -zz -rd design_name=$top_module -rd in_def=$out_dir/final.def -rd in_files=$cell_gds \
+    -rd seal_file= -rd out_file=$out_dir/final.gds -rd tech_file=$out_dir/final.lyt -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >& $report_dir/final.stream.txt
+} message]
+puts [exec cat $report_dir/final.stream.txt]
+if {$failed} { error "GDS stream failed: $message" }
+
+# Stop on a LEF object that KLayout could not resolve, since the GDS would then miss its shapes
+set stream_log [exec cat $report_dir/final.stream.txt]
+if {[regexp -nocase {warning|error} $stream_log]} {
+  set lines [regexp -all -inline -line {^.*(?:[Ww]arning|ERROR).*$} $stream_log]
+  if {[llength [lsearch -all -inline -not -regexp $lines {ignored. Matches GDS_ALLOW_EMPTY}]]} {
+    error "GDS stream reported problems, see $report_dir/final.stream.txt"
+  }
+}
+log_stage "wrote $out_dir/final.gds"

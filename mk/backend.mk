@@ -1,0 +1,50 @@
+# Partition back end: clock tree, routing, final views and sign-off
+
+.PHONY: part-cts part-route part-final part-signoff part-backend-images
+
+# Paths are set here, since this file can be read before mk/flow.mk
+PART_BACK := $(BUILD)/kvg_part
+BACKEND_OPENROAD := openroad -exit -no_splash -threads 8
+ROUTE_ALLOW_OVERFLOW ?= 0
+BACKEND_COMMON := flow/platform.tcl flow/report.tcl flow/kvg_part.cfg.tcl flow/kvg_part.backend.tcl \
+	constraints/kvg_part.func.sdc
+
+$(PART_BACK)/stamps/cts: $(PART_BACK)/5_repair.odb FORCE
+	$(call stamp,flow/cts.tcl $(BACKEND_COMMON) $(PART_BACK)/5_repair.odb)
+$(PART_BACK)/6_cts.odb: $(PART_BACK)/stamps/cts
+	$(call run_stage,kvg_part,cts,$(BACKEND_OPENROAD) flow/cts.tcl)
+
+# The congestion map and the layout picture need Qt, which runs here without a display.
+# ROUTE_ALLOW_OVERFLOW=1 routes through global route overflow, only to let sign-off judge the rest.
+$(PART_BACK)/stamps/route: $(PART_BACK)/6_cts.odb FORCE
+	$(call stamp,flow/route.tcl $(BACKEND_COMMON) $(PART_BACK)/6_cts.odb,allow_overflow=$(ROUTE_ALLOW_OVERFLOW))
+$(PART_BACK)/7_route.odb: $(PART_BACK)/stamps/route
+	$(call run_stage,kvg_part,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) QT_QPA_PLATFORM=offscreen \
+	  $(BACKEND_OPENROAD) flow/route.tcl)
+
+$(PART_BACK)/stamps/final: $(PART_BACK)/7_route.odb FORCE
+	$(call stamp,flow/finish.tcl $(BACKEND_COMMON) $(PART_BACK)/7_route.odb)
+$(PART_BACK)/final.odb $(PART_BACK)/final.def $(PART_BACK)/final.v $(PART_BACK)/final.gds &: $(PART_BACK)/stamps/final
+	$(call run_stage,kvg_part,final,QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/finish.tcl)
+
+part-cts: $(PART_BACK)/6_cts.odb
+part-route: $(PART_BACK)/7_route.odb
+part-final: $(PART_BACK)/final.odb $(PART_BACK)/final.gds
+
+# Pictures for the run records, written by the route and final stages
+runs/kvg_part_congestion.png: $(PART_BACK)/7_route.odb
+	cp $(PART_BACK)/reports/route.congestion.png $@
+runs/kvg_part_routed.png: $(PART_BACK)/final.odb
+	cp $(PART_BACK)/reports/final.png $@
+part-backend-images: runs/kvg_part_congestion.png runs/kvg_part_routed.png
+
+# Full sign-off of the partition. It runs for a long time, so its output goes to a log beside the
+# report folder (which signoff empties), and only the verdict is printed.
+part-signoff: part-final
+	@mkdir -p $(BUILD)/signoff
+	@echo "== signoff kvg_part, log in $(BUILD)/signoff/kvg_part.log"
+	@set -o pipefail; start=$$(date +%s); status=0; \
+	signoff run signoff/kvg_part.toml -j 8 --out $(BUILD)/signoff/kvg_part > $(BUILD)/signoff/kvg_part.log 2>&1 || status=$$?; \
+	echo "signoff $$(( $$(date +%s) - start )) s, exit $$status"; \
+	tail -n 1 $(BUILD)/signoff/kvg_part.log; \
+	exit $$status
