@@ -17,8 +17,9 @@ register contract in `doc/interface.rst`.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed on the designed floorplan. The clock tree, routing, GDS and the complete
-sign-off run are not done at the top level. The RTL is not frozen.
+placed on the designed floorplan. The partition has a clock tree, and its first
+global routes overflow (first route record). Routing, GDS and the complete
+sign-off run are not done at either level. The RTL is not frozen.
 
 Targets against measured results. Figures come from the runs recorded in
 `runs/`, on the RTL of commit 1f8c8c8 and the flow of commit 4c40503. Slack is
