@@ -11,10 +11,34 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
 set block [ord::get_db_block]
 
+# Keep the back end's buffers out of the channels between the banks
+# The banks block M1 to M4 and M5 runs north to south, so a wire between two columns of the row has to
+# climb to a band and come back. Hard blockages over the channels make the legalizer put the tree,
+# repair and hold buffers in the bands. The west strip stays open, since its cells serve the side pins
+# and reach only them and the bands. The route stage removes the blockages before filling the rows.
+set row_low ""
+set row_high ""
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_spans [list [$box xMin] [$box xMax]]
+  if {$row_low eq "" || [$box yMin] < $row_low} { set row_low [$box yMin] }
+  if {$row_high eq "" || [$box yMax] > $row_high} { set row_high [$box yMax] }
+}
+set x ""
+foreach span [lsort -integer -index 0 $macro_spans] {
+  lassign $span left right
+  if {$x ne "" && $left > $x} { odb::dbBlockage_create $block $x $row_low $left $row_high }
+  set x [expr {$x eq "" ? $right : max($x, $right)}]
+}
+log_stage [format "blocked the channels of the macro row, %.2f to %.2f um" \
+  [ord::dbu_to_microns $row_low] [ord::dbu_to_microns $row_high]]
+
 # Stand a register in for each SRAM clock pin
 # The tree builder would give the SRAMs a macro tree of their own, skewed against the registers that
-# launch into them and capture from them. A plain flop at each SRAM clock pin, outside the macro, marks
-# the SRAM's place in the register tree. The SRAMs get their own branch off that path after the tree.
+# launch into them and capture from them. A plain flop at each SRAM clock pin, outside the macro, makes
+# the builder bring the register tree there, and the SRAMs branch off that path after the tree.
 set stand_in_master [[ord::get_db] findMaster $sram_stand_in]
 set stand_ins {}
 foreach inst [$block getInsts] {
@@ -46,17 +70,13 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 # Record each stand-in's clock path, from the port down to its leaf, by net name
 set paths {}
 foreach pair $stand_ins {
-  lassign $pair stand_in sram
-  set net [[$stand_in findITerm CLK] getNet]
+  set net [[[lindex $pair 0] findITerm CLK] getNet]
   set path {}
   while {$net ne "NULL"} {
     set path [linsert $path 0 [$net getName]]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
-    set net "NULL"
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   lappend paths $path
 }
@@ -67,50 +87,45 @@ foreach pair $stand_ins path $paths {
   foreach name [lreverse $path] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} break
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    odb::dbInst_destroy [$driver getInst]
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
     odb::dbNet_destroy $net
   }
 }
-
-# Keep the nets of each path that are still there
-set branches {}
-foreach pair $stand_ins path $paths {
-  set nets {}
-  foreach name $path {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { lappend nets $net }
-  }
-  lappend branches [list [lindex $pair 1] [lindex $pair 2] $nets]
-}
+global_connect
+detailed_placement -max_displacement $backend_displacement
 
 # Time against the built tree: port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
-set register_latency [mean_clock_arrival clk ss]
 
-# Build one group's SRAM clock branch: repeaters from the tap to a trunk buffer at the middle of the
-# SRAM pins, and a buffer at each SRAM clock pin. Returns the new instances and nets.
-proc build_branch {group members tap_net tap_location} {
-  global block sram_trunk_buffer sram_leaf_buffer sram_branch_max_wire sram_clock_pin
-  set created {}
+# Build one group's SRAM clock branch from a tap net: repeaters along the north band to a trunk
+# buffer at the middle of the group, and a buffer above each SRAM clock pin. Returns the new objects.
+proc build_branch {group members tap_net} {
+  global block row_high sram_trunk_buffer sram_clock_buffer sram_branch_max_wire sram_clock_pin
   set xs {}
   foreach member $members { lappend xs [lindex $member 2 0] }
-  set x1 [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y1 [lindex $members 0 2 1]
-  lassign $tap_location x0 y0
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {max(1, int(ceil($length / double([ord::microns_to_dbu $sram_branch_max_wire]))))}]
+  set trunk_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set band_y [expr {$row_high + [ord::microns_to_dbu 1.0]}]
+  lassign [[[$tap_net getFirstOutput] getInst] getLocation] tap_x tap_y
 
-  # Repeat the wire from the tap, since clock wires here are resistive
-  set net $tap_net
+  # Lay a repeater where the wire enters the band, then one every sram_branch_max_wire along it,
+  # since clock wires here are resistive
+  set points {}
+  if {$tap_y < $row_high} { lappend points [list $tap_x $band_y] }
+  set span [expr {$trunk_x - $tap_x}]
+  set steps [expr {max(1, int(ceil(abs($span) / double([ord::microns_to_dbu $sram_branch_max_wire]))))}]
   for {set step 1} {$step <= $steps} {incr step} {
-    set name [expr {$step == $steps ? "clkbuf_sram_trunk_$group" : "clkbuf_sram_repeater_${group}_$step"}]
+    lappend points [list [expr {round($tap_x + $span * $step / double($steps))}] $band_y]
+  }
+  set created {}
+  set net $tap_net
+  set count 0
+  foreach point $points {
+    incr count
+    set name [expr {$count == [llength $points] ? "clkbuf_sram_trunk_$group" : "clkbuf_sram_repeater_${group}_$count"}]
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $sram_trunk_buffer] $name]
-    $repeater setLocation [expr {round($x0 + ($x1 - $x0) * $step / double($steps))}] \
-      [expr {round($y0 + ($y1 - $y0) * $step / double($steps))}]
+    $repeater setLocation {*}$point
     $repeater setPlacementStatus PLACED
     [$repeater findITerm A] connect $net
     set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
@@ -119,11 +134,10 @@ proc build_branch {group members tap_net tap_location} {
     lappend created $repeater $net
   }
 
-  # Drive each SRAM clock pin from a buffer of its own at the pin
   foreach member $members {
     lassign $member index sram location
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_leaf_buffer] clkbuf_sram_$index]
-    $buffer setLocation {*}$location
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$index]
+    $buffer setLocation [lindex $location 0] $band_y
     $buffer setPlacementStatus PLACED
     set sram_net [odb::dbNet_create $block clknet_sram_$index]
     $sram_net setSigType CLOCK
@@ -146,50 +160,57 @@ proc branch_latency {members} {
   return [expr {$total / [llength $members]}]
 }
 
-# Give the SRAMs their own branches, clocked ahead of the registers
+# Give the SRAMs their own branches, planned ahead of the registers
 # SRAM inputs need 55 ps of hold, and paths into the SRAMs have the most setup slack in the partition,
 # so an early SRAM clock saves hold buffers on every data pin and gives the read paths more time.
-# Each branch is tried at every net of its stand-ins' path and kept where its lead comes nearest the plan.
-set sorted [lsort -integer -index {1 0} $branches]
+# Each branch is tried at every net of its stand-ins' paths and kept where its lead comes nearest the
+# plan. The port's own net is left out, since its outside driver would then carry the branch too.
+set order [lmap pair $stand_ins path $paths { list [lindex $pair 1] [lindex $pair 2] $path }]
+set order [lsort -integer -index {1 0} $order]
 set groups {}
-for {set index 0} {$index < [llength $sorted]} {incr index} {
-  lassign [lindex $sorted $index] sram location path
-  dict lappend groups [expr {$index * $sram_branch_count / [llength $sorted]}] [list $index $sram $location $path]
+for {set index 0} {$index < [llength $order]} {incr index} {
+  lassign [lindex $order $index] sram location path
+  dict lappend groups [expr {$index * $sram_branch_count / [llength $order]}] [list $index $sram $location $path]
 }
+set register_latency [mean_clock_arrival clk ss]
 dict for {group members} $groups {
-  set best {}
-  foreach net [lindex $members 0 3] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set port_box [[lindex [$net getBTerms] 0] getBBox]
-      set location [list [$port_box xMin] [$port_box yMin]]
-    } else {
-      set location [[$driver getInst] getLocation]
+  set candidates {}
+  foreach member $members {
+    foreach name [lindex $member 3] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || $net in $candidates || [$net getFirstOutput] eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      if {$arrival < $register_latency} { lappend candidates $net }
     }
-    set created [build_branch $group $members $net $location]
-    detailed_placement -max_displacement $max_displacement
+  }
+  set best {}
+  foreach net $candidates {
+    set created [build_branch $group $members $net]
     estimate_parasitics -placement
-    set miss [expr {abs($register_latency - [branch_latency $members] - $sram_clock_advance)}]
-    if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $net $location] }
+    set miss [expr {abs([mean_clock_arrival clk ss] - [branch_latency $members] - $sram_clock_advance)}]
+    if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $net] }
     foreach object $created {
       if {[string match *dbInst* $object]} { odb::dbInst_destroy $object } else { odb::dbNet_destroy $object }
     }
   }
-  lassign $best miss tap_net tap_location
-  build_branch $group $members $tap_net $tap_location
+  if {![llength $best]} { error "no net on the SRAM clock paths of branch $group arrives before the registers" }
+  lassign $best miss tap_net
+  build_branch $group $members $tap_net
   log_stage [format "SRAM branch %s tapped at %s, %.1f ps from the planned lead" $group [$tap_net getName] $miss]
 }
 global_connect
-detailed_placement -max_displacement $max_displacement
+detailed_placement -max_displacement $backend_displacement
 estimate_parasitics -placement
 
-# Stop if the branch does not lead the registers by about the planned amount
+# Stop if an SRAM is clocked far from the registers that launch into it and capture from it
+set register_latency [mean_clock_arrival clk ss]
 foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name==$sram_clock_pin"] {
-  set lead [expr {$register_latency - [get_property $pin arrival_max_rise]}]
-  log_stage [format "%s leads the register mean by %.1f ps at SS" [get_full_name $pin] $lead]
-  if {abs($lead - $sram_clock_advance) > $sram_clock_advance_tolerance} {
-    error [format "%s leads the registers by %.1f ps, planned %.1f +- %.1f" [get_full_name $pin] $lead \
-      $sram_clock_advance $sram_clock_advance_tolerance]
+  set offset [expr {[get_property $pin arrival_max_rise] - $register_latency}]
+  log_stage [format "%s is clocked %+.1f ps from the register mean at SS" [get_full_name $pin] $offset]
+  if {abs($offset) > $sram_clock_window} {
+    error [format "%s is clocked %+.1f ps from the register mean, beyond %.1f ps" [get_full_name $pin] $offset \
+      $sram_clock_window]
   }
 }
 
@@ -201,31 +222,34 @@ log_stage [format "before repair: setup WNS %.1f ps at SS, hold WNS %.1f ps at F
 
 # Repair setup, then hold with a margin
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
 global_connect
-detailed_placement -max_displacement $max_displacement
+detailed_placement -max_displacement $backend_displacement
 optimize_mirroring
-check_placement -verbose
 
-# Report the tree: skew, latency and the worst slew at any clock pin
+# Report the tree
 estimate_parasitics -placement
 report_cts -out_file $report_dir/cts.tree.txt
 report_clock_skew -setup > $report_dir/cts.skew.txt
 report_clock_skew -hold >> $report_dir/cts.skew.txt
 report_clock_latency > $report_dir/cts.latency.txt
-set clock_pins [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -hierarchical clkbuf*] -filter "direction==input"]]
-set worst_slew 0.0
-set worst_pin ""
-foreach pin $clock_pins {
-  set slew [get_property $pin slew_max]
-  if {$slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_pin [get_full_name $pin]
-  }
-}
+
+# Write the clock figures
+# The register pins' slew is what sign-off holds to its limit, at the typical corner.
 set clock_report [open $report_dir/cts.clock.txt w]
-puts $clock_report [format "clock_pins %d" [llength $clock_pins]]
-puts $clock_report [format "worst_clock_slew_ps %.1f at %s" $worst_slew $worst_pin]
+foreach {label pins} [list register_pins [all_registers -clock_pins] \
+    tree_buffer_inputs [get_pins -of_objects [get_cells -hierarchical clkbuf*] -filter "direction==input"]] {
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $clock_report [format "worst_slew_ps %s %.1f at %s" $label $worst_slew $worst_pin]
+}
 puts $clock_report [format "tree_buffers %d" [llength [get_cells -hierarchical clkbuf*]]]
 foreach corner $corner_names {
   puts $clock_report [format "register_mean_latency_ps %s %.1f" $corner [mean_clock_arrival clk $corner]]

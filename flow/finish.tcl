@@ -47,12 +47,13 @@ set failed [catch {
 puts [exec cat $report_dir/final.stream.txt]
 if {$failed} { error "GDS stream failed: $message" }
 
-# Stop on a LEF object that KLayout could not resolve, since the GDS would then miss its shapes
-set stream_log [exec cat $report_dir/final.stream.txt]
-if {[regexp -nocase {warning|error} $stream_log]} {
-  set lines [regexp -all -inline -line {^.*(?:[Ww]arning|ERROR).*$} $stream_log]
-  if {[llength [lsearch -all -inline -not -regexp $lines {ignored. Matches GDS_ALLOW_EMPTY}]]} {
-    error "GDS stream reported problems, see $report_dir/final.stream.txt"
-  }
+# Stop on any warning from the stream, since an unresolved LEF object leaves shapes out of the GDS
+# Two are expected: the SRAMs' empty cells, and the DEF's 1 nm unit, which the kit's 0.25 nm divides.
+set stream [open $report_dir/final.stream.txt]
+set lines [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} [read $stream]]
+close $stream
+set expected {ignored. Matches GDS_ALLOW_EMPTY|DEF UNITS is 1000 and corresponds to a DBU of 0.001, but reader DBU is set to 0.00025}
+if {[llength [lsearch -all -inline -not -regexp $lines $expected]]} {
+  error "GDS stream reported problems, see $report_dir/final.stream.txt"
 }
 log_stage "wrote $out_dir/final.gds"

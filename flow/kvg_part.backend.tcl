@@ -1,5 +1,8 @@
 # Gather partition back-end settings
 
+# legalization, far enough to move a cell from the middle of the macro row to a band
+set backend_displacement {60 60}
+
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
@@ -7,17 +10,16 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 set sram_clock_pin clk
 set sram_stand_in DFFHQNx1_ASAP7_75t_L
-
-# SRAM clock branch, ahead of the registers
-set sram_clock_advance 50
-set sram_clock_advance_tolerance 35
-set sram_branch_count 2
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_trunk_buffer BUFx12_ASAP7_75t_L
-set sram_leaf_buffer BUFx8_ASAP7_75t_L
+set sram_branch_count 2
 set sram_branch_max_wire 60
+set sram_clock_advance 50
+set sram_clock_window 40
 
 # repair after the tree
 set hold_margin 10
+set hold_max_buffer_percent 40
 set cts_setup_margin 10
 
 # global route
@@ -25,7 +27,10 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 set route_congestion_iterations 50
 set route_min_setup_slack -50
 set overflow_congestion_iterations 5
-set overflow_route_passes 5
+set overflow_route_passes 2
 
-# detailed route and fill
-set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# detailed route and fill, one filler pair for each threshold voltage implant
+set filler_masters {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -37,19 +37,22 @@ log_stage "global route: $overflowing congested places"
 if {$failed} { error "global route failed: $message" }
 
 # Repair with global route parasitics, and route the moved nets again
+# With overflow the parasitics follow detours that detailed routing will not take, so nothing is repaired.
 estimate_parasitics -global_routing
 set ::env(STAGE) route_global
 source flow/report.tcl
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
-global_connect
-global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repaired.rpt
-estimate_parasitics -global_routing
-set ::env(STAGE) route_repaired
-source flow/report.tcl
+if {!$allow_overflow} {
+  repair_design
+  repair_timing -setup -setup_margin $cts_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
+  global_route -start_incremental
+  detailed_placement -max_displacement $backend_displacement
+  global_connect
+  global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  set ::env(STAGE) route_repaired
+  source flow/report.tcl
+}
 
 # Stop before detailed routing if setup is far from met
 set setup_wns [worst_slack -max -corner ss]
@@ -67,13 +70,13 @@ if {[check_antennas -report_file $report_dir/route.antenna_global.txt]} {
 # Route in detail
 set route_args {}
 if {$allow_overflow} { lappend route_args -droute_end_iter $overflow_route_passes }
-detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer -verbose 1 {*}$route_args
+detailed_route -output_drc $report_dir/route.drc.rpt -verbose 1 {*}$route_args
 if {[check_antennas -report_file $report_dir/route.antenna.txt]} {
   error "antenna violations after detailed route, see $report_dir/route.antenna.txt"
 }
 
-# Fill the rows
+# Remove the macro row's blockages, and fill the rows
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 filler_placement $filler_masters
 global_connect
 check_placement -verbose

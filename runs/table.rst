@@ -2,12 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow at 8 threads. Setup is at SS with 5 % OCV and
-28 ps of uncertainty, hold at FF, both with ideal clocks and placement
-parasitics, since no clock tree is built yet. Overflow is the placer's density
-overflow at the end of global placement, because global routing has not run. No
-run has reached routing, so there is no DRC count. SRAM timing rests on
-typical-only views, so every slack is an estimate. The top's utilization counts
-the partitions and its two macros over its core.
+28 ps of uncertainty, hold at FF. Up to detailed placement the clocks are ideal
+and the parasitics are the placement's estimates, and overflow is the placer's
+density overflow at the end of global placement. From the clock tree on the
+clocks are propagated, the stage column names the parasitics, and overflow is
+the global router's total. SRAM timing rests on typical-only views, so every
+slack is an estimate. The top's utilization counts the partitions and its two
+macros over its core.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +103,33 @@ the partitions and its two macros over its core.
      - not run
      - 15,701 before the tree
      - 45.33 %
+   * - :doc:`kvg_part_clock_tree`, first official tree
+     - ``kvg_part``
+     - clock tree and repair, placement parasitics
+     - +38.5
+     - 0
+     - +8.9
+     - not run
+     - not run
+     - 19,229
+     - 46.27 %
+   * - :doc:`kvg_part_routing`, soft blockages in a scratch placement
+     - ``kvg_part``
+     - global route and repair, global route parasitics; detailed route not started
+     - -135.7
+     - -1,252.4
+     - -6.4
+     - 0
+     - not run
+     - 19,926
+     - 46.66 %
+   * - :doc:`kvg_part_clock_tree`, current tree
+     - ``kvg_part``
+     - clock tree and repair, placement parasitics
+     - +13.9
+     - 0
+     - +8.5
+     - not run
+     - not run
+     - 20,169
+     - 46.50 %
