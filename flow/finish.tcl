@@ -8,6 +8,21 @@ set report_dir $out_dir/reports
 
 read_db $out_dir/7_route.odb
 
+# Name each port's net after its port
+# The netlist writer leaves a port unconnected when its net carries another name (a port net that
+# synthesis named after an internal bus), so the netlist would lose those inputs.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} continue
+  if {[llength [$net getBTerms]] > 1} { error "net [$net getName] joins several ports" }
+  if {[$block findNet [$bterm getName]] ne "NULL"} { error "port [$bterm getName] is not on the net of its name" }
+  $net rename [$bterm getName]
+  incr renamed
+}
+log_stage "renamed $renamed port nets after their ports"
+
 # Write the database, DEF and netlist
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
