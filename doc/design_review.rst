@@ -266,9 +266,10 @@ the review yet.
   for a bypass or a stall.
 - The window hands at most one entry per row number, and lane l of a group
   takes candidate entry l, chosen a cycle ahead.
-- The two distributor stages are shared by all four partitions and sit in the
-  top region, where the architecture placed stages for each partition in the
-  channels.
+- The distributor's first stage is shared by all four partitions and sits in
+  the top region. Its second stage has one copy for each partition, loaded only
+  for that partition's groups, so that the placer can put each copy near its
+  partition as the architecture draws.
 - Each partition takes ``out_ready`` unregistered into its bank address hold.
 - The first synthesis sets the sizes. The partition is 210.816 um wide and the
   strip 1,068.336 um long, and the top has 36,862 cells against the 16,000

@@ -139,12 +139,14 @@ Fill decode
    in the base revision.
 
 Distributor
-   Two register stages (edges 5 and 6) shared by all four partitions. The
-   second stage drives the request wires of every partition, with one
-   ``req_valid`` for each. The top holds ``REQ_DEPTH`` credits per partition and
-   spends one per group sent, and ``req_credit`` comes back through two
-   registers. One group enters per cycle, a released parked group before a new
-   hit. A hit for a partition without a credit waits in the decision register.
+   Two register stages (edges 5 and 6). The first stage is shared by all four
+   partitions. The second has one copy per partition, loaded only with that
+   partition's groups, and each copy drives the request wires and ``req_valid``
+   of its own partition alone, so it can be placed beside that partition. The
+   top holds ``REQ_DEPTH`` credits per partition and spends one per group sent,
+   and ``req_credit`` comes back through two registers. One group enters per
+   cycle, a released parked group before a new hit. A hit for a partition
+   without a credit waits in the decision register.
 
 Partition
    A request queue of ``REQ_DEPTH`` groups, a current-group register, a bank
@@ -277,9 +279,12 @@ its array ready and no fill into its partition, follows this path.
    * - 4
      - hit decision, row group register
      - top region
-   * - 5, 6
-     - distributor stages, shared by the four partitions
+   * - 5
+     - distributor first stage, shared by the four partitions
      - top region
+   * - 6
+     - distributor second stage, one copy per partition
+     - at the west edge of its partition
    * - 7
      - bank address register, fed from the partition's pins
      - partition, near the bank address pins
@@ -426,10 +431,10 @@ Reset
 The unit has one clock and one reset domain. ``rst_n`` arrives from the
 accelerator's reset controller synchronous to ``clk``, so it is registered, not
 synchronized. The top reset register samples it in the top region, and two
-pipeline stages carry it to the partitions' ``rst_n`` pins. The RTL has one
-pair of stages for each partition, but synthesis merges the four copies into
-one, and the first placement put them in the top region. The registers that
-drive ``idx_ready``, ``fill_ready`` and ``fetch_valid`` also take the pin
+pipeline stages carry it to the partitions' ``rst_n`` pins. There is one pair
+of stages for each partition, and the RTL marks them to be kept, because
+synthesis would otherwise merge the four equal copies into one. The registers
+that drive ``idx_ready``, ``fill_ready`` and ``fetch_valid`` also take the pin
 itself, so these outputs are low after the first edge that samples ``rst_n``
 low.
 
@@ -655,12 +660,14 @@ Top region
    branch of the clock tree.
 
 Distributor and fill bus
-   The two distributor stages and the return registers of ``req_credit``,
+   The distributor's first stage and the return registers of ``req_credit``,
    ``done_`` and ``done_fill`` serve all four partitions. The first placement
-   put them at the east side of the top region, so the second stage drives the
-   request wires up to about 680 um east to ``u_part3`` and the completions
-   come back as far. The fill bus runs east on M6 over the partitions, with one
-   register in each channel that feeds the partition east of it.
+   put them at the east side of the top region, where the second stage, then
+   shared, drove the request wires up to about 680 um east to ``u_part3``. The
+   completions still come back as far. The second stage now has one copy per
+   partition, so each copy can be placed by its own partition. The fill bus
+   runs east on M6 over the partitions, with one register in each channel that
+   feeds the partition east of it.
 
 Partition
    The eight banks stand in one row across the middle of the partition, in

@@ -17,14 +17,14 @@ module kvg_distributor #(
 
   output logic [3:0]  credit_available,
 
-  output logic [3:0]  req_valid,
-  output logic [2:0]  req_slot,
-  output logic [1:0]  req_head,
-  output logic [8:0]  req_page,
-  output logic [3:0]  req_row_valid,
-  output logic [15:0] req_offset,
-  output logic [31:0] req_mask,
-  input  logic [3:0]  req_credit
+  output logic [3:0]   req_valid,
+  output logic [11:0]  req_slot,
+  output logic [7:0]   req_head,
+  output logic [35:0]  req_page,
+  output logic [15:0]  req_row_valid,
+  output logic [63:0]  req_offset,
+  output logic [127:0] req_mask,
+  input  logic [3:0]   req_credit
 );
 
   // A row group is {slot[4:0], head[1:0], page[8:0], row_valid[3:0],
@@ -39,8 +39,9 @@ module kvg_distributor #(
   logic [1:0]              send_partition;
   logic                    near_valid;
   logic [67:0]             near_group;
-  logic                    far_valid;
-  logic [67:0]             far_group;
+  logic [3:0]              near_partition;
+  logic [3:0]              far_valid;
+  logic [65:0]             far_group [4];
 
   // Released groups go ahead of new hits
   assign release_taken = release_valid;
@@ -81,14 +82,12 @@ module kvg_distributor #(
     end
   end
 
-  // Two register stages toward the partitions
+  // Near stage, shared by the partitions
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       near_valid <= 1'b0;
-      far_valid <= 1'b0;
     end else begin
       near_valid <= send;
-      far_valid <= near_valid;
     end
   end
 
@@ -96,24 +95,46 @@ module kvg_distributor #(
     if (send) begin
       near_group <= send_group;
     end
-    if (near_valid) begin
-      far_group <= near_group;
-    end
   end
 
-  // Drive every partition from the far stage
+  // Decode the near group's partition
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      req_valid[p] = far_valid & (far_group[64:63] == p[1:0]);
+      near_partition[p] = near_valid & (near_group[64:63] == p[1:0]);
     end
   end
 
-  assign req_slot = far_group[67:65];
-  assign req_head = far_group[62:61];
-  assign req_page = far_group[60:52];
-  assign req_row_valid = far_group[51:48];
-  assign req_offset = far_group[47:32];
-  assign req_mask = far_group[31:0];
+  // Far stage, one copy per partition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_valid <= '0;
+    end else begin
+      far_valid <= near_partition;
+    end
+  end
+
+  // Load each copy only with its own partition's groups, so that synthesis
+  // keeps the four copies apart and each can be placed by its partition
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (near_partition[p]) begin
+        far_group[p] <= {near_group[67:65], near_group[62:0]};
+      end
+    end
+  end
+
+  // Drive each partition from its own copy
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      req_valid[p] = far_valid[p];
+      req_slot[3*p +: 3] = far_group[p][65:63];
+      req_head[2*p +: 2] = far_group[p][62:61];
+      req_page[9*p +: 9] = far_group[p][60:52];
+      req_row_valid[4*p +: 4] = far_group[p][51:48];
+      req_offset[16*p +: 16] = far_group[p][47:32];
+      req_mask[32*p +: 32] = far_group[p][31:0];
+    end
+  end
 
   // Check credits stay within the queue depth and are spent only when held
   always_ff @(posedge clk) begin

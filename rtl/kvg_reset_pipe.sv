@@ -20,9 +20,15 @@ module kvg_reset_pipe (
   end
 
   // Two stages to each partition, one pair per partition
-  always_ff @(posedge clk) begin
-    part_stage <= {4{reset_q}};
-    part_pin <= part_stage;
+  for (genvar p = 0; p < 4; p++) begin : g_part
+    // Keep every pair, because synthesis would otherwise merge the four equal
+    // copies into one. The attribute must sit on the block, since Yosys does
+    // not pass a keep on the variable to its flops.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      part_stage[p] <= reset_q;
+      part_pin[p] <= part_stage[p];
+    end
   end
 
   // Open the ports one edge after the partitions leave reset

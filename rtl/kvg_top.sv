@@ -143,12 +143,12 @@ module kvg_top (
 
   // Partition pins
   logic [3:0]    req_valid;
-  logic [2:0]    req_slot;
-  logic [1:0]    req_head;
-  logic [8:0]    req_page;
-  logic [3:0]    req_row_valid;
-  logic [15:0]   req_offset;
-  logic [31:0]   req_mask;
+  logic [11:0]   req_slot;
+  logic [7:0]    req_head;
+  logic [35:0]   req_page;
+  logic [15:0]   req_row_valid;
+  logic [63:0]   req_offset;
+  logic [127:0]  req_mask;
   logic [3:0]    req_credit;
   logic [3:0]    done_valid;
   logic [11:0]   done_slot;
@@ -439,12 +439,12 @@ module kvg_top (
     .scan_in         (scan_in[3:0]),
     .scan_out        (scan_out[3:0]),
     .req_valid       (req_valid[0]),
-    .req_slot        (req_slot),
-    .req_head        (req_head),
-    .req_page        (req_page),
-    .req_row_valid   (req_row_valid),
-    .req_offset      (req_offset),
-    .req_mask        (req_mask),
+    .req_slot        (req_slot[2:0]),
+    .req_head        (req_head[1:0]),
+    .req_page        (req_page[8:0]),
+    .req_row_valid   (req_row_valid[3:0]),
+    .req_offset      (req_offset[15:0]),
+    .req_mask        (req_mask[31:0]),
     .req_credit      (req_credit[0]),
     .done_valid      (done_valid[0]),
     .done_slot       (done_slot[2:0]),
@@ -469,12 +469,12 @@ module kvg_top (
     .scan_in         (scan_in[7:4]),
     .scan_out        (scan_out[7:4]),
     .req_valid       (req_valid[1]),
-    .req_slot        (req_slot),
-    .req_head        (req_head),
-    .req_page        (req_page),
-    .req_row_valid   (req_row_valid),
-    .req_offset      (req_offset),
-    .req_mask        (req_mask),
+    .req_slot        (req_slot[5:3]),
+    .req_head        (req_head[3:2]),
+    .req_page        (req_page[17:9]),
+    .req_row_valid   (req_row_valid[7:4]),
+    .req_offset      (req_offset[31:16]),
+    .req_mask        (req_mask[63:32]),
     .req_credit      (req_credit[1]),
     .done_valid      (done_valid[1]),
     .done_slot       (done_slot[5:3]),
@@ -499,12 +499,12 @@ module kvg_top (
     .scan_in         (scan_in[11:8]),
     .scan_out        (scan_out[11:8]),
     .req_valid       (req_valid[2]),
-    .req_slot        (req_slot),
-    .req_head        (req_head),
-    .req_page        (req_page),
-    .req_row_valid   (req_row_valid),
-    .req_offset      (req_offset),
-    .req_mask        (req_mask),
+    .req_slot        (req_slot[8:6]),
+    .req_head        (req_head[5:4]),
+    .req_page        (req_page[26:18]),
+    .req_row_valid   (req_row_valid[11:8]),
+    .req_offset      (req_offset[47:32]),
+    .req_mask        (req_mask[95:64]),
     .req_credit      (req_credit[2]),
     .done_valid      (done_valid[2]),
     .done_slot       (done_slot[8:6]),
@@ -529,12 +529,12 @@ module kvg_top (
     .scan_in         (scan_in[15:12]),
     .scan_out        (scan_out[15:12]),
     .req_valid       (req_valid[3]),
-    .req_slot        (req_slot),
-    .req_head        (req_head),
-    .req_page        (req_page),
-    .req_row_valid   (req_row_valid),
-    .req_offset      (req_offset),
-    .req_mask        (req_mask),
+    .req_slot        (req_slot[11:9]),
+    .req_head        (req_head[7:6]),
+    .req_page        (req_page[35:27]),
+    .req_row_valid   (req_row_valid[15:12]),
+    .req_offset      (req_offset[63:48]),
+    .req_mask        (req_mask[127:96]),
     .req_credit      (req_credit[3]),
     .done_valid      (done_valid[3]),
     .done_slot       (done_slot[11:9]),

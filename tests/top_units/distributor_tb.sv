@@ -16,12 +16,12 @@ module distributor_tb;
   logic        hit_taken;
   logic [3:0]  credit_available;
   logic [3:0]  req_valid;
-  logic [2:0]  req_slot;
-  logic [1:0]  req_head;
-  logic [8:0]  req_page;
-  logic [3:0]  req_row_valid;
-  logic [15:0] req_offset;
-  logic [31:0] req_mask;
+  logic [11:0]  req_slot;
+  logic [7:0]   req_head;
+  logic [35:0]  req_page;
+  logic [15:0]  req_row_valid;
+  logic [63:0]  req_offset;
+  logic [127:0] req_mask;
   logic [3:0]  req_credit;
 
   kvg_distributor dut (
@@ -117,7 +117,7 @@ module distributor_tb;
               $display("ERROR partition %0d group after %0d edges", p, latency);
               errors++;
             end
-            if ({req_slot, req_head, req_page, req_row_valid, req_offset, req_mask} !== {group[67:65], group[62:0]}) begin
+            if ({req_slot[3*p +: 3], req_head[2*p +: 2], req_page[9*p +: 9], req_row_valid[4*p +: 4], req_offset[16*p +: 16], req_mask[32*p +: 32]} !== {group[67:65], group[62:0]}) begin
               $display("ERROR partition %0d fields differ", p);
               errors++;
             end

@@ -71,12 +71,12 @@ module translate_tb;
   logic          hit_taken;
   logic [3:0]    credit_available;
   logic [3:0]    req_valid;
-  logic [2:0]    req_slot;
-  logic [1:0]    req_head;
-  logic [8:0]    req_page;
-  logic [3:0]    req_row_valid;
-  logic [15:0]   req_offset;
-  logic [31:0]   req_mask;
+  logic [11:0]   req_slot;
+  logic [7:0]    req_head;
+  logic [35:0]   req_page;
+  logic [15:0]   req_row_valid;
+  logic [63:0]   req_offset;
+  logic [127:0]  req_mask;
   logic [3:0]    req_credit;
   logic          fetch_full;
   logic          page_fetch;
@@ -405,7 +405,7 @@ module translate_tb;
     if (rst_n) begin
       for (int p = 0; p < 4; p++) begin
         if (req_valid[p]) begin
-          part_queue[p][(part_head[p] + part_count[p]) % 16] = {req_slot, req_head, req_page, req_row_valid, req_offset, req_mask};
+          part_queue[p][(part_head[p] + part_count[p]) % 16] = {req_slot[3*p +: 3], req_head[2*p +: 2], req_page[9*p +: 9], req_row_valid[4*p +: 4], req_offset[16*p +: 16], req_mask[32*p +: 32]};
           part_count[p]++;
           if (part_count[p] > 8) begin
             $display("ERROR cycle %0d: partition %0d queue overrun", cycle, p);

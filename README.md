@@ -37,7 +37,7 @@ rests on typical-only views, so all slack figures are estimates.
 | Channels between partitions | at most 12 um | 11.664 um | top placement record |
 | Outline | strip of about 8:1 | 1,068.336 x 145.8 um, 7.33:1 | top placement record |
 | Size | about 112,000 placed cells, 34 macros | 99,666 cells, 34 macros | cell counts record |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | Routing layers | partition M1 to M5, top M1 to M7 | set in the flow, not yet routed at the top | |
 | Static IR drop | 0.75% partition, 2.25% top | not run | |
@@ -59,9 +59,8 @@ Surviving mutants, each listed with the reason no test at the pins can see it:
 
 | Level | Mutant | Reason |
 |---|---|---|
-| top | 13, reset pipe `settle` | `idx_ready` and `fill_ready` rise two edges earlier, still within the interface's 8 edges |
+| top | 14, reset pipe `settle` | `idx_ready` and `fill_ready` rise two edges earlier, still within the interface's 8 edges |
 | top | 29, window row use of lane 3 | only the split of a page's rows into row groups changes, which the interface leaves free |
-| top | 93, distributor reset of `near_valid` | the stale request reaches a partition still in reset; no output changes |
 | top | 99, slot manager `pointer_taken_q` | a miss can wait one cycle longer; the interface sets no miss latency |
 | partition | 5, crossbar select constant | the out-of-range select is unknown in Yosys but Verilator ignores the extra bit, so no bench run can show it |
 | partition | 20 and 109, `done_slot` | `done_slot` changes only while `done_valid` is low, where the interface does not fix it |
