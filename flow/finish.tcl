@@ -6,7 +6,8 @@ source flow/$::env(LEVEL).backend.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 
-read_db $out_dir/7_route.odb
+# Start from the routed database, or from a later repair of it that the level names
+if {[info exists ::env(ROUTED_ODB)]} { read_db $::env(ROUTED_ODB) } else { read_db $out_dir/7_route.odb }
 
 # Name each port's net after its port
 # The netlist writer leaves a port unconnected when its net carries another name (a port net that
@@ -52,7 +53,12 @@ set cell_gds {}
 foreach flavor $vt_flavors {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[vt_suffix $flavor]_220121a.gds
 }
-set ::env(GDS_ALLOW_EMPTY) [join $sram_masters |]
+
+# Merge each hardened block's own layout
+foreach master $block_masters { lappend cell_gds [file normalize $block_views($master,gds)] }
+# A block's own SRAMs come in empty with its layout, so a level that merges blocks names them too.
+if {![info exists gds_empty_cells]} { set gds_empty_cells $sram_masters }
+set ::env(GDS_ALLOW_EMPTY) [join $gds_empty_cells |]
 log_stage "streaming $out_dir/final.gds"
 set failed [catch {
   exec klayout -zz -rd design_name=$top_module -rd in_def=$out_dir/final.def -rd in_files=$cell_gds \

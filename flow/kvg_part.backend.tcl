@@ -8,7 +8,6 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 30
-set sram_clock_pin clk
 set sram_stand_in DFFHQNx1_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_trunk_buffer BUFx12_ASAP7_75t_L

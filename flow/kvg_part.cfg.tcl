@@ -44,6 +44,7 @@ set sram_connect_layers {M4 M5}
 
 # placement
 set place_density 0.62
+set row_blockages 1
 set scan_chains 4
 set scan_in_port scan_in
 set scan_out_port scan_out
@@ -51,6 +52,8 @@ set scan_chain_first 0
 
 # repair
 set setup_margin 20
+set sram_pin_buffer BUFx4_ASAP7_75t_R
+set sram_clock_pin clk
 set max_displacement {27 27}
 set max_slvt_pct 35.0
 

@@ -9,6 +9,37 @@ open_stage $out_dir/3_scan.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
 
+# Keep the cells out of the macro row's free columns
+# The banks block M1 to M4 and M5 runs north to south, so a cell in a channel or in the west strip that
+# talks to another column forces a wire across a bank. Soft blockages steer only global placement, and
+# leave the taps in those columns legal. The route stage removes them before filling the rows.
+if {[info exists row_blockages] && $row_blockages} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_low ""
+  set row_high ""
+  set macro_spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_spans [list [$box xMin] [$box xMax]]
+    if {$row_low eq "" || [$box yMin] < $row_low} { set row_low [$box yMin] }
+    if {$row_high eq "" || [$box yMax] > $row_high} { set row_high [$box yMax] }
+  }
+  set x [$core xMin]
+  set columns 0
+  foreach span [concat [lsort -integer -index 0 $macro_spans] [list [list [$core xMax] [$core xMax]]]] {
+    lassign $span left right
+    if {$left > $x} {
+      [odb::dbBlockage_create $block $x $row_low $left $row_high] setSoft
+      incr columns
+    }
+    set x [expr {max($x, $right)}]
+  }
+  log_stage [format "soft blockages over %d free columns of the macro row, %.2f to %.2f um" $columns \
+    [ord::dbu_to_microns $row_low] [ord::dbu_to_microns $row_high]]
+}
+
 # Place the cells
 global_placement -density $place_density -timing_driven -routability_driven
 

@@ -17,6 +17,88 @@ global_connect
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 
+# Drive the bank inputs from the mouth of their own channel
+# A bank pin wired from a cell in another column needs a horizontal track across a bank, and there is
+# none below M5. Each net therefore gets one buffer for each channel that its bank pins face, in the band
+# at that channel's mouth, and the buffer's wire to the pins is kept out of later repair.
+if {[info exists sram_pin_buffer]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set buffer_master [[ord::get_db] findMaster $sram_pin_buffer]
+  set gap [ord::microns_to_dbu 0.5]
+  set row_low ""
+  set row_high ""
+  set macro_rights {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_rights [$box xMax]
+    if {$row_low eq "" || [$box yMin] < $row_low} { set row_low [$box yMin] }
+    if {$row_high eq "" || [$box yMax] > $row_high} { set row_high [$box yMax] }
+  }
+
+  # Group the pins by net and by the channel they face
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $sram_clock_pin} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+      if {[string match TIE* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+      set pin_box [$iterm getBBox]
+      if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set channel [$core xMin]
+        foreach right $macro_rights {
+          if {$right <= [$macro_box xMin]} { set channel [expr {max($channel, $right)}] }
+        }
+        set x [expr {[$macro_box xMin] - $gap - [$buffer_master getWidth]}]
+      } else {
+        set channel [$macro_box xMax]
+        set x [expr {[$macro_box xMax] + $gap}]
+      }
+      dict lappend groups [list $net $channel] [list $iterm $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    }
+  }
+
+  # Place one buffer per group at the mouth nearer its pins, between the pins' edges
+  set count 0
+  foreach key [dict keys $groups] {
+    set net [lindex $key 0]
+    set pins [dict get $groups $key]
+    set x_sum 0
+    set y_sum 0
+    foreach pin $pins {
+      incr x_sum [lindex $pin 1]
+      incr y_sum [lindex $pin 2]
+    }
+    set x [expr {$x_sum / [llength $pins]}]
+    if {$row_high - $y_sum / [llength $pins] < $y_sum / [llength $pins] - $row_low} {
+      set y $row_high
+    } else {
+      set y [expr {$row_low - [$buffer_master getHeight]}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master bank_pin_buffer_$count]
+    set pin_net [odb::dbNet_create $block bank_pin_net_$count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    foreach pin $pins {
+      set iterm [lindex $pin 0]
+      $iterm disconnect
+      $iterm connect $pin_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  set_dont_touch [get_nets bank_pin_net_*]
+  log_stage "placed $count bank pin buffers at the channel mouths"
+  global_connect
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+}
+
 # Repair setup at the slow corner, and legalize again
 repair_timing -setup -setup_margin $setup_margin
 global_connect

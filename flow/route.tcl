@@ -69,7 +69,11 @@ if {[check_antennas -report_file $report_dir/route.antenna_global.txt]} {
 
 # Route in detail
 set route_args {}
-if {$allow_overflow} { lappend route_args -droute_end_iter $overflow_route_passes }
+if {$allow_overflow} {
+  lappend route_args -droute_end_iter $overflow_route_passes
+} elseif {[info exists route_passes]} {
+  lappend route_args -droute_end_iter $route_passes
+}
 detailed_route -output_drc $report_dir/route.drc.rpt -verbose 1 {*}$route_args
 if {[check_antennas -report_file $report_dir/route.antenna.txt]} {
   error "antenna violations after detailed route, see $report_dir/route.antenna.txt"

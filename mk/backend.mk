@@ -1,41 +1,60 @@
-# Partition back end: clock tree, routing, final views and sign-off
+# Partition back end: clock tree, routing, repair on the routed database, final views and sign-off
 
-.PHONY: part-cts part-route part-final part-signoff part-backend-images
+.PHONY: part-cts part-route part-eco part-final part-signoff part-backend-images
 
 # Paths are set here, since this file can be read before mk/flow.mk
 PART_BACK := $(BUILD)/kvg_part
 BACKEND_OPENROAD := openroad -exit -no_splash -threads 8
 ROUTE_ALLOW_OVERFLOW ?= 0
+# Run a stage from a copy of its script, because OpenROAD reads its main script as it goes, and an edit
+# of the shared script during a run breaks it.
+snapshot = @mkdir -p $(PART_BACK)/scripts && cp flow/$(1) $(PART_BACK)/scripts/$(1)
 BACKEND_COMMON := flow/platform.tcl flow/report.tcl flow/kvg_part.cfg.tcl flow/kvg_part.backend.tcl \
 	constraints/kvg_part.func.sdc
 
 $(PART_BACK)/stamps/cts: $(PART_BACK)/5_repair.odb FORCE
 	$(call stamp,flow/cts.tcl $(BACKEND_COMMON) $(PART_BACK)/5_repair.odb)
 $(PART_BACK)/6_cts.odb: $(PART_BACK)/stamps/cts
-	$(call run_stage,kvg_part,cts,$(BACKEND_OPENROAD) flow/cts.tcl)
+	$(call snapshot,cts.tcl)
+	$(call run_stage,kvg_part,cts,$(BACKEND_OPENROAD) $(PART_BACK)/scripts/cts.tcl)
 
 # The congestion map and the layout picture need Qt, which runs here without a display.
 # ROUTE_ALLOW_OVERFLOW=1 routes through global route overflow, only to let sign-off judge the rest.
 $(PART_BACK)/stamps/route: $(PART_BACK)/6_cts.odb FORCE
 	$(call stamp,flow/route.tcl $(BACKEND_COMMON) $(PART_BACK)/6_cts.odb,allow_overflow=$(ROUTE_ALLOW_OVERFLOW))
 $(PART_BACK)/7_route.odb: $(PART_BACK)/stamps/route
+	$(call snapshot,route.tcl)
 	$(call run_stage,kvg_part,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) QT_QPA_PLATFORM=offscreen \
-	  $(BACKEND_OPENROAD) flow/route.tcl)
+	  $(BACKEND_OPENROAD) $(PART_BACK)/scripts/route.tcl)
 
+# Repair timing on the routed database against extracted wires, and route the changed nets
+$(PART_BACK)/stamps/eco: $(PART_BACK)/7_route.odb FORCE
+	$(call stamp,flow/kvg_part.eco.tcl $(BACKEND_COMMON) $(PART_BACK)/7_route.odb)
+$(PART_BACK)/8_eco.odb: $(PART_BACK)/stamps/eco
+	$(call snapshot,kvg_part.eco.tcl)
+	$(call run_stage,kvg_part,eco,$(BACKEND_OPENROAD) $(PART_BACK)/scripts/kvg_part.eco.tcl)
+
+# The final views start from the routed database, since the repair stage above does not yet route
+# its changes cleanly (its detailed route ran away on the first try).
+# The netlist check compares every port's pins in final.v with those in final.odb.
 $(PART_BACK)/stamps/final: $(PART_BACK)/7_route.odb FORCE
-	$(call stamp,flow/finish.tcl $(BACKEND_COMMON) $(PART_BACK)/7_route.odb)
+	$(call stamp,flow/finish.tcl flow/kvg_part.netlist_check.tcl $(BACKEND_COMMON) $(PART_BACK)/7_route.odb)
 $(PART_BACK)/final.odb $(PART_BACK)/final.def $(PART_BACK)/final.v $(PART_BACK)/final.gds &: $(PART_BACK)/stamps/final
-	$(call run_stage,kvg_part,final,QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/finish.tcl)
+	$(call snapshot,finish.tcl)
+	$(call run_stage,kvg_part,final,QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) $(PART_BACK)/scripts/finish.tcl)
+	$(call run_stage,kvg_part,netlist_ports,CHECK_STEP=database $(BACKEND_OPENROAD) flow/kvg_part.netlist_check.tcl)
+	$(call run_stage,kvg_part,netlist_check,CHECK_STEP=netlist $(BACKEND_OPENROAD) flow/kvg_part.netlist_check.tcl)
 
 part-cts: $(PART_BACK)/6_cts.odb
 part-route: $(PART_BACK)/7_route.odb
+part-eco: $(PART_BACK)/8_eco.odb
 part-final: $(PART_BACK)/final.odb $(PART_BACK)/final.gds
 
-# Pictures for the run records, written by the route and final stages
+# Pictures for the run records, written by the route and final stages and made smaller for the repository
 runs/kvg_part_congestion.png: $(PART_BACK)/7_route.odb
-	cp $(PART_BACK)/reports/route.congestion.png $@
+	convert $(PART_BACK)/reports/route.congestion.png -resize 700x -colors 256 $@
 runs/kvg_part_routed.png: $(PART_BACK)/final.odb
-	cp $(PART_BACK)/reports/final.png $@
+	convert $(PART_BACK)/reports/final.png -resize 700x -colors 256 $@
 part-backend-images: runs/kvg_part_congestion.png runs/kvg_part_routed.png
 
 # Full sign-off of the partition. It runs for a long time, so its output goes to a log beside the

@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci-flow part top \
-	part-synth part-floorplan part-scan part-gpl part-place part-abstract part-check \
+	part-synth part-floorplan part-scan part-gpl part-place part-abstract part-views part-check \
 	top-synth top-floorplan top-scan top-gpl top-place top-check part-image top-image
 
 PART_RTL ?= rtl/kvg_part.sv $(sort $(wildcard rtl/kvg_part_*.sv)) rtl/kvg_sram_256x128.sv rtl/kvg_clock_gate.sv
@@ -66,12 +66,15 @@ endef
 $(eval $(call level_stages,kvg_part,,))
 $(eval $(call level_stages,kvg_top,$(PART_VIEWS),flow/spares.tcl))
 
-# Partition abstract: the LEF, and a timing view for each corner, each written in a session of its own
-$(PART)/stamps/abstract: $(PART)/5_repair.odb FORCE
-	$(call stamp,flow/abstract.tcl flow/kvg_part.cfg.tcl constraints/kvg_part.func.sdc flow/platform.tcl $(PART)/5_repair.odb)
+# Partition views from the routed database: the LEF, the extracted wires, and a timing view for each
+# corner, each written in a session of its own
+$(PART)/stamps/abstract: $(PART)/final.odb FORCE
+	$(call stamp,flow/abstract.tcl flow/kvg_part.cfg.tcl constraints/kvg_part.func.sdc flow/platform.tcl $(PART)/final.odb)
 $(PART)/views/kvg_part.lef: $(PART)/stamps/abstract
 	$(call run_stage,kvg_part,abstract_lef,VIEW=lef $(OPENROAD) flow/abstract.tcl)
-$(PART)/views/kvg_part_%.lib: $(PART)/stamps/abstract
+$(PART)/views/kvg_part.spef: $(PART)/stamps/abstract
+	$(call run_stage,kvg_part,abstract_spef,VIEW=spef $(OPENROAD) flow/abstract.tcl)
+$(PART)/views/kvg_part_%.lib: $(PART)/views/kvg_part.spef
 	$(call run_stage,kvg_part,abstract_$*,VIEW=$* $(OPENROAD) flow/abstract.tcl)
 
 # Constraint, supply, floorplan and scan checks of a placed level
@@ -90,6 +93,7 @@ part-scan: $(PART)/3_scan.odb
 part-gpl: $(PART)/4_place.odb
 part-place: $(PART)/5_repair.odb
 part-abstract: $(PART_VIEWS)
+part-views: $(PART_VIEWS) $(PART)/views/kvg_part.spef $(PART)/final.v
 part-check: $(PART)/5_repair.odb
 	$(call check_level,kvg_part,$(PART)/5_repair.odb)
 part: part-place

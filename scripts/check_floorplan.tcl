@@ -24,19 +24,44 @@ set core [$block getCoreArea]
 puts "checking $::env(ODB) against flow/$::env(LEVEL).cfg.tcl"
 
 # Utilization of cells and macros over the core
+# On a routed database, PLACED_ODB names the placed one, and the cells that the clock tree and
+# hold repair added since (those not in it) are left out, since the target holds at the start.
+set placed_names {}
+if {[info exists ::env(PLACED_ODB)]} {
+  if {![file exists $::env(PLACED_ODB)] || [file mtime $::env(PLACED_ODB)] > [file mtime $::env(ODB)]} {
+    puts "FAIL  $::env(PLACED_ODB) is missing or newer than $::env(ODB), so it is not the placement of that layout"
+    puts "FLOORPLAN CHECK FAIL (1)"
+    exit 1
+  }
+  set placed_db [odb::dbDatabase_create]
+  odb::read_db $placed_db $::env(PLACED_ODB)
+  foreach inst [[[$placed_db getChip] getBlock] getInsts] { dict set placed_names [$inst getName] 1 }
+  odb::dbDatabase_destroy $placed_db
+  puts "counting only the [dict size $placed_names] instances of $::env(PLACED_ODB)"
+}
 set cell_area 0.0
 set macro_area 0.0
+set added_area 0.0
+set added 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match TAPCELL* [$master getName]]} continue
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[dict size $placed_names] && ![dict exists $placed_names [$inst getName]]} {
+    set added_area [expr {$added_area + $area}]
+    incr added
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {$added} {
+  puts [format "note  %d cells added after placement, %.1f um2, bring the utilization to %.2f %%" \
+    $added $added_area [expr {100.0 * ($cell_area + $macro_area + $added_area) / $core_area}]]
+}
 if {[info exists target_utilization]} {
   result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
     [format "utilization %.2f %% within %.1f points of %.1f %%" $utilization $utilization_tolerance $target_utilization]

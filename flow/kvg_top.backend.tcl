@@ -1,0 +1,49 @@
+# Top level back-end settings
+
+# legalization
+set backend_displacement {120 27}
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set sram_clock_pin clk
+set sram_stand_in DFFHQNx1_ASAP7_75t_L
+set block_clock_pin clk
+
+# partition clock trunk, balanced against the partition views' latency
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_max_wire 100.0
+set pad_buffer BUFx2_ASAP7_75t_L
+set pad_delay_guess 17.5
+set pad_max_count 40
+set trunk_tolerance 4.0
+set trunk_passes 4
+set trunk_window 20.0
+
+# repair after the tree
+set cts_repair 0
+set hold_margin 10
+set hold_max_buffer_percent 20
+set cts_setup_margin 10
+
+# global route
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_congestion_iterations 50
+set route_min_setup_slack -100
+set overflow_congestion_iterations 10
+set overflow_route_passes 8
+
+# detailed route, capped so that a stage that does not converge still ends in time for sign-off
+set route_passes 30
+
+# detailed route and fill, one filler pair for each threshold voltage implant
+set filler_masters {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# partition layout, merged into the top's GDS
+set block_views(kvg_part,gds) [file dirname $::env(OUT_DIR)]/kvg_part/final.gds
+set gds_empty_cells {fakeram7_2048x39 fakeram7_64x28 fakeram_256x128}

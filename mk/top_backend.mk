@@ -1,0 +1,73 @@
+# Top back end: clock tree, routing, final views and sign-off
+
+.PHONY: top-cts top-route top-final top-signoff top-power-sources top-backend-images
+
+# Paths are set here, since this file can be read before mk/flow.mk.
+# TOP_THREADS sets OpenROAD's threads in these stages only, so it changes no stamp.
+TOP_BACK := $(BUILD)/kvg_top
+TOP_THREADS ?= 4
+TOP_OPENROAD := openroad -exit -no_splash -threads $(TOP_THREADS)
+TOP_BACKEND_COMMON := flow/platform.tcl flow/report.tcl flow/kvg_top.cfg.tcl flow/kvg_top.backend.tcl \
+	constraints/kvg_top.func.sdc
+TOP_ROUTE_ALLOW_OVERFLOW ?= 0
+
+# The partition's views and GDS are read by content only. A top target never makes them, since their
+# rules would start the partition's own flow.
+TOP_PART_VIEWS := $(addprefix $(BUILD)/kvg_part/views/,kvg_part.lef kvg_part_ss.lib kvg_part_tt.lib kvg_part_ff.lib)
+TOP_PART_GDS := $(BUILD)/kvg_part/final.gds
+TOP_PLACE_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(TOP_PART_VIEWS))
+
+# Bring the placement up to date first, with the partition's views held as they are
+$(TOP_BACK)/stamps/cts: FORCE
+	@$(TOP_PLACE_MAKE) $(TOP_BACK)/5_repair.odb
+	$(call stamp,flow/kvg_top.cts.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/5_repair.odb)
+$(TOP_BACK)/6_cts.odb: $(TOP_BACK)/stamps/cts
+	$(call run_stage,kvg_top,cts,$(TOP_OPENROAD) flow/kvg_top.cts.tcl)
+
+# The congestion map needs Qt, which runs here without a display
+$(TOP_BACK)/stamps/route: $(TOP_BACK)/6_cts.odb FORCE
+	$(call stamp,flow/route.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/6_cts.odb,allow_overflow=$(TOP_ROUTE_ALLOW_OVERFLOW))
+$(TOP_BACK)/7_route.odb: $(TOP_BACK)/stamps/route
+	$(call run_stage,kvg_top,route,ROUTE_ALLOW_OVERFLOW=$(TOP_ROUTE_ALLOW_OVERFLOW) QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) flow/route.tcl)
+
+# Final database, DEF, netlist and GDS with the partition's layout, then the netlist's partition pins
+$(TOP_BACK)/stamps/final: $(TOP_BACK)/7_route.odb FORCE
+	$(call stamp,flow/finish.tcl flow/kvg_top.netlist_check.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_PART_GDS) \
+	  $(TOP_BACK)/7_route.odb)
+$(TOP_BACK)/final.odb $(TOP_BACK)/final.def $(TOP_BACK)/final.v $(TOP_BACK)/final.gds &: $(TOP_BACK)/stamps/final
+	$(call run_stage,kvg_top,final,QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/finish.tcl)
+	$(call run_stage,kvg_top,pin_list,CHECK_STEP=database openroad -exit -no_splash flow/kvg_top.netlist_check.tcl)
+	$(call run_stage,kvg_top,netlist_check,CHECK_STEP=netlist openroad -exit -no_splash flow/kvg_top.netlist_check.tcl)
+
+top-cts: $(TOP_BACK)/6_cts.odb
+top-route: $(TOP_BACK)/7_route.odb
+top-final: $(TOP_BACK)/final.odb $(TOP_BACK)/final.gds
+
+# Copy the bump feed points that the grid stage wrote into the [power] table at the end of
+# signoff/kvg_top.toml, in place of the table there
+top-power-sources:
+	@test -f $(TOP_BACK)/reports/power_sources.toml || { echo "FAIL  missing $(TOP_BACK)/reports/power_sources.toml"; exit 1; }
+	@sed -i '/^# Bump feed points of the top/,$$d' signoff/kvg_top.toml
+	@{ head -n 1 $(TOP_BACK)/reports/power_sources.toml; echo "# Copied here by 'make top-power-sources', which replaces this table"; \
+	  tail -n +2 $(TOP_BACK)/reports/power_sources.toml; } >> signoff/kvg_top.toml
+	@signoff validate signoff/kvg_top.toml
+	@echo "wrote $$(grep -o '"M9"' signoff/kvg_top.toml | wc -l) feed points into signoff/kvg_top.toml"
+
+# Pictures for the run records, written by the route and final stages
+runs/kvg_top_congestion.png: $(TOP_BACK)/7_route.odb
+	cp $(TOP_BACK)/reports/route.congestion.png $@
+runs/kvg_top_routed.png: $(TOP_BACK)/final.odb
+	cp $(TOP_BACK)/reports/final.png $@
+top-backend-images: runs/kvg_top_congestion.png runs/kvg_top_routed.png
+
+# Full sign-off of the top. It runs for a long time, so its output goes to a log beside the report
+# folder (which signoff empties), and only the verdict is printed.
+top-signoff: top-final
+	@mkdir -p $(BUILD)/signoff
+	@echo "== signoff kvg_top, log in $(BUILD)/signoff/kvg_top.log"
+	@set -o pipefail; start=$$(date +%s); status=0; \
+	signoff run signoff/kvg_top.toml -j 8 --out $(BUILD)/signoff/kvg_top > $(BUILD)/signoff/kvg_top.log 2>&1 || status=$$?; \
+	echo "signoff $$(( $$(date +%s) - start )) s, exit $$status"; \
+	tail -n 1 $(BUILD)/signoff/kvg_top.log; \
+	exit $$status

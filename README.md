@@ -89,8 +89,10 @@ its constraint and floorplan checks, and `signoff --early` at both levels.
 | `make test-part`, `make test-sram-models` | unit tests of the partition and of the SRAM models |
 | `make part-place`, `make top-place` | the flow of each level through detailed placement |
 | `make part-check`, `make top-check` | floorplan, pin, macro, chain and constraint checks of a placed level |
-| `make scan-sim-part`, `make scan-sim-top` | scan shift through every chain of a level |
+| `make scan-sim-part`, `make scan-sim-top` | scan shift through every chain of a placed level (`-final` for the routed one) |
 | `make flat-timing`, `make clock-report`, `make vt-share` | flat timing of both levels in one timer, clock arrival at port registers, and the SLVT share |
+| `make signoff` | both levels rebuilt to GDS, sign-off of each, then the project's own checks on the routed layout, with a PASS or FAIL line for every item |
+| `make views` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/`, read back to check them |
 
 Results go to `build/`, which you can make a link to a cache folder.
 Each stage reruns when the content of its inputs changes. The flow runs at
