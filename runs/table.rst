@@ -133,3 +133,13 @@ macros over its core.
      - not run
      - 20,169
      - 46.50 %
+   * - :doc:`kvg_top_clock_tree`, no repair, 4 threads
+     - ``kvg_top``
+     - clock tree, placement parasitics
+     - -341.0
+     - -87,152.9
+     - -280.4
+     - not run
+     - not run
+     - 38,430
+     - 84.82 %
