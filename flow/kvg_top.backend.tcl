@@ -18,12 +18,13 @@ set trunk_max_wire 100.0
 set pad_buffer BUFx2_ASAP7_75t_L
 set pad_delay_guess 17.5
 set pad_max_count 40
-set trunk_tolerance 4.0
-set trunk_passes 4
+set trunk_tolerance 9.0
+set trunk_passes 8
 set trunk_window 20.0
 
 # repair after the tree
-set cts_repair 0
+set cts_repair_setup 0
+set cts_repair_hold 1
 set hold_margin 10
 set hold_max_buffer_percent 20
 set cts_setup_margin 10

@@ -17,22 +17,10 @@ proc um {value} {
   return [ord::microns_to_dbu $value]
 }
 
-# Read a partition view's register latency at one corner
-# write_timing_model gives it as the clock pin's max_clock_tree_path. A view written before the
-# partition had a tree carries no latency in its arcs, and its figure is then the unbuffered clock
-# net's, longer than a period, so such a view is balanced as if its latency were zero.
+# A partition view's register latency at one corner (block_view_latency in the platform script)
 proc view_latency {corner} {
-  set file [open $::block_views([lindex $::block_masters 0],$corner)]
-  set text [read $file]
-  close $file
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $text -> latency]} {
-    error "no max_clock_tree_path on the clock pin of the $corner partition view"
-  }
-  if {$latency > $::clock_period_ps} {
-    log_stage [format "the %s partition view gives %.1f ps of latency, longer than the period: balanced at 0 ps" \
-      $corner $latency]
-    return 0.0
-  }
+  set latency [block_view_latency [lindex $::block_masters 0] $corner]
+  log_stage [format "the %s partition view gives %.1f ps of register latency" $corner $latency]
   return $latency
 }
 
@@ -84,22 +72,6 @@ foreach name $partitions {
   lappend block_pins $iterm
 }
 
-# Build the register tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -obstruction_aware -repair_clock_nets -dont_use_dummy_load
-
-# Hang each SRAM on its stand-in's leaf net
-foreach pair $stand_ins {
-  lassign $pair stand_in sram
-  set net [[$stand_in findITerm CLK] getNet]
-  odb::dbInst_destroy $stand_in
-  [$sram findITerm $sram_clock_pin] connect $net
-  log_stage "[$sram getName] clocked from [$net getName]"
-}
-global_connect
-detailed_placement -max_displacement $backend_displacement
-
 # Add a clock buffer at a point, fed from a net, and return its output net
 proc add_clock_buffer {master name x y input_net} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -125,23 +97,160 @@ set end_x [expr {$first_west - [um 8.0]}]
 set span [expr {abs($end_x - $start_x) + abs($pin_y - $port_y)}]
 set steps [expr {max(1, int(ceil($span / double([um $trunk_max_wire]))))}]
 set net $clock_net
+set trunk_points {}
 for {set step 0} {$step <= $steps} {incr step} {
   set x [expr {$start_x + ($end_x - $start_x) * $step / double($steps)}]
   set y [expr {$port_y + ($pin_y - $port_y) * $step / double($steps)}]
   set net [add_clock_buffer $trunk_buffer clkbuf_trunk_$step $x $y $net]
+  lappend trunk_points [list $x $y $net]
 }
 set feeds {}
+set region_feeds [list {}]
 foreach name $partitions iterm $block_pins index {0 1 2 3} {
   set box [[$block findInst $name] getBBox]
   if {$index > 0} {
     set channel_x [expr {([lindex $feeds end 2] + [$box xMin]) / 2 - $buffer_width / 2}]
     set net [add_clock_buffer $trunk_buffer clkbuf_trunk_channel_$index $channel_x $pin_y $net]
+    lappend region_feeds $net
   }
   lappend feeds [list $name $net [$box xMax]]
   set pin_net [add_clock_buffer $trunk_buffer clkbuf_part_$index \
     [expr {[$box xMin] - [um 1.5] - $buffer_width}] $pin_y $net]
   $iterm connect $pin_net
 }
+
+# The register regions: the top region west of the first partition (0) and the channel west of each
+# other partition (1 to 3). Each region gets a tap on the trunk, and the tree builder clocks the
+# region's registers from its tap, so that no register waits for a tree spread over the whole strip.
+set partition_spans [lmap name $partitions {
+  set box [[$block findInst $name] getBBox]
+  list [$box xMin] [$box xMax]
+}]
+proc region_of {x} {
+  set region 0
+  foreach span $::partition_spans {
+    if {$x < [lindex $span 0]} { return $region }
+    if {$x < [lindex $span 1]} { error "a clock sink at x [ord::dbu_to_microns $x] um lies inside a partition" }
+    incr region
+  }
+  error "a clock sink at x [ord::dbu_to_microns $x] um lies east of the last partition"
+}
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clone a clock gate whose registers lie in more than one region, one gate for each region
+# The clone takes the gate's enable and test enable, so every register keeps its gating.
+set sinks {}
+set gated_nets {}
+set clones 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "clkbuf_trunk_0"} continue
+  set gate_out [$inst findITerm GCLK]
+  if {$gate_out eq "NULL"} {
+    lappend sinks $iterm
+    continue
+  }
+  set gated_net [$gate_out getNet]
+  set by_region [dict create]
+  foreach load [$gated_net getITerms] {
+    if {![$load isInputSignal] && [$load getIoType] ne "INPUT"} continue
+    if {[$load getInst] eq $inst} continue
+    dict lappend by_region [region_of [lindex [inst_center [$load getInst]] 0]] $load
+  }
+  set regions [lsort -integer [dict keys $by_region]]
+  # The gate keeps the registers of its first region, and stands among them
+  set keep [dict get $by_region [lindex $regions 0]]
+  foreach region $regions {
+    set loads [dict get $by_region $region]
+    set xs [lmap load $loads {lindex [inst_center [$load getInst]] 0}]
+    set ys [lmap load $loads {lindex [inst_center [$load getInst]] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {$region == [lindex $regions 0]} {
+      $inst setLocation $x $y
+      lappend sinks $iterm
+      lappend gated_nets $gated_net
+      continue
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_region$region]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach pin [$inst getITerms] {
+      set pin_net [$pin getNet]
+      if {$pin_net eq "NULL" || [[$pin getMTerm] getName] eq "GCLK"} continue
+      [$clone findITerm [[$pin getMTerm] getName]] connect $pin_net
+    }
+    set clone_net [odb::dbNet_create $block [$gated_net getName]_region$region]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach load $loads {
+      $load disconnect
+      $load connect $clone_net
+    }
+    lappend sinks [$clone findITerm CLK]
+    lappend gated_nets $clone_net
+    incr clones
+  }
+}
+log_stage "[llength $gated_nets] gated clock nets, $clones of them from gates cloned into another region"
+
+# Put a tap at the middle of each region's sinks, fed from the trunk where it passes the region
+set tap_nets {}
+for {set region 0} {$region < 4} {incr region} {
+  set members [lmap sink $sinks {
+    if {[region_of [lindex [inst_center [$sink getInst]] 0]] != $region} continue
+    set sink
+  }]
+  if {![llength $members]} { error "region $region has no clock sink" }
+  set xs [lmap sink $members {lindex [inst_center [$sink getInst]] 0}]
+  set ys [lmap sink $members {lindex [inst_center [$sink getInst]] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  if {$region == 0} {
+    # The trunk point nearest the region's middle
+    set best ""
+    foreach point $trunk_points {
+      lassign $point px py pnet
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $pnet] }
+    }
+    set feed [lindex $best 1]
+  } else {
+    set feed [lindex $region_feeds $region]
+  }
+  set tap_net [add_clock_buffer $trunk_buffer clkbuf_tap_$region [expr {$x - $buffer_width / 2}] $y $feed]
+  set tap_feed($region) $feed
+  foreach sink $members {
+    $sink disconnect
+    $sink connect $tap_net
+  }
+  lappend tap_nets $tap_net
+  log_stage [format "region %d: %d clock sinks, tap at %.1f %.1f um" $region [llength $members] \
+    [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+}
+if {[llength [$clock_net getITerms]] != 1} {
+  error "the clock port's net still has [expr {[llength [$clock_net getITerms]] - 1}] loads besides the trunk"
+}
+
+# Build a tree under each tap and each gate
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -clk_nets [join [lmap net [concat $tap_nets $gated_nets] {$net getName}] " "] \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -obstruction_aware -repair_clock_nets -dont_use_dummy_load
+
+# Hang each SRAM on its stand-in's leaf net
+foreach pair $stand_ins {
+  lassign $pair stand_in sram
+  set net [[$stand_in findITerm CLK] getNet]
+  odb::dbInst_destroy $stand_in
+  [$sram findITerm $sram_clock_pin] connect $net
+  log_stage "[$sram getName] clocked from [$net getName]"
+}
+global_connect
+detailed_placement -max_displacement $backend_displacement
 
 # Rebuild a pad chain of count buffers in front of the loads, between them and the feed net
 array set pad_cells {}
@@ -248,49 +357,74 @@ proc partition_lates {corner view} {
   }]
 }
 
-# Balance each partition's registers against its boundary registers at SS
-# A partition whose registers come late gets a pad at the root of the register tree, which
-# delays every top register, and one that comes early a pad in front of its pin buffer.
+# Balance every region's registers and every partition's registers to one latency at SS
+# The target is the latest of them: a region's registers come late through the tree under its tap, a
+# partition's through its own tree, which its view gives. Each earlier one gets a pad chain in front
+# of its tap or its pin buffer. The pad delay is a guess, corrected by the next pass's measurement.
 set view_ss [view_latency ss]
 set view_ff [view_latency ff]
-set root_loads {}
-foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clkbuf_trunk_0"} { lappend root_loads $iterm }
+set region_pins [dict create]
+dict for {cell pin} $register_clock_pins {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} { error "no instance $cell in the database" }
+  if {[[$inst getMaster] isBlock]} continue
+  dict lappend region_pins [region_of [lindex [inst_center $inst] 0]] $pin
 }
-set root_count 0
+proc region_means {corner} {
+  return [lmap region {0 1 2 3} {
+    if {![dict exists $::region_pins $region]} { error "region $region has no register" }
+    mean_arrival [dict get $::region_pins $region] $corner
+  }]
+}
+proc partition_registers {corner view} {
+  return [lmap name $::partitions {expr {[pin_arrival $name/$::block_clock_pin $corner] + $view}}]
+}
+array set tap_pads {0 0 1 0 2 0 3 0}
 array set pad_count {0 0 1 0 2 0 3 0}
 for {set pass 1} {$pass <= $trunk_passes} {incr pass} {
-  set lates [partition_lates ss $view_ss]
-  log_stage [format "pass %d: partitions late by %s ps at SS, root pad %d, pin pads %s" $pass \
-    [join [lmap late $lates {format %+.1f $late}] " "] $root_count \
-    [join [lmap index {0 1 2 3} {set pad_count($index)}] " "]]
-  if {[tcl::mathfunc::max {*}[lmap late $lates {expr {abs($late)}}]] <= $trunk_tolerance} break
+  set regions [region_means ss]
+  set parts [partition_registers ss $view_ss]
+  # The target is set once, in the first pass, so that it does not ratchet up with each pass's rounding
+  if {$pass == 1} { set target [tcl::mathfunc::max {*}$regions {*}$parts] }
+  set boundary_means [lmap pins $boundary {mean_arrival $pins ss}]
+  log_stage [format "pass %d: regions %s, partitions %s ps at SS, tap pads %s, pin pads %s" $pass \
+    [join [lmap value $regions {format %.1f $value}] " "] [join [lmap value $parts {format %.1f $value}] " "] \
+    [join [lmap index {0 1 2 3} {set tap_pads($index)}] " "] [join [lmap index {0 1 2 3} {set pad_count($index)}] " "]]
+  set misses [concat [lmap value $regions {expr {abs($target - $value)}}] \
+    [lmap value $parts aim $boundary_means {expr {abs($aim - $value)}}]]
+  if {[tcl::mathfunc::max {*}$misses] <= $trunk_tolerance} break
   if {$pass == $trunk_passes} break
-
-  # Pad the root for the latest partition, then the pins of the others against the shifted registers
-  set worst [tcl::mathfunc::max {*}$lates]
-  set root_step 0
-  if {$worst > $trunk_tolerance} {
-    set root_step [expr {int(ceil($worst / $pad_delay_guess))}]
-    incr root_count $root_step
-    set_pad root $clock_net $root_loads $root_count [expr {$port_x + [um 6.0]}] $port_y
+  set taps_moved 0
+  foreach index {0 1 2 3} value $regions {
+    set step [expr {round(($target - $value) / $pad_delay_guess)}]
+    if {$step == 0} continue
+    set taps_moved 1
+    set tap_pads($index) [expr {max(0, $tap_pads($index) + $step)}]
+    set tap [$block findInst clkbuf_tap_$index]
+    lassign [$tap getLocation] x y
+    set_pad tap_$index $tap_feed($index) [list [$tap findITerm A]] $tap_pads($index) [expr {$x - [um 2.0]}] $y
   }
-  foreach index {0 1 2 3} late $lates {
-    set late [expr {$late - $root_step * $pad_delay_guess}]
-    if {abs($late) <= $trunk_tolerance} continue
-    set pad_count($index) [expr {max(0, $pad_count($index) - round($late / $pad_delay_guess))}]
+  # A partition aims at the mean of its own boundary registers, which the gated ones make later
+  # than the regions' means
+  # The boundary registers move with the taps, so the partitions wait for a pass with the taps still
+  foreach index {0 1 2 3} value $parts aim $boundary_means {
+    if {$taps_moved} break
+    set step [expr {round(($aim - $value) / $pad_delay_guess)}]
+    if {$step == 0} continue
+    set pad_count($index) [expr {max(0, $pad_count($index) + $step)}]
     lassign [lindex $feeds $index] name feed_net
     set pin_buffer [$block findInst clkbuf_part_$index]
     lassign [$pin_buffer getLocation] x y
     set_pad part_$index $feed_net [list [$pin_buffer findITerm A]] $pad_count($index) [expr {$x - [um 2.0]}] $y
   }
-  if {$root_count > $pad_max_count || [tcl::mathfunc::max {*}[array get pad_count]] > $pad_max_count} {
+  if {[tcl::mathfunc::max {*}[array get tap_pads] {*}[array get pad_count]] > $pad_max_count} {
     error "the trunk needs more than $pad_max_count pad buffers in one chain"
   }
   global_connect
   detailed_placement -max_displacement $backend_displacement
   estimate_parasitics -placement
 }
+set root_count [join [lmap index {0 1 2 3} {set tap_pads($index)}] " "]
 
 # Stop if a partition's registers stay beyond the window after the passes
 foreach name $partitions late [partition_lates ss $view_ss] {
@@ -306,12 +440,16 @@ report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $report
 log_stage [format "before repair: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
-# Repair setup, then hold with a margin
-# With cts_repair 0 the stage leaves timing as the tree gives it. Setup repair on the first top tree
-# ran 45 minutes without finishing its first pass, so a run that must reach sign-off skips it.
-if {$cts_repair} {
+# Repair hold with a margin, and setup only where cts_repair_setup asks for it
+# Setup repair on the first top tree ran 45 minutes without finishing its first pass, so a run that
+# must reach sign-off leaves setup as the tree gives it and mends hold only.
+if {$cts_repair_setup} {
   repair_timing -setup -setup_margin $cts_setup_margin
+}
+if {$cts_repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
+}
+if {$cts_repair_setup || $cts_repair_hold} {
   global_connect
   detailed_placement -max_displacement $backend_displacement
 }
@@ -337,7 +475,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts $clock_report [format "worst_slew_ps register_pins %.1f at %s" $worst_slew $worst_pin]
 puts $clock_report [format "tree_buffers %d" [llength [get_cells clkbuf*]]]
-puts $clock_report [format "pad_buffers root %d partitions %s" $root_count \
+puts $clock_report [format "pad_buffers taps %s partitions %s" $root_count \
   [join [lmap index {0 1 2 3} {set pad_count($index)}] " "]]
 foreach corner $corner_names view [list $view_ss $view_ff] {
   set mean [mean_clock_arrival clk $corner]

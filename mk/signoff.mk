@@ -7,11 +7,12 @@
 signoff:
 	@MAKE="$(MAKE)" BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff_all.sh
 
-# Sign-off of one level into its own folder, with the command's lines printed as they come
+# Sign-off of one level into its own folder, with the command's lines printed as they come.
+# --record writes the run's figures to runs/signoff.csv, which is committed with the run record.
 SIGNOFF_DIR_kvg_part = $(PART_SIGNOFF)
 SIGNOFF_DIR_kvg_top = $(TOP_SIGNOFF)
 signoff-kvg_part signoff-kvg_top: signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_DIR_$*)
+	signoff run signoff/$*.toml -j $(THREADS) --record --out $(SIGNOFF_DIR_$*)
 
 # A final netlist against its database, at every port and every pin of a block instance.
 # NETLIST_FROM=flow reads the netlist that the final stage wrote, signoff the one that sign-off exported.

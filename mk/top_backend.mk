@@ -5,11 +5,13 @@
 # Paths are set here, since this file can be read before mk/flow.mk.
 # TOP_THREADS sets OpenROAD's threads in these stages only, so it changes no stamp.
 TOP_BACK := $(BUILD)/kvg_top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_OPENROAD := openroad -exit -no_splash -threads $(TOP_THREADS)
 TOP_BACKEND_COMMON := flow/platform.tcl flow/report.tcl flow/kvg_top.cfg.tcl flow/kvg_top.backend.tcl \
 	constraints/kvg_top.func.sdc
-TOP_ROUTE_ALLOW_OVERFLOW ?= 0
+# The top's first pass routes without timing repair at global route and with capped detailed routing
+# (ROUTE_ALLOW_OVERFLOW in flow/route.tcl), since its tree leaves setup unmet; 0 asks for the full route.
+TOP_ROUTE_ALLOW_OVERFLOW ?= 1
 
 # The partition's views and GDS are read by content only. A top target never makes them, since their
 # rules would start the partition's own flow.
