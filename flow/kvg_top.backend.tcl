@@ -23,8 +23,10 @@ set trunk_passes 8
 set trunk_window 20.0
 
 # repair after the tree
+# The first pass leaves both off: setup repair on the first top tree ran 45 minutes without ending a pass,
+# and hold repair on the tap tree (-136 ps WNS with the margin, -156.6 ns TNS at FF) 6 minutes without ending one.
 set cts_repair_setup 0
-set cts_repair_hold 1
+set cts_repair_hold 0
 set hold_margin 10
 set hold_max_buffer_percent 20
 set cts_setup_margin 10

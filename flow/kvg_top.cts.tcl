@@ -440,9 +440,7 @@ report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $report
 log_stage [format "before repair: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
-# Repair hold with a margin, and setup only where cts_repair_setup asks for it
-# Setup repair on the first top tree ran 45 minutes without finishing its first pass, so a run that
-# must reach sign-off leaves setup as the tree gives it and mends hold only.
+# Repair setup and hold with a margin where cts_repair_setup and cts_repair_hold ask for it
 if {$cts_repair_setup} {
   repair_timing -setup -setup_margin $cts_setup_margin
 }
