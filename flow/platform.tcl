@@ -91,7 +91,6 @@ proc read_flow_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
-  set_block_clock_latency
 }
 
 # A hardened block's registers are clocked later than its clock pin by the latency that its timing
@@ -107,25 +106,6 @@ proc block_view_latency {master corner} {
   }
   if {$latency > $::clock_period_ps} { return 0.0 }
   return $latency
-}
-
-# With ideal clocks, before the top has its tree, the flow's timer would see each block's registers
-# late by its view latency, since the top's registers are clocked at zero. The tree stage then
-# balances the block's registers against the top's, so until then the flow clocks each block's
-# clock pin early by the slow view's latency. This is the flow's estimate only: the constraints
-# that sign-off reads hold no such latency, and the tree stage takes it off again.
-proc set_block_clock_latency {} {
-  if {![info exists ::block_masters] || ![llength $::block_masters]} return
-  set pin_name [expr {[info exists ::block_clock_pin] ? $::block_clock_pin : "clk"}]
-  foreach master $::block_masters {
-    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name==$master" *] -filter "name==$pin_name"]
-    if {![llength $pins]} continue
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-      unset_clock_latency $pins
-    } else {
-      set_clock_latency [expr {-[block_view_latency $master ss]}] $pins
-    }
-  }
 }
 
 proc open_stage {odb} {
