@@ -16,41 +16,54 @@ register contract in `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size and
-placed on the designed floorplan. The partition has a clock tree, and its first
-global routes overflow (first route record). Routing, GDS and the complete
-sign-off run are not done at either level. The RTL is not frozen.
+The design is **not signed off**. This pass took the partition to routed GDS
+and its complete sign-off, and ran `make signoff` once end to end from a clean
+clone. The top's first-pass layout is in progress: its routing stops at the
+translation SRAMs' pins, which the floorplan's R90 placement leaves without
+access (`make signoff` record).
 
-Targets against measured results. Figures come from the runs recorded in
-`runs/`, on the RTL of commit 1f8c8c8 and the flow of commit 4c40503. Slack is
-at placement with ideal clocks and placement parasitics, and every SRAM timing
-rests on typical-only views, so all slack figures are estimates.
+**RTL freeze** is declared as of commit fc427b3, the last change to `rtl/`:
+the back-end runs of this pass call for no further RTL change, and coverage
+(`signoff --only coverage` at both levels) runs in the landing test.
+
+Targets against measured results. Figures name the run record in `runs/` that
+made them. Partition figures come from the partition sign-off record (flow of
+commit 48c6c29, the same database as the `make signoff` run of commit
+86fe489); top figures from the top clock tree record of that run. Every SRAM
+timing rests on typical-only views, so slack figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps, placed WNS no worse than -47 ps | partition +88.3 ps, top -40.2 ps | partition and top placement records |
-| Hold at FF, 8 ps uncertainty | 0 ps | -9.4 ps and -9.3 ps, not repaired yet (no clock tree) | same |
+| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition -25.5 ps routed and extracted (9 endpoints); top -251.6 ps after its tree, placement parasitics, no repair | partition sign-off, top clock tree |
+| Hold at FF, 8 ps uncertainty | 0 ps | partition -5.7 ps (6 endpoints); top -77.0 ps, not repaired | same |
+| Port register skew, partition | 5% of the period | 79.9 ps at SS, 5 of 2,240 registers | partition sign-off |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0%, top 5.44%, unit 2.01% | placement records, `make vt-share` |
-| Starting utilization of each partition | 44% | 44.01% | partition placement record |
+| SLVT share of cells | at most 35% | partition 0.17% routed; top 5.25% placed | `make signoff` SLVT item, top placement report |
+| Starting utilization of each partition | 44% | 45.83% on the routed partition's placement (signoff's count 47.25%) | `make signoff` floorplan item |
 | Channels between partitions | at most 12 um | 11.664 um | top placement record |
-| Outline | strip of about 8:1 | 1,068.336 x 145.8 um, 7.33:1 | top placement record |
-| Size | about 112,000 placed cells, 34 macros | 99,666 cells, 34 macros | cell counts record |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| Routing layers | partition M1 to M5, top M1 to M7 | set in the flow, not yet routed at the top | |
-| Static IR drop | 0.75% partition, 2.25% top | not run | |
-| Coverage of lines and branches | 90% | top 100% and 99.6%, partition passes | `signoff --only coverage` |
-| Scan shift through every chain | all chains pass | partition 4 of 4 chains (822 flops each) | `make scan-sim-part` |
+| Outline | strip of about 8:1 | 1,068.336 x 145.8 um, 7.33:1; partition 210.816 x 145.8 um | top placement record |
+| Size | about 112,000 placed cells, 34 macros | partition 20,456 placed, top 37,986 placed; unit 119,810 | partition sign-off, top placement report |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make signoff` top sign-off |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | partition sign-off |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5, 0 DRC markers; top not routed | partition sign-off |
+| Power on the workload | activity on 95% of pins | partition 70.46 mW at TT, 100% of pins annotated; top not run | partition sign-off |
+| Static IR drop | 0.75% partition, 2.25% top | partition 0.22%; top not run | partition sign-off |
+| Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
+| Scan shift through every chain | all chains pass | routed partition 4 of 4; top not routed | `make signoff` scan items |
+| Four-state run | no control output unknown after reset | pass | `make signoff` xcheck item |
 
-Closed: the RTL of both levels, the self-checking testbench and its reference
-model, the two protocol models, the constraints of both modes, and the flow
-through placement of both levels with spare cells for the two late changes.
+Closed: the RTL of both levels (frozen), the self-checking testbench and its
+reference model, the two protocol models, the constraints of both modes, the
+partition's flow to GDS with its views, `make signoff` and `make views`.
 
-Open: clock trees, routing, GDS and the complete sign-off of both levels; the
-`make signoff` and `make views` targets; power and IR drop with the bump
-sources; flat timing across the hierarchy; the ECO revisions.
+Open, each with its figure in `signoff/pending` or above: the partition's
+setup, hold, port skew and slew misses (no repair on the routed database yet,
+since its first try crashed); the top's routing (SRAM pin access, and M6
+overflow of 24,814 in its global route), its timing (the trunk sets about
+940 ps of latency at SS, and the `fetch_ready` clock gate enables miss by
+251.6 ps), its sign-off, power and IR drop with the bump sources, and flat
+timing across the hierarchy; the ECO revisions.
 The window depth is 16, not the depth that comes nearest 112,000 cells,
 because the window loop misses the placed timing goal at 26 entries (window
 depth trial record).
