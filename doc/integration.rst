@@ -158,6 +158,14 @@ where it also opens every clock gate, and low in functional mode. In the first
 placement runs a partition chain holds 822 flops and a top chain about 1,500.
 The final lengths come with the final netlist.
 
+The clock enters on the west edge and runs east along the strip to the far
+partition. In the first pass the registers sit about 942 ps after the ``clk``
+port at SS and 556 ps at FF (top clock tree record), because the far end of the
+trunk sets the latency and every nearer branch is padded to it. The port
+budgets below count from that mean arrival, so the chip's clock tree should
+balance ``clk`` against its own registers with this insertion delay. The
+figure will change with the top's tree.
+
 Port timing budgets
 -------------------
 
