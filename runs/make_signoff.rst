@@ -69,3 +69,13 @@ What it showed
 The top's first-pass route now leaves the two SRAMs' nets unrouted (commit
 67b66fb), so that sign-off can judge the rest of the top; the
 floorplan must change before the top can route them.
+
+Partition views
+---------------
+
+After the run, ``make views-kvg_part`` in the same clone wrote the partition's
+hand-off views to ``build/views/kvg_part/`` (GDS, LEF, netlist, one Liberty
+view and one SPEF per corner, and the SDC of each mode) and read them back:
+``VIEWS CHECK PASS`` at SS, TT and FF in ``func`` and at SS in ``shift``. The
+three SPEF files are the same size, since one set of extraction rules serves
+every corner. The top's views wait for a routed top.
