@@ -36,7 +36,9 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_congestion_iterations 50
 set route_min_setup_slack -100
 set overflow_congestion_iterations 10
-set overflow_route_passes 8
+# The first detailed routing pass of the top took about 28 minutes at 8 threads, so a first-pass route
+# stops after it.
+set overflow_route_passes 1
 
 # Macros whose pins the detailed router finds no access to. Both translation SRAMs stand R90 along the
 # strip, so their 24 nm square M4 pins face south, and no M4 wire (horizontal) or V4 via reaches them
