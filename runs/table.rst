@@ -143,3 +143,33 @@ macros over its core.
      - not run
      - 38,430
      - 84.82 %
+   * - :doc:`kvg_part_signoff`
+     - ``kvg_part``
+     - routed, extracted by sign-off
+     - -25.5
+     - -86.5
+     - -5.7
+     - 0
+     - 0
+     - 20,456
+     - 47.25 %
+   * - :doc:`kvg_top_clock_tree`, tap tree, ``make signoff`` of 86fe489
+     - ``kvg_top``
+     - clock tree, placement parasitics; route stopped by DRT-0073
+     - -251.6
+     - not read
+     - -77.0
+     - 31,026
+     - not run
+     - not read
+     - not read
+   * - :doc:`kvg_top_routing`
+     - ``kvg_top``
+     - first-pass route, global route parasitics
+     - -364.2
+     - -44,612.3
+     - -139.2
+     - 27,678
+     - 4,140
+     - 37,792 placed
+     - 84.74 % placed
