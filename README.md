@@ -20,7 +20,8 @@ The design is **not signed off**. This pass took the partition to routed GDS
 and its complete sign-off, and ran `make signoff` once end to end from a clean
 clone. The top's first-pass layout is in progress: its routing stops at the
 translation SRAMs' pins, which the floorplan's R90 placement leaves without
-access (`make signoff` record).
+access (`make signoff` record). A first-pass route that leaves those 141 nets
+out reached GDS with 4,140 DRC markers (top first-pass route record).
 
 **RTL freeze** is declared as of commit fc427b3, the last change to `rtl/`:
 the back-end runs of this pass call for no further RTL change, and coverage
@@ -39,14 +40,14 @@ timing rests on typical-only views, so slack figures are estimates.
 | Port register skew, partition | 5% of the period | 79.9 ps at SS, 5 of 2,240 registers | partition sign-off |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.17% routed; top 5.25% placed | `make signoff` SLVT item, top placement report |
+| SLVT share of cells | at most 35% | partition 0.17% routed; top 5.33% placed | `make signoff` SLVT item, top first-pass route |
 | Starting utilization of each partition | 44% | 45.83% on the routed partition's placement (signoff's count 47.25%) | `make signoff` floorplan item |
 | Channels between partitions | at most 12 um | 11.664 um | top placement record |
 | Outline | strip of about 8:1 | 1,068.336 x 145.8 um, 7.33:1; partition 210.816 x 145.8 um | top placement record |
-| Size | about 112,000 placed cells, 34 macros | partition 20,456 placed, top 37,986 placed; unit 119,810 | partition sign-off, top placement report |
+| Size | about 112,000 placed cells, 34 macros | partition 20,456 placed, top 37,792 placed; unit 119,616 | partition sign-off, top first-pass route |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make signoff` top sign-off |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | partition sign-off |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5, 0 DRC markers; top not routed | partition sign-off |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5, 0 DRC markers; top first pass 4,140 markers, 141 SRAM nets unrouted | partition sign-off, top first-pass route |
 | Power on the workload | activity on 95% of pins | partition 70.46 mW at TT, 100% of pins annotated; top not run | partition sign-off |
 | Static IR drop | 0.75% partition, 2.25% top | partition 0.22%; top not run | partition sign-off |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
