@@ -1,0 +1,109 @@
+Top sign-off of the first-pass route
+====================================
+
+``signoff run signoff/kvg_top.toml -j 14 --out build/signoff/kvg_top`` on the
+GDS of the top first-pass route record (flow of commit 09b42f1), started at
+19:36 UTC. The lines below are the run's own, as it printed them while this
+record was written; checks still running then are named at the end.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  design       14 of 14 items passed, 37 s
+   PASS  structure    6 of 6 items passed, 47 s
+   PASS  bench        15 of 15 items passed, 64 s
+   PASS  equiv        6 of 6 items passed, 75 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    2 of 2 items passed, 88 s
+   PASS  coverage     3 of 3 items passed, 106 s
+   PASS  gatesim      24 of 24 items passed, 152 s
+   PASS  placement    4 of 4 items passed, 198 s
+   PASS  grid         7 of 7 items passed, 415 s
+   FAIL  parasitics   0 of 3 items passed, 467 s
+           fail SS: 4325 of 43294 loaded nets have no or partial parasitics (unrouted or open?): out0_key[0], out0_key[100], out0_key[101], out0_key[102], out0_key[103] and 4320 more
+           fail TT: 4325 of 43294 loaded nets have no or partial parasitics (unrouted or open?): out0_key[0], out0_key[100], out0_key[101], out0_key[102], out0_key[103] and 4320 more
+           fail FF: 4325 of 43294 loaded nets have no or partial parasitics (unrouted or open?): out0_key[0], out0_key[100], out0_key[101], out0_key[102], out0_key[103] and 4320 more
+   PASS  mutants      2 of 2 items passed, 478 s
+   FAIL  electrical   0 of 13 items passed, 479 s
+           fail slew/func/SS: 1757 pins over; worst u_fill/_7641_/SI 1.073 ns (at most 0.32), u_fill/_6950_/D 0.9894 ns (at most 0.32)
+           fail capacitance/func/SS: 4 pins over; worst u_fill/_7712_/QN 71.67 fF (at most 46.08), u_fill/_7709_/QN 61.93 fF (at most 46.08)
+           fail slew/func/TT: 1454 pins over; worst u_fill/_6950_/D 0.9227 ns (at most 0.32), place21142/A 0.8887 ns (at most 0.32)
+           fail capacitance/func/TT: 4 pins over; worst u_fill/_7712_/QN 71.85 fF (at most 46.08), u_fill/_7709_/QN 62.11 fF (at most 46.08)
+           fail slew/func/FF: 1385 pins over; worst u_fill/_6950_/D 0.8866 ns (at most 0.32), u_fill/_7912_/D 0.8546 ns (at most 0.32)
+           fail capacitance/func/FF: 4 pins over; worst u_fill/_7712_/QN 72.13 fF (at most 46.08), u_fill/_7709_/QN 62.39 fF (at most 46.08)
+           fail slew/shift/SS: 1757 pins over; worst u_fill/_7641_/SI 1.073 ns (at most 0.32), u_fill/_6950_/D 0.9894 ns (at most 0.32)
+           fail capacitance/shift/SS: 4 pins over; worst u_fill/_7712_/QN 71.67 fF (at most 46.08), u_fill/_7709_/QN 61.93 fF (at most 46.08)
+           fail slew/shift/TT: 1454 pins over; worst u_fill/_6950_/D 0.9227 ns (at most 0.32), place21142/A 0.8887 ns (at most 0.32)
+           fail capacitance/shift/TT: 4 pins over; worst u_fill/_7712_/QN 71.85 fF (at most 46.08), u_fill/_7709_/QN 62.11 fF (at most 46.08)
+           fail slew/shift/FF: 1385 pins over; worst u_fill/_6950_/D 0.8866 ns (at most 0.32), u_fill/_7912_/D 0.8546 ns (at most 0.32)
+           fail capacitance/shift/FF: 4 pins over; worst u_fill/_7712_/QN 72.13 fF (at most 46.08), u_fill/_7709_/QN 62.39 fF (at most 46.08)
+   FAIL  slack        25 of 36 items passed, 479 s
+           fail setup/func/SS: -0.37981 ns (at least 0), u_part3/done_fill_slot[1] to u_slots/_10776_/D; 896 of 14857 endpoints miss, by 46.25 ns in all
+           fail hold/func/SS: -0.15379 ns (at least 0), fill_data[303] to u_fill/_5971_/D; 1330 of 14857 endpoints miss, by 115.7 ns in all
+           fail setup/func/TT: -0.25017 ns (at least 0), u_part3/done_fill_slot[1] to u_slots/_10776_/D; 9 of 14857 endpoints miss, by 1.456 ns in all
+           fail hold/func/TT: -0.14325 ns (at least 0), out3_ready to u_part3/out_ready; 1389 of 14857 endpoints miss, by 83.53 ns in all
+           fail setup/func/FF: -0.16731 ns (at least 0), u_part3/done_fill_slot[1] to u_slots/_10776_/D; 8 of 14857 endpoints miss, by 0.7976 ns in all
+           fail hold/func/FF: -0.17543 ns (at least 0), out3_ready to u_part3/out_ready; 1547 of 14857 endpoints miss, by 59.83 ns in all
+           fail output_hold/func/FF: -0.012084 ns (at least 0), u_fetch/_1064_/QN to fetch_data[39]; 53 of 4274 endpoints miss, by 0.3265 ns in all
+           fail hold/shift/SS: -0.15379 ns (at least 0), fill_data[303] to u_fill/_5971_/D; 1330 of 14857 endpoints miss, by 115.7 ns in all
+           fail hold/shift/TT: -0.14325 ns (at least 0), out3_ready to u_part3/out_ready; 1389 of 14857 endpoints miss, by 83.53 ns in all
+           fail hold/shift/FF: -0.17543 ns (at least 0), out3_ready to u_part3/out_ready; 1547 of 14857 endpoints miss, by 59.83 ns in all
+           fail output_hold/shift/FF: -0.012084 ns (at least 0), u_fetch/_1064_/QN to fetch_data[39]; 53 of 4274 endpoints miss, by 0.3265 ns in all
+   PASS  corners      11 of 11 items passed, 480 s
+   PASS  power        3 of 3 items passed, 561 s
+   PASS  macros       15 of 15 items passed, 669 s
+   PASS  rtl          7 of 7 items passed, 817 s
+   FAIL  ir           0 of 2 items passed, 904 s
+           fail drop/VDD: 3.1663 % (at most 2.25), 22.2 mV at u_part3 (964.317, 72.882)
+           fail drop/VSS: 4.8361 % (at most 2.25), 33.9 mV at place20730 (48.924, 130.68)
+   FAIL  lvs          5 of 7 items passed, 999 s
+           fail shorts: 157 shorts: VDD to clknet_leaf_20_clknet_tap_0_regs to clknet_tap_0 to net19454, VSS to net20153 to u_fill/gen_stage[3].u_gate.enable to u_window/_02297_, answer_valid to u_transl
+           fail opens: 125 of 43314 nets open: net22398 (u_park/_3804_/A1 on M1 at 181.638 48.402 um does not reach u_distributor/_1572_/A), net22400 (u_park/_3808_/A1 on M1 at 181.565 51.642 um does not
+   PASS  exceptions   3 of 3 items passed, 1136 s
+   FAIL  clocks       5 of 10 items passed, 1136 s
+           fail port_skew/func/SS/clk: 0.05556 ns (at most 0.04715), u_fetch/_1049_/CLK at 0.8829, mean 0.9384; 157 of 1093 port registers over
+           fail slew/func/TT: 75.751 ps (at most 60), u_fill/_5644_/CLK; 4 of 6192 pins over
+           fail port_skew/func/TT/clk: 0.055387 ns (at most 0.04715), u_fetch/_1049_/CLK at 0.6459, mean 0.7013; 174 of 1093 port registers over
+           fail port_skew/func/FF/clk: 0.055362 ns (at most 0.04715), u_fetch/_1049_/CLK at 0.5064, mean 0.5617; 180 of 1093 port registers over
+           fail slew/shift/TT: 75.751 ps (at most 60), u_fill/_5644_/CLK; 4 of 6192 pins over
+   PASS  constrained  19 of 19 items passed, 1137 s
+   PASS  sdc          20 of 20 items passed, 1141 s
+   FAIL  routing      3 of 33 items passed, 1486 s
+           fail opens: 125 of 43312 signal nets open: net22398 (u_park/_3804_/A1 on M1 at 181.629 48.480 um does not reach u_distributor/_1572_/A), net22400 (u_park/_3808_/A1 on M1 at 181.575 51.719 um d
+           fail rules/Cut_Short/V2: 2 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: u_window/_00019_ and u_window/net18057 at 82.305 56.349 um, u_window/_02542_ and u_window/net17946 at
+           fail rules/Lef58CutSpacingTable/V3: 90 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: VDD and net21180 at 633.413 88.263 um, VSS and u_window/net22302 at 109.410 78.324 um, cl
+           fail rules/Lef58CutSpacingTable/V4: 59 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: clknet_0_clknet_tap_2 at 631.860 122.940 um, clknet_2_2_0_u_fill/gen_stage[0].u_gate.gate
+           fail rules/Lef58CutSpacingTable/V5: 39 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: fill_data[141] at 0.540 65.072 um, fill_data[147] at 0.588 66.224 um, fill_data[293] at 0
+           fail rules/Lef58CutSpacingTable/V6: 450 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: net19954 at 415.184 114.608 um, net19956 at 593.552 109.232 um, net19956 at 597.584 109.
+           fail rules/Lef58EolKeepOut/M2: 1017 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: clknet_0_u_fill/gen_stage[2].u_gate.gated_clk and inst:u_fill/_7364_ at 407.971 79.524 um, c
+           fail rules/Lef58EolKeepOut/M3: 175 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: VDD and net21180 at 633.418 88.263 um, VDD and u_window/_02688_ at 82.527 65.094 um, VSS and 
+           fail rules/Lef58EolKeepOut/M4: 177 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: VDD and u_window/_03959_ at 82.635 79.101 um, VDD and u_window/_03959_ at 82.635 79.104 um, V
+           fail rules/Lef58EolKeepOut/M5: 6 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: clknet_tap_0 and u_window/_02772_ at 94.656 66.500 um, clknet_tap_0 and u_window/_02772_ at 94.
+           fail rules/Lef58EolKeepOut/M6: 156 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: net19954 at 414.948 114.560 um, net19954 at 414.948 114.576 um, net19954 at 414.948 114.592 u
+           fail rules/Lef58SpacingEndOfLine/M2: 246 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: clknet_leaf_7_u_fill/gen_stage[2].u_gate.gated_clk and inst:u_fill/_7690_ at 410.346 13
+
+Reading
+-------
+
+- Opens and parasitics: the 141 SRAM nets that the first-pass route leaves
+  out, the nets that its capped detailed route left open (125 signal nets open
+  in the routing check), and the south-edge output nets reported without full
+  parasitics, which were not looked into.
+- LVS shorts (157) and the routing rule counts come from the same capped
+  detailed route (4,140 markers at its end).
+- Slack: setup -379.8 ps at SS, from ``u_part3/done_fill_slot[1]`` into
+  ``u_slots``, and hold -175.4 ps at FF, ``out3_ready`` into ``u_part3``: no
+  repair has run after the tree (top clock tree record).
+- IR drop: 3.17 % on VDD (at ``u_part3``) and 4.84 % on VSS against 2.25 %,
+  with the bump feed points of ``signoff/kvg_top.toml`` and each partition
+  counted at the 70.46 mW of its own run.
+- Power passed on the workload (activity from the gate-level run), with each
+  partition at its own signed-off figure.
+- Clocks: port register skew 55.6 ps at SS against 47.2 ps (157 of 1,093 port
+  registers), and clock slew 75.8 ps at TT at 4 pins against 60 ps.
+
+Every failing check here is a miss of this pass, listed in ``signoff/pending``
+under the top's own rows.
