@@ -3,8 +3,8 @@ Top sign-off of the first-pass route
 
 ``signoff run signoff/kvg_top.toml -j 14 --out build/signoff/kvg_top`` on the
 GDS of the top first-pass route record (flow of commit 09b42f1), started at
-19:36 UTC. The lines below are the run's own, as it printed them while this
-record was written; checks still running then are named at the end.
+19:36 UTC and ended at 20:14 UTC. The lines below are the run's own verdicts
+and failures, cut at 200 characters.
 
 .. code-block:: text
 
@@ -84,6 +84,22 @@ record was written; checks still running then are named at the end.
            fail rules/Lef58EolKeepOut/M5: 6 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: clknet_tap_0 and u_window/_02772_ at 94.656 66.500 um, clknet_tap_0 and u_window/_02772_ at 94.
            fail rules/Lef58EolKeepOut/M6: 156 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: net19954 at 414.948 114.560 um, net19954 at 414.948 114.576 um, net19954 at 414.948 114.592 u
            fail rules/Lef58SpacingEndOfLine/M2: 246 in /var/cache/kvg/build/signoff/kvg_top/routing/violations.txt: clknet_leaf_7_u_fill/gen_stage[2].u_gate.gated_clk and inst:u_fill/_7690_ at 410.346 13
+   FAIL  drc          3 of 11 items passed, 1888 s
+           fail rule/M4.AUX.3: 40 of 'M4 may not bend' at (104.12, 81.82) in kvg_top, (104.22, 81.82) in kvg_top, (103.93, 82.08) in kvg_top and 37 more; stock blocks have none
+           fail rule/M4.S.1: 52 of 'Min. vertical spacing between M4 : 24nm' at (76.98, 62.63) in kvg_top, (76.98, 62.62) in kvg_top, (71.77, 66.12) in kvg_top and 49 more; stock blocks have none
+           fail rule/M4.S.2: 74 of 'Min. horizontal spacing between M4 : 40nm' at (102.63, 81.42) in kvg_top, (102.66, 81.42) in kvg_top, (49.81, 80.70) in kvg_top and 71 more; stock blocks have none
+           fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' at (66.68, 75.64) in kvg_top, (66.68, 75.64) in kvg_top, (239.44, 22.69) in kvg_top and 1 more; stock blocks have none
+           fail rule/M6.S.2: 36 of 'Min. horizontal spacing between M6 : 40nm' at (418.93, 118.54) in kvg_top, (418.93, 118.54) in kvg_top, (414.95, 118.54) in kvg_top and 33 more; stock blocks have none
+           fail rule/V4.S.1-2-3: 27 of 'Min. spacing between V4 : 33nm' at (74.48, 63.95) in kvg_top, (169.14, 81.28) in kvg_top, (67.81, 86.65) in kvg_top and 24 more; stock blocks have none
+           fail rule/V5.S.1-2-3: 16 of 'Min. spacing between V5 : 33nm' at (74.75, 102.83) in kvg_top, (0.59, 98.67) in kvg_top, (414.95, 118.54) in kvg_top and 13 more; stock blocks have none
+           fail rule/V6.S.1-2-3: 63 of 'Min. spacing between V6 : 45nm' at (415.18, 114.61) in kvg_top, (637.26, 130.86) in kvg_top, (418.13, 144.56) in kvg_top and 60 more; stock blocks have none (in th
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kvg_part: build/signoff/kvg_part/report.json says FAIL
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       6 of 7 items passed, 0 s
+           fail listed: 11 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2, excepted_endpoints, exceptions and 6 more
+   SIGNOFF FAIL kvg_top-base (not signed off): 20 passed; failed: routing, ir, drc, lvs, parasitics, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 Reading
 -------
@@ -100,8 +116,8 @@ Reading
 - IR drop: 3.17 % on VDD (at ``u_part3``) and 4.84 % on VSS against 2.25 %,
   with the bump feed points of ``signoff/kvg_top.toml`` and each partition
   counted at the 70.46 mW of its own run.
-- Power passed on the workload (activity from the gate-level run), with each
-  partition at its own signed-off figure.
+- Power passed on the workload: 317.07 mW, with each partition at the 70.46
+  mW of its own run.
 - Clocks: port register skew 55.6 ps at SS against 47.2 ps (157 of 1,093 port
   registers), and clock slew 75.8 ps at TT at 4 pins against 60 ps.
 
