@@ -21,7 +21,10 @@ and its complete sign-off, and ran `make signoff` once end to end from a clean
 clone. The top's first-pass layout is in progress: its routing stops at the
 translation SRAMs' pins, which the floorplan's R90 placement leaves without
 access (`make signoff` record). A first-pass route that leaves those 141 nets
-out reached GDS with 4,140 DRC markers (top first-pass route record).
+out reached GDS with 4,140 DRC markers (top first-pass route record), and its
+complete sign-off ran once: FAIL, 20 checks passed, with routing, DRC, LVS,
+parasitics, slack, clocks, electrical, IR drop, levels and record failing (top
+sign-off record).
 
 **RTL freeze** is declared as of commit fc427b3, the last change to `rtl/`:
 the back-end runs of this pass call for no further RTL change, and coverage
@@ -48,8 +51,8 @@ timing rests on typical-only views, so slack figures are estimates.
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make signoff` top sign-off |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | partition sign-off |
 | Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5, 0 DRC markers; top first pass 4,140 markers, 141 SRAM nets unrouted | partition sign-off, top first-pass route |
-| Power on the workload | activity on 95% of pins | partition 70.46 mW at TT, 100% of pins annotated; top not run | partition sign-off |
-| Static IR drop | 0.75% partition, 2.25% top | partition 0.22%; top not run | partition sign-off |
+| Power on the workload | activity on 95% of pins | partition 70.46 mW at TT, 100% of pins annotated; top 317.07 mW with each partition at its own figure | partition and top sign-off |
+| Static IR drop | 0.75% partition, 2.25% top | partition 0.22%; top 3.17% VDD and 4.84% VSS from the bump feed points, on the first-pass route | partition and top sign-off |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
 | Scan shift through every chain | all chains pass | routed partition 4 of 4; top not routed | `make signoff` scan items |
 | Four-state run | no control output unknown after reset | pass | `make signoff` xcheck item |
@@ -63,8 +66,8 @@ setup, hold, port skew and slew misses (no repair on the routed database yet,
 since its first try crashed); the top's routing (SRAM pin access, and M6
 overflow of 24,814 in its global route), its timing (the trunk sets about
 940 ps of latency at SS, and the `fetch_ready` clock gate enables miss by
-251.6 ps), its sign-off, power and IR drop with the bump sources, and flat
-timing across the hierarchy; the ECO revisions.
+251.6 ps), its sign-off misses, IR drop with the bump sources, and flat
+timing across the hierarchy on the final netlists (not run); the ECO revisions.
 The window depth is 16, not the depth that comes nearest 112,000 cells,
 because the window loop misses the placed timing goal at 26 entries (window
 depth trial record).
