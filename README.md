@@ -59,7 +59,8 @@ timing rests on typical-only views, so slack figures are estimates.
 
 Closed: the RTL of both levels (frozen), the self-checking testbench and its
 reference model, the two protocol models, the constraints of both modes, the
-partition's flow to GDS with its views, `make signoff` and `make views`.
+partition's flow to GDS with its views, `make signoff` (run once end to end) and
+`make views` (run for the partition; the top's wait for a routed top).
 
 Open, each with its figure in `signoff/pending` or above: the partition's
 setup, hold, port skew and slew misses (no repair on the routed database yet,
