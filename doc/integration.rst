@@ -222,6 +222,21 @@ top's analysis again. Each level's power, and the top's analysis with the
 partitions' current included, come from their sign-off runs. Macro power is
 listed in the Specification (Memories).
 
+Translation SRAMs
+-----------------
+
+The block table lies along the strip (R90), as the requirements fix, so its pin
+edge faces south. The kit's abstract of ``fakeram7_2048x39`` draws each signal
+pin as a 24 nm M4 square under a blockage of M1 to M4 over the whole macro, and
+turned R90 no legal M4 wire or V4 via reaches those pins. The flow and sign-off
+therefore read a copy of that abstract, written at build time by
+``scripts/repin_sram_lef.py``, in which every signal pin keeps its rectangle but
+lies on M5. The outline, the blockages and the M4 supply pins are the kit's. The
+macro that you build in must offer its signal pins on M5 at that edge (a
+rotated-pin option of the memory compiler), or the top must be routed again to
+the pins it does offer. The slot-state macro stands upright with the kit's
+abstract as it is.
+
 Hand-off views
 --------------
 

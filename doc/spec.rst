@@ -648,14 +648,18 @@ netlist (Sizes and margins).
      -
 
 Top region
-   The block table lies along the strip in R90, from x = 7.67 to 174.27 um,
+   The block table lies along the strip in R90, from x = 2.816 to 169.416 um,
    with its north edge 16.12 um below the die edge. That band is meant for the
    intake entries, right under the ``idx_`` pins, and the first placement put
    them partly there and partly just south of the table. Turned this way the
    table's pins face south, its address pins lie at its west end and its read
-   data at its east end. The slot-state macro (R90) stands 2.16 um east of the
-   table, by the read data, and the window, translation and decision logic lie
-   below both. The fill, fetch and reset port registers sit in a column at the
+   data at its east end. The kit's abstract carries those pins as 24 nm M4
+   squares, which no M4 wire or V4 via reaches once they face south, so the
+   flow reads a copy with each signal pin on M5 (see Integration). The table's
+   x position puts every pin on an M5 track. The slot-state macro stands
+   upright (R0) 4.32 um east of the table, by the read data, with its M4 pins
+   facing west into that gap, and the window, translation and decision logic
+   lie below both. The fill, fetch and reset port registers sit in a column at the
    west edge. All top port registers are in this region, so they share one
    branch of the clock tree.
 
@@ -824,8 +828,8 @@ Strip length
    190.08 + 4 x 210.816 + 3 x 11.664 = 1,068.336 um.
 
 Top region
-   The block table (166.6 um), the 2.16 um gap, the slot-state macro in R90
-   (6.0 um) and about 7.7 um at each end, since the pair is centred, make
+   The block table (166.6 um), the 4.32 um gap, the upright slot-state macro
+   (14.63 um) and about 1.7 um at each end, since the pair is centred, make
    190.08 um. The region's length is set by the table, not by the logic. After
    repair the top has 5,324 um2 of cells, about 18% of the free area of the
    region and the channels.

@@ -40,7 +40,6 @@ set aligned_pins {}
 set pdn_top_layer M5
 set pdn_pin_layer M5
 set m5_strap_pitch 5.4
-set sram_connect_layers {M4 M5}
 
 # placement
 set place_density 0.62

@@ -40,13 +40,6 @@ set overflow_congestion_iterations 10
 # stops after it.
 set overflow_route_passes 1
 
-# Macros whose pins the detailed router finds no access to. Both translation SRAMs stand R90 along the
-# strip, so their 24 nm square M4 pins face south, and no M4 wire (horizontal) or V4 via reaches them
-# (DRT-0073 on rd_out[0] of each, with via-in-pin access on M4 and M5 too). A first-pass route leaves
-# their signal nets unrouted, as special nets, so that sign-off can judge the rest; the floorplan
-# must change before the top can route them.
-set unreachable_macro_masters {fakeram7_2048x39 fakeram7_64x28}
-
 # detailed route, capped so that a stage that does not converge still ends in time for sign-off
 set route_passes 30
 

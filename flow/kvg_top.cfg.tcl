@@ -9,6 +9,8 @@ set block_views(kvg_part,lef) $partition_views/kvg_part.lef
 set block_views(kvg_part,ss) $partition_views/kvg_part_ss.lib
 set block_views(kvg_part,tt) $partition_views/kvg_part_tt.lib
 set block_views(kvg_part,ff) $partition_views/kvg_part_ff.lib
+# The block table lies along the strip, so its abstract carries the signal pins on M5
+set block_views(fakeram7_2048x39,lef) [file dirname $::env(OUT_DIR)]/sram_views/fakeram7_2048x39.lef
 set sdc_func constraints/kvg_top.func.sdc
 set sdc_shift constraints/kvg_top.shift.sdc
 
@@ -27,10 +29,10 @@ set max_channel 12.0
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set block_count 4
 set table_north_band 16.2
-set table_gap 2.16
+set table_gap 4.32
 set macro_orientations {
   u_part0 R0 u_part1 R0 u_part2 R0 u_part3 R0
-  *u_block_table* R90 *u_slot_state* R90
+  *u_block_table* R90 *u_slot_state* R0
 }
 set macro_grid {0.054 0.27}
 
@@ -52,7 +54,6 @@ set aligned_pins {out0_ u_part0 out_ out1_ u_part1 out_ out2_ u_part2 out_ out3_
 set pdn_top_layer M9
 set pdn_pin_layer M9
 set m5_strap_pitch 5.4
-set sram_connect_layers {M4 M6}
 set bump_pitch 50.0
 set pad_size 16.0
 set bump_offsets {VDD 25.0 VSS 50.0}

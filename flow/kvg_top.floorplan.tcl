@@ -48,20 +48,28 @@ foreach name $partitions {
 }
 
 # Lay the block table along the strip below the intake band, its pins facing south to the logic,
-# and the slot-state macro beside its east end
+# and the slot-state macro upright beside its east end, its pins facing west into the gap between them
 set table [find_macro [lindex $spare_near 0]]
 set slots [find_macro [lindex $spare_near 1]]
 set table_length [ord::dbu_to_microns [[$table getMaster] getHeight]]
 set table_depth [ord::dbu_to_microns [[$table getMaster] getWidth]]
-set table_x [snap [expr {($top_region_width - $table_length - $table_gap - [ord::dbu_to_microns [[$slots getMaster] getHeight]]) / 2}] 0.054]
+set slots_width [ord::dbu_to_microns [[$slots getMaster] getWidth]]
 set table_y [snap [expr {$die_height - $table_north_band - $table_depth}] 0.27]
-# place_macro checks a rotated macro against its unrotated outline, so these two are placed through odb.
-foreach {inst x} [list $table $table_x $slots [expr {$table_x + $table_length + $table_gap}]] {
-  $inst setOrient R90
-  $inst setLocation [ord::microns_to_dbu [snap $x 0.054]] [ord::microns_to_dbu $table_y]
-}
+
+# Put the table's pins on M5 tracks, which turned R90 stand at x + length - y of the pins'
+# M4 tracks (pitch 0.048, offset 0.012), and so need x = 0.032 modulo 0.048.
+set table_space [expr {$top_region_width - $core_margin - $table_length - $table_gap - $slots_width}]
+set table_x [expr {[snap [expr {$core_margin + $table_space / 2 - 0.032}] 0.048] + 0.032}]
+$table setOrient R90
+$table setLocation [ord::microns_to_dbu $table_x] [ord::microns_to_dbu $table_y]
 $table setPlacementStatus FIRM
+
+# Put the slot-state pins on M4 tracks (pitch 0.048, offset 0.012), at the table's south edge
+set slots_x [snap [expr {$table_x + $table_length + $table_gap}] 0.054]
+place_macro -macro_name [$slots getName] -location [list $slots_x [snap $table_y 0.048]] -orientation R0
 $slots setPlacementStatus FIRM
+log_stage [format "block table R90 at %.3f %.3f, slot state R0 at %.3f %.3f" \
+  $table_x $table_y $slots_x [snap $table_y 0.048]]
 
 # Spread pins evenly over a span of one edge, on the layer's tracks (M6 has a 0.064 um pitch and offset 0.016)
 proc spread_pins {names edge start end} {

@@ -29,9 +29,13 @@ if {$pdn_top_layer eq "M9"} {
 
 # Connect the SRAMs' M4 straps to the straps that cross them: M5 over upright SRAMs, M6 over those
 # turned R90, whose M4 straps then run north to south beside the M5 straps
-define_pdn_grid -name sram -voltage_domains Core -macro -cells $sram_masters \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers $sram_connect_layers
+set sram_halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name sram_upright -voltage_domains Core -macro -cells $sram_masters -orient {R0 R180 MX MY} \
+  -halo $sram_halo
+add_pdn_connect -grid sram_upright -layers {M4 M5}
+define_pdn_grid -name sram_turned -voltage_domains Core -macro -cells $sram_masters -orient {R90 R270 MXR90 MYR90} \
+  -halo $sram_halo
+add_pdn_connect -grid sram_turned -layers {M4 M6}
 
 # Connect the partitions' M5 pins to the M6 straps above them
 if {[llength $block_masters]} {

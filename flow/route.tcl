@@ -11,27 +11,6 @@ open_stage $out_dir/6_cts.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
 
-# Leave out the nets of macros whose pins the router cannot reach, in a first-pass route only
-if {[info exists unreachable_macro_masters] && [llength $unreachable_macro_masters]} {
-  if {![info exists ::env(ROUTE_ALLOW_OVERFLOW)] || !$::env(ROUTE_ALLOW_OVERFLOW)} {
-    error "unreachable_macro_masters is set: only a first-pass route (ROUTE_ALLOW_OVERFLOW=1) may leave nets out"
-  }
-  set skipped [open $report_dir/route.unrouted_nets.txt w]
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $unreachable_macro_masters} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      $net setSpecial
-      puts $skipped "[$net getName] [$inst getName]/[[$iterm getMTerm] getName]"
-      incr count
-    }
-  }
-  close $skipped
-  log_stage "left $count nets of [join $unreachable_macro_masters {, }] unrouted, listed in route.unrouted_nets.txt"
-}
-
 # Route globally
 # A run with overflow allowed only serves to let sign-off judge the rest of the layout, so it takes
 # few congestion passes and few detailed routing passes.

@@ -11,6 +11,7 @@ FLOW_COMMON := flow/platform.tcl flow/report.tcl
 TOOL_VERSIONS = $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
 PART := $(BUILD)/kvg_part
 TOP := $(BUILD)/kvg_top
+TOP_SRAM_LEF := $(BUILD)/sram_views/fakeram7_2048x39.lef
 PART_VIEWS := $(PART)/views/kvg_part.lef $(PART)/views/kvg_part_ss.lib $(PART)/views/kvg_part_tt.lib $(PART)/views/kvg_part_ff.lib
 
 # Stamp a stage with a hash of its inputs' contents, and touch the stamp only when the hash changes.
@@ -64,7 +65,12 @@ $(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/stamps/repair
 endef
 
 $(eval $(call level_stages,kvg_part,,))
-$(eval $(call level_stages,kvg_top,$(PART_VIEWS),flow/spares.tcl))
+$(eval $(call level_stages,kvg_top,$(PART_VIEWS) $(TOP_SRAM_LEF),flow/spares.tcl))
+
+# The block table's abstract with its signal pins on M5, since it lies along the strip (R90)
+$(TOP_SRAM_LEF): scripts/repin_sram_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
+	@mkdir -p $(@D)
+	python3 $^ $@ M4 M5
 
 # Partition views from the routed database: the LEF, the extracted wires, and a timing view for each
 # corner, each written in a session of its own

@@ -19,8 +19,10 @@ sdc = ["constraints/kvg_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/kvg_top.shift.sdc"]
 
+# The block table's abstract with its signal pins on M5, written by the flow (mk/flow.mk)
 [[macro]]
 name = "fakeram7_2048x39"
+lef = "build/sram_views/fakeram7_2048x39.lef"
 model = ["tb/models/fakeram7_2048x39.v"]
 
 [[macro]]
