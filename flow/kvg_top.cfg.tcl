@@ -35,6 +35,12 @@ set macro_orientations {
   *u_block_table* R90 *u_slot_state* R0
 }
 set macro_grid {0.054 0.27}
+# Grids {pitch offset} in x and y of macros placed on their pins' tracks: the table's turned pins on
+# M5 tracks, the slot-state pins on M4 tracks
+set macro_track_grids {
+  *u_block_table* {0.048 0.032 0.27 0.0}
+  *u_slot_state* {0.054 0.0 0.048 0.0}
+}
 
 # pins
 set side_pin_layer M4

@@ -54,22 +54,26 @@ set slots [find_macro [lindex $spare_near 1]]
 set table_length [ord::dbu_to_microns [[$table getMaster] getHeight]]
 set table_depth [ord::dbu_to_microns [[$table getMaster] getWidth]]
 set slots_width [ord::dbu_to_microns [[$slots getMaster] getWidth]]
-set table_y [snap [expr {$die_height - $table_north_band - $table_depth}] 0.27]
 
 # Put the table's pins on M5 tracks, which turned R90 stand at x + length - y of the pins'
-# M4 tracks (pitch 0.048, offset 0.012), and so need x = 0.032 modulo 0.048.
+# M4 tracks (pitch 0.048, offset 0.012), and the slot-state pins on M4 tracks
+proc on_grid {value pitch offset} {
+  return [expr {[snap [expr {$value - $offset}] $pitch] + $offset}]
+}
+lassign [dict get $macro_track_grids [lindex $spare_near 0]] pitch_x offset_x pitch_y offset_y
 set table_space [expr {$top_region_width - $core_margin - $table_length - $table_gap - $slots_width}]
-set table_x [expr {[snap [expr {$core_margin + $table_space / 2 - 0.032}] 0.048] + 0.032}]
+set table_x [on_grid [expr {$core_margin + $table_space / 2}] $pitch_x $offset_x]
+set table_y [on_grid [expr {$die_height - $table_north_band - $table_depth}] $pitch_y $offset_y]
 $table setOrient R90
 $table setLocation [ord::microns_to_dbu $table_x] [ord::microns_to_dbu $table_y]
 $table setPlacementStatus FIRM
 
-# Put the slot-state pins on M4 tracks (pitch 0.048, offset 0.012), at the table's south edge
-set slots_x [snap [expr {$table_x + $table_length + $table_gap}] 0.054]
-place_macro -macro_name [$slots getName] -location [list $slots_x [snap $table_y 0.048]] -orientation R0
+lassign [dict get $macro_track_grids [lindex $spare_near 1]] pitch_x offset_x pitch_y offset_y
+set slots_x [on_grid [expr {$table_x + $table_length + $table_gap}] $pitch_x $offset_x]
+set slots_y [on_grid $table_y $pitch_y $offset_y]
+place_macro -macro_name [$slots getName] -location [list $slots_x $slots_y] -orientation R0
 $slots setPlacementStatus FIRM
-log_stage [format "block table R90 at %.3f %.3f, slot state R0 at %.3f %.3f" \
-  $table_x $table_y $slots_x [snap $table_y 0.048]]
+log_stage [format "block table R90 at %.3f %.3f, slot state R0 at %.3f %.3f" $table_x $table_y $slots_x $slots_y]
 
 # Spread pins evenly over a span of one edge, on the layer's tracks (M6 has a 0.064 um pitch and offset 0.016)
 proc spread_pins {names edge start end} {

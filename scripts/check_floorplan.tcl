@@ -83,12 +83,19 @@ foreach {pattern orientation} $macro_orientations {
   }
   result [expr {$found == 1}] "one macro matches $pattern ($found)"
 }
-lassign $macro_grid grid_x grid_y
+if {![info exists macro_track_grids]} { set macro_track_grids {} }
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
-  result [expr {[$box xMin] % [ord::microns_to_dbu $grid_x] == 0 && [$box yMin] % [ord::microns_to_dbu $grid_y] == 0}] \
-    [format "%s at (%.3f, %.3f) is on the %.3f x %.3f um grid" $name [microns [$box xMin]] [microns [$box yMin]] $grid_x $grid_y]
+  lassign $macro_grid pitch_x pitch_y
+  lassign {0.0 0.0} offset_x offset_y
+  foreach {pattern grid} $macro_track_grids {
+    if {[string match $pattern $name]} { lassign $grid pitch_x offset_x pitch_y offset_y }
+  }
+  set on_x [expr {([$box xMin] - [ord::microns_to_dbu $offset_x]) % [ord::microns_to_dbu $pitch_x] == 0}]
+  set on_y [expr {([$box yMin] - [ord::microns_to_dbu $offset_y]) % [ord::microns_to_dbu $pitch_y] == 0}]
+  result [expr {$on_x && $on_y}] [format "%s at (%.3f, %.3f) is on the grid of pitch %.3f x %.3f um, offset %.3f %.3f" \
+    $name [microns [$box xMin]] [microns [$box yMin]] $pitch_x $pitch_y $offset_x $offset_y]
   result [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}] \
     "$name lies inside the die"
   result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name is fixed ([$inst getPlacementStatus])"
