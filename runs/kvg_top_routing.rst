@@ -1,6 +1,49 @@
 Top first-pass route
 ====================
 
+Second try: every pin reached (commit ac14f16)
+-----------------------------------------------
+
+The clean ``make signoff`` run of commit ac14f16 (``make signoff THREADS=8
+TOP_THREADS=8``, on 8 cores) took the top from its sources to GDS with the
+block table's abstract on M5 pins and the slot-state macro upright (see the
+Integration notes, Translation SRAMs). It is again a first-pass route
+(``TOP_ROUTE_ALLOW_OVERFLOW=1``), but no net is left out: ``pin_access`` found
+an access point for every pin of both SRAMs, and the 141 SRAM nets were
+routed with the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - placement (after repair, ideal clocks)
+     - 37,778 cells, utilization 84.75 %, setup -55.7 ps at SS (``u_window``
+       into ``u_translate``), hold -9.4 ps at FF
+   * - tree (placement parasitics, no repair)
+     - setup -222.8 ps at SS, hold -82.7 ps at FF, register mean 930.8 ps at
+       SS and 550.3 ps at FF
+   * - global route
+     - overflow 31,047: M6 19,899, M2 7,728, M4 3,420; M6 50.6 % used, M7 2.0 %
+   * - after global route (global route parasitics)
+     - setup -452.8 ps (TNS -110,328 ps) at SS, hold -171.7 ps (TNS
+       -116,142 ps) at FF, 38,409 cells
+   * - detailed route
+     - 37,305 violations after the first pass, 5,094 DRC markers after the
+       optimization pass; the stage took 3,951 s at 8 threads
+   * - final netlist
+     - 6,640 connected partition pins, the same in ``final.v`` and
+       ``final.odb``
+
+Placement setup moved from +0.8 ps to -55.7 ps with the shifted macros, on a
+window path that the trial before had met; the tree and the unrepaired route
+dominate in any case. M6 carries the fill bus over the partitions, and the bus
+stage of ``u_part2`` sits away from its channel, so its bits cross a partition
+more than once (see the channel fences record).
+
+First try: SRAM nets left out
+-----------------------------
+
 This run took ``kvg_top`` from placement to GDS at commit 09b42f1's flow
 (``make top-final THREADS=8 TOP_THREADS=14``; the placement stages at 8
 threads, the tree, route and final stages at 14), over the routed
@@ -10,7 +53,7 @@ route, and detailed routing stops after its first passes, so that sign-off
 can judge the rest of the layout once.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +85,7 @@ Results
    The top after the first-pass route.
 
 Causes and next steps
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - SRAM pins: the floorplan stands both translation SRAMs R90, and their M4
   pins then face south where no M4 wire or V4 via reaches them (DRT-0073).

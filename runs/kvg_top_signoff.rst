@@ -1,5 +1,73 @@
-Top sign-off of the first-pass route
-====================================
+Top sign-off
+============
+
+Clean run of commit ac14f16
+---------------------------
+
+``make signoff-kvg_top`` (``signoff run signoff/kvg_top.toml -j 8 --record``)
+inside the clean ``make signoff`` run, on the GDS of the top route record's
+second try, in which every net is routed. It took 3,113 s. Verdict::
+
+   SIGNOFF FAIL kvg_top-base (not signed off): 19 passed; failed: record; open:
+   routing, ir, drc, lvs, parasitics, slack, clocks, electrical, levels; not
+   applicable: lock, frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - This run
+     - First-pass run (SRAM nets left out)
+   * - routing
+     - 280 shorts and rule violations, no open net
+     - 125 open nets, 157 shorts
+   * - lvs
+     - 151 shorts, among them VDD to VSS through ``clknet_trunk_channel_1``
+     - 157 shorts, 125 opens
+   * - parasitics
+     - 4,200 of 43,298 nets, exactly the array stream nets
+     - 4,325 of 43,294
+   * - slack, setup at SS
+     - -374.0 ps, 1,306 endpoints (``u_part3/done_fill_slot[2]`` into
+       ``u_slots``)
+     - -379.8 ps, 896 endpoints
+   * - slack, hold at FF
+     - -229.8 ps, 1,677 endpoints (``out3_ready`` into ``u_part3``)
+     - -175.4 ps, 1,547 endpoints
+   * - clocks
+     - port skew 65.0 ps at SS (179 of 1,093), clock slew 77.8 ps at TT
+       (2 pins)
+     - 55.6 ps (157 of 1,093), 75.8 ps (4 pins)
+   * - electrical
+     - 2,303 slew pins at SS (worst 1.071 ns), 1 capacitance pin, 4,865
+       unbuffered ports
+     - 1,757 slew pins, 4 capacitance pins
+   * - ir
+     - 3.17 % VDD, 4.94 % VSS
+     - 3.17 % VDD, 4.84 % VSS
+   * - drc
+     - 11 rule classes (M4 spacing 122, V6 spacing 96, M4 bends 44 and
+       others)
+     - rule markers of the capped route
+   * - power
+     - 317.12 mW, passed
+     - 317.07 mW
+   * - levels
+     - open: the partition's run is OPEN
+     - the partition's run said FAIL
+   * - record
+     - failed: the pending row ``kvg_top:record`` was stale, since this run
+       wrote its figures; the row is removed
+     - failed: 11 figures missing
+
+The array stream nets have no parasitics because each top port stands on its
+partition pin, so the router draws no wire. The trunk net
+``clknet_trunk_channel_1`` has shorts to VDD on M5 and M6 at x = 554 to 618 um
+in the routing check's list, and the LVS short that joins VDD and VSS runs
+through it. Both are listed on the pending list with the other misses.
+
+First-pass run (SRAM nets left out)
+-----------------------------------
 
 ``signoff run signoff/kvg_top.toml -j 14 --out build/signoff/kvg_top`` on the
 GDS of the top first-pass route record (flow of commit 09b42f1), started at

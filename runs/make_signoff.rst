@@ -1,5 +1,74 @@
-make signoff, first end-to-end run
-==================================
+Make signoff
+============
+
+Second end-to-end run (commit ac14f16)
+--------------------------------------
+
+``make signoff THREADS=8 TOP_THREADS=8`` ran from a clean clone of commit
+ac14f16, with an empty build folder, on 8 cores (``taskset -c 0-7``), from
+22:01 to 01:29 UTC (208 minutes). It rebuilt both levels to GDS, ran
+``signoff`` on each with ``--record`` (which wrote ``runs/signoff.csv``, a
+generated file, from this run), and then every own check. Its summary, as the
+script printed it:
+
+.. code-block:: text
+
+   make signoff, 2026-12-25 01:29 UTC, 208 min
+   item                     verdict     time  figure
+   flow kvg_part            PASS      2413 s  (see build/signoff/items/flow_kvg_part.log)
+   abstract kvg_part        PASS       105 s  (see build/signoff/items/abstract_kvg_part.log)
+   flow kvg_top             PASS      5049 s  (see build/signoff/items/flow_kvg_top.log)
+   signoff kvg_part         FAIL       605 s  SIGNOFF OPEN kvg_part (not signed off): 23 passed;  open: slack, clocks, electrical;  not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   signoff kvg_top          FAIL      3113 s  SIGNOFF FAIL kvg_top-base (not signed off): 19 passed;  failed: record;  open: routing, ir, drc, lvs, parasitics, slack, clocks, electrical, levels;  not applicable: lock, frozen, antenna, rebuilt, fa
+   netlist kvg_part flow    PASS        16 s  1660 ports connected as in the database (0 are not); 2136 pins of 8 block instances connected as in the database (0 are not)
+   netlist kvg_part signoff PASS        14 s  1660 ports connected as in the database (0 are not); 2136 pins of 8 block instances connected as in the database (0 are not)
+   netlist kvg_top flow     PASS        22 s  4926 ports connected as in the database (0 are not); 6797 pins of 6 block instances connected as in the database (0 are not)
+   netlist kvg_top signoff  PASS        27 s  4926 ports connected as in the database (0 are not); 6797 pins of 6 block instances connected as in the database (0 are not)
+   flat timing SS           FAIL       104 s  setup all WNS -358.9 ps TNS -104378.0 ps 1436 endpoints below zero; hold all WNS -183.7 ps TNS -132647.4 ps 1307 endpoints below zero
+   flat timing FF           FAIL       108 s  setup all WNS -141.9 ps TNS -1104.3 ps 25 endpoints below zero; hold all WNS -218.6 ps TNS -76311.7 ps 3397 endpoints below zero
+   clock kvg_part SS        FAIL        22 s  insertion mean 311.1 ps; port registers: 2240, from 272.6 to 390.9 ps (skew 118.3 ps), worst 79.9 ps from the mean, 5 over the bar
+   clock kvg_part FF        FAIL        21 s  insertion mean 179.2 ps; port registers: 2240, from 157.7 to 245.1 ps (skew 87.4 ps), worst 65.9 ps from the mean, 5 over the bar
+   clock kvg_top SS         FAIL        45 s  insertion mean 940.5 ps; port registers: 1093, from 875.5 to 975.2 ps (skew 99.7 ps), worst 65.0 ps from the mean, 179 over the bar
+   clock kvg_top FF         FAIL        37 s  insertion mean 563.9 ps; port registers: 1093, from 501.8 to 565.2 ps (skew 63.3 ps), worst 62.1 ps from the mean, 179 over the bar
+   clock flat SS            FAIL        89 s  insertion mean 941.8 ps; port registers: 5565, from 833.6 to 1083.1 ps (skew 249.5 ps), worst 141.4 ps from the mean, 2438 over the bar; top registers at partition pins: 2408, from 880.0 to 1145.6 ps 
+   clock flat FF            FAIL        84 s  insertion mean 604.6 ps; port registers: 5565, from 501.8 to 787.4 ps (skew 285.6 ps), worst 182.8 ps from the mean, 3743 over the bar; top registers at partition pins: 2408, from 508.5 to 805.2 ps (s
+   slvt share               PASS        13 s  kvg_part: 34 of 20456 cells are SLVT, 0.17 % (limit 35.0 %); kvg_top: 1702 of 38409 cells are SLVT, 4.43 % (limit 35.0 %); unit: 1838 of 120233 cells are SLVT, 1.53 % (limit 35.0 %)
+   scan kvg_part            PASS        30 s  SCAN SIM PASS: kvg_part, 4 passed, 0 failed, 30 s
+   scan kvg_top             PASS       569 s  SCAN SIM PASS: kvg_top, 20 passed, 0 failed, 569 s
+   xcheck                   PASS         3 s  XCHECK PASS
+   floorplan kvg_part       PASS        12 s  utilization 45.83 % within 2.0 points of 44.0 %
+   floorplan kvg_top        FAIL        13 s  channel u_part0 to u_part1 is 11.664 um, at most 12.0; channel u_part1 to u_part2 is 11.664 um, at most 12.0; channel u_part2 to u_part3 is 11.664 um, at most 12.0; 4 hardened blocks, 4 expected
+   23 items, 11 failed, 0 not run
+
+What it showed
+~~~~~~~~~~~~~~
+
+- Every level reached GDS and every item ran. The partition's stages repeated
+  the earlier build, and its sign-off is OPEN with the same three misses.
+- The top routed every net, the translation SRAMs' included, and its sign-off
+  gave 19 passed checks (top sign-off record). The record check failed only on
+  a stale pending row, which is now removed.
+- Both netlist checks of each level passed. Flat timing and the clock reports
+  fail as the unrepaired top must (flat timing record). The flat clock report
+  shows why the eastern partitions fail most: at SS the registers at
+  ``u_part0``'s pins arrive from 864.3 to 982.6 ps and those at ``u_part3``'s
+  from 1,020.2 to 1,138.6 ps, about 156 ps later. The tree stage, on
+  placement parasitics, had put the mean of ``u_part3``'s boundary registers
+  at 936.9 ps and that of ``u_part0``'s at 994.0 ps. The four copies are the
+  same inside, so the extracted top delivers the clock to ``u_part3``'s pin
+  far later than the estimate did.
+- The scan shift passed through all 20 chains of the routed top (569 s) and
+  all 4 of the partition, and the SLVT share, the four-state run and the
+  partition's floorplan check passed.
+- ``floorplan kvg_top`` failed on the macro grid rule only: commit ac14f16
+  put the translation SRAMs on their pins' tracks and still held them to the
+  placement grid. Commit e6a118e holds each to its own grid. That check, run
+  afterwards on this run's final database, gave ``FLOORPLAN CHECK PASS``
+  (block table at 2.816, 109.350 um on the M5 track grid, slot-state macro at
+  173.718, 109.344 um on the M4 track grid).
+
+First end-to-end run (commit 86fe489)
+-------------------------------------
 
 ``make signoff THREADS=8`` ran once from a clean clone of commit 86fe489, with
 an empty build folder and an empty home folder, on 8 cores, from 16:35 to
@@ -39,7 +108,7 @@ characters):
    23 items, 16 failed, 0 not run
 
 What it showed
---------------
+~~~~~~~~~~~~~~
 
 - The partition's stages repeated the earlier build exactly: the routed
   database is byte-identical to that of the partition sign-off record, and
@@ -71,7 +140,7 @@ The top's first-pass route now leaves the two SRAMs' nets unrouted (commit
 floorplan must change before the top can route them.
 
 Partition views
----------------
+~~~~~~~~~~~~~~~
 
 After the run, ``make views-kvg_part`` in the same clone wrote the partition's
 hand-off views to ``build/views/kvg_part/`` (GDS, LEF, netlist, one Liberty

@@ -173,3 +173,43 @@ macros over its core.
      - 4,140
      - 37,792 placed
      - 84.74 % placed
+   * - :doc:`kvg_top_routing` (every pin reached)
+     - ``kvg_top``
+     - first-pass route, global route parasitics
+     - -452.8
+     - -110,328.5
+     - -171.7
+     - 31,047
+     - 5,094
+     - 38,409 routed
+     - 84.82 % routed
+   * - :doc:`kvg_top_signoff` (clean run of ac14f16)
+     - ``kvg_top``
+     - sign-off, extracted
+     - -374.0
+     - -101,500
+     - -229.8
+     - 31,047
+     - 5,094 router markers
+     - 38,409
+     - 84.93 %
+   * - :doc:`kvg_top_channel_fences`
+     - ``kvg_top``
+     - repair, stopped in detailed placement
+     - -974.4 (global placement)
+     - not read
+     - not read
+     - 0.138 (placer, diverged)
+     - not run
+     - not read
+     - not read
+   * - :doc:`kvg_part_eco`
+     - ``kvg_part``
+     - repair on the routed database, stopped in detailed route
+     - -25.5 (before)
+     - not read
+     - -5.7 (before)
+     - not read
+     - 746,723 (router, 70 % of its first pass)
+     - 20,456 and 42 added
+     - not read

@@ -16,62 +16,65 @@ register contract in `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**. This pass took the partition to routed GDS
-and its complete sign-off, and ran `make signoff` once end to end from a clean
-clone. The top's first-pass layout is in progress: its routing stops at the
-translation SRAMs' pins, which the floorplan's R90 placement leaves without
-access (`make signoff` record). A first-pass route that leaves those 141 nets
-out reached GDS with 4,140 DRC markers (top first-pass route record), and its
-complete sign-off ran once: FAIL, 20 checks passed, with routing, DRC, LVS,
-parasitics, slack, clocks, electrical, IR drop, levels and record failing (top
-sign-off record).
+The design is **not signed off**. This pass took both levels to routed GDS and
+ran their complete sign-off, and `make signoff` ran end to end from a clean
+clone of commit ac14f16 in 208 minutes (`make signoff` record). The partition is
+routed clean and its sign-off is OPEN: its slack, port skew and slew misses
+are listed. The top is a first-pass route, with global overflow allowed and
+detailed routing capped after its first optimization pass. Every net is routed
+(the block table's abstract carries its pins on M5, see the Integration notes),
+5,094 DRC markers remain, and no timing repair has run after its clock tree.
+Its sign-off is FAIL, 19 checks passed, with routing, IR drop, DRC, LVS,
+parasitics, slack, clocks, electrical and levels open and listed (top sign-off
+record). Flat timing of the final netlists fails by 358.9 ps of setup at SS and
+218.6 ps of hold at FF (flat timing record).
 
 **RTL freeze** is declared as of commit fc427b3, the last change to `rtl/`:
 the back-end runs of this pass call for no further RTL change, and coverage
 (`signoff --only coverage` at both levels) runs in the landing test.
 
 Targets against measured results. Figures name the run record in `runs/` that
-made them. Partition figures come from the partition sign-off record (flow of
-commit 48c6c29, the same database as the `make signoff` run of commit
-86fe489); top figures from the top clock tree record of that run. Every SRAM
-timing rests on typical-only views, so slack figures are estimates.
+made them. All come from the clean `make signoff` run of commit ac14f16, in
+which the partition's database is the same as in the partition sign-off
+record. Every SRAM timing rests on typical-only views, so slack figures are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition -25.5 ps routed and extracted (9 endpoints); top -251.6 ps after its tree, placement parasitics, no repair | partition sign-off, top clock tree |
-| Hold at FF, 8 ps uncertainty | 0 ps | partition -5.7 ps (6 endpoints); top -77.0 ps, not repaired | same |
-| Port register skew, partition | 5% of the period | 79.9 ps at SS, 5 of 2,240 registers | partition sign-off |
+| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition -25.5 ps (9 endpoints); top -374.0 ps, first-pass route, no repair after the tree; flat -358.9 ps | partition and top sign-off, flat timing |
+| Hold at FF, 8 ps uncertainty | 0 ps | partition -5.7 ps (6 endpoints); top -229.8 ps, not repaired; flat -218.6 ps | same |
+| Port register skew | 5% of the period | partition 79.9 ps at SS, 5 of 2,240 registers; top 65.0 ps, 179 of 1,093 | partition and top sign-off |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.17% routed; top 5.33% placed | `make signoff` SLVT item, top first-pass route |
+| SLVT share of cells | at most 35% | partition 0.17%, top 4.43%, unit 1.53%, routed | `make signoff` SLVT item |
 | Starting utilization of each partition | 44% | 45.83% on the routed partition's placement (signoff's count 47.25%) | `make signoff` floorplan item |
 | Channels between partitions | at most 12 um | 11.664 um | top placement record |
 | Outline | strip of about 8:1 | 1,068.336 x 145.8 um, 7.33:1; partition 210.816 x 145.8 um | top placement record |
-| Size | about 112,000 placed cells, 34 macros | partition 20,456 placed, top 37,792 placed; unit 119,616 | partition sign-off, top first-pass route |
+| Size | about 112,000 placed cells, 34 macros | partition 20,456, top 38,409, unit 120,233 (SLVT item's count) | `make signoff` SLVT item |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make signoff` top sign-off |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | partition sign-off |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5, 0 DRC markers; top first pass 4,140 markers, 141 SRAM nets unrouted | partition sign-off, top first-pass route |
-| Power on the workload | activity on 95% of pins | partition 70.46 mW at TT, 100% of pins annotated; top 317.07 mW with each partition at its own figure | partition and top sign-off |
-| Static IR drop | 0.75% partition, 2.25% top | partition 0.22%; top 3.17% VDD and 4.84% VSS from the bump feed points, on the first-pass route | partition and top sign-off |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5, 0 DRC markers; top first pass on M2 to M7, every net routed, 5,094 markers | partition sign-off, top route |
+| Power on the workload | activity on 95% of pins | partition 70.46 mW at TT, 100% of pins annotated; top 317.12 mW with each partition at its own figure | partition and top sign-off |
+| Static IR drop | 0.75% partition, 2.25% top | partition 0.22%; top 3.17% VDD and 4.94% VSS from the bump feed points, on the first-pass route | partition and top sign-off |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
 | Scan shift through every chain | all chains pass | routed partition 4 of 4; top not routed | `make signoff` scan items |
 | Four-state run | no control output unknown after reset | pass | `make signoff` xcheck item |
+| Flat timing across the hierarchy | reported | setup -358.9 ps at SS, hold -218.6 ps at FF, no repair at the top | flat timing |
 
 Closed: the RTL of both levels (frozen), the self-checking testbench and its
 reference model, the two protocol models, the constraints of both modes, the
-partition's flow to GDS with its views, `make signoff` (run once end to end) and
-`make views` (run for the partition; the top's wait for a routed top).
+partition's flow to GDS with its views, the top's flow to a first-pass GDS, and
+`make signoff` (run end to end).
 
-Open, each with its figure in `signoff/pending` or above: the partition's
-setup, hold, port skew and slew misses (no repair on the routed database yet,
-since its first try crashed); the top's routing (SRAM pin access, and M6
-overflow of 24,814 in its global route), its timing (the trunk sets about
-940 ps of latency at SS, and the `fetch_ready` clock gate enables miss by
-251.6 ps), its sign-off misses, IR drop with the bump sources, and flat
-timing across the hierarchy on the final netlists (not run); the ECO revisions.
-The window depth is 16, not the depth that comes nearest 112,000 cells,
-because the window loop misses the placed timing goal at 26 entries (window
-depth trial record).
+Open, each with its figure in `signoff/pending`: the partition's setup, hold,
+port skew and slew misses (its repair on the routed database still runs away in
+detailed routing, partition repair record); the top's routing (M6 overflow of
+19,899 from the fill bus, and a detailed route capped at its first pass), its
+timing (no repair after the tree, and the partitions' registers clocked up to
+about 156 ps later in the east than in the west at SS, `make signoff` flat clock items), IR drop
+with the bump sources, and the ECO revisions. The window depth is 16, not the
+depth that comes nearest 112,000 cells, because the window loop misses the
+placed timing goal at 26 entries (window depth trial record).
 
 Surviving mutants, each listed with the reason no test at the pins can see it:
 
