@@ -67,6 +67,24 @@ What it showed
   (block table at 2.816, 109.350 um on the M5 track grid, slot-state macro at
   173.718, 109.344 um on the M4 track grid).
 
+Views
+~~~~~
+
+After the run, ``make views THREADS=8`` in the same clone (01:29 to 01:36 UTC)
+wrote the hand-off views of both levels to ``build/views/`` from sign-off's
+layout and parasitics: GDS, LEF, netlist, one Liberty view and one SPEF per
+corner, and the SDC of each mode. The partition's read back with ``VIEWS
+CHECK PASS`` at SS, TT and FF in ``func`` and at SS in ``shift``. The top's
+failed the same four read-backs on one item each::
+
+   FAIL  4278 drivers without parasitics
+   VIEWS CHECK FAIL for kvg_top at ss, func mode: 1 failures
+
+4,200 of those drivers are the array stream nets that have no wire (top
+sign-off record); the other 78 were not traced in this session. The top's
+Liberty views rest on a layout with unrepaired timing (worst setup -374.0 ps,
+hold -167.3 ps at SS in the read-back), so they describe this pass only.
+
 First end-to-end run (commit 86fe489)
 -------------------------------------
 

@@ -63,8 +63,10 @@ estimates.
 
 Closed: the RTL of both levels (frozen), the self-checking testbench and its
 reference model, the two protocol models, the constraints of both modes, the
-partition's flow to GDS with its views, the top's flow to a first-pass GDS, and
-`make signoff` (run end to end).
+partition's flow to GDS with its views, the top's flow to a first-pass GDS,
+`make signoff` (run end to end) and `make views` (both levels written; the
+partition's read back clean, the top's read-back fails on 4,278 drivers without
+parasitics, `make signoff` record).
 
 Open, each with its figure in `signoff/pending`: the partition's setup, hold,
 port skew and slew misses (its repair on the routed database still runs away in
