@@ -80,8 +80,12 @@ failed the same four read-backs on one item each::
    FAIL  4278 drivers without parasitics
    VIEWS CHECK FAIL for kvg_top at ss, func mode: 1 failures
 
-4,200 of those drivers are the array stream nets that have no wire (top
-sign-off record); the other 78 were not traced in this session. The top's
+A listing of them (``report_parasitic_annotation -report_unannotated`` in
+the same read-back at SS) gives 4,196 partition pins and the 4 ``out*_ready``
+inputs, which are the array stream nets with no wire (top sign-off record),
+then the outputs of the 60 spare gates, 16 read bits of the slot-state macro
+(``rd_out[12]`` to ``rd_out[27]``) and 2 cells in ``u_fill``, whose nets were
+not traced further. The top's
 Liberty views rest on a layout with unrepaired timing (worst setup -374.0 ps,
 hold -167.3 ps at SS in the read-back), so they describe this pass only.
 
