@@ -213,3 +213,13 @@ macros over its core.
      - 746,723 (router, 70 % of its first pass)
      - 20,456 and 42 added
      - not read
+   * - :doc:`kvg_part_eco` (every net routed again)
+     - ``kvg_part``
+     - repair on the routed database, extracted
+     - -52.0
+     - not read
+     - 1.7
+     - not read
+     - 0
+     - 20,456 and 42 added
+     - not read

@@ -69,8 +69,9 @@ partition's read back clean, the top's read-back fails on 4,278 drivers without
 parasitics, `make signoff` record).
 
 Open, each with its figure in `signoff/pending`: the partition's setup, hold,
-port skew and slew misses (its repair on the routed database still runs away in
-detailed routing, partition repair record); the top's routing (M6 overflow of
+port skew and slew misses (a repair on the routed database that routes every net
+again came out clean with hold met but setup at -52.0 ps, and is not yet in the
+flow, partition repair record); the top's routing (M6 overflow of
 19,899 from the fill bus, and a detailed route capped at its first pass), its
 timing (no repair after the tree, and the partitions' registers clocked up to
 about 156 ps later in the east than in the west at SS, `make signoff` flat clock items), IR drop
