@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 48000
 
 [limits]
-ir_drop_pct = 0.75
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M5"
@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at the starting utilization of 44%
+[[goal]]
+figure = "die_area_um2"
+max = 32000

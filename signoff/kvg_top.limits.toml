@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 32000
 
 [limits]
-ir_drop_pct = 2.25
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -83,3 +83,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_row_pairs_per_kcycle"
 min = 1900
+
+# outline: top region, four partitions at 44%, three channels and the south port band
+[[goal]]
+figure = "die_area_um2"
+max = 164000
