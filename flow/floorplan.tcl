@@ -35,8 +35,12 @@ source flow/$top_module.floorplan.tcl
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Build the power grid
-source flow/pdn.tcl
+# Build the power grid, with the level's own script where it has one
+if {[file exists flow/$top_module.pdn.tcl]} {
+  source flow/$top_module.pdn.tcl
+} else {
+  source flow/pdn.tcl
+}
 
 # Report the starting utilization
 set core [$block getCoreArea]

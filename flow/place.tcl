@@ -40,6 +40,9 @@ if {[info exists row_blockages] && $row_blockages} {
     [ord::dbu_to_microns $row_low] [ord::dbu_to_microns $row_high]]
 }
 
+# Place and fix this level's own cells first
+if {[info exists preplace_script]} { source $preplace_script }
+
 # Place the cells
 global_placement -density $place_density -timing_driven -routability_driven
 

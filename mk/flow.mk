@@ -65,7 +65,7 @@ $(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/stamps/repair
 endef
 
 $(eval $(call level_stages,kvg_part,,))
-$(eval $(call level_stages,kvg_top,$(PART_VIEWS) $(TOP_SRAM_LEF),flow/spares.tcl))
+$(eval $(call level_stages,kvg_top,$(PART_VIEWS) $(TOP_SRAM_LEF) $(wildcard flow/kvg_top.pdn.tcl),flow/spares.tcl $(wildcard flow/kvg_top.channels.tcl)))
 
 # The block table's abstract with its signal pins on M5, since it lies along the strip (R90)
 $(TOP_SRAM_LEF): scripts/repin_sram_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
