@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it
 step by step: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings 1 to 14 come from the first version of the architecture, and
-findings 15 to 20 from a second reading of this specification. Each held, and
+findings 15 to 20 from a second reading of this specification. Findings 21 to
+25 come from a reading of the floorplan, power, clocking and size plans as they
+were revised after the first complete layout of both levels. Each held, and
 each is fixed in the specification. No requirement was eased. A later change to
 the architecture gets the same review.
 
@@ -211,6 +213,53 @@ not reached.
        misses, and the page is fetched again.
      - protocol model: messages, bench run fill_errors. The eviction case is not
        yet tested, and it comes with the ECO revision.
+   * - 21
+     - Port band against the outline. The partitions are 145.8 um tall, as tall
+       as the first die. A 2.5 um band below them puts their north edge 2.5 um
+       outside the die, and 2.5 um is 9.26 rows, so they leave the row grid.
+     - medium
+     - The die grows by the band, which is eight rows (2.16 um) and so lies on
+       the M2 and M4 track grids. The die is 147.96 um tall.
+     - floorplan check: band height, partitions on the band, outline goal
+   * - 22
+     - IR plan over the top's share. VDD read 3.17% with three bump rows, and the
+       plan added no VDD feed. VSS with a third row scales to about 3.3%.
+       Removing M6 straps over the partitions would raise the drop further.
+     - high
+     - Both rails get three bump rows. The M8 and M9 widths and the vias down to
+       the partitions' M5 pins are sized by the flow's own static IR run on the
+       floorplan grid. M6 straps stay over the partitions.
+     - the flow's IR run on the floorplan grid, signoff ir at both levels
+   * - 23
+     - Evicting a filling slot hangs the unit. Page p misses into slot s, and two
+       row groups park on s. After beat 20 of 64 the DMA evicts s. If beats 21
+       to 64 are dropped, s never becomes ready, the parked groups never leave,
+       no acknowledge is sent, and the next lookup of p stalls translation for
+       good.
+     - high
+     - An eviction of a filling slot takes effect when its fill completes. Its
+       beats are still written and its parked groups leave. Beats are dropped
+       only for a slot that was ready or empty when evicted. The DMA completes
+       every fetch it was sent, except across a reset.
+     - ECO revision bench run (evict at beat 20 of 64 with groups parked),
+       messages model ECO variant
+   * - 24
+     - Return register at the wrong end. A register for P3's returns in the
+       channel west of P3 removes only P3's own route, so all three crossings
+       of about 80 ps stay in one cycle.
+     - medium
+     - If the returns need a register, those of P2 and P3 get it in the channel
+       west of P1, with two crossings before it and one after.
+     - flat timing at SS on the ``done_`` and credit paths
+   * - 25
+     - The port buffer is not paid for. The skid-to-port path has 535 ps. If the
+       partition keeps all of it up to its pin, the top's buffer and stub (20 to
+       30 ps) fail the flat path by about 25 ps while both levels pass alone.
+       The same holds for ``out_ready``.
+     - medium
+     - The partition's ``out_`` output delay and ``out_ready`` input delay are
+       380 ps plus the measured buffer and stub delay, 410 ps.
+     - flat timing at SS and FF on ``out*_`` and ``out*_ready``
 
 Protocol-model cases in the bench
 ---------------------------------

@@ -26,6 +26,8 @@ set macro_halo 1.0
 set top_region_width 190.08
 set channel_width 11.664
 set max_channel 12.0
+# South port band under the partitions, eight rows on the M2 and M4 track grids
+set port_band_rows 8
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set block_count 4
 set table_north_band 16.2
@@ -63,6 +65,16 @@ set m5_strap_pitch 5.4
 set bump_pitch 50.0
 set pad_size 16.0
 set bump_offsets {VDD 25.0 VSS 50.0}
+
+# channel stages, repeaters and port buffers, placed and fixed before global placement
+set preplace_script flow/kvg_top.channels.tcl
+set stage_pins {^(req_|fill_|rst_n)}
+set repeated_stage_pins {^(req_|rst_n)}
+set return_pins {^(done_|req_credit)}
+set stage_gap_sites 4
+set stage_drivers {INV INVx4 BUF BUFx4}
+set repeater_buffer BUFx8_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set place_density 0.62

@@ -22,10 +22,15 @@ proc find_macro {pattern} {
 }
 
 # Size the strip: the top region at the west end, then the partitions with a channel between each two
-# The core spans the die east of the west margin, because the partitions reach the north, south and east edges.
+# The core spans the die east of the west margin, because the partitions reach the north and east edges.
 set partition_master [[ord::get_db] findMaster [lindex $block_masters 0]]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
-set die_height [ord::dbu_to_microns [$partition_master getHeight]]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $cell_site]
+  if {$site ne "NULL"} { set row_height [ord::dbu_to_microns [$site getHeight]] }
+}
+set band_height [expr {$port_band_rows * $row_height}]
+set die_height [expr {[ord::dbu_to_microns [$partition_master getHeight]] + $band_height}]
 set die_width [expr {$top_region_width + 4 * $partition_width + 3 * $channel_width}]
 initialize_floorplan -site $cell_site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -39,10 +44,10 @@ foreach row [$block getRows] {
 }
 log_stage [format "outline %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 
-# Place the partitions upright, reaching the north and south edges
+# Place the partitions upright, from the port band to the north edge
 set x $top_region_width
 foreach name $partitions {
-  place_macro -macro_name [[find_macro $name] getName] -location [list $x 0] -orientation R0
+  place_macro -macro_name [[find_macro $name] getName] -location [list $x $band_height] -orientation R0
   [find_macro $name] setPlacementStatus FIRM
   set x [expr {$x + $partition_width + $channel_width}]
 }

@@ -27,6 +27,10 @@ foreach inst [$block getInsts] {
 if {![dict size $counts]} { error "spare cells: no flop below the translation macros" }
 set clock_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
 set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable_loads [$scan_enable getITerms]
+if {[llength $scan_enable_loads] == 1 && [string match BUF* [[[[lindex $scan_enable_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $scan_enable_loads 0] getInst] findITerm Y] getNet]
+}
 
 # Spread the spares along a band below the macros' pin edge, on a grid of slots
 set spares {}

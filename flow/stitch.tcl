@@ -51,6 +51,50 @@ proc port_net {bterm} {
   return $net
 }
 
+# Find the buffer that a port drives alone, or the one that drives it alone
+proc port_buffer_of {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return "" }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { return "" }
+    set inst [[lindex $iterms 0] getInst]
+  } else {
+    if {[$net getFirstOutput] eq "NULL"} { return "" }
+    set inst [[$net getFirstOutput] getInst]
+  }
+  if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+  return $inst
+}
+
+# Put a buffer between a port and the rest of its net, at the port
+proc buffer_port {bterm master_name} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set inner [odb::dbNet_create $block ${name}_buffered]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_buffer]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Stitch each chain from its scan_in port to its scan_out port
 set strip_height [expr {[ord::microns_to_dbu 10.0]}]
 set report [open $report_dir/scan_chains.txt w]
@@ -67,27 +111,41 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$last < 0} { error "every flop of chain $port drives a port" }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-  # Feed the first flop from the scan_in port, and each later flop from the previous one's QN
-  set previous [port_net [$block findBTerm "$scan_in_port\[$port\]"]]
+  # Feed the first flop from the scan_in port or its buffer, and each later flop from the previous one's QN
+  set in_port [$block findBTerm "$scan_in_port\[$port\]"]
+  set in_buffer [port_buffer_of $in_port]
+  if {$in_buffer ne ""} {
+    set previous [scan_net [$in_buffer findITerm Y] "scan_${port}_port"]
+  } else {
+    set previous [port_net $in_port]
+  }
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [scan_net [$inst findITerm QN] "scan_${port}_[$inst getName]"]
   }
 
-  # Move scan_out from its tie to the last QN, and drop a tie that drives nothing more
+  # Move scan_out, or its buffer, from its tie to the last QN, and drop a tie that drives nothing more
   set out_port [$block findBTerm "$scan_out_port\[$port\]"]
-  set tie_net [$out_port getNet]
+  set out_buffer [port_buffer_of $out_port]
+  set out_pin [expr {$out_buffer ne "" ? [$out_buffer findITerm A] : $out_port}]
+  set tie_net [$out_pin getNet]
   if {$tie_net ne "NULL"} {
-    $out_port disconnect
+    $out_pin disconnect
     if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
       set tie [[lindex [$tie_net getITerms] 0] getInst]
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $tie_net
     }
   }
-  $out_port connect $previous
+  $out_pin connect $previous
 
   puts $report [format "chain %d: %d flops, from %s to %s" $port [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+
+  # Give both scan ports a buffer of their own at a level that buffers its ports
+  if {[info exists port_buffer]} {
+    if {[port_buffer_of $in_port] eq ""} { buffer_port $in_port $port_buffer }
+    if {[port_buffer_of $out_port] eq "" || [llength [[$out_port getNet] getITerms]] != 1} { buffer_port $out_port $port_buffer }
+  }
 }
 close $report
 log_stage "stitched [llength $flops] scan flops into $scan_chains chains"

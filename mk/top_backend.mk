@@ -1,6 +1,6 @@
 # Top back end: clock tree, routing, final views and sign-off
 
-.PHONY: top-cts top-route top-final top-signoff top-power-sources top-backend-images
+.PHONY: top-cts top-groute top-route top-final top-signoff top-power-sources top-backend-images
 
 # Paths are set here, since this file can be read before mk/flow.mk.
 # TOP_THREADS sets OpenROAD's threads in these stages only, so it changes no stamp.
@@ -10,7 +10,7 @@ TOP_OPENROAD := openroad -exit -no_splash -threads $(TOP_THREADS)
 TOP_BACKEND_COMMON := flow/platform.tcl flow/report.tcl flow/kvg_top.cfg.tcl flow/kvg_top.backend.tcl \
 	constraints/kvg_top.func.sdc
 # The top's first pass routes without timing repair at global route and with capped detailed routing
-# (ROUTE_ALLOW_OVERFLOW in flow/route.tcl), since its tree leaves setup unmet; 0 asks for the full route.
+# (ROUTE_ALLOW_OVERFLOW in flow/global_route.tcl and flow/detail_route.tcl); 0 asks for the full route.
 TOP_ROUTE_ALLOW_OVERFLOW ?= 1
 
 # The partition's views and GDS are read by content only. A top target never makes them, since their
@@ -26,12 +26,18 @@ $(TOP_BACK)/stamps/cts: FORCE
 $(TOP_BACK)/6_cts.odb: $(TOP_BACK)/stamps/cts
 	$(call run_stage,kvg_top,cts,$(TOP_OPENROAD) flow/kvg_top.cts.tcl)
 
-# The congestion map needs Qt, which runs here without a display
-$(TOP_BACK)/stamps/route: $(TOP_BACK)/6_cts.odb FORCE
-	$(call stamp,flow/route.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/6_cts.odb,allow_overflow=$(TOP_ROUTE_ALLOW_OVERFLOW))
+# Global route and its repair, saved before the detailed route so that either can start again alone.
+# The congestion map needs Qt, which runs here without a display.
+$(TOP_BACK)/stamps/groute: $(TOP_BACK)/6_cts.odb FORCE
+	$(call stamp,flow/global_route.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/6_cts.odb,allow_overflow=$(TOP_ROUTE_ALLOW_OVERFLOW))
+$(TOP_BACK)/7_groute.odb: $(TOP_BACK)/stamps/groute
+	$(call run_stage,kvg_top,groute,ROUTE_ALLOW_OVERFLOW=$(TOP_ROUTE_ALLOW_OVERFLOW) QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) flow/global_route.tcl)
+
+$(TOP_BACK)/stamps/route: $(TOP_BACK)/7_groute.odb FORCE
+	$(call stamp,flow/detail_route.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/7_groute.odb,allow_overflow=$(TOP_ROUTE_ALLOW_OVERFLOW))
 $(TOP_BACK)/7_route.odb: $(TOP_BACK)/stamps/route
-	$(call run_stage,kvg_top,route,ROUTE_ALLOW_OVERFLOW=$(TOP_ROUTE_ALLOW_OVERFLOW) QT_QPA_PLATFORM=offscreen \
-	  $(TOP_OPENROAD) flow/route.tcl)
+	$(call run_stage,kvg_top,route,ROUTE_ALLOW_OVERFLOW=$(TOP_ROUTE_ALLOW_OVERFLOW) $(TOP_OPENROAD) flow/detail_route.tcl)
 
 # Final database, DEF, netlist and GDS with the partition's layout, then the netlist's partition pins
 $(TOP_BACK)/stamps/final: $(TOP_BACK)/7_route.odb FORCE
@@ -43,6 +49,7 @@ $(TOP_BACK)/final.odb $(TOP_BACK)/final.def $(TOP_BACK)/final.v $(TOP_BACK)/fina
 	$(call run_stage,kvg_top,netlist_check,CHECK_STEP=netlist openroad -exit -no_splash flow/kvg_top.netlist_check.tcl)
 
 top-cts: $(TOP_BACK)/6_cts.odb
+top-groute: $(TOP_BACK)/7_groute.odb
 top-route: $(TOP_BACK)/7_route.odb
 top-final: $(TOP_BACK)/final.odb $(TOP_BACK)/final.gds
 
@@ -57,7 +64,7 @@ top-power-sources:
 	@echo "wrote $$(grep -o '"M9"' signoff/kvg_top.toml | wc -l) feed points into signoff/kvg_top.toml"
 
 # Pictures for the run records, written by the route and final stages
-runs/kvg_top_congestion.png: $(TOP_BACK)/7_route.odb
+runs/kvg_top_congestion.png: $(TOP_BACK)/7_groute.odb
 	cp $(TOP_BACK)/reports/route.congestion.png $@
 runs/kvg_top_routed.png: $(TOP_BACK)/final.odb
 	cp $(TOP_BACK)/reports/final.png $@

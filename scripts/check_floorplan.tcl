@@ -128,6 +128,79 @@ if {[info exists max_channel]} {
   result [expr {[llength $blocks] == $block_count}] "[llength $blocks] hardened blocks, $block_count expected"
 }
 
+# Outline against the goal in the level's limits
+set limits [read [open signoff/$top_module.limits.toml]]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+if {[regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $limits -> die_goal]} {
+  result [expr {$die_area <= $die_goal}] [format "die %.1f um2, goal at most %.0f um2" $die_area $die_goal]
+} else {
+  result 0 "signoff/$top_module.limits.toml gives the die_area_um2 goal"
+}
+
+# South port band: whole rows on the M2 and M4 track grids, with the partitions standing on it
+if {[info exists port_band_rows]} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set band [expr {$port_band_rows * $row_height}]
+  foreach layer {M2 M4} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set pitch [lindex [$grid getGridPatternY 0] 2]
+    result [expr {$band % $pitch == 0}] [format "port band %.3f um is on the %s track pitch %.3f" [microns $band] $layer [microns $pitch]]
+  }
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ni $block_masters} continue
+    set box [$inst getBBox]
+    result [expr {[$box yMin] == $band && [$box yMax] == [$die yMax]}] \
+      [format "%s stands on the %d-row port band (%.3f to %.3f um)" [$inst getName] $port_band_rows [microns [$box yMin]] [microns [$box yMax]]]
+  }
+}
+
+# A buffer beside every port but the clock, at a level that buffers its ports
+set unbuffered 0
+set band_misses 0
+foreach bterm [expr {[info exists port_buffer] ? [$block getBTerms] : {}}] {
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
+  set net [$bterm getNet]
+  set cells {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] { lappend cells [$iterm getInst] }
+  }
+  if {[llength $cells] != 1 || ![regexp {^BUF} [[[lindex $cells 0] getMaster] getName]]} {
+    if {[incr unbuffered] <= 5} { puts "      [$bterm getName] meets [llength $cells] cells, not one buffer" }
+    continue
+  }
+  if {[info exists port_band_rows] && [regexp {^out[0-3]_} [$bterm getName]]} {
+    set box [[lindex $cells 0] getBBox]
+    if {[$box yMax] > $band} { incr band_misses }
+  }
+}
+if {[info exists port_buffer]} {
+  result [expr {$unbuffered == 0}] "every signal port has one buffer of its own ($unbuffered do not)"
+}
+if {[info exists port_band_rows]} {
+  result [expr {$band_misses == 0}] "every array stream buffer lies in the port band ($band_misses do not)"
+}
+
+# Channel stages: the cells that drive each partition's stage pins are fixed in the channel west of it
+if {[info exists stage_pins]} {
+  set channel_dbu [ord::microns_to_dbu $channel_width]
+  foreach name $partitions {
+    set inst [$block findInst $name]
+    set west [[$inst getBBox] xMin]
+    set pins 0
+    set off 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![regexp $stage_pins [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+      incr pins
+      set driver [[$net getFirstOutput] getInst]
+      set box [$driver getBBox]
+      if {[$box xMin] < $west - $channel_dbu || [$box xMax] > $west || [$driver getPlacementStatus] ni {FIRM LOCKED FIXED}} { incr off }
+    }
+    result [expr {$pins > 0 && $off == 0}] "$pins stage pins of $name are driven from fixed cells in its west channel ($off are not)"
+  }
+}
+
 # Pins on their edges
 proc pin_side {bterm} {
   set die [[ord::get_db_block] getDieArea]
@@ -192,7 +265,6 @@ foreach {prefix instance block_prefix} $aligned_pins {
 }
 
 # Routing layers within the level's top layer from its limits
-set limits [read [open signoff/$top_module.limits.toml]]
 if {![regexp {\ntop_layer\s*=\s*"(M[0-9])"} $limits -> limit_layer]} {
   result 0 "signoff/$top_module.limits.toml gives a top_layer"
 } else {
