@@ -275,7 +275,8 @@ Registers
    * - 0x000
      - ``IDENT``
      - read
-     - 23:0 the constant 0x4B5647, 31:24 revision (0 in the base revision, 1 in the ECO revision)
+     - 23:0 the constant 0x4B5647, 31:24 revision (0 in the base revision, 1 in the ECO revision, see ECO
+       revisions)
    * - 0x001
      - ``ERROR``
      - read, write 1 to clear
@@ -283,7 +284,7 @@ Registers
    * - 0x002
      - ``PENDING_SEEN``
      - read, write clears
-     - reserved for the pending-fill debug flag, reads 0 in the base revision
+     - reserved for the pending-fill debug flag, reads 0 in the base revision (see ECO revisions)
    * - 0x003
      - ``STATUS``
      - read
@@ -342,9 +343,9 @@ Fill port
    * - 1
      - reserved, dropped and flagged in ``ERROR`` bit 3
    * - 2
-     - evict slot, reserved; the base revision ignores it
+     - evict slot, reserved; the base revision ignores it (see ECO revisions)
    * - 3
-     - release slot, reserved; the base revision ignores it
+     - release slot, reserved; the base revision ignores it (see ECO revisions)
 
 A data beat with ``fill_beat = {v, g, c}`` carries chunk c (elements 16c to
 16c+15) of the four tokens 4g to 4g+3 of the page in slot ``fill_slot``, from
@@ -376,7 +377,7 @@ Fetch port
      - read-back answer
      - ``fetch_tag`` the packet's tag, ``fetch_data`` the read data
    * - 2
-     - eviction acknowledge, reserved; the base revision never sends it
+     - eviction acknowledge, reserved; the base revision never sends it (see ECO revisions)
      - ``fetch_slot``
    * - 3
      - reserved, never sent
@@ -483,6 +484,179 @@ slot, with its array ready and no fill into its partition, leaves as the first
 beat of its row no later than 16 cycles after the edge that accepted it. This
 holds for each index of a group of four indices of one page. The bound under
 load is derived in the specification.
+
+ECO revisions
+-------------
+
+Two revisions change the unit after the base revision. Revision ``eco1`` adds
+the pending-fill flag, and revision ``eco2`` adds the eviction stall on top of
+``eco1``, so ``eco2`` has both. Everything else on this page holds in both
+revisions unchanged. Both read 1 in ``IDENT`` bits 31:24, so ``IDENT`` reads
+0x014B5647 in ``eco1`` and in ``eco2``.
+
+Pending-fill flag (eco1 and eco2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x002
+     - ``PENDING_SEEN``
+     - read, write clears
+     - 0 a lookup was pending, 31:1 zero
+
+Bit 0 is set when a lookup has the pending outcome of the outcome table (entry
+valid and resident, slot owned by this page and filling), whether its row group
+is then parked at once, waits for a free parking entry or, in ``eco2``, stalls
+on an eviction. A lookup merged into another one in the dedup window is not a
+lookup of its own. The flag stays set until a register write to 0x002 clears
+it, whatever the write data, or until a reset. A read returns the flag in
+``fetch_data`` bit 0, with bits 39:1 zero.
+
+Both packets are barriers. A read therefore shows every pending outcome of the
+indices accepted before it, and a write clears the flag after the last of those
+indices has been decided. Only indices accepted after the write can set it
+again.
+
+Eviction (eco2)
+~~~~~~~~~~~~~~~
+
+The DMA evicts a slot S to take its page out of the page buffer. It sends
+operation 2 for S on the fill port and waits for the eviction acknowledge of S
+on the fetch port. From the acknowledge on, the unit holds no row group of S and
+gathers nothing from S, and the DMA may reuse S. The DMA then sends operation 3
+for S, which releases the slot and leaves it empty. In ``eco2`` the fill port
+and the fetch port carry these words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fill_op``
+     - Operation in ``eco2``
+   * - 2
+     - evict slot ``fill_slot``
+   * - 3
+     - release slot ``fill_slot``
+
+``fill_beat`` and ``fill_data`` of operations 2 and 3 are ignored. Neither
+operation sets an ``ERROR`` flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fetch_kind``
+     - Word in ``eco2``
+     - Fields
+   * - 2
+     - eviction acknowledge
+     - ``fetch_slot`` the evicted slot S. ``fetch_tag`` and ``fetch_data`` are
+       zero.
+
+In the rules below, E is the edge that transfers the eviction on the fill port
+and T the edge that transfers the release.
+
+Taking the eviction
+   The unit holds one eviction at a time. An eviction is taken at edge E+1 if no
+   eviction is open in the cycle after edge E. Otherwise it is ignored, whatever
+   its slot, and gives no acknowledge.
+
+Lookups during the eviction
+   A row group that leaves translation at edge E+1 or earlier is served as in
+   the base revision, and the acknowledge waits for it. From edge E+1 until the
+   release takes effect, a lookup whose outcome is a hit or pending on S stalls
+   translation. Every younger index and every configuration packet waits behind
+   it. A lookup that misses is not stalled, but S is never allocated while the
+   eviction is open, so a miss whose allocation pointer is at S waits until the
+   release. Indices of other pages are looked up as usual until translation
+   meets such a lookup.
+
+Fill of S
+   Data beats are judged exactly as in the base revision. If S is filling at
+   edge E+1, its fill goes on. This is the case when its page fetch was still in
+   the fetch port or the DMA was still sending its beats, and also when a page
+   fetch for S was queued at edge E+1 or earlier, which can therefore appear on
+   the fetch port after the eviction. The DMA must complete that fill like
+   every other. Its beats are written, S turns ready after the 64th, and its
+   parked row groups are delivered. Beats to S while it is ready or empty are
+   dropped and set ``ERROR`` bit 1, as they are in the base revision.
+
+The acknowledge
+   Exactly one acknowledge is queued for each eviction that is taken. It is
+   queued at the first edge, from E+2 on, at which S is not filling and no row
+   group of S is parked, in the distributor, queued in a partition or still
+   being read from the banks. A stalled lookup has not left translation, so it
+   never delays the acknowledge. The acknowledge takes the fetch port only in a
+   cycle in which no page fetch or read-back answer is queued and no
+   configuration read is under way, and it waits while the port is full. It
+   then leaves in order with the other words. With
+   ``out<p>_ready`` of S's stream held high, every beat of the rows of S has
+   been transferred before the acknowledge appears on the fetch port. While
+   that ready input is low, the two beats that a partition's skid buffer holds
+   can still follow it, since they were read from the banks before.
+
+Release
+   A release of S is taken if the eviction of S is open and its acknowledge was
+   queued at or before edge T. It takes effect at edge T+1. S is then empty
+   (``SLOT[S]`` state 0 and owner bits zero), the eviction is closed, and a new
+   eviction can be taken from its transfer at edge T+1 on. A lookup stalled on
+   S misses in the cycle after edge T+1. It is allocated a slot at the
+   allocation pointer, which can be S itself, its page is fetched again, and its
+   rows are delivered after that fill. The release never waits for a
+   configuration packet, for translation or for the fetch port. A release of
+   another slot, a release while no eviction is open, and a release that
+   arrives before the acknowledge is queued are ignored without a flag, and
+   the eviction stays open. The DMA must then send the release again after the
+   acknowledge.
+
+After a release, ``SLOT[S]`` keeps the beat count of the last fill until S is
+allocated again. Every other field reads as for an empty slot.
+
+The table gives the outcome wherever an eviction meets another request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome in ``eco2``
+   * - Release transferred back to back with its eviction (T = E+1)
+     - The release is ignored, because the acknowledge cannot be queued before
+       edge E+2. The acknowledge follows as usual, and the eviction stays open
+       until the DMA sends the release again.
+   * - Release after the DMA has taken the acknowledge
+     - Always taken.
+   * - Eviction of an empty slot
+     - The acknowledge is queued at edge E+2 if the fetch port is free for it. S stays
+       empty. Lookups whose entry names S miss as in the base revision, and a
+       miss with the pointer at S waits for the release.
+   * - Eviction of a ready slot with rows queued or parked
+     - The acknowledge follows the ``done_`` report of the last of those rows.
+   * - Eviction of a filling slot, after 20 of its 64 beats
+     - The remaining 44 beats are written, S turns ready, its parked groups are
+       delivered, and then the acknowledge is queued.
+   * - Lookup of S's page while the acknowledge is pending
+     - The lookup stalls and does not delay the acknowledge. After the release
+       it misses, and the page is fetched again.
+   * - Data beats to S after the acknowledge, before the release
+     - Dropped, ``ERROR`` bit 1, since S is ready or empty.
+   * - Data beats to S after the release
+     - Dropped, ``ERROR`` bit 1, unless S has been allocated again.
+   * - Second eviction while one is open, of S or another slot
+     - Ignored, no acknowledge.
+   * - Eviction transferred at the edge after a release (E = T+1)
+     - Taken.
+   * - Configuration packet while a lookup is stalled
+     - Waits at the intake until the release has taken effect and translation
+       is idle.
+   * - Reset during an eviction
+     - The eviction is abandoned with everything else. An acknowledge still in
+       the fetch port is lost, and every slot is empty. A release sent after
+       the reset finds no open eviction and is ignored. The DMA must treat the
+       eviction like a fetch abandoned by the reset.
 
 Gather partition ports
 ----------------------

@@ -1024,7 +1024,8 @@ Late changes
 ------------
 
 Both late changes are ECOs on the routed top after netlist freeze, each within
-200 added or moved cells. Macros, pins, floorplan and clock tree stay as they
+200 added or moved cells. Their revisions as built are described in ECO
+revisions below. Macros, pins, floorplan and clock tree stay as they
 are, and new flops join existing clock leaves and scan chains. The ECO revision,
 which carries both changes, reads 1 in ``IDENT`` bits 31:24. The base revision
 provides the following.
@@ -1077,6 +1078,127 @@ Pending-fill flag
    ``PENDING_SEEN`` bit 0 is set on every pending outcome and cleared by a
    configuration write to 0x002. Read-back returns it. The barrier orders the
    clear against lookups.
+
+ECO revisions
+-------------
+
+The late changes are built as two revisions, each a patch of the frozen RTL.
+Revision ``eco1`` adds the pending-fill flag to the base revision, and revision
+``eco2`` adds the eviction stall to ``eco1``. The Interface page (ECO revisions)
+states what you see at the pins in each. This section describes how they are
+built. Neither revision changes the partition, the memories or any clock gate,
+and each adds one plain flop on the ungated ``clk`` net.
+
+Pending-fill flag (eco1)
+   ``PENDING_SEEN`` is one flop in the configuration block, next to ``ERROR``.
+   It is set in every cycle in which the decision register holds a lookup with
+   the pending outcome, so a pending lookup that waits for a parking entry, or
+   stalls in ``eco2``, sets it as well. A register write to 0x002 clears it when
+   the packet takes effect. The set and the clear never meet, because a packet
+   takes effect only while translation is idle. The read-back decodes 0x002
+   next to the other register addresses. ``IDENT`` bits 31:24 read 1.
+
+Eviction stall (eco2)
+   The fill port takes evictions and releases at its port register, and
+   translation, the slot manager and the configuration block act on them. The
+   eviction is held in three registers of the fill port. Two of them exist in
+   the base revision, where translation ignores them, and only their next-state
+   logic changes.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Register
+        - Base revision
+        - ``eco2``
+      * - ``evict_open``
+        - not present
+        - an eviction is open, from edge E+1 until the release takes effect
+      * - ``evict_valid``
+        - one-cycle pulse after an evict operation
+        - the eviction waits for its acknowledge, from edge E+1 until the
+          acknowledge is queued
+      * - ``operation_slot``
+        - slot of the last fill port operation
+        - slot S of the open eviction, loaded only when an eviction is taken
+      * - ``release_valid``
+        - one-cycle pulse after a release operation
+        - unchanged, and still unused
+
+   An evict operation in the port register is taken when ``evict_open`` is low.
+   It sets ``evict_open`` and ``evict_valid`` and loads S at the next edge.
+
+   From then on the decision register compares the slot of its lookup with S.
+   A hit or a pending lookup on S waits there while ``evict_open`` is high, like
+   any other wait, so the lookups behind it are squashed into the replay buffer
+   and repeat their reads. It is not offered to the distributor and not parked.
+   A miss also waits while the allocation pointer equals S. Both compares take
+   registers only, so they stay off the memory address paths.
+
+   The acknowledge needs the state of S, its rows in flight and its parked
+   groups. The configuration block's read-back select points at S in every
+   cycle in which no configuration read uses it, and the slot manager's
+   read-back fields then give these values without a selector of their own.
+   The acknowledge is queued in a cycle in which ``evict_valid`` is high, S is
+   not filling and both counts are zero, and it clears ``evict_valid``. It has
+   the fetch port after page fetches and read-back answers, and it also waits
+   while a configuration packet takes effect, so that the word that a read has
+   found free stays free for its answer. A filling slot always has a parked
+   group, the one of the miss that allocated it, so the state test only repeats
+   what the parked count already shows.
+
+   A release operation in the port register is taken when ``evict_open`` is
+   high, ``evict_valid`` is low and its slot equals S. At the next edge the slot
+   manager makes S empty, ``evict_open`` falls, and a lookup stalled on S in the
+   decision register is turned into a miss. The slot manager finds S through
+   its decode of the port register's slot, the one that already counts beats.
+   Turning the stalled lookup into a miss gives the same result as repeating
+   its reads. Its block-table entry cannot have changed while it waited,
+   because an allocation needs the decision register and a configuration packet
+   needs translation idle, and S is now empty. The release is taken at the port
+   register, so it never waits for anything, and an eviction right behind it
+   finds ``evict_open`` low. The slot manager clears only the state of S and
+   leaves its beat count, which the next allocation resets.
+
+   The decision register first sees the eviction in the cycle after edge E+1.
+   A row group that leaves translation at edge E+1 therefore counts in flight,
+   and a miss can still allocate S at that edge. The acknowledge is first tested
+   in the same cycle as the stall, so that the counts it reads already hold
+   every row group that the stall lets through.
+
+Sizes
+   Each revision adds one flop, and the spare flops placed for the late changes
+   number 10. The patched RTL is synthesized with the top's own script by
+   ``make eco-synth`` for the equivalence check of the final netlist, and its
+   cell count is compared with the base synthesis by ``make eco-cells``.
+
+Building a revision
+   The patches are in ``eco/<revision>/``. ``rtl.patch`` changes the RTL and
+   ``tb.patch``, where present, changes the testbench and its reference model.
+   Each applies to the sources as the previous revision leaves them, so
+   ``eco2`` is built from the base revision through both ``eco1`` patches.
+   A file ``runs`` beside them lists the testbench runs that the revision adds,
+   in the form of ``SIM_RUNS``.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Target
+        - What it does
+      * - ``make eco-rtl REV=eco1``
+        - copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco/eco1`` and
+          applies the patches, and fails if one does not apply
+      * - ``make eco-sim REV=eco1``
+        - builds the testbench on the patched copy and runs ``SIM_RUNS`` and the
+          revision's own runs, with the rules of ``make sim``
+      * - ``make eco-synth REV=eco1``
+        - synthesizes ``kvg_top`` from the patched RTL with ``flow/synth.tcl``
+          into ``build/eco/eco1/1_synth.v``
+      * - ``make eco-cells REV=eco1``
+        - lists the synthesized cells of each unit against the base synthesis
+          in ``build/kvg_top/1_synth.v``
+
+   The revisions' messages model is part of ``make model`` (Protocol models).
 
 Protocol models
 ---------------
