@@ -1,0 +1,307 @@
+diff -ruN b/rtl/kvg_config.sv c/rtl/kvg_config.sv
+--- b/rtl/kvg_config.sv
++++ c/rtl/kvg_config.sv
+@@ -30,6 +30,11 @@
+   input  logic [3:0]  error_set,
+   input  logic        pending_set,
+ 
++  input  logic        evict_waiting,
++  input  logic [4:0]  evict_slot,
++  input  logic        page_fetch,
++  output logic        evict_acknowledge,
++
+   input  logic        fetch_full,
+   output logic        answer_valid,
+   output logic [7:0]  answer_tag,
+@@ -115,8 +120,9 @@
+     end
+   end
+ 
+-  // Read the registers
+-  assign slot_index = capture_address[4:0];
++  // Read the registers. The slot select follows the evicting slot while no
++  // read uses it, so the acknowledge needs no selector of its own.
++  assign slot_index = capture ? capture_address[4:0] : evict_slot;
+ 
+   always_comb begin
+     register_value = '0;
+@@ -136,6 +142,12 @@
+     end
+   end
+ 
++  // Queue the acknowledge once the evicting slot is free, after page fetches
++  // and answers. It also waits while a packet takes effect, so that a read
++  // keeps the fetch port word it found free.
++  assign evict_acknowledge = evict_waiting & ~capture & ~execute & ~answer_valid & ~page_fetch & ~fetch_full
++                             & (slot_fields[1:0] != kvg_pkg::SLOT_FILLING) & (slot_fields[19:9] == '0);
++
+   // Hold the answer until it is pushed into the fetch port
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+diff -ruN b/rtl/kvg_fill_port.sv c/rtl/kvg_fill_port.sv
+--- b/rtl/kvg_fill_port.sv
++++ c/rtl/kvg_fill_port.sv
+@@ -24,6 +24,9 @@
+   output logic          evict_valid,
+   output logic          release_valid,
+   output logic [4:0]    operation_slot,
++  output logic          evict_open,
++  output logic          release_take,
++  input  logic          evict_acknowledge,
+ 
+   output logic [3:0]    part_fill_valid,
+   output logic [11:0]   part_fill_slot,
+@@ -52,6 +55,7 @@
+ 
+   logic         data_beat;
+   logic         last;
++  logic         evict_take;
+ 
+   // Hold fill_ready high from the end of reset
+   always_ff @(posedge clk) begin
+@@ -94,19 +98,27 @@
+   assign error_set[2] = data_beat & slot_filling[port_slot] & slot_beats_done[port_slot];
+   assign error_set[3] = port_valid & (port_op == 2'd1);
+ 
+-  // Carry eviction and release to translation
++  // Take an eviction while none is open, and its release once the
++  // acknowledge is queued
++  assign evict_take = port_valid & (port_op == 2'd2) & ~evict_open;
++  assign release_take = port_valid & (port_op == 2'd3) & evict_open & ~evict_valid & (port_slot == operation_slot);
++
++  // Hold the open eviction. evict_valid stays high until the acknowledge is
++  // queued, and operation_slot keeps the evicted slot until the release.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
++      evict_open <= 1'b0;
+       evict_valid <= 1'b0;
+       release_valid <= 1'b0;
+     end else begin
+-      evict_valid <= port_valid & (port_op == 2'd2);
++      evict_open <= evict_take | (evict_open & ~release_take);
++      evict_valid <= evict_take | (evict_valid & ~evict_acknowledge);
+       release_valid <= port_valid & (port_op == 2'd3);
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (port_valid) begin
++    if (evict_take) begin
+       operation_slot <= port_slot;
+     end
+   end
+diff -ruN b/rtl/kvg_pkg.sv c/rtl/kvg_pkg.sv
+--- b/rtl/kvg_pkg.sv
++++ c/rtl/kvg_pkg.sv
+@@ -21,5 +21,6 @@
+   // fetch word kinds
+   localparam logic [1:0] FETCH_PAGE = 2'd0;
+   localparam logic [1:0] FETCH_ANSWER = 2'd1;
++  localparam logic [1:0] FETCH_ACKNOWLEDGE = 2'd2;
+ 
+ endpackage
+diff -ruN b/rtl/kvg_slot_manager.sv c/rtl/kvg_slot_manager.sv
+--- b/rtl/kvg_slot_manager.sv
++++ c/rtl/kvg_slot_manager.sv
+@@ -8,6 +8,7 @@
+   input  logic        allocate,
+   input  logic        beat_accept,
+   input  logic [4:0]  beat_slot,
++  input  logic        release_take,
+   input  logic        leave_valid,
+   input  logic [4:0]  leave_slot,
+   input  logic [2:0]  leave_rows,
+@@ -96,6 +97,8 @@
+         if (allocate && pointer == 5'(s)) begin
+           state[s] <= kvg_pkg::SLOT_FILLING;
+           beats[s] <= '0;
++        end else if (release_take && beat_slot == 5'(s)) begin
++          state[s] <= kvg_pkg::SLOT_EMPTY;
+         end else begin
+           if (fill_done && state[s] == kvg_pkg::SLOT_FILLING) begin
+             state[s] <= kvg_pkg::SLOT_READY;
+@@ -165,10 +168,13 @@
+   // Read-back fields of one slot
+   assign slot_fields = {parked[slot_index], in_flight[slot_index], beats[slot_index], state[slot_index]};
+ 
+-  // Check allocation only of a free slot, and no count running below zero
++  // Check allocation only of a free slot, no count running below zero, a
++  // parked group on every filling slot, and release only of a free slot
+   always_ff @(posedge clk) begin
+     if (rst_n && rst_n_pin) begin
+       assert (!(allocate & ~(~slot_filling[pointer] & slot_idle[pointer])));
++      assert (!(release_take & ~(~slot_filling[beat_slot] & slot_idle[beat_slot])));
++      assert (!(|(slot_filling & slot_idle)));
+       for (int s = 0; s < SLOTS; s++) begin
+         assert (!((in_flight[s] == '0) & done_back[s % 4] & (done_slot_back[3*(s % 4) +: 3] == 3'(s / 4))));
+         assert (!((parked[s] == '0) & park_release & (park_release_slot == 5'(s))));
+diff -ruN b/rtl/kvg_top.sv c/rtl/kvg_top.sv
+--- b/rtl/kvg_top.sv
++++ c/rtl/kvg_top.sv
+@@ -141,6 +141,9 @@
+   logic         evict_valid;
+   logic         evict_release_valid;
+   logic [4:0]   operation_slot;
++  logic         evict_open;
++  logic         release_take;
++  logic         evict_acknowledge;
+ 
+   // Partition pins
+   logic [3:0]    req_valid;
+@@ -256,9 +259,9 @@
+     .page_fetch_frame   (page_fetch_frame),
+     .drop_error         (drop_error),
+     .pending_outcome    (pending_outcome),
+-    .evict_valid        (evict_valid),
+-    .release_valid      (evict_release_valid),
+-    .operation_slot     (operation_slot),
++    .evict_open         (evict_open),
++    .release_take       (release_take),
++    .evict_slot         (operation_slot),
+     .idle               (translate_idle)
+   );
+ 
+@@ -302,6 +305,7 @@
+     .allocate           (allocate),
+     .beat_accept        (beat_accept),
+     .beat_slot          (beat_slot),
++    .release_take       (release_take),
+     .leave_valid        (leave_valid),
+     .leave_slot         (leave_slot),
+     .leave_rows         (leave_rows),
+@@ -364,9 +368,12 @@
+     .beat_accept     (beat_accept),
+     .beat_slot       (beat_slot),
+     .error_set       (fill_error_set),
+-    .evict_valid     (evict_valid),
+-    .release_valid   (evict_release_valid),
+-    .operation_slot  (operation_slot),
++    .evict_valid       (evict_valid),
++    .release_valid     (evict_release_valid),
++    .operation_slot    (operation_slot),
++    .evict_open        (evict_open),
++    .release_take      (release_take),
++    .evict_acknowledge (evict_acknowledge),
+     .part_fill_valid (part_fill_valid),
+     .part_fill_slot  (part_fill_slot),
+     .part_fill_beat  (part_fill_beat),
+@@ -379,11 +386,11 @@
+     .rst_n       (unit_rst_n),
+     .rst_n_pin   (rst_n),
+     .scan_en     (scan_en),
+-    .push        (page_fetch | answer_valid),
+-    .push_kind   (answer_valid ? kvg_pkg::FETCH_ANSWER : kvg_pkg::FETCH_PAGE),
+-    .push_slot   (answer_valid ? 5'd0 : page_fetch_slot),
++    .push        (page_fetch | answer_valid | evict_acknowledge),
++    .push_kind   (answer_valid ? kvg_pkg::FETCH_ANSWER : (evict_acknowledge ? kvg_pkg::FETCH_ACKNOWLEDGE : kvg_pkg::FETCH_PAGE)),
++    .push_slot   (answer_valid ? 5'd0 : (evict_acknowledge ? operation_slot : page_fetch_slot)),
+     .push_tag    (answer_valid ? answer_tag : 8'd0),
+-    .push_data   (answer_valid ? answer_data : {8'd0, page_fetch_frame}),
++    .push_data   (answer_valid ? answer_data : (evict_acknowledge ? 40'd0 : {8'd0, page_fetch_frame})),
+     .full        (fetch_full),
+     .fetch_valid (fetch_valid),
+     .fetch_ready (fetch_ready),
+@@ -428,6 +435,10 @@
+     .parked_total       (parked_total),
+     .error_set          (error_set),
+     .pending_set        (pending_outcome),
++    .evict_waiting      (evict_valid),
++    .evict_slot         (operation_slot),
++    .page_fetch         (page_fetch),
++    .evict_acknowledge  (evict_acknowledge),
+     .fetch_full         (fetch_full),
+     .answer_valid       (answer_valid),
+     .answer_tag         (answer_tag),
+@@ -561,7 +572,7 @@
+ 
+   // verilator lint_off UNUSEDSIGNAL
+   logic unused_bits;
+-  assign unused_bits = (|scan_in[19:16]) | (|state_rdata[27:12]);
++  assign unused_bits = (|scan_in[19:16]) | (|state_rdata[27:12]) | evict_release_valid;
+   // verilator lint_on UNUSEDSIGNAL
+ 
+   // Array streams
+diff -ruN b/rtl/kvg_translate.sv c/rtl/kvg_translate.sv
+--- b/rtl/kvg_translate.sv
++++ c/rtl/kvg_translate.sv
+@@ -56,9 +56,9 @@
+   output logic        drop_error,
+   output logic        pending_outcome,
+ 
+-  input  logic        evict_valid,
+-  input  logic        release_valid,
+-  input  logic [4:0]  operation_slot,
++  input  logic        evict_open,
++  input  logic        release_take,
++  input  logic [4:0]  evict_slot,
+ 
+   output logic        idle
+ );
+@@ -95,6 +95,7 @@
+   logic [LOOKUP_WIDTH-1:0] issue_lookup;
+   logic                    allocation_ready;
+   logic [10:0]             decision_key;
++  logic                    stall;
+   logic [2:0]              decision_rows;
+   logic [67:0]             decision_group;
+ 
+@@ -109,13 +110,18 @@
+   // Decision register actions
+   assign decision_key = decision_lookup[62:52];
+   assign decision_rows = 3'(decision_lookup[51]) + 3'(decision_lookup[50]) + 3'(decision_lookup[49]) + 3'(decision_lookup[48]);
+-  assign allocation_ready = pointer_free & ~fetch_full & ~park_full;
++  assign allocation_ready = pointer_free & ~fetch_full & ~park_full & ~(evict_open & (allocation_pointer == evict_slot));
+   assign allocate = decision_valid & decision_miss & allocation_ready;
+ 
++  // Stall a hit or a pending lookup on the evicting slot until the release
++  assign stall = evict_open & (decision_hit | decision_pending) & (decision_slot == evict_slot);
++
+   always_comb begin
+     advance = 1'b1;
+     if (decision_valid) begin
+-      if (decision_hit) begin
++      if (stall) begin
++        advance = 1'b0;
++      end else if (decision_hit) begin
+         advance = hit_taken;
+       end else if (decision_pending) begin
+         advance = ~park_full;
+@@ -225,6 +231,13 @@
+         decision_slot <= entry_slot;
+         decision_frame <= owner_entry[31:0];
+       end
++    end else if (stall & release_take) begin
++      // The released slot is empty and the entry cannot have changed while
++      // the lookup stalled, so a repeated lookup would miss. Decide it so in
++      // place, since the replay buffer has no entry to spare for it.
++      decision_hit <= 1'b0;
++      decision_pending <= 1'b0;
++      decision_miss <= 1'b1;
+     end
+   end
+ 
+@@ -267,9 +280,9 @@
+   // Row group of the decision register, on its slot or the allocated one
+   assign decision_group = {decision_miss ? allocation_pointer : decision_slot, decision_lookup[62:0]};
+ 
+-  assign hit_valid = decision_valid & decision_hit;
++  assign hit_valid = decision_valid & decision_hit & ~stall;
+   assign hit_group = decision_group;
+-  assign park_push = decision_valid & ((decision_pending & ~park_full) | allocate);
++  assign park_push = decision_valid & ((decision_pending & ~park_full & ~stall) | allocate);
+   assign park_group = decision_group;
+ 
+   // Rows count as in flight from the edge their group leaves translation
+@@ -286,11 +299,9 @@
+ 
+   assign idle = ~read_valid & ~owner_valid & ~decision_valid & replay_empty;
+ 
+-  // Eviction and release are reserved for the eviction change and are not
+-  // used in this revision.
+   // verilator lint_off UNUSEDSIGNAL
+   logic reserved_unused;
+-  assign reserved_unused = evict_valid | release_valid | (|operation_slot) | (|slot_idle);
++  assign reserved_unused = |slot_idle;
+   // verilator lint_on UNUSEDSIGNAL
+ 
+   // Check the replay buffer is empty whenever a squash fills it
