@@ -7,7 +7,7 @@ MODEL_RUN := MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) model
 MODEL_MESSAGES := model/murphi/kvg_messages.m
 MODEL_PIPELINE := model/murphi/kvg_pipeline.m
 
-.PHONY: model model-faults model-tools
+.PHONY: model model-eco model-faults model-tools
 
 # Install the model checker from the distribution's packages
 model-tools:
@@ -19,12 +19,16 @@ model: model-tools
 	@$(MODEL_RUN) messages_config $(MODEL_MESSAGES) $(MODEL_DIR) pass ECO=0 RESET_BUDGET=0 CONFIG_BUDGET=2
 	@$(MODEL_RUN) messages_reset_config $(MODEL_MESSAGES) $(MODEL_DIR) pass \
 	  ECO=0 RESET_BUDGET=1 CONFIG_BUDGET=1 INTAKE_DEPTH=1 CHECK_LIVENESS=0
-	@$(MODEL_RUN) messages_eco_config $(MODEL_MESSAGES) $(MODEL_DIR) pass ECO=1 RESET_BUDGET=0 CONFIG_BUDGET=1
-	@$(MODEL_RUN) messages_eco_reset $(MODEL_MESSAGES) $(MODEL_DIR) pass \
-	  ECO=1 RESET_BUDGET=1 CONFIG_BUDGET=0 PARK_DEPTH=1
+	@$(MAKE) --no-print-directory model-eco
 	@$(MODEL_RUN) pipeline $(MODEL_PIPELINE) $(MODEL_DIR) pass WRITE_BUDGET=0
 	@$(MODEL_RUN) pipeline_config $(MODEL_PIPELINE) $(MODEL_DIR) pass WRITE_BUDGET=1 CHECK_LIVENESS=0
 	@echo "MODEL all runs passed"
+
+# The messages model with eviction, as in revision eco2
+model-eco: model-tools
+	@$(MODEL_RUN) messages_eco_config $(MODEL_MESSAGES) $(MODEL_DIR) pass ECO=1 RESET_BUDGET=0 CONFIG_BUDGET=1
+	@$(MODEL_RUN) messages_eco_reset $(MODEL_MESSAGES) $(MODEL_DIR) pass \
+	  ECO=1 RESET_BUDGET=1 CONFIG_BUDGET=0 PARK_DEPTH=1
 
 # Break one rule at a time; each run must find its error
 model-faults: model-tools
@@ -38,6 +42,8 @@ model-faults: model-tools
 	  "fill beat written to a slot that is not filling" FAULT=4 ECO=1 RESET_BUDGET=0 CONFIG_BUDGET=0
 	@$(MODEL_RUN) fault_late_stray $(MODEL_MESSAGES) $(MODEL_DIR) \
 	  "row gathered" FAULT=5 ECO=0 RESET_BUDGET=1 CONFIG_BUDGET=0
+	@$(MODEL_RUN) fault_drop_evicted_fill $(MODEL_MESSAGES) $(MODEL_DIR) \
+	  "liveness property" FAULT=6 ECO=1 RESET_BUDGET=0 CONFIG_BUDGET=0
 	@$(MODEL_RUN) fault_count_from_read $(MODEL_PIPELINE) $(MODEL_DIR) \
 	  "liveness property" FAULT=1 WRITE_BUDGET=0 BEAT_COUNT=1
 	@$(MODEL_RUN) fault_release_on_change $(MODEL_PIPELINE) $(MODEL_DIR) \

@@ -25,6 +25,7 @@ const
   FAULT_RELEASE_KEEPS_OWNER: 3;
   FAULT_ALLOCATE_EVICTING: 4;
   FAULT_LATE_STRAY: 5;
+  FAULT_DROP_EVICTED_FILL: 6;
 
 type
   Page: scalarset(PAGE_COUNT);
@@ -319,7 +320,8 @@ end;
 procedure OfferBeat(slot: Slot; beat: Beat; word: Word);
 var entry: FillBeat;
 begin
-  if state[slot] = Filling & beats[slot] < BEAT_COUNT then
+  if state[slot] = Filling & beats[slot] < BEAT_COUNT
+     & !(FAULT = FAULT_DROP_EVICTED_FILL & evicting[slot]) then
     assert !fillValid "fill pipeline overflow";
     beats[slot] := beats[slot] + 1;
     entry.slot := slot;
@@ -635,11 +637,13 @@ begin
   fillValid := false;
 end;
 
--- Eviction, ECO revision only
+-- Eviction, ECO revision only. The DMA may evict a slot at any time, also
+-- while it is still sending the beats of the slot's fill, which it then
+-- completes.
 
 ruleset slot: Slot do
   rule "DMA evicts slot"
-    ECO = 1 & evictState = Idle & !job[slot].active
+    ECO = 1 & evictState = Idle
   ==>
   begin
     assert !evicting[slot] "evict for a slot that is already evicting";
