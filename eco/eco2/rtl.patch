@@ -1,6 +1,6 @@
-diff -ruN b/rtl/kvg_config.sv c/rtl/kvg_config.sv
+diff -ruN b/rtl/kvg_config.sv c2/rtl/kvg_config.sv
 --- b/rtl/kvg_config.sv
-+++ c/rtl/kvg_config.sv
++++ c2/rtl/kvg_config.sv
 @@ -30,6 +30,11 @@
    input  logic [3:0]  error_set,
    input  logic        pending_set,
@@ -38,9 +38,9 @@ diff -ruN b/rtl/kvg_config.sv c/rtl/kvg_config.sv
    // Hold the answer until it is pushed into the fetch port
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-diff -ruN b/rtl/kvg_fill_port.sv c/rtl/kvg_fill_port.sv
+diff -ruN b/rtl/kvg_fill_port.sv c2/rtl/kvg_fill_port.sv
 --- b/rtl/kvg_fill_port.sv
-+++ c/rtl/kvg_fill_port.sv
++++ c2/rtl/kvg_fill_port.sv
 @@ -24,6 +24,9 @@
    output logic          evict_valid,
    output logic          release_valid,
@@ -90,9 +90,9 @@ diff -ruN b/rtl/kvg_fill_port.sv c/rtl/kvg_fill_port.sv
        operation_slot <= port_slot;
      end
    end
-diff -ruN b/rtl/kvg_pkg.sv c/rtl/kvg_pkg.sv
+diff -ruN b/rtl/kvg_pkg.sv c2/rtl/kvg_pkg.sv
 --- b/rtl/kvg_pkg.sv
-+++ c/rtl/kvg_pkg.sv
++++ c2/rtl/kvg_pkg.sv
 @@ -21,5 +21,6 @@
    // fetch word kinds
    localparam logic [1:0] FETCH_PAGE = 2'd0;
@@ -100,9 +100,9 @@ diff -ruN b/rtl/kvg_pkg.sv c/rtl/kvg_pkg.sv
 +  localparam logic [1:0] FETCH_ACKNOWLEDGE = 2'd2;
  
  endpackage
-diff -ruN b/rtl/kvg_slot_manager.sv c/rtl/kvg_slot_manager.sv
+diff -ruN b/rtl/kvg_slot_manager.sv c2/rtl/kvg_slot_manager.sv
 --- b/rtl/kvg_slot_manager.sv
-+++ c/rtl/kvg_slot_manager.sv
++++ c2/rtl/kvg_slot_manager.sv
 @@ -8,6 +8,7 @@
    input  logic        allocate,
    input  logic        beat_accept,
@@ -135,9 +135,9 @@ diff -ruN b/rtl/kvg_slot_manager.sv c/rtl/kvg_slot_manager.sv
        for (int s = 0; s < SLOTS; s++) begin
          assert (!((in_flight[s] == '0) & done_back[s % 4] & (done_slot_back[3*(s % 4) +: 3] == 3'(s / 4))));
          assert (!((parked[s] == '0) & park_release & (park_release_slot == 5'(s))));
-diff -ruN b/rtl/kvg_top.sv c/rtl/kvg_top.sv
+diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
 --- b/rtl/kvg_top.sv
-+++ c/rtl/kvg_top.sv
++++ c2/rtl/kvg_top.sv
 @@ -141,6 +141,9 @@
    logic         evict_valid;
    logic         evict_release_valid;
@@ -169,18 +169,12 @@ diff -ruN b/rtl/kvg_top.sv c/rtl/kvg_top.sv
      .leave_valid        (leave_valid),
      .leave_slot         (leave_slot),
      .leave_rows         (leave_rows),
-@@ -364,9 +368,12 @@
-     .beat_accept     (beat_accept),
-     .beat_slot       (beat_slot),
-     .error_set       (fill_error_set),
--    .evict_valid     (evict_valid),
--    .release_valid   (evict_release_valid),
--    .operation_slot  (operation_slot),
-+    .evict_valid       (evict_valid),
-+    .release_valid     (evict_release_valid),
-+    .operation_slot    (operation_slot),
-+    .evict_open        (evict_open),
-+    .release_take      (release_take),
+@@ -367,6 +371,9 @@
+     .evict_valid     (evict_valid),
+     .release_valid   (evict_release_valid),
+     .operation_slot  (operation_slot),
++    .evict_open      (evict_open),
++    .release_take    (release_take),
 +    .evict_acknowledge (evict_acknowledge),
      .part_fill_valid (part_fill_valid),
      .part_fill_slot  (part_fill_slot),
@@ -221,9 +215,9 @@ diff -ruN b/rtl/kvg_top.sv c/rtl/kvg_top.sv
    // verilator lint_on UNUSEDSIGNAL
  
    // Array streams
-diff -ruN b/rtl/kvg_translate.sv c/rtl/kvg_translate.sv
+diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
 --- b/rtl/kvg_translate.sv
-+++ c/rtl/kvg_translate.sv
++++ c2/rtl/kvg_translate.sv
 @@ -56,9 +56,9 @@
    output logic        drop_error,
    output logic        pending_outcome,
@@ -245,7 +239,7 @@ diff -ruN b/rtl/kvg_translate.sv c/rtl/kvg_translate.sv
    logic [2:0]              decision_rows;
    logic [67:0]             decision_group;
  
-@@ -109,13 +110,18 @@
+@@ -109,16 +110,20 @@
    // Decision register actions
    assign decision_key = decision_lookup[62:52];
    assign decision_rows = 3'(decision_lookup[51]) + 3'(decision_lookup[50]) + 3'(decision_lookup[49]) + 3'(decision_lookup[48]);
@@ -253,20 +247,22 @@ diff -ruN b/rtl/kvg_translate.sv c/rtl/kvg_translate.sv
 +  assign allocation_ready = pointer_free & ~fetch_full & ~park_full & ~(evict_open & (allocation_pointer == evict_slot));
    assign allocate = decision_valid & decision_miss & allocation_ready;
  
-+  // Stall a hit or a pending lookup on the evicting slot until the release
++  // Stall a hit or a pending lookup on the evicting slot until the release.
++  // A stalled hit is not offered, so hit_taken stays low and it waits.
 +  assign stall = evict_open & (decision_hit | decision_pending) & (decision_slot == evict_slot);
 +
    always_comb begin
      advance = 1'b1;
      if (decision_valid) begin
--      if (decision_hit) begin
-+      if (stall) begin
-+        advance = 1'b0;
-+      end else if (decision_hit) begin
+       if (decision_hit) begin
          advance = hit_taken;
        end else if (decision_pending) begin
-         advance = ~park_full;
-@@ -225,6 +231,13 @@
+-        advance = ~park_full;
++        advance = ~park_full & ~stall;
+       end else if (decision_miss) begin
+         advance = allocation_ready;
+       end
+@@ -225,6 +230,13 @@
          decision_slot <= entry_slot;
          decision_frame <= owner_entry[31:0];
        end
@@ -280,7 +276,7 @@ diff -ruN b/rtl/kvg_translate.sv c/rtl/kvg_translate.sv
      end
    end
  
-@@ -267,9 +280,9 @@
+@@ -267,9 +279,9 @@
    // Row group of the decision register, on its slot or the allocated one
    assign decision_group = {decision_miss ? allocation_pointer : decision_slot, decision_lookup[62:0]};
  
@@ -292,7 +288,7 @@ diff -ruN b/rtl/kvg_translate.sv c/rtl/kvg_translate.sv
    assign park_group = decision_group;
  
    // Rows count as in flight from the edge their group leaves translation
-@@ -286,11 +299,9 @@
+@@ -286,11 +298,9 @@
  
    assign idle = ~read_valid & ~owner_valid & ~decision_valid & replay_empty;
  
