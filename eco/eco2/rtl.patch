@@ -111,16 +111,20 @@ diff -ruN b/rtl/kvg_slot_manager.sv c2/rtl/kvg_slot_manager.sv
    input  logic        leave_valid,
    input  logic [4:0]  leave_slot,
    input  logic [2:0]  leave_rows,
-@@ -96,6 +97,8 @@
-         if (allocate && pointer == 5'(s)) begin
-           state[s] <= kvg_pkg::SLOT_FILLING;
-           beats[s] <= '0;
-+        end else if (release_take && beat_slot == 5'(s)) begin
-+          state[s] <= kvg_pkg::SLOT_EMPTY;
-         end else begin
-           if (fill_done && state[s] == kvg_pkg::SLOT_FILLING) begin
-             state[s] <= kvg_pkg::SLOT_READY;
-@@ -165,10 +168,13 @@
+@@ -105,6 +106,12 @@
+           end
+         end
+ 
++        // Empty the released slot. It is never filling, so clearing its ready
++        // bit is enough.
++        if (release_take && beat_slot == 5'(s)) begin
++          state[s][1] <= 1'b0;
++        end
++
+         in_flight[s] <= in_flight[s] + ((leave_valid && leave_slot == 5'(s)) ? 7'(leave_rows) : 7'd0) - 7'(row_done);
+         parked[s] <= parked[s] + 4'(park_push && park_slot == 5'(s)) - 4'(park_release && park_release_slot == 5'(s));
+       end
+@@ -165,10 +172,13 @@
    // Read-back fields of one slot
    assign slot_fields = {parked[slot_index], in_flight[slot_index], beats[slot_index], state[slot_index]};
  
