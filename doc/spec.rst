@@ -1169,8 +1169,42 @@ Eviction stall (eco2)
 Sizes
    Each revision adds one flop, and the spare flops placed for the late changes
    number 10. The patched RTL is synthesized with the top's own script by
-   ``make eco-synth`` for the equivalence check of the final netlist, and its
-   cell count is compared with the base synthesis by ``make eco-cells``.
+   ``make eco-synth`` for the equivalence check of the final netlist, and
+   ``make eco-cells`` counts the cells of each unit against the synthesis it
+   builds on. The table gives the counts of commit 46571ac.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Unit
+        - ``eco1`` against base
+        - ``eco2`` against ``eco1``
+      * - configuration
+        - +19, one flop
+        - -1
+      * - fill port
+        - 0
+        - 0, one flop
+      * - slot manager
+        - -17
+        - +118
+      * - translation
+        - -24
+        - +158
+      * - top level glue
+        - 0
+        - -30
+      * - total
+        - -22
+        - +245
+
+   A new synthesis maps a changed unit afresh, and even a unit that the patch
+   leaves alone can move, as the slot manager does in ``eco1``. These figures
+   therefore bound what an ECO on the routed database adds rather than give
+   it. The function added by ``eco2`` is smaller. It is one gate and one decode
+   term for the ready bit of each of the 32 slots, three 5-bit compares with S,
+   the select of S into the read-back fields, the acknowledge test, the fetch
+   port's word select and the next-state logic of the three eviction registers.
 
 Building a revision
    The patches are in ``eco/<revision>/``. ``rtl.patch`` changes the RTL and
@@ -1194,9 +1228,14 @@ Building a revision
       * - ``make eco-synth REV=eco1``
         - synthesizes ``kvg_top`` from the patched RTL with ``flow/synth.tcl``
           into ``build/eco/eco1/1_synth.v``
+      * - ``make eco-smoke REV=eco1``
+        - applies the RTL patches alone and ``eco/smoke.patch``, which gives the
+          reference model the new ``IDENT`` and leaves ``PENDING_SEEN``
+          unchecked, and runs ``SIM_RUNS`` on that copy
       * - ``make eco-cells REV=eco1``
         - lists the synthesized cells of each unit against the base synthesis
-          in ``build/kvg_top/1_synth.v``
+          in ``build/kvg_top/1_synth.v``, and for ``eco2`` also against the
+          synthesis of ``eco1``
 
    The revisions' messages model is part of ``make model`` (Protocol models).
 

@@ -68,13 +68,14 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/applied flow/synth.tcl flow/platform.tcl flow/k
 
 eco-synth: $(ECO_DIR)/1_synth.v
 
-# Cells of each unit against the base synthesis of the flow, and against the unpatched copy synthesized
-# here (make eco-synth REV=base) when it exists, which shows what a new synthesis run moves by itself
+# Cells of each unit against the base synthesis of the flow, and against the revision it builds on
 eco-cells: $(ECO_DIR)/1_synth.v
 	@test -f $(TOP)/1_synth.v || { echo "eco $(REV): $(TOP)/1_synth.v is missing, run make top-synth"; exit 1; }
 	@echo "eco $(REV) against $(TOP)/1_synth.v"
 	@python3 eco/cell_delta.py $(TOP)/1_synth.v $(ECO_DIR)/1_synth.v
-	@if [ -f $(BUILD)/eco/base/1_synth.v ]; then \
-	  echo "eco $(REV) against $(BUILD)/eco/base/1_synth.v"; \
-	  python3 eco/cell_delta.py $(BUILD)/eco/base/1_synth.v $(ECO_DIR)/1_synth.v; \
+	@previous=$(word $(words $(ECO_CHAIN)),base $(ECO_CHAIN)); \
+	if [ $$previous != base ]; then \
+	  test -f $(BUILD)/eco/$$previous/1_synth.v || { echo "eco $(REV): run make eco-synth REV=$$previous"; exit 1; }; \
+	  echo "eco $(REV) against $(BUILD)/eco/$$previous/1_synth.v"; \
+	  python3 eco/cell_delta.py $(BUILD)/eco/$$previous/1_synth.v $(ECO_DIR)/1_synth.v; \
 	fi
