@@ -569,10 +569,10 @@ Lookups during the eviction
    the base revision, and the acknowledge waits for it. From edge E+1 until the
    release takes effect, a lookup whose outcome is a hit or pending on S stalls
    translation. Every younger index and every configuration packet waits behind
-   it. A lookup that misses is not stalled, but S is never allocated while the
-   eviction is open, so a miss whose allocation pointer is at S waits until the
-   release. Indices of other pages are looked up as usual until translation
-   meets such a lookup.
+   it. A lookup that misses is not stalled, but S is not allocated at any edge
+   after E+1 while the eviction is open, so a miss whose allocation pointer is
+   at S waits until the release. Indices of other pages are looked up as usual
+   until translation meets such a lookup.
 
 Fill of S
    Data beats are judged exactly as in the base revision. If S is filling at
@@ -589,10 +589,10 @@ The acknowledge
    queued at the first edge, from E+2 on, at which S is not filling and no row
    group of S is parked, in the distributor, queued in a partition or still
    being read from the banks. A stalled lookup has not left translation, so it
-   never delays the acknowledge. The acknowledge takes the fetch port only in a
-   cycle in which no page fetch or read-back answer is queued and no
-   configuration read is under way, and it waits while the port is full. It
-   then leaves in order with the other words. With
+   never delays the acknowledge. The acknowledge is not queued in a cycle in
+   which a page fetch or a read-back answer is queued, or in which a
+   configuration packet takes effect or its read data is taken, and it waits
+   while the port is full. It then leaves in order with the other words. With
    ``out<p>_ready`` of S's stream held high, every beat of the rows of S has
    been transferred before the acknowledge appears on the fetch port. While
    that ready input is low, the two beats that a partition's skid buffer holds
@@ -630,9 +630,9 @@ The table gives the outcome wherever an eviction meets another request.
    * - Release after the DMA has taken the acknowledge
      - Always taken.
    * - Eviction of an empty slot
-     - The acknowledge is queued at edge E+2 if the fetch port is free for it. S stays
-       empty. Lookups whose entry names S miss as in the base revision, and a
-       miss with the pointer at S waits for the release.
+     - The acknowledge is queued at edge E+2 if the fetch port is free for it.
+       S stays empty. Lookups whose entry names S miss as in the base revision,
+       and a miss with the pointer at S waits for the release.
    * - Eviction of a ready slot with rows queued or parked
      - The acknowledge follows the ``done_`` report of the last of those rows.
    * - Eviction of a filling slot, after 20 of its 64 beats
