@@ -223,3 +223,13 @@ macros over its core.
      - 0
      - 20,456 and 42 added
      - not read
+   * - :doc:`kvg_top_floorplan`
+     - ``kvg_top``
+     - detailed placement, port band and channel stages
+     - -12.8
+     - -142.9
+     - 5.0
+     - not read
+     - not run
+     - 42,696
+     - 82.67 % starting
