@@ -59,11 +59,34 @@ quiet_read "parasitics $spef" [list read_spef $spef]
 quiet_read "constraints $sdc" [list read_sdc $sdc]
 
 # Check that every loaded net carries parasitics and every endpoint is constrained
+# A driver whose net has no load, such as a spare gate's output, has no wire to extract and is only noted.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {[regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
-  result [expr {$bare == 0}] "$bare drivers without parasitics"
+  set listed 0
+  set loaded {}
+  set in_list 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set in_list 1
+      continue
+    }
+    if {[regexp {^Found} $line]} { set in_list 0 }
+    set name [string trim $line]
+    if {!$in_list || $name eq ""} continue
+    incr listed
+    set pins [get_pins -quiet $name]
+    set net [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : [get_nets -quiet $name]}]
+    if {![llength $net]} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $ports]} { lappend loaded $name }
+  }
+  result [expr {$listed == $bare}] "unannotated driver list read ($listed of $bare)"
+  puts "note  [expr {$bare - [llength $loaded]}] drivers without parasitics drive no load"
+  result [expr {[llength $loaded] == 0}] \
+    "[llength $loaded] loaded drivers without parasitics[expr {[llength $loaded] ? ", the first: [lindex $loaded 0]" : ""}]"
 } else {
   result 0 "annotation report not understood: [string range $annotation 0 200]"
 }
