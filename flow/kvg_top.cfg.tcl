@@ -63,6 +63,14 @@ set m5_strap_pitch 5.4
 set bump_pitch 50.0
 set pad_size 16.0
 set bump_offsets {VDD 25.0 VSS 50.0}
+# Power of the IR sizing run in mW, from the last top sign-off run unless the partition has a report of its
+# own: the partition's 70.46 mW on the workload, the top's cells 21.29 mW (317.12 mW less 295.82 mW of
+# macros), and each SRAM its Liberty power there plus the specification's macro power
+set partition_power_mw 70.46
+set top_logic_power_mw 21.29
+set sram_power_mw {*u_block_table* 10.00 *u_slot_state* 3.99}
+set supply_voltage 0.70
+set load_step 2.16
 
 # placement
 set place_density 0.62
