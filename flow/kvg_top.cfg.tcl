@@ -57,12 +57,20 @@ set pin_sides {
 set aligned_pins {out0_ u_part0 out_ out1_ u_part1 out_ out2_ u_part2 out_ out3_ u_part3 out_}
 
 # power grid
-set pdn_top_layer M9
 set pdn_pin_layer M9
 set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set upper_strap_pitch 5.0
+set m8_strap_width 1.5
+set m9_strap_width 1.5
 set bump_pitch 50.0
+set bump_rows 3
+set bump_x 25.0
 set pad_size 16.0
-set bump_offsets {VDD 25.0 VSS 50.0}
 # Power of the IR sizing run in mW, from the last top sign-off run unless the partition has a report of its
 # own: the partition's 70.46 mW on the workload, the top's cells 21.29 mW (317.12 mW less 295.82 mW of
 # macros), and each SRAM its Liberty power there plus the specification's macro power
