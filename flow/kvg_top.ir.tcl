@@ -259,7 +259,7 @@ set summary [open $report_dir/$tag.txt w]
 puts $summary [format "%-4s %9s %7s %9s %9s  %s" net "drop_mV" "drop_%" "x_um" "y_um" "at"]
 set failed {}
 foreach net_name {VDD VSS} {
-  if {![regexp "sources\\.$net_name = \\\[(.*?)\\\]\\\]" $sources_text -> point_list]} {
+  if {![regexp -line "^sources\\.$net_name = \\\[(.*)\\\]\\s*\$" $sources_text -> point_list]} {
     error "no sources.$net_name in $sources_file"
   }
   set level [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
