@@ -302,7 +302,7 @@ diff -ruN a/tb/kvg_tb_env.svh b/tb/kvg_tb_env.svh
 diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 --- a/tb/kvg_tb_runs.svh
 +++ b/tb/kvg_tb_runs.svh
-@@ -21,6 +21,11 @@
+@@ -21,6 +21,12 @@
          "invalid": test_invalid();
          "random": test_random();
          "pending": test_pending();
@@ -311,10 +311,11 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 +        "evict_pointer": test_evict_pointer();
 +        "evict_races": test_evict_races();
 +        "evict_random": test_evict_random();
++        "evict_port": test_evict_port();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        finish_bench();
-@@ -821,7 +826,7 @@
+@@ -821,7 +827,7 @@
        read_register(1);
        drain("after the reserved operation");
  
@@ -323,7 +324,7 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
        slot = slot_of(pages[1]);
        push_fill(2, slot, 0, '0, "evict");
        push_fill(3, slot, 0, '0, "release");
-@@ -1293,6 +1298,411 @@
+@@ -1293,6 +1299,521 @@
        final_checks();
      endtask
  
@@ -565,6 +566,16 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 +        fail($sformatf("misses after the release went to slots %0d and %0d, expected 0 and 1", slot_of(pages[0]),
 +                       slot_of(pages[1])));
 +
++      $display("cycle %0d: second release of slot 0, with no eviction open", cycle);
++      fetches = model.fetches;
++      push_release(0);
++      wait_fill_sent();
++      wait_cycles(10);
++      push_group(lane(pages[0], 1, 8'h02));
++      drain("hit after the second release");
++      if (model.fetches != fetches)
++        fail("page fetch after a release with no eviction open");
++
 +      $display("cycle %0d: eviction of an empty slot that a block-table entry names", cycle);
 +      table_write(pages[2], 1, 0, 1, 5);
 +      wait_link_empty();
@@ -682,6 +693,106 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 +      wait_acknowledge(7, 40);
 +      push_release(7);
 +      wait_fill_sent();
++
++      $display("cycle %0d: reset while an evicted slot fills, then the rest of its beats", cycle);
++      page = pages[7];
++      dma_hold = 1;
++      push_group(lane(page, 0, 8'h01));
++      while (dma_jobs.size() == 0)
++        step();
++      job = dma_jobs[0];
++      slot = job.slot;
++      job.limit = 30;
++      dma_hold = 0;
++      while (job.sent < 30)
++        step();
++      push_evict(slot);
++      wait_fill_sent();
++      wait_cycles(5);
++      apply_reset(RESET_MIN);
++      for (int i = 30; i < 64; i++)
++        push_fill(0, slot, job.order[i], kvg_content::fill_word(job.frame, 6'(job.order[i])), "abandoned");
++      wait_fill_extras();
++      read_register(1);
++      read_slot(slot);
++      write_register(1, 39'h2);
++      wait_answers();
++      push_group(lane(page, 1, 8'h01), lane(page, 2, 8'h02));
++      drain("refetch after the reset");
++      final_checks();
++    endtask
++
++    // Acknowledges that meet page fetches and read-back answers at the fetch port
++    task test_evict_port();
++      int pages[$];
++      int next;
++      int slot;
++      power_up();
++      dma_release_after_ack = 0;
++      for (int i = 0; i < 64; i++)
++        pages.push_back(page_key(i % 4, 320 + i));
++      table_init(pages);
++      next = 0;
++
++      $display("cycle %0d: acknowledge and page fetch queued close together", cycle);
++      for (int delay = 0; delay < 14; delay++) begin
++        slot = (model.pointer + 16) % SLOTS;
++        push_group(lane(pages[next], 0, 8'h01));
++        next++;
++        wait_cycles(delay);
++        push_evict(slot);
++        wait_fill_sent();
++        wait_acknowledge(slot, 400);
++        push_release(slot);
++        wait_fill_sent();
++        drain($sformatf("eviction %0d cycles after a miss", delay));
++      end
++
++      $display("cycle %0d: acknowledge due while the fetch port is full", cycle);
++      fetch_ready_permille = 0;
++      for (int i = 0; i < 4; i++)
++        push_group(lane(pages[next + i], 0, 8'h01));
++      next += 4;
++      wait_link_empty();
++      wait_cycles(40);
++      slot = (model.pointer + 20) % SLOTS;
++      push_evict(slot);
++      wait_fill_sent();
++      wait_cycles(40);
++      fetch_ready_permille = 1000;
++      wait_acknowledge(slot, 400);
++      push_release(slot);
++      wait_fill_sent();
++      drain("full fetch port");
++
++      $display("cycle %0d: read-back answer and acknowledge racing for the last word of the fetch port", cycle);
++      for (int offset = -6; offset <= 6; offset++) begin
++        fetch_ready_permille = 0;
++        for (int i = 0; i < 3; i++)
++          push_group(lane(pages[next + i], 0, 8'h01));
++        next += 3;
++        wait_link_empty();
++        wait_cycles(30);
++        slot = (model.pointer + 20) % SLOTS;
++        if (offset < 0) begin
++          read_register(0);
++          wait_cycles(-offset);
++          push_evict(slot);
++        end else begin
++          push_evict(slot);
++          wait_cycles(offset);
++          read_register(0);
++        end
++        wait_fill_sent();
++        wait_link_empty();
++        wait_cycles(30);
++        fetch_ready_permille = 1000;
++        wait_acknowledge(slot, 400);
++        push_release(slot);
++        wait_fill_sent();
++        wait_answers();
++        drain($sformatf("read %0d cycles after the eviction", offset));
++      end
 +      final_checks();
 +    endtask
 +
