@@ -247,13 +247,13 @@ is part of one bench run. The cases are described on the Protocol models page.
      - config
    * - ``evict_stalled_ack`` (ECO revision)
      - ``fault_ack_waits_stalled``
-     - not yet tested, comes with the ECO revision
+     - evict_queued, in revision ``eco2`` (``make eco-sim REV=eco2``)
    * - ``evict_reuse_release`` (ECO revision)
      - ``fault_release_keeps_owner``
-     - not yet tested, comes with the ECO revision
+     - evict_queued, in revision ``eco2`` (``make eco-sim REV=eco2``)
    * - ``evict_at_pointer`` (ECO revision)
      - ``fault_allocate_evicting``
-     - not yet tested, comes with the ECO revision
+     - evict_pointer, in revision ``eco2`` (``make eco-sim REV=eco2``)
 
 Changes made with the RTL
 -------------------------
