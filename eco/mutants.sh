@@ -20,10 +20,33 @@ if [ ! -f "$list" ]; then
 fi
 make --no-print-directory eco-rtl REV="$rev" BUILD="$build" || exit 1
 
-runs=${MUTANT_RUNS:-$(for r in $chain; do cat eco/$r/runs; done)}
-echo "eco $rev mutants: runs $runs"
+listed=${MUTANT_RUNS:-$(for r in $chain; do cat eco/$r/runs; done | tr '\n' ' ')}
 rm -rf "$work"
-mkdir -p "$work"
+mkdir -p "$work/clean"
+
+# Run the unmutated copy first. A run that already fails there is a listed
+# miss of the revision and tells nothing about a mutant, so it is left out.
+cp -r "$source_copy/rtl" "$source_copy/tb" "$source_copy/model" "$work/clean/"
+make --no-print-directory -C "$work/clean" -f "$PWD/mk/sim.mk" sim BUILD=. SIM_RUNS="$listed" > "$work/clean/sim.log" 2>&1
+if ! grep -q ' passed, .* failed$' "$work/clean/sim.log"; then
+  echo "FAIL eco mutants: the unmutated copy did not build or run, see $work/clean/sim.log"
+  exit 1
+fi
+runs=""
+for run in $listed; do
+  test=${run%%:*}
+  seed=${run##*:}
+  if grep -q "^$test  *seed $seed  *pass " "$work/clean/sim.log"; then
+    runs="$runs $run"
+  else
+    echo "eco $rev mutants: $run fails without a mutant and is left out"
+  fi
+done
+if [ -z "$runs" ]; then
+  echo "FAIL eco mutants: no run passes on the unmutated copy"
+  exit 1
+fi
+echo "eco $rev mutants: runs$runs"
 failures=0
 number=0
 
@@ -46,14 +69,18 @@ while IFS= read -r line; do
   echo "eco $rev: mutant $number in $file: $edit"
   make --no-print-directory -C "$copy" -f "$PWD/mk/sim.mk" sim BUILD=. SIM_RUNS="$runs" > "$copy/sim.log" 2>&1
   status=$?
+  failed=$(grep -c ' FAIL ' "$copy/sim.log")
   if [ ! -x "$copy/sim/obj/Vkvg_tb" ]; then
     echo "MISS mutant $number: the faulty copy does not build"
     failures=$((failures + 1))
   elif [ $status -eq 0 ]; then
     echo "MISS mutant $number: every run passed on the faulty copy"
     failures=$((failures + 1))
+  elif [ "$failed" -eq 0 ] || ! grep -q ' passed, .* failed$' "$copy/sim.log"; then
+    echo "MISS mutant $number: the runs did not complete, see $copy/sim.log"
+    failures=$((failures + 1))
   else
-    echo "eco $rev: mutant $number caught by $(grep -c ' FAIL ' "$copy/sim.log") runs: $(grep -m1 '^    ERROR\|^    %Error' "$copy/sim.log" | sed 's/^ *//')"
+    echo "eco $rev: mutant $number caught by $failed runs: $(grep -m1 '^    ERROR\|^    %Error' "$copy/sim.log" | sed 's/^ *//')"
   fi
 done < "$list"
 

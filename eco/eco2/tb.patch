@@ -302,7 +302,7 @@ diff -ruN a/tb/kvg_tb_env.svh b/tb/kvg_tb_env.svh
 diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 --- a/tb/kvg_tb_runs.svh
 +++ b/tb/kvg_tb_runs.svh
-@@ -21,6 +21,12 @@
+@@ -21,6 +21,13 @@
          "invalid": test_invalid();
          "random": test_random();
          "pending": test_pending();
@@ -312,10 +312,11 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 +        "evict_races": test_evict_races();
 +        "evict_random": test_evict_random();
 +        "evict_port": test_evict_port();
++        "evict_release_race": test_evict_release_race();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        finish_bench();
-@@ -821,7 +827,7 @@
+@@ -821,7 +828,7 @@
        read_register(1);
        drain("after the reserved operation");
  
@@ -324,7 +325,7 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
        slot = slot_of(pages[1]);
        push_fill(2, slot, 0, '0, "evict");
        push_fill(3, slot, 0, '0, "release");
-@@ -1293,6 +1299,521 @@
+@@ -1293,6 +1300,560 @@
        final_checks();
      endtask
  
@@ -378,8 +379,8 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 +      return 0;
 +    endfunction
 +
-+    // Ready slot with queued rows: acknowledge after the last of them, stalled
-+    // lookup, beats to the evicted slot and the release
++    // Acknowledge after the queued rows of a ready slot, the stalled lookup,
++    // beats to the evicted slot and the release
 +    task test_evict_queued();
 +      int pages[$];
 +      int page;
@@ -792,6 +793,45 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 +        wait_fill_sent();
 +        wait_answers();
 +        drain($sformatf("read %0d cycles after the eviction", offset));
++      end
++      final_checks();
++    endtask
++
++    // Lookup of the evicted page at each offset from -8 to 3 cycles around its release
++    task test_evict_release_race();
++      int pages[$];
++      int page;
++      int slot;
++      longint fetches;
++      power_up();
++      dma_release_after_ack = 0;
++      for (int i = 0; i < 12; i++)
++        pages.push_back(page_key(i % 4, 400 + 3 * i));
++      table_init(pages);
++      preload(pages, "preload");
++      for (int offset = -8; offset <= 3; offset++) begin
++        page = pages[offset + 8];
++        slot = slot_of(page);
++        $display("cycle %0d: lookup of the page of slot %0d %0d cycles from its release", cycle, slot, offset);
++        push_evict(slot);
++        wait_fill_sent();
++        wait_acknowledge(slot, 100);
++        wait_cycles(5);
++        fetches = model.fetches;
++        if (offset < 0) begin
++          push_group(lane(page, 1, 8'h02));
++          wait_cycles(-offset);
++          push_release(slot);
++        end else begin
++          push_release(slot);
++          wait_cycles(offset);
++          push_group(lane(page, 1, 8'h02));
++        end
++        wait_fill_sent();
++        drain($sformatf("lookup %0d cycles from the release", offset));
++        if (model.fetches != fetches + 1)
++          fail($sformatf("%0d page fetches for the lookup %0d cycles from the release, expected one",
++                         model.fetches - fetches, offset));
 +      end
 +      final_checks();
 +    endtask

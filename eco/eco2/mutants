@@ -1,0 +1,22 @@
+kvg_fill_port.sv :: s/assign evict_take = port_valid \& (port_op == 2'd2) \& ~evict_open;/assign evict_take = port_valid \& (port_op == 2'd2);/
+kvg_fill_port.sv :: s/\& evict_open \& ~evict_valid \& (port_slot == operation_slot);/\& evict_open \& (port_slot == operation_slot);/
+kvg_fill_port.sv :: s/\& evict_open \& ~evict_valid \& (port_slot == operation_slot);/\& evict_open \& ~evict_valid;/
+kvg_fill_port.sv :: s/(port_op == 2'd3) \& evict_open \& ~evict_valid/(port_op == 2'd3) \& ~evict_valid/
+kvg_fill_port.sv :: s/evict_open <= evict_take | (evict_open \& ~release_take);/evict_open <= evict_take | evict_open;/
+kvg_fill_port.sv :: s/evict_valid <= evict_take | (evict_valid \& ~evict_acknowledge);/evict_valid <= evict_take | evict_valid;/
+kvg_fill_port.sv :: s/    if (evict_take) begin/    if (port_valid) begin/
+kvg_config.sv :: s/(slot_fields\[19:9\] == '0);/(slot_fields[19:16] == '0);/
+kvg_config.sv :: s/\& ~answer_valid \& ~page_fetch \& ~fetch_full/\& ~answer_valid \& ~fetch_full/
+kvg_config.sv :: s/\& ~answer_valid \& ~page_fetch \& ~fetch_full/\& ~page_fetch \& ~fetch_full/
+kvg_config.sv :: s/\& ~answer_valid \& ~page_fetch \& ~fetch_full/\& ~answer_valid \& ~page_fetch/
+kvg_config.sv :: s/assign evict_acknowledge = evict_waiting \& ~capture \& ~execute/assign evict_acknowledge = evict_waiting \& ~execute/
+kvg_config.sv :: s/assign evict_acknowledge = evict_waiting \& ~capture \& ~execute/assign evict_acknowledge = evict_waiting \& ~capture/
+kvg_config.sv :: s/assign slot_index = capture ? capture_address\[4:0\] : evict_slot;/assign slot_index = capture_address[4:0];/
+kvg_translate.sv :: s/ \& ~(evict_open \& (allocation_pointer == evict_slot));/;/
+kvg_translate.sv :: s/assign stall = evict_open \& (decision_hit | decision_pending) \& (decision_slot == evict_slot);/assign stall = evict_open \& decision_hit \& (decision_slot == evict_slot);/
+kvg_translate.sv :: s/assign stall = evict_open \& (decision_hit | decision_pending) \& (decision_slot == evict_slot);/assign stall = evict_open \& decision_pending \& (decision_slot == evict_slot);/
+kvg_translate.sv :: s/      decision_miss <= 1'b1;/      decision_miss <= 1'b0;/
+kvg_translate.sv :: s/assign hit_valid = decision_valid \& decision_hit \& ~stall;/assign hit_valid = decision_valid \& decision_hit;/
+kvg_slot_manager.sv :: s/end else if (release_take \&\& beat_slot == 5'(s)) begin/end else if (release_take) begin/
+kvg_slot_manager.sv :: s/^          state\[s\] <= kvg_pkg::SLOT_EMPTY;/          state[s] <= state[s];/
+kvg_top.sv :: s/(evict_acknowledge ? operation_slot : page_fetch_slot)/page_fetch_slot/
