@@ -259,7 +259,7 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
        final_checks();
      endtask
  
-+    // Pending-fill flag: set only by a pending lookup, cleared by a write to 0x002
++    // Pending-fill flag, set only by a pending lookup and cleared by a write to 0x002
 +    task test_pending();
 +      int pages[$];
 +      int page;
