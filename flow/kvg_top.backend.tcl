@@ -32,7 +32,9 @@ set hold_max_buffer_percent 20
 set cts_setup_margin 10
 
 # global route
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M6 keeps its full capacity: over the partitions it carries only straight buses with no pin access,
+# and the detailed router found room there for twice what global routing allows at 0.25.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.25}
 set route_congestion_iterations 50
 set route_min_setup_slack -100
 set overflow_congestion_iterations 10

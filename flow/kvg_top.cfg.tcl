@@ -86,6 +86,8 @@ set load_step 2.16
 set preplace_script flow/kvg_top.channels.tcl
 set stage_pins {^(req_|fill_|rst_n)}
 set repeated_stage_pins {^(req_|rst_n)}
+set spread_stage_pins {^fill_}
+set spread_span {60.0 145.8}
 set return_pins {^(done_|req_credit)}
 set stage_gap_sites 4
 set stage_drivers {INV INVx4 BUF BUFx4}

@@ -168,8 +168,24 @@ for {set index 0} {$index < [llength $partition_insts]} {incr index} {
     if {![regexp $stage_pins $pin]} continue
     lappend pins [list [center_y [$iterm getBBox]] $iterm]
   }
+
+  # Spread the fill bus over the partition's height, in the bit order of its pins
+  # The pins lie 0.1 um apart, twice as dense as global routing lets M6 carry, so each stage drops to
+  # its pin inside the channel and the bus runs straight between channels at the spread height.
+  set targets [dict create]
+  set spread {}
+  foreach entry [lsort -integer -index 0 $pins] {
+    if {[regexp $spread_stage_pins [[[lindex $entry 1] getMTerm] getName]]} { lappend spread [lindex $entry 1] }
+  }
+  lassign [lmap value $spread_span {ord::microns_to_dbu $value}] span_low span_high
+  set step [expr {($span_high - $span_low) / double(max(1, [llength $spread]))}]
+  for {set bit 0} {$bit < [llength $spread]} {incr bit} {
+    dict set targets [lindex $spread $bit] [expr {round($span_low + ($bit + 0.5) * $step)}]
+  }
+
   foreach entry [lsort -integer -index 0 $pins] {
     lassign $entry y iterm
+    if {[dict exists $targets $iterm]} { set y [dict get $targets $iterm] }
     set repeated [regexp $repeated_stage_pins [[$iterm getMTerm] getName]]
     foreach inst [stage_cells $iterm] {
       if {[$inst getPlacementStatus] eq "FIRM"} continue

@@ -170,7 +170,7 @@ foreach iterm [$clock_net getITerms] {
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     if {$region == [lindex $regions 0]} {
-      $inst setLocation $x $y
+      if {[$inst getPlacementStatus] ne "FIRM"} { $inst setLocation $x $y }
       lappend sinks $iterm
       lappend gated_nets $gated_net
       continue
