@@ -74,11 +74,6 @@ set stream [open $report_dir/final.stream.txt]
 set lines [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} [read $stream]]
 close $stream
 set expected {ignored. Matches GDS_ALLOW_EMPTY|DEF UNITS is 1000 and corresponds to a DBU of 0.001, but reader DBU is set to 0.00025}
-# A level that sets GDS_JOINED_PATHS also accepts KLayout joining a wire's short end segment into the rest of
-# its path, which keeps every shape.
-if {[info exists ::env(GDS_JOINED_PATHS)] && $::env(GDS_JOINED_PATHS)} {
-  append expected {|Joining path \(or parts of it\) because of short-edged begin or end segments}
-}
 if {[llength [lsearch -all -inline -not -regexp $lines $expected]]} {
   error "GDS stream reported problems, see $report_dir/final.stream.txt"
 }

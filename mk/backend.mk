@@ -37,10 +37,10 @@ $(PART_BACK)/8_eco.odb: $(PART_BACK)/stamps/eco
 
 # The netlist check compares every port's pins in final.v with those in final.odb.
 $(PART_BACK)/stamps/final: $(PART_BACK)/8_eco.odb FORCE
-	$(call stamp,flow/finish.tcl flow/kvg_part.netlist_check.tcl $(BACKEND_COMMON) $(PART_BACK)/8_eco.odb,gds_joined_paths=1,$(PART_THREADS))
+	$(call stamp,flow/finish.tcl flow/kvg_part.netlist_check.tcl $(BACKEND_COMMON) $(PART_BACK)/8_eco.odb,,$(PART_THREADS))
 $(PART_BACK)/final.odb $(PART_BACK)/final.def $(PART_BACK)/final.v $(PART_BACK)/final.gds &: $(PART_BACK)/stamps/final
 	$(call snapshot,finish.tcl)
-	$(call run_stage,kvg_part,final,ROUTED_ODB=$(PART_BACK)/8_eco.odb GDS_JOINED_PATHS=1 QT_QPA_PLATFORM=offscreen \
+	$(call run_stage,kvg_part,final,ROUTED_ODB=$(PART_BACK)/8_eco.odb QT_QPA_PLATFORM=offscreen \
 	  $(BACKEND_OPENROAD) $(PART_BACK)/scripts/finish.tcl)
 	$(call run_stage,kvg_part,netlist_ports,CHECK_STEP=database $(BACKEND_OPENROAD) flow/kvg_part.netlist_check.tcl)
 	$(call run_stage,kvg_part,netlist_check,CHECK_STEP=netlist $(BACKEND_OPENROAD) flow/kvg_part.netlist_check.tcl)
