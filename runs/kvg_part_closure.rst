@@ -1,0 +1,213 @@
+Partition closure
+=================
+
+This record follows the closure of the routed ``kvg_part`` after the partition
+sign-off record, on the flow of this branch at 4 threads (``PART_THREADS``) on
+four cores. Each run named below was made with ``make part-route`` and the
+later stages from the same synthesized netlist. Slack is at SS for setup and
+at FF for hold, as the flow's own reports give it (placement parasitics up to
+the tree, global-route parasitics at the route stage, extracted wires after
+the route).
+
+Causes found
+------------
+
+The sign-off misses of the partition sign-off record had four causes.
+
+The low write-data bits of every bank lost up to 270 ps at global route. The
+flow placed each bank pin buffer at the channel mouth nearer its pins, and
+``wd_in[0]`` to ``wd_in[9]`` lie just below the middle of the pin edge, so
+their buffers went to the south mouth. The fill data comes from the north band,
+so those nets ran down the whole channel and back up to the pin. The global
+route report of that run showed it::
+
+   1   39.2   18.4   36.8  952.3 v place4047/Y (BUFx10_ASAP7_75t_L)
+   1   12.4   60.1  243.1 1195.4 v bank_pin_buffer_279/Y (BUFx4_ASAP7_75t_R)
+                                   -39.6   slack (VIOLATED)
+
+The five late port registers (``u_fill/_4166_`` to ``_4170_``) sit in the
+north-west corner on a leaf of the ungated tree whose parent is in the south
+band. The leaf buffer hung on a 110 um wire behind a long-wire buffer, and its
+registers arrived 80 ps after the mean::
+
+   1   23.8   12.9   25.6 1211.8 ^ max_length4463/Y (BUFx16f_ASAP7_75t_SL)
+   5    4.1   22.1   97.1 1308.9 ^ clkbuf_leaf_19_clk_regs/Y (BUFx8_ASAP7_75t_L)
+
+Repair at global route met its margins (setup +15.6 ps, hold +10.0 ps), but the
+legalization after it moved cells by up to 38 um, so the route started at
+-32.5 ps and -4.3 ps. That legalization may move clock tree buffers too. In the
+first run below, hold fell to -139.9 ps after a repair that had met +12 ps, and
+a second repair round could not bring it back (-66.0 ps, with the capture clock
+of ``u_scheduler/_1214_`` 172 ps after the launch of its scan path at FF). With
+the tree held in place, the same repair left hold at +8.2 ps.
+
+35 ports met logic with no buffer, because the flow never buffered its ports.
+
+Fixes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Change
+     - Setting
+   * - repair
+     - every port but ``clk`` gets a buffer, and the port nets are kept out of
+       later repair
+     - ``port_buffer_cell``
+   * - repair
+     - a bank pin buffer goes to the mouth on its driver's side when the driver
+       lies in a band
+     - ``sram_pin_mouth``
+   * - tree
+     - a leaf that misses the register mean by more than 20 ps is tapped on the
+       nearby net of its own branch that brings it nearest, with up to three
+       delay buffers in front of an early one
+     - ``leaf_window``, ``leaf_tap_radius``, ``leaf_tap_tries``
+   * - tree, global route
+     - setup margins of 30 ps and 25 ps, a slew margin of 20%, and the clock
+       tree held in place while the global-route repair is legalized
+     - ``cts_setup_margin``, ``route_setup_margin``, ``lock_clock_tree``
+   * - repair on the routed database
+     - threshold voltage swaps against the extracted wires, no new route, then
+       fill, and a swap to SLVT of each tree buffer that drives a clock pin
+       over 58 ps at SS
+     - ``eco_moves``, ``eco_clock_slew``
+   * - final
+     - the final database, and so the views, come from the repair on the routed
+       database (``8_eco.odb``)
+     -
+
+The repair on the routed database was first tried on the routed database of
+the partition sign-off record. Threshold voltage swaps alone took setup from
+-25.5 ps to +5.2 ps with 18 swapped cells, and hold stayed at -5.7 ps::
+
+   [INFO RSZ-0051] Resized 18 instances: 0 up, 0 up match, 0 down, 18 VT
+
+Runs
+----
+
+The tree of the first run tapped 19 of 168 leaves elsewhere. The north-west
+leaf went from +74.7 ps to -15.5 ps with one delay buffer, and every register
+ended between -18 and +32 ps of the mean with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition sign-off record (8 threads)
+     - First run, repair twice at global route
+     - Second run, tree held in place
+   * - cells after the tree
+     - 20,250
+     - 21,380
+     - 21,380
+   * - utilization after the tree
+     - 46.70 %
+     - 46.97 %
+     - 46.97 %
+   * - setup, hold after the tree
+     - +32.5 ps, +9.2 ps
+     - +35.2 ps, +7.5 ps
+     - +35.2 ps, +7.5 ps
+   * - setup, hold at global route
+     - -62.5 ps, -14.2 ps
+     - -69.4 ps, -3.0 ps
+     - -69.4 ps, -3.0 ps
+   * - setup, hold after the global-route repair
+     - -32.5 ps, -4.3 ps
+     - -389.5 ps, -66.0 ps (stopped)
+     - -33.8 ps, +8.2 ps
+   * - SLVT share after that repair
+     - 0.17 %
+     -
+     - 0.33 %
+   * - detailed route
+     - 0 DRC markers, 2,104 s at 8 threads
+     -
+     - 0 DRC markers, 3,018 s at 4 threads
+   * - setup, hold with the wires extracted, before the swaps
+     - -25.5 ps, -5.7 ps
+     -
+     - +20.1 ps, +0.4 ps
+   * - swaps on the routed database
+     -
+     -
+     - 3 tree buffers and 3 setup cells to SLVT, SLVT share 0.35 %
+
+Stage times of the second run at 4 threads were synthesis 9 s, floorplan 14 s,
+scan 1 s, placement 116 s, repair 31 s, tree 491 s (of which about 370 s
+tapping leaves), route 3,018 s, repair on the routed database 84 s and final
+19 s.
+
+Sign-off of the second run
+--------------------------
+
+``signoff run signoff/kvg_part.toml -j 4`` on the second run's final database
+(streamed with the two joined M2 paths accepted, see below) passed slack at
+every mode and corner, the port buffers, port skew, IR, power, the other LVS items and
+the bench. These failed::
+
+   FAIL  lvs          fail gds/wires: 2 wires, vias or pins of the database are missing
+                      from the GDS: on M2 at 190.374 7.983 um, on M2 at 9.114 116.217 um
+   OPEN  electrical   fail slew/func/SS: 71 pins over; worst u_fill/_2123_/A 0.772 ns
+   OPEN  clocks       fail slew/func/TT: 61.594 ps (at most 60), u_skid/_7827_/CLK; 6 of 3288 pins over
+   FAIL  routing      fail rules/Min_Area/M2: 13212 ..., Corner_Spacing/M3: 1911 ...
+   FAIL  slack        fail pending/*: nothing fails under the pending row kvg_part:slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition sign-off record
+     - Second run
+   * - setup at SS
+     - -25.5 ps
+     - met
+   * - hold at FF
+     - -5.7 ps
+     - met
+   * - ports without a buffer
+     - 35
+     - 0
+   * - pins over the 320 ps slew limit at SS
+     - 39
+     - 71
+   * - clock pin slew at TT
+     - 52.1 ps
+     - 61.6 ps
+   * - routing rule markers
+     - 0
+     - 272 + 1,911 + 775 corner spacing, 13,212 + 1,343 + 1,407 minimum area
+       (M2, M3, M4)
+
+Open
+----
+
+The slow pins are fill select and rotation inputs in ``u_fill``. After the
+global-route repair, ``u_fill/_4181_/QN`` drove 38.5 fF with a slew of 509 ps
+to two gates 40 um east of it in the north band, with no buffer. The north-west
+corner now holds the fill registers, the 523 fill port buffers and their hold
+buffers, and the global route of the select nets detours around it. The next
+run should give the fill select nets a buffer tree at placement and leave
+room there.
+
+The stream's two ``Joining path ... short-edged begin or end segments``
+warnings are not harmless: sign-off's LVS found exactly two M2 wires missing
+from the GDS. The final stage stops on them again, so ``make part-final`` does
+not complete on this route.
+
+The routing rule markers lie mostly in the north band at the channel mouths,
+where the bank pin buffers of the fill data now stand. The router reported
+none. Whether the detailed route, the repair on the routed database or the
+final stage produced them was not checked.
+
+Hold at FF with the wires extracted is +0.4 ps (``fill_data[272]`` into
+``u_fill/_4453_``), so the 6 ps that flat timing needs inside the partition is
+not there. Six clock pins are over the 60 ps slew limit at TT, since the swap
+threshold of 58 ps at SS was too high for the leaves of ``u_skid``.
+
+Not run on this database: ``make part-views`` read back, flat timing with the
+top, and the top's flow. ``make ci-flow`` and ``signoff --early`` on the
+placed partition passed.
