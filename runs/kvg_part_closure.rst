@@ -154,7 +154,13 @@ the bench. These failed::
    OPEN  electrical   fail slew/func/SS: 71 pins over; worst u_fill/_2123_/A 0.772 ns
    OPEN  clocks       fail slew/func/TT: 61.594 ps (at most 60), u_skid/_7827_/CLK; 6 of 3288 pins over
    FAIL  routing      fail rules/Min_Area/M2: 13212 ..., Corner_Spacing/M3: 1911 ...
+   FAIL  drc          fail rule/V1.M2.EN.2: 10432 of 'enclosure of V1 by M2 on one side : 5nm'
+                      at (35.69, 123.20) in kvg_part ...
    FAIL  slack        fail pending/*: nothing fails under the pending row kvg_part:slack
+
+The verdict was ``SIGNOFF FAIL kvg_part (not signed off): 21 passed; failed:
+routing, drc, lvs, slack, record; open: clocks, electrical``, after 1,258 s at
+4 jobs.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +170,19 @@ the bench. These failed::
      - Second run
    * - setup at SS
      - -25.5 ps
-     - met
+     - +20.1 ps
    * - hold at FF
      - -5.7 ps
-     - met
+     - +0.5 ps
+   * - port register skew at SS
+     - 79.9 ps
+     - 27.9 ps
+   * - placed cells, utilization (sign-off's count)
+     - 20,456, 47.25 %
+     - 21,856, 47.59 %
+   * - power at TT on the workload, IR drop
+     - 70.46 mW, 0.22 %
+     - 70.62 mW, 0.26 %
    * - ports without a buffer
      - 35
      - 0
@@ -196,12 +211,14 @@ room there.
 The stream's two ``Joining path ... short-edged begin or end segments``
 warnings are not harmless: sign-off's LVS found exactly two M2 wires missing
 from the GDS. The final stage stops on them again, so ``make part-final`` does
-not complete on this route.
+not complete on this route, and the final database and GDS of the signed-off
+run are left only in sign-off's own export.
 
-The routing rule markers lie mostly in the north band at the channel mouths,
-where the bank pin buffers of the fill data now stand. The router reported
-none. Whether the detailed route, the repair on the routed database or the
-final stage produced them was not checked.
+The routing rule and DRC markers (11,897 in the drawn windows) lie mostly in
+the north band near x = 30 to 42 um, the crowded north-west corner and the mouth
+of the first pair channel, where the bank pin buffers of the fill data now
+stand. The router reported none. Whether the detailed route, the repair on the
+routed database or the final stage produced them was not checked.
 
 Hold at FF with the wires extracted is +0.4 ps (``fill_data[272]`` into
 ``u_fill/_4453_``), so the 6 ps that flat timing needs inside the partition is
