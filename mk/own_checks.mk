@@ -57,20 +57,33 @@ flat-timing: $(if $(filter placed,$(FLAT_FROM)),$(OWN)/placed/kvg_part/netlist.v
 	    | tee $(OWN)/flat_timing/$(FLAT_FROM)/$$corner.log || status=1; \
 	done; exit $$status
 
-# Clock arrival at the port registers of LEVEL (kvg_part, kvg_top or flat), at each corner in a session of its own
+# Clock tree report of LEVEL (kvg_part, kvg_top or flat), one session for each mode and corner
+# From the tree stage (cts), the top is the stage's netlist with its routed clock nets' parasitics, and a
+# flat report reads the routed partition's netlist and SPEF under each instance.
 CLOCK_FROM ?= cts
+CLOCK_MODES := func shift
+CLOCK_CORNERS_cts := SS FF
+CLOCK_CORNERS_signoff := SS TT FF
+CTS_TOP_CLOCK ?= $(BUILD)/kvg_top/reports/cts_clock
 CLOCK_LEVELS_kvg_part := kvg_part
-CLOCK_LEVELS_kvg_top := kvg_top
-CLOCK_LEVELS_flat := kvg_part kvg_top
+CLOCK_LEVELS_kvg_top :=
+CLOCK_LEVELS_flat :=
+define clock_inputs
+$(if $(filter signoff,$(1)),$(call level_inputs,signoff), \
+  PART_NETLIST=$(if $(filter kvg_part,$(LEVEL)),$(OWN)/cts/kvg_part/netlist.v,$(BUILD)/kvg_part/final.v) \
+  PART_SPEF=$(if $(filter kvg_part,$(LEVEL)),$(OWN)/cts/kvg_part/placed_$${corner,,}.spef,$(BUILD)/kvg_part/views/kvg_part.spef) \
+  TOP_NETLIST=$(CTS_TOP_CLOCK).v TOP_SPEF=$(CTS_TOP_CLOCK)_$${corner,,}.spef)
+endef
 clock-report: $(if $(filter cts,$(CLOCK_FROM)),$(foreach level,$(CLOCK_LEVELS_$(LEVEL)),$(OWN)/cts/$(level)/netlist.v))
 	@case "$(LEVEL)" in kvg_part|kvg_top|flat) ;; *) echo "FAIL  LEVEL is kvg_part, kvg_top or flat, not '$(LEVEL)'"; exit 1;; esac
 	@case "$(CLOCK_FROM)" in signoff|cts) ;; *) echo "FAIL  CLOCK_FROM is signoff or cts, not '$(CLOCK_FROM)'"; exit 1;; esac
 	@mkdir -p $(OWN)/clock_report/$(CLOCK_FROM)
-	@status=0; for corner in $(OWN_CORNERS); do \
-	  set -o pipefail; LEVEL=$(LEVEL) CORNER=$$corner CLOCK_SOURCE=$(CLOCK_FROM) REPORT_DIR=$(OWN)/clock_report/$(CLOCK_FROM) \
-	    PART_LIB=$(BUILD)/kvg_part/views/kvg_part_$${corner,,}.lib $(call level_inputs,$(CLOCK_FROM)) \
-	    $(OWN_STA) scripts/clock_report.tcl 2>&1 | tee $(OWN)/clock_report/$(CLOCK_FROM)/$(LEVEL)_$$corner.log || status=1; \
-	done; exit $$status
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS_$(CLOCK_FROM)); do \
+	  set -o pipefail; LEVEL=$(LEVEL) MODE=$$mode CORNER=$$corner CLOCK_SOURCE=$(CLOCK_FROM) \
+	    REPORT_DIR=$(OWN)/clock_report/$(CLOCK_FROM) PART_LIB=$(BUILD)/kvg_part/views/kvg_part_$${corner,,}.lib \
+	    $(call clock_inputs,$(CLOCK_FROM)) $(OWN_STA) scripts/clock_report.tcl 2>&1 \
+	    | tee $(OWN)/clock_report/$(CLOCK_FROM)/$(LEVEL)_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
 
 # SLVT share of the latest database of each level, and of the unit
 latest_db = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,final.odb 7_route.odb 6_cts.odb 5_repair.odb)))

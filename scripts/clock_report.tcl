@@ -1,13 +1,14 @@
-# Clock arrival at the port registers
+# Clock tree report and goals
 
 source flow/platform.tcl
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
-set report_dir $::env(REPORT_DIR)/$level/$corner
+set mode $::env(MODE)
+set report_dir $::env(REPORT_DIR)/$level/$mode/$corner
 file mkdir $report_dir
 set failures {}
-set label "$level at $corner, $::env(CLOCK_SOURCE)"
+set label "$level in $mode at $corner, $::env(CLOCK_SOURCE)"
 log_stage "clock report of $label"
 
 proc fail {text} {
@@ -15,23 +16,31 @@ proc fail {text} {
   puts "FAIL  $text"
 }
 
+proc check {passed text} {
+  puts $::summary [expr {$passed ? "pass  $text" : "FAIL  $text"}]
+  if {$passed} { puts "pass  $text" } else { fail $text }
+}
+
 proc verdict {} {
-  set summary [open $::report_dir/summary.txt a]
-  foreach text $::failures { puts $summary "FAIL  $text" }
+  set file [open $::report_dir/summary.txt a]
   if {[llength $::failures]} {
-    puts $summary "CLOCK REPORT FAIL for $::label"
+    puts $file "CLOCK REPORT FAIL for $::label"
     puts "CLOCK REPORT FAIL for $::label: [llength $::failures] failures"
-    close $summary
+    close $file
     exit 1
   }
-  puts $summary "CLOCK REPORT PASS for $::label"
+  puts $file "CLOCK REPORT PASS for $::label"
   puts "CLOCK REPORT PASS for $::label"
-  close $summary
+  close $file
   exit 0
 }
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # Pick the inputs of this level, and stop at once when one is missing
@@ -41,31 +50,34 @@ switch $level {
     dict set level_files netlists [list $::env(PART_NETLIST)]
     dict set level_files spefs [list {} $::env(PART_SPEF)]
     set design kvg_part
-    set sdc constraints/kvg_part.func.sdc
   }
   kvg_top {
     dict set level_files netlists [list $::env(TOP_NETLIST)]
     dict set level_files spefs [list {} $::env(TOP_SPEF)]
     dict set level_files views [list $::env(PART_LIB)]
     set design kvg_top
-    set sdc constraints/kvg_top.func.sdc
   }
   flat {
     dict set level_files netlists [list $::env(PART_NETLIST) $::env(TOP_NETLIST)]
     dict set level_files spefs [list {} $::env(TOP_SPEF) u_part0 $::env(PART_SPEF) u_part1 $::env(PART_SPEF) \
       u_part2 $::env(PART_SPEF) u_part3 $::env(PART_SPEF)]
     set design kvg_top
-    set sdc constraints/kvg_top.func.sdc
   }
   default {
     fail "LEVEL is kvg_part, kvg_top or flat, not '$level'"
     verdict
   }
 }
+if {$mode ni {func shift}} {
+  fail "MODE is func or shift, not '$mode'"
+  verdict
+}
+set sdc constraints/$design.$mode.sdc
 set summary [open $report_dir/summary.txt w]
 puts $summary "clock report of $label"
 foreach file [lsort -unique [concat [dict get $level_files netlists] [dict values [dict get $level_files spefs]] \
-                [expr {[dict exists $level_files views] ? [dict get $level_files views] : {}}]]] {
+                [expr {[dict exists $level_files views] ? [dict get $level_files views] : {}}] $sdc]] {
+  if {$file eq ""} continue
   puts $summary "read $file"
   if {![file readable $file]} { fail "missing $file" }
 }
@@ -100,7 +112,7 @@ foreach {path spef} [dict get $level_files spefs] {
   }
 }
 
-# Time the built tree in the functional mode
+# Time the built tree
 set ::clock_tree_built 1
 if {[catch {read_constraints $sdc} message]} {
   fail "constraints not read: $message"
@@ -111,6 +123,7 @@ set_operating_conditions -analysis_type on_chip_variation
 set clock [lindex [all_clocks] 0]
 set period [$clock period]
 set clock_name [get_name $clock]
+set summary [open $report_dir/summary.txt a]
 
 # Check that the loaded clock nets carry parasitics
 sta::redirect_string_begin
@@ -135,7 +148,7 @@ foreach line $annotation {
   }
   if {$loaded} { lappend bare $name } else { puts "note  $name drives no load" }
 }
-if {[llength $bare]} { fail "[llength $bare] clock drivers without full parasitics: [lrange $bare 0 9]" }
+check [expr {![llength $bare]}] "[llength $bare] clock drivers without full parasitics [lrange $bare 0 9]"
 
 # Check that a tree stands between the clock port and the registers
 set register_clock_pins [all_registers -clock_pins]
@@ -147,7 +160,38 @@ foreach source [$clock sources] {
   }
   $connected finish
 }
-if {$direct > 1} { fail "the clock port drives $direct register clock pins with no tree between" }
+check [expr {$direct <= 1}] "the clock port drives $direct register clock pins with no tree between"
+
+# Read the slew at every pin of the clock tree
+# Buffers, gates and register and macro clock pins all count, at every corner and in every mode.
+set slew_limit 60e-12
+set slews {}
+set iterator [sta::leaf_instance_iterator]
+while {[$iterator has_next]} {
+  set pins [[$iterator next] pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {![sta::is_clock $pin]} continue
+    lappend slews [list [sta::time_ui_sta [get_property $pin slew_max]] [get_full_name $pin]]
+  }
+  $pins finish
+}
+$iterator finish
+set over [lmap item $slews {
+  if {[lindex $item 0] <= $slew_limit} continue
+  set item
+}]
+set slews [lsort -real -decreasing -index 0 $slews]
+set listing [open $report_dir/clock_slew.txt w]
+foreach item $slews { puts $listing [format "%-8s %s" [ps [lindex $item 0]] [lindex $item 1]] }
+close $listing
+lassign [lindex $slews 0] worst_slew worst_pin
+check [expr {![llength $over]}] [format "clock slew at %d pins of the tree, worst %s ps at %s, %d over %s ps" \
+  [llength $slews] [ps $worst_slew] $worst_pin [llength $over] [ps $slew_limit]]
+if {$mode ne "func"} {
+  close $summary
+  verdict
+}
 
 # Measure each register's arrival, midway between early and late, as sign-off does
 # Macros (the SRAMs and the partition's view) are no sinks of the register tree.
@@ -165,12 +209,18 @@ dict for {pin corners} [dict get $all $clock_name] {
   dict set latency [get_full_name $pin] [lindex $corners 1]
 }
 set values [dict values $latency]
-set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-set bar [expr {max(0.05 * $period, 30e-12)}]
-set insertion [format "%d registers, insertion mean %s ps, from %s to %s ps (skew %s ps)" [llength $values] \
-  [ps $mean] [ps [tcl::mathfunc::min {*}$values]] [ps [tcl::mathfunc::max {*}$values]] \
-  [ps [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]]
-puts $insertion
+set register_mean [mean $values]
+set earliest [tcl::mathfunc::min {*}$values]
+set latest [tcl::mathfunc::max {*}$values]
+set text [format "%d registers, insertion mean %s ps, from %s to %s ps (skew %s ps)" [llength $values] \
+  [ps $register_mean] [ps $earliest] [ps $latest] [ps [expr {$latest - $earliest}]]]
+if {$corner eq "SS"} {
+  set latency_goal 650e-12
+  check [expr {$register_mean <= $latency_goal}] "$text, goal at most [ps $latency_goal] ps"
+} else {
+  puts $summary "note  $text"
+  puts "note  $text"
+}
 
 # Find the registers at the level's ports, as sign-off defines them
 # These capture data from an input port, or launch data that reaches an output port.
@@ -187,7 +237,14 @@ proc launch_pins {to} {
   return [lmap pin [get_fanin -to $to -flat -startpoints_only] { get_full_name $pin }]
 }
 
-set groups [dict create]
+# Keep the pins that are registers of the tree, each once
+proc registers_of {pins} {
+  return [lmap pin [lsort -unique $pins] {
+    if {![dict exists $::latency $pin]} continue
+    set pin
+  }]
+}
+
 set inputs {}
 set ports [[sta::top_instance] pin_iterator]
 while {[$ports has_next]} {
@@ -195,67 +252,89 @@ while {[$ports has_next]} {
   if {[sta::pin_direction $pin] eq "input" && ![sta::is_clock_src $pin]} { lappend inputs $pin }
 }
 $ports finish
-dict set groups "port registers" [capture_pins [find_timing_paths -path_delay max -from $inputs -group_path_count 10000000]]
+set port_registers [capture_pins [find_timing_paths -path_delay max -from $inputs -group_path_count 10000000]]
 set outputs {}
 foreach end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 10000000] {
   if {[$end is_output_delay]} { lappend outputs [$end pin] }
 }
-if {[llength $outputs]} { dict lappend groups "port registers" {*}[launch_pins $outputs] }
+if {[llength $outputs]} { lappend port_registers {*}[launch_pins $outputs] }
+set port_registers [registers_of $port_registers]
 
-# Add the registers on either side of each partition's pins
-if {$level eq "flat"} {
-  foreach partition [get_cells u_part*] {
-    set name [get_full_name $partition]
+# Hold the port registers to sign-off's bar around the mean of all registers
+set bar [expr {max(0.05 * $period, 30e-12)}]
+set listing [open $report_dir/port_registers.txt w]
+puts $listing [format "%-10s %-10s %s" arrival_ps offset_ps pin]
+set offsets {}
+foreach pin $port_registers {
+  set arrival [dict get $latency $pin]
+  lappend offsets [list [expr {abs($arrival - $register_mean)}] $arrival $pin]
+  puts $listing [format "%-10s %-10s %s" [ps $arrival] [ps [expr {$arrival - $register_mean}]] $pin]
+}
+close $listing
+if {![llength $offsets]} {
+  fail "no port registers found"
+} else {
+  set arrivals [lmap item $offsets {lindex $item 1}]
+  lassign [lindex [lsort -real -decreasing -index 0 $offsets] 0] worst arrival pin
+  set over 0
+  foreach item $offsets { incr over [expr {[lindex $item 0] > $bar}] }
+  check [expr {$worst <= $bar}] [format \
+    "port registers: %d, from %s to %s ps, worst %s ps from the mean at %s, %d over %s ps (5%% of %s ps)" \
+    [llength $offsets] [ps [tcl::mathfunc::min {*}$arrivals]] [ps [tcl::mathfunc::max {*}$arrivals]] [ps $worst] \
+    $pin $over [ps $bar] [ps $period]]
+}
+
+# Compare each partition's registers with the top registers that they exchange data with
+# At the top level the partition is its timing view, whose registers come the view's clock tree
+# latency after its clock pin. Flat, its own registers at its pins are measured.
+set partition_window 30e-12
+if {$level ne "kvg_part"} {
+  set view_latency ""
+  if {$level eq "kvg_top"} {
+    set file [open [lindex [dict get $level_files views] 0]]
+    set text [read $file]
+    close $file
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $text -> view_latency]} {
+      fail "no max_clock_tree_path on the clock pin of [lindex [dict get $level_files views] 0]"
+      verdict
+    }
+    set view_latency [expr {$view_latency * 1e-12}]
+  }
+  set partitions [lsort [lmap cell [get_cells u_part*] {get_full_name $cell}]]
+  set partition_listing [open $report_dir/partition_registers.txt w]
+  puts $partition_listing [format "%-10s %-8s %s" arrival_ps partition pin]
+  if {![llength $partitions]} { fail "no partition instance u_part* found" }
+  foreach name $partitions {
     set into {}
     set out_of {}
-    foreach pin [get_pins -of_objects $partition] {
-      if {[$pin port_name] eq $clock_name} continue
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {[sta::is_clock $pin]} continue
       if {[get_property $pin direction] eq "input"} { lappend into $pin } else { lappend out_of $pin }
     }
     set near [concat [launch_pins $into] [launch_pins $out_of] \
       [capture_pins [find_timing_paths -path_delay max -through $into -group_path_count 10000000]] \
       [capture_pins [find_timing_paths -path_delay max -through $out_of -group_path_count 10000000]]]
-    foreach pin $near {
-      if {[string match $name/* $pin]} {
-        dict lappend groups "$name registers at its pins" $pin
-      } else {
-        dict lappend groups "top registers at partition pins" $pin
-      }
+    set inside {}
+    set outside {}
+    foreach pin [registers_of $near] {
+      if {[string match $name/* $pin]} { lappend inside [dict get $latency $pin] } else { lappend outside [dict get $latency $pin] }
+      puts $partition_listing [format "%-10s %-8s %s" [ps [dict get $latency $pin]] $name $pin]
     }
+    if {$view_latency ne ""} {
+      set times [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise]
+      set inside [list [expr {[lindex [dict get $times $clock_name] 1] + $view_latency}]]
+    }
+    if {![llength $inside] || ![llength $outside]} {
+      fail "$name: [llength $inside] registers inside and [llength $outside] top registers at its pins"
+      continue
+    }
+    set difference [expr {[mean $inside] - [mean $outside]}]
+    check [expr {abs($difference) <= $partition_window}] [format \
+      "%s: registers at its pins %s ps, %d top registers at its pins %s ps (%s to %s), %+.1f ps apart, window %s ps" \
+      $name [ps [mean $inside]] [llength $outside] [ps [mean $outside]] [ps [tcl::mathfunc::min {*}$outside]] \
+      [ps [tcl::mathfunc::max {*}$outside]] [expr {$difference * 1e12}] [ps $partition_window]]
   }
+  close $partition_listing
 }
-
-# Hold every group to the bar around the mean of all registers
-set summary [open $report_dir/summary.txt a]
-puts $summary $insertion
-set bar_text [format "bar %s ps from the mean (5%% of %s ps, at least 30 ps)" [ps $bar] [ps $period]]
-puts $summary $bar_text
-puts $bar_text
-set listing [open $report_dir/port_registers.txt w]
-puts $listing [format "%-10s %-10s %s" arrival_ps offset_ps pin]
-dict for {group pins} $groups {
-  set offsets {}
-  foreach pin [lsort -unique $pins] {
-    if {![dict exists $latency $pin]} continue
-    set arrival [dict get $latency $pin]
-    lappend offsets [list [expr {abs($arrival - $mean)}] $arrival $pin]
-    puts $listing [format "%-10s %-10s %s  (%s)" [ps $arrival] [ps [expr {$arrival - $mean}]] $pin $group]
-  }
-  if {![llength $offsets]} {
-    fail "$group: none found"
-    continue
-  }
-  set arrivals [lmap item $offsets { lindex $item 1 }]
-  lassign [lindex [lsort -real -decreasing -index 0 $offsets] 0] worst arrival pin
-  set over 0
-  foreach item $offsets { incr over [expr {[lindex $item 0] > $bar}] }
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set line [format "%s: %d, from %s to %s ps (skew %s ps), worst %s ps from the mean at %s, %d over the bar" $group \
-    [llength $offsets] [ps $earliest] [ps $latest] [ps [expr {$latest - $earliest}]] [ps $worst] $pin $over]
-  puts $summary $line
-  if {$worst > $bar} { fail $line } else { puts "pass  $line" }
-}
-close $listing
 close $summary
 verdict
