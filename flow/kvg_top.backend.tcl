@@ -4,31 +4,61 @@
 set backend_displacement {120 27}
 
 # clock tree
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter 30
+# SLVT tree cells scale from SS to FF nearer to the partition's own tree than LVT ones (about 0.63
+# against 0.57 and 0.68), which keeps a balance set at SS within reach at FF.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_cluster_size 12
+set cts_cluster_diameter 20
+set cts_buffer_distance 50
+set cts_max_slew 50
+set clock_size_rounds 3
+set clock_size_steps {
+  BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+}
 set sram_clock_pin clk
 set sram_stand_in DFFHQNx1_ASAP7_75t_L
 set block_clock_pin clk
 
-# partition clock trunk, balanced against the partition views' latency
-set trunk_buffer BUFx12_ASAP7_75t_L
-set trunk_max_wire 100.0
-set pad_buffer BUFx2_ASAP7_75t_L
-set pad_delay_guess 17.5
+# clock trunk and taps
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tap_buffer BUFx12_ASAP7_75t_SL
+set trunk_rule_name clock_trunk
+set trunk_rule_width {M1:M3 *1 M4:M5 0.12 M6:M7 0.16 M8:M9 *1}
+set trunk_rule_spacing {M1:M9 *2}
+set trunk_pin_gap 1.5
+set trunk_max_span 120.0
+
+# balance
+# Lightly loaded SLVT BUFx12 pads scale from SS to FF almost as the partition's own tree does (0.67
+# against 0.68), where a BUFx2 pad scales by 0.60.
+set pad_buffer BUFx12_ASAP7_75t_SL
+set pad_delay_guess 20.0
 set pad_max_count 40
-set trunk_tolerance 9.0
-set trunk_passes 8
-set trunk_window 20.0
+set partition_offset 0.0
+set balance_passes 8
+set balance_tolerance 12.0
 
 # repair after the tree
-# The first pass leaves both off: setup repair on the first top tree ran 45 minutes without ending a pass,
-# and hold repair on the tap tree (-136 ps WNS with the margin, -156.6 ns TNS at FF) 6 minutes without ending one.
-set cts_repair_setup 0
-set cts_repair_hold 0
+set cts_repair_setup 1
+set cts_repair_hold 1
+set cts_repair_passes 5
+set cts_repair_iterations 2000
+set cts_repair_tns 20
 set hold_margin 10
 set hold_max_buffer_percent 20
+# Every input needs about 70 ps of hold at FF, since its budget's reference register and the register
+# that captures it are clocked apart by the derates over some 400 ps of tree. The kit's hold buffers
+# give 16 to 40 ps each there (80 ps at SS for the largest), where a BUFx2 gives 14.
+set hold_buffers {
+  HB1xp67_ASAP7_75t_R 16 32
+  HB2xp67_ASAP7_75t_R 23 46
+  HB3xp67_ASAP7_75t_R 31 62
+  HB4xp67_ASAP7_75t_R 40 80
+}
+set hold_rounds 2
 set cts_setup_margin 10
 
 # global route

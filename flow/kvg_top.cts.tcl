@@ -6,32 +6,67 @@ source flow/$::env(LEVEL).backend.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 
+# Route only the clock nets of a copy of the database and write their parasitics
+if {[info exists ::env(CLOCK_ROUTE_ODB)]} {
+  set ::clock_tree_built 1
+  open_stage $::env(CLOCK_ROUTE_ODB)
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} { grt::add_net_to_route $net }
+  }
+  foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing -spef_file $::env(CLOCK_ROUTE_SPEF)
+  report_wire_length -net [lmap net [[ord::get_db_block] getNets] {
+    if {![string match clknet_trunk* [$net getName]]} continue
+    $net getName
+  }] -global_route -verbose
+  exit
+}
+
 open_stage $out_dir/5_repair.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
+set stage_start [clock seconds]
 
 proc um {value} {
   return [ord::microns_to_dbu $value]
 }
 
-# A partition view's register latency at one corner (block_view_latency in the platform script)
-proc view_latency {corner} {
-  set latency [block_view_latency [lindex $::block_masters 0] $corner]
-  log_stage [format "the %s partition view gives %.1f ps of register latency" $corner $latency]
-  return $latency
+proc microns {value} {
+  return [ord::dbu_to_microns [expr {round($value)}]]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # Clock arrival at a pin at one corner, midway between early and late, as the port budgets count it
 proc pin_arrival {name corner} {
-  sta::worst_slack_cmd max
   set pin [get_pins $name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $times clk $corner]} { error "no clock arrives at $name at $corner" }
   return [sta::time_sta_ui [dict get $times clk $corner]]
 }
+
+# Find the partitions, west to east
+set partition_insts [lsort -command {apply {{a b} {
+  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+}}} [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} continue
+  set inst
+}]]
+if {![llength $partition_insts]} { error "no partition instance of $block_masters" }
+set partition_names [lmap inst $partition_insts {$inst getName}]
+log_stage "partitions west to east: $partition_names"
 
 # Stand a register in for each SRAM clock pin, just outside the macro edge nearest the pin
 # Left on the net, the SRAMs would get a macro tree of their own, skewed against their registers.
@@ -63,11 +98,11 @@ foreach inst [$block getInsts] {
 }
 log_stage "stood [llength $stand_ins] flops in for the SRAM clock pins"
 
-# Take the partitions' clock pins off the net, for a trunk of their own
+# Take the partitions' clock pins off the net
 set block_pins {}
-foreach name $partitions {
-  set iterm [[$block findInst $name] findITerm $block_clock_pin]
-  if {[$iterm getNet] ne $clock_net} { error "$name/$block_clock_pin is not on the clock port's net" }
+foreach inst $partition_insts {
+  set iterm [$inst findITerm $block_clock_pin]
+  if {[$iterm getNet] ne $clock_net} { error "[$inst getName]/$block_clock_pin is not on the clock port's net" }
   $iterm disconnect
   lappend block_pins $iterm
 }
@@ -84,95 +119,90 @@ proc add_clock_buffer {master name x y input_net} {
   return $net
 }
 
-# Lay the trunk from the clock port east along the strip
-# Repeaters sit no more than trunk_max_wire apart in the top region, then one in each channel.
-# Each partition's pin buffer stands just west of its clock pin and is fed by the trunk
-# buffer before it, so that a pad chain can go in front of it without moving the trunk.
+# Create the trunk's wide rule
+# Widths come from the kit's width tables, and spacing is doubled on every layer.
+create_ndr -name $trunk_rule_name -width $trunk_rule_width -spacing $trunk_rule_spacing
+
+# Lay the trunk from the clock port east, one buffer in the channel west of each partition
+# The root buffer stands beside the port. Each channel buffer sits at its partition's clock pin
+# height and drives the span over that partition to the next channel.
 set buffer_width [[[ord::get_db] findMaster $trunk_buffer] getWidth]
 lassign [list [[$clock_port getBBox] xCenter] [[$clock_port getBBox] yCenter]] port_x port_y
-set pin_y [[[lindex $block_pins 0] getBBox] yCenter]
-set first_west [[[$block findInst [lindex $partitions 0]] getBBox] xMin]
-set start_x [expr {$port_x + [um 3.0]}]
-set end_x [expr {$first_west - [um 8.0]}]
-set span [expr {abs($end_x - $start_x) + abs($pin_y - $port_y)}]
-set steps [expr {max(1, int(ceil($span / double([um $trunk_max_wire]))))}]
-set net $clock_net
-set trunk_points {}
-for {set step 0} {$step <= $steps} {incr step} {
-  set x [expr {$start_x + ($end_x - $start_x) * $step / double($steps)}]
-  set y [expr {$port_y + ($pin_y - $port_y) * $step / double($steps)}]
-  set net [add_clock_buffer $trunk_buffer clkbuf_trunk_$step $x $y $net]
-  lappend trunk_points [list $x $y $net]
-}
-set feeds {}
-set region_feeds [list {}]
-foreach name $partitions iterm $block_pins index {0 1 2 3} {
-  set box [[$block findInst $name] getBBox]
-  if {$index > 0} {
-    set channel_x [expr {([lindex $feeds end 2] + [$box xMin]) / 2 - $buffer_width / 2}]
-    set net [add_clock_buffer $trunk_buffer clkbuf_trunk_channel_$index $channel_x $pin_y $net]
-    lappend region_feeds $net
-  }
-  lappend feeds [list $name $net [$box xMax]]
-  set pin_net [add_clock_buffer $trunk_buffer clkbuf_part_$index \
-    [expr {[$box xMin] - [um 1.5] - $buffer_width}] $pin_y $net]
-  $iterm connect $pin_net
-}
+set root_net [add_clock_buffer $trunk_buffer clkbuf_trunk_root [expr {$port_x + [um 2.0]}] $port_y $clock_net]
+set trunk_nets [list $root_net]
 
-# The register regions: the top region west of the first partition (0) and the channel west of each
-# other partition (1 to 3). Each region gets a tap on the trunk, and the tree builder clocks the
-# region's registers from its tap, so that no register waits for a tree spread over the whole strip.
-set partition_spans [lmap name $partitions {
-  set box [[$block findInst $name] getBBox]
-  list [$box xMin] [$box xMax]
-}]
+# Repeat the trunk across the top region, no more than trunk_max_span apart
+# The router takes the top region's part of the trunk on M4, which has more resistance than M6.
+set first_x [expr {[[[lindex $partition_insts 0] getBBox] xMin] - [um $trunk_pin_gap] - $buffer_width}]
+set first_y [[[lindex $block_pins 0] getBBox] yCenter]
+set span [expr {abs($first_x - $port_x) + abs($first_y - $port_y)}]
+set steps [expr {int(ceil($span / double([um $trunk_max_span])))}]
+set net $root_net
+for {set step 1} {$step < $steps} {incr step} {
+  set x [expr {$port_x + ($first_x - $port_x) * $step / double($steps)}]
+  set y [expr {$port_y + ($first_y - $port_y) * $step / double($steps)}]
+  set net [add_clock_buffer $trunk_buffer clkbuf_trunk_top_$step $x $y $net]
+  lappend trunk_nets $net
+}
+set channel_nets {}
+foreach inst $partition_insts iterm $block_pins index [lsearch -all $partition_insts *] {
+  set pin_y [[$iterm getBBox] yCenter]
+  set x [expr {[[$inst getBBox] xMin] - [um $trunk_pin_gap] - $buffer_width}]
+  set net [add_clock_buffer $trunk_buffer clkbuf_trunk_channel_$index $x $pin_y $net]
+  lappend trunk_nets $net
+  lappend channel_nets $net
+  $iterm connect $net
+}
+foreach net $trunk_nets { assign_ndr -ndr $trunk_rule_name -net [$net getName] }
+log_stage "trunk: [llength $trunk_nets] buffers of $trunk_buffer on rule $trunk_rule_name, [expr {$steps - 1}] of them across the top region"
+
+# Regions of the top's clock sinks: the top region west of the first partition (0) and the channel
+# west of each other partition (1 and up)
+set partition_spans [lmap inst $partition_insts {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]
 proc region_of {x} {
   set region 0
   foreach span $::partition_spans {
     if {$x < [lindex $span 0]} { return $region }
-    if {$x < [lindex $span 1]} { error "a clock sink at x [ord::dbu_to_microns $x] um lies inside a partition" }
+    if {$x < [lindex $span 1]} { error "a clock sink at x [microns $x] um lies inside a partition" }
     incr region
   }
-  error "a clock sink at x [ord::dbu_to_microns $x] um lies east of the last partition"
+  error "a clock sink at x [microns $x] um lies east of the last partition"
 }
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+set regions [lsearch -all $partition_insts *]
 
 # Clone a clock gate whose registers lie in more than one region, one gate for each region
 # The clone takes the gate's enable and test enable, so every register keeps its gating.
-set sinks {}
-set gated_nets {}
+set register_sinks {}
+set gates {}
 set clones 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[$inst getName] eq "clkbuf_trunk_0"} continue
+  if {[$inst getName] eq "clkbuf_trunk_root"} continue
   set gate_out [$inst findITerm GCLK]
   if {$gate_out eq "NULL"} {
-    lappend sinks $iterm
+    lappend register_sinks $iterm
     continue
   }
   set gated_net [$gate_out getNet]
   set by_region [dict create]
   foreach load [$gated_net getITerms] {
-    if {![$load isInputSignal] && [$load getIoType] ne "INPUT"} continue
-    if {[$load getInst] eq $inst} continue
+    if {[$load getInst] eq $inst || ![$load isInputSignal] && [$load getIoType] ne "INPUT"} continue
     dict lappend by_region [region_of [lindex [inst_center [$load getInst]] 0]] $load
   }
-  set regions [lsort -integer [dict keys $by_region]]
-  # The gate keeps the registers of its first region, and stands among them
-  set keep [dict get $by_region [lindex $regions 0]]
-  foreach region $regions {
+  set gate_regions [lsort -integer [dict keys $by_region]]
+  # The gate keeps the registers of the region where the floorplan fixed it, or else of its first region
+  set home [lindex $gate_regions 0]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED}} {
+    set home [region_of [lindex [inst_center $inst] 0]]
+    if {$home ni $gate_regions} { set home [lindex $gate_regions 0] }
+  }
+  foreach region $gate_regions {
     set loads [dict get $by_region $region]
-    set xs [lmap load $loads {lindex [inst_center [$load getInst]] 0}]
-    set ys [lmap load $loads {lindex [inst_center [$load getInst]] 1}]
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    if {$region == [lindex $regions 0]} {
-      $inst setLocation $x $y
-      lappend sinks $iterm
-      lappend gated_nets $gated_net
+    set x [expr {round([mean [lmap load $loads {lindex [inst_center [$load getInst]] 0}]])}]
+    set y [expr {round([mean [lmap load $loads {lindex [inst_center [$load getInst]] 1}]])}]
+    if {$region == $home} {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} { $inst setLocation $x $y }
+      lappend gates [list $inst $gated_net $region]
       continue
     }
     set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_region$region]
@@ -190,76 +220,114 @@ foreach iterm [$clock_net getITerms] {
       $load disconnect
       $load connect $clone_net
     }
-    lappend sinks [$clone findITerm CLK]
-    lappend gated_nets $clone_net
+    lappend gates [list $clone $clone_net $region]
     incr clones
   }
 }
-log_stage "[llength $gated_nets] gated clock nets, $clones of them from gates cloned into another region"
+log_stage "[llength $gates] clock gates, $clones of them cloned into a second region"
 
-# Put a tap at the middle of each region's sinks, fed from the trunk where it passes the region
+# Give each region a buffer on the trunk, and under it a register tap and a gate tap
+# The region buffer stands beside the trunk buffer that feeds it, so that its pad chain loads the trunk
+# at one point, and drives the taps over wires of the trunk's rule. The register tap sits at the middle of the region's registers. The gates get a tap of
+# their own, because a gated register also waits for its gate and the gate's own tree.
 set tap_nets {}
-for {set region 0} {$region < 4} {incr region} {
-  set members [lmap sink $sinks {
+foreach region $regions {
+  set feed [expr {$region == 0 ? $root_net : [lindex $channel_nets $region]}]
+  lassign [[[$feed getFirstOutput] getInst] getLocation] feed_x feed_y
+  set region_net [add_clock_buffer $trunk_buffer clkbuf_region_$region [expr {$feed_x - [um 2.0]}] $feed_y $feed]
+  assign_ndr -ndr $trunk_rule_name -net [$region_net getName]
+  set members [lmap sink $register_sinks {
     if {[region_of [lindex [inst_center [$sink getInst]] 0]] != $region} continue
     set sink
   }]
-  if {![llength $members]} { error "region $region has no clock sink" }
-  set xs [lmap sink $members {lindex [inst_center [$sink getInst]] 0}]
-  set ys [lmap sink $members {lindex [inst_center [$sink getInst]] 1}]
-  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-  if {$region == 0} {
-    # The trunk point nearest the region's middle
-    set best ""
-    foreach point $trunk_points {
-      lassign $point px py pnet
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $pnet] }
-    }
-    set feed [lindex $best 1]
-  } else {
-    set feed [lindex $region_feeds $region]
-  }
-  set tap_net [add_clock_buffer $trunk_buffer clkbuf_tap_$region [expr {$x - $buffer_width / 2}] $y $feed]
-  set tap_feed($region) $feed
+  if {![llength $members]} { error "region $region has no register" }
+  set tap_x [mean [lmap sink $members {lindex [inst_center [$sink getInst]] 0}]]
+  set tap_y [mean [lmap sink $members {lindex [inst_center [$sink getInst]] 1}]]
+  set tap_net [add_clock_buffer $tap_buffer clkbuf_tap_$region [expr {$tap_x - $buffer_width / 2}] $tap_y \
+    $region_net]
   foreach sink $members {
     $sink disconnect
     $sink connect $tap_net
   }
   lappend tap_nets $tap_net
-  log_stage [format "region %d: %d clock sinks, tap at %.1f %.1f um" $region [llength $members] \
-    [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+  set gate_pins [lmap gate $gates {
+    if {[lindex $gate 2] != $region} continue
+    [lindex $gate 0] findITerm CLK
+  }]
+  set gate_text "no gates"
+  if {[llength $gate_pins]} {
+    set x [mean [lmap pin $gate_pins {lindex [inst_center [$pin getInst]] 0}]]
+    set y [mean [lmap pin $gate_pins {lindex [inst_center [$pin getInst]] 1}]]
+    set gate_net [add_clock_buffer $tap_buffer clkbuf_gate_tap_$region [expr {$x - $buffer_width / 2}] $y \
+      $region_net]
+    foreach pin $gate_pins {
+      $pin disconnect
+      $pin connect $gate_net
+    }
+    lappend tap_nets $gate_net
+    set gate_text "[llength $gate_pins] gates"
+  }
+  log_stage [format "region %d: %d register sinks, tap at %.1f %.1f um, %s" $region [llength $members] \
+    [microns $tap_x] [microns $tap_y] $gate_text]
 }
 if {[llength [$clock_net getITerms]] != 1} {
   error "the clock port's net still has [expr {[llength [$clock_net getITerms]] - 1}] loads besides the trunk"
 }
 
 # Build a tree under each tap and each gate
+set_max_transition $cts_max_slew -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -clk_nets [join [lmap net [concat $tap_nets $gated_nets] {$net getName}] " "] \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -clk_nets [join [lmap net [concat $tap_nets [lmap gate $gates {lindex $gate 1}]] {$net getName}] " "] \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
   -sink_clustering_max_diameter $cts_cluster_diameter -obstruction_aware -repair_clock_nets -dont_use_dummy_load
 
-# Hang each SRAM on its stand-in's leaf net
-foreach pair $stand_ins {
+# Hang each SRAM on its stand-in's leaf net, through a buffer of its own in the stand-in's place
+# The SRAM's clock pin (25 fF) would slow its leaf net's edge beyond the slew limit.
+foreach pair $stand_ins index [lsearch -all $stand_ins *] {
   lassign $pair stand_in sram
   set net [[$stand_in findITerm CLK] getNet]
+  lassign [$stand_in getLocation] x y
   odb::dbInst_destroy $stand_in
-  [$sram findITerm $sram_clock_pin] connect $net
-  log_stage "[$sram getName] clocked from [$net getName]"
+  [$sram findITerm $sram_clock_pin] connect [add_clock_buffer $tap_buffer clkbuf_sram_$index $x $y $net]
+  log_stage "[$sram getName] clocked from [$net getName] through clkbuf_sram_$index"
 }
 global_connect
 detailed_placement -max_displacement $backend_displacement
 
-# Rebuild a pad chain of count buffers in front of the loads, between them and the feed net
-array set pad_cells {}
-proc set_pad {name feed_net loads count x y} {
-  global block pad_cells pad_buffer
-  foreach load $loads {
-    $load disconnect
-    $load connect $feed_net
+# Hold the trunk, region and tap buffers where legalization put them, so that pads placed later
+# leave the trunk's wires alone
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(trunk|region|tap|gate_tap|sram)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
+# Collect the sinks below a net, through the tree's buffers
+# A gate is a sink of the tap above it, and its registers belong to the gate.
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[sinks_below [$output getNet]]
+    } else {
+      lappend found $iterm
+    }
   }
+  return $found
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Rebuild a pad chain of count buffers in front of one load pin, between it and the feed net
+# The chain's buffers stand on the line from the feed's driver to the pin, a row apart where the two
+# are close, so that legalization moves none of them far.
+array set pad_cells {}
+array set pad_feed {}
+proc set_pad {name load count} {
+  global block pad_cells pad_feed pad_buffer
+  if {![info exists pad_feed($name)]} { set pad_feed($name) [$load getNet] }
   if {[info exists pad_cells($name)]} {
     foreach cell $pad_cells($name) {
       set output [[$cell findITerm Y] getNet]
@@ -267,231 +335,313 @@ proc set_pad {name feed_net loads count x y} {
       odb::dbNet_destroy $output
     }
   }
+  $load disconnect
+  lassign [list [[$load getBBox] xMin] [[$load getBBox] yMin]] end_x end_y
+  lassign [[[$pad_feed($name) getFirstOutput] getInst] getLocation] start_x start_y
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set pad_cells($name) {}
-  set net $feed_net
+  set net $pad_feed($name)
   for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set x [expr {$start_x + ($end_x - $start_x) * $share}]
+    set y [expr {$start_y + ($end_y - $start_y) * $share + (($index % 4) - 1.5) * $row_height}]
     set net [add_clock_buffer $pad_buffer clkbuf_pad_${name}_$index $x $y $net]
     lappend pad_cells($name) [[$net getFirstOutput] getInst]
   }
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
+  $load connect $net
+}
+
+# Name the balanced groups: the registers under each region's tap, each gate's registers, and each
+# partition, whose registers come the view's latency after its clock pin
+# A group has a pad chain of its own in front of its load pin, and a region's groups share one more
+# in front of the region buffer.
+set groups {}
+foreach region $regions {
+  set pins [lmap iterm [sinks_below [$block findNet clknet_tap_$region]] {
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    pin_name $iterm
+  }]
+  lappend groups [list region_$region [[$block findInst clkbuf_tap_$region] findITerm A] $pins $region]
+}
+foreach gate $gates {
+  lassign $gate inst gated_net region
+  set pins [lmap iterm [sinks_below $gated_net] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    pin_name $iterm
+  }]
+  lappend groups [list gate_[string map {/ _ . _ \\ {} \[ {} \] {}} [$inst getName]] [$inst findITerm CLK] $pins $region]
+}
+foreach inst $partition_insts index $regions {
+  lappend groups [list partition_$index [$inst findITerm $block_clock_pin] [list [$inst getName]/$block_clock_pin] {}]
 }
 
 # Time against the built tree
-set ::clock_tree_built 1
-read_flow_constraints
-estimate_parasitics -placement
+# The port budgets are read again only once the tree is balanced, since a budget that names a reference
+# pin can't be replaced in the same session.
+set_propagated_clock [all_clocks]
+set view(ss) [block_view_latency [lindex $block_masters 0] ss]
+set view(ff) [block_view_latency [lindex $block_masters 0] ff]
+log_stage [format "the partition view gives %.1f ps of register latency at SS and %.1f ps at FF" $view(ss) $view(ff)]
 
-# Find the top's registers on each partition's boundary paths
-# These launch into the partition's inputs or capture its outputs, so they are the ones that its
-# registers must be clocked near, rather than the mean of the whole strip. The cones are traced in
-# the database, since the timer's get_fanin crashed on this netlist.
-set register_clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set register_clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+# Mean latency of a group's registers at one corner
+proc group_latency {group corner} {
+  lassign $group name load pins
+  sta::worst_slack_cmd max
+  set value [mean [lmap pin $pins {pin_arrival $pin $corner}]]
+  if {[string match partition_* $name]} { set value [expr {$value + $::view($corner)}] }
+  return $value
 }
 
-# Trace a partition pin's cone through the top's gates up to its registers
-proc cone_registers {iterm direction} {
-  global register_clock_pins
-  set found {}
-  set seen [dict create]
-  set front [list [$iterm getNet]]
-  for {set level 0} {$level < 30 && [llength $front]} {incr level} {
-    set next {}
-    foreach net $front {
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      if {[dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      set insts {}
-      if {$direction eq "in"} {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} { lappend insts [$driver getInst] }
-      } else {
-        foreach load [$net getITerms] { if {[$load isInputSignal]} { lappend insts [$load getInst] } }
-      }
-      foreach inst $insts {
-        if {[[$inst getMaster] isBlock]} continue
-        if {[dict exists $register_clock_pins [$inst getName]]} {
-          dict set found [$inst getName] 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {$direction eq "in" ? [$other isInputSignal] : [$other isOutputSignal]} { lappend next [$other getNet] }
-        }
+# Route the clock nets globally, and take their parasitics from the routes
+# The router runs in a session of its own on a copy of the database, since it can't route again in
+# a session where it routed only some of the nets. Signal nets keep their placement estimate.
+proc route_clock_nets {} {
+  set copy $::out_dir/6_cts_clock_nets.odb
+  set spef $::report_dir/cts_clock.spef
+  write_db $copy
+  exec env CLOCK_ROUTE_ODB=$copy CLOCK_ROUTE_SPEF=$spef openroad -exit -no_splash -threads [ord::thread_count] \
+    flow/kvg_top.cts.tcl > $::report_dir/cts_clock_route.log 2>@1
+  file delete $copy
+  estimate_parasitics -placement
+  foreach corner $::corner_names {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+  return [exec grep -c {^\*D_NET} [file rootname $spef]_[lindex $::corner_names 0].spef]
+}
+
+# Balance every group to one latency at SS on the routed clock nets
+# The latest partition in the first pass, which gets no pads, sets the target in every pass, so that
+# the others follow it as the routes settle. Partitions aim at the target plus partition_offset. A region's
+# shared chain takes the smallest delay that its groups still need, and each group's own chain the rest.
+# A group within balance_tolerance keeps its pads, since a pad is the smallest step.
+# Size up the drivers of clock nets whose sinks see more than cts_max_slew at SS
+# The tree builder sizes its cells against placement estimates, and some routed branches come out
+# slower, mostly under the clock gates. A clock gate is sized within its own family, so it keeps its
+# function. Cells that the stage or the floorplan fixed keep their size.
+proc size_clock_drivers {round} {
+  global cts_max_slew clock_size_steps
+  set drivers [dict create]
+  set iterator [sta::leaf_instance_iterator]
+  while {[$iterator has_next]} {
+    set pins [[$iterator next] pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![sta::is_clock $pin] || [sta::pin_direction $pin] ne "input"} continue
+      if {[get_property $pin slew_max] <= $cts_max_slew} continue
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name $driver] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       }
     }
-    set front $next
+    $pins finish
   }
-  return [dict keys $found]
-}
-
-set boundary {}
-foreach name $partitions {
-  set cells {}
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[[$iterm getMTerm] getName] eq $block_clock_pin || [$iterm getNet] eq "NULL"} continue
-    if {[$iterm isInputSignal]} { lappend cells {*}[cone_registers $iterm in] }
-    if {[$iterm isOutputSignal]} { lappend cells {*}[cone_registers $iterm out] }
+  $iterator finish
+  set resized 0
+  dict for {name inst} $drivers {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $clock_size_steps [[$inst getMaster] getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_size_steps [[$inst getMaster] getName]]]
+    incr resized
   }
-  set pins [lmap cell [lsort -unique $cells] {dict get $register_clock_pins $cell}]
-  if {![llength $pins]} { error "no top register on the boundary paths of $name" }
-  lappend boundary $pins
-  log_stage "$name: [llength $pins] top registers on its boundary paths"
+  log_stage "slew round $round: [dict size $drivers] clock drivers over $cts_max_slew ps at SS, $resized sized up"
+  return $resized
 }
 
-# Mean clock arrival of a list of pins at one corner
-proc mean_arrival {pins corner} {
-  set total 0.0
-  foreach pin $pins { set total [expr {$total + [pin_arrival [get_full_name $pin] $corner]}] }
-  return [expr {$total / [llength $pins]}]
+log_stage "routed [route_clock_nets] clock nets"
+for {set round 1} {$round <= $clock_size_rounds} {incr round} {
+  if {![size_clock_drivers $round]} break
+  global_connect
+  detailed_placement -max_displacement $backend_displacement
+  route_clock_nets
 }
 
-# Lateness of each partition's registers against its boundary registers at one corner
-proc partition_lates {corner view} {
-  global partitions boundary block_clock_pin
-  return [lmap name $partitions pins $boundary {
-    expr {[pin_arrival $name/$block_clock_pin $corner] + $view - [mean_arrival $pins $corner]}
+array set pads {}
+foreach group $groups { set pads([lindex $group 0]) 0 }
+foreach region $regions { set pads(shared_$region) 0 }
+set reference ""
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+  set latencies [lmap group $groups {
+    set latency [group_latency $group ss]
+    expr {[string match partition_* [lindex $group 0]] ? $latency - $partition_offset : $latency}
   }]
-}
+  if {$reference eq ""} {
+    set reference [lindex [lsort -real -decreasing -index 1 [lmap group $groups latency $latencies {
+      if {![string match partition_* [lindex $group 0]]} continue
+      list [lindex $group 0] $latency
+    }]] 0 0]
+  }
+  set target [lindex $latencies [lsearch -index 0 $groups $reference]]
+  log_stage [format "target %.1f ps at SS, set by %s" $target $reference]
 
-# Balance every region's registers and every partition's registers to one latency at SS
-# The target is the latest of them: a region's registers come late through the tree under its tap, a
-# partition's through its own tree, which its view gives. Each earlier one gets a pad chain in front
-# of its tap or its pin buffer. The pad delay is a guess, corrected by the next pass's measurement.
-set view_ss [view_latency ss]
-set view_ff [view_latency ff]
-set region_pins [dict create]
-dict for {cell pin} $register_clock_pins {
-  set inst [$block findInst $cell]
-  if {$inst eq "NULL"} { error "no instance $cell in the database" }
-  if {[[$inst getMaster] isBlock]} continue
-  dict lappend region_pins [region_of [lindex [inst_center $inst] 0]] $pin
-}
-proc region_means {corner} {
-  return [lmap region {0 1 2 3} {
-    if {![dict exists $::region_pins $region]} { error "region $region has no register" }
-    mean_arrival [dict get $::region_pins $region] $corner
-  }]
-}
-proc partition_registers {corner view} {
-  return [lmap name $::partitions {expr {[pin_arrival $name/$::block_clock_pin $corner] + $view}}]
-}
-array set tap_pads {0 0 1 0 2 0 3 0}
-array set pad_count {0 0 1 0 2 0 3 0}
-for {set pass 1} {$pass <= $trunk_passes} {incr pass} {
-  set regions [region_means ss]
-  set parts [partition_registers ss $view_ss]
-  # The target is set once, in the first pass, so that it does not ratchet up with each pass's rounding
-  if {$pass == 1} { set target [tcl::mathfunc::max {*}$regions {*}$parts] }
-  set boundary_means [lmap pins $boundary {mean_arrival $pins ss}]
-  log_stage [format "pass %d: regions %s, partitions %s ps at SS, tap pads %s, pin pads %s" $pass \
-    [join [lmap value $regions {format %.1f $value}] " "] [join [lmap value $parts {format %.1f $value}] " "] \
-    [join [lmap index {0 1 2 3} {set tap_pads($index)}] " "] [join [lmap index {0 1 2 3} {set pad_count($index)}] " "]]
-  set misses [concat [lmap value $regions {expr {abs($target - $value)}}] \
-    [lmap value $parts aim $boundary_means {expr {abs($aim - $value)}}]]
-  if {[tcl::mathfunc::max {*}$misses] <= $trunk_tolerance} break
-  if {$pass == $trunk_passes} break
-  set taps_moved 0
-  foreach index {0 1 2 3} value $regions {
-    set step [expr {round(($target - $value) / $pad_delay_guess)}]
-    if {$step == 0} continue
-    set taps_moved 1
-    set tap_pads($index) [expr {max(0, $tap_pads($index) + $step)}]
-    set tap [$block findInst clkbuf_tap_$index]
-    lassign [$tap getLocation] x y
-    set_pad tap_$index $tap_feed($index) [list [$tap findITerm A]] $tap_pads($index) [expr {$x - [um 2.0]}] $y
+  # Count the pads that each group needs in all
+  set worst {0.0 none 0.0}
+  array unset wanted
+  foreach group $groups latency $latencies {
+    lassign $group name load pins region
+    if {abs($latency - $target) > [lindex $worst 0]} { set worst [list [expr {abs($latency - $target)}] $name $latency] }
+    set shared [expr {$region eq "" ? 0 : $pads(shared_$region)}]
+    set step [expr {abs($target - $latency) > $balance_tolerance ? round(($target - $latency) / $pad_delay_guess) : 0}]
+    set wanted($name) [expr {$name eq $reference ? 0 : max(0, $pads($name) + $shared + $step)}]
   }
-  # A partition aims at the mean of its own boundary registers, which the gated ones make later
-  # than the regions' means
-  # The boundary registers move with the taps, so the partitions wait for a pass with the taps still
-  foreach index {0 1 2 3} value $parts aim $boundary_means {
-    if {$taps_moved} break
-    set step [expr {round(($aim - $value) / $pad_delay_guess)}]
-    if {$step == 0} continue
-    set pad_count($index) [expr {max(0, $pad_count($index) + $step)}]
-    lassign [lindex $feeds $index] name feed_net
-    set pin_buffer [$block findInst clkbuf_part_$index]
-    lassign [$pin_buffer getLocation] x y
-    set_pad part_$index $feed_net [list [$pin_buffer findITerm A]] $pad_count($index) [expr {$x - [um 2.0]}] $y
+  log_stage [format "pass %d: worst %s at %.1f ps, %.1f ps from its aim, %d pads" $pass [lindex $worst 1] \
+    [lindex $worst 2] [lindex $worst 0] [tcl::mathop::+ {*}[lmap {name count} [array get pads] {set count}]]]
+  if {[lindex $worst 0] <= $balance_tolerance} break
+
+  # Split them between the shared and own chains, and rebuild the chains that changed
+  set changes {}
+  foreach region $regions {
+    set members [lmap group $groups {
+      if {[lindex $group 3] ne $region} continue
+      lindex $group 0
+    }]
+    set shared [tcl::mathfunc::min {*}[lmap name $members {set wanted($name)}]]
+    if {$shared != $pads(shared_$region)} {
+      lappend changes [list shared_$region [[$block findInst clkbuf_region_$region] findITerm A] $shared]
+    }
+    foreach name $members { set wanted($name) [expr {$wanted($name) - $shared}] }
   }
-  if {[tcl::mathfunc::max {*}[array get tap_pads] {*}[array get pad_count]] > $pad_max_count} {
-    error "the trunk needs more than $pad_max_count pad buffers in one chain"
+  foreach group $groups {
+    lassign $group name load
+    if {$wanted($name) != $pads($name)} { lappend changes [list $name $load $wanted($name)] }
+  }
+  if {![llength $changes]} break
+  foreach change $changes {
+    lassign $change name load count
+    if {$count > $pad_max_count} { error "$name needs more than $pad_max_count pad buffers" }
+    set pads($name) $count
+    set_pad $name $load $count
   }
   global_connect
   detailed_placement -max_displacement $backend_displacement
-  estimate_parasitics -placement
+  route_clock_nets
 }
-set root_count [join [lmap index {0 1 2 3} {set tap_pads($index)}] " "]
 
-# Stop if a partition's registers stay beyond the window after the passes
-foreach name $partitions late [partition_lates ss $view_ss] {
-  log_stage [format "%s registers %+.1f ps from its boundary registers at SS" $name $late]
-  if {abs($late) > $trunk_window} {
-    error [format "%s registers are %+.1f ps from its boundary registers at SS, beyond %.1f ps" $name $late $trunk_window]
+# Write each group's latency at both corners, from the routed clock nets
+proc write_balance {file} {
+  set report [open $file w]
+  puts $report [format "%-44s %6s %6s %9s %9s %s" group pads shared ss_ps ff_ps registers]
+  foreach group $::groups {
+    lassign $group name load pins region
+    set shared [expr {$region eq "" ? 0 : $::pads(shared_$region)}]
+    puts $report [format "%-44s %6d %6d %9.1f %9.1f %d" $name $::pads($name) $shared [group_latency $group ss] \
+      [group_latency $group ff] [llength $pins]]
   }
+  close $report
+  puts [exec cat $file]
 }
-
+write_balance $report_dir/cts.balance.txt
+set ::clock_tree_built 1
+read_flow_constraints
 report_clock_skew -setup > $report_dir/cts.skew_before_repair.txt
 report_checks -path_delay max -corner ss -group_path_count 3 -digits 1 > $report_dir/cts.setup_before_repair.txt
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $report_dir/cts.hold_before_repair.txt
+report_checks -path_delay max -corner ss -from [get_ports fetch_ready] -digits 1 > $report_dir/cts.fetch_ready_before_repair.txt
 log_stage [format "before repair: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+log_stage "tree built and balanced in [expr {[clock seconds] - $stage_start}] s"
 
-# Repair setup and hold with a margin where cts_repair_setup and cts_repair_hold ask for it
+# Repair setup with a margin, in bounded time
+# Each endpoint gets cts_repair_passes tries and the whole repair cts_repair_iterations, since an
+# unbounded setup repair on the first tree ran 45 minutes without ending.
 if {$cts_repair_setup} {
-  repair_timing -setup -setup_margin $cts_setup_margin
+  set repair_start [clock seconds]
+  repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_repair_passes \
+    -max_iterations $cts_repair_iterations -repair_tns $cts_repair_tns -skip_last_gasp
+  log_stage "setup repair took [expr {[clock seconds] - $repair_start}] s"
 }
-if {$cts_repair_hold} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
-}
-if {$cts_repair_setup || $cts_repair_hold} {
+
+# Put a chain of hold buffers in front of every pin that misses hold at FF
+# repair_timing -hold takes the endpoints one at a time and had not ended its first pass over 5,446 of
+# them after 18 minutes. A round here reads every miss once, sizes each chain from the pin's hold and
+# setup slack, and legalizes once. Each buffer goes right in front of the pin, so the chain's last
+# buffer is the first one added. Output ports are left to the route stage's repair.
+proc insert_hold_chains {round} {
+  global block hold_margin cts_setup_margin hold_buffers backend_displacement
+  set misses [lmap path [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+    list [get_property $path endpoint] [get_property $path slack]
+  }]
+  set ports 0
+  set misses [lmap miss $misses {
+    lassign $miss pin slack
+    if {[$pin is_top_level_port]} {
+      incr ports
+      continue
+    }
+    list $pin $slack [get_property $pin slack_max]
+  }]
+
+  # Size every chain before the first edit, since each edit would make the next query time again
+  set chains {}
+  set short 0
+  foreach miss $misses {
+    lassign $miss pin slack setup
+    set need [expr {$hold_margin - $slack}]
+    set room [expr {$setup - $cts_setup_margin}]
+    set chain {}
+    while {$need > 0} {
+      set pick [lrange $hold_buffers end-2 end]
+      foreach {cell fast slow} $hold_buffers {
+        if {$fast >= $need} {
+          set pick [list $cell $fast $slow]
+          break
+        }
+      }
+      lassign $pick cell fast slow
+      if {$slow > $room} {
+        incr short
+        break
+      }
+      lappend chain $cell
+      set need [expr {$need - $fast}]
+      set room [expr {$room - $slow}]
+    }
+    if {[llength $chain]} { lappend chains [list $pin $chain] }
+  }
+  set cells 0
+  foreach entry $chains {
+    lassign $entry pin chain
+    set load [sta::sta_to_db_pin $pin]
+    set box [$load getBBox]
+    foreach cell $chain {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] hold_${round}_$cells]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block hold_net_${round}_$cells]
+      [$buffer findITerm A] connect [$load getNet]
+      $load disconnect
+      $load connect $net
+      [$buffer findITerm Y] connect $net
+      incr cells
+    }
+  }
   global_connect
   detailed_placement -max_displacement $backend_displacement
+  route_clock_nets
+  log_stage [format "hold round %d: %d misses, %d chains of %d hold buffers, %d ports left, %d short of setup room" \
+    $round [expr {[llength $misses] + $ports}] [llength $chains] $cells $ports $short]
 }
+if {$cts_repair_hold} {
+  set repair_start [clock seconds]
+  unset_dont_use [get_lib_cells [lmap {cell fast slow} $hold_buffers {set cell "*/$cell"}]]
+  for {set round 1} {$round <= $hold_rounds} {incr round} { insert_hold_chains $round }
+  log_stage "hold repair took [expr {[clock seconds] - $repair_start}] s"
+}
+global_connect
+detailed_placement -max_displacement $backend_displacement
 optimize_mirroring
 
-# Report the tree
-estimate_parasitics -placement
+# Report the tree and the timing on the routed clock nets
+route_clock_nets
+write_balance $report_dir/cts.balance_after_repair.txt
 report_cts -out_file $report_dir/cts.tree.txt
 report_clock_skew -setup > $report_dir/cts.skew.txt
 report_clock_skew -hold >> $report_dir/cts.skew.txt
 report_clock_latency > $report_dir/cts.latency.txt
-
-# Write the clock figures
+report_checks -path_delay max -corner ss -from [get_ports fetch_ready] -digits 1 > $report_dir/cts.fetch_ready.txt
 set clock_report [open $report_dir/cts.clock.txt w]
-set worst_slew 0.0
-set worst_pin ""
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_pin [get_full_name $pin]
-  }
-}
-puts $clock_report [format "worst_slew_ps register_pins %.1f at %s" $worst_slew $worst_pin]
 puts $clock_report [format "tree_buffers %d" [llength [get_cells clkbuf*]]]
-puts $clock_report [format "pad_buffers taps %s partitions %s" $root_count \
-  [join [lmap index {0 1 2 3} {set pad_count($index)}] " "]]
-foreach corner $corner_names view [list $view_ss $view_ff] {
-  set mean [mean_clock_arrival clk $corner]
-  puts $clock_report [format "register_mean_latency_ps %s %.1f" $corner $mean]
-  puts $clock_report [format "partition_view_latency_ps %s %.1f" $corner $view]
-  foreach name $partitions pins $boundary {
-    set arrivals [lmap pin $pins {pin_arrival [get_full_name $pin] $corner}]
-    set boundary_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set arrival [pin_arrival $name/$block_clock_pin $corner]
-    puts $clock_report [format \
-      "partition_ps %s %s pin %.1f, registers %+.1f from %d boundary registers (%.1f to %.1f, mean %.1f), %+.1f from the mean" \
-      $corner $name $arrival [expr {$arrival + $view - $boundary_mean}] [llength $arrivals] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $boundary_mean [expr {$arrival + $view - $mean}]]
-  }
-  foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name==$sram_clock_pin"] {
-    puts $clock_report [format "sram_latency_ps %s %s %.1f" $corner [get_full_name $pin] \
-      [pin_arrival [get_full_name $pin] $corner]]
-  }
+puts $clock_report [format "pad_buffers %d" [tcl::mathop::+ {*}[lmap {name count} [array get pads] {set count}]]]
+foreach corner $corner_names {
+  puts $clock_report [format "register_mean_latency_ps %s %.1f" $corner [mean_clock_arrival clk $corner]]
 }
 close $clock_report
 puts [exec cat $report_dir/cts.clock.txt]
@@ -502,3 +652,23 @@ set slvt [lindex [exec grep slvt_pct $report_dir/$stage.summary.txt] 1]
 if {$slvt > $max_slvt_pct} { error "SLVT is $slvt % of the cells, above $max_slvt_pct %" }
 
 write_db $out_dir/6_cts.odb
+
+# Write the netlist and the routed clock nets' parasitics for the clock report
+# Each input port's net takes its port's name first, since write_verilog drops the link between a port
+# and a net of another name. Cells without signal pins are left out, as in the sign-off netlist.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getName] eq [$bterm getName]} continue
+  if {[llength [$net getBTerms]] == 1 && [$block findNet [$bterm getName]] eq "NULL"} { $net rename [$bterm getName] }
+}
+route_clock_nets
+set physical [lmap master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  set signals 0
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    incr signals [expr {[$mterm getSigType] ni {POWER GROUND}}]
+  }
+  if {$signals} continue
+  set master
+}]
+write_verilog -remove_cells $physical $report_dir/cts_clock.v
+log_stage "wrote $report_dir/cts_clock.v and the routed clock nets' parasitics of each corner"
