@@ -12,9 +12,13 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
 set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
 
-# Stop before detailed routing if setup is far from met
-set setup_wns [worst_slack -max -corner ss]
-if {$setup_wns < $route_min_setup_slack && !$allow_overflow} {
+# Stop before detailed routing if setup is far from met at global route, by the global route stage's report
+if {!$allow_overflow} {
+  set summary [open $report_dir/route_repaired.summary.txt]
+  if {![regexp {setup_wns_ps (\S+)} [read $summary] -> setup_wns]} { error "no setup WNS in route_repaired.summary.txt" }
+  close $summary
+}
+if {!$allow_overflow && $setup_wns < $route_min_setup_slack} {
   error [format "setup WNS %.1f ps at global route is below %.1f ps: detailed routing not started" \
     $setup_wns $route_min_setup_slack]
 }

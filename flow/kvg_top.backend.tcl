@@ -67,6 +67,13 @@ set cts_setup_margin 10
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.25}
 set route_congestion_iterations 50
 set route_min_setup_slack -100
+# Repair setup only, in bounded time as after the tree, and hold the tree in place meanwhile. Hold
+# and slew are left to the repair on the routed database, since repair_timing -hold had not ended a
+# pass over the top's misses in 18 minutes.
+set route_repair_steps {setup}
+set route_repair_passes 5
+set route_repair_iterations 2000
+set lock_clock_tree 1
 set overflow_congestion_iterations 10
 # The first detailed routing pass of the top took about 28 minutes at 8 threads, so a first-pass route
 # stops after it.
