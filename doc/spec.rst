@@ -598,22 +598,26 @@ external delays are the limits' (listed in the Integration notes).
 
 The partition's own constraints carry its port budgets. They allow 400 ps
 outside for ``req_``, ``fill_``, ``done_``, ``req_credit``, ``done_fill_`` and
-its ``rst_n``, and also 400 ps for ``out_``, which is the top's 380 ps plus 20
-ps for the top's wire and clock skew. So the skid register has 515 ps to the
-partition's pins, and ``out_ready`` has 515 ps to the hold. Scan pins get 600
+its ``rst_n``. For ``out_`` and ``out_ready`` they allow 410 ps, the top's 380
+ps plus the port buffer in the south band and its stub to the partition pin
+(about 30 ps, design review finding 25). So the skid register has 505 ps to the
+partition's pins, and ``out_ready`` has 505 ps to the hold. Scan pins get 600
 ps outside, the top's 500 ps plus 100 ps of wire to the north edge. SLVT cells
 are limited to 35% of the cells at each level, and LVT is unrestricted.
 
 Floorplan
 ---------
 
-The die is a strip of 1,068.336 x 145.8 um (7.3:1), 540 rows of 0.27 um high.
-The top region is at the west end, and the partitions follow in a row, each
-210.816 um wide, all placed R0 and reaching the north and south edges. The
-partitions' side pins are on their west edges, facing the top region or a
-channel. The outline is the one of the first placement runs, and it follows
-the partition width that the floorplan script derives from the synthesized
-netlist (Sizes and margins).
+The die is a strip of 1,068.336 x 147.96 um (7.2:1), 548 rows of 0.27 um
+high, 158,071 um2 against the outline goal of 164,000 um2. The top region is at
+the west end, and the partitions follow in a row, each 210.816 x 145.8 um, all
+placed R0 and reaching the north edge. They stand on a south port band of
+eight rows (2.16 um, on the M2 and M4 track grids), which holds a BUFx2 for
+every array stream port, in two staggered rows under each partition, since the
+pins are 0.2 um apart. Every other top port also has a buffer beside its pin.
+The partitions' side pins are on their west edges, facing the top region or a
+channel. The partition width follows from the synthesized netlist (Sizes and
+margins).
 
 .. list-table::
    :header-rows: 1
@@ -630,19 +634,19 @@ netlist (Sizes and margins).
      -
    * - channel 1
      - 400.896 to 412.56
-     - fill bus register for ``u_part1``
+     - fill, distributor and reset stages for ``u_part1``, repeaters
    * - ``u_part1``
      - 412.56 to 623.376
      -
    * - channel 2
      - 623.376 to 635.04
-     - fill bus register for ``u_part2``
+     - fill, distributor and reset stages for ``u_part2``, repeaters
    * - ``u_part2``
      - 635.04 to 845.856
      -
    * - channel 3
      - 845.856 to 857.52
-     - fill bus register for ``u_part3``
+     - fill, distributor and reset stages for ``u_part3``, repeaters
    * - ``u_part3``
      - 857.52 to 1,068.336
      -
@@ -672,6 +676,21 @@ Distributor and fill bus
    partition, so each copy can be placed by its own partition. The fill bus
    runs east on M6 over the partitions, with one register in each channel that
    feeds the partition east of it.
+
+Channel stages
+   The flow places the stages that feed each partition in the channel west of
+   it before global placement, and fixes them (``flow/kvg_top.channels.tcl``).
+   For ``u_part0`` that channel is the east strip of the top region, of the
+   same width. Each stage's cells stand in bit order. The distributor's far
+   stage and the reset stage stand at their pins' height. The fill stage is
+   spread over the north 86 um (60 to 145.8 um), about six wires a micron,
+   because the partition's ``fill_`` pins lie 0.1 um apart and M6 gives global
+   routing about 7.5 tracks a micron there (run record Top global route). Each
+   fill stage drives its pin through a short vertical wire in the channel, and
+   the bus runs straight on M6 from one channel to the next. A BUFx8 repeater
+   stands in each channel that a net passes between the top region and a far
+   stage, and on each return from ``u_part1`` to ``u_part3``, starting at the
+   partition pin.
 
 Partition
    The eight banks stand in one row across the middle of the partition, in
