@@ -235,7 +235,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
  
    output logic        idle
  );
-@@ -95,6 +95,7 @@
+@@ -95,12 +95,14 @@
    logic [LOOKUP_WIDTH-1:0] issue_lookup;
    logic                    allocation_ready;
    logic [10:0]             decision_key;
@@ -243,7 +243,14 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
    logic [2:0]              decision_rows;
    logic [67:0]             decision_group;
  
-@@ -109,16 +110,20 @@
+   logic                    entry_valid;
+   logic                    entry_resident;
+   logic [4:0]              entry_slot;
++  logic                    entry_released;
+   logic                    owner_match;
+   logic                    outcome_hit;
+   logic                    outcome_pending;
+@@ -109,16 +111,20 @@
    // Decision register actions
    assign decision_key = decision_lookup[62:52];
    assign decision_rows = 3'(decision_lookup[51]) + 3'(decision_lookup[50]) + 3'(decision_lookup[49]) + 3'(decision_lookup[48]);
@@ -266,7 +273,21 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
        end else if (decision_miss) begin
          advance = allocation_ready;
        end
-@@ -225,6 +230,13 @@
+@@ -186,7 +192,12 @@
+   assign entry_resident = owner_entry[37];
+   assign entry_slot = owner_entry[36:32];
+   assign owner_match = state_rdata[11] & (state_rdata[10:0] == owner_lookup[62:52]);
+-  assign outcome_hit = entry_valid & entry_resident & owner_match & slot_ready[entry_slot];
++
++  // A lookup decided at the release's edge still sees S ready, so its hit is
++  // turned into a miss here. S is never filling when it is released, so the
++  // pending outcome needs no such term.
++  assign entry_released = release_take & (entry_slot == evict_slot);
++  assign outcome_hit = entry_valid & entry_resident & owner_match & slot_ready[entry_slot] & ~entry_released;
+   assign outcome_pending = entry_valid & entry_resident & owner_match & slot_filling[entry_slot];
+   assign outcome_miss = entry_valid & ~outcome_hit & ~outcome_pending;
+ 
+@@ -225,6 +236,13 @@
          decision_slot <= entry_slot;
          decision_frame <= owner_entry[31:0];
        end
@@ -280,7 +301,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
      end
    end
  
-@@ -267,9 +279,9 @@
+@@ -267,9 +285,9 @@
    // Row group of the decision register, on its slot or the allocated one
    assign decision_group = {decision_miss ? allocation_pointer : decision_slot, decision_lookup[62:0]};
  
@@ -292,7 +313,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
    assign park_group = decision_group;
  
    // Rows count as in flight from the edge their group leaves translation
-@@ -286,11 +298,9 @@
+@@ -286,11 +304,9 @@
  
    assign idle = ~read_valid & ~owner_valid & ~decision_valid & replay_empty;
  
