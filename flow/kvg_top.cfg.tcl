@@ -26,6 +26,8 @@ set macro_halo 1.0
 set top_region_width 190.08
 set channel_width 11.664
 set max_channel 12.0
+# South port band under the partitions, eight rows on the M2 and M4 track grids
+set port_band_rows 8
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set block_count 4
 set table_north_band 16.2
@@ -57,12 +59,40 @@ set pin_sides {
 set aligned_pins {out0_ u_part0 out_ out1_ u_part1 out_ out2_ u_part2 out_ out3_ u_part3 out_}
 
 # power grid
-set pdn_top_layer M9
 set pdn_pin_layer M9
 set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set upper_strap_pitch 5.0
+set m8_strap_width 1.5
+set m9_strap_width 1.5
 set bump_pitch 50.0
+set bump_rows 3
+set bump_x 25.0
 set pad_size 16.0
-set bump_offsets {VDD 25.0 VSS 50.0}
+# Power of the IR sizing run in mW, from the last top sign-off run unless the partition has a report of its
+# own: the partition's 70.46 mW on the workload, the top's cells 21.29 mW (317.12 mW less 295.82 mW of
+# macros), and each SRAM its Liberty power there plus the specification's macro power
+set partition_power_mw 70.46
+set top_logic_power_mw 21.29
+set sram_power_mw {*u_block_table* 10.00 *u_slot_state* 3.99}
+set supply_voltage 0.70
+set load_step 2.16
+
+# channel stages, repeaters and port buffers, placed and fixed before global placement
+set preplace_script flow/kvg_top.channels.tcl
+set stage_pins {^(req_|fill_|rst_n)}
+set repeated_stage_pins {^(req_|rst_n)}
+set spread_stage_pins {^fill_}
+set spread_span {60.0 145.8}
+set return_pins {^(done_|req_credit)}
+set stage_gap_sites 4
+set stage_drivers {INV INVx4 BUF BUFx4}
+set repeater_buffer BUFx8_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set place_density 0.62
