@@ -590,27 +590,29 @@ The acknowledge
    group of S is parked, in the distributor, queued in a partition or still
    being read from the banks. A stalled lookup has not left translation, so it
    never delays the acknowledge. The acknowledge is not queued in a cycle in
-   which a page fetch or a read-back answer is queued, or in which a
-   configuration packet takes effect or its read data is taken, and it waits
-   while the port is full. It then leaves in order with the other words. With
-   ``out<p>_ready`` of S's stream held high, every beat of the rows of S has
-   been transferred before the acknowledge appears on the fetch port. While
-   that ready input is low, the two beats that a partition's skid buffer holds
-   can still follow it, since they were read from the banks before.
+   which a page fetch or a read-back answer is queued, in which a configuration
+   packet of either kind, read or write, takes effect, or in which the read data
+   of a packet is taken, and it waits while the port is full. It then leaves in
+   order with the other words. With ``out<p>_ready`` of S's stream held high,
+   every beat of the rows of S has been transferred before the acknowledge
+   appears on the fetch port. While that ready input is low, the two beats that
+   a partition's skid buffer holds can still follow it, since they were read
+   from the banks before.
 
 Release
    A release of S is taken if the eviction of S is open and its acknowledge was
    queued at or before edge T. It takes effect at edge T+1. S is then empty
    (``SLOT[S]`` state 0 and owner bits zero), the eviction is closed, and a new
-   eviction can be taken from its transfer at edge T+1 on. A lookup stalled on
-   S misses in the cycle after edge T+1. It is allocated a slot at the
+   eviction can be taken from its transfer at edge T+1 on. A lookup stalled on S
+   misses in the cycle after edge T+1. A lookup decided at edge T+1 already
+   finds S empty, so a lookup of S's page decided then misses as well, and no
+   row of it is read from S. Each such lookup is allocated a slot at the
    allocation pointer, which can be S itself, its page is fetched again, and its
    rows are delivered after that fill. The release never waits for a
    configuration packet, for translation or for the fetch port. A release of
-   another slot, a release while no eviction is open, and a release that
-   arrives before the acknowledge is queued are ignored without a flag, and
-   the eviction stays open. The DMA must then send the release again after the
-   acknowledge.
+   another slot, a release while no eviction is open, and a release that arrives
+   before the acknowledge is queued are ignored without a flag, and the eviction
+   stays open. The DMA must then send the release again after the acknowledge.
 
 After a release, ``SLOT[S]`` keeps the beat count of the last fill until S is
 allocated again. Every other field reads as for an empty slot.
@@ -641,6 +643,9 @@ The table gives the outcome wherever an eviction meets another request.
    * - Lookup of S's page while the acknowledge is pending
      - The lookup stalls and does not delay the acknowledge. After the release
        it misses, and the page is fetched again.
+   * - Lookup of S's page decided at the edge at which the release takes effect
+       (T+1)
+     - It misses, and the page is fetched again. No row leaves S.
    * - Data beats to S after the acknowledge, before the release
      - Dropped, ``ERROR`` bit 1, since S is ready or empty.
    * - Data beats to S after the release

@@ -1053,9 +1053,10 @@ Eviction
    Fill operation 2 starts the eviction of slot S and operation 3 releases it.
    The ECO revision holds one evicting slot.
 
-   - A lookup whose block-table entry names S stalls translation in the
-     decision register until the release. Like every wait there, it squashes
-     the lookups behind it into the replay buffer.
+   - A lookup stalls translation in the decision register until the release
+     when its outcome on S is a hit or pending, by the rule of Eviction stall
+     (eco2) in ECO revisions below. Like every wait there, it squashes the
+     lookups behind it into the replay buffer.
    - One acknowledge (``fetch_kind`` 2, ``fetch_slot`` S) is queued once S has
      no rows in flight and no parked group, counting only row groups that have
      left translation. The stalled lookup is still in translation, so it never
@@ -1140,25 +1141,53 @@ Eviction stall (eco2)
    cycle in which no configuration read uses it, and the slot manager's
    read-back fields then give these values without a selector of their own.
    The acknowledge is queued in a cycle in which ``evict_valid`` is high, S is
-   not filling and both counts are zero, and it clears ``evict_valid``. It has
-   the fetch port after page fetches and read-back answers, and it also waits
-   while a configuration packet takes effect, so that the word that a read has
-   found free stays free for its answer. A filling slot always has a parked
-   group, the one of the miss that allocated it, so the state test only repeats
-   what the parked count already shows.
+   not filling and both counts are zero, and it clears ``evict_valid``. It is
+   held back in the cycles that the Interface page (ECO revisions, The
+   acknowledge) lists, which are those with one of these signals high.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Signal
+        - Cycle
+      * - ``page_fetch``
+        - a page fetch is queued
+      * - ``answer_valid``
+        - a read-back answer is queued
+      * - ``execute``
+        - a configuration packet takes effect, read or write
+      * - ``capture``
+        - the read data of a packet is taken
+      * - ``fetch_full``
+        - the fetch port is full
+
+   Waiting while a packet takes effect keeps the word that a read has found
+   free for its answer. In the capture cycle the read-back select points at the
+   read's slot instead of S, so the fields would belong to another slot. A
+   filling slot always has a parked group, the one of the miss that allocated
+   it, so the state test only repeats what the parked count already shows.
 
    A release operation in the port register is taken when ``evict_open`` is
-   high, ``evict_valid`` is low and its slot equals S. At the next edge the slot
-   manager makes S empty, ``evict_open`` falls, and a lookup stalled on S in the
-   decision register is turned into a miss. The slot manager finds S through
-   its decode of the port register's slot, the one that already counts beats.
-   Turning the stalled lookup into a miss gives the same result as repeating
-   its reads. Its block-table entry cannot have changed while it waited,
-   because an allocation needs the decision register and a configuration packet
-   needs translation idle, and S is now empty. The release is taken at the port
-   register, so it never waits for anything, and an eviction right behind it
-   finds ``evict_open`` low. The slot manager clears only the state of S and
-   leaves its beat count, which the next allocation resets.
+   high, ``evict_valid`` is low and its slot equals S (``release_take``). At the
+   next edge the slot manager makes S empty, ``evict_open`` falls, and a lookup
+   stalled on S in the decision register is turned into a miss. The slot manager
+   finds S through its decode of the port register's slot, the one that already
+   counts beats. Turning the stalled lookup into a miss gives the same result as
+   repeating its reads. Its block-table entry cannot have changed while it
+   waited, because an allocation needs the decision register and a configuration
+   packet needs translation idle, and S is now empty. The release is taken at
+   the port register, so it never waits for anything, and an eviction right
+   behind it finds ``evict_open`` low. The slot manager clears only the state of
+   S and leaves its beat count, which the next allocation resets.
+
+   A lookup whose outcome is registered at the edge at which S becomes empty has
+   read the ready bit of S before it was cleared. Its hit is therefore turned
+   into a miss while ``release_take`` is high and the slot of its entry equals
+   S. Every lookup decided at that edge or later thus misses on S, and no row
+   leaves S after the acknowledge. The term is a 5-bit compare of the entry's
+   slot with S, both taken from registers, and two gates, so ``release_take``
+   passes only those two gates. The pending outcome needs no such term, because
+   S is never filling when it is released.
 
    The decision register first sees the eviction in the cycle after edge E+1.
    A row group that leaves translation at edge E+1 therefore counts in flight,
@@ -1171,7 +1200,8 @@ Sizes
    number 10. The patched RTL is synthesized with the top's own script by
    ``make eco-synth`` for the equivalence check of the final netlist, and
    ``make eco-cells`` counts the cells of each unit against the synthesis it
-   builds on. The table gives the counts of commit 46571ac.
+   builds on. The table gives the counts of ``make eco-cells REV=eco2`` with
+   the patches of commit eb9c1af.
 
    .. list-table::
       :header-rows: 1
@@ -1187,24 +1217,25 @@ Sizes
         - 0, one flop
       * - slot manager
         - -17
-        - +118
+        - +121
       * - translation
         - -24
-        - +158
+        - +85
       * - top level glue
         - 0
         - -30
       * - total
         - -22
-        - +245
+        - +175
 
    A new synthesis maps a changed unit afresh, and even a unit that the patch
    leaves alone can move, as the slot manager does in ``eco1``. These figures
    therefore bound what an ECO on the routed database adds rather than give
    it. The function added by ``eco2`` is smaller. It is one gate and one decode
-   term for the ready bit of each of the 32 slots, three 5-bit compares with S,
-   the select of S into the read-back fields, the acknowledge test, the fetch
-   port's word select and the next-state logic of the three eviction registers.
+   term for the ready bit of each of the 32 slots, four 5-bit compares with S,
+   the two gates that turn a hit on S into a miss at the release, the select of
+   S into the read-back fields, the acknowledge test, the fetch port's word
+   select and the next-state logic of the three eviction registers.
 
 Building a revision
    The patches are in ``eco/<revision>/``. ``rtl.patch`` changes the RTL and
