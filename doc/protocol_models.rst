@@ -25,9 +25,11 @@ constants set are written to ``build/model``. The runs are not part of CI.
 and passes only when each run finds its own error. Each broken run also writes a
 readable trace to ``build/model/NAME.trace.txt`` (``trace_summary.py``), and
 these runs switch symmetry reduction off so that page names stay fixed along a
-trace. The whole target takes 3 min on the build machine, and no run takes more
-than 64 s. The two pipeline runs that end in a hang use one data beat per page
-to stay within the limit.
+trace. The whole target took 3 min on the build machine, with no run over 64 s,
+before ``fault_drop_evicted_fill`` was added. That run finds its hang after
+1,638,117 states. It took 90 s in a run of the whole target on a loaded
+machine, in which the slowest of the older runs took 100 s. The two pipeline
+runs that end in a hang use one data beat per page to stay within the limit.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +53,8 @@ to stay within the limit.
      - 120 s
    * - ``messages_eco_config``
      - messages, ECO revision, one configuration packet
-     - 4,929,760
-     - 142 s
+     - 5,047,550
+     - 182 to 214 s
    * - ``messages_eco_reset``
      - messages, ECO revision, one reset, one parked group
      - 1,681,700
@@ -66,9 +68,11 @@ to stay within the limit.
      - 869,370
      - 62 s
 
-The times are wall-clock times with two threads on the project's build machine,
-8 min 22 s for the whole target. About two thirds of each run with liveness is
-Rumur's liveness pass.
+The times are wall-clock times with two threads on the project's build machine.
+The whole target took 8 min 22 s while ``messages_eco_config`` had 4,929,760
+states and took 142 s. It grew to its present size when the DMA was allowed to
+evict a slot that is still filling, and its time varies with the machine's
+load. About two thirds of each run with liveness is Rumur's liveness pass.
 
 Sizes
 -----
@@ -125,10 +129,11 @@ allocated and queues the page fetch. Parked groups leave while their slot is
 ready. The partition gathers the oldest queued row. The DMA takes fetch words
 in order, sends the beats of each page in any order, evicts and releases one
 slot at a time in the ECO revision, and after the acknowledge sends one beat of
-foreign data to the evicted slot, as the DMA team intends to reuse it. A lookup
-stalls when its outcome on the evicting slot would be a hit or pending. The
-Specification stalls every lookup whose entry names the slot, which only adds
-waits that end with the release. A reset
+foreign data to the evicted slot, as the DMA team intends to reuse it. The DMA
+can evict a slot at any time, also while it is still sending the beats of the
+slot's fill, and it then completes that fill (Design review, finding 23). A
+lookup stalls when its outcome on the evicting slot would be a hit or pending,
+as in the Specification (ECO revisions). A reset
 returns every register to its reset state and keeps the block table, the
 slot-state memory and the page buffer. Fetches that the DMA held at the reset
 become stray fetches, whose beats it may still send until the first allocation
@@ -266,12 +271,22 @@ Findings and decisions
        slot while it is filling.
      - Added. A miss whose pointer reaches the evicting slot waits for the
        release.
+   * - An eviction of a filling slot lets the fill complete, and its beats are
+       still written.
+     - ``fault_drop_evicted_fill``: the DMA evicts a slot while it is still
+       sending the slot's beats, and the rest of them are dropped. The slot
+       never turns ready, its parked group never leaves and no acknowledge is
+       sent, so the eviction never ends.
+     - As in the Specification (Late changes). Beats are dropped only for a
+       slot that is ready or empty, and the DMA completes every fetch it was
+       sent.
 
 The models also show the following, without a broken rule.
 
 - An eviction of a slot that is still filling, because its fetch was still in
-  the fetch port, ends as the Specification states: the fill completes, its
-  parked groups are read, and then the acknowledge is sent.
+  the fetch port or the DMA was still sending its beats, ends as the
+  Specification states. The fill completes, its parked groups are read, and
+  then the acknowledge is sent.
 - A block-table write with resident low to a page whose fill is still open makes
   the next lookup of that page miss and fetch it again into another slot, so a
   page can have two fetches open at once. Groups parked before the write get the
@@ -354,3 +369,11 @@ page of token t and head h is ``{h, t[12:4]}``.
        a page that is not resident.
      - No page fetch before the release. After it the page is fetched into
        slot 0.
+   * - ``evict_mid_fill`` (ECO revision)
+     - Let page A miss into slot S, hold the DMA after beat 20 of 64 and park
+       two more row groups of A on S. Send ``fill_op`` 2 for S and an index of
+       A, then let the DMA send the remaining beats.
+     - No acknowledge while S fills. The 44 beats are written, S turns ready,
+       the parked rows are delivered, and then the acknowledge for S follows.
+       The later index stalls and, after the release, misses and fetches A
+       again.
