@@ -100,8 +100,7 @@ not reached.
      - An acknowledge on the fetch port is sent once S has no rows in flight and
        no parked group, and the DMA acts only after it. The release never waits
        for configuration.
-     - protocol model: messages. The bench case is not yet tested, and it comes
-       with the ECO revision.
+     - protocol model: messages, bench run evict_queued in revision ``eco2``
    * - 9
      - Latency of the fourth row. Four indices of one page share one partition,
        which starts a row every two cycles, so the rows started at edges 11, 13,
@@ -189,8 +188,8 @@ not reached.
      - The acknowledge counts only row groups that have left translation, so the
        stalled lookup never blocks it. The base revision already provides the
        per-slot condition.
-     - protocol model: messages. The bench case is not yet tested, and it comes
-       with the ECO revision.
+     - protocol model: messages, bench runs evict_queued and evict_filling in
+       revision ``eco2``
    * - 19
      - The top's IR analysis had no current for the partitions. Their banks draw
        160 of the unit's 168 mW of macro power, all through the top's mesh, but
@@ -211,8 +210,8 @@ not reached.
      - Beats to an evicting slot are dropped and flagged, since it is not filling.
        Release makes the slot empty, so the stalled lookup repeats its reads and
        misses, and the page is fetched again.
-     - protocol model: messages, bench run fill_errors. The eviction case is not
-       yet tested, and it comes with the ECO revision.
+     - protocol model: messages, bench run fill_errors, bench runs evict_queued
+       and evict_release_race in revision ``eco2``
    * - 21
      - Port band against the outline. The partitions are 145.8 um tall, as tall
        as the first die. A 2.5 um band below them puts their north edge 2.5 um
@@ -241,8 +240,8 @@ not reached.
        beats are still written and its parked groups leave. Beats are dropped
        only for a slot that was ready or empty when evicted. The DMA completes
        every fetch it was sent, except across a reset.
-     - ECO revision bench run (evict at beat 20 of 64 with groups parked),
-       messages model ECO variant
+     - bench run evict_filling in revision ``eco2``, protocol model: messages,
+       fault run ``fault_drop_evicted_fill``
    * - 24
      - Return register at the wrong end. A register for P3's returns in the
        channel west of P3 removes only P3's own route, so all three crossings
@@ -303,6 +302,9 @@ is part of one bench run. The cases are described on the Protocol models page.
    * - ``evict_at_pointer`` (ECO revision)
      - ``fault_allocate_evicting``
      - evict_pointer, in revision ``eco2`` (``make eco-sim REV=eco2``)
+   * - ``evict_mid_fill`` (ECO revision)
+     - ``fault_drop_evicted_fill``
+     - evict_filling, in revision ``eco2`` (``make eco-sim REV=eco2``)
 
 Changes made with the RTL
 -------------------------
