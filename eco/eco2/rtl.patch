@@ -273,21 +273,22 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
        end else if (decision_miss) begin
          advance = allocation_ready;
        end
-@@ -186,7 +192,12 @@
+@@ -186,7 +192,13 @@
    assign entry_resident = owner_entry[37];
    assign entry_slot = owner_entry[36:32];
    assign owner_match = state_rdata[11] & (state_rdata[10:0] == owner_lookup[62:52]);
 -  assign outcome_hit = entry_valid & entry_resident & owner_match & slot_ready[entry_slot];
 +
-+  // A lookup decided at the release's edge still sees S ready, so its hit is
-+  // turned into a miss here. S is never filling when it is released, so the
-+  // pending outcome needs no such term.
++  // Turn a hit on the evicting slot into a miss while its release is taken,
++  // because a lookup decided at the edge that empties the slot still sees it
++  // ready. The slot is never filling then, and a pending lookup needs no such
++  // term.
 +  assign entry_released = release_take & (entry_slot == evict_slot);
 +  assign outcome_hit = entry_valid & entry_resident & owner_match & slot_ready[entry_slot] & ~entry_released;
    assign outcome_pending = entry_valid & entry_resident & owner_match & slot_filling[entry_slot];
    assign outcome_miss = entry_valid & ~outcome_hit & ~outcome_pending;
  
-@@ -225,6 +236,13 @@
+@@ -225,6 +237,13 @@
          decision_slot <= entry_slot;
          decision_frame <= owner_entry[31:0];
        end
@@ -301,7 +302,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
      end
    end
  
-@@ -267,9 +285,9 @@
+@@ -267,9 +286,9 @@
    // Row group of the decision register, on its slot or the allocated one
    assign decision_group = {decision_miss ? allocation_pointer : decision_slot, decision_lookup[62:0]};
  
@@ -313,7 +314,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
    assign park_group = decision_group;
  
    // Rows count as in flight from the edge their group leaves translation
-@@ -286,11 +304,9 @@
+@@ -286,11 +305,9 @@
  
    assign idle = ~read_valid & ~owner_valid & ~decision_valid & replay_empty;
  
