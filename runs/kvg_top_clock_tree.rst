@@ -1,134 +1,269 @@
 Top clock tree
 ==============
 
-This run built the clock tree of ``kvg_top`` with ``flow/kvg_top.cts.tcl``
-(``make top-cts THREADS=4``) on the placement of the distributor with one far
-stage per partition. The partitions were read through their present views,
-written from the placed partition with an ideal clock. Slack is at SS and FF
-with placement parasitics and propagated clocks, so all figures are estimates.
+The top's tree is built by ``flow/kvg_top.cts.tcl`` (``make top-cts``), with
+its settings in the clock tree, trunk, balance and repair sections of
+``flow/kvg_top.backend.tcl``. The scripts find the partitions by their master
+and the channels from the partitions' edges, so they serve the floorplan with or
+without the south port band.
 
-The tree builder clocks the top's registers and the two SRAMs, which hang on
-the leaf nets of flops that stood in at their clock pins during the build. The
-partitions' clock pins get a trunk of their own from the clock port, with a
-repeater in each channel and a pin buffer west of each partition. Pad chains at
-the root of the register tree and in front of each pin buffer then bring each
-partition's registers to the mean arrival of the top registers on its boundary
-paths (602 for each partition). The present views give 3,101 ps (SS) of clock
-tree path, longer than a period, because they were written before the partition
-had a tree, so the stage balances them at zero latency. A view from the routed
-partition will be balanced at its own figure.
+The tree
+--------
+
+The clock enters on the west edge. A root buffer stands beside the port, a
+repeater halves the run across the top region, and one buffer stands in the
+channel west of each partition at the height of the partition's clock pin. Each
+channel buffer drives that pin and the span of M6 over the partition to the next
+channel. Every trunk net carries the rule ``clock_trunk``: 0.16 um on M6 and M7
+and 0.12 um on M4 and M5, from the kit's width tables, with double spacing on
+every layer. The trunk buffers are ``BUFx24_ASAP7_75t_SL``.
+
+The top's clock sinks fall into four regions: the top region west of
+``u_part0`` (region 0) and the channel west of each other partition (regions 1
+to 3). Each region has a buffer beside the trunk buffer that feeds it, and
+under it a register tap at the middle of the region's registers and a gate tap
+for its clock gates. The tree builder builds a tree under each tap and under
+each gate (``clock_tree_synthesis -clk_nets``). The two SRAMs are replaced by a
+stand-in flop during the build, and each then hangs on its stand-in's leaf net
+through a buffer of its own, since the SRAM's 25 fF clock pin would slow the
+leaf's edge past the slew limit.
+
+A clock gate whose registers lie in two regions is cloned, one gate in each
+region. The clone's ``CLK``, ``ENA`` and ``SE`` pins join the same nets as the
+original's, and an ICG's gated clock is a function of those three nets alone,
+so every register sees the same gated clock as before. An equivalence check that
+matches registers by name finds each register's clock to be that same function.
+A gate that the floorplan fixed beside its channel stage stays where it is and
+keeps the registers of its own region.
+
+Balance
+~~~~~~~
+
+Every register group is brought to one latency at SS: the registers under each
+region's tap, the registers of each gate, and each partition, whose registers
+come the view's latency after its clock pin (332.4 ps at SS and 227.4 ps at FF
+in the present views). The latest partition sets the target, which is
+``u_part3`` at the far end of the trunk. Each earlier group gets a chain of
+``BUFx12_ASAP7_75t_SL`` pads in front of its tap, gate or clock pin, and the
+groups of one region share a chain in front of the region buffer. The stage
+measures on globally routed clock nets: a second session routes only the clock
+nets and writes their parasitics, which are read over the placement estimate of
+the signal nets, and the chains are set again until every group is within 12 ps
+of the target, for at most eight passes.
+
+The pads are lightly loaded SLVT cells on purpose. Their delay scales from SS to
+FF by about 0.67, close to the partition view's 0.68, so a balance set at SS
+also holds at FF. A trial tree with ``BUFx2`` pads (0.60) and LVT tree cells
+put the top's registers 41 ps before the partitions' at FF.
+
+Goals of the clock report
+-------------------------
+
+``make clock-report LEVEL=kvg_top`` (``CLOCK_FROM=cts`` by default) reads the
+stage's netlist and its routed clock nets' parasitics, one session for each
+mode and corner, and fails where one of these is missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bar
+     - Where
+   * - mean register latency
+     - at most 650 ps
+     - SS, ``func``
+   * - a partition's registers against the top registers at its pins
+     - within 30 ps
+     - every corner, ``func``
+   * - port registers against the mean of all registers
+     - within 47.2 ps (5 % of the period, sign-off's bar)
+     - every corner, ``func``
+   * - slew at every pin of the tree (buffers, gates, register and macro
+       clock pins)
+     - at most 60 ps
+     - every corner, ``func`` and ``shift``
+
+Sign-off's slew bar of 60 ps applies at TT. The report holds the tree to it at
+SS and FF too, and ``CLOCK_FROM=signoff`` adds TT. At the top level a partition's
+registers are its clock pin's arrival plus the view's latency, and flat
+(``LEVEL=flat``) they are its own registers at its pins.
+
+Repair after the tree
+---------------------
+
+Setup repair runs first, with a margin of 10 ps, at most 5 tries an endpoint
+and 2,000 in all, on the worst 20 % of the failing endpoints. Hold is then
+repaired with chains of the kit's hold buffers (``HB1xp67`` to ``HB4xp67``,
+RVT) and a margin of 10 ps. Each round reads every pin that misses hold at FF
+once, sizes a chain for each from its hold slack and its setup slack at SS, and
+legalizes once. Two rounds are run. Output ports are left to the route stage.
+Signal nets carry their placement estimate in both repairs, and clock nets their
+routed parasitics.
+
+Every input needs about 70 ps of hold at FF, because its budget's reference
+register and the register that captures it are clocked apart by the 5 % derates
+over the whole tree. That is why about 5,500 hold buffers go in.
+
+Runs
+----
+
+The stage runs were made with ``make top-cts THREADS=8 TOP_THREADS=4`` on four
+cores, on the floorplan with the south port band and the fixed channel stages,
+and the partition views of the clean run of commit ac14f16. The trial trees ran
+the stage's script from a scratch copy with repair off, on the placement before
+the port band. The clock report ran with ``make clock-report LEVEL=kvg_top``.
+
+Cause of the first tree's latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass fed the partitions over unbuffered spans of about 220 um of
+default-width wire, so region 3 was reached 380 ps after region 0 and the whole
+tree was padded to about 940 ps. In a trial tree on the wide rule one span took
+about 48 ps from buffer to buffer. The trial also showed that the router takes
+the top region's part of the trunk on M4 rather than M6, where the default width
+gave 266 ps of slew at the first channel buffer, so that part now has the 0.12
+um rule on M4 and M5 and a repeater halfway. With a 0.288 um rule on M6 the router
+found no room for the trunk there and sent it over M2 and M3, so the rule stays
+at 0.16 um.
+
+A later run showed that the target must come from a partition. A fixed
+clock gate of the fill bus stood in channel 3 with two of its registers in
+channel 2, so its branch reached them at 1,118 ps and set the target for the
+whole tree. The gate now keeps the registers of its own channel, and a clone in
+channel 2 takes the other two.
+
+Hold repair
+~~~~~~~~~~~
+
+``repair_timing -hold`` found 5,446 endpoints with hold misses (worst -83.9 ps
+with the margin, at ``u_translate/_4610_/SI``) and had not ended its first pass
+after 18 minutes, once with and once without the kit's hold buffers allowed. It
+was stopped both times. The stage's hold chains took 80 to 103 s for both
+rounds together, as in the run of commit f492a88:
+
+.. code-block:: text
+
+   [05:59:42] before repair: setup WNS -27.9 ps at SS, hold WNS -68.3 ps at FF
+   [05:59:42] tree built and balanced in 276 s
+   [05:59:57] setup repair took 15 s
+   [06:00:35] hold round 1: 5675 misses, 4420 chains of 5383 hold buffers, 1255 ports left, 0 short of setup room
+   [06:01:17] hold round 2: 1642 misses, 386 chains of 386 hold buffers, 1255 ports left, 1 short of setup room
+
+Slew
+~~~~
+
+With the tree builder's own sizing, 41 pins of the tree were over 60 ps at SS,
+almost all of them leaf buffer inputs under the fill port's gate
+(``u_fill/port_clk``), with 93.5 ps at worst. Their slew was no better at FF, so
+the wire set it, and sizing the drivers up to ``BUFx24`` left 29 pins over.
+The trunk's rule on the 39 tree nets that drive only buffers brought that to 6
+pins. The last ones are the clock pin of the fill stage 0 gate (76.6 ps), at
+the end of the gate tap's wire from the middle of the top region, four register
+clock pins and one leaf buffer input, of 61.7 to 66.5 ps.
 
 Result
-------
+~~~~~~
+
+The final run is that of commit 90c0de2 (stage 845 s at 4 threads, of which
+the balance took 613 s). The figures before are the clean run of commit
+ac14f16 (tree without repair, placement parasitics). After it, signal nets carry
+their placement estimate and clock nets their routed parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - SS
-     - FF
-   * - mean register latency
-     - 891.4 ps
-     - 583.9 ps
-   * - partitions against their boundary registers
-     - -0.7, +6.1, +10.3, -0.5 ps
-     - -16.2, -4.3, -14.7, -27.7 ps
-   * - spread of the boundary registers, worst partition
-     - 736.5 to 1,117.5 ps
-     - 499.2 to 805.7 ps
-   * - SRAM clock pins
-     - 844.4 and 864.7 ps
-     - 598.3 and 602.3 ps
-   * - setup WNS (TNS) at SS, hold WNS (TNS) at FF, no repair
-     - -341.0 ps (-87,152.9 ps)
-     - -280.4 ps (-356,897.9 ps)
+     - Commit ac14f16
+     - Commit 90c0de2
+   * - mean register latency, SS and FF
+     - 930.8 and 550.3 ps
+     - 592.0 and 390.4 ps
+   * - regions 0 to 3 at SS
+     - padded to about 940 ps
+     - 590.1, 595.8, 585.9, 581.4 ps
+   * - regions 0 to 3 at FF
+     - not measured
+     - 387.5, 400.3, 396.5, 394.8 ps
+   * - partitions 0 to 3 at SS (pin and view)
+     - padded to about 940 ps
+     - 599.7, 590.4, 601.8, 591.7 ps
+   * - partitions 0 to 3 at FF
+     - not recorded
+     - 404.2, 401.0, 411.6, 409.5 ps
+   * - partitions against the top registers at their pins, SS
+     - ``u_part3`` 156 ps after ``u_part0`` (extracted)
+     - +6.4, -8.3, +7.3, +2.0 ps
+   * - the same at FF
+     - not measured
+     - +15.6, +5.7, +16.5, +13.9 ps
+   * - port registers, worst from the mean, SS and FF
+     - 65.0 ps at sign-off (SS)
+     - 16.4 and 13.9 ps
+   * - clock slew, worst, SS
+     - 77.8 ps at sign-off (TT)
+     - 76.6 ps, 6 pins over 60 ps
+   * - setup WNS (TNS) at SS
+     - -222.8 ps, no repair
+     - -9.5 ps (-30.3 ps)
+   * - ``fetch_ready`` into the ``u_fetch`` gate enables
+     - -222.8 ps
+     - +21.1 ps
+   * - hold WNS (TNS) at FF
+     - -82.7 ps, no repair
+     - -2.0 ps (-21.3 ps)
+   * - cells
+     - 38,409
+     - 48,944, of them 767 tree buffers, 137 pads and 5,480 hold buffers
 
-The pads are one BUFx2 at the root and 21, 16, 13 and 6 in front of the four
-pin buffers. The stage took 4 minutes without repair. Cells are 38,430 and
-utilization 84.82 %.
-
-Cause of the misses
--------------------
-
-The clock enters at the west edge and reaches registers up to 1,050 um east, in
-the channels, so the builder pads the whole tree to about 890 ps at SS. The
-gated fill stages span two channels each under one clock gate, and their
-registers spread over 240 ps. Clock gates sit 150 to 390 ps ahead of their
-registers, so the worst setup path is ``fetch_ready`` into the enable of
-``u_fetch/gen_entry[2].u_gate.u_icg`` at -338.6 ps. The worst clock slew is at
-``u_part0/clk`` (675.8 ps), whose present view gives the pin 515.8 fF.
-
-Setup repair on this tree ran 45 minutes without ending its first pass and was
-stopped, so the stage now skips repair (``cts_repair 0``). The tree needs gates
-placed beside their registers, or one gate for each channel, before repair can
-close it.
-
-Tap tree
---------
-
-The stage now clocks the top's registers from the trunk itself. Every clock
-sink lies in one of four regions: the top region west of ``u_part0`` (region
-0) and the channel west of each other partition (regions 1 to 3). Each region
-gets a tap buffer at the middle of its sinks, fed from the trunk where it
-passes, and the tree builder builds a tree under each tap and under each clock
-gate (``clock_tree_synthesis -clk_nets``). A gate whose registers lie in two
-regions is cloned, one gate per region, with the same enable and test enable.
-Pad chains in front of each tap and each partition pin buffer then bring the
-regions to one latency at SS, set in the first pass, and each partition to the
-mean of its own boundary registers.
-
-Figures of the ``make signoff`` run of commit 86fe489 (``make top-cts``, 8
-threads, routed partition views), before any repair:
+The clock report's lines at SS for this run:
 
 .. code-block:: text
 
-   31 gated clock nets, 2 of them from gates cloned into another region
-   region 0: 2387 clock sinks, tap at 132.2 50.5 um
-   region 1: 70 clock sinks, tap at 406.6 34.7 um
-   region 2: 71 clock sinks, tap at 630.4 37.8 um
-   region 3: 68 clock sinks, tap at 853.1 33.9 um
-   the ss partition view gives 332.4 ps of register latency
-   pass 1: regions 395.9 535.6 618.1 779.2, partitions 561.6 696.9 829.7 940.2 ps at SS, tap pads 0 0 0 0, pin pads 0 0 0 0
-   pass 6: regions 947.9 934.2 943.8 941.2, partitions 1015.0 932.4 935.8 938.4 ps at SS, tap pads 30 22 18 9, pin pads 25 13 6 0
-   before repair: setup WNS -251.6 ps at SS, hold WNS -77.0 ps at FF
+   FAIL  clock slew at 7792 pins of the tree, worst 76.6 ps at u_fill/gen_stage[0].u_gate.u_icg/CLK, 6 over 60.0 ps
+   pass  6192 registers, insertion mean 592.0 ps, from 565.5 to 609.9 ps (skew 44.4 ps), goal at most 650.0 ps
+   pass  port registers: 1096, from 577.1 to 608.4 ps, worst 16.4 ps from the mean at u_fill/_6050_/CLK, 0 over 47.2 ps (5% of 943.0 ps)
+   pass  u_part3: registers at its pins 591.7 ps, 602 top registers at its pins 589.7 ps (580.0 to 598.8), +2.0 ps apart, window 30.0 ps
 
-At FF the same tree puts each partition 33.5 to 61.6 ps after its boundary
-registers, since the BUFx2 pads and the partition's own tree scale
-differently between corners. Mean register latency is 942.0 ps at SS and 555.6
-ps at FF, the SRAM clock pins 951.4 and 943.8 ps at SS. The worst register
-clock slew is 86.0 ps, at the spare flop ``spare_69``.
+The remaining setup misses are the four ``out*_ready`` inputs into the
+partitions (-9.5 ps at ``u_part1``), whose 380 ps budget now also crosses the
+port buffer in the south band. The remaining hold misses are ``out*_value``
+outputs, which the stage's hold chains leave out.
 
-Before the taps, the tree over the whole strip gave -341.0 ps and -280.4 ps.
-The trunk itself is what sets the latency now: 779 ps reach region 3 at SS, 380
-ps more than region 0, over unbuffered spans of about 220 um across each
-partition, so every nearer region is padded to meet it. The worst setup paths
-are still ``fetch_ready`` into the enables of the ``u_fetch`` clock gates
-(-251.6 ps into ``gen_entry[0]``): the port's budget counts
-from the register mean, and a gate sits about 300 ps earlier at the root of its
-own tree. The worst hold paths are inputs into the gated fill registers, which
-come about 70 ps after the mean: ``scan_in[16]`` into ``u_fill/_6243_`` at
--77.0 ps, and the ``fill_data`` inputs (-82.2 ps in the scratch run).
+The report was seen to fail on a bad input: on the placed netlist, which has no
+tree, it failed 9 goals at SS and 8 at FF (``the clock port drives 2569
+register clock pins with no tree between``, mean 4,861.4 ps at SS).
 
-Repair after the tree
----------------------
+At global route
+~~~~~~~~~~~~~~~
 
-Both repairs are off in this pass (``cts_repair_setup`` and
-``cts_repair_hold``). Setup repair on the first tree ran 45 minutes without
-ending a pass. Hold repair on the tap tree, in a scratch run, started at -136
-ps WNS (margin included) and -156.6 ns TNS at FF and had not ended its first
-pass after 6 minutes, so it was stopped.
+``make top-groute`` (overflow allowed, no repair) on the tree of the run
+before the last one (the same tree without the wide rule on the inner nets,
+setup -12.3 ps and hold -3.2 ps after the stage) took 949 s and left a total
+overflow of 65,006, 57,487 of it on M6. Hold was then met at FF (+9.0 ps).
+Setup read -938.2 ps at SS (TNS -152,555 ps), on distributor paths through the
+channel repeaters whose detoured nets took 526 ps a stage:
 
-A finding on the flow's constraints: for one run the flow clocked each
-partition pin early by the view's latency while clocks were ideal. The timer
-already offsets a block's arcs by the view's clock tree delay there, so that
-counted it twice (``out0_ready`` into ``u_part0`` read -153.6 ps at placement
-and +178.8 ps without it). Commit 68ae3c0 takes it out; the ``make signoff``
-run of commit 86fe489 still placed the top with it, so its placement repair
-chased those unfixable port paths.
+.. code-block:: text
+
+     40   46.3  148.0  592.5 1466.7 ^ u_distributor/place22672/Y (BUFx5_ASAP7_75t_L)
+      1   50.7   76.2  526.1 2096.2 v channel_repeater_126/Y (BUFx8_ASAP7_75t_L)
+
+Their clocks were 636.9 ps at the launch and 598.3 ps at the capture, so the
+miss is the overflow on M6 and not the tree.
 
 Not done
 --------
 
-A tree whose trunk does not set the latency (a centre-fed tree, or repeaters
-with wider wires over the partitions), clock gates cloned nearer their leaves
-so that gate enables keep their time, and balance at FF as well as SS.
+- Six pins of the tree are still over 60 ps at SS. The fill stage 0 gate
+  needs a gate tap nearer to it, or a buffer in front of its clock pin.
+- The balance does not settle for the fill port gate's registers, which move by
+  about 28 ps a pad and stay 14 ps from the target, so it runs all eight
+  passes. A tolerance of 15 ps or a smaller pad for the gate groups would end
+  it after three.
+- The clock nets are routed globally and their parasitics estimated from the
+  routes. No clock net was routed in detail or extracted, since no detailed
+  route of the top was run.
+- The shift mode's slew was read on the run before the last one only (the same
+  29 pins as in the functional mode). TT was not read, since the stage writes
+  no TT parasitics.
+- No flat clock report (``LEVEL=flat``) and no sign-off were run on this tree.
