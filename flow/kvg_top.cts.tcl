@@ -17,6 +17,8 @@ if {[info exists ::env(CLOCK_ROUTE_ODB)]} {
   foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
   global_route -allow_congestion
   estimate_parasitics -global_routing -spef_file $::env(CLOCK_ROUTE_SPEF)
+
+  # Log the trunk's layers
   report_wire_length -net [lmap net [[ord::get_db_block] getNets] {
     if {![string match clknet_trunk* [$net getName]]} continue
     $net getName
@@ -227,9 +229,10 @@ foreach iterm [$clock_net getITerms] {
 log_stage "[llength $gates] clock gates, $clones of them cloned into a second region"
 
 # Give each region a buffer on the trunk, and under it a register tap and a gate tap
-# The region buffer stands beside the trunk buffer that feeds it, so that its pad chain loads the trunk
-# at one point, and drives the taps over wires of the trunk's rule. The register tap sits at the middle of the region's registers. The gates get a tap of
-# their own, because a gated register also waits for its gate and the gate's own tree.
+# The region buffer stands beside the trunk buffer that feeds it, so that its pad chain loads the
+# trunk at one point, and drives the taps over wires of the trunk's rule. The register tap sits at the
+# middle of the region's registers. The gates get a tap of their own, because a gated register also
+# waits for its gate and the gate's own tree.
 set tap_nets {}
 foreach region $regions {
   set feed [expr {$region == 0 ? $root_net : [lindex $channel_nets $region]}]
@@ -279,7 +282,7 @@ set_max_transition $cts_max_slew -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -clk_nets [join [lmap net [concat $tap_nets [lmap gate $gates {lindex $gate 1}]] {$net getName}] " "] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-  -sink_clustering_max_diameter $cts_cluster_diameter -obstruction_aware -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 
 # Hang each SRAM on its stand-in's leaf net, through a buffer of its own in the stand-in's place
 # The SRAM's clock pin (25 fF) would slow its leaf net's edge beyond the slew limit.
@@ -425,11 +428,6 @@ proc route_clock_nets {} {
   return [exec grep -c {^\*D_NET} [file rootname $spef]_[lindex $::corner_names 0].spef]
 }
 
-# Balance every group to one latency at SS on the routed clock nets
-# The latest partition in the first pass, which gets no pads, sets the target in every pass, so that
-# the others follow it as the routes settle. Partitions aim at the target plus partition_offset. A region's
-# shared chain takes the smallest delay that its groups still need, and each group's own chain the rest.
-# A group within balance_tolerance keeps its pads, since a pad is the smallest step.
 # Size up the drivers of clock nets whose sinks see more than cts_max_slew at SS
 # The tree builder sizes its cells against placement estimates, and some routed branches come out
 # slower, mostly under the clock gates. A clock gate is sized within its own family, so it keeps its
@@ -469,6 +467,11 @@ for {set round 1} {$round <= $clock_size_rounds} {incr round} {
   route_clock_nets
 }
 
+# Balance every group to one latency at SS on the routed clock nets
+# The latest partition in the first pass, which gets no pads, sets the target in every pass, so that
+# the others follow it as the routes settle. Partitions aim at the target plus partition_offset. A
+# region's shared chain takes the smallest delay that its groups still need, and each group's own
+# chain the rest. A group within balance_tolerance keeps its pads, since a pad is the smallest step.
 array set pads {}
 foreach group $groups { set pads([lindex $group 0]) 0 }
 foreach region $regions { set pads(shared_$region) 0 }
