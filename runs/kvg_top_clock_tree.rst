@@ -236,9 +236,10 @@ register clock pins with no tree between``, mean 4,861.4 ps at SS).
 At global route
 ~~~~~~~~~~~~~~~
 
-``make top-groute`` (overflow allowed, no repair) on the tree of the run
-before the last one (the same tree without the wide rule on the inner nets,
-setup -12.3 ps and hold -3.2 ps after the stage) took 949 s and left a total
+``make top-groute`` (overflow allowed, no repair, M6 adjustment 0.25) on the
+tree of an earlier run, which had neither the sized clock drivers nor the wide
+rule on the inner nets (setup -12.3 ps and hold -3.2 ps after the stage), took
+949 s and left a total
 overflow of 65,006, 57,487 of it on M6. Hold was then met at FF (+9.0 ps).
 Setup read -938.2 ps at SS (TNS -152,555 ps), on distributor paths through the
 channel repeaters whose detoured nets took 526 ps a stage:
@@ -267,3 +268,4 @@ Not done
   29 pins as in the functional mode). TT was not read, since the stage writes
   no TT parasitics.
 - No flat clock report (``LEVEL=flat``) and no sign-off were run on this tree.
+  A global route of the final tree was stopped after 20 minutes unfinished.
