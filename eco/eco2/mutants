@@ -17,6 +17,9 @@ kvg_translate.sv :: s/assign stall = evict_open \& (decision_hit | decision_pend
 kvg_translate.sv :: s/assign stall = evict_open \& (decision_hit | decision_pending) \& (decision_slot == evict_slot);/assign stall = evict_open \& decision_pending \& (decision_slot == evict_slot);/
 kvg_translate.sv :: s/      decision_miss <= 1'b1;/      decision_miss <= 1'b0;/
 kvg_translate.sv :: s/assign hit_valid = decision_valid \& decision_hit \& ~stall;/assign hit_valid = decision_valid \& decision_hit;/
-kvg_slot_manager.sv :: s/end else if (release_take \&\& beat_slot == 5'(s)) begin/end else if (release_take) begin/
-kvg_slot_manager.sv :: s/^          state\[s\] <= kvg_pkg::SLOT_EMPTY;/          state[s] <= state[s];/
+kvg_slot_manager.sv :: s/if (release_take \&\& beat_slot == 5'(s)) begin/if (release_take) begin/
+kvg_slot_manager.sv :: s/^          state\[s\]\[1\] <= 1'b0;/          state[s][1] <= state[s][1];/
 kvg_top.sv :: s/(evict_acknowledge ? operation_slot : page_fetch_slot)/page_fetch_slot/
+kvg_translate.sv :: s/ \& slot_ready\[entry_slot\] \& ~entry_released;/ \& slot_ready[entry_slot];/
+kvg_translate.sv :: s/assign entry_released = release_take \& (entry_slot == evict_slot);/assign entry_released = release_take;/
+kvg_translate.sv :: s/assign entry_released = release_take \& /assign entry_released = evict_open \& /
