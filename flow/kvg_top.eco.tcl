@@ -1,0 +1,450 @@
+# Top level ECO on the routed database
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).cfg.tcl
+source flow/$::env(LEVEL).backend.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+set revision $::env(REVISION)
+file mkdir $report_dir
+
+# Read the previous revision and its extracted wires
+set ::clock_tree_built 1
+read_db $::env(START_ODB)
+read_libs
+read_flow_constraints
+set_parasitic_estimates
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
+set spef_dir $::env(START_SPEF_DIR)
+if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
+  read_spef -corner ss $spef_dir/SS.spef
+  read_spef -corner ff $spef_dir/FF.spef
+  log_stage "read the extracted wires of $spef_dir"
+} else {
+  log_stage "no extracted wires in $spef_dir, timing before the change is estimated from placement"
+}
+set ::env(STAGE) ${revision}_before
+source flow/report.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+
+# Read the patch
+set patch_file [open $::env(PATCH)]
+set commands [split [string trim [read $patch_file]] \n]
+close $patch_file
+
+# Free the rows of filler, so that new cells can be legalized
+remove_fillers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Find the spare cells by function, and the ungated clock that new flops need
+proc cell_function {master} {
+  regsub {x[0-9p]+(DC)?_ASAP7_75t_[LRS]+$} $master {} function
+  return $function
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc on_root_clock {iterm} {
+  # Walk back through the tree's buffers, which must end at the clk port without a clock gate
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}] }
+    set driver ""
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {[string match TIE* [$master getName]]} continue
+  set output_used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match SDF* [$master getName]]} { set output_used 1 }
+  }
+  if {[string match SDF* [$master getName]]} {
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || ![string match spare_tie_net_* [$data getName]]} { set output_used 1 }
+    if {![on_root_clock [$inst findITerm CLK]]} { set output_used 1 }
+  }
+  if {$output_used} continue
+  dict lappend spares [cell_function [$master getName]] $inst
+}
+log_stage "free spares: [join [lmap {function list} $spares {format "%s %d" $function [llength $list]}] {, }]"
+
+# Find a net of the netlist in the database, where a scalar net that was an escaped name keeps its
+# brackets escaped
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $name]] }
+  return $net
+}
+
+# Place each new cell at the middle of the database pins on the patch's existing nets of its unit
+set unit_points [dict create]
+foreach command $commands {
+  lassign $command verb name pin net
+  if {$verb ne "connect" || [set existing [find_net $net]] eq "NULL"} continue
+  set unit [lindex [split $name /] 0]
+  foreach iterm [$existing getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend unit_points $unit [center [$iterm getInst]]
+    if {[llength [dict get $unit_points $unit]] > 400} break
+  }
+}
+proc unit_center {unit} {
+  if {![dict exists $::unit_points $unit]} { error "no database pin near the patch in $unit" }
+  set points [dict get $::unit_points $unit]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  return [list $x $y]
+}
+
+# Take the nearest free spare of the function within reach, else a new cell
+# A spare flop reaches further than a gate, since it already sits on a clk leaf and in a scan chain.
+set gate_reach [ord::microns_to_dbu 40.0]
+set flop_reach [ord::microns_to_dbu 200.0]
+proc take_spare {function target reach} {
+  if {![dict exists $::spares $function]} { return NULL }
+  lassign $target x y
+  set best NULL
+  set best_distance $reach
+  foreach inst [dict get $::spares $function] {
+    lassign [center $inst] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance < $best_distance} { set best $inst ; set best_distance $distance }
+  }
+  if {$best ne "NULL"} {
+    set list [dict get $::spares $function]
+    dict set ::spares $function [lsearch -all -inline -not -exact $list $best]
+  }
+  return $best
+}
+
+# Place a new flop beside the nearest flop on the clk tree, on its leaf and scan enable
+# Its place in the scan chain, just ahead of that neighbour, is taken once its output net exists.
+set chain_neighbours [dict create]
+proc new_flop {name master target} {
+  lassign $target x y
+  set nearest {}
+  foreach inst [$::block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    lassign [center $inst] flop_x flop_y
+    lappend nearest [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $inst]
+  }
+  foreach candidate [lsort -integer -index 0 $nearest] {
+    set neighbour [lindex $candidate 1]
+    if {[on_root_clock [$neighbour findITerm CLK]]} break
+  }
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  dict set ::chain_neighbours $inst $neighbour
+  return $inst
+}
+
+# Build the patch: new and spare cells, their nets, then the rewired sinks
+set instances [dict create]
+set nets [dict create]
+set old_nets {}
+set new_cells {}
+set used_spares {}
+set tie_count 0
+proc patch_net {name} {
+  if {[dict exists $::nets $name]} { return [dict get $::nets $name] }
+  set net [find_net $name]
+  if {$net eq "NULL"} { error "patch net $name is neither new nor in the database" }
+  return $net
+}
+proc patch_inst {name} {
+  if {[dict exists $::instances $name]} { return [dict get $::instances $name] }
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { set inst [$::block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} { error "patch instance $name is neither new nor in the database" }
+  return $inst
+}
+foreach command $commands {
+  lassign $command verb name second third
+  set unit [lindex [split $name /] 0]
+  switch $verb {
+    flop {
+      set inst [take_spare [cell_function $second] [unit_center $unit] $flop_reach]
+      if {$inst eq "NULL"} {
+        set inst [new_flop $name [regsub {^DFFHQN} $second SDFH] [unit_center $unit]]
+        lappend new_cells $inst
+        dict set instances $name $inst
+        continue
+      }
+      # The spare's output already feeds its chain neighbour, so that net becomes the flop's own
+      dict set instances $name $inst
+      lappend used_spares $inst
+      set data [$inst findITerm D]
+      lappend old_nets [[$data getNet] getName]
+      $data disconnect
+    }
+    cell {
+      set inst [take_spare [cell_function $second] [unit_center $unit] $gate_reach]
+      if {$inst ne "NULL"} {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend old_nets [[$iterm getNet] getName] ; $iterm disconnect }
+        }
+        lappend used_spares $inst
+      } else {
+        set master [$db findMaster $second]
+        if {$master eq "NULL"} { error "no master $second for $name" }
+        set inst [odb::dbInst_create $block $master $name]
+        lassign [unit_center $unit] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend new_cells $inst
+      }
+      dict set instances $name $inst
+    }
+    net {
+      dict set nets $name [odb::dbNet_create $block $name]
+    }
+    tie {
+      set tie [expr {$second ? $tie_high : $tie_low}]
+      set inst [odb::dbInst_create $block [$db findMaster [lindex $tie 0]] ${name}_tie]
+      lassign [unit_center $unit] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm [lindex $tie 1]] connect [patch_net $name]
+      lappend new_cells $inst
+      incr tie_count
+    }
+    connect {
+      set inst [patch_inst $name]
+      set iterm [$inst findITerm $second]
+      if {$iterm eq "NULL"} { error "no pin $second on [$inst getName]" }
+      if {$inst in $used_spares && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        # A spare flop keeps its output net, which takes the patch net's loads
+        set own [$iterm getNet]
+        set patch [patch_net $third]
+        foreach load [$patch getITerms] {
+          set load_pin [$load getMTerm]
+          set load_inst [$load getInst]
+          $load disconnect
+          [$load_inst findITerm [$load_pin getName]] connect $own
+        }
+        odb::dbNet_destroy $patch
+        dict set nets $third $own
+        continue
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        lappend old_nets [[$iterm getNet] getName]
+        $iterm disconnect
+      }
+      $iterm connect [patch_net $third]
+    }
+    move {
+      # Hand every load of a changed net to its new driver
+      set old [patch_net $name]
+      set new [patch_net $second]
+      lappend old_nets [$old getName]
+      foreach iterm [$old getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load_inst [$iterm getInst]
+        set load_pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$load_inst findITerm $load_pin] connect $new
+      }
+      foreach bterm [$old getBTerms] {
+        $bterm disconnect
+        $bterm connect $new
+      }
+    }
+    port {
+      set bterm [$block findBTerm $name]
+      lappend old_nets [[$bterm getNet] getName]
+      $bterm disconnect
+      $bterm connect [patch_net $second]
+    }
+    default { error "unknown patch command: $command" }
+  }
+}
+dict for {inst neighbour} $chain_neighbours {
+  set scan_in [$neighbour findITerm SI]
+  set chain_net [$scan_in getNet]
+  $scan_in disconnect
+  $scan_in connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect $chain_net
+  log_stage "[$inst getName] on [[[$inst findITerm CLK] getNet] getName], in the scan chain ahead of [$neighbour getName]"
+}
+global_connect
+log_stage "patch: [llength $new_cells] new cells ($tie_count ties), [llength $used_spares] spares used"
+
+# Sweep the logic that drives nothing any more, and drop the nets that it leaves empty
+set removed 0
+set work [lsort -unique $old_nets]
+while {[llength $work]} {
+  set net [$block findNet [lindex $work 0]]
+  set work [lrange $work 1 end]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+  }
+  if {$loads} continue
+  if {$driver eq "NULL"} {
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]
+      || [regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend work [[$iterm getNet] getName] }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+log_stage "swept $removed cells that drove nothing"
+
+# Repair slew and load on the patch only
+# Every other cell and net is held by dont_touch for this step, since the base's own misses are not
+# part of the change.
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst in $new_cells || $inst in $used_spares || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+set patch_nets {}
+foreach inst [concat $new_cells $used_spares] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $patch_nets} { lappend patch_nets $net }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || $net in $patch_nets || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+estimate_parasitics -placement
+repair_design
+foreach inst $held { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+
+# Legalize only the new cells, with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $before [$inst getName]]} continue
+  if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement -max_displacement $backend_displacement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+
+# Count what changed, and drop the wires of every net on a new, resized or moved cell
+set added 0
+set moved 0
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $inst ni $used_spares} continue
+    if {$location ne [$inst getLocation]} { incr moved }
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || $net in $changed} continue
+    lappend changed $net
+  }
+}
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && $net ni $changed} { lappend changed $net }
+}
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+log_stage "$added cells added, $moved moved, [llength $used_spares] spares used, $removed removed, [llength $changed] nets to route again"
+set counts [open $report_dir/$revision.cells.txt w]
+puts $counts "added $added"
+puts $counts "moved $moved"
+puts $counts "spares [llength $used_spares]"
+puts $counts "removed $removed"
+puts $counts "nets [llength $changed]"
+close $counts
+global_route -end_incremental -congestion_report_file $report_dir/$revision.congestion.rpt
+
+# Wait for memory before the detailed route
+# A top detailed route holds up to 28 GB and the machine is shared, so the route starts only with more
+# than 25 GB available and no other detailed route running.
+proc wait_for_memory {} {
+  while 1 {
+    set info [open /proc/meminfo]
+    regexp {MemAvailable:\s+(\d+)} [read $info] -> available
+    close $info
+    set others [lsearch -all -inline -not -exact [split [exec sh -c {pgrep -f '[d]etailed_route' || true}] \n] [pid]]
+    set others [lsearch -all -inline -not -exact $others ""]
+    if {$available > 25 * 1024 * 1024 && ![llength $others]} return
+    log_stage "waiting: [expr {$available / 1048576}] GB available, other routes: [join $others]"
+    after 60000
+  }
+}
+wait_for_memory
+
+# Route the changed nets in detail
+# The router can stop on a pin without access (DRT-1231) on nets that the change did not touch: their
+# wires are then dropped too, and the route runs once more.
+set eco_route_passes 3
+set route_args [list -output_drc $report_dir/$revision.drc.rpt -verbose 1 -droute_end_iter $eco_route_passes]
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} { error $message }
+  log_stage "detailed route stopped on a pin without access, rerouting its nets: $message"
+  foreach net [regexp -all -inline {net \S+} $message] {
+    set stuck [$block findNet [lindex $net 1]]
+    if {$stuck ne "NULL" && [$stuck getWire] ne "NULL"} { odb::dbWire_destroy [$stuck getWire] }
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
+# Fill the rows again
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+# Report with global route parasitics on the new wires
+estimate_parasitics -global_routing
+set ::env(STAGE) $revision
+source flow/report.tcl
+set markers 0
+if {[file exists $report_dir/$revision.drc.rpt]} {
+  set markers [llength [regexp -all -inline {violation type:} [exec cat $report_dir/$revision.drc.rpt]]]
+}
+log_stage "$revision route: $markers DRC markers"
+
+write_db $out_dir/8_eco.odb
