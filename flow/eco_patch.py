@@ -385,6 +385,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lanes", type=int, default=65536)
     parser.add_argument("--cycles", type=int, default=160)
+    parser.add_argument("--frontier-sinks", type=int, default=64, help="changed sinks above which nets inside units are moved")
     parser.add_argument("--hold", nargs="*", default=[], help="input ports held in the sequential run, as NAME=0")
     arguments = parser.parse_args()
     revision = arguments.revision
@@ -722,9 +723,12 @@ def main():
     log(f"{len(forced)} nets between units changed: {' '.join(sorted(base.names[bit] for bit in forced))}")
 
     # Then the nets inside units that changed in a few states only: each unmatched net in a changed
-    # sink's cone is compared with the database's nets of its unit on slices of the states
+    # sink's cone is compared with the database's nets of its unit on slices of the states. A change
+    # that reaches few sinks skips this, since copying their cones costs less than moving a shared net.
     sinks = find_sinks(base_values, eco_values)
     log(f"{len(sinks)} changed sinks before the nets inside units")
+    if len(sinks) <= arguments.frontier_sinks:
+        sinks = []
     table = index_values(base_values, forced)
     slices = [(lanes * k) // 8 for k in range(8)]
     buckets = [defaultdict(list) for _ in slices]

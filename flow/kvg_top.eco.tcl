@@ -398,38 +398,56 @@ puts $counts "nets [llength $changed]"
 close $counts
 global_route -end_incremental -congestion_report_file $report_dir/$revision.congestion.rpt
 
-# Wait for memory before the detailed route
-# A top detailed route holds up to 28 GB and the machine is shared, so the route starts only with more
-# than 25 GB available and no other detailed route running.
-proc wait_for_memory {} {
-  while 1 {
-    set info [open /proc/meminfo]
-    regexp {MemAvailable:\s+(\d+)} [read $info] -> available
-    close $info
-    set others [lsearch -all -inline -not -exact [split [exec sh -c {pgrep -f '[d]etailed_route' || true}] \n] [pid]]
-    set others [lsearch -all -inline -not -exact $others ""]
-    if {$available > 25 * 1024 * 1024 && ![llength $others]} return
-    log_stage "waiting: [expr {$available / 1048576}] GB available, other routes: [join $others]"
-    after 60000
-  }
+# Keep the guides of the changed nets only
+# With guides on every net the detailed router takes up the whole top again (10 % of its first pass in
+# 16 minutes at 27 GB), so the untouched nets keep their wires as they are and get no guide.
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {$net in $changed} { incr guided ; continue }
+  $net clearGuides
 }
-wait_for_memory
+log_stage "guides kept on $guided changed nets"
 
-# Route the changed nets in detail
-# The router can stop on a pin without access (DRT-1231) on nets that the change did not touch: their
-# wires are then dropped too, and the route runs once more.
-set eco_route_passes 3
-set route_args [list -output_drc $report_dir/$revision.drc.rpt -verbose 1 -droute_end_iter $eco_route_passes]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} { error $message }
-  log_stage "detailed route stopped on a pin without access, rerouting its nets: $message"
-  foreach net [regexp -all -inline {net \S+} $message] {
-    set stuck [$block findNet [lindex $net 1]]
-    if {$stuck ne "NULL" && [$stuck getWire] ne "NULL"} { odb::dbWire_destroy [$stuck getWire] }
+# Route the changed nets in detail, or leave them globally routed
+# On the top the detailed router takes up every net again whatever guides it is given (past 17 minutes of
+# its first pass at 25 GB on 3 threads, without reaching 10 %), so ECO_DETAILED_ROUTE=0 skips it.
+if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
+  # Wait for memory before the detailed route
+  # A top detailed route holds up to 28 GB and the machine is shared, so the route starts only with more
+  # than 25 GB available and no other detailed route running.
+  proc wait_for_memory {} {
+    while 1 {
+      set info [open /proc/meminfo]
+      regexp {MemAvailable:\s+(\d+)} [read $info] -> available
+      close $info
+      set others [lsearch -all -inline -not -exact [split [exec sh -c {pgrep -f '[d]etailed_route' || true}] \n] [pid]]
+      set others [lsearch -all -inline -not -exact $others ""]
+      if {$available > 25 * 1024 * 1024 && ![llength $others]} return
+      log_stage "waiting: [expr {$available / 1048576}] GB available, other routes: [join $others]"
+      after 60000
+    }
   }
-  global_route -start_incremental
-  global_route -end_incremental
-  detailed_route {*}$route_args
+  wait_for_memory
+
+  # Route the changed nets in detail
+  # The router can stop on a pin without access (DRT-1231) on nets that the change did not touch: their
+  # wires are then dropped too, and the route runs once more.
+  set eco_route_passes 3
+  set route_args [list -output_drc $report_dir/$revision.drc.rpt -verbose 1 -droute_end_iter $eco_route_passes]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    log_stage "detailed route stopped on a pin without access, rerouting its nets: $message"
+    foreach net [regexp -all -inline {net \S+} $message] {
+      set stuck [$block findNet [lindex $net 1]]
+      if {$stuck ne "NULL" && [$stuck getWire] ne "NULL"} { odb::dbWire_destroy [$stuck getWire] }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route {*}$route_args
+  }
+} else {
+  log_stage "detailed route skipped: [llength $changed] nets are left with global route guides only"
 }
 
 # Fill the rows again

@@ -10,6 +10,9 @@ ECO_START_eco2 := $(BUILD)/kvg_top-eco1
 ECO_SPEF_eco1 := $(BUILD)/signoff/kvg_top/parasitics
 ECO_SPEF_eco2 := $(BUILD)/signoff/kvg_top-eco1/parasitics
 
+# ECO_DETAILED_ROUTE=0 leaves the changed nets with their global route only (see flow/kvg_top.eco.tcl).
+ECO_DETAILED_ROUTE ?= 1
+
 # The flop names of every revision's database come from the base synthesis.
 ECO_ORIGIN := $(BUILD)/kvg_top/1_synth.v
 
@@ -42,13 +45,13 @@ $(BUILD)/kvg_top-$(1)/eco.patch: $(BUILD)/kvg_top-$(1)/stamps/patch
 	@mv $$@.new $$@
 
 $(BUILD)/kvg_top-$(1)/stamps/eco: $(BUILD)/kvg_top-$(1)/eco.patch $(ECO_START_$(1))/final.odb FORCE
-	$$(call stamp,flow/kvg_top.eco.tcl $$(TOP_BACKEND_COMMON) $$(TOP_PART_VIEWS) $$< $(ECO_START_$(1))/final.odb)
+	$$(call stamp,flow/kvg_top.eco.tcl $$(TOP_BACKEND_COMMON) $$(TOP_PART_VIEWS) $$< $(ECO_START_$(1))/final.odb,detailed_route=$$(ECO_DETAILED_ROUTE))
 $(BUILD)/kvg_top-$(1)/8_eco.odb: $(BUILD)/kvg_top-$(1)/stamps/eco
 	@mkdir -p $$(@D)/logs
 	@echo "== kvg_top-$(1) eco"
 	@set -o pipefail; start=$$$$(date +%s); \
 	LEVEL=kvg_top REVISION=$(1) OUT_DIR=$$(@D) START_ODB=$(ECO_START_$(1))/final.odb START_SPEF_DIR=$(ECO_SPEF_$(1)) \
-	  PATCH=$$(@D)/eco.patch QT_QPA_PLATFORM=offscreen $$(ECO_OPENROAD) flow/kvg_top.eco.tcl 2>&1 | tee $$(@D)/logs/eco.log && \
+	  PATCH=$$(@D)/eco.patch ECO_DETAILED_ROUTE=$$(ECO_DETAILED_ROUTE) QT_QPA_PLATFORM=offscreen $$(ECO_OPENROAD) flow/kvg_top.eco.tcl 2>&1 | tee $$(@D)/logs/eco.log && \
 	echo "eco $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/logs/eco.time
 
 # Final database, DEF, netlist and GDS of the revision, written by the base's final stage
