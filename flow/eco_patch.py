@@ -870,6 +870,14 @@ def main():
         else:
             commands.append(f"connect {target} {pin} {net}")
 
+    # Give every register the name of the new synthesis, which sign-off pairs registers by
+    renames = 0
+    for name, (target, _) in sorted(mapping.items()):
+        if canonical(eco, name) != target:
+            commands.append(f"rename {target} {canonical(eco, name)}")
+            renames += 1
+    log(f"{renames} registers take the names of the new synthesis")
+
     cells = sum(1 for line in commands if line.startswith(("cell ", "flop ", "tie ")))
     with open(arguments.out, "w") as patch:
         patch.write("\n".join(commands) + "\n")

@@ -29,8 +29,6 @@ source flow/report.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
 
 # Read the patch
 set patch_file [open $::env(PATCH)]
@@ -38,7 +36,15 @@ set commands [split [string trim [read $patch_file]] \n]
 close $patch_file
 
 # Free the rows of filler, so that new cells can be legalized
+# The cells are listed after this, since new cells take the places in memory of removed fillers.
 remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] { dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getName]] }
+proc existed {inst} {
+  if {![dict exists $::before $inst]} { return 0 }
+  set name [lindex [dict get $::before $inst] 2]
+  return [expr {$name eq [$inst getName] || [dict exists $::renamed $inst]}]
+}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -167,6 +173,7 @@ set old_nets {}
 set new_cells {}
 set used_spares {}
 set tie_count 0
+set renames {}
 proc patch_net {name} {
   if {[dict exists $::nets $name]} { return [dict get $::nets $name] }
   set net [find_net $name]
@@ -272,6 +279,9 @@ foreach command $commands {
         $bterm connect $new
       }
     }
+    rename {
+      lappend renames $name $second
+    }
     port {
       set bterm [$block findBTerm $name]
       lappend old_nets [[$bterm getNet] getName]
@@ -281,6 +291,24 @@ foreach command $commands {
     default { error "unknown patch command: $command" }
   }
 }
+# Rename the registers in two steps, so that no name is taken twice on the way
+# A gate that holds a register's new name gives it up first.
+set renamed [dict create]
+foreach {old new} $renames {
+  set inst [patch_inst $old]
+  $inst rename "$new.eco_rename"
+  dict set renamed $inst $new
+}
+dict for {inst new} $renamed {
+  set holder [$block findInst $new]
+  if {$holder ne "NULL"} {
+    $holder rename "$new.eco_gate"
+    dict set renamed $holder "$new.eco_gate"
+  }
+  $inst rename $new
+}
+log_stage "[dict size $renamed] registers renamed after the new synthesis"
+
 dict for {inst neighbour} $chain_neighbours {
   set scan_in [$neighbour findITerm SI]
   set chain_net [$scan_in getNet]
@@ -345,7 +373,10 @@ foreach net [$block getNets] {
   lappend held_nets $net
 }
 estimate_parasitics -placement
-repair_design
+if {[catch {repair_design} message]} {
+  # A buffer cannot go in front of a held load (RSZ-3006), so such a net stays as the patch built it
+  log_stage "repair_design stopped: $message"
+}
 foreach inst $held { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 
@@ -353,8 +384,8 @@ foreach net $held_nets { $net setDoNotTouch 0 }
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $before [$inst getName]]} continue
-  if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+  if {![existed $inst]} continue
+  if {[lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -367,9 +398,8 @@ set added 0
 set moved 0
 set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
+  if {[existed $inst]} {
+    lassign [dict get $before $inst] master location
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $inst ni $used_spares} continue
     if {$location ne [$inst getLocation]} { incr moved }
   } else {
