@@ -62,12 +62,13 @@ extracted parasitics from ``build/signoff/kvg_top``).
      - 6
      - 67
    * - eco2
-     - see below
-     -
-     -
-     -
-     -
-     -
+     - 54 nets between units and 501 nets inside units taken over, 169
+       changed sinks, 2 new registers
+     - 1,898
+     - 0
+     - 10
+     - 1,718
+     - 3,383
 
 eco1
 ~~~~
@@ -84,6 +85,62 @@ chain just ahead of it::
     swept 6 cells that drove nothing
     22 cells added, 0 moved, 1 spares used, 6 removed, 67 nets to route again
 
+eco2
+~~~~
+
+eco2's patch is far over the goal of 200 cells. The eviction stall changes
+the control of translation (``advance``, ``hit_valid``, ``park_push``,
+``allocate``), so the next state of most registers behind it changes, and the
+script's search for nets that changed in a few states found 1,187 candidates
+inside units, of which 555 stayed forced. A net that it wrongly takes for the
+old version of a changed one is rebuilt in full, which is where most of the
+1,905 cells come from (1,173 of them in ``u_translate`` on a trial against the
+base database). The table's and the slot state's memory inputs also come out
+changed in the patch, though the specification keeps the stall off the memory
+address paths, which points at such wrong matches. A hand-built patch of the
+changed control nets would need about 190 cells by a count of the RTL's
+changes (32 slot states, the fetch push mux, the stall compare). eco2 was
+built with this patch to check the flow, and is not a candidate revision.
+
+Equivalence and the frozen checks of eco1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/kvg_top.eco1.toml --only equiv,frozen,goals`` ran twice,
+on two builds of eco1 that differ only in the register names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Registers keep the base names
+     - Registers take the new synthesis's names
+   * - equiv
+     - FAIL, 2,710 of 6,070 registers differ, 114 without a partner
+     - PASS, 6 of 6 items
+   * - frozen (pins, pin order, outline)
+     - PASS
+     - PASS
+   * - frozen clock_tree
+     - PASS (the new flop allowed by ``except``)
+     - FAIL, 1,332 changes, each renamed flop counted as removed and added
+   * - cells added or moved (goal 200)
+     - 22
+     - 1,355
+
+Sign-off pairs registers by name. The revision's synthesis numbers the flops
+of ``u_config``, ``u_slots`` and ``u_translate`` differently from the base
+synthesis, and the two ranges overlap, so with the base names equiv paired
+different registers that share a number::
+
+    fail registers: 2710 of 6070 registers' next states differ from the synthesised netlist
+
+After the rename, equiv proves the final netlist against the patched RTL's
+synthesis, but the frozen check and the cell count read the 1,249 renamed
+flops of eco1 as new cells. Both hold only once the synthesis names each flop
+after its register, which ``flow/synth.tcl`` does not do yet. The committed
+flow renames, since the proof is the one that decides whether the patch is
+right.
+
 Detailed route
 ~~~~~~~~~~~~~~
 
@@ -98,3 +155,74 @@ The second try kept guides on the 67 changed nets only, and had not reached
 10 % after 17 minutes at 25 GB. Both were stopped. The revisions were then
 built with ``ECO_DETAILED_ROUTE=0``, which leaves the changed nets with their
 global route only, so their routing, DRC and LVS are not yet judged.
+
+Scan shift
+~~~~~~~~~~
+
+The scan shift run on eco1's final database (``scripts/scan_shift_sim.sh``,
+as ``make eco-checks-eco1`` runs it) passed every chain, the new flop
+included::
+
+    SCAN SIM PASS: kvg_top, 20 passed, 0 failed, 610 s
+
+The other own checks of the revision (four-state run, flat timing, SLVT
+share) have not run, since flat timing needs the revision's sign-off
+parasitics.
+
+Timing
+~~~~~~
+
+The table gives the worst slack before the change, with the base's extracted
+parasitics, and after it, with global route parasitics on every net. The two
+are estimated differently, so the difference is not the change's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco1 start (extracted)
+     - eco1 final (global route estimate)
+   * - setup at SS
+     - -374.0 ps
+     - -228.3 ps
+   * - hold at FF
+     - -282.0 ps
+     - -90.5 ps
+
+``repair_design`` on the patch, with every other cell and net held, found
+nothing to repair in eco1. In eco2 it stopped on a net whose loads are held
+(RSZ-3006), and the patch went on unrepaired.
+
+Run times
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - eco1
+     - eco2
+   * - patch script (Yosys JSON and ``eco_patch.py``)
+     - about 2 min
+     - about 3 min
+   * - ECO stage, without the detailed route
+     - 165 s
+     - not finished, over 15 min in the incremental global route of
+       3,383 nets
+   * - final stage with GDS
+     - 28 s
+     -
+   * - ``signoff --only equiv,frozen,goals``
+     - 68 s equiv, 124 s frozen
+     -
+
+What is open
+------------
+
+- The detailed route of the changed nets, so routing, DRC and LVS of both
+  revisions are not judged. Neither revision's full sign-off has run.
+- eco2's patch is over the goal, and its equivalence has not been checked.
+- The frozen clock tree and the cell count against the renamed registers,
+  until the synthesis keeps register names.
+- The bench of the revisions still lacks its patch, so ``bench`` judges the
+  patched RTL with the base testbench.
