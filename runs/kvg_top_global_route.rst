@@ -77,3 +77,55 @@ Fixes
   counts there, even with no adjustment.
 
 The next run takes both.
+
+Run with both fixes
+-------------------
+
+Commit bfcc586 with the first-pass tree, and commit aabf822 with the rebuilt
+tree, both at 4 to 8 threads on 4 cores with 50 congestion passes and no
+overflow allowed. Both runs were stopped in the repair of the global route
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First-pass tree
+     - Rebuilt tree
+   * - global route overflow
+     - 0 (M6 usage 38.0 %)
+     - 0
+   * - setup at SS before the repair
+     - -688.7 ps
+     - -721.1 ps
+   * - hold at FF before the repair
+     - -126.5 ps
+     - -9.8 ps
+
+With no overflow left, the worst setup paths are the distributor's far stages
+behind the channel repeaters. On the rebuilt tree the path from
+``u_distributor/_2831_`` to the far stage of ``u_part3`` reads::
+
+    u_distributor/place22741/Y (BUFx3)     293.3  1124.5
+    channel_repeater_177/Y (BUFx8)          57.9  1225.0
+    channel_repeater_178/Y (BUFx8)         511.8  1736.8
+    u_distributor/_2124_/Y (OA21x2)        433.3  2170.2
+
+Read with each input pin on the first global route's database, one span from
+a repeater in channel 1 to the one in channel 2 takes 90.5 ps of wire and
+arrives with 274.6 ps of slew, and the next repeater then takes 91.1 ps::
+
+    channel_repeater_165/Y (BUFx8)    52.0   49.2   56.1  1662.0
+    channel_repeater_166/A            ...   274.6   90.5  1752.5
+    channel_repeater_166/Y (BUFx8)    53.3   58.4   91.1  1843.6
+
+A 222 um span of M6 at its plain width (11.9 ohm/um) is about 2.6 kohm, and the
+guides add some 70 um of M5 where the span changes height. The architecture's
+80 ps for a crossing needs a wider wire. The first segment, from the top region
+to channel 1, also has no repeater of its own, and the placer's BUFx3 there
+drives 41 fF at 188 ps of slew.
+
+Fix, in the next run: each span that a repeater drives takes a wide rule (0.16
+um on M6 and M7, 0.12 um on M4 and M5, single spacing), and every chain also has
+a repeater at the east edge of the top region. The setup repair of the global
+route stage was stopped both times after 13 minutes in its first pass.
