@@ -4,10 +4,12 @@ Integration notes
 Nudibranch-KVG is delivered as the hard block ``kvg_top``, a strip that holds
 four ``kvg_part`` partitions. Place it with its north edge against the cluster's
 scoring engine, its south edge against the four dot-product arrays and its west
-end toward the DMA. In the first placement runs its outline is 1,068.336 x
-145.8 um. Its pin edges are given in the Specification (Floorplan), and its
-ports and registers on the Interface page. This page lists what the logic
-around the unit must do.
+end toward the DMA. Its outline is 1,068.336 x 147.96 um. The partitions stand
+on a 2.16 um port band along the south edge, which holds a buffer for every
+array stream pin, so each ``out<p>_`` pin lies straight below its partition pin.
+Every other port also has a buffer beside it. The pin edges are given in the
+Specification (Floorplan), and the ports and registers on the Interface page.
+This page lists what the logic around the unit must do.
 
 Scoring link
 ------------
@@ -96,7 +98,11 @@ Eviction (ECO revision)
           again, possibly into another slot
 
    Evict one slot at a time. A second eviction before the release, and a release
-   of a slot that is not evicting, are ignored. An evicting slot cannot be
+   of a slot that is not evicting, are ignored. Send the release only after you
+   have taken the acknowledge, because a release that arrives before the
+   acknowledge is queued is also ignored, and you must then send it again. A
+   page fetch for S that leaves the fetch port after the eviction must still be
+   completed with its 64 beats. An evicting slot cannot be
    allocated, so a miss whose allocation pointer reaches S waits, and
    translation with it, until you release S. Send no data beat to S between
    the eviction and the release, because S is not filling and the beats are
@@ -158,13 +164,14 @@ where it also opens every clock gate, and low in functional mode. In the first
 placement runs a partition chain holds 822 flops and a top chain about 1,500.
 The final lengths come with the final netlist.
 
-The clock enters on the west edge and runs east along the strip to the far
-partition. In the first pass the registers sit about 942 ps after the ``clk``
-port at SS and 556 ps at FF (top clock tree record), because the far end of the
-trunk sets the latency and every nearer branch is padded to it. The port
-budgets below count from that mean arrival, so the chip's clock tree should
-balance ``clk`` against its own registers with this insertion delay. The
-figure will change with the top's tree.
+The clock enters on the west edge and runs east along the strip on an M6
+trunk with a wide rule and a buffer in the channel west of each partition. On
+the rebuilt tree the registers sit about 592 ps after the ``clk`` port at SS
+and 390 ps at FF, measured at placement with the clock nets routed globally
+(top clock tree record). The port budgets below count from that mean arrival,
+so the chip's clock tree should balance ``clk`` against its own registers with
+this insertion delay. The figure will be given again from the routed and
+extracted top.
 
 Port timing budgets
 -------------------
@@ -218,7 +225,14 @@ and banks, and is shared between the partition and the top as the Specification
 (Power and IR drop) derives. The chip's drop above the bumps is outside it. The
 unit's figures hold for the bump grid and the several feed points per pad given
 there, so a chip plan with sparser bumps or one feed point per pad must run the
-top's analysis again. Each level's power, and the top's analysis with the
+top's analysis again. The top's grid assumes three bump rows for each rail on a
+50 um pitch, VSS offset 25 um east and north of VDD, with the rows centred in
+the die, and takes nine feed points under every 16 um pad where the M8 and M9
+straps cross. The feed points are listed in the ``[power]`` table of
+``signoff/kvg_top.toml``. The flow's own static IR run on that grid, with each
+partition drawn as one terminal at its signed-off power, reads 2.01% on VDD and
+2.10% on VSS against the top's 2.5% (top power record). Sign-off has not yet
+measured this grid. Each level's power, and the top's analysis with the
 partitions' current included, come from their sign-off runs. Macro power is
 listed in the Specification (Memories).
 
@@ -259,8 +273,10 @@ revision.
      - abstract with pins, obstructions and the M8 and M9 mesh
      - chip floorplan and routing
    * - Liberty
-     - timing model, one file for each of the slow and fast corners
-     - timing model, one file for each of the slow and fast corners
+     - timing model for each of SS, TT and FF, each written in a session of
+       its own
+     - timing model for each of SS, TT and FF, each written in a session of
+       its own
      - chip timing
    * - netlist
      - final Verilog netlist

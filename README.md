@@ -9,75 +9,81 @@ up to two row pairs a cycle. It is built in ASAP7 at 1.06 GHz as one top level,
 `kvg_top`, over four copies of a hardened gather partition, `kvg_part`, with 34
 SRAM macros.
 
-![Placed top level: the top region at the west end, then the four partitions and their channels](runs/kvg_top.png)
+![Placed top level: the top region at the west end, then the four partitions with their channel stages, over the south port band](runs/kvg_top.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), and the port and
 register contract in `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**. This pass took both levels to routed GDS and
-ran their complete sign-off, and `make signoff` ran end to end from a clean
-clone of commit ac14f16 in 208 minutes (`make signoff` record). The partition is
-routed clean and its sign-off is OPEN: its slack, port skew and slew misses
-are listed. The top is a first-pass route, with global overflow allowed and
-detailed routing capped after its first optimization pass. Every net is routed
-(the block table's abstract carries its pins on M5, see the Integration notes),
-5,094 DRC markers remain, and no timing repair has run after its clock tree.
-Its sign-off is FAIL, 19 checks passed, with routing, IR drop, DRC, LVS,
-parasitics, slack, clocks, electrical and levels open and listed (top sign-off
-record). Flat timing of the final netlists fails by 358.9 ps of setup at SS and
-218.6 ps of hold at FF (flat timing record).
+The design is **not signed off**, and no release is declared. This pass
+reworked the top's floorplan, power grid and clock tree after the first full
+layout, closed most of the partition's timing misses, and built the two ECO
+revisions' RTL, testbench and first layout scripts. Neither level has a
+passing sign-off, and no clean `make signoff` run was made in this pass, so the
+figures below come from the run records named beside them.
 
-**RTL freeze** is declared as of commit fc427b3, the last change to `rtl/`:
-the back-end runs of this pass call for no further RTL change, and coverage
-(`signoff --only coverage` at both levels) runs in the landing test.
+- Partition: its closure run 2 met setup (+20.1 ps at SS), hold (+0.5 ps at
+  FF) and port register skew (27.9 ps), with every port buffered. Its
+  sign-off is FAIL on DRC and routing markers in the crowded north-west corner
+  beside the fill port buffers, LVS (two M2 wires lost from the GDS), 71 slew
+  pins and 6 clock pins over 60 ps of slew at TT (partition closure record).
+- Top: the partitions stand on an eight-row south port band with a buffer for
+  every top port, the channel stages are fixed in their channels, and the
+  rebuilt clock tree meets the clock report's latency and skew goals at
+  placement. Global routing ends with no overflow (was 31,047), but setup is
+  far from met there, through the distributor's channel repeaters, so the
+  top has not been routed in detail on this floorplan (top floorplan, top
+  global route and top clock tree records). Its last sign-off, of the
+  first-pass layout of commit ac14f16, was FAIL.
+- ECO revisions: `eco1` (pending-fill flag) and `eco2` (eviction stall) are
+  specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
+  every seeded fault in the new logic is caught (9 of 9, 25 of 25). `eco1` was
+  built on the routed top of commit ac14f16 and proven equivalent to its
+  patched RTL, with its changed nets routed globally only. `eco2` has no
+  layout yet (ECO record).
 
-Targets against measured results. Figures name the run record in `runs/` that
-made them. All come from the clean `make signoff` run of commit ac14f16, in
-which the partition's database is the same as in the partition sign-off
-record. Every SRAM timing rests on typical-only views, so slack figures are
-estimates.
+**RTL freeze** is declared as of commit fc427b3, the last change to `rtl/`.
+The ECO revisions change the RTL only through the patches in `eco/`.
+
+Targets against measured results. Every SRAM timing rests on typical-only
+views, so slack figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition -25.5 ps (9 endpoints); top -374.0 ps, first-pass route, no repair after the tree; flat -358.9 ps | partition and top sign-off, flat timing |
-| Hold at FF, 8 ps uncertainty | 0 ps | partition -5.7 ps (6 endpoints); top -229.8 ps, not repaired; flat -218.6 ps | same |
-| Port register skew | 5% of the period | partition 79.9 ps at SS, 5 of 2,240 registers; top 65.0 ps, 179 of 1,093 | partition and top sign-off |
+| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +20.1 ps, routed and extracted; top -721.1 ps at global route before its repair, port band layout | partition closure, top global route |
+| Hold at FF, 8 ps uncertainty | 0 ps | partition +0.5 ps; top -9.8 ps at global route | same |
+| Port register skew | 5% of the period (47.2 ps) | partition 27.9 ps; top 16.4 ps at placement with routed clock nets | partition closure, top clock tree |
+| Clock slew | 60 ps at TT | partition 61.6 ps at 6 pins; top 6 pins over 60 ps at SS, worst 76.6 ps | same |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.17%, top 4.43%, unit 1.53%, routed | `make signoff` SLVT item |
-| Starting utilization of each partition | 44% | 45.83% on the routed partition's placement (signoff's count 47.25%) | `make signoff` floorplan item |
-| Channels between partitions | at most 12 um | 11.664 um | top placement record |
-| Outline | strip of about 8:1 | 1,068.336 x 145.8 um, 7.33:1; partition 210.816 x 145.8 um | top placement record |
-| Size | about 112,000 placed cells, 34 macros | partition 20,456, top 38,409, unit 120,233 (SLVT item's count) | `make signoff` SLVT item |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make signoff` top sign-off |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | partition sign-off |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5, 0 DRC markers; top first pass on M2 to M7, every net routed, 5,094 markers | partition sign-off, top route |
-| Power on the workload | activity on 95% of pins | partition 70.46 mW at TT, 100% of pins annotated; top 317.12 mW with each partition at its own figure | partition and top sign-off |
-| Static IR drop | 0.75% partition, 2.25% top | partition 0.22%; top 3.17% VDD and 4.94% VSS from the bump feed points, on the first-pass route | partition and top sign-off |
+| SLVT share of cells | at most 35% | partition 0.35%; top 6.0% at global route | partition closure, top global route |
+| Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
+| Channels between partitions | at most 12 um | 11.664 um | floorplan check |
+| Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
+| Size | about 112,000 placed cells, 34 macros | partition 21,856 routed; top TOP_CELLS at global route; unit UNIT_CELLS, about UNIT_PCT over the estimate, with the window at 16 entries | partition closure, top global route |
+| Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
+| Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5; top routed globally on M2 to M7 with no overflow | partition closure, top global route |
+| Power on the workload | activity on 95% of pins | partition 70.62 mW at TT | partition closure |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.26%; top 2.01% VDD and 2.10% VSS by the flow's own run on the floorplan grid, not yet by sign-off | partition closure, top power |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
-| Scan shift through every chain | all chains pass | routed partition 4 of 4; top not routed | `make signoff` scan items |
-| Four-state run | no control output unknown after reset | pass | `make signoff` xcheck item |
-| Flat timing across the hierarchy | reported | setup -358.9 ps at SS, hold -218.6 ps at FF, no repair at the top | flat timing |
+| Scan shift through every chain | all chains pass | partition 4 of 4 and top 20 of 20 on the routed layouts of commit ac14f16; eco1 20 of 20 | `make signoff` scan items, ECO record |
+| Four-state run | no control output unknown after reset | pass | `make xcheck` |
+| Flat timing across the hierarchy | met | not run on the port band layout; -358.9 ps and -218.6 ps on the layouts of commit ac14f16 | flat timing |
 
-Closed: the RTL of both levels (frozen), the self-checking testbench and its
-reference model, the two protocol models, the constraints of both modes, the
-partition's flow to GDS with its views, the top's flow to a first-pass GDS,
-`make signoff` (run end to end) and `make views` (both levels written; the
-partition's read back clean, the top's read-back fails on 4,278 drivers without
-parasitics, `make signoff` record).
+The window depth stays at 16 entries. The unit's measured size is above the
+requirements' estimate of about 112,000 cells because the top is about twice
+its estimate (mostly the window) and the partition about 90% over it, as the
+corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 
-Open, each with its figure in `signoff/pending`: the partition's setup, hold,
-port skew and slew misses (a repair on the routed database that routes every net
-again came out clean with hold met but setup at -52.0 ps, and is not yet in the
-flow, partition repair record); the top's routing (M6 overflow of
-19,899 from the fill bus, and a detailed route capped at its first pass), its
-timing (no repair after the tree, and the partitions' registers clocked up to
-about 156 ps later in the east than in the west at SS, `make signoff` flat clock items), IR drop
-with the bump sources, and the ECO revisions. The window depth is 16, not the
-depth that comes nearest 112,000 cells, because the window loop misses the
-placed timing goal at 26 entries (window depth trial record).
+Open, each with its figure in `signoff/pending`: the partition's DRC, routing,
+LVS, slew and clock slew misses and its hold margin; the top's setup through
+the channel repeaters at global route (each repeater span now runs on a wide
+rule, and the next run judges it), its detailed route, its repair on the
+routed database, its sign-off and views; flat timing; and the ECO revisions'
+layout (eco1's detailed route of its changed nets, and an eco2 patch within
+200 cells).
 
 Surviving mutants, each listed with the reason no test at the pins can see it:
 
@@ -117,6 +123,10 @@ its constraint and floorplan checks, and `signoff --early` at both levels.
 | `make flat-timing`, `make clock-report`, `make vt-share` | flat timing of both levels in one timer, clock arrival at port registers, and the SLVT share |
 | `make signoff` | both levels rebuilt to GDS, sign-off of each, then the project's own checks on the routed layout, with a PASS or FAIL line for every item |
 | `make views` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/`, read back to check them |
+| `make top-ir` | the flow's own static IR run of the top on its floorplan grid, which sizes the grid |
+| `make eco-sim REV=eco1` (or `eco2`) | the ECO revision's RTL and bench patches applied to a copy in `build/eco/`, and its bench runs |
+| `REV=eco2 eco/mutants.sh` | the seeded faults in an ECO revision's new logic, each of which a bench run must catch |
+| `make eco1`, `make eco2`, `make eco-signoff` | each ECO built on the previous revision's routed top, and its sign-off variant (`signoff/kvg_top.eco1.toml`, `signoff/kvg_top.eco2.toml`) |
 
 Results go to `build/`, which you can make a link to a cache folder.
 Each stage reruns when the content of its inputs changes. The flow runs at
