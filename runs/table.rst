@@ -233,3 +233,80 @@ macros over its core.
      - not run
      - 42,696
      - 82.67 % starting
+   * - :doc:`kvg_top_global_route` (pins' height, M6 at 0.25)
+     - ``kvg_top``
+     - global route, overflow allowed, first-pass tree
+     - not read
+     - not read
+     - not read
+     - 23,903
+     - not run
+     - not read
+     - not read
+
+   * - :doc:`kvg_top_global_route` (M6 at full capacity)
+     - ``kvg_top``
+     - global route, overflow allowed, first-pass tree
+     - not read
+     - not read
+     - not read
+     - 527
+     - not run
+     - not read
+     - not read
+
+   * - :doc:`kvg_top_global_route` (fill bus spread, first-pass tree)
+     - ``kvg_top``
+     - global route, stopped in its repair
+     - -688.7
+     - -69,699.6
+     - -126.5
+     - 0
+     - not run
+     - 43,407
+     - 83.79 %
+
+   * - :doc:`kvg_top_global_route` (rebuilt tree)
+     - ``kvg_top``
+     - global route, stopped in its repair
+     - -721.1
+     - -58,246.6
+     - -9.8
+     - 0
+     - not run
+     - not read
+     - not read
+
+   * - :doc:`kvg_top_clock_tree` (rebuilt tree)
+     - ``kvg_top``
+     - tree and its repair, placement parasitics
+     - -9.5
+     - -30.3
+     - -2.0
+     - not run
+     - not run
+     - 48,944
+     - not read
+
+   * - :doc:`kvg_part_closure` (run 2)
+     - ``kvg_part``
+     - sign-off, FAIL
+     - 20.1
+     - not read
+     - 0.5
+     - not read
+     - 11,897 (sign-off's deck)
+     - 21,856
+     - 47.59 %
+
+   * - :doc:`kvg_top_eco` (eco1 on ac14f16)
+     - ``kvg_top``
+     - ECO, changed nets globally routed only
+     - not comparable
+     - not read
+     - not comparable
+     - not read
+     - not run
+     - 22 added
+     - not read
+
