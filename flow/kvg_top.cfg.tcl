@@ -92,9 +92,6 @@ set return_pins {^(done_|req_credit)}
 set stage_gap_sites 4
 set stage_drivers {INV INVx4 BUF BUFx4}
 set repeater_buffer BUFx8_ASAP7_75t_L
-set repeater_rule_name channel_span
-set repeater_rule_width {M1:M3 *1 M4:M5 0.12 M6:M7 0.16 M8:M9 *1}
-set repeater_rule_spacing {M1:M9 *1}
 set port_buffer BUFx2_ASAP7_75t_L
 
 # placement

@@ -215,12 +215,9 @@ log_stage "placed $placed_stage stage cells in the channels"
 
 # Repeat each net that crosses a partition in every channel it passes
 # A net from the top region to a channel stage gets a buffer at the top region's east edge and in each
-# channel on the way, and so does a partition's output on its way back west, starting at its pin. Each
-# span a repeater drives runs on a wide rule, since a 222 um span of plain M6 wire took 90 ps and
-# left 275 ps of slew at the next repeater.
+# channel on the way, and so does a partition's output on its way back west, starting at its pin.
 set repeater_master [$db findMaster $repeater_buffer]
 set repeater_count 0
-create_ndr -name $repeater_rule_name -width $repeater_rule_width -spacing $repeater_rule_spacing
 
 proc add_repeater {channel y input_net} {
   set name channel_repeater_$::repeater_count
@@ -229,7 +226,6 @@ proc add_repeater {channel y input_net} {
   set net [odb::dbNet_create $::block ${name}_net]
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
-  assign_ndr -ndr $::repeater_rule_name -net [$net getName]
   lassign [lindex $::channels $channel] low high
   place_fixed $inst $low $high $y
   return $net

@@ -125,7 +125,24 @@ guides add some 70 um of M5 where the span changes height. The architecture's
 to channel 1, also has no repeater of its own, and the placer's BUFx3 there
 drives 41 fF at 188 ps of slew.
 
-Fix, in the next run: each span that a repeater drives takes a wide rule (0.16
-um on M6 and M7, 0.12 um on M4 and M5, single spacing), and every chain also has
-a repeater at the east edge of the top region. The setup repair of the global
-route stage was stopped both times after 13 minutes in its first pass.
+The setup repair of the global route stage was stopped both times after 13
+minutes in its first pass.
+
+Wide rule on the repeater spans
+-------------------------------
+
+The next run (commit 9fc78de) gave each span that a repeater drives a wide rule
+(0.16 um on M6 and M7, 0.12 um on M4 and M5, single spacing), and started every
+chain with a repeater at the east edge of the top region, 494 repeaters in all.
+The tree and its repair were as before (setup -30.1 ps and hold -60.9 ps before
+the tree's repair). Global routing then stopped at once::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (723, 130) usage=65447 limit=3300
+
+Its congestion report lists 10,454 congested places, 4,227 of them with repeater
+spans among their nets, such as ``capacity:4 usage:206 overflow:202`` for five
+nets, three of them spans. The global router counts about 40 tracks of usage
+for each span on the wide rule, where 0.16 um with single spacing takes three
+M6 tracks, so the rule cannot be judged at global route. The rule was taken
+out again, and the repeater at the top region's east edge kept. The spans'
+delay stays open (top timing in the pending list).
