@@ -1,8 +1,15 @@
 Partition closure
 =================
 
+The flow of these runs is the one of commit 216199c. Its final stage stops on
+two ``Joining path ... short-edged`` warnings of the stream, which lose two M2
+wires from the GDS (see Open below), so the flow that builds the final
+database, and with it the landing test, could not complete. The commit that adds
+this note therefore takes these changes out of the flow again until that stage
+passes, and the partition is built as in the partition sign-off record.
+
 This record follows the closure of the routed ``kvg_part`` after the partition
-sign-off record, on the flow of this branch at 4 threads (``PART_THREADS``) on
+sign-off record, on the flow of commit 216199c at 4 threads (``PART_THREADS``) on
 four cores. Each run named below was made with ``make part-route`` and the
 later stages from the same synthesized netlist. Slack is at SS for setup and
 at FF for hold, as the flow's own reports give it (placement parasitics up to
