@@ -598,10 +598,12 @@ external delays are the limits' (listed in the Integration notes).
 
 The partition's own constraints carry its port budgets. They allow 400 ps
 outside for ``req_``, ``fill_``, ``done_``, ``req_credit``, ``done_fill_`` and
-its ``rst_n``. For ``out_`` and ``out_ready`` they allow 410 ps, the top's 380
-ps plus the port buffer in the south band and its stub to the partition pin
-(about 30 ps, design review finding 25). So the skid register has 505 ps to the
-partition's pins, and ``out_ready`` has 505 ps to the hold. Scan pins get 600
+its ``rst_n``, and also 400 ps for ``out_``, which is the top's 380 ps plus 20
+ps. So the skid register has 515 ps to the partition's pins, and ``out_ready``
+has 515 ps to the hold. Design review finding 25 raises the ``out_`` and
+``out_ready`` budgets to 410 ps, the top's 380 ps plus the port buffer in the
+south band and its stub to the partition pin (about 30 ps), which leaves 505
+ps inside. The partition's constraints do not carry that yet (pending list). Scan pins get 600
 ps outside, the top's 500 ps plus 100 ps of wire to the north edge. SLVT cells
 are limited to 35% of the cells at each level, and LVT is unrestricted.
 

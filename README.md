@@ -23,11 +23,14 @@ revisions' RTL, testbench and first layout scripts. Neither level has a
 passing sign-off, and no clean `make signoff` run was made in this pass, so the
 figures below come from the run records named beside them.
 
-- Partition: its closure run 2 met setup (+20.1 ps at SS), hold (+0.5 ps at
-  FF) and port register skew (27.9 ps), with every port buffered. Its
-  sign-off is FAIL on DRC and routing markers in the crowded north-west corner
-  beside the fill port buffers, LVS (two M2 wires lost from the GDS), 71 slew
-  pins and 6 clock pins over 60 ps of slew at TT (partition closure record).
+- Partition: the flow builds it as in its last sign-off (commit ac14f16),
+  which is OPEN on setup (-25.5 ps), hold (-5.7 ps), port skew and slew. The
+  closure runs of commit 216199c met setup (+20.1 ps at SS), hold (+0.5 ps at
+  FF) and port register skew (27.9 ps) with every port buffered, but their
+  final stage stops on two short-edged paths that lose M2 wires from the GDS,
+  and their sign-off is FAIL on DRC, routing and LVS in the crowded north-west
+  corner beside the fill port buffers. Those changes are therefore out of the
+  flow until the final stage passes (partition closure record).
 - Top: the partitions stand on an eight-row south port band with a buffer for
   every top port, the channel stages are fixed in their channels, and the
   rebuilt clock tree meets the clock report's latency and skew goals at
@@ -51,22 +54,22 @@ views, so slack figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +20.1 ps, routed and extracted; top -721.1 ps at global route before its repair, port band layout | partition closure, top global route |
-| Hold at FF, 8 ps uncertainty | 0 ps | partition +0.5 ps; top -9.8 ps at global route | same |
-| Port register skew | 5% of the period (47.2 ps) | partition 27.9 ps; top 16.4 ps at placement with routed clock nets | partition closure, top clock tree |
-| Clock slew | 60 ps at TT | partition 61.6 ps at 6 pins; top 6 pins over 60 ps at SS, worst 76.6 ps | same |
+| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition -25.5 ps as the flow builds it, +20.1 ps in the closure runs; top -721.1 ps at global route before its repair, port band layout | partition sign-off and closure, top global route |
+| Hold at FF, 8 ps uncertainty | 0 ps | partition -5.7 ps as built, +0.5 ps in the closure runs; top -9.8 ps at global route | same |
+| Port register skew | 5% of the period (47.2 ps) | partition 79.9 ps as built, 27.9 ps in the closure runs; top 16.4 ps at placement with routed clock nets | partition sign-off and closure, top clock tree |
+| Clock slew | 60 ps at TT | partition met as built, 61.6 ps at 6 pins in the closure runs; top 6 pins over 60 ps at SS, worst 76.6 ps | same |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.35%; top 6.0% at global route | partition closure, top global route |
+| SLVT share of cells | at most 35% | partition 0.17%; top 6.0% at global route | partition sign-off, top global route |
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
 | Size | about 112,000 placed cells, 34 macros | partition 21,856 routed; top TOP_CELLS at global route; unit UNIT_CELLS, about UNIT_PCT over the estimate, with the window at 16 entries | partition closure, top global route |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5; top routed globally on M2 to M7 with no overflow | partition closure, top global route |
-| Power on the workload | activity on 95% of pins | partition 70.62 mW at TT | partition closure |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.26%; top 2.01% VDD and 2.10% VSS by the flow's own run on the floorplan grid, not yet by sign-off | partition closure, top power |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5, 0 DRC markers; top routed globally on M2 to M7 with no overflow | partition sign-off, top global route |
+| Power on the workload | activity on 95% of pins | partition 70.46 mW at TT | partition sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.22%; top 2.01% VDD and 2.10% VSS by the flow's own run on the floorplan grid, not yet by sign-off | partition sign-off, top power |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
 | Scan shift through every chain | all chains pass | partition 4 of 4 and top 20 of 20 on the routed layouts of commit ac14f16; eco1 20 of 20 | `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
@@ -77,8 +80,10 @@ requirements' estimate of about 112,000 cells because the top is about twice
 its estimate (mostly the window) and the partition about 90% over it, as the
 corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 
-Open, each with its figure in `signoff/pending`: the partition's DRC, routing,
-LVS, slew and clock slew misses and its hold margin; the top's setup through
+Open, each with its figure in `signoff/pending`: the partition's slack, skew
+and slew misses, and the closure changes that fix them but whose final stage
+stops on the GDS stream; the 410 ps stream budget of design review finding 25;
+the top's setup through
 the channel repeaters at global route (each repeater span now runs on a wide
 rule, and the next run judges it), its detailed route, its repair on the
 routed database, its sign-off and views; flat timing; and the ECO revisions'
