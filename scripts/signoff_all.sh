@@ -121,6 +121,13 @@ for level in kvg_part kvg_top; do
     run_make floorplan-final LEVEL=$level
 done
 
+# Build each ECO revision on the previous one's final database, then sign it off and run its own checks
+for rev in eco1 eco2; do
+  item "flow kvg_top-$rev" '' 0 run_make $rev
+  item "signoff kvg_top-$rev" '^SIGNOFF ' 1 run_make eco-signoff-$rev
+  item "checks kvg_top-$rev" '' 0 run_make eco-checks-$rev
+done
+
 # Print the summary of every item
 {
   echo "make signoff, $(date -u '+%Y-%m-%d %H:%M') UTC, $(( (SECONDS - start_all) / 60 )) min"

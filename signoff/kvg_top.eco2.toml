@@ -57,8 +57,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after the floorplan"
-# Bump feed points of the top, written by flow/pdn.tcl
+# Bump feed points of the top, written by flow/kvg_top.pdn.tcl
 # Copied here from signoff/kvg_top.toml by 'make eco-power-sources'
 [power]
-sources.VDD = [["M9", 20.080, 19.000], ["M9", 27.280, 19.000], ["M9", 20.080, 26.200], ["M9", 27.280, 26.200], ["M9", 20.080, 69.400], ["M9", 27.280, 69.400], ["M9", 20.080, 76.600], ["M9", 27.280, 76.600], ["M9", 20.080, 119.800], ["M9", 27.280, 119.800], ["M9", 20.080, 127.000], ["M9", 27.280, 127.000], ["M9", 70.480, 19.000], ["M9", 77.680, 19.000], ["M9", 70.480, 26.200], ["M9", 77.680, 26.200], ["M9", 70.480, 69.400], ["M9", 77.680, 69.400], ["M9", 70.480, 76.600], ["M9", 77.680, 76.600], ["M9", 70.480, 119.800], ["M9", 77.680, 119.800], ["M9", 70.480, 127.000], ["M9", 77.680, 127.000], ["M9", 120.880, 19.000], ["M9", 128.080, 19.000], ["M9", 120.880, 26.200], ["M9", 128.080, 26.200], ["M9", 120.880, 69.400], ["M9", 128.080, 69.400], ["M9", 120.880, 76.600], ["M9", 128.080, 76.600], ["M9", 120.880, 119.800], ["M9", 128.080, 119.800], ["M9", 120.880, 127.000], ["M9", 128.080, 127.000], ["M9", 171.280, 19.000], ["M9", 178.480, 19.000], ["M9", 171.280, 26.200], ["M9", 178.480, 26.200], ["M9", 171.280, 69.400], ["M9", 178.480, 69.400], ["M9", 171.280, 76.600], ["M9", 178.480, 76.600], ["M9", 171.280, 119.800], ["M9", 178.480, 119.800], ["M9", 171.280, 127.000], ["M9", 178.480, 127.000], ["M9", 221.680, 19.000], ["M9", 228.880, 19.000], ["M9", 221.680, 26.200], ["M9", 228.880, 26.200], ["M9", 221.680, 69.400], ["M9", 228.880, 69.400], ["M9", 221.680, 76.600], ["M9", 228.880, 76.600], ["M9", 221.680, 119.800], ["M9", 228.880, 119.800], ["M9", 221.680, 127.000], ["M9", 228.880, 127.000], ["M9", 272.080, 19.000], ["M9", 279.280, 19.000], ["M9", 272.080, 26.200], ["M9", 279.280, 26.200], ["M9", 272.080, 69.400], ["M9", 279.280, 69.400], ["M9", 272.080, 76.600], ["M9", 279.280, 76.600], ["M9", 272.080, 119.800], ["M9", 279.280, 119.800], ["M9", 272.080, 127.000], ["M9", 279.280, 127.000], ["M9", 322.480, 19.000], ["M9", 329.680, 19.000], ["M9", 322.480, 26.200], ["M9", 329.680, 26.200], ["M9", 322.480, 69.400], ["M9", 329.680, 69.400], ["M9", 322.480, 76.600], ["M9", 329.680, 76.600], ["M9", 322.480, 119.800], ["M9", 329.680, 119.800], ["M9", 322.480, 127.000], ["M9", 329.680, 127.000], ["M9", 372.880, 19.000], ["M9", 380.080, 19.000], ["M9", 372.880, 26.200], ["M9", 380.080, 26.200], ["M9", 372.880, 69.400], ["M9", 380.080, 69.400], ["M9", 372.880, 76.600], ["M9", 380.080, 76.600], ["M9", 372.880, 119.800], ["M9", 380.080, 119.800], ["M9", 372.880, 127.000], ["M9", 380.080, 127.000], ["M9", 423.280, 19.000], ["M9", 430.480, 19.000], ["M9", 423.280, 26.200], ["M9", 430.480, 26.200], ["M9", 423.280, 69.400], ["M9", 430.480, 69.400], ["M9", 423.280, 76.600], ["M9", 430.480, 76.600], ["M9", 423.280, 119.800], ["M9", 430.480, 119.800], ["M9", 423.280, 127.000], ["M9", 430.480, 127.000], ["M9", 473.680, 19.000], ["M9", 480.880, 19.000], ["M9", 473.680, 26.200], ["M9", 480.880, 26.200], ["M9", 473.680, 69.400], ["M9", 480.880, 69.400], ["M9", 473.680, 76.600], ["M9", 480.880, 76.600], ["M9", 473.680, 119.800], ["M9", 480.880, 119.800], ["M9", 473.680, 127.000], ["M9", 480.880, 127.000], ["M9", 524.080, 19.000], ["M9", 531.280, 19.000], ["M9", 524.080, 26.200], ["M9", 531.280, 26.200], ["M9", 524.080, 69.400], ["M9", 531.280, 69.400], ["M9", 524.080, 76.600], ["M9", 531.280, 76.600], ["M9", 524.080, 119.800], ["M9", 531.280, 119.800], ["M9", 524.080, 127.000], ["M9", 531.280, 127.000], ["M9", 567.280, 19.000], ["M9", 574.480, 19.000], ["M9", 581.680, 19.000], ["M9", 567.280, 26.200], ["M9", 574.480, 26.200], ["M9", 581.680, 26.200], ["M9", 567.280, 69.400], ["M9", 574.480, 69.400], ["M9", 581.680, 69.400], ["M9", 567.280, 76.600], ["M9", 574.480, 76.600], ["M9", 581.680, 76.600], ["M9", 567.280, 119.800], ["M9", 574.480, 119.800], ["M9", 581.680, 119.800], ["M9", 567.280, 127.000], ["M9", 574.480, 127.000], ["M9", 581.680, 127.000], ["M9", 617.680, 19.000], ["M9", 624.880, 19.000], ["M9", 632.080, 19.000], ["M9", 617.680, 26.200], ["M9", 624.880, 26.200], ["M9", 632.080, 26.200], ["M9", 617.680, 69.400], ["M9", 624.880, 69.400], ["M9", 632.080, 69.400], ["M9", 617.680, 76.600], ["M9", 624.880, 76.600], ["M9", 632.080, 76.600], ["M9", 617.680, 119.800], ["M9", 624.880, 119.800], ["M9", 632.080, 119.800], ["M9", 617.680, 127.000], ["M9", 624.880, 127.000], ["M9", 632.080, 127.000], ["M9", 668.080, 19.000], ["M9", 675.280, 19.000], ["M9", 682.480, 19.000], ["M9", 668.080, 26.200], ["M9", 675.280, 26.200], ["M9", 682.480, 26.200], ["M9", 668.080, 69.400], ["M9", 675.280, 69.400], ["M9", 682.480, 69.400], ["M9", 668.080, 76.600], ["M9", 675.280, 76.600], ["M9", 682.480, 76.600], ["M9", 668.080, 119.800], ["M9", 675.280, 119.800], ["M9", 682.480, 119.800], ["M9", 668.080, 127.000], ["M9", 675.280, 127.000], ["M9", 682.480, 127.000], ["M9", 718.480, 19.000], ["M9", 725.680, 19.000], ["M9", 732.880, 19.000], ["M9", 718.480, 26.200], ["M9", 725.680, 26.200], ["M9", 732.880, 26.200], ["M9", 718.480, 69.400], ["M9", 725.680, 69.400], ["M9", 732.880, 69.400], ["M9", 718.480, 76.600], ["M9", 725.680, 76.600], ["M9", 732.880, 76.600], ["M9", 718.480, 119.800], ["M9", 725.680, 119.800], ["M9", 732.880, 119.800], ["M9", 718.480, 127.000], ["M9", 725.680, 127.000], ["M9", 732.880, 127.000], ["M9", 768.880, 19.000], ["M9", 776.080, 19.000], ["M9", 768.880, 26.200], ["M9", 776.080, 26.200], ["M9", 768.880, 69.400], ["M9", 776.080, 69.400], ["M9", 768.880, 76.600], ["M9", 776.080, 76.600], ["M9", 768.880, 119.800], ["M9", 776.080, 119.800], ["M9", 768.880, 127.000], ["M9", 776.080, 127.000], ["M9", 819.280, 19.000], ["M9", 826.480, 19.000], ["M9", 819.280, 26.200], ["M9", 826.480, 26.200], ["M9", 819.280, 69.400], ["M9", 826.480, 69.400], ["M9", 819.280, 76.600], ["M9", 826.480, 76.600], ["M9", 819.280, 119.800], ["M9", 826.480, 119.800], ["M9", 819.280, 127.000], ["M9", 826.480, 127.000], ["M9", 869.680, 19.000], ["M9", 876.880, 19.000], ["M9", 869.680, 26.200], ["M9", 876.880, 26.200], ["M9", 869.680, 69.400], ["M9", 876.880, 69.400], ["M9", 869.680, 76.600], ["M9", 876.880, 76.600], ["M9", 869.680, 119.800], ["M9", 876.880, 119.800], ["M9", 869.680, 127.000], ["M9", 876.880, 127.000], ["M9", 920.080, 19.000], ["M9", 927.280, 19.000], ["M9", 920.080, 26.200], ["M9", 927.280, 26.200], ["M9", 920.080, 69.400], ["M9", 927.280, 69.400], ["M9", 920.080, 76.600], ["M9", 927.280, 76.600], ["M9", 920.080, 119.800], ["M9", 927.280, 119.800], ["M9", 920.080, 127.000], ["M9", 927.280, 127.000], ["M9", 970.480, 19.000], ["M9", 977.680, 19.000], ["M9", 970.480, 26.200], ["M9", 977.680, 26.200], ["M9", 970.480, 69.400], ["M9", 977.680, 69.400], ["M9", 970.480, 76.600], ["M9", 977.680, 76.600], ["M9", 970.480, 119.800], ["M9", 977.680, 119.800], ["M9", 970.480, 127.000], ["M9", 977.680, 127.000], ["M9", 1020.880, 19.000], ["M9", 1028.080, 19.000], ["M9", 1020.880, 26.200], ["M9", 1028.080, 26.200], ["M9", 1020.880, 69.400], ["M9", 1028.080, 69.400], ["M9", 1020.880, 76.600], ["M9", 1028.080, 76.600], ["M9", 1020.880, 119.800], ["M9", 1028.080, 119.800], ["M9", 1020.880, 127.000], ["M9", 1028.080, 127.000]]
-sources.VSS = [["M9", 45.280, 44.200], ["M9", 52.480, 44.200], ["M9", 45.280, 51.400], ["M9", 52.480, 51.400], ["M9", 45.280, 94.600], ["M9", 52.480, 94.600], ["M9", 45.280, 101.800], ["M9", 52.480, 101.800], ["M9", 95.680, 44.200], ["M9", 102.880, 44.200], ["M9", 95.680, 51.400], ["M9", 102.880, 51.400], ["M9", 95.680, 94.600], ["M9", 102.880, 94.600], ["M9", 95.680, 101.800], ["M9", 102.880, 101.800], ["M9", 146.080, 44.200], ["M9", 153.280, 44.200], ["M9", 146.080, 51.400], ["M9", 153.280, 51.400], ["M9", 146.080, 94.600], ["M9", 153.280, 94.600], ["M9", 146.080, 101.800], ["M9", 153.280, 101.800], ["M9", 196.480, 44.200], ["M9", 203.680, 44.200], ["M9", 196.480, 51.400], ["M9", 203.680, 51.400], ["M9", 196.480, 94.600], ["M9", 203.680, 94.600], ["M9", 196.480, 101.800], ["M9", 203.680, 101.800], ["M9", 246.880, 44.200], ["M9", 254.080, 44.200], ["M9", 246.880, 51.400], ["M9", 254.080, 51.400], ["M9", 246.880, 94.600], ["M9", 254.080, 94.600], ["M9", 246.880, 101.800], ["M9", 254.080, 101.800], ["M9", 297.280, 44.200], ["M9", 304.480, 44.200], ["M9", 297.280, 51.400], ["M9", 304.480, 51.400], ["M9", 297.280, 94.600], ["M9", 304.480, 94.600], ["M9", 297.280, 101.800], ["M9", 304.480, 101.800], ["M9", 347.680, 44.200], ["M9", 354.880, 44.200], ["M9", 347.680, 51.400], ["M9", 354.880, 51.400], ["M9", 347.680, 94.600], ["M9", 354.880, 94.600], ["M9", 347.680, 101.800], ["M9", 354.880, 101.800], ["M9", 398.080, 44.200], ["M9", 405.280, 44.200], ["M9", 398.080, 51.400], ["M9", 405.280, 51.400], ["M9", 398.080, 94.600], ["M9", 405.280, 94.600], ["M9", 398.080, 101.800], ["M9", 405.280, 101.800], ["M9", 448.480, 44.200], ["M9", 455.680, 44.200], ["M9", 448.480, 51.400], ["M9", 455.680, 51.400], ["M9", 448.480, 94.600], ["M9", 455.680, 94.600], ["M9", 448.480, 101.800], ["M9", 455.680, 101.800], ["M9", 498.880, 44.200], ["M9", 506.080, 44.200], ["M9", 498.880, 51.400], ["M9", 506.080, 51.400], ["M9", 498.880, 94.600], ["M9", 506.080, 94.600], ["M9", 498.880, 101.800], ["M9", 506.080, 101.800], ["M9", 542.080, 44.200], ["M9", 549.280, 44.200], ["M9", 556.480, 44.200], ["M9", 542.080, 51.400], ["M9", 549.280, 51.400], ["M9", 556.480, 51.400], ["M9", 542.080, 94.600], ["M9", 549.280, 94.600], ["M9", 556.480, 94.600], ["M9", 542.080, 101.800], ["M9", 549.280, 101.800], ["M9", 556.480, 101.800], ["M9", 592.480, 44.200], ["M9", 599.680, 44.200], ["M9", 606.880, 44.200], ["M9", 592.480, 51.400], ["M9", 599.680, 51.400], ["M9", 606.880, 51.400], ["M9", 592.480, 94.600], ["M9", 599.680, 94.600], ["M9", 606.880, 94.600], ["M9", 592.480, 101.800], ["M9", 599.680, 101.800], ["M9", 606.880, 101.800], ["M9", 642.880, 44.200], ["M9", 650.080, 44.200], ["M9", 657.280, 44.200], ["M9", 642.880, 51.400], ["M9", 650.080, 51.400], ["M9", 657.280, 51.400], ["M9", 642.880, 94.600], ["M9", 650.080, 94.600], ["M9", 657.280, 94.600], ["M9", 642.880, 101.800], ["M9", 650.080, 101.800], ["M9", 657.280, 101.800], ["M9", 693.280, 44.200], ["M9", 700.480, 44.200], ["M9", 707.680, 44.200], ["M9", 693.280, 51.400], ["M9", 700.480, 51.400], ["M9", 707.680, 51.400], ["M9", 693.280, 94.600], ["M9", 700.480, 94.600], ["M9", 707.680, 94.600], ["M9", 693.280, 101.800], ["M9", 700.480, 101.800], ["M9", 707.680, 101.800], ["M9", 743.680, 44.200], ["M9", 750.880, 44.200], ["M9", 743.680, 51.400], ["M9", 750.880, 51.400], ["M9", 743.680, 94.600], ["M9", 750.880, 94.600], ["M9", 743.680, 101.800], ["M9", 750.880, 101.800], ["M9", 794.080, 44.200], ["M9", 801.280, 44.200], ["M9", 794.080, 51.400], ["M9", 801.280, 51.400], ["M9", 794.080, 94.600], ["M9", 801.280, 94.600], ["M9", 794.080, 101.800], ["M9", 801.280, 101.800], ["M9", 844.480, 44.200], ["M9", 851.680, 44.200], ["M9", 844.480, 51.400], ["M9", 851.680, 51.400], ["M9", 844.480, 94.600], ["M9", 851.680, 94.600], ["M9", 844.480, 101.800], ["M9", 851.680, 101.800], ["M9", 894.880, 44.200], ["M9", 902.080, 44.200], ["M9", 894.880, 51.400], ["M9", 902.080, 51.400], ["M9", 894.880, 94.600], ["M9", 902.080, 94.600], ["M9", 894.880, 101.800], ["M9", 902.080, 101.800], ["M9", 945.280, 44.200], ["M9", 952.480, 44.200], ["M9", 945.280, 51.400], ["M9", 952.480, 51.400], ["M9", 945.280, 94.600], ["M9", 952.480, 94.600], ["M9", 945.280, 101.800], ["M9", 952.480, 101.800], ["M9", 995.680, 44.200], ["M9", 1002.880, 44.200], ["M9", 995.680, 51.400], ["M9", 1002.880, 51.400], ["M9", 995.680, 94.600], ["M9", 1002.880, 94.600], ["M9", 995.680, 101.800], ["M9", 1002.880, 101.800], ["M9", 1046.080, 44.200], ["M9", 1053.280, 44.200], ["M9", 1046.080, 51.400], ["M9", 1053.280, 51.400], ["M9", 1046.080, 94.600], ["M9", 1053.280, 94.600], ["M9", 1046.080, 101.800], ["M9", 1053.280, 101.800]]
+sources.VDD = [["M9", 18.750, 5.230], ["M9", 23.750, 5.230], ["M9", 28.750, 5.230], ["M9", 18.750, 10.230], ["M9", 23.750, 10.230], ["M9", 28.750, 10.230], ["M9", 18.750, 15.230], ["M9", 23.750, 15.230], ["M9", 28.750, 15.230], ["M9", 18.750, 55.230], ["M9", 23.750, 55.230], ["M9", 28.750, 55.230], ["M9", 18.750, 60.230], ["M9", 23.750, 60.230], ["M9", 28.750, 60.230], ["M9", 18.750, 65.230], ["M9", 23.750, 65.230], ["M9", 28.750, 65.230], ["M9", 18.750, 105.230], ["M9", 23.750, 105.230], ["M9", 28.750, 105.230], ["M9", 18.750, 110.230], ["M9", 23.750, 110.230], ["M9", 28.750, 110.230], ["M9", 18.750, 115.230], ["M9", 23.750, 115.230], ["M9", 28.750, 115.230], ["M9", 68.750, 5.230], ["M9", 73.750, 5.230], ["M9", 78.750, 5.230], ["M9", 68.750, 10.230], ["M9", 73.750, 10.230], ["M9", 78.750, 10.230], ["M9", 68.750, 15.230], ["M9", 73.750, 15.230], ["M9", 78.750, 15.230], ["M9", 68.750, 55.230], ["M9", 73.750, 55.230], ["M9", 78.750, 55.230], ["M9", 68.750, 60.230], ["M9", 73.750, 60.230], ["M9", 78.750, 60.230], ["M9", 68.750, 65.230], ["M9", 73.750, 65.230], ["M9", 78.750, 65.230], ["M9", 68.750, 105.230], ["M9", 73.750, 105.230], ["M9", 78.750, 105.230], ["M9", 68.750, 110.230], ["M9", 73.750, 110.230], ["M9", 78.750, 110.230], ["M9", 68.750, 115.230], ["M9", 73.750, 115.230], ["M9", 78.750, 115.230], ["M9", 118.750, 5.230], ["M9", 123.750, 5.230], ["M9", 128.750, 5.230], ["M9", 118.750, 10.230], ["M9", 123.750, 10.230], ["M9", 128.750, 10.230], ["M9", 118.750, 15.230], ["M9", 123.750, 15.230], ["M9", 128.750, 15.230], ["M9", 118.750, 55.230], ["M9", 123.750, 55.230], ["M9", 128.750, 55.230], ["M9", 118.750, 60.230], ["M9", 123.750, 60.230], ["M9", 128.750, 60.230], ["M9", 118.750, 65.230], ["M9", 123.750, 65.230], ["M9", 128.750, 65.230], ["M9", 118.750, 105.230], ["M9", 123.750, 105.230], ["M9", 128.750, 105.230], ["M9", 118.750, 110.230], ["M9", 123.750, 110.230], ["M9", 128.750, 110.230], ["M9", 118.750, 115.230], ["M9", 123.750, 115.230], ["M9", 128.750, 115.230], ["M9", 168.750, 5.230], ["M9", 173.750, 5.230], ["M9", 178.750, 5.230], ["M9", 168.750, 10.230], ["M9", 173.750, 10.230], ["M9", 178.750, 10.230], ["M9", 168.750, 15.230], ["M9", 173.750, 15.230], ["M9", 178.750, 15.230], ["M9", 168.750, 55.230], ["M9", 173.750, 55.230], ["M9", 178.750, 55.230], ["M9", 168.750, 60.230], ["M9", 173.750, 60.230], ["M9", 178.750, 60.230], ["M9", 168.750, 65.230], ["M9", 173.750, 65.230], ["M9", 178.750, 65.230], ["M9", 168.750, 105.230], ["M9", 173.750, 105.230], ["M9", 178.750, 105.230], ["M9", 168.750, 110.230], ["M9", 173.750, 110.230], ["M9", 178.750, 110.230], ["M9", 168.750, 115.230], ["M9", 173.750, 115.230], ["M9", 178.750, 115.230], ["M9", 218.750, 5.230], ["M9", 223.750, 5.230], ["M9", 228.750, 5.230], ["M9", 218.750, 10.230], ["M9", 223.750, 10.230], ["M9", 228.750, 10.230], ["M9", 218.750, 15.230], ["M9", 223.750, 15.230], ["M9", 228.750, 15.230], ["M9", 218.750, 55.230], ["M9", 223.750, 55.230], ["M9", 228.750, 55.230], ["M9", 218.750, 60.230], ["M9", 223.750, 60.230], ["M9", 228.750, 60.230], ["M9", 218.750, 65.230], ["M9", 223.750, 65.230], ["M9", 228.750, 65.230], ["M9", 218.750, 105.230], ["M9", 223.750, 105.230], ["M9", 228.750, 105.230], ["M9", 218.750, 110.230], ["M9", 223.750, 110.230], ["M9", 228.750, 110.230], ["M9", 218.750, 115.230], ["M9", 223.750, 115.230], ["M9", 228.750, 115.230], ["M9", 268.750, 5.230], ["M9", 273.750, 5.230], ["M9", 278.750, 5.230], ["M9", 268.750, 10.230], ["M9", 273.750, 10.230], ["M9", 278.750, 10.230], ["M9", 268.750, 15.230], ["M9", 273.750, 15.230], ["M9", 278.750, 15.230], ["M9", 268.750, 55.230], ["M9", 273.750, 55.230], ["M9", 278.750, 55.230], ["M9", 268.750, 60.230], ["M9", 273.750, 60.230], ["M9", 278.750, 60.230], ["M9", 268.750, 65.230], ["M9", 273.750, 65.230], ["M9", 278.750, 65.230], ["M9", 268.750, 105.230], ["M9", 273.750, 105.230], ["M9", 278.750, 105.230], ["M9", 268.750, 110.230], ["M9", 273.750, 110.230], ["M9", 278.750, 110.230], ["M9", 268.750, 115.230], ["M9", 273.750, 115.230], ["M9", 278.750, 115.230], ["M9", 318.750, 5.230], ["M9", 323.750, 5.230], ["M9", 328.750, 5.230], ["M9", 318.750, 10.230], ["M9", 323.750, 10.230], ["M9", 328.750, 10.230], ["M9", 318.750, 15.230], ["M9", 323.750, 15.230], ["M9", 328.750, 15.230], ["M9", 318.750, 55.230], ["M9", 323.750, 55.230], ["M9", 328.750, 55.230], ["M9", 318.750, 60.230], ["M9", 323.750, 60.230], ["M9", 328.750, 60.230], ["M9", 318.750, 65.230], ["M9", 323.750, 65.230], ["M9", 328.750, 65.230], ["M9", 318.750, 105.230], ["M9", 323.750, 105.230], ["M9", 328.750, 105.230], ["M9", 318.750, 110.230], ["M9", 323.750, 110.230], ["M9", 328.750, 110.230], ["M9", 318.750, 115.230], ["M9", 323.750, 115.230], ["M9", 328.750, 115.230], ["M9", 368.750, 5.230], ["M9", 373.750, 5.230], ["M9", 378.750, 5.230], ["M9", 368.750, 10.230], ["M9", 373.750, 10.230], ["M9", 378.750, 10.230], ["M9", 368.750, 15.230], ["M9", 373.750, 15.230], ["M9", 378.750, 15.230], ["M9", 368.750, 55.230], ["M9", 373.750, 55.230], ["M9", 378.750, 55.230], ["M9", 368.750, 60.230], ["M9", 373.750, 60.230], ["M9", 378.750, 60.230], ["M9", 368.750, 65.230], ["M9", 373.750, 65.230], ["M9", 378.750, 65.230], ["M9", 368.750, 105.230], ["M9", 373.750, 105.230], ["M9", 378.750, 105.230], ["M9", 368.750, 110.230], ["M9", 373.750, 110.230], ["M9", 378.750, 110.230], ["M9", 368.750, 115.230], ["M9", 373.750, 115.230], ["M9", 378.750, 115.230], ["M9", 418.750, 5.230], ["M9", 423.750, 5.230], ["M9", 428.750, 5.230], ["M9", 418.750, 10.230], ["M9", 423.750, 10.230], ["M9", 428.750, 10.230], ["M9", 418.750, 15.230], ["M9", 423.750, 15.230], ["M9", 428.750, 15.230], ["M9", 418.750, 55.230], ["M9", 423.750, 55.230], ["M9", 428.750, 55.230], ["M9", 418.750, 60.230], ["M9", 423.750, 60.230], ["M9", 428.750, 60.230], ["M9", 418.750, 65.230], ["M9", 423.750, 65.230], ["M9", 428.750, 65.230], ["M9", 418.750, 105.230], ["M9", 423.750, 105.230], ["M9", 428.750, 105.230], ["M9", 418.750, 110.230], ["M9", 423.750, 110.230], ["M9", 428.750, 110.230], ["M9", 418.750, 115.230], ["M9", 423.750, 115.230], ["M9", 428.750, 115.230], ["M9", 468.750, 5.230], ["M9", 473.750, 5.230], ["M9", 478.750, 5.230], ["M9", 468.750, 10.230], ["M9", 473.750, 10.230], ["M9", 478.750, 10.230], ["M9", 468.750, 15.230], ["M9", 473.750, 15.230], ["M9", 478.750, 15.230], ["M9", 468.750, 55.230], ["M9", 473.750, 55.230], ["M9", 478.750, 55.230], ["M9", 468.750, 60.230], ["M9", 473.750, 60.230], ["M9", 478.750, 60.230], ["M9", 468.750, 65.230], ["M9", 473.750, 65.230], ["M9", 478.750, 65.230], ["M9", 468.750, 105.230], ["M9", 473.750, 105.230], ["M9", 478.750, 105.230], ["M9", 468.750, 110.230], ["M9", 473.750, 110.230], ["M9", 478.750, 110.230], ["M9", 468.750, 115.230], ["M9", 473.750, 115.230], ["M9", 478.750, 115.230], ["M9", 518.750, 5.230], ["M9", 523.750, 5.230], ["M9", 528.750, 5.230], ["M9", 518.750, 10.230], ["M9", 523.750, 10.230], ["M9", 528.750, 10.230], ["M9", 518.750, 15.230], ["M9", 523.750, 15.230], ["M9", 528.750, 15.230], ["M9", 518.750, 55.230], ["M9", 523.750, 55.230], ["M9", 528.750, 55.230], ["M9", 518.750, 60.230], ["M9", 523.750, 60.230], ["M9", 528.750, 60.230], ["M9", 518.750, 65.230], ["M9", 523.750, 65.230], ["M9", 528.750, 65.230], ["M9", 518.750, 105.230], ["M9", 523.750, 105.230], ["M9", 528.750, 105.230], ["M9", 518.750, 110.230], ["M9", 523.750, 110.230], ["M9", 528.750, 110.230], ["M9", 518.750, 115.230], ["M9", 523.750, 115.230], ["M9", 528.750, 115.230], ["M9", 568.750, 5.230], ["M9", 573.750, 5.230], ["M9", 578.750, 5.230], ["M9", 568.750, 10.230], ["M9", 573.750, 10.230], ["M9", 578.750, 10.230], ["M9", 568.750, 15.230], ["M9", 573.750, 15.230], ["M9", 578.750, 15.230], ["M9", 568.750, 55.230], ["M9", 573.750, 55.230], ["M9", 578.750, 55.230], ["M9", 568.750, 60.230], ["M9", 573.750, 60.230], ["M9", 578.750, 60.230], ["M9", 568.750, 65.230], ["M9", 573.750, 65.230], ["M9", 578.750, 65.230], ["M9", 568.750, 105.230], ["M9", 573.750, 105.230], ["M9", 578.750, 105.230], ["M9", 568.750, 110.230], ["M9", 573.750, 110.230], ["M9", 578.750, 110.230], ["M9", 568.750, 115.230], ["M9", 573.750, 115.230], ["M9", 578.750, 115.230], ["M9", 618.750, 5.230], ["M9", 623.750, 5.230], ["M9", 628.750, 5.230], ["M9", 618.750, 10.230], ["M9", 623.750, 10.230], ["M9", 628.750, 10.230], ["M9", 618.750, 15.230], ["M9", 623.750, 15.230], ["M9", 628.750, 15.230], ["M9", 618.750, 55.230], ["M9", 623.750, 55.230], ["M9", 628.750, 55.230], ["M9", 618.750, 60.230], ["M9", 623.750, 60.230], ["M9", 628.750, 60.230], ["M9", 618.750, 65.230], ["M9", 623.750, 65.230], ["M9", 628.750, 65.230], ["M9", 618.750, 105.230], ["M9", 623.750, 105.230], ["M9", 628.750, 105.230], ["M9", 618.750, 110.230], ["M9", 623.750, 110.230], ["M9", 628.750, 110.230], ["M9", 618.750, 115.230], ["M9", 623.750, 115.230], ["M9", 628.750, 115.230], ["M9", 668.750, 5.230], ["M9", 673.750, 5.230], ["M9", 678.750, 5.230], ["M9", 668.750, 10.230], ["M9", 673.750, 10.230], ["M9", 678.750, 10.230], ["M9", 668.750, 15.230], ["M9", 673.750, 15.230], ["M9", 678.750, 15.230], ["M9", 668.750, 55.230], ["M9", 673.750, 55.230], ["M9", 678.750, 55.230], ["M9", 668.750, 60.230], ["M9", 673.750, 60.230], ["M9", 678.750, 60.230], ["M9", 668.750, 65.230], ["M9", 673.750, 65.230], ["M9", 678.750, 65.230], ["M9", 668.750, 105.230], ["M9", 673.750, 105.230], ["M9", 678.750, 105.230], ["M9", 668.750, 110.230], ["M9", 673.750, 110.230], ["M9", 678.750, 110.230], ["M9", 668.750, 115.230], ["M9", 673.750, 115.230], ["M9", 678.750, 115.230], ["M9", 718.750, 5.230], ["M9", 723.750, 5.230], ["M9", 728.750, 5.230], ["M9", 718.750, 10.230], ["M9", 723.750, 10.230], ["M9", 728.750, 10.230], ["M9", 718.750, 15.230], ["M9", 723.750, 15.230], ["M9", 728.750, 15.230], ["M9", 718.750, 55.230], ["M9", 723.750, 55.230], ["M9", 728.750, 55.230], ["M9", 718.750, 60.230], ["M9", 723.750, 60.230], ["M9", 728.750, 60.230], ["M9", 718.750, 65.230], ["M9", 723.750, 65.230], ["M9", 728.750, 65.230], ["M9", 718.750, 105.230], ["M9", 723.750, 105.230], ["M9", 728.750, 105.230], ["M9", 718.750, 110.230], ["M9", 723.750, 110.230], ["M9", 728.750, 110.230], ["M9", 718.750, 115.230], ["M9", 723.750, 115.230], ["M9", 728.750, 115.230], ["M9", 768.750, 5.230], ["M9", 773.750, 5.230], ["M9", 778.750, 5.230], ["M9", 768.750, 10.230], ["M9", 773.750, 10.230], ["M9", 778.750, 10.230], ["M9", 768.750, 15.230], ["M9", 773.750, 15.230], ["M9", 778.750, 15.230], ["M9", 768.750, 55.230], ["M9", 773.750, 55.230], ["M9", 778.750, 55.230], ["M9", 768.750, 60.230], ["M9", 773.750, 60.230], ["M9", 778.750, 60.230], ["M9", 768.750, 65.230], ["M9", 773.750, 65.230], ["M9", 778.750, 65.230], ["M9", 768.750, 105.230], ["M9", 773.750, 105.230], ["M9", 778.750, 105.230], ["M9", 768.750, 110.230], ["M9", 773.750, 110.230], ["M9", 778.750, 110.230], ["M9", 768.750, 115.230], ["M9", 773.750, 115.230], ["M9", 778.750, 115.230], ["M9", 818.750, 5.230], ["M9", 823.750, 5.230], ["M9", 828.750, 5.230], ["M9", 818.750, 10.230], ["M9", 823.750, 10.230], ["M9", 828.750, 10.230], ["M9", 818.750, 15.230], ["M9", 823.750, 15.230], ["M9", 828.750, 15.230], ["M9", 818.750, 55.230], ["M9", 823.750, 55.230], ["M9", 828.750, 55.230], ["M9", 818.750, 60.230], ["M9", 823.750, 60.230], ["M9", 828.750, 60.230], ["M9", 818.750, 65.230], ["M9", 823.750, 65.230], ["M9", 828.750, 65.230], ["M9", 818.750, 105.230], ["M9", 823.750, 105.230], ["M9", 828.750, 105.230], ["M9", 818.750, 110.230], ["M9", 823.750, 110.230], ["M9", 828.750, 110.230], ["M9", 818.750, 115.230], ["M9", 823.750, 115.230], ["M9", 828.750, 115.230], ["M9", 868.750, 5.230], ["M9", 873.750, 5.230], ["M9", 878.750, 5.230], ["M9", 868.750, 10.230], ["M9", 873.750, 10.230], ["M9", 878.750, 10.230], ["M9", 868.750, 15.230], ["M9", 873.750, 15.230], ["M9", 878.750, 15.230], ["M9", 868.750, 55.230], ["M9", 873.750, 55.230], ["M9", 878.750, 55.230], ["M9", 868.750, 60.230], ["M9", 873.750, 60.230], ["M9", 878.750, 60.230], ["M9", 868.750, 65.230], ["M9", 873.750, 65.230], ["M9", 878.750, 65.230], ["M9", 868.750, 105.230], ["M9", 873.750, 105.230], ["M9", 878.750, 105.230], ["M9", 868.750, 110.230], ["M9", 873.750, 110.230], ["M9", 878.750, 110.230], ["M9", 868.750, 115.230], ["M9", 873.750, 115.230], ["M9", 878.750, 115.230], ["M9", 918.750, 5.230], ["M9", 923.750, 5.230], ["M9", 928.750, 5.230], ["M9", 918.750, 10.230], ["M9", 923.750, 10.230], ["M9", 928.750, 10.230], ["M9", 918.750, 15.230], ["M9", 923.750, 15.230], ["M9", 928.750, 15.230], ["M9", 918.750, 55.230], ["M9", 923.750, 55.230], ["M9", 928.750, 55.230], ["M9", 918.750, 60.230], ["M9", 923.750, 60.230], ["M9", 928.750, 60.230], ["M9", 918.750, 65.230], ["M9", 923.750, 65.230], ["M9", 928.750, 65.230], ["M9", 918.750, 105.230], ["M9", 923.750, 105.230], ["M9", 928.750, 105.230], ["M9", 918.750, 110.230], ["M9", 923.750, 110.230], ["M9", 928.750, 110.230], ["M9", 918.750, 115.230], ["M9", 923.750, 115.230], ["M9", 928.750, 115.230], ["M9", 968.750, 5.230], ["M9", 973.750, 5.230], ["M9", 978.750, 5.230], ["M9", 968.750, 10.230], ["M9", 973.750, 10.230], ["M9", 978.750, 10.230], ["M9", 968.750, 15.230], ["M9", 973.750, 15.230], ["M9", 978.750, 15.230], ["M9", 968.750, 55.230], ["M9", 973.750, 55.230], ["M9", 978.750, 55.230], ["M9", 968.750, 60.230], ["M9", 973.750, 60.230], ["M9", 978.750, 60.230], ["M9", 968.750, 65.230], ["M9", 973.750, 65.230], ["M9", 978.750, 65.230], ["M9", 968.750, 105.230], ["M9", 973.750, 105.230], ["M9", 978.750, 105.230], ["M9", 968.750, 110.230], ["M9", 973.750, 110.230], ["M9", 978.750, 110.230], ["M9", 968.750, 115.230], ["M9", 973.750, 115.230], ["M9", 978.750, 115.230], ["M9", 1018.750, 5.230], ["M9", 1023.750, 5.230], ["M9", 1028.750, 5.230], ["M9", 1018.750, 10.230], ["M9", 1023.750, 10.230], ["M9", 1028.750, 10.230], ["M9", 1018.750, 15.230], ["M9", 1023.750, 15.230], ["M9", 1028.750, 15.230], ["M9", 1018.750, 55.230], ["M9", 1023.750, 55.230], ["M9", 1028.750, 55.230], ["M9", 1018.750, 60.230], ["M9", 1023.750, 60.230], ["M9", 1028.750, 60.230], ["M9", 1018.750, 65.230], ["M9", 1023.750, 65.230], ["M9", 1028.750, 65.230], ["M9", 1018.750, 105.230], ["M9", 1023.750, 105.230], ["M9", 1028.750, 105.230], ["M9", 1018.750, 110.230], ["M9", 1023.750, 110.230], ["M9", 1028.750, 110.230], ["M9", 1018.750, 115.230], ["M9", 1023.750, 115.230], ["M9", 1028.750, 115.230]]
+sources.VSS = [["M9", 46.250, 32.730], ["M9", 51.250, 32.730], ["M9", 56.250, 32.730], ["M9", 46.250, 37.730], ["M9", 51.250, 37.730], ["M9", 56.250, 37.730], ["M9", 46.250, 42.730], ["M9", 51.250, 42.730], ["M9", 56.250, 42.730], ["M9", 46.250, 82.730], ["M9", 51.250, 82.730], ["M9", 56.250, 82.730], ["M9", 46.250, 87.730], ["M9", 51.250, 87.730], ["M9", 56.250, 87.730], ["M9", 46.250, 92.730], ["M9", 51.250, 92.730], ["M9", 56.250, 92.730], ["M9", 46.250, 132.730], ["M9", 51.250, 132.730], ["M9", 56.250, 132.730], ["M9", 46.250, 137.730], ["M9", 51.250, 137.730], ["M9", 56.250, 137.730], ["M9", 46.250, 142.730], ["M9", 51.250, 142.730], ["M9", 56.250, 142.730], ["M9", 96.250, 32.730], ["M9", 101.250, 32.730], ["M9", 106.250, 32.730], ["M9", 96.250, 37.730], ["M9", 101.250, 37.730], ["M9", 106.250, 37.730], ["M9", 96.250, 42.730], ["M9", 101.250, 42.730], ["M9", 106.250, 42.730], ["M9", 96.250, 82.730], ["M9", 101.250, 82.730], ["M9", 106.250, 82.730], ["M9", 96.250, 87.730], ["M9", 101.250, 87.730], ["M9", 106.250, 87.730], ["M9", 96.250, 92.730], ["M9", 101.250, 92.730], ["M9", 106.250, 92.730], ["M9", 96.250, 132.730], ["M9", 101.250, 132.730], ["M9", 106.250, 132.730], ["M9", 96.250, 137.730], ["M9", 101.250, 137.730], ["M9", 106.250, 137.730], ["M9", 96.250, 142.730], ["M9", 101.250, 142.730], ["M9", 106.250, 142.730], ["M9", 146.250, 32.730], ["M9", 151.250, 32.730], ["M9", 156.250, 32.730], ["M9", 146.250, 37.730], ["M9", 151.250, 37.730], ["M9", 156.250, 37.730], ["M9", 146.250, 42.730], ["M9", 151.250, 42.730], ["M9", 156.250, 42.730], ["M9", 146.250, 82.730], ["M9", 151.250, 82.730], ["M9", 156.250, 82.730], ["M9", 146.250, 87.730], ["M9", 151.250, 87.730], ["M9", 156.250, 87.730], ["M9", 146.250, 92.730], ["M9", 151.250, 92.730], ["M9", 156.250, 92.730], ["M9", 146.250, 132.730], ["M9", 151.250, 132.730], ["M9", 156.250, 132.730], ["M9", 146.250, 137.730], ["M9", 151.250, 137.730], ["M9", 156.250, 137.730], ["M9", 146.250, 142.730], ["M9", 151.250, 142.730], ["M9", 156.250, 142.730], ["M9", 196.250, 32.730], ["M9", 201.250, 32.730], ["M9", 206.250, 32.730], ["M9", 196.250, 37.730], ["M9", 201.250, 37.730], ["M9", 206.250, 37.730], ["M9", 196.250, 42.730], ["M9", 201.250, 42.730], ["M9", 206.250, 42.730], ["M9", 196.250, 82.730], ["M9", 201.250, 82.730], ["M9", 206.250, 82.730], ["M9", 196.250, 87.730], ["M9", 201.250, 87.730], ["M9", 206.250, 87.730], ["M9", 196.250, 92.730], ["M9", 201.250, 92.730], ["M9", 206.250, 92.730], ["M9", 196.250, 132.730], ["M9", 201.250, 132.730], ["M9", 206.250, 132.730], ["M9", 196.250, 137.730], ["M9", 201.250, 137.730], ["M9", 206.250, 137.730], ["M9", 196.250, 142.730], ["M9", 201.250, 142.730], ["M9", 206.250, 142.730], ["M9", 246.250, 32.730], ["M9", 251.250, 32.730], ["M9", 256.250, 32.730], ["M9", 246.250, 37.730], ["M9", 251.250, 37.730], ["M9", 256.250, 37.730], ["M9", 246.250, 42.730], ["M9", 251.250, 42.730], ["M9", 256.250, 42.730], ["M9", 246.250, 82.730], ["M9", 251.250, 82.730], ["M9", 256.250, 82.730], ["M9", 246.250, 87.730], ["M9", 251.250, 87.730], ["M9", 256.250, 87.730], ["M9", 246.250, 92.730], ["M9", 251.250, 92.730], ["M9", 256.250, 92.730], ["M9", 246.250, 132.730], ["M9", 251.250, 132.730], ["M9", 256.250, 132.730], ["M9", 246.250, 137.730], ["M9", 251.250, 137.730], ["M9", 256.250, 137.730], ["M9", 246.250, 142.730], ["M9", 251.250, 142.730], ["M9", 256.250, 142.730], ["M9", 296.250, 32.730], ["M9", 301.250, 32.730], ["M9", 306.250, 32.730], ["M9", 296.250, 37.730], ["M9", 301.250, 37.730], ["M9", 306.250, 37.730], ["M9", 296.250, 42.730], ["M9", 301.250, 42.730], ["M9", 306.250, 42.730], ["M9", 296.250, 82.730], ["M9", 301.250, 82.730], ["M9", 306.250, 82.730], ["M9", 296.250, 87.730], ["M9", 301.250, 87.730], ["M9", 306.250, 87.730], ["M9", 296.250, 92.730], ["M9", 301.250, 92.730], ["M9", 306.250, 92.730], ["M9", 296.250, 132.730], ["M9", 301.250, 132.730], ["M9", 306.250, 132.730], ["M9", 296.250, 137.730], ["M9", 301.250, 137.730], ["M9", 306.250, 137.730], ["M9", 296.250, 142.730], ["M9", 301.250, 142.730], ["M9", 306.250, 142.730], ["M9", 346.250, 32.730], ["M9", 351.250, 32.730], ["M9", 356.250, 32.730], ["M9", 346.250, 37.730], ["M9", 351.250, 37.730], ["M9", 356.250, 37.730], ["M9", 346.250, 42.730], ["M9", 351.250, 42.730], ["M9", 356.250, 42.730], ["M9", 346.250, 82.730], ["M9", 351.250, 82.730], ["M9", 356.250, 82.730], ["M9", 346.250, 87.730], ["M9", 351.250, 87.730], ["M9", 356.250, 87.730], ["M9", 346.250, 92.730], ["M9", 351.250, 92.730], ["M9", 356.250, 92.730], ["M9", 346.250, 132.730], ["M9", 351.250, 132.730], ["M9", 356.250, 132.730], ["M9", 346.250, 137.730], ["M9", 351.250, 137.730], ["M9", 356.250, 137.730], ["M9", 346.250, 142.730], ["M9", 351.250, 142.730], ["M9", 356.250, 142.730], ["M9", 396.250, 32.730], ["M9", 401.250, 32.730], ["M9", 406.250, 32.730], ["M9", 396.250, 37.730], ["M9", 401.250, 37.730], ["M9", 406.250, 37.730], ["M9", 396.250, 42.730], ["M9", 401.250, 42.730], ["M9", 406.250, 42.730], ["M9", 396.250, 82.730], ["M9", 401.250, 82.730], ["M9", 406.250, 82.730], ["M9", 396.250, 87.730], ["M9", 401.250, 87.730], ["M9", 406.250, 87.730], ["M9", 396.250, 92.730], ["M9", 401.250, 92.730], ["M9", 406.250, 92.730], ["M9", 396.250, 132.730], ["M9", 401.250, 132.730], ["M9", 406.250, 132.730], ["M9", 396.250, 137.730], ["M9", 401.250, 137.730], ["M9", 406.250, 137.730], ["M9", 396.250, 142.730], ["M9", 401.250, 142.730], ["M9", 406.250, 142.730], ["M9", 446.250, 32.730], ["M9", 451.250, 32.730], ["M9", 456.250, 32.730], ["M9", 446.250, 37.730], ["M9", 451.250, 37.730], ["M9", 456.250, 37.730], ["M9", 446.250, 42.730], ["M9", 451.250, 42.730], ["M9", 456.250, 42.730], ["M9", 446.250, 82.730], ["M9", 451.250, 82.730], ["M9", 456.250, 82.730], ["M9", 446.250, 87.730], ["M9", 451.250, 87.730], ["M9", 456.250, 87.730], ["M9", 446.250, 92.730], ["M9", 451.250, 92.730], ["M9", 456.250, 92.730], ["M9", 446.250, 132.730], ["M9", 451.250, 132.730], ["M9", 456.250, 132.730], ["M9", 446.250, 137.730], ["M9", 451.250, 137.730], ["M9", 456.250, 137.730], ["M9", 446.250, 142.730], ["M9", 451.250, 142.730], ["M9", 456.250, 142.730], ["M9", 496.250, 32.730], ["M9", 501.250, 32.730], ["M9", 506.250, 32.730], ["M9", 496.250, 37.730], ["M9", 501.250, 37.730], ["M9", 506.250, 37.730], ["M9", 496.250, 42.730], ["M9", 501.250, 42.730], ["M9", 506.250, 42.730], ["M9", 496.250, 82.730], ["M9", 501.250, 82.730], ["M9", 506.250, 82.730], ["M9", 496.250, 87.730], ["M9", 501.250, 87.730], ["M9", 506.250, 87.730], ["M9", 496.250, 92.730], ["M9", 501.250, 92.730], ["M9", 506.250, 92.730], ["M9", 496.250, 132.730], ["M9", 501.250, 132.730], ["M9", 506.250, 132.730], ["M9", 496.250, 137.730], ["M9", 501.250, 137.730], ["M9", 506.250, 137.730], ["M9", 496.250, 142.730], ["M9", 501.250, 142.730], ["M9", 506.250, 142.730], ["M9", 546.250, 32.730], ["M9", 551.250, 32.730], ["M9", 556.250, 32.730], ["M9", 546.250, 37.730], ["M9", 551.250, 37.730], ["M9", 556.250, 37.730], ["M9", 546.250, 42.730], ["M9", 551.250, 42.730], ["M9", 556.250, 42.730], ["M9", 546.250, 82.730], ["M9", 551.250, 82.730], ["M9", 556.250, 82.730], ["M9", 546.250, 87.730], ["M9", 551.250, 87.730], ["M9", 556.250, 87.730], ["M9", 546.250, 92.730], ["M9", 551.250, 92.730], ["M9", 556.250, 92.730], ["M9", 546.250, 132.730], ["M9", 551.250, 132.730], ["M9", 556.250, 132.730], ["M9", 546.250, 137.730], ["M9", 551.250, 137.730], ["M9", 556.250, 137.730], ["M9", 546.250, 142.730], ["M9", 551.250, 142.730], ["M9", 556.250, 142.730], ["M9", 596.250, 32.730], ["M9", 601.250, 32.730], ["M9", 606.250, 32.730], ["M9", 596.250, 37.730], ["M9", 601.250, 37.730], ["M9", 606.250, 37.730], ["M9", 596.250, 42.730], ["M9", 601.250, 42.730], ["M9", 606.250, 42.730], ["M9", 596.250, 82.730], ["M9", 601.250, 82.730], ["M9", 606.250, 82.730], ["M9", 596.250, 87.730], ["M9", 601.250, 87.730], ["M9", 606.250, 87.730], ["M9", 596.250, 92.730], ["M9", 601.250, 92.730], ["M9", 606.250, 92.730], ["M9", 596.250, 132.730], ["M9", 601.250, 132.730], ["M9", 606.250, 132.730], ["M9", 596.250, 137.730], ["M9", 601.250, 137.730], ["M9", 606.250, 137.730], ["M9", 596.250, 142.730], ["M9", 601.250, 142.730], ["M9", 606.250, 142.730], ["M9", 646.250, 32.730], ["M9", 651.250, 32.730], ["M9", 656.250, 32.730], ["M9", 646.250, 37.730], ["M9", 651.250, 37.730], ["M9", 656.250, 37.730], ["M9", 646.250, 42.730], ["M9", 651.250, 42.730], ["M9", 656.250, 42.730], ["M9", 646.250, 82.730], ["M9", 651.250, 82.730], ["M9", 656.250, 82.730], ["M9", 646.250, 87.730], ["M9", 651.250, 87.730], ["M9", 656.250, 87.730], ["M9", 646.250, 92.730], ["M9", 651.250, 92.730], ["M9", 656.250, 92.730], ["M9", 646.250, 132.730], ["M9", 651.250, 132.730], ["M9", 656.250, 132.730], ["M9", 646.250, 137.730], ["M9", 651.250, 137.730], ["M9", 656.250, 137.730], ["M9", 646.250, 142.730], ["M9", 651.250, 142.730], ["M9", 656.250, 142.730], ["M9", 696.250, 32.730], ["M9", 701.250, 32.730], ["M9", 706.250, 32.730], ["M9", 696.250, 37.730], ["M9", 701.250, 37.730], ["M9", 706.250, 37.730], ["M9", 696.250, 42.730], ["M9", 701.250, 42.730], ["M9", 706.250, 42.730], ["M9", 696.250, 82.730], ["M9", 701.250, 82.730], ["M9", 706.250, 82.730], ["M9", 696.250, 87.730], ["M9", 701.250, 87.730], ["M9", 706.250, 87.730], ["M9", 696.250, 92.730], ["M9", 701.250, 92.730], ["M9", 706.250, 92.730], ["M9", 696.250, 132.730], ["M9", 701.250, 132.730], ["M9", 706.250, 132.730], ["M9", 696.250, 137.730], ["M9", 701.250, 137.730], ["M9", 706.250, 137.730], ["M9", 696.250, 142.730], ["M9", 701.250, 142.730], ["M9", 706.250, 142.730], ["M9", 746.250, 32.730], ["M9", 751.250, 32.730], ["M9", 756.250, 32.730], ["M9", 746.250, 37.730], ["M9", 751.250, 37.730], ["M9", 756.250, 37.730], ["M9", 746.250, 42.730], ["M9", 751.250, 42.730], ["M9", 756.250, 42.730], ["M9", 746.250, 82.730], ["M9", 751.250, 82.730], ["M9", 756.250, 82.730], ["M9", 746.250, 87.730], ["M9", 751.250, 87.730], ["M9", 756.250, 87.730], ["M9", 746.250, 92.730], ["M9", 751.250, 92.730], ["M9", 756.250, 92.730], ["M9", 746.250, 132.730], ["M9", 751.250, 132.730], ["M9", 756.250, 132.730], ["M9", 746.250, 137.730], ["M9", 751.250, 137.730], ["M9", 756.250, 137.730], ["M9", 746.250, 142.730], ["M9", 751.250, 142.730], ["M9", 756.250, 142.730], ["M9", 796.250, 32.730], ["M9", 801.250, 32.730], ["M9", 806.250, 32.730], ["M9", 796.250, 37.730], ["M9", 801.250, 37.730], ["M9", 806.250, 37.730], ["M9", 796.250, 42.730], ["M9", 801.250, 42.730], ["M9", 806.250, 42.730], ["M9", 796.250, 82.730], ["M9", 801.250, 82.730], ["M9", 806.250, 82.730], ["M9", 796.250, 87.730], ["M9", 801.250, 87.730], ["M9", 806.250, 87.730], ["M9", 796.250, 92.730], ["M9", 801.250, 92.730], ["M9", 806.250, 92.730], ["M9", 796.250, 132.730], ["M9", 801.250, 132.730], ["M9", 806.250, 132.730], ["M9", 796.250, 137.730], ["M9", 801.250, 137.730], ["M9", 806.250, 137.730], ["M9", 796.250, 142.730], ["M9", 801.250, 142.730], ["M9", 806.250, 142.730], ["M9", 846.250, 32.730], ["M9", 851.250, 32.730], ["M9", 856.250, 32.730], ["M9", 846.250, 37.730], ["M9", 851.250, 37.730], ["M9", 856.250, 37.730], ["M9", 846.250, 42.730], ["M9", 851.250, 42.730], ["M9", 856.250, 42.730], ["M9", 846.250, 82.730], ["M9", 851.250, 82.730], ["M9", 856.250, 82.730], ["M9", 846.250, 87.730], ["M9", 851.250, 87.730], ["M9", 856.250, 87.730], ["M9", 846.250, 92.730], ["M9", 851.250, 92.730], ["M9", 856.250, 92.730], ["M9", 846.250, 132.730], ["M9", 851.250, 132.730], ["M9", 856.250, 132.730], ["M9", 846.250, 137.730], ["M9", 851.250, 137.730], ["M9", 856.250, 137.730], ["M9", 846.250, 142.730], ["M9", 851.250, 142.730], ["M9", 856.250, 142.730], ["M9", 896.250, 32.730], ["M9", 901.250, 32.730], ["M9", 906.250, 32.730], ["M9", 896.250, 37.730], ["M9", 901.250, 37.730], ["M9", 906.250, 37.730], ["M9", 896.250, 42.730], ["M9", 901.250, 42.730], ["M9", 906.250, 42.730], ["M9", 896.250, 82.730], ["M9", 901.250, 82.730], ["M9", 906.250, 82.730], ["M9", 896.250, 87.730], ["M9", 901.250, 87.730], ["M9", 906.250, 87.730], ["M9", 896.250, 92.730], ["M9", 901.250, 92.730], ["M9", 906.250, 92.730], ["M9", 896.250, 132.730], ["M9", 901.250, 132.730], ["M9", 906.250, 132.730], ["M9", 896.250, 137.730], ["M9", 901.250, 137.730], ["M9", 906.250, 137.730], ["M9", 896.250, 142.730], ["M9", 901.250, 142.730], ["M9", 906.250, 142.730], ["M9", 946.250, 32.730], ["M9", 951.250, 32.730], ["M9", 956.250, 32.730], ["M9", 946.250, 37.730], ["M9", 951.250, 37.730], ["M9", 956.250, 37.730], ["M9", 946.250, 42.730], ["M9", 951.250, 42.730], ["M9", 956.250, 42.730], ["M9", 946.250, 82.730], ["M9", 951.250, 82.730], ["M9", 956.250, 82.730], ["M9", 946.250, 87.730], ["M9", 951.250, 87.730], ["M9", 956.250, 87.730], ["M9", 946.250, 92.730], ["M9", 951.250, 92.730], ["M9", 956.250, 92.730], ["M9", 946.250, 132.730], ["M9", 951.250, 132.730], ["M9", 956.250, 132.730], ["M9", 946.250, 137.730], ["M9", 951.250, 137.730], ["M9", 956.250, 137.730], ["M9", 946.250, 142.730], ["M9", 951.250, 142.730], ["M9", 956.250, 142.730], ["M9", 996.250, 32.730], ["M9", 1001.250, 32.730], ["M9", 1006.250, 32.730], ["M9", 996.250, 37.730], ["M9", 1001.250, 37.730], ["M9", 1006.250, 37.730], ["M9", 996.250, 42.730], ["M9", 1001.250, 42.730], ["M9", 1006.250, 42.730], ["M9", 996.250, 82.730], ["M9", 1001.250, 82.730], ["M9", 1006.250, 82.730], ["M9", 996.250, 87.730], ["M9", 1001.250, 87.730], ["M9", 1006.250, 87.730], ["M9", 996.250, 92.730], ["M9", 1001.250, 92.730], ["M9", 1006.250, 92.730], ["M9", 996.250, 132.730], ["M9", 1001.250, 132.730], ["M9", 1006.250, 132.730], ["M9", 996.250, 137.730], ["M9", 1001.250, 137.730], ["M9", 1006.250, 137.730], ["M9", 996.250, 142.730], ["M9", 1001.250, 142.730], ["M9", 1006.250, 142.730], ["M9", 1046.250, 32.730], ["M9", 1051.250, 32.730], ["M9", 1056.250, 32.730], ["M9", 1046.250, 37.730], ["M9", 1051.250, 37.730], ["M9", 1056.250, 37.730], ["M9", 1046.250, 42.730], ["M9", 1051.250, 42.730], ["M9", 1056.250, 42.730], ["M9", 1046.250, 82.730], ["M9", 1051.250, 82.730], ["M9", 1056.250, 82.730], ["M9", 1046.250, 87.730], ["M9", 1051.250, 87.730], ["M9", 1056.250, 87.730], ["M9", 1046.250, 92.730], ["M9", 1051.250, 92.730], ["M9", 1056.250, 92.730], ["M9", 1046.250, 132.730], ["M9", 1051.250, 132.730], ["M9", 1056.250, 132.730], ["M9", 1046.250, 137.730], ["M9", 1051.250, 137.730], ["M9", 1056.250, 137.730], ["M9", 1046.250, 142.730], ["M9", 1051.250, 142.730], ["M9", 1056.250, 142.730]]
