@@ -191,7 +191,7 @@ for {set index 0} {$index < [llength $partition_insts]} {incr index} {
       if {[$inst getPlacementStatus] eq "FIRM"} continue
       if {$inst eq [driver_of [$iterm getNet]]} { stronger $inst }
       place_fixed $inst $low $high $y $gap
-      if {$repeated && $index >= 1} { lappend repeated_cells $inst }
+      if {$repeated && $index >= 2} { lappend repeated_cells $inst }
       incr placed_stage
       if {[is_flop $inst]} {
         set gate [driver_of [[$inst findITerm CLK] getNet]]
@@ -214,8 +214,8 @@ foreach gate [dict keys $gates] {
 log_stage "placed $placed_stage stage cells in the channels"
 
 # Repeat each net that crosses a partition in every channel it passes
-# A net from the top region to a channel stage gets a buffer at the top region's east edge and in each
-# channel on the way, and so does a partition's output on its way back west, starting at its pin.
+# A net from the top region to a channel stage gets a buffer in each channel on the way, and so does
+# a partition's output on its way back west, starting at its pin.
 set repeater_master [$db findMaster $repeater_buffer]
 set repeater_count 0
 
@@ -261,7 +261,7 @@ foreach net [dict keys $east_nets] {
   }
   set last [lindex [lsort -integer [dict keys $by_channel]] end]
   set feed $net
-  for {set channel 0} {$channel <= $last} {incr channel} {
+  for {set channel 1} {$channel <= $last} {incr channel} {
     set loads {}
     set heights {}
     foreach key [dict keys $by_channel] {
@@ -287,7 +287,7 @@ for {set index 1} {$index < [llength $partition_insts]} {incr index} {
     set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
     set y [center_y [$iterm getBBox]]
     set feed $net
-    for {set channel $index} {$channel >= 0} {incr channel -1} {
+    for {set channel $index} {$channel >= 1} {incr channel -1} {
       set feed [add_repeater $channel $y $feed]
     }
     move_loads $loads $feed

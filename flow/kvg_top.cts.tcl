@@ -297,22 +297,6 @@ foreach pair $stand_ins index [lsearch -all $stand_ins *] {
 global_connect
 detailed_placement -max_displacement $backend_displacement
 
-# Put the trunk's rule on every tree net that drives only buffers
-# Their slew at the routed leaf buffers is set by the wire (as bad at FF as at SS), so wider wires
-# serve where a larger driver did not.
-set wide 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
-  set loads [lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    [$iterm getInst] getMaster
-  }]
-  if {![llength $loads] || [llength [lsearch -all -inline -not -glob [lmap master $loads {$master getName}] BUF*]]} continue
-  assign_ndr -ndr $trunk_rule_name -net [$net getName]
-  incr wide
-}
-log_stage "$wide tree nets that drive only buffers take rule $trunk_rule_name"
-
 # Hold the trunk, region and tap buffers where legalization put them, so that pads placed later
 # leave the trunk's wires alone
 foreach inst [$block getInsts] {

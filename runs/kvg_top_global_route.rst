@@ -144,5 +144,15 @@ spans among their nets, such as ``capacity:4 usage:206 overflow:202`` for five
 nets, three of them spans. The global router counts about 40 tracks of usage
 for each span on the wide rule, where 0.16 um with single spacing takes three
 M6 tracks, so the rule cannot be judged at global route. The rule was taken
-out again, and the repeater at the top region's east edge kept. The spans'
-delay stays open (top timing in the pending list).
+out again.
+
+Two more runs kept the repeater at the top region's east edge. The first
+(commit 1b0afbd) also had the tree's wide rule on the 40 tree nets that drive
+only buffers, which the tree took to cut its clock slew misses from 29 pins to
+6. The second (commit 39e7b09 with that rule taken out of the tree) had only
+the extra repeaters. Neither global route had left its extra iterations after
+13 to 20 minutes (16 and 20 of 50, where the run with neither change ended with
+no overflow after its first pass), so both were stopped. The extra repeaters
+and the tree's wide inner rule are out of the flow again, which is then the
+flow of the run with both fixes above. The spans' delay and the 6 to 29 clock
+pins over 60 ps of slew stay open (pending list).
