@@ -149,7 +149,7 @@ out again.
 Two more runs kept the repeater at the top region's east edge. The first
 (commit 1b0afbd) also had the tree's wide rule on the 40 tree nets that drive
 only buffers, which the tree took to cut its clock slew misses from 29 pins to
-6. The second (commit 39e7b09 with that rule taken out of the tree) had only
+6. The second, the same flow with that rule taken out of the tree, had only
 the extra repeaters. Neither global route had left its extra iterations after
 13 to 20 minutes (16 and 20 of 50, where the run with neither change ended with
 no overflow after its first pass), so both were stopped. The extra repeaters
