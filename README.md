@@ -57,7 +57,7 @@ views, so slack figures are estimates.
 | Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition -25.5 ps as the flow builds it, +20.1 ps in the closure runs; top -721.1 ps at global route before its repair, port band layout | partition sign-off and closure, top global route |
 | Hold at FF, 8 ps uncertainty | 0 ps | partition -5.7 ps as built, +0.5 ps in the closure runs; top -9.8 ps at global route | same |
 | Port register skew | 5% of the period (47.2 ps) | partition 79.9 ps as built, 27.9 ps in the closure runs; top 16.4 ps at placement with routed clock nets | partition sign-off and closure, top clock tree |
-| Clock slew | 60 ps at TT | partition met as built, 61.6 ps at 6 pins in the closure runs; top 6 pins over 60 ps at SS, worst 76.6 ps | same |
+| Clock slew | 60 ps at TT | partition met as built, 61.6 ps at 6 pins in the closure runs; top 29 pins over 60 ps at SS, worst 87.3 ps | same |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
 | SLVT share of cells | at most 35% | partition 0.17%; top 6.0% at global route | partition sign-off, top global route |
