@@ -1,12 +1,14 @@
 Partition closure
 =================
 
-The flow of these runs is the one of commit 216199c. Its final stage stops on
-two ``Joining path ... short-edged`` warnings of the stream, which lose two M2
-wires from the GDS (see Open below), so the flow that builds the final
-database, and with it the landing test, could not complete. The commit that adds
-this note therefore takes these changes out of the flow again until that stage
-passes, and the partition is built as in the partition sign-off record.
+The flow of these runs is the one of commits 216199c and 1a02368. Its final
+stage stopped on two ``Joining path ... short-edged`` warnings of the stream,
+which lost two M2 wires from the GDS, and the third run's repair on the routed
+database did not end its incremental route (see Open below), so the flow that
+builds the final database, and with it the landing test, could not complete.
+These changes are therefore out of the flow until that stage passes, and the
+partition is built as in the partition sign-off record.
+
 
 This record follows the closure of the routed ``kvg_part`` after the partition
 sign-off record, on the flow of commit 216199c at 4 threads (``PART_THREADS``) on
@@ -204,34 +206,108 @@ routing, drc, lvs, slack, record; open: clocks, electrical``, after 1,258 s at
      - 272 + 1,911 + 775 corner spacing, 13,212 + 1,343 + 1,407 minimum area
        (M2, M3, M4)
 
+Third run: repair on the routed database
+----------------------------------------
+
+The third run rebuilt every stage with ``make part-final`` on the flow of
+commit 1a02368, at 4 threads. Its routed database
+(``7_route.odb``) is byte-identical to that of the second run, so the changes
+below all lie in the repair on the routed database.
+
+The routing and DRC markers of the second run were made by that repair, not by
+the router. The repair extracted the wires and wrote its database in the same
+session, and ``extract_parasitics`` drops the router's patches from every wire.
+The routed database held 33,470 patches on 14,389 nets, and the repaired one
+none. The patches are the router's minimum-area and via enclosure fixes, so
+their loss gave the M2 to M4 minimum-area and corner-spacing markers and the
+``V1.M2.EN.2`` markers, most of them where the pins lie densest in the
+north-west corner. The extraction now runs in a session of its own, which only
+writes the SPEF, and the repair reads that SPEF into the routed database.
+
+The two M2 wires that the GDS lost are stubs that the router leaves at the M2
+access point of a scan flop's ``SI`` pin (``u_fill/_4353_`` and
+``u_skid/_7828_``)::
+
+   NEW M2 ( 9117 116217 0 ) ( 9120 * )
+   NEW M2 ( 9120 116217 ) ( 9405 * )
+
+The first path is 3 nm long with no end extension and lies inside the second.
+KLayout joins the two when it streams the DEF and warns, and the joined wire is
+missing from the GDS. The route has 12 such paths shorter than 10 nm with a bare
+end, 9 of them inside a longer path of the same net, and the repair now drops
+those 9 from the database's wires. Streamed from the second run's route with
+them dropped, the GDS came without either warning and its DEF differed from the
+routed one in exactly those 9 lines.
+
+The slow pins are nets that the route took around the crowded corner.
+``u_fill/_0039_`` (``_4497_/QN`` to two gates) spans 56 um but was routed with
+256 um of wire, 192 um of it on M3, and ``u_fill/_0482_`` (``_4181_/QN``) spans
+43 um with 225 um. Their slew at placement was 98 to 148 ps, so only the
+extracted wires show the miss. A buffer beside every driver of a net over 30 um
+that leaves the corner was tried at placement and would have added 514 buffers
+there, nearly all on fill data nets that are met, so it was dropped before the
+tree. The repair now runs ``repair_design`` against the extracted wires instead,
+with a 20 % slew margin. It found 25 slew and 4 capacitance misses and mended
+them with 22 buffers and one resized cell.
+
+The six clock pins over 60 ps at TT hang on ``clkbuf_leaf_29_u_skid/skid_clk``,
+a ``BUFx8`` that the second run had already swapped to SLVT. Its 20 registers
+read 69.1 ps at SS with the extracted wires. Each tree buffer that drives a pin
+over 58 ps at SS now takes the next size in SLVT, and three did.
+
+Hold read -2.2 ps at FF on the routed database. The repair takes every endpoint
+to 8 ps against the extracted wires, which needed 277 hold buffers. The new
+cells are legalized with every other cell locked. Without the lock the first
+trial moved 1,335 cells and would have routed 4,715 nets again. With it, 4 cells
+moved and 605 nets are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the repair
+     - Second run
+     - Third run
+   * - patches in the written database
+     - 0 of 33,470
+     - all kept
+   * - wire stubs dropped
+     -
+     - 9
+   * - cells added, moved
+     - none
+     - 299, 4
+   * - nets routed again
+     - none
+     - 605
+
+The incremental detailed route did not converge in the time left. Its first
+pass left 4,940 markers, and after 31 passes and 57 minutes 10 were still open,
+so the run was stopped there. The markers after each pass were::
+
+   4940 1364 1123 882 753 611 533 425 387 387 278 218 180 159 92 74
+   73 784 154 113 82 37 22 20 17 17 17 13 13 11 10 10
+
 Open
 ----
 
-The slow pins are fill select and rotation inputs in ``u_fill``. After the
-global-route repair, ``u_fill/_4181_/QN`` drove 38.5 fF with a slew of 509 ps
-to two gates 40 um east of it in the north band, with no buffer. The north-west
-corner now holds the fill registers, the 523 fill port buffers and their hold
-buffers, and the global route of the select nets detours around it. The next
-run should give the fill select nets a buffer tree at placement and leave
-room there.
+The third run has no sign-off. Its incremental detailed route was still
+working through its markers when the run was stopped, so the repair wrote no
+``8_eco.odb``, and neither the final stage, ``make part-views`` nor
+``signoff run`` ran on it. The patch and stub fixes were checked on the
+second run's route only (patch count, DEF difference and the GDS stream), not
+by sign-off's routing, DRC and LVS checks.
 
-The stream's two ``Joining path ... short-edged begin or end segments``
-warnings are not harmless: sign-off's LVS found exactly two M2 wires missing
-from the GDS. The final stage stops on them again, so ``make part-final`` does
-not complete on this route, and the final database and GDS of the signed-off
-run are left only in sign-off's own export.
+The 299 new cells land in the most crowded rows, and that is where the
+incremental route fails to converge. Most of them are the 277 hold buffers. The
+next run should take most of the hold margin before the detailed route (the
+route stage's ``route_hold_margin``), so that the repair on the routed database
+only adds the slew buffers and a few hold buffers, and should leave room in
+the north-west corner for them, for example with a lower placement density
+there.
 
-The routing rule and DRC markers (11,897 in the drawn windows) lie mostly in
-the north band near x = 30 to 42 um, the crowded north-west corner and the mouth
-of the first pair channel, where the bank pin buffers of the fill data now
-stand. The router reported none. Whether the detailed route, the repair on the
-routed database or the final stage produced them was not checked.
+Sign-off's ``record`` check and the stale pending rows (``kvg_part:slack``,
+and ``kvg_part:clocks`` and ``kvg_part:electrical`` once those pass) need
+``runs/signoff.csv`` and ``signoff/pending`` to be brought up to date.
 
-Hold at FF with the wires extracted is +0.4 ps (``fill_data[272]`` into
-``u_fill/_4453_``), so the 6 ps that flat timing needs inside the partition is
-not there. Six clock pins are over the 60 ps slew limit at TT, since the swap
-threshold of 58 ps at SS was too high for the leaves of ``u_skid``.
-
-Not run on this database: ``make part-views`` read back, flat timing with the
-top, and the top's flow. ``make ci-flow`` and ``signoff --early`` on the
-placed partition passed.
+Not run on this database: ``make part-views``, flat timing with the top, and
+the top's flow.
