@@ -64,7 +64,7 @@ views, so slack figures are estimates.
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
-| Size | about 112,000 placed cells, 34 macros | partition 21,856 routed; top TOP_CELLS at global route; unit UNIT_CELLS, about UNIT_PCT over the estimate, with the window at 16 entries | partition closure, top global route |
+| Size | about 112,000 placed cells, 34 macros | partition 20,456 routed; top 50,424 at global route with the tree, its hold buffers and about 4,900 port buffers; unit 132,248, 18% over the estimate, with the window at 16 entries | partition sign-off, top global route |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
 | Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5, 0 DRC markers; top routed globally on M2 to M7 with no overflow | partition sign-off, top global route |
