@@ -151,8 +151,15 @@ Two more runs kept the repeater at the top region's east edge. The first
 only buffers, which the tree took to cut its clock slew misses from 29 pins to
 6. The second, the same flow with that rule taken out of the tree, had only
 the extra repeaters. Neither global route had left its extra iterations after
-13 to 20 minutes (16 and 20 of 50, where the run with neither change ended with
-no overflow after its first pass), so both were stopped. The extra repeaters
+13 to 20 minutes (17 and 20 of 50, where the run with neither change ended with
+no overflow after 13), so both were stopped. The extra repeaters
 and the tree's wide inner rule are out of the flow again, which is then the
 flow of the run with both fixes above. The spans' delay and the 6 to 29 clock
 pins over 60 ps of slew stay open (pending list).
+
+The flow with both taken out again (commit c90f255) was run once more from
+global placement, at 8 threads on 7 cores. It repeated the run with both fixes
+above: setup -8.3 ps and hold -36.9 ps after the tree's repair, and a global
+route with no overflow after 13 extra iterations::
+
+    [09:07:35] global route: 0 congested places
