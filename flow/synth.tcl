@@ -37,6 +37,9 @@ foreach pattern $flatten_modules {
 synth -top $top_module -flatten -run coarse:fine
 synth -top $top_module -run fine:
 opt -purge
+# Name each flop after the register bit it holds (far_group[2][5]_reg), so that a revision's synthesis
+# keeps the names of the registers it leaves alone and an ECO can pair its registers with the base's
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # Map flops, then logic for the clock period
 set dont_use_args {}
