@@ -30,8 +30,8 @@ set_load 5 [all_outputs]
 # Budgets at the pins, derived from the top's port budgets
 #   req_*, fill_*, rst_n   in   400 ps  top channel register (clock to output and channel wire)
 #   done_*, req_credit     out  400 ps  top channel register (wire and setup)
-#   out_ready              in   400 ps  380 ps at the top, plus 20 ps of top wire and skew
-#   out_*                  out  400 ps  380 ps at the top, plus 20 ps of top wire and skew
+#   out_ready              in   410 ps  380 ps at the top, plus 30 ps for the top's port buffer and its stub
+#   out_*                  out  410 ps  380 ps at the top, plus 30 ps for the top's port buffer and its stub
 #   scan_in, scan_en       in   600 ps  500 ps at the top, plus 100 ps of top wire to the north edge
 #   scan_out               out  600 ps  500 ps at the top, plus 100 ps of top wire to the north edge
 set outside [at_mean_arrival clk]
@@ -52,9 +52,9 @@ set_input_delay {*}$outside -max 400 [get_ports {fill_* rst_n}]
 
 # Array stream
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
-set_input_delay {*}$outside -max 400 [get_ports out_ready]
+set_input_delay {*}$outside -max 410 [get_ports out_ready]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_key* out_value* out_tag*}]
-set_output_delay {*}$outside -max 400 [get_ports {out_valid out_key* out_value* out_tag*}]
+set_output_delay {*}$outside -max 410 [get_ports {out_valid out_key* out_value* out_tag*}]
 
 # Scan chains
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]

@@ -203,6 +203,152 @@ global_connect
 detailed_placement -max_displacement $backend_displacement
 estimate_parasitics -placement
 
+# Walk the tree up from every register clock pin. Returns a dict from each tree net to the instance that
+# roots its branch (a clock gate, or the port's net), with the port's own net left out.
+proc tree_nets {} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set path {}
+    while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { set root port; break }
+      lappend path [$net getName]
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} { set root [[$driver getInst] getName]; break }
+      set net [$input getNet]
+    }
+    if {$net ne "NULL" && [dict exists $nets [$net getName]]} { set root [dict get $nets [$net getName]] }
+    foreach name $path { dict set nets $name $root }
+  }
+  return $nets
+}
+
+# Mean SS arrival of a leaf's registers against the register mean, at nominal delay
+proc leaf_offset {leaf mean} {
+  set total 0.0
+  set count 0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count / $::late_derate - $mean}]
+}
+
+# SS arrival at the output of a net's driver, at nominal delay
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [expr {[get_property $pin arrival_max_rise] / $::late_derate}]
+}
+
+# Connect a leaf's input to a net, and return the leaf's offset from the mean
+proc try_tap {leaf net mean} {
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  return [leaf_offset $leaf $mean]
+}
+
+# Tap late and early leaves nearer the mean
+# A leaf buffer that sits far from its parent gets a long resistive wire, and its registers arrive late.
+# Each leaf that drives only registers and misses the mean by more than leaf_window is tried on the nets
+# of its own branch within leaf_tap_radius whose arrival promises most, and kept on the net that brings it
+# nearest the mean. A leaf that is still early gets up to leaf_delay_count buffers in front of it.
+set late_derate 1.05
+set register_latency [mean_clock_arrival clk ss]
+set nets [tree_nets]
+set leaves {}
+dict for {name root} $nets {
+  set net [$block findNet $name]
+  set registers 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock]} { incr registers } else { incr others }
+  }
+  set leaf [[$net getFirstOutput] getInst]
+  if {$registers && !$others && [$leaf findITerm A] ne "NULL"} { lappend leaves $leaf }
+}
+set moved 0
+set delays 0
+foreach leaf $leaves {
+  set offset [leaf_offset $leaf $register_latency]
+  if {abs($offset) <= $leaf_window} continue
+  set input [$leaf findITerm A]
+  set parent [$input getNet]
+  set root [dict get $nets [$parent getName]]
+  lassign [$leaf getLocation] leaf_x leaf_y
+
+  # Rank the nets by the offset that the driver's own arrival predicts, and time the first few
+  set parent_arrival [driver_arrival $parent]
+  set ranked {}
+  dict for {name net_root} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net_root ne $root || $net eq $parent || $net eq [[$leaf findITerm Y] getNet]} continue
+    if {[string match clknet_sram_\[0-9\]* $name]} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > [ord::microns_to_dbu $leaf_tap_radius]} continue
+    lappend ranked [list [expr {abs($offset + [driver_arrival $net] - $parent_arrival)}] $net]
+  }
+  set best [list $offset $parent]
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$leaf_tap_tries - 1}]] {
+    set net [lindex $candidate 1]
+    set miss [try_tap $leaf $net $register_latency]
+    if {abs($miss) < abs([lindex $best 0])} { set best [list $miss $net] }
+  }
+  lassign $best miss tap
+  try_tap $leaf $tap $register_latency
+
+  # Delay an early leaf
+  set master [[ord::get_db] findMaster $leaf_delay_buffer]
+  for {set count 0} {$count < $leaf_delay_count && $miss < -$leaf_window} {incr count} {
+    set buffer [odb::dbInst_create $block $master clkbuf_leaf_delay_$delays]
+    set net [odb::dbNet_create $block clknet_leaf_delay_$delays]
+    $net setSigType CLOCK
+    $buffer setLocation $leaf_x $leaf_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    set delayed [try_tap $leaf $net $register_latency]
+    if {abs($delayed) >= abs($miss)} {
+      try_tap $leaf [[$buffer findITerm A] getNet] $register_latency
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      break
+    }
+    set miss $delayed
+    incr delays
+  }
+  if {[$input getNet] eq $parent} {
+    log_stage [format "%s stays %+.1f ps from the register mean, no nearer tap" [$leaf getName] $offset]
+    continue
+  }
+  incr moved
+  log_stage [format "%s moved from %s to %s with %d delay buffers, %+.1f ps from the register mean, now %+.1f ps" \
+    [$leaf getName] [$parent getName] [$tap getName] $count $offset $miss]
+
+  # Remove the buffers left driving nothing
+  set net $parent
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver findITerm A] eq "NULL"} break
+    set next [[$driver findITerm A] getNet]
+    dict unset nets [$net getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+log_stage "moved $moved of [llength $leaves] leaves to another tap, with $delays delay buffers"
+global_connect
+detailed_placement -max_displacement $backend_displacement
+estimate_parasitics -placement
+
 # Stop if an SRAM is clocked far from the registers that launch into it and capture from it
 set register_latency [mean_clock_arrival clk ss]
 foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name==$sram_clock_pin"] {
@@ -227,7 +373,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buff
 # Repair the slew of hold chains
 # A hold buffer can end up driving the long wire from a side pin to its band, which the hold repair does
 # not size for.
-repair_design
+repair_design -slew_margin $slew_margin
 global_connect
 detailed_placement -max_displacement $backend_displacement
 optimize_mirroring

@@ -15,11 +15,23 @@ set sram_branch_count 2
 set sram_branch_max_wire 60
 set sram_clock_advance 50
 set sram_clock_window 40
+set leaf_window 20
+set leaf_tap_radius 80
+set leaf_tap_tries 6
+set leaf_delay_buffer BUFx4_ASAP7_75t_L
+set leaf_delay_count 3
 
 # repair after the tree
 set hold_margin 10
 set hold_max_buffer_percent 40
-set cts_setup_margin 10
+set cts_setup_margin 30
+set slew_margin 20
+
+# repair at global route, with the clock tree held in place
+set lock_clock_tree 1
+set route_setup_margin 25
+set route_hold_margin 10
+set route_slew_margin 20
 
 # global route
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
@@ -33,3 +45,8 @@ set filler_masters {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# repair on the routed database, threshold voltage swaps only
+set eco_moves vt_swap
+set eco_setup_margin 5
+set eco_clock_slew 58

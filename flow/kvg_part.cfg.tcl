@@ -50,8 +50,10 @@ set scan_out_port scan_out
 set scan_chain_first 0
 
 # repair
-set setup_margin 20
+set setup_margin 40
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set sram_pin_buffer BUFx4_ASAP7_75t_R
+set sram_pin_mouth driver
 set sram_clock_pin clk
 set max_displacement {27 27}
 set max_slvt_pct 35.0

@@ -1,4 +1,4 @@
-# Partition timing repair on the routed database
+# Partition repair on the routed database
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
@@ -19,6 +19,8 @@ proc read_extracted {spef} {
   foreach corner $::corner_names { read_spef -corner $corner $spef }
 }
 
+# Time the typical corner too, where sign-off holds the clock pins' slew
+set corner_names {ss ff tt}
 read_db $out_dir/7_route.odb
 read_libs
 set_parasitic_estimates
@@ -31,67 +33,58 @@ read_flow_constraints
 set ::env(STAGE) eco_before
 source flow/report.tcl
 
-# Repair slew, setup and hold against the extracted wires
-set eco_setup_margin 10
-set eco_hold_margin 5
+# Swap threshold voltages on the setup paths
+# A swap keeps the cell's outline and pins, so every wire stays valid and nothing is routed again. The
+# resizer marks each swapped cell's nets for the global router, which crashes unless an incremental
+# route has been started. That route is never ended, so no guide changes. The resizer is told that the
+# wires are extracted, so that it keeps them.
+global_route -start_incremental
+est::set_parasitics_src detailed_routing
 remove_fillers
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] { dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]] }
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_max_buffer_percent
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
 
-# Legalize only the new and resized cells
-# Unchanged cells are locked for the legalizer, so that their wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+# Speed up the tree buffers that drive slow register clock pins
+set slow {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  set master [get_property $driver ref_name]
+  if {![string match BUF* $master] || [string match *_SL $master] || [get_full_name $driver] in $slow} continue
+  replace_cell [get_full_name $driver] [regsub {_[LR]$} $master _SL]
+  lappend slow [get_full_name $driver]
 }
-detailed_placement -max_displacement $backend_displacement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-global_connect
+log_stage "swapped [llength $slow] tree buffers to SLVT for clock pin slew above $eco_clock_slew ps at SS"
 
-# Drop the wires of every net on a new, resized or moved cell, and route those nets again
-set changed {}
+repair_timing -setup -sequence $eco_moves -setup_margin $eco_setup_margin -skip_last_gasp
+
+# Stop on any change but a swap
+set swapped 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || $net in $changed} continue
-    lappend changed $net
+  if {![dict exists $masters $inst]} { error "the repair added [$inst getName]" }
+  set before [[ord::get_db] findMaster [dict get $masters $inst]]
+  set after [$inst getMaster]
+  if {$before eq $after} continue
+  if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+    error "[$inst getName] changed outline from [$before getName] to [$after getName]"
   }
+  incr swapped
 }
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-log_stage "[llength $changed] nets to route again, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
-global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+if {[llength [$block getInsts]] != [dict size $masters]} { error "the repair removed cells" }
+log_stage "swapped the threshold voltage of $swapped cells"
 
-# Route the changed nets in detail, and fill the rows again
-detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
-if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
-  error "antenna violations after the ECO route, see $report_dir/eco.antenna.txt"
-}
+# Report on the same extraction, since no wire changed, and before the fill so that fillers count as no cells
+set ::env(STAGE) eco
+source flow/report.tcl
+
+# Stop if SLVT takes more than its share of the cells
+set slvt [lindex [exec grep slvt_pct $report_dir/$stage.summary.txt] 1]
+if {$slvt > $max_slvt_pct} { error "SLVT is $slvt % of the cells, above $max_slvt_pct %" }
+
+# Fill the rows again
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
-
-# Report with the wires extracted again
-read_extracted $report_dir/eco.spef
-set ::env(STAGE) eco
-source flow/report.tcl
-set markers 0
-if {[file exists $report_dir/eco.drc.rpt]} {
-  set markers [llength [regexp -all -inline {violation type:} [exec cat $report_dir/eco.drc.rpt]]]
-}
-log_stage "ECO route: $markers DRC markers"
 
 write_db $out_dir/8_eco.odb

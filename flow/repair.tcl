@@ -10,6 +10,18 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
 estimate_parasitics -placement
 
+# Buffer every port but the clock
+# The port nets are kept out of later repair, so that no resize or removal leaves a port on logic.
+if {[info exists port_buffer_cell]} {
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    [[$block findBTerm [get_full_name $port]] getNet] setDoNotTouch 1
+  }
+  log_stage "buffered the ports with [expr {[llength [$block getInsts]] - $before}] cells"
+}
+
 # Repair slew, capacitance, fanout and long wires, and legalize the new buffers
 # Buffers that land over a macro move to the nearest rows, which at the top can be a channel away.
 repair_design
@@ -63,6 +75,8 @@ if {[info exists sram_pin_buffer]} {
   }
 
   # Place one buffer per group at the mouth nearer its pins, between the pins' edges
+  # With sram_pin_mouth set to driver, a net whose driver lies in a band takes that band's mouth, since a
+  # buffer at the far mouth sends the wire down the channel and back.
   set count 0
   foreach key [dict keys $groups] {
     set net [lindex $key 0]
@@ -74,7 +88,13 @@ if {[info exists sram_pin_buffer]} {
       incr y_sum [lindex $pin 2]
     }
     set x [expr {$x_sum / [llength $pins]}]
-    if {$row_high - $y_sum / [llength $pins] < $y_sum / [llength $pins] - $row_low} {
+    set north [expr {$row_high - $y_sum / [llength $pins] < $y_sum / [llength $pins] - $row_low}]
+    if {[info exists sram_pin_mouth] && $sram_pin_mouth eq "driver"} {
+      set driver_box [[[$net getFirstOutput] getInst] getBBox]
+      if {[$driver_box yMin] >= $row_high} { set north 1 }
+      if {[$driver_box yMax] <= $row_low} { set north 0 }
+    }
+    if {$north} {
       set y $row_high
     } else {
       set y [expr {$row_low - [$buffer_master getHeight]}]

@@ -41,18 +41,53 @@ if {$failed} { error "global route failed: $message" }
 estimate_parasitics -global_routing
 set ::env(STAGE) route_global
 source flow/report.tcl
+
+# Hold the clock tree in place while the repair's buffers are legalized
+# A tree buffer that the legalizer pushes aside takes its leaf wires with it, and its registers' clock moves
+# by tens of picoseconds. A level turns this on with lock_clock_tree.
+set firm {}
+if {[info exists lock_clock_tree] && $lock_clock_tree} {
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {[$inst getPlacementStatus] ne "PLACED"} break
+      $inst setPlacementStatus FIRM
+      lappend firm $inst
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  log_stage "held [llength $firm] clock tree cells in place"
+}
+
+# A level can set its own margins here, and repair again after legalization, which moves the new buffers
+# out of blocked rows and so changes their wires.
 if {!$allow_overflow} {
-  repair_design
-  repair_timing -setup -setup_margin $cts_setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
-  global_route -start_incremental
-  detailed_placement -max_displacement $backend_displacement
-  global_connect
-  global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repaired.rpt
-  estimate_parasitics -global_routing
+  set setup_margin_here [expr {[info exists route_setup_margin] ? $route_setup_margin : $cts_setup_margin}]
+  set hold_margin_here [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
+  set design_args [expr {[info exists route_slew_margin] ? [list -slew_margin $route_slew_margin] : {}}]
+  set rounds [expr {[info exists route_repair_rounds] ? $route_repair_rounds : 1}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    repair_design {*}$design_args
+    repair_timing -setup -setup_margin $setup_margin_here
+    repair_timing -hold -hold_margin $hold_margin_here -max_buffer_percent $hold_max_buffer_percent
+    global_route -start_incremental
+    detailed_placement -max_displacement $backend_displacement
+    global_connect
+    global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    if {$rounds > 1} {
+      log_stage [format "repair round %d: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $round \
+        [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+    }
+  }
   set ::env(STAGE) route_repaired
   source flow/report.tcl
 }
+foreach inst $firm { $inst setPlacementStatus PLACED }
 
 # Stop before detailed routing if setup is far from met
 set setup_wns [worst_slack -max -corner ss]

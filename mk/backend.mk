@@ -2,9 +2,9 @@
 
 .PHONY: part-cts part-route part-eco part-final part-signoff part-backend-images
 
-# Paths are set here, since this file can be read before mk/flow.mk
+# Paths are set here, since this file can be read before mk/flow.mk, which sets PART_THREADS
 PART_BACK := $(BUILD)/kvg_part
-BACKEND_OPENROAD := openroad -exit -no_splash -threads 8
+BACKEND_OPENROAD = openroad -exit -no_splash -threads $(PART_THREADS)
 ROUTE_ALLOW_OVERFLOW ?= 0
 # Run a stage from a copy of its script, because OpenROAD reads its main script as it goes, and an edit
 # of the shared script during a run breaks it.
@@ -13,7 +13,7 @@ BACKEND_COMMON := flow/platform.tcl flow/report.tcl flow/kvg_part.cfg.tcl flow/k
 	constraints/kvg_part.func.sdc
 
 $(PART_BACK)/stamps/cts: $(PART_BACK)/5_repair.odb FORCE
-	$(call stamp,flow/cts.tcl $(BACKEND_COMMON) $(PART_BACK)/5_repair.odb)
+	$(call stamp,flow/cts.tcl $(BACKEND_COMMON) $(PART_BACK)/5_repair.odb,,$(PART_THREADS))
 $(PART_BACK)/6_cts.odb: $(PART_BACK)/stamps/cts
 	$(call snapshot,cts.tcl)
 	$(call run_stage,kvg_part,cts,$(BACKEND_OPENROAD) $(PART_BACK)/scripts/cts.tcl)
@@ -21,27 +21,27 @@ $(PART_BACK)/6_cts.odb: $(PART_BACK)/stamps/cts
 # The congestion map and the layout picture need Qt, which runs here without a display.
 # ROUTE_ALLOW_OVERFLOW=1 routes through global route overflow, only to let sign-off judge the rest.
 $(PART_BACK)/stamps/route: $(PART_BACK)/6_cts.odb FORCE
-	$(call stamp,flow/route.tcl $(BACKEND_COMMON) $(PART_BACK)/6_cts.odb,allow_overflow=$(ROUTE_ALLOW_OVERFLOW))
+	$(call stamp,flow/route.tcl $(BACKEND_COMMON) $(PART_BACK)/6_cts.odb,allow_overflow=$(ROUTE_ALLOW_OVERFLOW),$(PART_THREADS))
 $(PART_BACK)/7_route.odb: $(PART_BACK)/stamps/route
 	$(call snapshot,route.tcl)
 	$(call run_stage,kvg_part,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) QT_QPA_PLATFORM=offscreen \
 	  $(BACKEND_OPENROAD) $(PART_BACK)/scripts/route.tcl)
 
-# Repair timing on the routed database against extracted wires, and route the changed nets
+# Swap threshold voltages on the routed database against its extracted wires, and fill the rows again.
+# Swaps keep every cell's outline, so the routing stays as it is.
 $(PART_BACK)/stamps/eco: $(PART_BACK)/7_route.odb FORCE
-	$(call stamp,flow/kvg_part.eco.tcl $(BACKEND_COMMON) $(PART_BACK)/7_route.odb)
+	$(call stamp,flow/kvg_part.eco.tcl $(BACKEND_COMMON) $(PART_BACK)/7_route.odb,,$(PART_THREADS))
 $(PART_BACK)/8_eco.odb: $(PART_BACK)/stamps/eco
 	$(call snapshot,kvg_part.eco.tcl)
 	$(call run_stage,kvg_part,eco,$(BACKEND_OPENROAD) $(PART_BACK)/scripts/kvg_part.eco.tcl)
 
-# The final views start from the routed database, since the repair stage above does not yet route
-# its changes cleanly (its detailed route ran away on the first try).
 # The netlist check compares every port's pins in final.v with those in final.odb.
-$(PART_BACK)/stamps/final: $(PART_BACK)/7_route.odb FORCE
-	$(call stamp,flow/finish.tcl flow/kvg_part.netlist_check.tcl $(BACKEND_COMMON) $(PART_BACK)/7_route.odb)
+$(PART_BACK)/stamps/final: $(PART_BACK)/8_eco.odb FORCE
+	$(call stamp,flow/finish.tcl flow/kvg_part.netlist_check.tcl $(BACKEND_COMMON) $(PART_BACK)/8_eco.odb,,$(PART_THREADS))
 $(PART_BACK)/final.odb $(PART_BACK)/final.def $(PART_BACK)/final.v $(PART_BACK)/final.gds &: $(PART_BACK)/stamps/final
 	$(call snapshot,finish.tcl)
-	$(call run_stage,kvg_part,final,QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) $(PART_BACK)/scripts/finish.tcl)
+	$(call run_stage,kvg_part,final,ROUTED_ODB=$(PART_BACK)/8_eco.odb QT_QPA_PLATFORM=offscreen \
+	  $(BACKEND_OPENROAD) $(PART_BACK)/scripts/finish.tcl)
 	$(call run_stage,kvg_part,netlist_ports,CHECK_STEP=database $(BACKEND_OPENROAD) flow/kvg_part.netlist_check.tcl)
 	$(call run_stage,kvg_part,netlist_check,CHECK_STEP=netlist $(BACKEND_OPENROAD) flow/kvg_part.netlist_check.tcl)
 
@@ -63,7 +63,7 @@ part-signoff: part-final
 	@mkdir -p $(BUILD)/signoff
 	@echo "== signoff kvg_part, log in $(BUILD)/signoff/kvg_part.log"
 	@set -o pipefail; start=$$(date +%s); status=0; \
-	signoff run signoff/kvg_part.toml -j 8 --out $(BUILD)/signoff/kvg_part > $(BUILD)/signoff/kvg_part.log 2>&1 || status=$$?; \
+	signoff run signoff/kvg_part.toml -j $(PART_THREADS) --out $(BUILD)/signoff/kvg_part > $(BUILD)/signoff/kvg_part.log 2>&1 || status=$$?; \
 	echo "signoff $$(( $$(date +%s) - start )) s, exit $$status"; \
 	tail -n 1 $(BUILD)/signoff/kvg_part.log; \
 	exit $$status

@@ -14,11 +14,16 @@ TOP := $(BUILD)/kvg_top
 TOP_SRAM_LEF := $(BUILD)/sram_views/fakeram7_2048x39.lef
 PART_VIEWS := $(PART)/views/kvg_part.lef $(PART)/views/kvg_part_ss.lib $(PART)/views/kvg_part_tt.lib $(PART)/views/kvg_part_ff.lib
 
+# The partition runs at a thread count of its own, whatever THREADS is, so that its results repeat exactly.
+PART_THREADS := 4
+THREADS_kvg_part = $(PART_THREADS)
+THREADS_kvg_top = $(THREADS)
+
 # Stamp a stage with a hash of its inputs' contents, and touch the stamp only when the hash changes.
-# $(1) input files, $(2) settings that are not files
+# $(1) input files, $(2) settings that are not files, $(3) thread count when it is not THREADS
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2) threads=$(THREADS) $(TOOL_VERSIONS)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo '$(2) threads=$(or $(3),$(THREADS)) $(TOOL_VERSIONS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
@@ -33,35 +38,38 @@ define run_stage
 endef
 
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+PART_OPENROAD = openroad -exit -no_splash -threads $(PART_THREADS)
+OPENROAD_kvg_part = $(PART_OPENROAD)
+OPENROAD_kvg_top = $(OPENROAD)
 RTL_kvg_part = $(PART_RTL)
 RTL_kvg_top = $(TOP_RTL)
 
 # Stages of one level: $(1) level, $(2) extra inputs from the floorplan on, $(3) extra inputs of global placement
 define level_stages
 $(BUILD)/$(1)/stamps/synth: $(2) FORCE
-	$$(call stamp,flow/synth.tcl flow/platform.tcl flow/$(1).cfg.tcl $$(RTL_$(1)) $(2),$$(RTL_$(1)))
+	$$(call stamp,flow/synth.tcl flow/platform.tcl flow/$(1).cfg.tcl $$(RTL_$(1)) $(2),$$(RTL_$(1)),$$(THREADS_$(1)))
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
 	$$(call run_stage,$(1),synth,yosys -c flow/synth.tcl)
 
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/1_synth.v $(2) FORCE
-	$$(call stamp,flow/floorplan.tcl flow/$(1).floorplan.tcl flow/pdn.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc flow/platform.tcl $(BUILD)/$(1)/1_synth.v $(2))
+	$$(call stamp,flow/floorplan.tcl flow/$(1).floorplan.tcl flow/pdn.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc flow/platform.tcl $(BUILD)/$(1)/1_synth.v $(2),,$$(THREADS_$(1)))
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
-	$$(call run_stage,$(1),floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$$(call run_stage,$(1),floorplan,$$(OPENROAD_$(1)) flow/floorplan.tcl)
 
 $(BUILD)/$(1)/stamps/scan: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(call stamp,flow/scan.tcl flow/$(1).cfg.tcl flow/platform.tcl $(BUILD)/$(1)/2_floorplan.odb)
+	$$(call stamp,flow/scan.tcl flow/$(1).cfg.tcl flow/platform.tcl $(BUILD)/$(1)/2_floorplan.odb,,$$(THREADS_$(1)))
 $(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/stamps/scan
-	$$(call run_stage,$(1),scan,$(OPENROAD) flow/scan.tcl)
+	$$(call run_stage,$(1),scan,$$(OPENROAD_$(1)) flow/scan.tcl)
 
 $(BUILD)/$(1)/stamps/gpl: $(BUILD)/$(1)/3_scan.odb FORCE
-	$$(call stamp,flow/place.tcl flow/stitch.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(FLOW_COMMON) $(BUILD)/$(1)/3_scan.odb $(2) $(3))
+	$$(call stamp,flow/place.tcl flow/stitch.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(FLOW_COMMON) $(BUILD)/$(1)/3_scan.odb $(2) $(3),,$$(THREADS_$(1)))
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/gpl
-	$$(call run_stage,$(1),gpl,$(OPENROAD) flow/place.tcl)
+	$$(call run_stage,$(1),gpl,$$(OPENROAD_$(1)) flow/place.tcl)
 
 $(BUILD)/$(1)/stamps/repair: $(BUILD)/$(1)/4_place.odb FORCE
-	$$(call stamp,flow/repair.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(FLOW_COMMON) $(BUILD)/$(1)/4_place.odb $(2))
+	$$(call stamp,flow/repair.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(FLOW_COMMON) $(BUILD)/$(1)/4_place.odb $(2),,$$(THREADS_$(1)))
 $(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/stamps/repair
-	$$(call run_stage,$(1),repair,$(OPENROAD) flow/repair.tcl)
+	$$(call run_stage,$(1),repair,$$(OPENROAD_$(1)) flow/repair.tcl)
 endef
 
 $(eval $(call level_stages,kvg_part,,))
@@ -75,13 +83,13 @@ $(TOP_SRAM_LEF): scripts/repin_sram_lef.py $(FLOW_HOME)/platforms/asap7/lef/fake
 # Partition views from the routed database: the LEF, the extracted wires, and a timing view for each
 # corner, each written in a session of its own
 $(PART)/stamps/abstract: $(PART)/final.odb FORCE
-	$(call stamp,flow/abstract.tcl flow/kvg_part.cfg.tcl constraints/kvg_part.func.sdc flow/platform.tcl $(PART)/final.odb)
+	$(call stamp,flow/abstract.tcl flow/kvg_part.cfg.tcl constraints/kvg_part.func.sdc flow/platform.tcl $(PART)/final.odb,,$(PART_THREADS))
 $(PART)/views/kvg_part.lef: $(PART)/stamps/abstract
-	$(call run_stage,kvg_part,abstract_lef,VIEW=lef $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,kvg_part,abstract_lef,VIEW=lef $(PART_OPENROAD) flow/abstract.tcl)
 $(PART)/views/kvg_part.spef: $(PART)/stamps/abstract
-	$(call run_stage,kvg_part,abstract_spef,VIEW=spef $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,kvg_part,abstract_spef,VIEW=spef $(PART_OPENROAD) flow/abstract.tcl)
 $(PART)/views/kvg_part_%.lib: $(PART)/views/kvg_part.spef
-	$(call run_stage,kvg_part,abstract_$*,VIEW=$* $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,kvg_part,abstract_$*,VIEW=$* $(PART_OPENROAD) flow/abstract.tcl)
 
 # Constraint, supply, floorplan and scan checks of a placed level
 define check_level

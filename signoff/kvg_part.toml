@@ -28,6 +28,15 @@ output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# The array stream pays for the top's port buffer and stub
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
