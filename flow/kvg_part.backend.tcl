@@ -46,7 +46,9 @@ set filler_masters {
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 
-# repair on the routed database, threshold voltage swaps only
+# repair on the routed database against its extracted wires
 set eco_moves vt_swap
 set eco_setup_margin 5
+set eco_hold_margin 8
+set eco_slew_margin 20
 set eco_clock_slew 58

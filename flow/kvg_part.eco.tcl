@@ -5,10 +5,19 @@ source flow/$::env(LEVEL).cfg.tcl
 source flow/$::env(LEVEL).backend.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
+set corner_names {ss ff tt}
 
-# Extract the routed wires and read them at every corner
-# The extraction rules leave the vias out, so their resistance comes from the platform's RC settings.
-proc read_extracted {spef} {
+proc read_routed {} {
+  read_db $::out_dir/7_route.odb
+  read_libs
+  set_parasitic_estimates
+  set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
+  foreach pattern $::dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
+  define_process_corner -ext_model_index 0 X
+}
+
+# Extraction rules leave the vias out, so their resistance comes from the platform's RC settings.
+proc extract_wires {spef} {
   set settings [open $::platform_dir/setRC.tcl]
   foreach {line layer resistance} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $settings]] {
     [[ord::get_db_tech] findLayer $layer] setResistance [expr {$resistance * 1000.0}]
@@ -16,75 +25,278 @@ proc read_extracted {spef} {
   close $settings
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
-  foreach corner $::corner_names { read_spef -corner $corner $spef }
 }
 
-# Time the typical corner too, where sign-off holds the clock pins' slew
-set corner_names {ss ff tt}
-read_db $out_dir/7_route.odb
-read_libs
-set_parasitic_estimates
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
-define_process_corner -ext_model_index 0 X
-read_extracted $report_dir/eco_before.spef
+# Drop a stub from a routed wire
+# The router can end a wire at a pin's M2 access point with a piece a few nanometres long and no end
+# extension, inside a longer wire of the same net. KLayout joins such a piece into its neighbour when it
+# streams the DEF, and the joined wire is missing from the GDS. The piece adds no metal, so it goes.
+proc drop_stub_paths {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+
+  # Read the wire path by path
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH {
+        if {[llength $path]} { lappend paths $path }
+        set path [list [list path [$decoder getLayer] [$decoder getWireType]]]
+      } \
+      $odb::dbWireDecoder_RULE { lappend path [list rule [$decoder getRule]] } \
+      $odb::dbWireDecoder_POINT { lappend path [concat point [$decoder getPoint]] } \
+      $odb::dbWireDecoder_POINT_EXT { lappend path [concat point [$decoder getPoint_ext]] } \
+      $odb::dbWireDecoder_TECH_VIA { lappend path [list tech_via [$decoder getTechVia]] } \
+      $odb::dbWireDecoder_VIA { lappend path [list via [$decoder getVia]] } \
+      $odb::dbWireDecoder_RECT {
+        set at [$decoder getJunctionId]
+        lappend path [list rect [lmap k {0 1 2 3} { $wire getData [expr {$at + $k}] }]]
+      } \
+      $odb::dbWireDecoder_ITERM { lappend path [list iterm [$decoder getITerm]] } \
+      $odb::dbWireDecoder_BTERM { lappend path [list bterm [$decoder getBTerm]] } \
+      default { return 0 }
+  }
+  if {[llength $path]} { lappend paths $path }
+
+  # Give each plain two-point path its span along its direction, ends extended as drawn
+  set spans {}
+  foreach path $paths {
+    if {[llength $path] != 3 || [lindex $path 1 0] ne "point" || [lindex $path 2 0] ne "point"} {
+      lappend spans {}
+      continue
+    }
+    set layer [lindex $path 0 1]
+    set half [expr {[$layer getWidth] / 2}]
+    lassign [lrange [lindex $path 1] 1 end] x1 y1 e1
+    lassign [lrange [lindex $path 2] 1 end] x2 y2 e2
+    if {$e1 eq ""} { set e1 $half }
+    if {$e2 eq ""} { set e2 $half }
+    if {$y1 == $y2} {
+      set axis [list h $y1]
+      set ends [lsort -integer -index 0 [list [list $x1 $e1] [list $x2 $e2]]]
+    } elseif {$x1 == $x2} {
+      set axis [list v $x1]
+      set ends [lsort -integer -index 0 [list [list $y1 $e1] [list $y2 $e2]]]
+    } else {
+      lappend spans {}
+      continue
+    }
+    lassign $ends low high
+    set bare [expr {[llength [lindex $path 1]] == 4 && [lindex $path 1 3] == 0 || [llength [lindex $path 2]] == 4 && [lindex $path 2 3] == 0}]
+    lappend spans [list [$layer getName] $axis [expr {[lindex $low 0] - [lindex $low 1]}] \
+      [expr {[lindex $high 0] + [lindex $high 1]}] [expr {[lindex $high 0] - [lindex $low 0]}] $bare]
+  }
+
+  # Find the stubs that another path covers
+  set dropped {}
+  set limit [ord::microns_to_dbu 0.010]
+  for {set i 0} {$i < [llength $paths]} {incr i} {
+    set span [lindex $spans $i]
+    if {![llength $span]} continue
+    lassign $span layer axis low high length bare
+    if {!$bare || $length >= $limit} continue
+    for {set j 0} {$j < [llength $paths]} {incr j} {
+      set other [lindex $spans $j]
+      if {$j == $i || $j in $dropped || ![llength $other]} continue
+      lassign $other other_layer other_axis other_low other_high
+      if {$other_layer eq $layer && $other_axis eq $axis && $other_low <= $low && $other_high >= $high} {
+        lappend dropped $i
+        break
+      }
+    }
+  }
+  if {![llength $dropped]} { return 0 }
+
+  # Write the wire again without them
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  for {set i 0} {$i < [llength $paths]} {incr i} {
+    if {$i in $dropped} continue
+    set path [lindex $paths $i]
+    lassign [lindex $path 0] - layer type
+    set entries [lrange $path 1 end]
+    if {[lindex $entries 0 0] eq "rule"} {
+      $encoder newPath $layer $type [lindex $entries 0 1]
+      set entries [lrange $entries 1 end]
+    } else {
+      $encoder newPath $layer $type
+    }
+    foreach entry $entries {
+      switch -- [lindex $entry 0] {
+        point {
+          lassign [lrange $entry 1 end] x y extension
+          if {$extension eq ""} { $encoder addPoint $x $y } else { $encoder addPoint $x $y $extension }
+        }
+        tech_via { $encoder addTechVia [lindex $entry 1] }
+        via { $encoder addVia [lindex $entry 1] }
+        rect { $encoder addRect {*}[lindex $entry 1] }
+        iterm { $encoder addITerm [lindex $entry 1] }
+        bterm { $encoder addBTerm [lindex $entry 1] }
+      }
+    }
+  }
+  $encoder end
+  return [llength $dropped]
+}
+
+# Extract the routed wires in a session of their own
+# extract_parasitics drops the router's patches (minimum area, via enclosure, corner fill) from every
+# wire, so a database written after it breaks the rules that the router had met.
+if {$::env(ECO_STEP) eq "extract"} {
+  read_routed
+  extract_wires $report_dir/eco_before.spef
+  exit
+}
+
+read_routed
 set ::clock_tree_built 1
 read_flow_constraints
+foreach corner $corner_names { read_spef -corner $corner $report_dir/eco_before.spef }
+remove_fillers
 set ::env(STAGE) eco_before
 source flow/report.tcl
 
-# Swap threshold voltages on the setup paths
-# A swap keeps the cell's outline and pins, so every wire stays valid and nothing is routed again. The
-# resizer marks each swapped cell's nets for the global router, which crashes unless an incremental
-# route has been started. That route is never ended, so no guide changes. The resizer is told that the
-# wires are extracted, so that it keeps them.
+# Keep the extracted wires for every unchanged net
+# The resizer estimates only the nets that it changes, from placement, and marks them for the global
+# router, so an incremental route is open from here to the detailed route. With detailed routing as the
+# source it builds those nets from stale global routes instead, and stops (RSZ-0074).
 global_route -start_incremental
-est::set_parasitics_src detailed_routing
-remove_fillers
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
+est::set_parasitics_src placement
 
-# Speed up the tree buffers that drive slow register clock pins
-set slow {}
+# Record each cell and net before the repair
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [$iterm getName] }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+# Upsize the tree buffers that drive slow register clock pins
+# A swap to SLVT alone left a leaf of 20 u_skid registers at 69 ps at SS, so the driver also takes the
+# next size, in SLVT.
+set clock_sizes {BUFx4 BUFx8 BUFx12 BUFx16f}
+set upsized {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $eco_clock_slew} continue
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-  set master [get_property $driver ref_name]
-  if {![string match BUF* $master] || [string match *_SL $master] || [get_full_name $driver] in $slow} continue
-  replace_cell [get_full_name $driver] [regsub {_[LR]$} $master _SL]
-  lappend slow [get_full_name $driver]
+  set name [get_full_name $driver]
+  if {$name in $upsized || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [get_property $driver ref_name] -> size flavor]} continue
+  set next [lindex $clock_sizes [expr {[lsearch $clock_sizes $size] + 1}]]
+  if {$next eq ""} { set next $size }
+  replace_cell $name ${next}_ASAP7_75t_SL
+  lappend upsized $name
 }
-log_stage "swapped [llength $slow] tree buffers to SLVT for clock pin slew above $eco_clock_slew ps at SS"
+log_stage "upsized [llength $upsized] tree buffers to SLVT for clock pin slew above $eco_clock_slew ps at SS"
 
+# Repair slew and capacitance against the extracted wires
+# The fill select nets detour around the crowded north-west corner, and only the routed wires show it.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# Repair hold with margin, since flat timing reads hold a few picoseconds worse than the block alone
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_max_buffer_percent
 repair_timing -setup -sequence $eco_moves -setup_margin $eco_setup_margin -skip_last_gasp
 
-# Stop on any change but a swap
-set swapped 0
+# Legalize the new and resized cells around every other cell
+# Cells that the legalizer pushes aside take their wires with them, and in the first trial it moved
+# 1,335 neighbours of 299 new cells, so every cell that kept its outline is locked.
+set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $masters $inst]} { error "the repair added [$inst getName]" }
-  set before [[ord::get_db] findMaster [dict get $masters $inst]]
-  set after [$inst getMaster]
-  if {$before eq $after} continue
-  if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
-    error "[$inst getName] changed outline from [$before getName] to [$after getName]"
-  }
-  incr swapped
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  set before [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+  if {[$before getWidth] != [[$inst getMaster] getWidth]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
 }
-if {[llength [$block getInsts]] != [dict size $masters]} { error "the repair removed cells" }
-log_stage "swapped the threshold voltage of $swapped cells"
+detailed_placement -max_displacement $backend_displacement
+foreach inst $held { $inst setPlacementStatus PLACED }
+global_connect
 
-# Report on the same extraction, since no wire changed, and before the fill so that fillers count as no cells
-set ::env(STAGE) eco
-source flow/report.tcl
+# Find the cells that the repair added, resized or moved
+set added 0
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master location orient
+    set before [[ord::get_db] findMaster $master]
+    set after [$inst getMaster]
+    set same_outline [expr {[$before getWidth] == [$after getWidth] && [$before getHeight] == [$after getHeight]}]
+    if {$same_outline && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+  }
+}
 
-# Stop if SLVT takes more than its share of the cells
-set slvt [lindex [exec grep slvt_pct $report_dir/$stage.summary.txt] 1]
-if {$slvt > $max_slvt_pct} { error "SLVT is $slvt % of the cells, above $max_slvt_pct %" }
+# Find the nets whose pins changed
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [$iterm getName] }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+    dict set touched $name 1
+  }
+}
+
+# Route the touched nets again
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+log_stage "added $added cells, resized or moved $changed, routing [dict size $touched] nets again"
+global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
+  error "antenna violations after the repair's route, see $report_dir/eco.antenna.txt"
+}
+set markers 0
+if {[file exists $report_dir/eco.drc.rpt]} {
+  set markers [llength [regexp -all -inline {violation type:} [exec cat $report_dir/eco.drc.rpt]]]
+}
+log_stage "repair route: $markers DRC markers"
+
+# Drop the wire stubs
+set stubs 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { incr stubs [drop_stub_paths $net] }
+}
+log_stage "dropped $stubs wire stubs inside longer wires"
 
 # Fill the rows again
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
+# Write the database before the extraction, which would drop the patches
 write_db $out_dir/8_eco.odb
+
+# Report on the extracted wires, with the fillers taken out again so that they count as no cells
+extract_wires $report_dir/eco.spef
+foreach corner $corner_names { read_spef -corner $corner $report_dir/eco.spef }
+remove_fillers
+set ::env(STAGE) eco
+source flow/report.tcl
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco.electrical.txt
+set worst 0.0
+foreach pin [all_registers -clock_pins] { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+log_stage [format "worst register clock pin slew %.1f ps over the corners" $worst]
+
+# Stop if SLVT takes more than its share of the cells
+set slvt [lindex [exec grep slvt_pct $report_dir/$stage.summary.txt] 1]
+if {$slvt > $max_slvt_pct} { error "SLVT is $slvt % of the cells, above $max_slvt_pct %" }
