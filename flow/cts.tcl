@@ -368,7 +368,7 @@ log_stage [format "before repair: setup WNS %.1f ps at SS, hold WNS %.1f ps at F
 
 # Repair setup, then hold with a margin
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
+repair_hold_timing $hold_margin
 
 # Repair the slew of hold chains
 # A hold buffer can end up driving the long wire from a side pin to its band, which the hold repair does

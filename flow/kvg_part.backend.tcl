@@ -23,6 +23,10 @@ set leaf_delay_count 3
 
 # repair after the tree
 set hold_margin 10
+# The fill beat inputs need about 25 ps of hold at FF each, since the budgets' reference register and the
+# register that captures them are clocked apart by the derates, so a delay cell takes the place of two
+# BUFx2s.
+set hold_cells {HB3xp67_ASAP7_75t_R}
 set hold_max_buffer_percent 40
 set cts_setup_margin 30
 set slew_margin 20
@@ -30,7 +34,9 @@ set slew_margin 20
 # repair at global route, with the clock tree held in place
 set lock_clock_tree 1
 set route_setup_margin 25
-set route_hold_margin 10
+# Hold read about 10 ps worse on the extracted wires than at global route, so the route stage takes
+# most of the margin, and the repair on the routed database adds few cells.
+set route_hold_margin 20
 set route_slew_margin 20
 
 # global route

@@ -43,6 +43,8 @@ set m5_strap_pitch 5.4
 
 # placement
 set place_density 0.62
+# west end of the north band, where the fill beat registers meet their 512 pins
+set place_partial_blockage {1.08 114.24 30.0 144.72 45}
 set row_blockages 1
 set scan_chains 4
 set scan_in_port scan_in

@@ -202,7 +202,7 @@ log_stage "upsized [llength $upsized] tree buffers to SLVT for clock pin slew ab
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # Repair hold with margin, since flat timing reads hold a few picoseconds worse than the block alone
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_max_buffer_percent
+repair_hold_timing $eco_hold_margin
 repair_timing -setup -sequence $eco_moves -setup_margin $eco_setup_margin -skip_last_gasp
 
 # Legalize the new and resized cells around every other cell

@@ -43,8 +43,21 @@ if {[info exists row_blockages] && $row_blockages} {
 # Place and fix this level's own cells first
 if {[info exists preplace_script]} { source $preplace_script }
 
+# Thin out the placement where the level's pins are densest
+# A partial blockage caps the density that global placement gives the region, and leaves room there for
+# the port, hold and repair buffers of later stages. It is removed right after, since the legalizer would
+# treat it as a hard one.
+set partial_blockage NULL
+if {[info exists place_partial_blockage]} {
+  lassign $place_partial_blockage x1 y1 x2 y2 density
+  set partial_blockage [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+  $partial_blockage setMaxDensity $density
+}
+
 # Place the cells
 global_placement -density $place_density -timing_driven -routability_driven
+if {$partial_blockage ne "NULL"} { odb::dbBlockage_destroy $partial_blockage }
 
 # Place the spare cells of this level
 if {[info exists spare_script]} { source $spare_script }

@@ -115,6 +115,17 @@ proc open_stage {odb} {
   set_parasitic_estimates
 }
 
+# Repair hold with the level's delay cells, which are freed for this repair only
+# The kit's HB cells carry two to three times the delay of a BUFx2 for little more area, but their weak
+# drive keeps them out of every other repair.
+proc repair_hold_timing {margin} {
+  set cells {}
+  if {[info exists ::hold_cells]} { set cells [get_lib_cells [lmap cell $::hold_cells { format */%s $cell }]] }
+  if {[llength $cells]} { unset_dont_use $cells }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_max_buffer_percent
+  if {[llength $cells]} { set_dont_use $cells }
+}
+
 proc log_stage {text} {
   puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
 }

@@ -73,7 +73,7 @@ if {!$allow_overflow} {
   for {set round 1} {$round <= $rounds} {incr round} {
     repair_design {*}$design_args
     repair_timing -setup -setup_margin $setup_margin_here
-    repair_timing -hold -hold_margin $hold_margin_here -max_buffer_percent $hold_max_buffer_percent
+    repair_hold_timing $hold_margin_here
     global_route -start_incremental
     detailed_placement -max_displacement $backend_displacement
     global_connect
