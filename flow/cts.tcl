@@ -91,6 +91,72 @@ foreach pair $stand_ins path $paths {
     odb::dbNet_destroy $net
   }
 }
+
+# Split the leaves that reach across a band
+# The tree builder can put registers from two places far apart on one leaf, whose wire then sets their
+# clock slew (a u_skid leaf spanned 77 um and read 69 ps at SS on the routed wires). Such a leaf's
+# registers are cut at the widest gap along its longer side, and the group farther from the leaf buffer
+# gets a buffer of its own, driven from the same net. A level turns this on with leaf_split_span.
+if {[info exists leaf_split_span]} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {[$leaf findITerm A] eq "NULL"} continue
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [$master isBlock]} {
+        incr others
+        continue
+      }
+      lappend sinks [concat [list $iterm] [[$iterm getInst] getLocation]]
+    }
+    if {$others || [llength $sinks] < 2} continue
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[ord::dbu_to_microns [expr {$width + $height}]] <= $leaf_split_span} continue
+
+    # Cut at the widest gap, and move the far group
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sinks]} {incr index} {
+      set gap [expr {[lindex $sinks $index $axis] - [lindex $sinks [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    set groups [list [lrange $sinks 0 [expr {$cut - 1}]] [lrange $sinks $cut end]]
+    set leaf_position [lindex [$leaf getLocation] [expr {$axis - 1}]]
+    set distances [lmap group $groups {
+      expr {abs([tcl::mathop::+ {*}[lmap sink $group { lindex $sink $axis }]] / [llength $group] - $leaf_position)}
+    }]
+    set far [lindex $groups [expr {[lindex $distances 1] > [lindex $distances 0]}]]
+    set far_x [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / [llength $far]}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / [llength $far]}]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_leaf_split_$split]
+    set split_net [odb::dbNet_create $block clknet_leaf_split_$split]
+    $split_net setSigType CLOCK
+    $buffer setLocation $far_x $far_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach sink $far {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $split_net
+    }
+    log_stage [format "split %s, %.1f um across, moved %d of %d registers to %s" [$net getName] \
+      [ord::dbu_to_microns [expr {$width + $height}]] [llength $far] [llength $sinks] [$buffer getName]]
+    incr split
+  }
+}
 global_connect
 detailed_placement -max_displacement $backend_displacement
 

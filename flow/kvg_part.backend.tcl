@@ -20,6 +20,8 @@ set leaf_tap_radius 80
 set leaf_tap_tries 6
 set leaf_delay_buffer BUFx4_ASAP7_75t_L
 set leaf_delay_count 3
+# half perimeter of a leaf's registers, in um
+set leaf_split_span 60
 
 # repair after the tree
 set hold_margin 10
@@ -33,7 +35,8 @@ set slew_margin 20
 
 # repair at global route, with the clock tree held in place
 set lock_clock_tree 1
-set route_setup_margin 25
+# Setup read up to 46 ps worse on the extracted wires than at global route, on the bank address paths
+set route_setup_margin 40
 # Hold read about 10 ps worse on the extracted wires than at global route, so the route stage takes
 # most of the margin, and the repair on the routed database adds few cells.
 set route_hold_margin 20
@@ -54,7 +57,7 @@ set filler_masters {
 
 # repair on the routed database against its extracted wires
 set eco_moves vt_swap
-set eco_setup_margin 5
+set eco_setup_margin 10
 set eco_hold_margin 8
 set eco_slew_margin 20
 set eco_clock_slew 58

@@ -197,9 +197,27 @@ foreach pin [all_registers -clock_pins] {
 }
 log_stage "upsized [llength $upsized] tree buffers to SLVT for clock pin slew above $eco_clock_slew ps at SS"
 
-# Repair slew and capacitance against the extracted wires
-# The fill select nets detour around the crowded north-west corner, and only the routed wires show it.
+# Repair slew and capacitance against the extracted wires, on the nets that miss a limit
+# Long nets can take detours that only the routed wires show. Every other net is held for this repair:
+# with the margin applied to all, the first trial rebuffered a u_req_queue enable net of 84 loads that
+# met the limit, and its new route then read 443 ps.
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $report_dir/eco_before.electrical.txt
+set missing [dict create]
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} \
+    [exec cat $report_dir/eco_before.electrical.txt]] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} { set net [[sta::sta_to_db_pin $pin] getNet] } else { set net [[$block findBTerm $name] getNet] }
+  dict set missing [$net getName] 1
+}
+set untouched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $missing [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend untouched $net
+}
+log_stage "repairing [dict size $missing] nets over the slew or capacitance limit"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+foreach net $untouched { $net setDoNotTouch 0 }
 
 # Repair hold with margin, since flat timing reads hold a few picoseconds worse than the block alone
 repair_hold_timing $eco_hold_margin
