@@ -273,21 +273,30 @@ foreach net [$block getNets] {
 }
 
 # Route the touched nets again
+# detailed_route goes over the whole block however few nets are open (a pass of 8 minutes here, which left
+# 50 markers on a route that had none), so it is left out when no net changed. Threshold voltage swaps
+# keep every pin in place.
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 log_stage "added $added cells, resized or moved $changed, routing [dict size $touched] nets again"
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
-detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
-if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
-  error "antenna violations after the repair's route, see $report_dir/eco.antenna.txt"
+file delete $report_dir/eco.drc.rpt
+if {[dict size $touched]} {
+  detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+  if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
+    error "antenna violations after the repair's route, see $report_dir/eco.antenna.txt"
+  }
+  set markers 0
+  if {[file exists $report_dir/eco.drc.rpt]} {
+    set markers [llength [regexp -all -inline {violation type:} [exec cat $report_dir/eco.drc.rpt]]]
+  }
+  log_stage "repair route: $markers DRC markers"
+  if {$markers} { error "the repair's detailed route left $markers DRC markers, see $report_dir/eco.drc.rpt" }
+} else {
+  log_stage "no net changed, so the routed wires stand"
 }
-set markers 0
-if {[file exists $report_dir/eco.drc.rpt]} {
-  set markers [llength [regexp -all -inline {violation type:} [exec cat $report_dir/eco.drc.rpt]]]
-}
-log_stage "repair route: $markers DRC markers"
 
 # Drop the wire stubs
 set stubs 0
