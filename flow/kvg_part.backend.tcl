@@ -56,7 +56,8 @@ set filler_masters {
 }
 
 # repair on the routed database against its extracted wires
-set eco_moves vt_swap
+# worst paths whose cells may be swapped to SLVT
+set eco_swap_paths 20
 set eco_setup_margin 10
 set eco_hold_margin 8
 set eco_slew_margin 20

@@ -159,6 +159,34 @@ remove_fillers
 set ::env(STAGE) eco_before
 source flow/report.tcl
 
+# Swap the cells of the slow paths to SLVT
+# The resizer's own swaps go through the global router, which takes the wires off the nets of every cell
+# that it swaps (two nets of the first trial reached sign-off open), so the swaps are made here on the
+# database, before the incremental route opens. Each round takes the worst path under the margin and
+# swaps every LVT or RVT cell on it that has an SLVT twin in use. The swaps keep every pin in place.
+set block [ord::get_db_block]
+set swapped {}
+for {set round 0} {$round < $eco_swap_paths} {incr round} {
+  set path [find_timing_paths -path_delay max -corner ss -slack_max $eco_setup_margin]
+  if {![llength $path]} break
+  set count [llength $swapped]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isSequential] || ![regexp {^(.*_ASAP7_75t)_[LR]$} [[$inst getMaster] getName] -> base]} continue
+    set faster [[ord::get_db] findMaster ${base}_SL]
+    if {$faster eq "NULL"} continue
+    set banned 0
+    foreach pattern $dont_use_cells { if {[string match $pattern ${base}_SL]} { set banned 1 } }
+    if {$banned} continue
+    $inst swapMaster $faster
+    lappend swapped [$inst getName]
+  }
+  if {[llength $swapped] == $count} break
+}
+log_stage [format "swapped %d cells to SLVT, setup WNS %.1f ps at SS" [llength $swapped] [worst_slack -max -corner ss]]
+
 # Keep the extracted wires for every unchanged net
 # The resizer estimates only the nets that it changes, from placement, and marks them for the global
 # router, so an incremental route is open from here to the detailed route. With detailed routing as the
@@ -167,7 +195,6 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 # Record each cell and net before the repair
-set block [ord::get_db_block]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -221,7 +248,6 @@ foreach net $untouched { $net setDoNotTouch 0 }
 
 # Repair hold with margin, since flat timing reads hold a few picoseconds worse than the block alone
 repair_hold_timing $eco_hold_margin
-repair_timing -setup -sequence $eco_moves -setup_margin $eco_setup_margin -skip_last_gasp
 
 # Legalize the new and resized cells around every other cell
 # Cells that the legalizer pushes aside take their wires with them, and in the first trial it moved
@@ -272,18 +298,27 @@ foreach net [$block getNets] {
   }
 }
 
-# Route the touched nets again
+# Route the touched nets again, and any other net that the global router took the wires off
 # detailed_route goes over the whole block however few nets are open (a pass of 8 minutes here, which left
-# 50 markers on a route that had none), so it is left out when no net changed. Threshold voltage swaps
-# keep every pin in place.
+# 50 markers on a route that had none), so it is left out when every net kept its wires.
+proc bare_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 log_stage "added $added cells, resized or moved $changed, routing [dict size $touched] nets again"
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+set bare [bare_nets]
+log_stage "[llength $bare] nets without wires after the global route"
 file delete $report_dir/eco.drc.rpt
-if {[dict size $touched]} {
+if {[llength $bare]} {
   detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
   if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
     error "antenna violations after the repair's route, see $report_dir/eco.antenna.txt"
@@ -309,6 +344,10 @@ log_stage "dropped $stubs wire stubs inside longer wires"
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
+
+# Stop on a net without wires
+set bare [bare_nets]
+if {[llength $bare]} { error "[llength $bare] nets have no wires: [lrange $bare 0 9]" }
 
 # Write the database before the extraction, which would drop the patches
 write_db $out_dir/8_eco.odb
