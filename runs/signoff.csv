@@ -3,18 +3,18 @@ kvg_part,bench_cycles,25587
 kvg_part,bench_latency_max_cycles,88
 kvg_part,bench_latency_unloaded_max_cycles,15
 kvg_part,bench_row_pairs_per_kcycle,1999
-kvg_part,cell_area_um2,2776.99
+kvg_part,cell_area_um2,2979.96
 kvg_part,core_area_um2,29971.3
 kvg_part,die_area_um2,30737
 kvg_part,excepted_endpoints,0
 kvg_part,exceptions,2
-kvg_part,hold_slack_ns,-0.005702
+kvg_part,hold_slack_ns,0.008737
 kvg_part,period_ns,0.943
-kvg_part,power_mw,70.4571
-kvg_part,setup_slack_ns,-0.025505
-kvg_part,synth_cells,14704
+kvg_part,power_mw,70.5183
+kvg_part,setup_slack_ns,0.014539
+kvg_part,synth_cells,14705
 kvg_part,timed_endpoints,17490
-kvg_part,wire_length_um,315479
+kvg_part,wire_length_um,320387
 kvg_top-base,bench_cycles,25587
 kvg_top-base,bench_latency_max_cycles,88
 kvg_top-base,bench_latency_unloaded_max_cycles,15
