@@ -1,14 +1,11 @@
 Partition closure
 =================
 
-The flow of these runs is the one of commits 216199c and 1a02368. Its final
-stage stopped on two ``Joining path ... short-edged`` warnings of the stream,
-which lost two M2 wires from the GDS, and the third run's repair on the routed
-database did not end its incremental route (see Open below), so the flow that
-builds the final database, and with it the landing test, could not complete.
-These changes are therefore out of the flow until that stage passes, and the
-partition is built as in the partition sign-off record.
-
+The first three runs below used the flow of commits 216199c and 1a02368, whose
+final stage could not be built (see the third run). The fourth to sixth runs
+bring that flow back with the changes that let the repair on the routed
+database finish, and the sixth run's final database is signed off (see Sign-off
+of the sixth run).
 
 This record follows the closure of the routed ``kvg_part`` after the partition
 sign-off record, on the flow of commit 216199c at 4 threads (``PART_THREADS``) on
@@ -287,8 +284,8 @@ so the run was stopped there. The markers after each pass were::
    4940 1364 1123 882 753 611 533 425 387 387 278 218 180 159 92 74
    73 784 154 113 82 37 22 20 17 17 17 13 13 11 10 10
 
-Open
-----
+Left open by the third run
+--------------------------
 
 The third run has no sign-off. Its incremental detailed route was still
 working through its markers when the run was stopped, so the repair wrote no
@@ -311,3 +308,288 @@ and ``kvg_part:clocks`` and ``kvg_part:electrical`` once those pass) need
 
 Not run on this database: ``make part-views``, flat timing with the top, and
 the top's flow.
+
+Fourth run: hold taken before the detailed route
+------------------------------------------------
+
+The fourth run rebuilt every stage with ``make part-route`` and ``make
+part-eco`` at 4 threads, from main's synthesis, which names each flop after its
+register bit (commit bb2a923), so cell names differ from the earlier runs.
+
+Before it, the flow of commit 1a02368 was built on that synthesis through the
+tree stage. Its hold repair after the tree inserted 2,437 ``BUFx2`` hold
+buffers, 1,341 of them in front of the 512 ``u_fill/beat_data`` registers and
+1,297 in the 20 um at the west end of the north band, where the fill pins land.
+Every fill beat input needs about 25 ps at FF. Its budget counts from the
+reference register's early arrival, and the register that captures it is timed
+with the late one, so the 5 % derates alone take about 20 ps over the 196 ps of
+tree at FF. The tree report before the repair showed it::
+
+   184.0  184.0   clock network delay (propagated)
+     0.0  184.0 v input external delay
+    10.5  195.7 v input4912/Y (BUFx2_ASAP7_75t_L)
+   205.7  205.7   clock network delay (propagated)
+          -23.8   slack (VIOLATED)
+
+A ``BUFx2`` gives 14 ps there, so each input took two or three. The kit's
+``HB3xp67`` gives about 31 ps at FF for 20 % more area than a ``BUFx2``. On the
+tree database with its hold buffers removed, a hold repair with ``HB4xp67``
+freed used 1,386 cells and stopped at +1.3 ps, and one with ``HB3xp67`` used
+1,396 and met the 10 ps margin.
+
+The changes of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Change
+     - Setting
+   * - placement
+     - a partial blockage caps global placement at 45 % over the west 29 um of
+       the north band, and is removed after it
+     - ``place_partial_blockage``
+   * - tree, global route, repair on the routed database
+     - hold is repaired with ``HB3xp67_ASAP7_75t_R``, freed for the hold repair
+       only
+     - ``hold_cells``
+   * - global route
+     - hold margin of 20 ps, was 10 ps
+     - ``route_hold_margin``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow of 1a02368
+     - Fourth run
+   * - hold cells after the tree
+     - 2,437
+     - 1,309
+   * - densest 10 um bin at the west end of the north band
+     - 87 %
+     - 38 %
+   * - setup, hold after the global-route repair
+     -
+     - +24.8 ps, +9.1 ps
+   * - detailed route
+     -
+     - 0 markers, 3,485 s
+   * - setup, hold on the extracted wires, before the repair
+     -
+     - -6.2 ps, -6.2 ps
+   * - cells added by the repair on the routed database
+     - 299 (third run)
+     - 20, with 21 resized or moved and 78 nets routed again
+   * - markers of the repair's detailed route after each pass
+     - 10 after 31 passes (third run)
+     - 921 72 66 20 3 3 0, in 1,351 s
+
+The repair's route converged, but the repair itself broke setup and slew.
+Setup fell from -6.2 ps to -48.6 ps, and 49 pins were over the 320 ps slew
+limit at SS. ``repair_design`` ran with its 20 % margin on every net, and so
+rebuffered an enable net of 84 ``u_req_queue`` loads that met the limit. The
+new net's route read 443 ps::
+
+    84   83.7   31.0   39.7 1007.5 ^ u_req_queue/load_slew9604/Y (BUFx24_ASAP7_75t_R)
+     1    0.7   74.6  172.8 1180.3 v u_req_queue/_4235_/Y (NOR2x1_ASAP7_75t_L)
+
+Only 8 pins on 3 nets were over the limit on the extracted wires, all of them
+inverters that drive ``read_address[7]``, ``write_address[13]`` and
+``write_address[15]`` for 80 to 113 um along the north band.
+
+The worst register clock pin still read 68.9 ps at SS. Its leaf,
+``clkbuf_leaf_29_u_skid/skid_clk``, drove 12 registers at x = 121 to 137 um
+and 8 at x = 189 to 197 um, 76.7 um across, and the repair's upsizing to
+``BUFx12`` in SLVT did not help, since the wire sets that slew. Five ``u_skid``
+leaves spanned 66 to 79 um (half perimeter of their registers) after the tree.
+
+Fifth run: split leaves and a narrower slew repair
+--------------------------------------------------
+
+The fifth run rebuilt the tree stage and the later stages with ``make
+part-final``, with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Change
+     - Setting
+   * - tree
+     - a leaf whose registers lie more than 60 um apart (half perimeter) is cut
+       at its widest gap, and the far group gets a buffer of its own on the
+       same parent net
+     - ``leaf_split_span``
+   * - global route
+     - setup margin of 40 ps, was 25 ps, since the bank address path read 46 ps
+       worse on the extracted wires than at global route
+     - ``route_setup_margin``
+   * - repair on the routed database
+     - ``repair_design`` keeps its margin but is held to the nets that miss a
+       limit, every other net being marked do-not-touch meanwhile
+     -
+   * - repair on the routed database
+     - setup margin of 10 ps, was 5 ps
+     - ``eco_setup_margin``
+
+The tree split five leaves, for example::
+
+   split clknet_leaf_29_u_skid\/skid_clk, 76.7 um across, moved 8 of 20 registers to clkbuf_leaf_split_2
+
+At global route, setup and hold went from -55.6 ps and -7.7 ps to +9.8 ps and
++15.5 ps with the repair. The setup margin was not reached: the worst path is
+``scan_in[0]`` to ``u_skid/out_key[77]_reg``, whose hold cell drives the wire
+from the port buffer. The route stage took 2,725 s, and its detailed route
+ended with no marker.
+
+On the extracted wires before the repair, setup was +1.6 ps, hold +11.5 ps, no
+pin was over a slew or capacitance limit, and no register clock pin read over
+58 ps at SS, so the repair had one threshold voltage swap to make and no cell
+to add. Its detailed route nonetheless went over the whole block: the first
+pass took 7.5 minutes and left 50 markers on a route that had none, and the
+run was stopped there. The repair now leaves the detailed route out when it
+changed no net. Run again that way, the stage took 121 s, with setup
++14.5 ps, hold +11.5 ps and the worst register clock pin at 42.4 ps over the
+corners.
+
+``signoff run signoff/kvg_part.toml -j 4 --record`` on that database failed on
+two open nets, besides the three pending rows under which nothing failed any
+more (slack, clocks and electrical)::
+
+   FAIL  lvs          fail opens: 2 of 24107 nets open: write_address[17] (_077_/B on M1 at 132.705 116.290 um
+                      does not reach _161_/A), net4289 (_119_/B on M1 at 89.667 116.990 um does not reach _091_/B)
+
+Both are the nets of ``u_fill/_2086_``, the inverter that the resizer swapped to
+SLVT. The resizer's swap reaches the global router through its database
+callback, which marks the cell's nets for the incremental route, and closing
+that route takes their wires off. Both nets had no wires in ``8_eco.odb``. A
+swap made on the database directly, outside the incremental route, keeps them.
+The other checks, DRC and the bench included, passed.
+
+Sixth run: swaps on the database
+--------------------------------
+
+The repair on the routed database now makes its own threshold voltage swaps,
+before the incremental route opens. Each round takes the worst path under
+``eco_setup_margin`` and swaps every LVT or RVT cell on it that has an SLVT
+twin in use, for at most ``eco_swap_paths`` rounds. After the incremental
+route, every net without wires is routed again, and the stage stops if a net
+still has none when the database is written.
+
+The sixth run rebuilt the tree stage and the later stages with ``make
+part-final`` and ``make part-views`` at 4 threads, since the back-end settings
+changed. Synthesis to the repair stage are the fourth run's, from the same
+inputs. The tree, the global route and the detailed route repeated the fifth
+run's figures exactly (the same stage summaries, 9,808 markers after the first
+pass of the detailed route and none after the last). The repair's log::
+
+   swapped 5 cells to SLVT, setup WNS 14.5 ps at SS
+   upsized 0 tree buffers to SLVT for clock pin slew above 58 ps at SS
+   repairing 0 nets over the slew or capacitance limit
+   added 0 cells, resized or moved 0, routing 0 nets again
+   0 nets without wires after the global route
+   no net changed, so the routed wires stand
+   dropped 13 wire stubs inside longer wires
+   worst register clock pin slew 42.4 ps over the corners
+
+The swapped cells are the bank address path's ``u_fill/_2086_``, ``_161_``,
+``_162_``, ``place4140`` and ``bank_pin_buffer_129``. The timing views read, in
+the run of each corner: setup +17.2 ps and hold +18.6 ps at SS, +144.4 ps and
++13.5 ps at TT, +191.0 ps and +8.8 ps at FF.
+
+.. list-table:: Stage times of the sixth run, 4 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis, floorplan, scan (fourth run)
+     - 10 s, 18 s, 0 s
+   * - placement, repair (fourth run)
+     - 119 s, 34 s
+   * - tree
+     - 416 s
+   * - route (detailed route 2,368 s of it)
+     - 2,923 s
+   * - repair on the routed database (extraction, repair)
+     - 28 s, 111 s
+   * - final, netlist checks
+     - 16 s, 16 s
+   * - views (LEF, SPEF, SS, TT, FF)
+     - 8 s, 11 s, 26 s, 23 s, 22 s
+   * - total
+     - 3,781 s (63 minutes)
+
+The fifth run's route stage took 2,725 s on the same inputs, so the route time
+varies by about 200 s with the machine's load.
+
+Sign-off of the sixth run
+-------------------------
+
+``signoff run signoff/kvg_part.toml -j 4 --record`` on the sixth run's final
+database, after the pending rows ``kvg_part:slack``, ``kvg_part:clocks``,
+``kvg_part:electrical`` and ``stream_budget`` were removed, gave
+``SIGNOFF PASS kvg_part: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record`` after 1,117 s. The ``record`` check only
+wrote the figures to ``runs/signoff.csv`` in that run. A second run without
+``--record`` compared them and gave ``SIGNOFF PASS kvg_part: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults``. The lines of both
+are in the partition sign-off record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (FAIL)
+     - Sixth run (PASS)
+   * - setup at SS
+     - +20.1 ps
+     - +14.5 ps (``u_fill/write_address[1]_reg`` to ``value_bank[2]`` write data)
+   * - hold at FF
+     - +0.5 ps
+     - +8.7 ps (``fill_data[358]`` to ``u_fill/beat_data[358]_reg``)
+   * - port register skew at SS, TT, FF
+     - 27.9 ps at SS
+     - 27.1 ps, 20.2 ps, 17.3 ps (at most 47.2 ps)
+   * - clock pin slew at TT
+     - 61.6 ps
+     - 36.3 ps
+   * - pins over the 320 ps slew limit at SS
+     - 71
+     - 0, worst 300.1 ps at ``u_fill/beat_data[103]_reg/D``
+   * - routing rule markers, opens, shorts
+     - 272 + 1,911 + 775 corner spacing, 13,212 + 1,343 + 1,407 minimum area
+     - 0, 0, 0
+   * - DRC
+     - ``V1.M2.EN.2`` and others
+     - 0 in the judged rules (17,869 markers in the 12 rules that sign-off
+       does not judge, 66 of 330 windows)
+   * - placed cells, utilization (sign-off's count)
+     - 21,856, 47.59 %
+     - 22,483, 47.93 %
+   * - SLVT share of cells
+     - 0.35 %
+     - 0.19 %
+   * - power at TT on the workload, IR drop
+     - 70.62 mW, 0.26 %
+     - 70.52 mW, 0.39 % (VDD, at ``clkbuf_1_1__f_clk``)
+   * - wire length
+     -
+     - 320,387 um, 250,578 vias
+
+Open
+----
+
+Hold inside the block is 8.7 ps at FF by sign-off (11.5 ps by the flow's own
+report). Flat timing with the top was not run on these views. Flat timing is
+expected to read hold a few picoseconds worse than the block alone, which this
+margin allows for, but that is not checked. The top's flow has not been run on
+these views either.
+
+The worst slew pin at SS (300.1 ps against 320 ps) is the D pin of a fill beat
+register, behind its ``HB3xp67`` hold cell. The hold cells are weak, and the
+route stage repairs slew before it repairs hold, so the hold cells that it
+adds are held only to the limit itself, by the repair on the routed database.
+
+The DRC deck ran on 66 of the die's 330 windows, which sign-off draws; the
+other windows were not checked in this run.

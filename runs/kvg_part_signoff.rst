@@ -95,3 +95,74 @@ stand as the route left them; they are in ``signoff/pending``. The clock
 gate's registers ``u_fill/_4166_`` and four others sit 80 ps after the port
 register mean; the tree stage balances the SRAM branches but not single
 late leaves.
+
+Sign-off of the closure flow
+----------------------------
+
+The sixth run of the partition closure record (``make part-final`` and ``make
+part-views`` at 4 threads) was signed off with ``signoff run
+signoff/kvg_part.toml -j 4 --record``, which took 1,117 s. Its lines, with the
+``lock`` line (not applicable, as there is nothing to compare here) left out:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    6 of 6 items passed, 38 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  placement    4 of 4 items passed, 160 s
+   PASS  lvs          7 of 7 items passed, 192 s
+   PASS  crossings    2 of 2 items passed, 280 s
+   PASS  parasitics   3 of 3 items passed, 327 s
+   PASS  electrical   13 of 13 items passed, 327 s
+   PASS  corners      11 of 11 items passed, 327 s
+   PASS  slack        36 of 36 items passed, 328 s
+   PASS  grid         7 of 7 items passed, 358 s
+   PASS  rtl          6 of 6 items passed, 449 s
+   PASS  macros       7 of 7 items passed, 520 s
+   PASS  coverage     3 of 3 items passed, 620 s
+   PASS  routing      6 of 6 items passed, 665 s
+   PASS  clocks       10 of 10 items passed, 695 s
+   PASS  exceptions   3 of 3 items passed, 695 s
+   PASS  constrained  19 of 19 items passed, 696 s
+   PASS  sdc          20 of 20 items passed, 698 s
+   PASS  bench        15 of 15 items passed, 710 s
+   PASS  power        3 of 3 items passed, 743 s
+   PASS  ir           2 of 2 items passed, 891 s
+   PASS  gatesim      24 of 24 items passed, 903 s
+   PASS  drc          3 of 3 items passed, 1102 s
+   PASS  mutants      2 of 2 items passed, 1114 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kvg_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The items that the earlier runs failed:
+
+.. code-block:: text
+
+   slack       pass setup/func/SS: 0.014539 ns (at least 0), u_fill/write_address[1]_reg/QN to value_bank[2].u_sram.u_macro/wd_in[82]
+   slack       pass hold/func/FF: 0.008737 ns (at least 0), fill_data[358] to u_fill/beat_data[358]_reg/D
+   clocks      pass port_skew/func/SS/clk: 0.027123 ns (at most 0.04715), u_req_queue/entries[2][65]_reg/CLK at 0.2819, mean 0.309; 0 of 2240 port registers over
+   clocks      pass slew/func/TT: 36.27 ps (at most 60), u_skid/skid_value[60]_reg/CLK; 0 of 3288 pins over
+   electrical  pass slew/func/SS: 0 pins over; worst u_fill/beat_data[103]_reg/D 0.3001 ns (at most 0.32)
+   electrical  pass port_buffers: 0 ports meet logic with no buffer or pad between
+   routing     pass opens: 0 of 24105 signal nets open
+   routing     pass rules: 0 violations
+   lvs         pass shorts: 0 shorts
+   lvs         pass opens: 0 of 24107 nets open
+   drc         pass gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   drc         pass deck: ran 258 rules
+
+A second ``signoff run signoff/kvg_part.toml -j 4`` on the same database,
+without ``--record``, compared the figures with ``runs/signoff.csv`` and gave,
+after 1,085 s:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kvg_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

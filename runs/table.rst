@@ -299,6 +299,17 @@ macros over its core.
      - 21,856
      - 47.59 %
 
+   * - :doc:`kvg_part_closure` (run 6, 4 threads)
+     - ``kvg_part``
+     - sign-off, PASS
+     - +14.5
+     - 0
+     - +8.7
+     - 0
+     - 0 (sign-off's deck)
+     - 22,483
+     - 47.93 %
+
    * - :doc:`kvg_top_eco` (eco1 on ac14f16)
      - ``kvg_top``
      - ECO, changed nets globally routed only
