@@ -20,6 +20,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set route_args [list -congestion_report_file $report_dir/route.congestion.rpt -congestion_iterations $iterations]
+if {[info exists route_global_args]} { lappend route_args {*}$route_global_args }
 if {$allow_overflow} { lappend route_args -allow_congestion }
 file delete $report_dir/route.congestion.rpt
 set failed [catch {global_route {*}$route_args -verbose} message]
@@ -41,6 +42,7 @@ if {$failed} { error "global route failed: $message" }
 estimate_parasitics -global_routing
 set ::env(STAGE) route_global
 source flow/report.tcl
+write_db $out_dir/7_groute_global.odb
 
 # Hold the clock tree in place while the repair's buffers are legalized
 # A tree buffer that the legalizer pushes aside takes its leaf wires with it, and its registers' clock moves

@@ -52,11 +52,12 @@ set hold_max_buffer_percent 20
 # Every input needs about 70 ps of hold at FF, since its budget's reference register and the register
 # that captures it are clocked apart by the derates over some 400 ps of tree. The kit's hold buffers
 # give 16 to 40 ps each there (80 ps at SS for the largest), where a BUFx2 gives 14.
+# The slow figures were read on chains at global route, where an HB4 took 112 to 117 ps at SS.
 set hold_buffers {
-  HB1xp67_ASAP7_75t_R 16 32
-  HB2xp67_ASAP7_75t_R 23 46
-  HB3xp67_ASAP7_75t_R 31 62
-  HB4xp67_ASAP7_75t_R 40 80
+  HB1xp67_ASAP7_75t_R 16 46
+  HB2xp67_ASAP7_75t_R 23 66
+  HB3xp67_ASAP7_75t_R 31 88
+  HB4xp67_ASAP7_75t_R 40 115
 }
 set hold_rounds 2
 set cts_setup_margin 10
@@ -66,11 +67,17 @@ set cts_setup_margin 10
 # and the detailed router found room there for twice what global routing allows at 0.25.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.25}
 set route_congestion_iterations 50
-set route_min_setup_slack -100
-# Repair setup only, in bounded time as after the tree, and hold the tree in place meanwhile. Hold
-# and slew are left to the repair on the routed database, since repair_timing -hold had not ended a
-# pass over the top's misses in 18 minutes.
-set route_repair_steps {setup}
+# Resistance-aware layer assignment keeps the channel spans on M6. Without it global routing took a
+# third of them partly through the port band on M2 and M4, and a 222 um span then took up to 510 ps.
+set route_global_args {-resistance_aware}
+# Detailed routing goes ahead with setup misses of up to 200 ps at global route, so that routing, DRC
+# and LVS can be closed while the input and clock gate misses of the tree stage stay open.
+set route_min_setup_slack -200
+# Repair slew, capacitance and fanout only, and hold the tree in place meanwhile. repair_timing with
+# global route parasitics did not end its first setup iteration in 11 to 13 minutes, since each move
+# routes its nets again, and its hold pass had not ended in 18 minutes, so timing is left to the
+# repair on the routed database.
+set route_repair_steps {design}
 set route_repair_passes 5
 set route_repair_iterations 2000
 set lock_clock_tree 1
@@ -79,8 +86,6 @@ set overflow_congestion_iterations 10
 # stops after it.
 set overflow_route_passes 1
 
-# detailed route, capped so that a stage that does not converge still ends in time for sign-off
-set route_passes 30
 
 # detailed route and fill, one filler pair for each threshold voltage implant
 set filler_masters {

@@ -558,28 +558,62 @@ if {$cts_repair_setup} {
 # buffer is the first one added. Output ports are left to the route stage's repair.
 proc insert_hold_chains {round} {
   global block hold_margin cts_setup_margin hold_buffers backend_displacement
-  set misses [lmap path [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin \
-    -group_path_count 1000000 -endpoint_path_count 1] {
-    list [get_property $path endpoint] [get_property $path slack]
-  }]
+  set paths [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  # Read every path before the first setup query, which drops the hold search's paths
   set ports 0
-  set misses [lmap miss $misses {
-    lassign $miss pin slack
-    if {[$pin is_top_level_port]} {
+  set misses {}
+  foreach path $paths {
+    if {[[get_property $path endpoint] is_top_level_port]} {
       incr ports
       continue
     }
-    list $pin $slack [get_property $pin slack_max]
-  }]
+    set loads {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+      lappend loads $pin
+    }
+    lappend misses [list [get_property $path slack] $loads]
+  }
+  set misses [lsort -real -index 0 $misses]
 
   # Size every chain before the first edit, since each edit would make the next query time again
-  set chains {}
+  # A chain goes in front of the load pin on the short path that has the most setup room, so that it
+  # stays off the long paths that meet at the endpoint where it can. A path that already passes a
+  # planned chain counts its delay, at FF toward its hold and at SS against its setup room, so that
+  # chains are not stacked on one path.
+  set chains [dict create]
   set short 0
   foreach miss $misses {
-    lassign $miss pin slack setup
-    set need [expr {$hold_margin - $slack}]
-    set room [expr {$setup - $cts_setup_margin}]
+    lassign $miss slack loads
+    set credit 0.0
+    set penalty 0.0
+    foreach pin $loads {
+      set key [get_full_name $pin]
+      if {![dict exists $chains $key]} continue
+      lassign [dict get $chains $key] - - fast slow
+      set credit [expr {$credit + $fast}]
+      set penalty [expr {$penalty + $slow}]
+    }
+    set need_total [expr {$hold_margin - $slack - $credit}]
+    if {$need_total <= 0} continue
+    set best ""
+    set best_room -1e9
+    foreach pin $loads {
+      if {[dict exists $chains [get_full_name $pin]]} continue
+      set room [expr {[get_property $pin slack_max] - $cts_setup_margin - $penalty}]
+      if {$room > $best_room} {
+        set best $pin
+        set best_room $room
+      }
+    }
+    if {$best eq ""} continue
+    set need $need_total
+    set room $best_room
     set chain {}
+    set chain_fast 0.0
+    set chain_slow 0.0
     while {$need > 0} {
       set pick [lrange $hold_buffers end-2 end]
       foreach {cell fast slow} $hold_buffers {
@@ -594,11 +628,15 @@ proc insert_hold_chains {round} {
         break
       }
       lappend chain $cell
+      set chain_fast [expr {$chain_fast + $fast}]
+      set chain_slow [expr {$chain_slow + $slow}]
       set need [expr {$need - $fast}]
       set room [expr {$room - $slow}]
     }
-    if {[llength $chain]} { lappend chains [list $pin $chain] }
+    if {![llength $chain]} continue
+    dict set chains [get_full_name $best] [list $best $chain $chain_fast $chain_slow]
   }
+  set chains [lmap entry [dict values $chains] {lrange $entry 0 1}]
   set cells 0
   foreach entry $chains {
     lassign $entry pin chain

@@ -9,9 +9,10 @@ TOP_THREADS ?= 8
 TOP_OPENROAD := openroad -exit -no_splash -threads $(TOP_THREADS)
 TOP_BACKEND_COMMON := flow/platform.tcl flow/report.tcl flow/kvg_top.cfg.tcl flow/kvg_top.backend.tcl \
 	constraints/kvg_top.func.sdc
-# The top's first pass routes without timing repair at global route and with capped detailed routing
-# (ROUTE_ALLOW_OVERFLOW in flow/global_route.tcl and flow/detail_route.tcl); 0 asks for the full route.
-TOP_ROUTE_ALLOW_OVERFLOW ?= 1
+# 1 routes through global route overflow with no repair and a capped detailed route, only to let
+# sign-off judge the rest of the layout (ROUTE_ALLOW_OVERFLOW in flow/global_route.tcl and
+# flow/detail_route.tcl).
+TOP_ROUTE_ALLOW_OVERFLOW ?= 0
 
 # The partition's views and GDS are read by content only. A top target never makes them, since their
 # rules would start the partition's own flow.

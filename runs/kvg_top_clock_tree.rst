@@ -269,3 +269,89 @@ Not done
   no TT parasitics.
 - No flat clock report (``LEVEL=flat``) and no sign-off were run on this tree.
   A global route of the final tree was stopped after 20 minutes unfinished.
+
+Split clock gates and hold chains on the short path
+---------------------------------------------------
+
+The run after the resistance-aware global route (top global route record)
+showed the window's entry gates taking their clock 150 ps ahead of their
+registers, and hold chains of the tree stage sitting on long paths. Two changes
+to ``flow/kvg_top.cts.tcl`` followed, on the flow that names flops after their
+registers (commit bb2a923), at 8 threads on 8 cores:
+
+- Each clock gate is split into one copy per cluster of at most 12 of its
+  registers (``gate_split_size``), placed at the cluster's centre with the
+  same enable and test enable: 30 gates became 437.
+- A hold chain goes in front of the load pin on the miss's short path with the
+  most setup room, not always in front of the endpoint. The worst misses are
+  sized first, and a miss whose path already passes a planned chain counts its
+  delay. The chain cells' slow delays are those read at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the stage
+     - Run of c90f255
+     - Split gates, first chain rule
+     - Split gates, chains not stacked
+   * - clock gates
+     - 30
+     - 437
+     - 437
+   * - balance pads
+     - 137
+     - 1,608
+     - 1,608 (about)
+   * - hold buffers
+     - 5,769
+     - 7,374
+     - 7,309
+   * - setup WNS at SS
+     - -8.3 ps
+     - -109.3 ps
+     - -88.3 ps
+   * - hold WNS at FF
+     - -36.9 ps
+     - -33.7 ps
+     - -33.7 ps
+   * - cells
+     - 48,944
+     - 54,113
+     - 54,048
+
+The split did not pay. Each gate group is still padded up to the balance
+target in front of its gate, so the 407 new groups took about 1,470 more
+``BUFx12`` pads, and the tree builder still puts two buffer levels under a
+gate of 12 registers. The worst setup paths after the stage are inputs whose
+hold chains stand on both their short and their long paths::
+
+    rst_n (in)                         2.3  1129.6
+    hold_1_1648/Y (HB4xp67)           97.5  1227.2
+    hold_1_1649/Y (HB1xp67)           36.2  1263.4
+    ...
+    hold_1_302/Y (HB4xp67)           103.2  1412.1
+    hold_1_303/Y (HB3xp67)            82.2  1494.3
+    u_fetch/valid[2]_reg/D                  1559.1   slack -83.8 ps
+
+The inputs need that much hold because the budgets' reference pin, which the
+sign-off SDC library picks as the register nearest the mean arrival at every
+corner, is a fill stage register in channel 1
+(``u_fill/part_fill_data[539]_reg``, 622.8 ps at SS and 362.0 ps at FF),
+while a register of the top region's tap arrives at 578.1 ps at SS and 439.7
+ps at FF. Branches with long wires (pad chains strung along the die, heavily
+loaded leaves such as ``clkbuf_leaf_203_clknet_tap_0`` at 53 ps at FF and 59 ps
+at SS) scale far less from SS to FF than the gated fill branches, whose delay
+is mostly cells, so a tree balanced at SS is 30 to 80 ps apart at FF. That
+spread, not the OCV derate alone, is why every input needs 70 to 90 ps of hold.
+
+The global route of this tree read -377.3 ps at SS before repair, on the
+enable of the fill port gate, which now drives 64 split gates over the west
+edge with one ``AND2x2`` (105 fF, 958 ps of slew). Its setup repair with global
+route parasitics again had not ended its first iteration after 11 minutes and
+was stopped.
+
+The split was taken out of the flow again; the chain rule stays. A split that
+could pay would leave input-driven gates such as the fill port's whole, drive a
+split gate's registers without a tree of its own, and pad the gate taps once
+per region instead of once per group. The spread between SS and FF needs a
+balance that reads both corners, or branches with the same share of wire.

@@ -163,3 +163,72 @@ above: setup -8.3 ps and hold -36.9 ps after the tree's repair, and a global
 route with no overflow after 13 extra iterations::
 
     [09:07:35] global route: 0 congested places
+
+Resistance-aware layer assignment
+---------------------------------
+
+The global route of that run (the same 6_cts.odb, commit c90f255) was repeated
+in a session of its own with ``global_route -resistance_aware``, at 7 threads
+on 7 cores, and its guides were read net by net. The plain route of the spans
+is the cause of their delay. On the global route database left from the port
+band runs of commit 4aa4a3a (overflow allowed, written at 05:25), the span
+from ``channel_repeater_177`` to ``channel_repeater_178`` drops to the port
+band and runs under ``u_part1`` on M2 for 210 um::
+
+    M3 410400 0 410970 53010
+    M2 414960 570 520980 1140
+    M2 520410 0 525540 570
+    M2 524970 570 622440 1140
+
+M2 has 46 ohm/um against 11.9 on M6, so the span reads about 500 ps where
+the architecture's figure is 80 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plain (run of 09:07)
+     - Resistance-aware
+   * - overflow
+     - 0
+     - 0
+   * - global route time, 7 to 8 threads
+     - about 13 min
+     - 1,055 s
+   * - setup WNS at SS before repair
+     - -721.1 ps
+     - -165.5 ps
+   * - setup TNS at SS before repair
+     - -58,246.6 ps
+     - -14,040.3 ps
+   * - endpoints below zero
+     - 1,085
+     - 592
+   * - channel spans with more than 20 um of M2 to M4
+     -
+     - 32 of 648 repeater nets
+
+With resistance-aware assignment the distributor's far stages are no longer
+among the worst paths (their worst is -29.6 ps, into ``u_slots``). The worst
+endpoints are in the top region, by pairs of units::
+
+    u_intake -> u_block_table.u_macro   49   -165.5
+    u_intake -> u_window               201   -108.9
+    fetch_ready -> u_fetch              44   -106.5
+    u_window -> u_translate            123    -32.8
+
+Two causes stand behind them. The window's entry clock gates each drive a
+tree of their own, so a gate takes its clock 150 ps ahead of its registers
+(473.6 ps against 623.4 ps at SS), and that lead, with the gate's 70 ps of
+setup, comes off the match logic's cycle. The hold chains of the tree stage
+stand in front of the endpoint, on the long path too: two HB4 cells take
+230 ps at SS on ``fetch_ready`` into ``u_fetch/_1081_``, and an HB4 and an HB3
+take 225 ps on the block table's address, where the chain sizing assumed 80 ps
+for an HB4.
+
+Fixes taken into the next runs: ``-resistance_aware`` in the flow's global
+route (``route_global_args``), hold chains placed in front of the load pin on
+the short path that has the most setup room, and the chain cells' slow delays
+as read at global route (46 to 115 ps). Splitting each clock gate beside its
+register clusters was tried as well and taken out again (top clock tree
+record).
