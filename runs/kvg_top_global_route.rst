@@ -232,3 +232,62 @@ the short path that has the most setup room, and the chain cells' slow delays
 as read at global route (46 to 115 ps). Splitting each clock gate beside its
 register clusters was tried as well and taken out again (top clock tree
 record).
+
+Run of commit 40d8fe1
+---------------------
+
+The flow as committed in 40d8fe1 (resistance-aware global route, hold chains on
+the short path, slew and capacitance repair only at global route) was run from
+synthesis with ``make top-groute`` at 8 threads on 8 cores. The global route
+stage took 2,546 s, of which about 20 minutes are the router's 13 extra
+iterations, which run on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - Global route, before repair
+     - After repair_design
+   * - setup WNS at SS
+     - -82.2 ps
+     - -161.7 ps
+     - -158.1 ps
+   * - setup TNS at SS
+     - -352.1 ps
+     - -34,252.0 ps
+     - -35,291.3 ps
+   * - hold WNS at FF
+     - -28.9 ps
+     - +1.1 ps
+     - -0.8 ps
+   * - cells
+     - 50,750 (6,896 hold buffers)
+     - 50,750
+     - 51,933
+   * - overflow
+     -
+     - 0
+     - 0
+
+``repair_design`` found 651 slew misses and mended them with 1,183 buffers.
+The 741 endpoints below zero before the repair, by start and end unit::
+
+    rst_n -> u_fetch                 5   -161.7
+    fill_data[] -> u_fill          321   -116.4
+    fill_beat[] -> u_fill            6    -98.7
+    u_intake -> u_window           100    -87.5
+    fetch_ready -> u_fetch          27    -60.2
+    u_window -> u_translate        177    -47.2
+    u_distributor -> u_slots        86    -26.6
+
+Most of the misses are inputs. On ``fill_data[445]`` the port's wire to the
+first chain cell takes 143.1 ps and the two HB4 cells 268 ps, against a
+reference pin (``spare_62/CLK``) clocked 68.5 ps after the capturing register
+at SS. The chain went in front of the port buffer, the pin with the most setup
+room on the short path, and the legalizer moved its cells away from the port.
+The causes are those of the tree record: the spread of the tree between SS and
+FF sets each input's hold need, and the chains then eat the setup budget.
+
+The detailed route was started on this database with setup at -158.1 ps, so
+that routing, DRC and LVS can be judged while timing stays open.
