@@ -11,8 +11,21 @@ from collections import defaultdict
 
 FLOP = re.compile(r"^(DFFHQN|SDFH)x")
 GATE = re.compile(r"^ICGx")
-TIE = re.compile(r"^TIE(LO|HI)x")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
+REVISION_PREFIX = re.compile(r"^((?:[^/]*/)?)eco\d+_")
+COMPLEMENTS = {"AND2": "NAND2x1", "AND3": "NAND3x1", "OR2": "NOR2x1", "OR3": "NOR3x1", "AO21": "AOI21x1",
+               "OA21": "OAI21x1", "AO22": "AOI22x1", "OA22": "OAI22x1", "AO211": "AOI211x1", "AO221": "AOI221x1",
+               "NAND2": "AND2x2", "NAND3": "AND3x1", "NOR2": "OR2x2", "NOR3": "OR3x1", "AOI21": "AO21x1",
+               "OAI21": "OA21x2", "AOI22": "AO22x1", "OAI22": "OA22x2", "AOI211": "AO211x2", "AOI221": "AO221x1",
+               "INV": "BUFx2"}
+
+
+def complement(master):
+    # The cell of the inverted function on the same pins, where the kit has one in use
+    match = re.match(r"^([A-Z]+\d*)x\w+_ASAP7_75t_(L|R|SL)$", master)
+    if match and match.group(1) in COMPLEMENTS:
+        return f"{COMPLEMENTS[match.group(1)]}_ASAP7_75t_L"
+    return None
 
 
 def log(text):
@@ -101,32 +114,44 @@ def read_liberty(paths, wanted):
 
 # Netlists from Yosys JSON
 
+def bit_name(name, index, width, net):
+    if width == 1 and "offset" not in net:
+        return name
+    offset = net.get("offset", 0)
+    return f"{name}[{width - 1 - index + offset if net.get('upto') else index + offset}]"
+
+
 class Netlist:
-    def __init__(self, path, separator):
+    # A flat netlist, either a synthesis flattened by Yosys (unit.cell) or the database's (unit/cell)
+    def __init__(self, path):
         with open(path) as file:
             module = json.load(file)["modules"]["kvg_top"]
-        self.separator = separator
         self.ports = {}
         for name, port in module["ports"].items():
             for index, bit in enumerate(port["bits"]):
-                self.ports[self.bit_name(name, index, len(port["bits"]), port)] = (port["direction"], bit)
+                self.ports[bit_name(name, index, len(port["bits"]), port)] = (port["direction"], bit)
+        self.units = set()
         self.cells = {}
         for name, cell in module["cells"].items():
+            if cell["type"] == "$scopeinfo" and cell.get("parameters", {}).get("TYPE") == "module":
+                self.units.add(name)
             if cell["type"].startswith("$"):
                 continue
             self.cells[name] = (cell["type"], cell["connections"], cell.get("port_directions", {}))
+            if "/" in name:
+                self.units.add(name.split("/")[0])
         self.by_name = {}
         for name, net in module["netnames"].items():
             if net["hide_name"]:
                 continue
             for index, bit in enumerate(net["bits"]):
                 if isinstance(bit, int):
-                    self.by_name[self.bit_name(name, index, len(net["bits"]), net)] = bit
+                    self.by_name[bit_name(name, index, len(net["bits"]), net)] = bit
         self.names = {}
-        for name, net in sorted(module["netnames"].items(), key=lambda item: item[1]["hide_name"]):
+        for name, net in sorted(module["netnames"].items(), key=lambda item: (item[1]["hide_name"], len(item[0]))):
             for index, bit in enumerate(net["bits"]):
                 if isinstance(bit, int) and bit not in self.names:
-                    self.names[bit] = self.bit_name(name, index, len(net["bits"]), net)
+                    self.names[bit] = bit_name(name, index, len(net["bits"]), net)
         self.driver = {}
         self.loads = defaultdict(list)
         for name, (master, pins, directions) in self.cells.items():
@@ -140,17 +165,71 @@ class Netlist:
         for name, (direction, bit) in self.ports.items():
             if direction == "input":
                 self.driver[bit] = ("port", name, None)
+        self.canonical = {name: self.canonical_name(name) for name in self.cells}
+        self.by_canonical = {canonical: name for name, canonical in self.canonical.items()}
 
-    @staticmethod
-    def bit_name(name, index, width, net):
-        if width == 1 and "offset" not in net:
-            return name
-        offset = net.get("offset", 0)
-        return f"{name}[{width - 1 - index + offset if net.get('upto') else index + offset}]"
+        # Group the clock gates that the tree cloned into regions (u_icg and u_icg_region2) under the gate
+        # that kept its name: a clone has the same enable and test enable
+        by_inputs = defaultdict(list)
+        for name, (master, pins, directions) in self.cells.items():
+            if GATE.match(master):
+                by_inputs[tuple(self.source(self.bit(name, pin)) for pin in ("ENA", "SE"))].append(name)
+        self.gate_group = {}
+        for names in by_inputs.values():
+            primary = min(names, key=lambda name: (len(name), name))
+            for name in names:
+                self.gate_group[name] = primary
+
+    def canonical_name(self, cell):
+        # Cell names in the form of the database: unit/cell
+        if "/" in cell:
+            return cell
+        head, dot, tail = cell.partition(".")
+        if tail and head in self.units:
+            return f"{head}/{tail}"
+        return cell
 
     def unit(self, cell):
-        head, _, tail = cell.partition(self.separator)
+        canonical = self.canonical.get(cell, cell)
+        head, _, tail = canonical.partition("/")
         return head if tail else ""
+
+    def bit(self, cell, pin):
+        return self.cells[cell][1].get(pin, ["0"])[0]
+
+    def source(self, bit):
+        # Walk back through buffers to the net that they repeat
+        for _ in range(256):
+            driver = self.driver.get(bit)
+            if driver is None or driver[0] == "port" or not BUFFER.match(self.cells[driver[0]][0]):
+                return bit
+            bit = self.bit(driver[0], "A")
+        return bit
+
+    def clock_source(self, flop):
+        # The clock gate or port that a flop's clock comes from, through the tree's buffers and inverters
+        bit = self.bit(flop, "CLK")
+        inverted = ""
+        for _ in range(256):
+            driver = self.driver.get(bit)
+            if driver is None:
+                return "undriven"
+            if driver[0] == "port":
+                return driver[1] + inverted
+            master = self.cells[driver[0]][0]
+            if GATE.match(master):
+                return self.canonical[self.gate_group[driver[0]]] + inverted
+            if master.startswith("INV"):
+                inverted = "" if inverted else " inverted"
+            elif not BUFFER.match(master):
+                return f"{self.canonical[driver[0]]} ({master})"
+            bit = self.bit(driver[0], "A")
+        return "too deep"
+
+
+def pairing_key(canonical):
+    # A flop that an earlier revision added keeps its revision as a prefix (u_config/eco1_pending_seen_reg)
+    return REVISION_PREFIX.sub(r"\1", canonical)
 
 
 def pin_key(pin, index):
@@ -159,37 +238,43 @@ def pin_key(pin, index):
 
 class Simulator:
     # Compiles the combinational cells into one function over a list of bit values
-    def __init__(self, netlist, functions, lanes):
+    def __init__(self, netlist, functions):
         self.netlist = netlist
-        self.mask = (1 << lanes) - 1
         self.flops = [name for name, cell in netlist.cells.items() if FLOP.match(cell[0])]
         self.gates = [name for name, cell in netlist.cells.items() if GATE.match(cell[0])]
         self.macros = [name for name, cell in netlist.cells.items() if cell[0] not in functions
                        and not FLOP.match(cell[0]) and not GATE.match(cell[0])]
-        size = 2 + max([bit for bits in (p[1] for p in netlist.ports.values()) for bit in [bits]] +
-                       [bit for cell in netlist.cells.values() for bits in cell[1].values() for bit in bits
-                        if isinstance(bit, int)])
-        self.size = size
+        self.size = 2 + max([bit for _, bit in netlist.ports.values()] +
+                            [bit for cell in netlist.cells.values() for bits in cell[1].values() for bit in bits
+                             if isinstance(bit, int)])
         combinational = [name for name, cell in netlist.cells.items() if cell[0] in functions
                          and not FLOP.match(cell[0]) and not GATE.match(cell[0])]
-        order = self.sort(combinational)
         lines = []
-        for name in order:
+        self.structure = []
+        for name in self.sort(combinational):
             master, pins, directions = netlist.cells[name]
+            inputs = [bit for pin, bits in pins.items() if directions.get(pin) != "output"
+                      for bit in bits if isinstance(bit, int)]
             for pin, expression in functions[master].items():
                 for out in pins.get(pin, []):
                     text = re.sub(r"\[(\w+)\]", lambda m: self.ref(pins.get(m.group(1), ["0"])[0]), expression)
                     lines.append((out, text))
+                    self.structure.append((out, inputs, name))
         self.lines = lines
+        self.outputs = {out for out, _ in lines if isinstance(out, int)}
         source = "def run(v,M):\n " + "\n ".join([f"v[{out}]={text}" for out, text in lines] or ["pass"]) + "\n"
         scope = {}
         exec(compile(source, f"<{id(self)}>", "exec"), scope)
         self.run = scope["run"]
 
-    def run_forced(self, v, M, forced):
-        # Run with some nets forced, keeping what their own drivers give in the returned dict
+    def run_forced(self, v, M, forced, kept=None):
+        # Run with some nets forced, returning what their own drivers give. A cell named in kept for a
+        # forced net still reads that net's own value.
+        kept = kept or {}
         body = []
-        for out, text in self.lines:
+        for (out, text), (_, _, cell) in zip(self.lines, self.structure):
+            for bit in kept.get(cell, ()):
+                text = text.replace(f"v[{bit}]", f"c[{bit}]")
             if out in forced:
                 body.append(f"c[{out}]={text}")
                 body.append(f"v[{out}]=f[{out}]")
@@ -203,7 +288,7 @@ class Simulator:
 
     @staticmethod
     def ref(bit):
-        if bit == "0" or bit == "x" or bit == "z":
+        if bit in ("0", "x", "z"):
             return "0"
         if bit == "1":
             return "M"
@@ -216,10 +301,10 @@ class Simulator:
         ready = []
         produced = {}
         for name in cells:
-            produced_bits = [bit for pin, bits in netlist.cells[name][1].items()
-                             if netlist.cells[name][2].get(pin) == "output" for bit in bits]
-            for bit in produced_bits:
-                produced[bit] = name
+            for pin, bits in netlist.cells[name][1].items():
+                if netlist.cells[name][2].get(pin) == "output":
+                    for bit in bits:
+                        produced[bit] = name
         for name in cells:
             inputs = {bit for pin, bits in netlist.cells[name][1].items()
                       if netlist.cells[name][2].get(pin) != "output" for bit in bits
@@ -241,14 +326,9 @@ class Simulator:
             sys.exit(f"eco_patch: combinational loop, {len(cells) - len(order)} cells unsorted")
         return order
 
-    def bit(self, cell, pin):
-        bits = self.netlist.cells[cell][1].get(pin, ["0"])
-        return bits[0]
-
     def clock_enable(self, flop):
-        # Walk the clock net back through buffers to the port or to a clock gate
-        bit = self.bit(flop, "CLK")
-        for _ in range(64):
+        bit = self.netlist.bit(flop, "CLK")
+        for _ in range(256):
             driver = self.netlist.driver.get(bit)
             if driver is None or driver[0] == "port":
                 return None
@@ -256,37 +336,91 @@ class Simulator:
             if GATE.match(master):
                 return driver[0]
             if BUFFER.match(master):
-                bit = self.bit(driver[0], "A")
+                bit = self.netlist.bit(driver[0], "A")
                 continue
             return None
         return None
 
 
-def random_values(generator, lanes, biased):
-    # A third of the lanes at one in two, a third mostly low, a third mostly high
-    if not biased:
-        return generator.getrandbits(lanes)
-    third = lanes // 3
-    plain = generator.getrandbits(third)
-    low = generator.getrandbits(third) & generator.getrandbits(third) & generator.getrandbits(third)
-    high = generator.getrandbits(lanes - 2 * third) | generator.getrandbits(lanes - 2 * third) \
-        | generator.getrandbits(lanes - 2 * third)
-    return plain | (low << third) | (high << (2 * third))
-
-
 class Stimulus:
     # Random values keyed by name, so that both netlists see the same ones
-    def __init__(self, seed, lanes, biased=False):
+    # A quarter of the lanes are at one in two, a quarter mostly low and a quarter mostly high. In the last
+    # quarter the fields of one width all hold the same value (every 5-bit slot number is equal), so that
+    # compares between them (port_slot == operation_slot) resolve both ways.
+    # The first lanes repeat the states of earlier failed proofs, each in a block of its own.
+    def __init__(self, seed, lanes, widths, patterns=(), block=32):
         self.seed = seed
         self.lanes = lanes
-        self.biased = biased
+        self.widths = widths
+        self.patterns = list(patterns)
+        self.block = block
         self.cache = {}
 
+    def bits(self, key, count):
+        return random.Random(f"{self.seed}:{key}").getrandbits(count)
+
     def value(self, key):
-        if key not in self.cache:
-            generator = random.Random(f"{self.seed}:{key}")
-            self.cache[key] = random_values(generator, self.lanes, self.biased)
-        return self.cache[key]
+        if key in self.cache:
+            return self.cache[key]
+        quarter = self.lanes // 4
+        plain = self.bits(f"{key}:plain", quarter)
+        low = self.bits(f"{key}:low0", quarter) & self.bits(f"{key}:low1", quarter) & self.bits(f"{key}:low2", quarter)
+        high = self.bits(f"{key}:high0", quarter) | self.bits(f"{key}:high1", quarter) \
+            | self.bits(f"{key}:high2", quarter)
+        rest = self.lanes - 3 * quarter
+        word = self.bits(f"word:{self.widths[key]}" if key in self.widths else f"{key}:word", rest)
+        value = plain | (low << quarter) | (high << (2 * quarter)) | (word << (3 * quarter))
+        lanes = (1 << self.block) - 1
+        for number, pattern in enumerate(self.patterns):
+            if key in pattern:
+                value &= ~(lanes << (number * self.block))
+                value |= (lanes if pattern[key] else 0) << (number * self.block)
+        self.cache[key] = value
+        return value
+
+
+def field_bits(keys):
+    # The width of the field that each bit belongs to, and its place in it (beats[26][5] is bit 5 of 7)
+    fields = defaultdict(list)
+    for key in keys:
+        match = re.match(r"^(.*)\[(\d+)\]([^\[]*)$", key) or re.match(r"^(macro:.*:)(\d+)()$", key)
+        if match:
+            fields[(match.group(1), match.group(3))].append((int(match.group(2)), key))
+    widths = {}
+    for members in fields.values():
+        for index, key in members:
+            widths[key] = f"{len(members)}:{index}"
+    return widths
+
+
+def read_patterns(path, eco):
+    # States of failed proofs (abc's input patterns), keyed like the stimulus
+    if not path:
+        return []
+    macros = {}
+    for name, (master, pins, directions) in eco.cells.items():
+        if not FLOP.match(master) and not GATE.match(master) and not re.search(r"_ASAP7_75t_", master):
+            macros[name] = eco.canonical[name]
+    patterns = []
+    with open(path) as file:
+        for line in file:
+            pattern = {}
+            for item in line.split():
+                name, _, value = item.rpartition("=")
+                if name.endswith(".state.q"):
+                    key = ("flop", eco.canonical_name(name[:-len(".state.q")]))
+                else:
+                    key = ("port", name)
+                    for instance, canonical in macros.items():
+                        if name.startswith(instance + "."):
+                            pin = name[len(instance) + 1:]
+                            match = re.match(r"^(.*)\[(\d+)\]$", pin)
+                            pin, index = (match.group(1), match.group(2)) if match else (pin, "0")
+                            key = ("macro", f"{canonical}:{pin}:{index}")
+                pattern[key] = value == "1"
+            if pattern:
+                patterns.append(pattern)
+    return patterns
 
 
 def macro_outputs(simulator):
@@ -298,23 +432,11 @@ def macro_outputs(simulator):
                 continue
             for index, bit in enumerate(bits):
                 if isinstance(bit, int):
-                    yield bit, f"{canonical(netlist, name)}:{pin}:{index}"
-
-
-def canonical(netlist, cell):
-    # Cell names in the form of the database: unit/cell
-    if netlist.separator == "/":
-        return cell
-    head, dot, tail = cell.partition(".")
-    if tail and head in UNITS:
-        return f"{head}/{tail}"
-    return cell
-
-
-UNITS = set()
+                    yield bit, f"{netlist.canonical[name]}:{pin}:{index}"
 
 
 def sequential_traces(simulator, cycles, lanes, seed, held):
+    # Each flop's states over a random run from reset, with the scan inputs low
     netlist = simulator.netlist
     mask = (1 << lanes) - 1
     v = [0] * simulator.size
@@ -325,9 +447,7 @@ def sequential_traces(simulator, cycles, lanes, seed, held):
     outputs = list(macro_outputs(simulator))
     for cycle in range(cycles):
         generator = random.Random(f"{seed}:{cycle}")
-        values = {}
-        for name in sorted(name for _, name in inputs):
-            values[name] = generator.getrandbits(lanes)
+        values = {name: generator.getrandbits(lanes) for name in sorted(name for _, name in inputs)}
         for bit, name in inputs:
             value = values[name]
             if name == "rst_n":
@@ -341,401 +461,322 @@ def sequential_traces(simulator, cycles, lanes, seed, held):
         for bit, key in outputs:
             v[bit] = macro[key]
         for name in simulator.flops:
-            for pin, bits in netlist.cells[name][1].items():
-                if pin == "QN":
-                    v[bits[0]] = mask ^ state[name]
+            v[netlist.bit(name, "QN")] = mask ^ state[name]
         simulator.run(v, mask)
         for name in simulator.flops:
-            pins = netlist.cells[name][1]
-            data = v[pins["D"][0]] if isinstance(pins["D"][0], int) else (mask if pins["D"][0] == "1" else 0)
+            data = netlist.bit(name, "D")
+            data = v[data] if isinstance(data, int) else (mask if data == "1" else 0)
             gate = enables[name]
             enable = mask
             if gate:
-                gate_pins = netlist.cells[gate][1]
                 enable = 0
                 for pin in ("ENA", "SE"):
-                    bit = gate_pins.get(pin, ["0"])[0]
+                    bit = netlist.bit(gate, pin)
                     enable |= v[bit] if isinstance(bit, int) else (mask if bit == "1" else 0)
             state[name] = (enable & data) | (~enable & mask & state[name])
             traces[name].append(state[name])
-    constant = {name: trace[-1] & 1 for name, trace in traces.items() if len(set(trace)) == 1 and trace[0] in (0, mask)}
-    return {name: hash(tuple(trace)) for name, trace in traces.items()}, \
-        {name: hash(tuple(mask ^ value for value in trace)) for name, trace in traces.items()}, constant
+    constant = {name: trace[0] & 1 for name, trace in traces.items() if len(set(trace)) == 1 and trace[0] in (0, mask)}
+    return {name: hash(tuple(trace)) for name, trace in traces.items()}, constant
 
 
-def module_bodies(path):
-    bodies = {}
-    text = open(path).read()
-    for match in re.finditer(r"^module\s+(\S+)\s*\(.*?^endmodule", text, re.S | re.M):
-        name = match.group(1)
-        unit = name.split(".")[-1] if "." in name else name
-        bodies[unit] = match.group(0)
-    return bodies
+def fanout(netlist, functions, bits):
+    # Every net that the given nets reach through combinational cells
+    reached = set()
+    stack = list(bits)
+    while stack:
+        bit = stack.pop()
+        for cell, pin, _ in netlist.loads.get(bit, []):
+            master, pins, directions = netlist.cells[cell]
+            if FLOP.match(master) or GATE.match(master) or master not in functions:
+                continue
+            for out_pin, out_bits in pins.items():
+                if directions.get(out_pin) == "output":
+                    for out in out_bits:
+                        if out not in reached:
+                            reached.add(out)
+                            stack.append(out)
+    return reached
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="JSON of the database's netlist")
-    parser.add_argument("--eco", required=True, help="JSON of the new synthesis, flattened")
-    parser.add_argument("--origin-synth", required=True, help="synthesis that the database's names come from")
-    parser.add_argument("--eco-synth", required=True, help="the new synthesis")
-    parser.add_argument("--origin-json", required=True, help="JSON of the synthesis that the database's names come from")
-    parser.add_argument("--liberty", required=True, help="file that lists the cell libraries")
-    parser.add_argument("--revision", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--lanes", type=int, default=65536)
-    parser.add_argument("--cycles", type=int, default=160)
-    parser.add_argument("--frontier-sinks", type=int, default=64, help="changed sinks above which nets inside units are moved")
-    parser.add_argument("--hold", nargs="*", default=[], help="input ports held in the sequential run, as NAME=0")
-    arguments = parser.parse_args()
-    revision = arguments.revision
-
-    # Read both netlists and the cells' functions
-    base = Netlist(arguments.base, "/")
-    eco = Netlist(arguments.eco, ".")
-    for name in base.cells:
-        if "/" in name:
-            UNITS.add(name.split("/")[0])
-    masters = {cell[0] for netlist in (base, eco) for cell in netlist.cells.values()}
-    with open(arguments.liberty) as listing:
-        functions = read_liberty(listing.read().split(), masters)
-    log(f"base {len(base.cells)} cells, {arguments.revision} synthesis {len(eco.cells)} cells, "
-        f"{len(functions)} cell functions")
-
-    # Map the flops of units that synthesis left unchanged by name
-    origin = module_bodies(arguments.origin_synth)
-    changed = module_bodies(arguments.eco_synth)
-    same_units = {unit for unit in changed if unit in origin and origin[unit] == changed[unit] and unit in UNITS}
-    log(f"units unchanged by name: {' '.join(sorted(same_units))}")
+def pair_registers(base, eco, functions, arguments):
+    # Pair the registers by name, then what is left by its states over a random run from reset
     base_flops = {name for name, cell in base.cells.items() if FLOP.match(cell[0]) and not name.startswith("spare_")}
-    eco_flops = [name for name, cell in eco.cells.items() if FLOP.match(cell[0])]
+    eco_flops = sorted(name for name, cell in eco.cells.items() if FLOP.match(cell[0]))
+    base_by_key = {pairing_key(base.canonical[name]): name for name in base_flops}
     mapping = {}
     for name in eco_flops:
-        unit = eco.unit(name)
-        if unit in same_units and canonical(eco, name) in base_flops:
-            mapping[name] = (canonical(eco, name), 0)
-    log(f"{len(mapping)} of {len(eco_flops)} flops mapped by name")
+        target = base_by_key.get(pairing_key(eco.canonical[name]))
+        if target:
+            mapping[name] = target
+    log(f"{len(mapping)} of {len(eco_flops)} registers paired by name, {len(base_flops)} in the base")
 
-    # Map the other flops by their state over a random sequential run from reset
-    trace_lanes = 64
-    base_sequential = Simulator(base, functions, trace_lanes)
-    eco_sequential = Simulator(eco, functions, trace_lanes)
+    # A register that the synthesis names after another wire of the same bits (slot_index for
+    # capture_address[4:0]) pairs by its states, within its unit. The held inputs keep the new function
+    # idle in the run, and a new register that stays constant there gives its value to the idle states.
+    left = [name for name in eco_flops if name not in mapping]
+    base_left = sorted(base_flops - set(mapping.values()))
     held = {item.split("=")[0]: int(item.split("=")[1]) for item in arguments.hold}
-    base_trace, base_inverse, base_constant = sequential_traces(base_sequential, arguments.cycles, trace_lanes,
-                                                                "trace", held)
-    eco_trace, _, eco_constant = sequential_traces(eco_sequential, arguments.cycles, trace_lanes, "trace", held)
-    taken = {target for target, _ in mapping.values()}
-    by_trace = defaultdict(list)
-    for name in base_flops - taken:
-        by_trace[(base.unit(name), base_trace[name])].append((name, 0))
-        by_trace[(base.unit(name), base_inverse[name])].append((name, 1))
-    eco_counts = defaultdict(int)
-    for name in eco_flops:
-        if name not in mapping:
+    trace_lanes = 64
+    eco_trace, eco_constant = {}, {}
+    if left:
+        eco_trace, eco_constant = sequential_traces(Simulator(eco, functions), arguments.cycles, trace_lanes,
+                                                    "trace", held)
+    if left and base_left:
+        log(f"{len(left)} registers of the synthesis and {len(base_left)} of the base have no partner by name: "
+            f"{' '.join(eco.canonical[name] for name in left)}")
+        base_trace, _ = sequential_traces(Simulator(base, functions), arguments.cycles, trace_lanes, "trace", held)
+        by_trace = defaultdict(list)
+        for name in base_left:
+            by_trace[(base.unit(name), base_trace[name])].append(name)
+        eco_counts = defaultdict(int)
+        for name in left:
             eco_counts[(eco.unit(name), eco_trace[name])] += 1
-    for name in eco_flops:
-        if name in mapping:
-            continue
-        key = (eco.unit(name), eco_trace[name])
-        candidates = by_trace.get(key, [])
-        if len(candidates) == 1 and eco_counts[key] == 1 and candidates[0][0] not in taken:
-            mapping[name] = candidates[0]
-            taken.add(candidates[0][0])
-    log(f"{len(mapping)} flops mapped after the sequential run")
-    left = defaultdict(int)
-    for name in eco_flops:
-        if name not in mapping:
-            left[eco.unit(name)] += 1
-    log("unmapped by unit: " + " ".join(f"{unit} {count}" for unit, count in sorted(left.items())))
+        for name in left:
+            key = (eco.unit(name), eco_trace[name])
+            if len(by_trace.get(key, [])) == 1 and eco_counts[key] == 1:
+                mapping[name] = by_trace[key][0]
+                log(f"  {eco.canonical[name]} paired with {base.canonical[by_trace[key][0]]} by its states")
+    new_flops = [name for name in eco_flops if name not in mapping]
+    unpaired = sorted(base_flops - set(mapping.values()))
+    log(f"{len(new_flops)} new registers: {' '.join(eco.canonical[name] for name in new_flops) or 'none'}")
+    log(f"{len(unpaired)} base registers without a partner: "
+        f"{' '.join(base.canonical[name] for name in unpaired) or 'none'}")
+    idle = {name: eco_constant[name] for name in new_flops if name in eco_constant}
+    return mapping, new_flops, idle
 
-    # Compare every register's next state with random states on the flops
-    lanes = arguments.lanes
-    mask = (1 << lanes) - 1
-    base_comb = Simulator(base, functions, lanes)
-    eco_comb = Simulator(eco, functions, lanes)
-    stimulus = Stimulus("state", lanes, biased=True)
 
-    def evaluate(mapping, classes, hold=True, forced=None):
-        # Mapped flops share a random state, the others take their class's state
-        base_values = [0] * base_comb.size
-        eco_values = [0] * eco_comb.size
-        for netlist, simulator, values in ((base, base_comb, base_values), (eco, eco_comb, eco_values)):
+class Comparison:
+    # Both netlists evaluated on the same random states, and the sources that each net rests on
+    def __init__(self, base, eco, functions, mapping, new_flops, idle, lanes, patterns):
+        self.base = base
+        self.eco = eco
+        self.functions = functions
+        self.mapping = mapping
+        self.new_flops = new_flops
+        self.idle = idle
+        self.lanes = lanes
+        self.mask = (1 << lanes) - 1
+        self.base_comb = Simulator(base, functions)
+        self.eco_comb = Simulator(eco, functions)
+
+        # Key every source the same way in both netlists: ports, macro outputs and paired registers
+        self.eco_keys = {}
+        self.base_keys = {}
+        for netlist, simulator, keys in ((base, self.base_comb, self.base_keys), (eco, self.eco_comb, self.eco_keys)):
             for name, (direction, bit) in netlist.ports.items():
                 if direction == "input":
-                    values[bit] = 0 if name in ("scan_en", "clk") else stimulus.value(f"port:{name}")
+                    keys[bit] = f"port:{name}"
             for bit, key in macro_outputs(simulator):
-                values[bit] = stimulus.value(f"macro:{key}")
-        # A flop that never changed in the sequential run holds its value while it is unmapped, so that
-        # logic which only a new register enables stays as it was in the database
-        for name in base_comb.flops:
-            if ("base", name) in classes and name in base_constant and (hold is True or ("base", name) in hold):
-                value = mask if base_constant[name] else 0
-            elif ("base", name) in classes:
-                value = stimulus.value(f"class:{classes[('base', name)]}")
-            else:
-                value = stimulus.value(f"flop:{name}")
-            base_values[base.cells[name][1]["QN"][0]] = mask ^ value
-        for name in eco_comb.flops:
-            if name in mapping:
-                target, inverted = mapping[name]
-                value = stimulus.value(f"flop:{target}") ^ (mask if inverted else 0)
-            elif ("eco", name) in classes and name in eco_constant and (hold is True or ("eco", name) in hold):
-                value = mask if eco_constant[name] else 0
-            elif ("eco", name) in classes:
-                value = stimulus.value(f"class:{classes[('eco', name)]}")
-            else:
-                value = stimulus.value(f"new:{name}")
-            eco_values[eco.cells[name][1]["QN"][0]] = mask ^ value
-        eco_comb.run(eco_values, mask)
+                keys[bit] = f"macro:{key}"
+        for name in self.base_comb.flops:
+            self.base_keys[base.bit(name, "QN")] = f"flop:{base.canonical[name]}"
+        for name in self.eco_comb.flops:
+            key = base.canonical[mapping[name]] if name in mapping else f"new:{eco.canonical[name]}"
+            self.eco_keys[eco.bit(name, "QN")] = f"flop:{key}"
+
+        # Translate the failed proofs' states into stimulus keys
+        flop_keys = {eco.canonical[name]: self.eco_keys[eco.bit(name, "QN")] for name in self.eco_comb.flops}
+        stimulus_patterns = []
+        for pattern in patterns:
+            translated = {}
+            for (kind, name), value in pattern.items():
+                key = flop_keys.get(name) if kind == "flop" else f"{kind}:{name}"
+                if key is None or (kind == "port" and name not in eco.ports):
+                    log(f"pattern input {name} is not in the synthesis")
+                    continue
+                translated[key] = value
+            stimulus_patterns.append(translated)
+        if stimulus_patterns:
+            log(f"{len(stimulus_patterns)} states of failed proofs in the first lanes")
+        self.stimulus = Stimulus("state", lanes, field_bits(set(self.base_keys.values()) | set(self.eco_keys.values())),
+                                 stimulus_patterns)
+        self.source_ids = {key: index for index, key in
+                           enumerate(sorted(set(self.base_keys.values()) | set(self.eco_keys.values())))}
+        self.eco_support, _ = self.supports(self.eco_comb, self.eco_keys, {})
+        self.sink_pairs = self.pair_sinks()
+
+    def supports(self, simulator, keys, overrides, kept=None):
+        # The sources of every net as a bit set, with the overridden nets taking the given sets
+        kept = kept or {}
+        support = {bit: 1 << self.source_ids[key] for bit, key in keys.items()}
+        own = {}
+        for out, inputs, cell in simulator.structure:
+            value = 0
+            for bit in inputs:
+                value |= own[bit] if bit in kept.get(cell, ()) else support.get(bit, 0)
+            own[out] = value
+            support[out] = overrides.get(out, value)
+        return support, own
+
+    def base_supports(self, forced, kept=None):
+        return self.supports(self.base_comb, self.base_keys,
+                             {bit: self.eco_support.get(source, 0) for bit, source in forced.items()}, kept)
+
+    def evaluate(self, forced=None, idle=False, kept=None):
+        # Paired registers share a random state, new ones take their own, or with idle the value that they
+        # held throughout the sequential run
+        mask = self.mask
+        base_values = [0] * self.base_comb.size
+        eco_values = [0] * self.eco_comb.size
+        for keys, values in ((self.base_keys, base_values), (self.eco_keys, eco_values)):
+            for bit, key in keys.items():
+                value = 0 if key in ("port:scan_en", "port:clk") else self.stimulus.value(key)
+                values[bit] = mask ^ value if key.startswith("flop:") else value
+        if idle:
+            for name, value in self.idle.items():
+                eco_values[self.eco.bit(name, "QN")] = 0 if value else mask
+        self.eco_comb.run(eco_values, mask)
         if forced is None:
-            base_comb.run(base_values, mask)
-            return base_values, eco_values
-        computed = base_comb.run_forced(base_values, mask, {bit: eco_values[source] for bit, source in forced.items()})
+            self.base_comb.run(base_values, mask)
+            return base_values, eco_values, {}
+        computed = self.base_comb.run_forced(base_values, mask,
+                                             {bit: eco_values[source] for bit, source in forced.items()}, kept)
         return base_values, eco_values, computed
 
-    def value_of(values, bit):
+    def value_of(self, values, bit):
         if isinstance(bit, int):
             return values[bit]
-        return mask if bit == "1" else 0
+        return self.mask if bit == "1" else 0
 
-    def refine(classes, hold):
-        # Split classes by next state until each pairs off or stays alone
-        for round_index in range(40):
-            base_values, eco_values = evaluate(mapping, classes, hold)
-            refined = {}
-            for (side, name), old in classes.items():
-                netlist, values = (base, base_values) if side == "base" else (eco, eco_values)
-                refined[(side, name)] = hash((old, value_of(values, netlist.cells[name][1]["D"][0])))
-            members = defaultdict(lambda: ([], []))
-            for (side, name), key in refined.items():
-                members[key][0 if side == "eco" else 1].append(name)
-            paired = 0
-            for key, (eco_names, base_names) in members.items():
-                if len(eco_names) == 1 and len(base_names) == 1:
-                    mapping[eco_names[0]] = (base_names[0], 0)
-                    del refined[("eco", eco_names[0])]
-                    del refined[("base", base_names[0])]
-                    paired += 1
-            split = len(set(refined.values())) != len(set(classes.values()))
-            classes = refined
-            if not paired and not split:
-                break
-        log(f"{round_index + 1} rounds, {'every' if hold is True else len(hold)} unchanged flops held: {len(classes)} flops left "
-            f"in {len(set(classes.values()))} classes")
-        return classes
+    def base_sink(self, target, pin):
+        if target == "port":
+            return self.base.ports[pin][1]
+        name, _, index = pin.partition("[")
+        return self.base.cells[target][1][name][int(index.rstrip("]")) if index else 0]
 
-    def pair_in_order(classes):
-        # Pair the flops that no next state tells apart in order within each class
-        members = defaultdict(lambda: ([], []))
-        for (side, name), key in classes.items():
-            members[key][0 if side == "eco" else 1].append(name)
-        for key, (eco_names, base_names) in members.items():
-            if eco_names and base_names:
-                for eco_name, base_name in zip(sorted(eco_names), sorted(base_names)):
-                    mapping[eco_name] = (base_name, 0)
-                log(f"paired in order: {len(eco_names)} and {len(base_names)} flops of {eco.unit(eco_names[0])}, "
-                    f"first {eco_names[0]} and {sorted(base_names)[0]}")
-
-    def number(name):
-        match = re.search(r"_(\d+)_$", name)
-        return int(match.group(1)) if match else None
-
-    # Refine the other flops by next state, then pair changed registers by the unit's name offset
-    for pass_index in range(4):
-        taken = {target for target, _ in mapping.values()}
-        classes = {}
-        for name in eco_flops:
-            if name not in mapping:
-                classes[("eco", name)] = hash((eco.unit(name), eco_trace[name]))
-        for name in base_flops - taken:
-            classes[("base", name)] = hash((base.unit(name), base_trace[name]))
-        if not classes:
-            break
-        # Hold the unchanged flops of classes whose counts differ, where a new register hides
-        counts = defaultdict(lambda: [0, 0])
-        for (side, name), key in classes.items():
-            counts[key][0 if side == "eco" else 1] += 1
-        uneven = {item for item, key in classes.items() if counts[key][0] != counts[key][1]}
-        first = dict(classes)
-        classes = refine(classes, True)
-        classes = refine(classes, uneven)
-        pair_in_order(classes)
-        taken = {target for target, _ in mapping.values()}
-        offsets = defaultdict(lambda: defaultdict(int))
-        for name, (target, _) in mapping.items():
-            if number(name) is not None and number(target) is not None:
-                offsets[eco.unit(name)][number(target) - number(name)] += 1
-        leftover_base = {name for name in base_flops - taken}
-        paired = 0
-        for name in eco_flops:
-            if name in mapping or number(name) is None or not offsets[eco.unit(name)]:
-                continue
-            offset = max(offsets[eco.unit(name)].items(), key=lambda item: item[1])[0]
-            target = f"{eco.unit(name)}/_{number(name) + offset}_"
-            if target in leftover_base:
-                mapping[name] = (target, 0)
-                leftover_base.discard(target)
-                paired += 1
-        # Pair the rest with the leftover database flop of the unit whose next state is closest
-        base_values, eco_values = evaluate(mapping, {})
-        taken = {target for target, _ in mapping.values()}
-        distances = []
-        for name in eco_flops:
-            if name in mapping:
-                continue
-            eco_next = value_of(eco_values, eco.cells[name][1]["D"][0])
-            for target in base_flops - taken:
-                if base.unit(target) != eco.unit(name):
-                    continue
-                distance = bin(eco_next ^ value_of(base_values, base.cells[target][1]["D"][0])).count("1")
-                if distance < lanes // 8:
-                    distances.append((distance, name, target))
-        close = 0
-        for distance, name, target in sorted(distances):
-            if name in mapping or target in taken:
-                continue
-            mapping[name] = (target, 0)
-            taken.add(target)
-            close += 1
-        new = sum(1 for name in eco_flops if name not in mapping)
-        log(f"pass {pass_index + 1}: {paired} changed registers paired by name offset, {close} by closest next state, "
-            f"{new} flops left")
-        if not paired and not close:
-            break
-    new_flops = sorted(name for name in eco_flops if name not in mapping)
-    taken = {target for target, _ in mapping.values()}
-    log(f"{len(mapping)} flops mapped, {len(new_flops)} new, {len(base_flops - taken)} database flops unmapped")
-
-    base_values, eco_values = evaluate(mapping, {})
-
-    # Find the nets between units whose value changed, and force them in the database's netlist, keeping
-    # only those that the forced nets ahead of them do not explain
-    between = {}
-    for name, bit in eco.by_name.items():
-        if "." in name or name in eco.ports or name not in base.by_name or re.match(r"^_\d+_$", name):
-            continue
-        driver = eco.driver.get(bit)
-        if driver is None or driver[0] == "port":
-            continue
-        between[base.by_name[name]] = bit
-    # Each unit's pins, through the net that the first synthesis gave them at the top
-    with open(arguments.origin_json) as file:
-        origin_nets = json.load(file)["modules"]["kvg_top"]["netnames"]
-    top_names = {}
-    unit_pins = []
-    for name, net in origin_nets.items():
-        if net["hide_name"]:
-            continue
-        for index, bit in enumerate(net["bits"]):
-            bit_name = Netlist.bit_name(name, index, len(net["bits"]), net)
-            if "." not in name:
-                top_names.setdefault(bit, bit_name)
-            elif name.split(".")[0] in UNITS and name.count(".") == 1:
-                unit_pins.append((bit_name, bit))
-    for pin, bit in unit_pins:
-        top = top_names.get(bit)
-        if top is None or top not in base.by_name or pin not in eco.by_name or top in base.ports:
-            continue
-        source = eco.by_name[pin]
-        driver = eco.driver.get(source)
-        if driver is None or driver[0] == "port":
-            continue
-        between.setdefault(base.by_name[top], source)
-    def settle(candidates, forced):
-        # Force the candidates that differ, and keep only those that the forced nets ahead do not explain
-        base_values, eco_values = evaluate(mapping, {})
-        if forced:
-            base_values, eco_values, computed = evaluate(mapping, {}, forced=forced)
-        for round_index in range(8):
-            added = {bit: source for bit, source in candidates.items()
-                     if bit not in forced and base_values[bit] != eco_values[source]}
-            forced = {**forced, **added}
-            if not forced:
-                break
-            base_values, eco_values, computed = evaluate(mapping, {}, forced=forced)
-            kept = {bit: source for bit, source in forced.items() if computed[bit] != eco_values[source]}
-            log(f"round {round_index + 1}: {len(kept)} of {len(forced)} forced nets still differ")
-            if len(kept) == len(forced) and not added:
-                break
-            forced = kept
-        if forced:
-            base_values, eco_values, computed = evaluate(mapping, {}, forced=forced)
-        return forced, base_values, eco_values
-
-    def find_sinks(base_values, eco_values, quiet=True):
-        # Flop inputs, clock gate enables, macro inputs and output ports whose function changed
-        sinks = []
-        for name in eco_flops:
-            if name in mapping:
-                target, inverted = mapping[name]
-                eco_next = value_of(eco_values, eco.cells[name][1]["D"][0])
-                base_next = value_of(base_values, base.cells[target][1]["D"][0]) ^ (mask if inverted else 0)
-                if eco_next != base_next:
-                    if not quiet:
-                        log(f"  {name} -> {target}: next state differs in {bin(eco_next ^ base_next).count('1')} "
-                            f"of {lanes} states")
-                    if inverted:
-                        sys.exit(f"eco_patch: changed register {name} is mapped inverted to {target}")
-                    sinks.append((target, "D", eco.cells[name][1]["D"][0]))
+    def pair_sinks(self):
+        # Register inputs, clock gate pins, macro inputs and output ports of both netlists, with a clock
+        # gate's clones taking the gate's pins
+        base, eco = self.base, self.eco
+        clones = defaultdict(list)
+        for name, primary in base.gate_group.items():
+            if name != primary:
+                clones[primary].append(name)
+        pairs = []
+        for name, target in self.mapping.items():
+            pairs.append((target, "D", eco.bit(name, "D"), base.bit(target, "D")))
         for name, cell in eco.cells.items():
             master, pins, directions = cell
-            if FLOP.match(master) or not (GATE.match(master) or master not in functions):
+            if FLOP.match(master) or not (GATE.match(master) or master not in self.functions):
                 continue
-            target = canonical(eco, name)
-            if target not in base.cells:
-                sys.exit(f"eco_patch: {target} of the new synthesis is not in the database")
+            target = base.by_canonical.get(eco.canonical[name])
+            if target is None:
+                sys.exit(f"eco_patch: {eco.canonical[name]} of the synthesis is not in the base")
+            targets = [target] + clones.get(target, [])
             for pin, bits in pins.items():
                 if directions.get(pin) != "input" or pin in ("CLK", "clk"):
                     continue
-                base_bits = base.cells[target][1].get(pin, [])
-                for index, bit in enumerate(bits):
-                    if index < len(base_bits) and value_of(eco_values, bit) != value_of(base_values, base_bits[index]):
-                        sinks.append((target, pin_key(pin, index if len(bits) > 1 else None), bit))
+                for copy in targets:
+                    base_bits = base.cells[copy][1].get(pin, [])
+                    for index, bit in enumerate(bits):
+                        if index < len(base_bits):
+                            pairs.append((copy, pin_key(pin, index if len(bits) > 1 else None), bit,
+                                          base_bits[index]))
         for name, (direction, bit) in eco.ports.items():
             if direction != "output" or name.startswith("scan_out"):
                 continue
             if name not in base.ports:
-                sys.exit(f"eco_patch: port {name} is not in the database")
-            if value_of(eco_values, bit) != value_of(base_values, base.ports[name][1]):
-                sinks.append(("port", name, bit))
+                sys.exit(f"eco_patch: port {name} is not in the base")
+            pairs.append(("port", name, bit, base.ports[name][1]))
+        return pairs
+
+    def find_sinks(self, base_values, eco_values, forced, kept=None, computed=None):
+        # Sinks whose function changed: where the values differ, or where the sink rests on other sources.
+        # The second catches a change that needs a rare match (the release of one slot out of 32) that
+        # random states can miss. A sink kept on a moved net reads that net's own value.
+        kept = kept or {}
+        base_support, own = self.base_supports(forced, kept)
+        sinks = []
+        for target, pin, eco_bit, base_bit in self.sink_pairs:
+            value = self.value_of(base_values, base_bit)
+            support = base_support.get(base_bit, 0)
+            if base_bit in kept.get(target, ()):
+                value, support = computed[base_bit], own[base_bit]
+            if self.value_of(eco_values, eco_bit) != value or self.eco_support.get(eco_bit, 0) != support:
+                sinks.append((target, pin, eco_bit))
         return sinks
 
-    lowest = max(8, lanes // 4096)
 
-    def index_values(base_values, forced):
-        # The database's nets by value, without ties, spares and forced nets
-        table = defaultdict(list)
-        for bit in range(base_comb.size):
-            value = base_values[bit]
-            if bit not in base.driver or bit not in base.names or bit in forced:
-                continue
-            ones = bin(value).count("1")
-            if ones < lowest or ones > lanes - lowest:
-                continue
-            driver = base.driver[bit]
-            if driver[0] != "port" and (base.cells[driver[0]][0].startswith("TIE") or driver[0].startswith("spare_")):
-                continue
-            table[value].append(bit)
-        return table
+def origin_names(path, base):
+    # Names of the base's nets in its own synthesis, where the base has lost them (a final netlist keeps
+    # the top's nets, u_fetch's push_data among them, under the synthesis's numbered names only)
+    if not path:
+        return {}
+    with open(path) as file:
+        nets = json.load(file)["modules"]["kvg_top"]["netnames"]
+    aliases = defaultdict(list)
+    for name, net in nets.items():
+        for index, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                aliases[bit].append(bit_name(name, index, len(net["bits"]), net))
+    found = {}
+    for names in aliases.values():
+        present = [name for name in names if name in base.by_name]
+        if present:
+            for name in names:
+                found.setdefault(name, base.by_name[present[0]])
+    return found
 
-    # Force the nets between units first
+
+def find_forced(comparison, sinks, origin):
+    # Find the nets that carry a changed function to many sinks, to give their loads the new function
+    base, eco, lanes = comparison.base, comparison.eco, comparison.lanes
+    base_comb, functions = comparison.base_comb, comparison.functions
+
+    def settle(candidates, forced):
+        # Force the candidates that differ, and keep those that the forced nets ahead of them do not explain
+        for round_index in range(8):
+            base_values, eco_values, computed = comparison.evaluate(forced or None)
+            support, _ = comparison.base_supports(forced)
+            added = {bit: source for bit, source in candidates.items() if bit not in forced and (
+                base_values[bit] != eco_values[source] or support[bit] != comparison.eco_support.get(source, 0))}
+            forced = {**forced, **added}
+            if not forced:
+                break
+            base_values, eco_values, computed = comparison.evaluate(forced)
+            _, own = comparison.base_supports(forced)
+            kept = {bit: source for bit, source in forced.items() if computed[bit] != eco_values[source]
+                    or own[bit] != comparison.eco_support.get(source, 0)}
+            log(f"  round {round_index + 1}: {len(kept)} of {len(forced)} forced nets still differ")
+            if len(kept) == len(forced) and not added:
+                break
+            forced = kept
+        base_values, eco_values, _ = comparison.evaluate(forced or None)
+        return forced, base_values, eco_values
+
+    # Nets that keep their name in both netlists, between units and at unit pins
+    # A constant net is left alone, since one tie drives every constant of its unit.
+    automatic = re.compile(r"(^|[./])_\d+_$")
+    between = {}
+    for name, bit in eco.by_name.items():
+        if automatic.search(name) or name in eco.ports or (name not in base.by_name and name not in origin):
+            continue
+        driver = eco.driver.get(bit)
+        if driver is None or driver[0] == "port" or FLOP.match(eco.cells[driver[0]][0]):
+            continue
+        target = base.source(base.by_name[name] if name in base.by_name else origin[name])
+        if target in base_comb.outputs and not base.cells[base.driver[target][0]][0].startswith("TIE"):
+            between.setdefault(target, bit)
+    log(f"{len(between)} named nets in both netlists")
     forced, base_values, eco_values = settle(between, {})
-    log(f"{len(forced)} nets between units changed: {' '.join(sorted(base.names[bit] for bit in forced))}")
+    log(f"{len(forced)} named nets changed: {' '.join(sorted(base.names[bit] for bit in forced))}")
 
-    # Then the nets inside units that changed in a few states only: each unmatched net in a changed
-    # sink's cone is compared with the database's nets of its unit on slices of the states. A change
-    # that reaches few sinks skips this, since copying their cones costs less than moving a shared net.
-    sinks = find_sinks(base_values, eco_values)
-    log(f"{len(sinks)} changed sinks before the nets inside units")
-    if len(sinks) <= arguments.frontier_sinks:
-        sinks = []
-    table = index_values(base_values, forced)
-    slices = [(lanes * k) // 8 for k in range(8)]
-    buckets = [defaultdict(list) for _ in slices]
-    for value, bits in table.items():
-        for k, start in enumerate(slices):
-            buckets[k][(value >> start) & ((1 << 64) - 1)].extend(bits)
-    combinational_bits = {out for out, _ in base_comb.lines}
+    # Nets inside units that a synthesis net equals while the new registers stay idle
+    # With the new flops at the value that they keep while no eviction starts, a changed net of the
+    # synthesis takes the function of the base net that it replaces.
+    sinks = comparison.find_sinks(base_values, eco_values, forced)
+    log(f"{len(sinks)} changed sinks after the named nets")
+    original, _, _ = comparison.evaluate()
+    _, idle_values, _ = comparison.evaluate(idle=True)
+    original_support, _ = comparison.base_supports({})
+    lowest = max(8, lanes // 4096)
+    values = defaultdict(list)
+    for bit in base_comb.outputs:
+        if bit in forced or bit not in base.names or base.source(bit) != bit:
+            continue
+        ones = bin(original[bit]).count("1")
+        if lowest <= ones <= lanes - lowest:
+            values[original[bit]].append(bit)
     near = {}
     seen = set()
     stack = [bit for target, pin, bit in sinks if isinstance(bit, int)]
@@ -744,37 +785,90 @@ def main():
         if bit in seen or not isinstance(bit, int):
             continue
         seen.add(bit)
-        value = eco_values[bit]
-        if value in table:
-            continue
         driver = eco.driver.get(bit)
         if driver is None or driver[0] == "port":
             continue
         master, pins, directions = eco.cells[driver[0]]
         if FLOP.match(master) or master not in functions:
             continue
-        best = None
-        for k, start in enumerate(slices):
-            for candidate in buckets[k].get((value >> start) & ((1 << 64) - 1), [])[:64]:
-                if candidate not in combinational_bits:
-                    continue
-                if base.unit(base.driver[candidate][0]) != eco.unit(driver[0]) if base.driver[candidate][0] != "port" else True:
-                    continue
-                distance = bin(value ^ base_values[candidate]).count("1")
-                if distance < lanes // 32 and (best is None or distance < best[0]):
-                    best = (distance, candidate)
-        if best:
-            near.setdefault(best[1], bit)
+        # The base net must rest on no source that the synthesis net does not, since equal values alone
+        # let a rare event (a carry through one slot's count) pass for another
+        unit = eco.unit(driver[0])
+        support = comparison.eco_support.get(bit, 0)
+        candidates = sorted((candidate for candidate in values.get(idle_values[bit], [])
+                             if original_support[candidate] & ~support == 0),
+                            key=lambda candidate: (base.unit(base.driver[candidate][0]) != unit, candidate))
+        if candidates and (eco_values[bit] != original[candidates[0]]
+                           or comparison.eco_support.get(bit, 0) != original_support[candidates[0]]):
+            near.setdefault(candidates[0], bit)
         for pin, bits in pins.items():
             if directions.get(pin) == "input":
                 stack.extend(bits)
-    log(f"{len(near)} nets inside units near a database net")
-    forced, base_values, eco_values = settle(near, forced)
-    log(f"{len(forced)} forced nets in all")
-    sinks = [("net", base.names[bit], source) for bit, source in sorted(forced.items())]
-    sinks += find_sinks(base_values, eco_values, quiet=False)
-    log(f"{len(sinks)} changed sinks, {len(new_flops)} new flops: {' '.join(new_flops)}")
-    table = index_values(base_values, forced)
+    log(f"{len(near)} nets inside units equal to a base net while the new registers are idle")
+    forced, _, _ = settle(near, forced)
+
+    # Keep the loads of a moved net on its own driver where no sink behind them rests on all the sources
+    # that the change brings in. A slot's ready state and the parking buffer's copy of it share a base
+    # net, but only the state takes the release, so the parking buffer's loads stay.
+    output_bits = {bit for direction, bit in base.ports.values() if direction == "output"}
+    sink_bits = {(target, pin): eco_bit for target, pin, eco_bit, _ in comparison.sink_pairs}
+    sink_pins = defaultdict(list)
+    for target, pin, _, base_bit in comparison.sink_pairs:
+        if target != "port":
+            sink_pins[(target, base_bit)].append(pin)
+
+    def wants(cell, bit, extra):
+        # Whether any sink at or behind a load pin rests on all the new sources
+        seen = set()
+        stack = [(cell, bit)]
+        while stack:
+            cell, bit = stack.pop()
+            if (cell, bit) in seen:
+                continue
+            seen.add((cell, bit))
+            if (cell, bit) in sink_pins:
+                if any(extra & ~comparison.eco_support.get(sink_bits[(cell, pin)], 0) == 0
+                       for pin in sink_pins[(cell, bit)]):
+                    return True
+                continue
+            master, pins, directions = base.cells[cell]
+            if master not in functions or FLOP.match(master) or GATE.match(master):
+                continue
+            for out_pin, out_bits in pins.items():
+                if directions.get(out_pin) == "output":
+                    for out in out_bits:
+                        if out in output_bits:
+                            return True
+                        stack.extend((load, out) for load, _, _ in base.loads.get(out, []))
+        return False
+
+    kept = defaultdict(set)
+    for bit, source in forced.items():
+        extra = comparison.eco_support.get(source, 0) & ~original_support.get(bit, 0)
+        if not extra:
+            continue
+        for cell, _, _ in base.loads.get(bit, []):
+            if not wants(cell, bit, extra):
+                kept[cell].add(bit)
+    log(f"{sum(len(bits) for bits in kept.values())} loads of moved nets keep the old function")
+    return forced, dict(kept)
+
+
+def build_patch(comparison, sinks, forced, kept, base_values, eco_values, computed, revision):
+    base, eco, functions = comparison.base, comparison.eco, comparison.functions
+    base_comb, eco_comb, mask = comparison.base_comb, comparison.eco_comb, comparison.mask
+    lowest = max(8, comparison.lanes // 4096)
+    infinite = len(eco_comb.lines) + 1
+    base_support, own_support = comparison.base_supports(forced, kept)
+
+    # Rank each moved net by the place of its new function in the synthesis's topological order. A net
+    # behind a moved one takes that rank, and the new driver of a moved net uses only nets of a lower
+    # rank than its own, so that no moved net can come to depend on itself.
+    order = {out: index for index, (out, _) in enumerate(eco_comb.lines)}
+    blocked = {}
+    for bit, source in sorted(forced.items(), key=lambda item: order[item[1]]):
+        for behind in fanout(base, functions, [bit]) | {bit}:
+            blocked[behind] = order[source]
 
     def unit_of_net(bit):
         driver = base.driver.get(bit)
@@ -782,14 +876,37 @@ def main():
             return ""
         return base.unit(driver[0])
 
+    def is_buffered(bit):
+        driver = base.driver.get(bit)
+        return driver is not None and driver[0] != "port" and bool(BUFFER.match(base.cells[driver[0]][0]))
+
+    # Index the base's nets by value, without ties, spares and forced nets
+    table = defaultdict(list)
+    for bit in range(base_comb.size):
+        if bit not in base.driver or bit not in base.names or bit in forced:
+            continue
+        value = base_values[bit]
+        ones = bin(value).count("1")
+        if ones < lowest or ones > comparison.lanes - lowest:
+            continue
+        driver = base.driver[bit]
+        if driver[0] != "port" and (base.cells[driver[0]][0].startswith("TIE") or driver[0].startswith("spare_")):
+            continue
+        table[value].append(bit)
+
     commands = []
     built = {}
+    names = set()
     counter = [0]
     new_flop_names = {}
-    for name in new_flops:
-        flop = f"{eco.unit(name) or 'top'}/{revision}_{name.split('.')[-1].strip('_')}"
+    for name in comparison.new_flops:
+        unit = eco.unit(name)
+        flop = f"{unit or 'top'}/{revision}_{eco.canonical[name].split('/')[-1]}"
         new_flop_names[name] = flop
         commands.append(f"flop {flop} {eco.cells[name][0]}")
+    for name, target in sorted(comparison.mapping.items()):
+        if pairing_key(base.canonical[target]) != pairing_key(eco.canonical[name]):
+            commands.append(f"register {base.canonical[target]} {eco.canonical[name]}")
 
     def new_net(unit):
         counter[0] += 1
@@ -797,93 +914,348 @@ def main():
         commands.append(f"net {name}")
         return name
 
-    def build(bit, unit):
-        # A database net with the same value, an inverter of one, or a copy of the driving gate
-        if bit in built:
+    def unique(name):
+        while name in names:
+            counter[0] += 1
+            name = f"{name}_{counter[0]}"
+        names.add(name)
+        return name
+
+    def existing(value, support, unit, limit):
+        # The base net of a value and of the same sources, below the rank limit, in the unit where it can be
+        candidates = [bit for bit in table.get(value, []) if blocked.get(bit, -1) < limit
+                      and base_support.get(bit, 0) == support]
+        if not candidates:
+            return None
+        return sorted(candidates, key=lambda bit: (unit_of_net(bit) != unit, is_buffered(bit), bit))[0]
+
+    def build(bit, unit, limit):
+        # A base net with the same value, an inverter of one, or a copy of the driving gate, returned with
+        # the highest rank that it rests on
+        if bit in built and built[bit][1] < limit:
             return built[bit]
         if bit in ("0", "1"):
             name = new_net(unit)
             commands.append(f"tie {name} {bit}")
-            built[bit] = name
-            return name
-        value = eco_values[bit]
-        candidates = table.get(value)
-        driver = eco.driver.get(bit)
-        if driver and driver[0] != "port" and driver[0] in new_flop_names:
-            candidates = None
-        if candidates:
-            best = sorted(candidates, key=lambda b: (unit_of_net(b) != unit, b))[0]
-            built[bit] = base.names[best]
+            built[bit] = (name, -1)
             return built[bit]
+        driver = eco.driver.get(bit)
         if driver is None:
-            sys.exit(f"eco_patch: net {eco.names.get(bit, bit)} of the new synthesis has no driver")
+            sys.exit(f"eco_patch: net {eco.names.get(bit, bit)} of the synthesis has no driver")
         if driver[0] == "port":
-            built[bit] = base.names[base.ports[driver[1]][1]]
+            built[bit] = (base.names[base.ports[driver[1]][1]], -1)
             return built[bit]
         cell = driver[0]
         master, pins, directions = eco.cells[cell]
         if cell in new_flop_names:
             name = new_net(unit)
             commands.append(f"connect {new_flop_names[cell]} QN {name}")
-            built[bit] = name
-            return name
-        inverse = table.get(mask ^ value)
-        if inverse and not FLOP.match(master) and master in functions:
-            source = base.names[sorted(inverse, key=lambda b: (unit_of_net(b) != unit, b))[0]]
+            built[bit] = (name, -1)
+            return built[bit]
+        support = comparison.eco_support.get(bit, 0)
+        match = existing(eco_values[bit], support, unit, limit)
+        if match is not None:
+            built[bit] = (base.names[match], blocked.get(match, -1))
+            return built[bit]
+        inverse = existing(mask ^ eco_values[bit], support, unit, limit)
+        if inverse is not None and master in functions and not FLOP.match(master):
             name = new_net(unit)
-            counter[0] += 1
-            inverter = f"{unit or 'top'}/{revision}_inv_{counter[0]}"
+            inverter = unique(f"{unit or 'top'}/{revision}_inv_{counter[0]}")
             commands.append(f"cell {inverter} INVx1_ASAP7_75t_L")
-            commands.append(f"connect {inverter} A {source}")
+            commands.append(f"connect {inverter} A {base.names[inverse]}")
             commands.append(f"connect {inverter} Y {name}")
-            built[bit] = name
-            return name
+            built[bit] = (name, blocked.get(inverse, -1))
+            return built[bit]
         if master not in functions or FLOP.match(master) or GATE.match(master):
-            sys.exit(f"eco_patch: {cell} ({master}) drives a changed cone but has no match in the database")
+            sys.exit(f"eco_patch: {eco.canonical[cell]} ({master}) drives a changed cone but has no match in the base")
         cell_unit = eco.unit(cell)
-        instance = f"{cell_unit or 'top'}/{revision}_{cell.split('.')[-1].strip('_')}"
-        name = new_net(cell_unit)
-        built[bit] = name
         inputs = []
+        rank = -1
         for pin, bits in pins.items():
             if directions.get(pin) == "input":
-                inputs.append((pin, build(bits[0], cell_unit)))
+                net, level = build(bits[0], cell_unit, limit)
+                inputs.append((pin, net))
+                rank = max(rank, level)
+        instance = unique(f"{cell_unit or 'top'}/{revision}_{eco.canonical[cell].split('/')[-1].strip('_')}")
+        name = new_net(cell_unit)
         commands.append(f"cell {instance} {master}")
         for pin, net in inputs:
             commands.append(f"connect {instance} {pin} {net}")
         output = [pin for pin, direction in directions.items() if direction == "output"][0]
         commands.append(f"connect {instance} {output} {name}")
-        return name
+        built[bit] = (name, rank)
+        return built[bit]
 
-    # Build the new flops' inputs, then the changed sinks' cones
-    for name in new_flops:
-        master, pins, directions = eco.cells[name]
-        net = build(pins["D"][0], eco.unit(name))
+    def cost_inverse(bit, limit, seen):
+        # Cells for the inverse of a net: an inverted base net, the complement of its driver, or an inverter
+        if not isinstance(bit, int) or (("not", bit) in built and built[("not", bit)][1] < limit):
+            return 0
+        support = comparison.eco_support.get(bit, 0)
+        if existing(mask ^ eco_values[bit], support, "", limit) is not None:
+            return 0
+        driver = eco.driver.get(bit)
+        if driver and driver[0] != "port" and driver[0] not in new_flop_names \
+                and complement(eco.cells[driver[0]][0]) in functions:
+            master, pins, directions = eco.cells[driver[0]]
+            return 1 + sum(cost(bits[0], limit, seen) for pin, bits in pins.items() if directions.get(pin) == "input")
+        return 1 + cost(bit, limit, seen)
+
+    def build_inverse(bit, unit, limit):
+        key = ("not", bit)
+        if key in built and built[key][1] < limit:
+            return built[key]
+        support = comparison.eco_support.get(bit, 0)
+        match = existing(mask ^ eco_values[bit], support, unit, limit)
+        if match is not None:
+            built[key] = (base.names[match], blocked.get(match, -1))
+            return built[key]
+        driver = eco.driver.get(bit)
+        if driver and driver[0] != "port" and driver[0] not in new_flop_names \
+                and complement(eco.cells[driver[0]][0]) in functions:
+            master, pins, directions = eco.cells[driver[0]]
+            inputs = [(pin, build(bits[0], unit, limit)) for pin, bits in pins.items()
+                      if directions.get(pin) == "input"]
+            instance = unique(f"{unit or 'top'}/{revision}_not_{eco.canonical[driver[0]].split('/')[-1].strip('_')}")
+            name = new_net(unit)
+            commands.append(f"cell {instance} {complement(master)}")
+            for pin, (net, _) in inputs:
+                commands.append(f"connect {instance} {pin} {net}")
+            output = [pin for pin, direction in directions.items() if direction == "output"][0]
+            commands.append(f"connect {instance} {output} {name}")
+            built[key] = (name, max([level for _, (_, level) in inputs] + [-1]))
+            return built[key]
+        net, level = build(bit, unit, limit)
+        name = new_net(unit)
+        instance = unique(f"{unit or 'top'}/{revision}_inv_{counter[0]}")
+        commands.append(f"cell {instance} INVx1_ASAP7_75t_L")
+        commands.append(f"connect {instance} A {net}")
+        commands.append(f"connect {instance} Y {name}")
+        built[key] = (name, level)
+        return built[key]
+
+    def cost(bit, limit, seen):
+        # Cells that build() would add for a net, counting each shared one once
+        if not isinstance(bit, int) or bit in seen or (bit in built and built[bit][1] < limit):
+            return 0
+        seen.add(bit)
+        driver = eco.driver.get(bit)
+        if driver is None or driver[0] == "port" or driver[0] in new_flop_names:
+            return 0
+        support = comparison.eco_support.get(bit, 0)
+        if existing(eco_values[bit], support, "", limit) is not None:
+            return 0
+        if existing(mask ^ eco_values[bit], support, "", limit) is not None:
+            return 1
+        master, pins, directions = eco.cells[driver[0]]
+        return 1 + sum(cost(bits[0], limit, seen) for pin, bits in pins.items() if directions.get(pin) == "input")
+
+    def terms(bit, depth):
+        # Nets of a cone near its output, and the products that its AND-OR gates form from two inputs
+        found = []
+        stack = [(bit, 0)]
+        seen = set()
+        while stack:
+            bit, level = stack.pop()
+            if not isinstance(bit, int) or bit in seen or level > depth:
+                continue
+            seen.add(bit)
+            if level:
+                found.append(((bit,), eco_values[bit]))
+            driver = eco.driver.get(bit)
+            if driver is None or driver[0] == "port" or driver[0] in new_flop_names:
+                continue
+            master, pins, directions = eco.cells[driver[0]]
+            if master not in functions or FLOP.match(master):
+                continue
+            inputs = {pin: bits[0] for pin, bits in pins.items() if directions.get(pin) == "input"}
+            for first, second in (("A1", "A2"), ("B1", "B2"), ("C1", "C2")):
+                if isinstance(inputs.get(first), int) and isinstance(inputs.get(second), int):
+                    pair = (inputs[first], inputs[second])
+                    found.append((pair, eco_values[pair[0]] & eco_values[pair[1]]))
+            stack.extend((input_bit, level + 1) for input_bit in inputs.values())
+        return found
+
+    # Ways to give a net its new function from its own function and one or two terms of the synthesis's
+    # cone: each names the cell, and its pins on the own net and on the terms or their inverses
+    single_forms = (
+        ("and", lambda own, t: own & t[0], "AND2x2", {"B": "own", "A": (0, False)}),
+        ("or", lambda own, t: own | t[0], "OR2x2", {"B": "own", "A": (0, False)}),
+        ("and_not", lambda own, t: own & ~t[0], "AND2x2", {"B": "own", "A": (0, True)}),
+        ("or_not", lambda own, t: own | ~t[0], "OR2x2", {"B": "own", "A": (0, True)}),
+    )
+    pair_forms = (
+        ("and", lambda own, t: own & t[0] & t[1], "AND3x1", {"C": "own", "A": (0, False), "B": (1, False)}),
+        ("or", lambda own, t: own | (t[0] & t[1]), "AO21x1", {"B": "own", "A1": (0, False), "A2": (1, False)}),
+        ("and_not", lambda own, t: own & ~(t[0] & t[1]), "OA21x2", {"B": "own", "A1": (0, True), "A2": (1, True)}),
+        ("or_not", lambda own, t: own | ~(t[0] & t[1]), "OR3x1", {"C": "own", "A": (0, True), "B": (1, True)}),
+        ("select", lambda own, t: (t[0] & own) | (~t[0] & t[1]), "AO22x1",
+         {"A2": "own", "A1": (0, False), "B1": (0, True), "B2": (1, False)}),
+        ("select", lambda own, t: (t[0] & own) | (~t[0] & ~t[1]), "AO22x1",
+         {"A2": "own", "A1": (0, False), "B1": (0, True), "B2": (1, True)}),
+        ("select", lambda own, t: (~t[0] & own) | (t[0] & t[1]), "AO22x1",
+         {"A2": "own", "A1": (0, True), "B1": (0, False), "B2": (1, False)}),
+        ("select", lambda own, t: (~t[0] & own) | (t[0] & ~t[1]), "AO22x1",
+         {"A2": "own", "A1": (0, True), "B1": (0, False), "B2": (1, True)}),
+    )
+
+    def delta(own, own_support, bit, limit):
+        # The cheapest form of the new function on the own net, if any, as (cells, master, pins, terms)
+        target = eco_values[bit]
+        support = comparison.eco_support.get(bit, 0)
+        singles = [(term[0], value) for term, value in terms(bit, 3) if len(term) == 1]
+        candidates = [(form, (term,)) for term, _ in singles for form in single_forms]
+        candidates += [(form, term) for term, _ in terms(bit, 3) if len(term) == 2 for form in pair_forms[:4]]
+        candidates += [(form, (first, second)) for first, _ in singles for second, _ in singles
+                       if first != second for form in pair_forms[4:]]
+        best = None
+        for (name, function, master, pins), term in candidates:
+            if function(own, [eco_values[term_bit] for term_bit in term]) & mask != target:
+                continue
+            term_support = own_support
+            for term_bit in term:
+                term_support |= comparison.eco_support.get(term_bit, 0)
+            if term_support != support:
+                continue
+            seen = set()
+            price = 1
+            for use in pins.values():
+                if use != "own":
+                    price += (cost_inverse if use[1] else cost)(term[use[0]], limit, seen)
+            if best is None or price < best[0]:
+                best = (price, name, master, pins, term)
+        return best
+
+    def build_delta(form, unit, limit):
+        # Build the combining cell, returning its output net and the pin for the own net
+        _, name, master, pins, term = form
+        inputs = {}
+        for pin, use in pins.items():
+            if use != "own":
+                inputs[pin] = (build_inverse if use[1] else build)(term[use[0]], unit, limit)[0]
+        net = new_net(unit)
+        cell = unique(f"{unit or 'top'}/{revision}_{name}_{counter[0]}")
+        commands.append(f"cell {cell} {master}_ASAP7_75t_L")
+        for pin, input_net in inputs.items():
+            commands.append(f"connect {cell} {pin} {input_net}")
+        output = "Y"
+        commands.append(f"connect {cell} {output} {net}")
+        return net, (cell, [pin for pin, use in pins.items() if use == "own"][0])
+
+    # Build the new flops' inputs, the moved nets' new drivers, then the changed sinks' cones
+    for name in comparison.new_flops:
+        net, _ = build(eco.bit(name, "D"), eco.unit(name), infinite)
         commands.append(f"connect {new_flop_names[name]} D {net}")
     for target, pin, bit in sinks:
-        unit = base.unit(target) if target not in ("port", "net") else ""
-        net = build(bit, unit)
+        before = sum(1 for line in commands if line.startswith("cell "))
         if target == "net":
-            commands.append(f"move {pin} {net}")
-        elif target == "port":
-            commands.append(f"port {pin} {net}")
+            unit, limit = unit_of_net(pin), order[bit]
+            form = delta(computed.get(pin, base_values[pin]), own_support[pin], bit, limit)
+            if form and form[0] <= cost(bit, limit, set()):
+                net, old_input = build_delta(form, unit, limit)
+                label = f"net {base.names[pin]} as its own function and a term ({form[1]})"
+            else:
+                net, _ = build(bit, unit, limit)
+                old_input = None
+                label = f"net {base.names[pin]}"
+            loads = [(cell, cell_pin, index) for cell, cell_pin, index in base.loads.get(pin, [])
+                     if pin not in kept.get(cell, ())]
+            if len(loads) == len(base.loads.get(pin, [])):
+                commands.append(f"move {base.names[pin]} {net}")
+            else:
+                for cell, cell_pin, index in loads:
+                    commands.append(f"connect {cell} {pin_key(cell_pin, index)} {net}")
+                for name, (direction, port_bit) in base.ports.items():
+                    if direction == "output" and port_bit == pin:
+                        commands.append(f"port {name} {net}")
+                label += f", {len(loads)} of {len(base.loads.get(pin, []))} loads"
+            if old_input:
+                commands.append(f"connect {old_input[0]} {old_input[1]} {base.names[pin]}")
         else:
-            commands.append(f"connect {target} {pin} {net}")
+            # A sink takes its new function from the net that it reads now where that is cheaper
+            unit = base.unit(target) if target != "port" else ""
+            current = comparison.base_sink(target, pin)
+            if current in kept.get(target, ()):
+                own, current_support = computed[current], own_support[current]
+            else:
+                own, current_support = base_values[current], base_support.get(current, 0)
+            form = delta(own, current_support, bit, infinite) if isinstance(current, int) else None
+            if form and form[0] <= cost(bit, infinite, set()):
+                net, old_input = build_delta(form, unit, infinite)
+                commands.append(f"connect {old_input[0]} {old_input[1]} {base.names[current]}")
+                label = f"{base.canonical.get(target, 'port')} {pin} as its own function and a term ({form[1]})"
+            else:
+                net, _ = build(bit, unit, infinite)
+                label = f"{base.canonical.get(target, 'port')} {pin}"
+            commands.append(f"port {pin} {net}" if target == "port" else f"connect {target} {pin} {net}")
+        log(f"  {label}: {sum(1 for line in commands if line.startswith('cell ')) - before} cells")
+    return commands
 
-    # Give every register the name of the new synthesis, which sign-off pairs registers by
-    renames = 0
-    for name, (target, _) in sorted(mapping.items()):
-        if canonical(eco, name) != target:
-            commands.append(f"rename {target} {canonical(eco, name)}")
-            renames += 1
-    log(f"{renames} registers take the names of the new synthesis")
 
-    cells = sum(1 for line in commands if line.startswith(("cell ", "flop ", "tie ")))
-    with open(arguments.out, "w") as patch:
-        patch.write("\n".join(commands) + "\n")
-    log(f"wrote {arguments.out}: {cells} cells, {len(new_flops)} of them flops, {len(sinks)} sinks rewired")
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="JSON of the netlist to patch (the previous final netlist)")
+    parser.add_argument("--eco", required=True, help="JSON of the revision's synthesis, flattened")
+    parser.add_argument("--liberty", required=True, help="file that lists the cell libraries")
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--lanes", type=int, default=65536)
+    parser.add_argument("--cycles", type=int, default=160)
+    parser.add_argument("--hold", nargs="*", default=[], help="input ports held in the sequential run, as NAME=0")
+    parser.add_argument("--patterns", help="states of failed proofs, one line each")
+    parser.add_argument("--origin", help="JSON of the synthesis that the base netlist was built from")
+    parser.add_argument("--direct-sinks", type=int, default=16,
+                        help="changed sinks up to which every cone is copied without moving nets")
+    arguments = parser.parse_args()
+
+    # Read both netlists and the cells' functions
+    base = Netlist(arguments.base)
+    eco = Netlist(arguments.eco)
+    masters = {cell[0] for netlist in (base, eco) for cell in netlist.cells.values()}
+    masters |= {f"{family}_ASAP7_75t_L" for family in COMPLEMENTS.values()} | \
+        {f"{family}_ASAP7_75t_L" for family in ("AND3x1", "OA21x2", "AO21x1", "AND2x2", "OR2x2", "OR3x1", "AO22x1",
+                                                 "INVx1")}
+    with open(arguments.liberty) as listing:
+        functions = read_liberty(listing.read().split(), masters)
+    log(f"base {len(base.cells)} cells, {arguments.revision} synthesis {len(eco.cells)} cells, "
+        f"{len(functions)} cell functions")
+
+    mapping, new_flops, idle = pair_registers(base, eco, functions, arguments)
+
+    # Check that every paired register keeps its clock gate, and that new ones are on the root clock
+    for name, target in mapping.items():
+        if eco.clock_source(name) != base.clock_source(target):
+            sys.exit(f"eco_patch: {eco.canonical[name]} is clocked from {eco.clock_source(name)} in the synthesis "
+                     f"but {base.canonical[target]} from {base.clock_source(target)} in the base")
+    for name in new_flops:
+        if eco.clock_source(name) != "clk":
+            sys.exit(f"eco_patch: new register {eco.canonical[name]} is clocked from {eco.clock_source(name)}, "
+                     f"but new flops join the ungated clk leaves only")
+
+    # Compare every register input, clock gate pin, macro input and output port
+    comparison = Comparison(base, eco, functions, mapping, new_flops, idle, arguments.lanes,
+                            read_patterns(arguments.patterns, eco))
+    base_values, eco_values, _ = comparison.evaluate()
+    sinks = comparison.find_sinks(base_values, eco_values, {})
+    by_unit = defaultdict(int)
     for target, pin, _ in sinks:
-        log(f"  sink {target} {pin}")
+        by_unit[base.unit(target) if target != "port" else "port"] += 1
+    log(f"{len(sinks)} changed sinks: "
+        + " ".join(f"{unit or 'top'} {count}" for unit, count in sorted(by_unit.items())))
+
+    # Move the changed nets that reach many sinks, then rebuild what still differs
+    forced, kept = {}, {}
+    if len(sinks) > arguments.direct_sinks:
+        forced, kept = find_forced(comparison, sinks, origin_names(arguments.origin, base))
+    base_values, eco_values, computed = comparison.evaluate(forced or None, kept=kept)
+    sinks = [("net", bit, source) for bit, source in sorted(forced.items())] + \
+        comparison.find_sinks(base_values, eco_values, forced, kept, computed)
+    log(f"{len(forced)} nets moved to a new driver, {len(sinks) - len(forced)} sinks rebuilt")
+
+    patch = build_patch(comparison, sinks, forced, kept, base_values, eco_values, computed, arguments.revision)
+    cells = sum(1 for line in patch if line.startswith(("cell ", "flop ", "tie ")))
+    with open(arguments.out, "w") as file:
+        file.write("\n".join(patch) + "\n")
+    log(f"wrote {arguments.out}: {cells} cells, {len(new_flops)} of them flops, {len(sinks)} sinks rewired")
 
 
 if __name__ == "__main__":
