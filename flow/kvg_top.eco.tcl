@@ -42,8 +42,7 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getName]] }
 proc existed {inst} {
   if {![dict exists $::before $inst]} { return 0 }
-  set name [lindex [dict get $::before $inst] 2]
-  return [expr {$name eq [$inst getName] || [dict exists $::renamed $inst]}]
+  return [expr {[lindex [dict get $::before $inst] 2] eq [$inst getName]}]
 }
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -173,7 +172,7 @@ set old_nets {}
 set new_cells {}
 set used_spares {}
 set tie_count 0
-set renames {}
+set registers 0
 proc patch_net {name} {
   if {[dict exists $::nets $name]} { return [dict get $::nets $name] }
   set net [find_net $name]
@@ -279,8 +278,9 @@ foreach command $commands {
         $bterm connect $new
       }
     }
-    rename {
-      lappend renames $name $second
+    register {
+      # A register that the synthesis names after another wire keeps its name in the database
+      incr registers
     }
     port {
       set bterm [$block findBTerm $name]
@@ -291,23 +291,7 @@ foreach command $commands {
     default { error "unknown patch command: $command" }
   }
 }
-# Rename the registers in two steps, so that no name is taken twice on the way
-# A gate that holds a register's new name gives it up first.
-set renamed [dict create]
-foreach {old new} $renames {
-  set inst [patch_inst $old]
-  $inst rename "$new.eco_rename"
-  dict set renamed $inst $new
-}
-dict for {inst new} $renamed {
-  set holder [$block findInst $new]
-  if {$holder ne "NULL"} {
-    $holder rename "$new.eco_gate"
-    dict set renamed $holder "$new.eco_gate"
-  }
-  $inst rename $new
-}
-log_stage "[dict size $renamed] registers renamed after the new synthesis"
+log_stage "$registers registers keep their database names where the synthesis names them otherwise"
 
 dict for {inst neighbour} $chain_neighbours {
   set scan_in [$neighbour findITerm SI]

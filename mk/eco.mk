@@ -15,7 +15,7 @@ ECO_RTL_PATCHES = $(wildcard $(foreach rev,$(ECO_CHAIN),eco/$(rev)/rtl.patch))
 ECO_RUNS = $(foreach rev,$(ECO_CHAIN),$(if $(wildcard eco/$(rev)/runs),$(shell cat eco/$(rev)/runs)))
 ECO_TOP_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(TOP_RTL))
 
-.PHONY: eco-rtl eco-sim eco-smoke eco-synth eco-cells eco-check-rev
+.PHONY: eco-rtl eco-sim eco-smoke eco-synth eco-cells eco-check-rev eco-patch
 
 eco-check-rev:
 	@test -n "$(filter $(REV),$(ECO_REVISIONS))" || { echo "eco: unknown revision '$(REV)', use one of $(ECO_REVISIONS)"; exit 1; }
@@ -79,3 +79,30 @@ eco-cells: $(ECO_DIR)/1_synth.v
 	  echo "eco $(REV) against $(BUILD)/eco/$$previous/1_synth.v"; \
 	  python3 eco/cell_delta.py $(BUILD)/eco/$$previous/1_synth.v $(ECO_DIR)/1_synth.v; \
 	fi
+
+# The revision's patch derived on the previous revision's netlist (the base synthesis for eco1) and proven
+# equal to the revision's synthesis, with no database needed. The base's final netlist adds scan, buffers
+# and the tree, which the patch script and the proof take through in the same way.
+# The sequential run that pairs renamed registers holds fill_op[1] low, so that no eviction or release
+# starts there and the registers that a revision leaves alone go through the same states in both netlists.
+ECO_HOLD := fill_op[1]=0
+ECO_DERIVE_FILES := flow/eco_derive.sh flow/eco_patch.py flow/eco_netlist.py flow/eco_equiv.tcl flow/eco_json.tcl \
+	flow/platform.tcl flow/kvg_top.cfg.tcl
+ECO_NETLIST_BASE_eco1 := $(BUILD)/kvg_top/1_synth.v
+ECO_NETLIST_BASE_eco2 := $(BUILD)/eco/eco1_netlist/patched.json
+
+define eco_netlist_patch
+$(BUILD)/eco/$(1)_netlist/stamps/patch: $(ECO_NETLIST_BASE_$(1)) FORCE
+	@$(MAKE) --no-print-directory eco-synth REV=$(1)
+	$$(call stamp,$(ECO_DERIVE_FILES) $(ECO_NETLIST_BASE_$(1)) $(BUILD)/eco/$(1)/1_synth.v,hold=$(ECO_HOLD))
+$(BUILD)/eco/$(1)_netlist/eco.patch $(BUILD)/eco/$(1)_netlist/patched.json &: $(BUILD)/eco/$(1)_netlist/stamps/patch
+	@echo "== eco $(1) patch on the netlist"
+	@ln -sfn ../kvg_part $(BUILD)/eco/kvg_part
+	@set -o pipefail; ECO_HOLD="$(ECO_HOLD)" flow/eco_derive.sh $(1) $(ECO_NETLIST_BASE_$(1)) \
+	  $(BUILD)/eco/$(1)/1_synth.v $$(@D) 2>&1 | tee $$(@D)/derive.log
+endef
+
+$(eval $(call eco_netlist_patch,eco1))
+$(eval $(call eco_netlist_patch,eco2))
+
+eco-patch: $(BUILD)/eco/$(REV)_netlist/eco.patch

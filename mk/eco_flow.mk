@@ -10,39 +10,24 @@ ECO_START_eco2 := $(BUILD)/kvg_top-eco1
 ECO_SPEF_eco1 := $(BUILD)/signoff/kvg_top/parasitics
 ECO_SPEF_eco2 := $(BUILD)/signoff/kvg_top-eco1/parasitics
 
-# ECO_DETAILED_ROUTE=0 leaves the changed nets with their global route only (see flow/kvg_top.eco.tcl).
-ECO_DETAILED_ROUTE ?= 1
-
-# The flop names of every revision's database come from the base synthesis.
 ECO_ORIGIN := $(BUILD)/kvg_top/1_synth.v
 
-# The patch script's sequential run holds fill_op[1] low, so that no eviction or release starts there and
-# the registers that a revision leaves alone go through the same states in both netlists.
-ECO_HOLD := fill_op[1]=0
-
-# Netlist in Yosys JSON: $(1) netlist, $(2) JSON
-define eco_json
-	OUT_DIR=$(@D) NETLIST=$(1) JSON=$(2) yosys -q -c flow/eco_json.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
-endef
+# ECO_DETAILED_ROUTE=0 leaves the changed nets with their global route only (see flow/kvg_top.eco.tcl).
+ECO_DETAILED_ROUTE ?= 1
 
 # Stages of one revision: $(1) revision
 define eco_revision
 ECO_OUT_$(1) := $(BUILD)/kvg_top-$(1)
 
+# The patch is derived on the previous revision's final netlist and proven there before the database
+# takes it (flow/eco_derive.sh). The base synthesis names the final netlist's nets between units.
 $(BUILD)/kvg_top-$(1)/stamps/patch: $(ECO_START_$(1))/final.v FORCE
 	@$(MAKE) --no-print-directory eco-synth REV=$(1)
-	$$(call stamp,flow/eco_patch.py flow/eco_json.tcl flow/platform.tcl flow/kvg_top.cfg.tcl $(ECO_ORIGIN) \
-	  $(BUILD)/eco/$(1)/1_synth.v $(ECO_START_$(1))/final.v,hold=$(ECO_HOLD))
+	$$(call stamp,$(ECO_DERIVE_FILES) $(BUILD)/eco/$(1)/1_synth.v $(ECO_START_$(1))/final.v $(ECO_ORIGIN),hold=$(ECO_HOLD))
 $(BUILD)/kvg_top-$(1)/eco.patch: $(BUILD)/kvg_top-$(1)/stamps/patch
 	@echo "== kvg_top-$(1) patch"
-	$$(call eco_json,$(ECO_START_$(1))/final.v,$$(@D)/start.json)
-	$$(call eco_json,$(BUILD)/eco/$(1)/1_synth.v,$$(@D)/synth.json)
-	$$(call eco_json,$(ECO_ORIGIN),$$(@D)/origin.json)
-	@set -o pipefail; python3 flow/eco_patch.py --liberty $$(@D)/synth.json.libs --base $$(@D)/start.json \
-	  --eco $$(@D)/synth.json --origin-synth $(ECO_ORIGIN) --origin-json $$(@D)/origin.json \
-	  --eco-synth $(BUILD)/eco/$(1)/1_synth.v --revision $(1) --hold "$(ECO_HOLD)" --out $$@.new \
-	  2>&1 | tee $$(@D)/patch.log
-	@mv $$@.new $$@
+	@set -o pipefail; ECO_HOLD="$(ECO_HOLD)" flow/eco_derive.sh $(1) $(ECO_START_$(1))/final.v \
+	  $(BUILD)/eco/$(1)/1_synth.v $$(@D) $(ECO_ORIGIN) 2>&1 | tee $$(@D)/patch.log
 
 $(BUILD)/kvg_top-$(1)/stamps/eco: $(BUILD)/kvg_top-$(1)/eco.patch $(ECO_START_$(1))/final.odb FORCE
 	$$(call stamp,flow/kvg_top.eco.tcl $$(TOP_BACKEND_COMMON) $$(TOP_PART_VIEWS) $$< $(ECO_START_$(1))/final.odb,detailed_route=$$(ECO_DETAILED_ROUTE))
