@@ -1288,6 +1288,10 @@ Building a revision
         - lists the synthesized cells of each unit against the base synthesis
           in ``build/kvg_top/1_synth.v``, and for ``eco2`` also against the
           synthesis of ``eco1``
+      * - ``make eco-patch REV=eco1``
+        - derives the gate-level patch on the previous revision's netlist (the
+          base synthesis for ``eco1``) and proves the patched netlist equal to
+          the revision's synthesis, in ``build/eco/eco1_netlist``
 
    The revisions' messages model is part of ``make model`` (Protocol models).
 

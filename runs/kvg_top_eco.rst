@@ -4,41 +4,60 @@ ECO revisions on the routed top
 ``make eco1`` and ``make eco2`` build each revision on the previous one's
 final database (``mk/eco_flow.mk``). Each revision runs in three steps:
 
-1. ``flow/eco_patch.py`` derives the gate-level patch from the revision's
-   synthesis (``make eco-synth REV=...``) and the previous final netlist,
-   both read as Yosys JSON (``flow/eco_json.tcl``).
+1. ``flow/eco_derive.sh`` derives the gate-level patch from the revision's
+   synthesis (``make eco-synth REV=...``) and the previous final netlist with
+   ``flow/eco_patch.py``, applies it to that netlist with
+   ``flow/eco_netlist.py`` and proves the result equal to the synthesis with
+   ``flow/eco_equiv.tcl``. Only a proven patch goes on.
 2. ``flow/kvg_top.eco.tcl`` applies the patch to the database with spare
    cells where one lies within reach, legalizes the new cells with every
    other cell locked, and routes the changed nets again.
 3. ``flow/finish.tcl`` writes ``final.odb``, ``final.def``, ``final.v`` and
    ``final.gds`` under ``build/kvg_top-<rev>/``.
 
-Each revision is signed off with its own variant, ``signoff/kvg_top.eco1.toml``
-or ``signoff/kvg_top.eco2.toml``, with make ``eco-signoff``.
+``make eco-patch REV=eco1`` (or ``eco2``) runs step 1 alone on netlists: eco1
+on the base synthesis, eco2 on eco1's patched netlist, in
+``build/eco/<rev>_netlist/``. Each revision is signed off with its own
+variant, ``signoff/kvg_top.eco1.toml`` or ``signoff/kvg_top.eco2.toml``, with
+``make eco-signoff``.
 
 How the patch is found
 ----------------------
 
-No tool computes the patch. The script pairs every register of the new
-synthesis with one of the database. Registers of units whose synthesis did
-not change keep their names. The others are paired by their states over a
-random run of 160 cycles from reset, with ``fill_op[1]`` held low so that no
-eviction starts, and then by their next state under random register states
-(65,536 at once). Every register input, clock gate enable, macro input and
-output port is then compared between the two netlists. Where a value differs,
-the new synthesis's fan-in cone is copied into the database until it meets a
-net with the same value there. For eco2 the nets between units, and nets
-inside units whose value differs only in a few states, are taken over first,
-so that the copy stops at the changed control nets. Each register of the
-database then takes its name in the new synthesis, since sign-off's
-equivalence check pairs registers by name.
+No tool computes the patch. Synthesis names every flop after its register
+bit, so the script pairs the registers of the new synthesis with the base's
+by name. A flop that an earlier revision added carries the revision as a
+prefix (``u_config/eco1_pending_seen_reg``) and pairs without it. The few
+registers left over pair by their states over a random run of 160 cycles
+from reset, with ``fill_op[1]`` held low so that no eviction starts. No
+register of the database is renamed.
 
-The base synthesis and the revisions' synthesis number their cells
-differently even in units whose RTL did not change (``u_slots`` in eco1), so
-pairing by name alone was not possible.
+Every register input, clock gate pin, macro input and output port is then
+compared on 65,536 random states, and by the sources (registers, ports and
+macro outputs) that it rests on. A quarter of the states give every field of
+one width the same value, so that compares between slot numbers resolve both
+ways. Where a sink differs, the script first moves the changed nets: nets
+that keep their name in both netlists (the nets between units, named through
+the base synthesis where a final netlist knows them by number), then nets
+inside units that equal a base net while the new flops stay idle. A moved
+net's load keeps the old function where no sink behind it takes the change.
+A moved net or a changed sink is then built from its own function and one or
+two terms of the new synthesis where that is cheaper (``old & ~(release &
+slot == 9)`` is one cell), and otherwise from the synthesis's cone down to
+base nets of the same value and sources. Dead gates are swept.
+
+The proof cuts both netlists at their flops, clock gates and macros (scan
+held off) and compares them with ABC's ``cec``. A random state can miss a
+change that needs a rare match, so where the proof fails its counterexample
+goes back into the script's states and the patch is derived again, up to
+eight rounds.
 
 Runs
 ----
+
+The runs of this section used the patch script of commit d1df9d8, from before
+the synthesis kept register names. The section after them gives the patches
+as they are derived now.
 
 All runs used cores 12 to 14 and 3 threads, on the base database of the clean
 ``make signoff`` run of commit ac14f16 (``build/kvg_top/final.odb`` with its
@@ -216,13 +235,110 @@ Run times
      - 68 s equiv, 124 s frozen
      -
 
+Register names kept by synthesis
+--------------------------------
+
+Cause. The base synthesis and the revisions' synthesis numbered their flops
+afresh (``u_config/_2831_``), so the script paired registers by simulation
+and renamed the database's registers after the new synthesis. The frozen
+clock tree and the cell count then read 1,249 renamed flops of eco1 as
+removed and added (1,355 cells against the goal of 200). eco2's wrong
+pairings made most registers behind the stall look changed, and the script
+rebuilt whole cones, mostly in ``u_translate`` (1,905 cells).
+
+Fix. ``flow/synth.tcl`` names each flop after its register bit (commit
+bb2a923), and the patch script was reworked as described above. All runs
+below used cores 8 to 10, a base synthesis and the revisions' synthesis made
+at commit bb2a923 in this worktree (``make top-synth``, ``make eco-synth``),
+and ``make eco-patch REV=eco2``, which derives eco1 on the base synthesis
+and eco2 on eco1's patched netlist.
+
+Every register keeps its base name in each revision's synthesis, except:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - New registers
+     - Registers named otherwise
+   * - eco1 against the base
+     - ``u_config/pending_seen_reg``
+     - none
+   * - eco2 against eco1
+     - ``u_fill/evict_open_reg``
+     - ``u_config/slot_index[4:0]_reg`` becomes
+       ``capture_address[4:0]_reg``, the same register, which the base names
+       after its alias ``slot_index`` and eco2 turns into a select
+
+The script pairs the five renamed registers by their states and records
+them in the patch (``register`` lines), and the proof pairs them through
+that list. The registers whose next state eco2 changes keep their names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit d1df9d8)
+     - After
+   * - eco1 patch
+     - 22 cells, 1,249 registers renamed
+     - 23 cells (22 gates, 1 flop), none renamed
+   * - eco1 cells counted against the goal of 200
+     - 1,355
+     - 23 by the patch, not yet built on a database
+   * - eco2 patch
+     - 1,905 cells
+     - 196 cells (195 gates, 1 flop), 77 nets moved
+   * - eco2 proof
+     - not run
+     - PASS in the third round
+   * - time of the patch step, on netlists
+     - about 2 min for eco1, 3 min for eco2, with no proof
+     - 91 s for eco1, 357 s for eco2 (three rounds), on two cores
+
+eco2's patch lies on the changed control nets: 83 cells in ``u_slots`` (the
+release clear of the 32 ready bits), 40 at the top (the fetch port's word
+select, 32 of them masking the frame bits of an acknowledge), 36 in
+``u_translate`` (the stall, the released-slot miss and the slot compares), 21
+in ``u_fill``, 13 in ``u_config`` and 3 in ``u_fetch``. The table's and slot
+state's addresses are not touched; their enables and write enables take the
+changed ``allocate``. The first two rounds' patches (189 and 191 cells)
+failed the proof on ``decision_hit`` and ``decision_miss`` of ``u_translate``,
+a lookup decided at the edge that releases its slot::
+
+    eco_equiv: Verification failed for at least 2 outputs:  u_translate.decision_hit_reg.state.d u_translate.decision_miss_reg.state.d
+    eco_derive: eco2 PASS in round 3, 196 cells
+
+The proof was seen to fail on a deliberately wrong patch: eco1's patch with
+the pending-clear address decode reading ``head_data[1]`` in place of
+``head_data[0]`` (a copy, ``build/eco/eco1_wrong``)::
+
+    eco_equiv: Networks are NOT EQUIVALENT.  Time =     1.80 sec
+    eco_equiv: Verification failed for at least 1 outputs:  u_config.pending_seen_reg.state.d
+
+The final netlist adds scan, buffers, the tree's cells and spares. As a
+stand-in, the base's placed and clock-tree database of this worktree
+(``make top-cts``, written as Verilog) was proven equal to the base synthesis.
+The proof dropped the 10 spare flops and seven ``u_fill`` flops that the base
+reads only in its scan chains (``evict_valid``, ``release_valid`` and
+``operation_slot``). Both revisions were then derived on it, with the base
+synthesis naming its nets between units: eco1 took 23 cells in one round and
+eco2 198 cells in two. The tree clones clock gates into regions
+(``u_icg_region2``), and the script takes a clone with its gate.
+
+Not run: ``make eco1`` and ``make eco2``, since there is no routed base on
+this floorplan. No patch was applied to a database, so spare use and the
+counts of cells added or moved are not known, and neither revision's sign-off
+ran. Note that a base database must come from a synthesis of commit bb2a923
+or later: on one synthesized before it the flops carry numbers, and the
+revisions' registers would pair by their states only.
+
 What is open
 ------------
 
 - The detailed route of the changed nets, so routing, DRC and LVS of both
   revisions are not judged. Neither revision's full sign-off has run.
-- eco2's patch is over the goal, and its equivalence has not been checked.
-- The frozen clock tree and the cell count against the renamed registers,
-  until the synthesis keeps register names.
+- Both patches are proven on netlists only. Neither has been applied to a
+  database, so the goal of 200 cells added or moved is not yet measured.
 - The bench of the revisions still lacks its patch, so ``bench`` judges the
   patched RTL with the base testbench.
