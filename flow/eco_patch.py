@@ -500,7 +500,13 @@ def fanout(netlist, functions, bits):
 
 def pair_registers(base, eco, functions, arguments):
     # Pair the registers by name, then what is left by its states over a random run from reset
-    base_flops = {name for name, cell in base.cells.items() if FLOP.match(cell[0]) and not name.startswith("spare_")}
+    # A spare flop that an earlier revision took keeps its spare name, and its D is no longer tied.
+    def spare_in_use(name):
+        driver = base.driver.get(base.bit(name, "D"))
+        return driver is not None and driver[0] != "port" and not base.cells[driver[0]][0].startswith("TIE")
+
+    base_flops = {name for name, cell in base.cells.items()
+                  if FLOP.match(cell[0]) and (not name.startswith("spare_") or spare_in_use(name))}
     eco_flops = sorted(name for name, cell in eco.cells.items() if FLOP.match(cell[0]))
     base_by_key = {pairing_key(base.canonical[name]): name for name in base_flops}
     mapping = {}
@@ -525,17 +531,22 @@ def pair_registers(base, eco, functions, arguments):
         log(f"{len(left)} registers of the synthesis and {len(base_left)} of the base have no partner by name: "
             f"{' '.join(eco.canonical[name] for name in left)}")
         base_trace, _ = sequential_traces(Simulator(base, functions), arguments.cycles, trace_lanes, "trace", held)
+        # A taken spare flop sits outside the units, so it pairs with a register of any unit
         by_trace = defaultdict(list)
         for name in base_left:
-            by_trace[(base.unit(name), base_trace[name])].append(name)
+            unit = "" if name.startswith("spare_") else base.unit(name)
+            by_trace[(unit, base_trace[name])].append(name)
         eco_counts = defaultdict(int)
         for name in left:
             eco_counts[(eco.unit(name), eco_trace[name])] += 1
         for name in left:
             key = (eco.unit(name), eco_trace[name])
-            if len(by_trace.get(key, [])) == 1 and eco_counts[key] == 1:
-                mapping[name] = by_trace[key][0]
-                log(f"  {eco.canonical[name]} paired with {base.canonical[by_trace[key][0]]} by its states")
+            candidates = by_trace.get(key, []) + [spare for spare in by_trace.get(("", eco_trace[name]), [])
+                                                  if spare.startswith("spare_") and key[0]]
+            candidates = [candidate for candidate in candidates if candidate not in mapping.values()]
+            if len(candidates) == 1 and eco_counts[key] == 1:
+                mapping[name] = candidates[0]
+                log(f"  {eco.canonical[name]} paired with {base.canonical[candidates[0]]} by its states")
     new_flops = [name for name in eco_flops if name not in mapping]
     unpaired = sorted(base_flops - set(mapping.values()))
     log(f"{len(new_flops)} new registers: {' '.join(eco.canonical[name] for name in new_flops) or 'none'}")

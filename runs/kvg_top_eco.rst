@@ -29,8 +29,9 @@ bit, so the script pairs the registers of the new synthesis with the base's
 by name. A flop that an earlier revision added carries the revision as a
 prefix (``u_config/eco1_pending_seen_reg``) and pairs without it. The few
 registers left over pair by their states over a random run of 160 cycles
-from reset, with ``fill_op[1]`` held low so that no eviction starts. No
-register of the database is renamed.
+from reset, with ``fill_op[1]`` held low so that no eviction starts, and so
+does a spare flop that an earlier revision took, since it keeps its spare
+name. No register of the database is renamed.
 
 Every register input, clock gate pin, macro input and output port is then
 compared on 65,536 random states, and by the sources (registers, ports and
