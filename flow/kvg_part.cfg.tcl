@@ -43,6 +43,8 @@ set m5_strap_pitch 5.4
 
 # placement
 set place_density 0.62
+# west end of the north band, where the fill beat registers meet their 512 pins
+set place_partial_blockage {1.08 114.24 30.0 144.72 45}
 set row_blockages 1
 set scan_chains 4
 set scan_in_port scan_in
@@ -50,8 +52,10 @@ set scan_out_port scan_out
 set scan_chain_first 0
 
 # repair
-set setup_margin 20
+set setup_margin 40
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set sram_pin_buffer BUFx4_ASAP7_75t_R
+set sram_pin_mouth driver
 set sram_clock_pin clk
 set max_displacement {27 27}
 set max_slvt_pct 35.0

@@ -1,14 +1,23 @@
-# Partition timing repair on the routed database
+# Partition repair on the routed database
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
 source flow/$::env(LEVEL).backend.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
+set corner_names {ss ff tt}
 
-# Extract the routed wires and read them at every corner
-# The extraction rules leave the vias out, so their resistance comes from the platform's RC settings.
-proc read_extracted {spef} {
+proc read_routed {} {
+  read_db $::out_dir/7_route.odb
+  read_libs
+  set_parasitic_estimates
+  set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
+  foreach pattern $::dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
+  define_process_corner -ext_model_index 0 X
+}
+
+# Extraction rules leave the vias out, so their resistance comes from the platform's RC settings.
+proc extract_wires {spef} {
   set settings [open $::platform_dir/setRC.tcl]
   foreach {line layer resistance} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $settings]] {
     [[ord::get_db_tech] findLayer $layer] setResistance [expr {$resistance * 1000.0}]
@@ -16,82 +25,344 @@ proc read_extracted {spef} {
   close $settings
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
-  foreach corner $::corner_names { read_spef -corner $corner $spef }
 }
 
-read_db $out_dir/7_route.odb
-read_libs
-set_parasitic_estimates
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
-define_process_corner -ext_model_index 0 X
-read_extracted $report_dir/eco_before.spef
+# Drop a stub from a routed wire
+# The router can end a wire at a pin's M2 access point with a piece a few nanometres long and no end
+# extension, inside a longer wire of the same net. KLayout joins such a piece into its neighbour when it
+# streams the DEF, and the joined wire is missing from the GDS. The piece adds no metal, so it goes.
+proc drop_stub_paths {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+
+  # Read the wire path by path
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH {
+        if {[llength $path]} { lappend paths $path }
+        set path [list [list path [$decoder getLayer] [$decoder getWireType]]]
+      } \
+      $odb::dbWireDecoder_RULE { lappend path [list rule [$decoder getRule]] } \
+      $odb::dbWireDecoder_POINT { lappend path [concat point [$decoder getPoint]] } \
+      $odb::dbWireDecoder_POINT_EXT { lappend path [concat point [$decoder getPoint_ext]] } \
+      $odb::dbWireDecoder_TECH_VIA { lappend path [list tech_via [$decoder getTechVia]] } \
+      $odb::dbWireDecoder_VIA { lappend path [list via [$decoder getVia]] } \
+      $odb::dbWireDecoder_RECT {
+        set at [$decoder getJunctionId]
+        lappend path [list rect [lmap k {0 1 2 3} { $wire getData [expr {$at + $k}] }]]
+      } \
+      $odb::dbWireDecoder_ITERM { lappend path [list iterm [$decoder getITerm]] } \
+      $odb::dbWireDecoder_BTERM { lappend path [list bterm [$decoder getBTerm]] } \
+      default { return 0 }
+  }
+  if {[llength $path]} { lappend paths $path }
+
+  # Give each plain two-point path its span along its direction, ends extended as drawn
+  set spans {}
+  foreach path $paths {
+    if {[llength $path] != 3 || [lindex $path 1 0] ne "point" || [lindex $path 2 0] ne "point"} {
+      lappend spans {}
+      continue
+    }
+    set layer [lindex $path 0 1]
+    set half [expr {[$layer getWidth] / 2}]
+    lassign [lrange [lindex $path 1] 1 end] x1 y1 e1
+    lassign [lrange [lindex $path 2] 1 end] x2 y2 e2
+    if {$e1 eq ""} { set e1 $half }
+    if {$e2 eq ""} { set e2 $half }
+    if {$y1 == $y2} {
+      set axis [list h $y1]
+      set ends [lsort -integer -index 0 [list [list $x1 $e1] [list $x2 $e2]]]
+    } elseif {$x1 == $x2} {
+      set axis [list v $x1]
+      set ends [lsort -integer -index 0 [list [list $y1 $e1] [list $y2 $e2]]]
+    } else {
+      lappend spans {}
+      continue
+    }
+    lassign $ends low high
+    set bare [expr {[llength [lindex $path 1]] == 4 && [lindex $path 1 3] == 0 || [llength [lindex $path 2]] == 4 && [lindex $path 2 3] == 0}]
+    lappend spans [list [$layer getName] $axis [expr {[lindex $low 0] - [lindex $low 1]}] \
+      [expr {[lindex $high 0] + [lindex $high 1]}] [expr {[lindex $high 0] - [lindex $low 0]}] $bare]
+  }
+
+  # Find the stubs that another path covers
+  set dropped {}
+  set limit [ord::microns_to_dbu 0.010]
+  for {set i 0} {$i < [llength $paths]} {incr i} {
+    set span [lindex $spans $i]
+    if {![llength $span]} continue
+    lassign $span layer axis low high length bare
+    if {!$bare || $length >= $limit} continue
+    for {set j 0} {$j < [llength $paths]} {incr j} {
+      set other [lindex $spans $j]
+      if {$j == $i || $j in $dropped || ![llength $other]} continue
+      lassign $other other_layer other_axis other_low other_high
+      if {$other_layer eq $layer && $other_axis eq $axis && $other_low <= $low && $other_high >= $high} {
+        lappend dropped $i
+        break
+      }
+    }
+  }
+  if {![llength $dropped]} { return 0 }
+
+  # Write the wire again without them
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  for {set i 0} {$i < [llength $paths]} {incr i} {
+    if {$i in $dropped} continue
+    set path [lindex $paths $i]
+    lassign [lindex $path 0] - layer type
+    set entries [lrange $path 1 end]
+    if {[lindex $entries 0 0] eq "rule"} {
+      $encoder newPath $layer $type [lindex $entries 0 1]
+      set entries [lrange $entries 1 end]
+    } else {
+      $encoder newPath $layer $type
+    }
+    foreach entry $entries {
+      switch -- [lindex $entry 0] {
+        point {
+          lassign [lrange $entry 1 end] x y extension
+          if {$extension eq ""} { $encoder addPoint $x $y } else { $encoder addPoint $x $y $extension }
+        }
+        tech_via { $encoder addTechVia [lindex $entry 1] }
+        via { $encoder addVia [lindex $entry 1] }
+        rect { $encoder addRect {*}[lindex $entry 1] }
+        iterm { $encoder addITerm [lindex $entry 1] }
+        bterm { $encoder addBTerm [lindex $entry 1] }
+      }
+    }
+  }
+  $encoder end
+  return [llength $dropped]
+}
+
+# Extract the routed wires in a session of their own
+# extract_parasitics drops the router's patches (minimum area, via enclosure, corner fill) from every
+# wire, so a database written after it breaks the rules that the router had met.
+if {$::env(ECO_STEP) eq "extract"} {
+  read_routed
+  extract_wires $report_dir/eco_before.spef
+  exit
+}
+
+read_routed
 set ::clock_tree_built 1
 read_flow_constraints
+foreach corner $corner_names { read_spef -corner $corner $report_dir/eco_before.spef }
+remove_fillers
 set ::env(STAGE) eco_before
 source flow/report.tcl
 
-# Repair slew, setup and hold against the extracted wires
-set eco_setup_margin 10
-set eco_hold_margin 5
-remove_fillers
+# Swap the cells of the slow paths to SLVT
+# The resizer's own swaps go through the global router, which takes the wires off the nets of every cell
+# that it swaps (two nets of the first trial reached sign-off open), so the swaps are made here on the
+# database, before the incremental route opens. Each round takes the worst path under the margin and
+# swaps every LVT or RVT cell on it that has an SLVT twin in use. The swaps keep every pin in place.
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] { dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]] }
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+set swapped {}
+for {set round 0} {$round < $eco_swap_paths} {incr round} {
+  set path [find_timing_paths -path_delay max -corner ss -slack_max $eco_setup_margin]
+  if {![llength $path]} break
+  set count [llength $swapped]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isSequential] || ![regexp {^(.*_ASAP7_75t)_[LR]$} [[$inst getMaster] getName] -> base]} continue
+    set faster [[ord::get_db] findMaster ${base}_SL]
+    if {$faster eq "NULL"} continue
+    set banned 0
+    foreach pattern $dont_use_cells { if {[string match $pattern ${base}_SL]} { set banned 1 } }
+    if {$banned} continue
+    $inst swapMaster $faster
+    lappend swapped [$inst getName]
+  }
+  if {[llength $swapped] == $count} break
 }
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_max_buffer_percent
+log_stage [format "swapped %d cells to SLVT, setup WNS %.1f ps at SS" [llength $swapped] [worst_slack -max -corner ss]]
 
-# Legalize only the new and resized cells
-# Unchanged cells are locked for the legalizer, so that their wires stay valid.
-set locked {}
+# Keep the extracted wires for every unchanged net
+# The resizer estimates only the nets that it changes, from placement, and marks them for the global
+# router, so an incremental route is open from here to the detailed route. With detailed routing as the
+# source it builds those nets from stale global routes instead, and stops (RSZ-0074).
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# Record each cell and net before the repair
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $before $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} continue
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [$iterm getName] }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+# Upsize the tree buffers that drive slow register clock pins
+# A swap to SLVT alone left a leaf of 20 u_skid registers at 69 ps at SS, so the driver also takes the
+# next size, in SLVT.
+set clock_sizes {BUFx4 BUFx8 BUFx12 BUFx16f}
+set upsized {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  set name [get_full_name $driver]
+  if {$name in $upsized || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [get_property $driver ref_name] -> size flavor]} continue
+  set next [lindex $clock_sizes [expr {[lsearch $clock_sizes $size] + 1}]]
+  if {$next eq ""} { set next $size }
+  replace_cell $name ${next}_ASAP7_75t_SL
+  lappend upsized $name
+}
+log_stage "upsized [llength $upsized] tree buffers to SLVT for clock pin slew above $eco_clock_slew ps at SS"
+
+# Repair slew and capacitance against the extracted wires, on the nets that miss a limit
+# Long nets can take detours that only the routed wires show. Every other net is held for this repair:
+# with the margin applied to all, the first trial rebuffered a u_req_queue enable net of 84 loads that
+# met the limit, and its new route then read 443 ps.
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $report_dir/eco_before.electrical.txt
+set missing [dict create]
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} \
+    [exec cat $report_dir/eco_before.electrical.txt]] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} { set net [[sta::sta_to_db_pin $pin] getNet] } else { set net [[$block findBTerm $name] getNet] }
+  dict set missing [$net getName] 1
+}
+set untouched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $missing [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend untouched $net
+}
+log_stage "repairing [dict size $missing] nets over the slew or capacitance limit"
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+foreach net $untouched { $net setDoNotTouch 0 }
+
+# Repair hold with margin, since flat timing reads hold a few picoseconds worse than the block alone
+repair_hold_timing $eco_hold_margin
+
+# Legalize the new and resized cells around every other cell
+# Cells that the legalizer pushes aside take their wires with them, and in the first trial it moved
+# 1,335 neighbours of 299 new cells, so every cell that kept its outline is locked.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  set before [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+  if {[$before getWidth] != [[$inst getMaster] getWidth]} continue
   $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  lappend held $inst
 }
 detailed_placement -max_displacement $backend_displacement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $held { $inst setPlacementStatus PLACED }
 global_connect
 
-# Drop the wires of every net on a new, resized or moved cell, and route those nets again
-set changed {}
+# Find the cells that the repair added, resized or moved
+set added 0
+set changed 0
+set touched [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master location orient
+    set before [[ord::get_db] findMaster $master]
+    set after [$inst getMaster]
+    set same_outline [expr {[$before getWidth] == [$after getWidth] && [$before getHeight] == [$after getHeight]}]
+    if {$same_outline && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    incr changed
+  } else {
+    incr added
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || $net in $changed} continue
-    lappend changed $net
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
   }
 }
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-log_stage "[llength $changed] nets to route again, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
-global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 
-# Route the changed nets in detail, and fill the rows again
-detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
-if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
-  error "antenna violations after the ECO route, see $report_dir/eco.antenna.txt"
+# Find the nets whose pins changed
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [$iterm getName] }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+    dict set touched $name 1
+  }
 }
+
+# Route the touched nets again, and any other net that the global router took the wires off
+# detailed_route goes over the whole block however few nets are open (a pass of 8 minutes here, which left
+# 50 markers on a route that had none), so it is left out when every net kept its wires.
+proc bare_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+log_stage "added $added cells, resized or moved $changed, routing [dict size $touched] nets again"
+global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+set bare [bare_nets]
+log_stage "[llength $bare] nets without wires after the global route"
+file delete $report_dir/eco.drc.rpt
+if {[llength $bare]} {
+  detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+  if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
+    error "antenna violations after the repair's route, see $report_dir/eco.antenna.txt"
+  }
+  set markers 0
+  if {[file exists $report_dir/eco.drc.rpt]} {
+    set markers [llength [regexp -all -inline {violation type:} [exec cat $report_dir/eco.drc.rpt]]]
+  }
+  log_stage "repair route: $markers DRC markers"
+  if {$markers} { error "the repair's detailed route left $markers DRC markers, see $report_dir/eco.drc.rpt" }
+} else {
+  log_stage "no net changed, so the routed wires stand"
+}
+
+# Drop the wire stubs
+set stubs 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { incr stubs [drop_stub_paths $net] }
+}
+log_stage "dropped $stubs wire stubs inside longer wires"
+
+# Fill the rows again
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
-# Report with the wires extracted again
-read_extracted $report_dir/eco.spef
+# Stop on a net without wires
+set bare [bare_nets]
+if {[llength $bare]} { error "[llength $bare] nets have no wires: [lrange $bare 0 9]" }
+
+# Write the database before the extraction, which would drop the patches
+write_db $out_dir/8_eco.odb
+
+# Report on the extracted wires, with the fillers taken out again so that they count as no cells
+extract_wires $report_dir/eco.spef
+foreach corner $corner_names { read_spef -corner $corner $report_dir/eco.spef }
+remove_fillers
 set ::env(STAGE) eco
 source flow/report.tcl
-set markers 0
-if {[file exists $report_dir/eco.drc.rpt]} {
-  set markers [llength [regexp -all -inline {violation type:} [exec cat $report_dir/eco.drc.rpt]]]
-}
-log_stage "ECO route: $markers DRC markers"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco.electrical.txt
+set worst 0.0
+foreach pin [all_registers -clock_pins] { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+log_stage [format "worst register clock pin slew %.1f ps over the corners" $worst]
 
-write_db $out_dir/8_eco.odb
+# Stop if SLVT takes more than its share of the cells
+set slvt [lindex [exec grep slvt_pct $report_dir/$stage.summary.txt] 1]
+if {$slvt > $max_slvt_pct} { error "SLVT is $slvt % of the cells, above $max_slvt_pct %" }
