@@ -1,5 +1,47 @@
-Top first-pass route
-====================
+Top detailed route
+==================
+
+Full route of the port band layout (commit 40d8fe1)
+---------------------------------------------------
+
+The flow of commit 40d8fe1 routed the top in full from the global route in the
+top global route record (no overflow, setup -158.1 ps at SS after its slew
+repair), with ``make top-route`` at 8 threads on 8 cores and no cap on the
+router's passes. It took 5,075 s, and the router peaked at 29.6 GB. The
+markers after each pass were::
+
+    20711 2595 1875 62 5 5 0
+
+    [14:21:39] detailed route: 0 DRC markers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Wire (um)
+   * - M2
+     - 74,145
+   * - M3
+     - 83,990
+   * - M4
+     - 127,293
+   * - M5
+     - 70,604
+   * - M6
+     - 542,143
+   * - M7
+     - 89,089
+   * - total
+     - 987,267, with 686,503 vias
+
+Setup read -158.7 ps at SS and hold -0.8 ps at FF with global route
+parasitics after the route and fill, as before it. The repair on the routed
+database is not yet a stage of the top's flow, so these misses go to sign-off
+as they are. The final stage and sign-off of this route are in the top
+sign-off record.
+
+First-pass routes
+-----------------
 
 Second try: every pin reached (commit ac14f16)
 -----------------------------------------------

@@ -1,6 +1,74 @@
 Top sign-off
 ============
 
+Routed port band layout (commit 40d8fe1)
+----------------------------------------
+
+``signoff run signoff/kvg_top.toml -j 5 --only`` with every layout, timing and
+logic check (the function checks, which the landing test runs, and gatesim
+were left out), on the full route of the top routing record, with the
+partition's views and GDS of its last clean sign-off run. The verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - size, structure, equiv, crossings, placement, macros, grid, power,
+       corners, sdc, constrained, exceptions
+     - PASS
+     -
+   * - routing, lvs, parasitics
+     - FAIL only on their pending rows
+     - nothing else fails: the rows ``kvg_top:routing``, ``kvg_top:lvs`` and
+       ``kvg_top:parasitics`` are removed
+   * - slack
+     - OPEN
+     - setup -283.7 ps at SS (``fill_data[431]`` into
+       ``u_fill/port_data[431]_reg``, 963 of 14,856 endpoints), -87.6 ps at
+       TT; hold -14.8 ps at FF (``out3_ready`` into ``u_part3``), output hold
+       -8.0 ps (161 array stream outputs)
+   * - electrical
+     - OPEN
+     - 1,024 pins over the 320 ps slew limit at SS, worst 939.7 ps at
+       ``hold_1_4239/A``
+   * - clocks
+     - OPEN
+     - port register skew 54.8 ps at SS against 47.2 ps
+       (``u_fill/port_data[159]_reg``, 1 of 1,097); clock slew met
+   * - ir
+     - OPEN
+     - 35.80 % on VDD and 68.45 % on VSS, worst at ``output4847`` in the
+       south port band under ``u_part3`` (1066.58, 0.54 um)
+   * - rtl
+     - FAIL
+     - 1,034 of 6,056 registers' next states differ from the RTL, and 73 of
+       the RTL's and 79 of the netlist's registers have no partner
+
+Causes:
+
+- IR: the south port band has no strap of its own. Its rows' M1 and M2 rails
+  reach the mesh only through the M5 straps of the channels and the top
+  region, since no M6 strap of the mesh crosses the band's 2.16 um, so the
+  4,200 stream buffers draw their current along up to 210 um of rail. The
+  flow's own IR run read 2.01 % and 2.10 % on the floorplan grid because it
+  draws no current in the band before placement, so it did not show this.
+  The band needs an M6 strap pair of its own, joined to the M5 stubs below and
+  the M7 straps above.
+- rtl: synthesis now names each flop after the wire it drives (commit
+  bb2a923). For unpacked arrays such as ``u_park.entry_group`` and
+  ``u_slots.in_flight`` those names do not follow the RTL's element order, so
+  sign-off pairs registers by a name that belongs to another element. The
+  netlist still equals its own synthesis (equiv passes), and the last sign-off
+  with numbered flop names (commit ac14f16) passed rtl. The names must either
+  follow the RTL's element order exactly or not claim an RTL name.
+- Slack, slew and skew: the top's tree spread between SS and FF and the hold
+  chains that it needs (top clock tree and top global route records), and no
+  repair on the routed database yet. The slew misses are the weak HB cells of
+  those chains on long wires.
+
+
 Clean run of commit ac14f16
 ---------------------------
 

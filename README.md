@@ -16,35 +16,28 @@ register contract in `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**, and no release is declared. This pass
-reworked the top's floorplan, power grid and clock tree after the first full
-layout, closed most of the partition's timing misses, and built the two ECO
-revisions' RTL, testbench and first layout scripts. Neither level has a
-passing sign-off, and no clean `make signoff` run was made in this pass, so the
-figures below come from the run records named beside them.
+The design is **not signed off**, and no release is declared. No clean
+`make signoff` run was made in this pass, so the figures below come from the
+run records named beside them.
 
-- Partition: the flow builds it as in its last sign-off (commit ac14f16),
-  which is OPEN on setup (-25.5 ps), hold (-5.7 ps), port skew and slew. The
-  closure runs of commit 216199c met setup (+20.1 ps at SS), hold (+0.5 ps at
-  FF) and port register skew (27.9 ps) with every port buffered, but their
-  final stage stops on two short-edged paths that lose M2 wires from the GDS,
-  and their sign-off is FAIL on DRC, routing and LVS in the crowded north-west
-  corner beside the fill port buffers. Those changes are therefore out of the
-  flow until the final stage passes (partition closure record).
-- Top: the partitions stand on an eight-row south port band with a buffer for
-  every top port, the channel stages are fixed in their channels, and the
-  rebuilt clock tree meets the clock report's latency and skew goals at
-  placement. Global routing ends with no overflow (was 31,047), but setup is
-  far from met there, through the distributor's channel repeaters, so the
-  top has not been routed in detail on this floorplan (top floorplan, top
-  global route and top clock tree records). Its last sign-off, of the
-  first-pass layout of commit ac14f16, was FAIL.
+- Top: the flow of commit 40d8fe1 routed the port band layout in full, from a
+  global route with no overflow to a detailed route with 0 DRC markers (top
+  routing record). Sign-off of that route (top sign-off record) passes placement, grid, LVS, parasitics, equivalence,
+  structure, crossings, power, SDC and exceptions, and is OPEN on setup
+  (-283.7 ps at SS, inputs such as `fill_data` whose hold chains take their
+  setup budget), hold (-14.8 ps at FF, output hold -8.0 ps), slew (1,024 pins
+  at SS, mostly weak hold cells on long wires) and one port register's skew
+  (54.8 ps against 47.2 ps). The top has no repair on its routed database yet.
+- Partition: the closure flow (routed-database repair as a stage, hold margin
+  taken before the route, thinned placement at the fill port corner) is in the
+  flow; its figures are in the partition closure record.
 - ECO revisions: `eco1` (pending-fill flag) and `eco2` (eviction stall) are
   specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
-  every seeded fault in the new logic is caught (9 of 9, 25 of 25). `eco1` was
-  built on the routed top of commit ac14f16 and proven equivalent to its
-  patched RTL, with its changed nets routed globally only. `eco2` has no
-  layout yet (ECO record).
+  every seeded fault in the new logic is caught (9 of 9, 25 of 25). Synthesis
+  now names each flop after its register, so the patches pair registers by
+  name: eco1 is 23 cells and eco2 196, each proven equivalent to its
+  revision's synthesis at netlist level. Neither has been applied to the
+  routed top yet (ECO record).
 
 **RTL freeze** is declared as of commit fc427b3, the last change to `rtl/`.
 The ECO revisions change the RTL only through the patches in `eco/`.
@@ -80,15 +73,13 @@ requirements' estimate of about 112,000 cells because the top is about twice
 its estimate (mostly the window) and the partition about 90% over it, as the
 corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 
-Open, each with its figure in `signoff/pending`: the partition's slack, skew
-and slew misses, and the closure changes that fix them but whose final stage
-stops on the GDS stream; the 410 ps stream budget of design review finding 25;
-the top's setup through
-the channel repeaters at global route (each repeater span now runs on a wide
-rule, and the next run judges it), its detailed route, its repair on the
-routed database, its sign-off and views; flat timing; and the ECO revisions'
-layout (eco1's detailed route of its changed nets, and an eco2 patch within
-200 cells).
+Open, each with its figure in `signoff/pending`: the top's setup, hold,
+slew and port skew on its routed layout, and the repair on its routed
+database that should take the last of them; the spread of the top's clock tree
+between SS and FF, which sets every input's hold need; flat timing; the
+partition items that its closure record lists as open; the hand-off views of
+the new layouts; and the ECO revisions' layout (both patches are proven on
+netlists but not yet applied to the routed top).
 
 Surviving mutants, each listed with the reason no test at the pins can see it:
 
