@@ -16,7 +16,7 @@ register contract in `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**, and no release is declared. No clean
+The design is **not signed off** as a whole, and no release is declared. No clean
 `make signoff` run was made in this pass, so the figures below come from the
 run records named beside them.
 
@@ -28,9 +28,11 @@ run records named beside them.
   setup budget), hold (-14.8 ps at FF, output hold -8.0 ps), slew (1,024 pins
   at SS, mostly weak hold cells on long wires) and one port register's skew
   (54.8 ps against 47.2 ps). The top has no repair on its routed database yet.
-- Partition: the closure flow (routed-database repair as a stage, hold margin
-  taken before the route, thinned placement at the fill port corner) is in the
-  flow; its figures are in the partition closure record.
+- Partition: **SIGNOFF PASS** on the sixth closure run, built by the flow
+  from committed files in 63 minutes at 4 threads: setup +14.5 ps at SS,
+  hold +8.7 ps at FF, port register skew 27.1 ps, no slew miss and every port
+  buffered, with the repair on the routed database as a stage (partition
+  closure record). Its views are written one corner per session.
 - ECO revisions: `eco1` (pending-fill flag) and `eco2` (eviction stall) are
   specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
   every seeded fault in the new logic is caught (9 of 9, 25 of 25). Synthesis
@@ -47,26 +49,26 @@ views, so slack figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition -25.5 ps as the flow builds it, +20.1 ps in the closure runs; top -721.1 ps at global route before its repair, port band layout | partition sign-off and closure, top global route |
-| Hold at FF, 8 ps uncertainty | 0 ps | partition -5.7 ps as built, +0.5 ps in the closure runs; top -9.8 ps at global route | same |
-| Port register skew | 5% of the period (47.2 ps) | partition 79.9 ps as built, 27.9 ps in the closure runs; top 16.4 ps at placement with routed clock nets | partition sign-off and closure, top clock tree |
-| Clock slew | 60 ps at TT | partition met as built, 61.6 ps at 6 pins in the closure runs; top 29 pins over 60 ps at SS, worst 87.3 ps | same |
+| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -283.7 ps on its routed layout (inputs whose hold chains take their setup budget) | partition closure, top sign-off |
+| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -14.8 ps, output hold -8.0 ps | partition closure, top sign-off |
+| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 54.8 ps at one of 1,097 port registers | partition closure, top sign-off |
+| Clock slew | 60 ps at TT | partition 36.3 ps; top met at sign-off | partition closure, top sign-off |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.17%; top 6.0% at global route | partition sign-off, top global route |
+| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 4.46% at global route after its repair | partition closure, top global route |
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
-| Size | about 112,000 placed cells, 34 macros | partition 20,456 routed; top 50,424 at global route with the tree, its hold buffers and about 4,900 port buffers; unit 132,248, 18% over the estimate, with the window at 16 entries | partition sign-off, top global route |
+| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 51,933 at global route after its repair, with the tree, 6,896 hold buffers and about 4,900 port buffers; unit about 141,900, 27% over the estimate, with the window at 16 entries | partition closure, top global route |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M2 to M5, 0 DRC markers; top routed globally on M2 to M7 with no overflow | partition sign-off, top global route |
-| Power on the workload | activity on 95% of pins | partition 70.46 mW at TT | partition sign-off |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.22%; top 2.01% VDD and 2.10% VSS by the flow's own run on the floorplan grid, not yet by sign-off | partition sign-off, top power |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers, sign-off routing and LVS pass | partition closure, top routing |
+| Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top sign-off power passes with each partition at its own run's figure | partition closure, top sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 35.80% VDD and 68.45% VSS in the south port band, which has no strap of its own | partition closure, top sign-off |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
 | Scan shift through every chain | all chains pass | partition 4 of 4 and top 20 of 20 on the routed layouts of commit ac14f16; eco1 20 of 20 | `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
-| Flat timing across the hierarchy | met | not run on the port band layout; -358.9 ps and -218.6 ps on the layouts of commit ac14f16 | flat timing |
+| Flat timing across the hierarchy | met | not run on the routed port band layout; -358.9 ps and -218.6 ps on the layouts of commit ac14f16 | flat timing |
 
 The window depth stays at 16 entries. The unit's measured size is above the
 requirements' estimate of about 112,000 cells because the top is about twice
