@@ -7,7 +7,14 @@ Routed port band layout (commit 40d8fe1)
 ``signoff run signoff/kvg_top.toml -j 5 --only`` with every layout, timing and
 logic check (the function checks, which the landing test runs, and gatesim
 were left out), on the full route of the top routing record, with the
-partition's views and GDS of its last clean sign-off run. The verdicts:
+partition's views and GDS of its last clean sign-off run. It took about
+62 minutes, most of it DRC. Verdict::
+
+   SIGNOFF FAIL kvg_top-base (not signed off): 12 passed; failed: rtl, routing,
+   drc, lvs, parasitics, goals; open: ir, slack, clocks, electrical, levels; not
+   applicable: antenna; not run: lock, design, bench, coverage, mutants,
+   gatesim, frozen, rebuilt, faults, record
+
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +26,11 @@ partition's views and GDS of its last clean sign-off run. The verdicts:
        corners, sdc, constrained, exceptions
      - PASS
      -
-   * - routing, lvs, parasitics
+   * - routing, lvs, parasitics, drc
      - FAIL only on their pending rows
-     - nothing else fails: the rows ``kvg_top:routing``, ``kvg_top:lvs`` and
-       ``kvg_top:parasitics`` are removed
+     - nothing else fails: the rows ``kvg_top:routing``, ``kvg_top:lvs``,
+       ``kvg_top:parasitics`` and ``kvg_top:drc`` are removed; the deck ran
+       on 321 of the die's 1,605 windows (3,727 s)
    * - slack
      - OPEN
      - setup -283.7 ps at SS (``fill_data[431]`` into
@@ -41,6 +49,14 @@ partition's views and GDS of its last clean sign-off run. The verdicts:
      - OPEN
      - 35.80 % on VDD and 68.45 % on VSS, worst at ``output4847`` in the
        south port band under ``u_part3`` (1066.58, 0.54 um)
+   * - levels
+     - OPEN
+     - the partition's views and GDS under this top are those of its earlier
+       build, not of its passing run
+   * - goals
+     - ERROR
+     - the bench's throughput goal has no figure, since the bench was not in
+       this run's list
    * - rtl
      - FAIL
      - 1,034 of 6,056 registers' next states differ from the RTL, and 73 of

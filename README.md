@@ -22,17 +22,20 @@ run records named beside them.
 
 - Top: the flow of commit 40d8fe1 routed the port band layout in full, from a
   global route with no overflow to a detailed route with 0 DRC markers (top
-  routing record). Sign-off of that route (top sign-off record) passes placement, grid, LVS, parasitics, equivalence,
-  structure, crossings, power, SDC and exceptions, and is OPEN on setup
-  (-283.7 ps at SS, inputs such as `fill_data` whose hold chains take their
-  setup budget), hold (-14.8 ps at FF, output hold -8.0 ps), slew (1,024 pins
-  at SS, mostly weak hold cells on long wires) and one port register's skew
-  (54.8 ps against 47.2 ps). The top has no repair on its routed database yet.
+  routing record). Sign-off of that route (top sign-off record) passes
+  placement, grid, routing, LVS, DRC, parasitics, equivalence, structure,
+  crossings, power, SDC and exceptions. It is OPEN on setup (-283.7 ps at SS,
+  inputs such as `fill_data` whose hold chains take their setup budget), hold
+  (-14.8 ps at FF, output hold -8.0 ps), slew (1,024 pins at SS, mostly weak
+  hold cells on long wires), one port register's skew (54.8 ps against
+  47.2 ps) and IR drop in the south port band, and FAIL on `rtl`, because
+  the flop names that synthesis now takes from wires do not follow the RTL's
+  array order. The top has no repair on its routed database yet.
 - Partition: **SIGNOFF PASS** on the sixth closure run, built by the flow
   from committed files in 63 minutes at 4 threads: setup +14.5 ps at SS,
   hold +8.7 ps at FF, port register skew 27.1 ps, no slew miss and every port
   buffered, with the repair on the routed database as a stage (partition
-  closure record). Its views are written one corner per session.
+  closure record). Its timing views are written one corner per session.
 - ECO revisions: `eco1` (pending-fill flag) and `eco2` (eviction stall) are
   specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
   every seeded fault in the new logic is caught (9 of 9, 25 of 25). Synthesis
