@@ -593,3 +593,12 @@ adds are held only to the limit itself, by the repair on the routed database.
 
 The DRC deck ran on 66 of the die's 330 windows, which sign-off draws; the
 other windows were not checked in this run.
+
+Clean rebuild
+-------------
+
+A clean clone of commit e3250e7 (the closure flow as merged) ran the landing
+test, ``.ci/run``, on 4 cores beside other runs: 10 of 10 steps passed in
+4,248 s, 3,674 s of them in the step that builds the partition through its
+views for the top's synthesis. That build's ``final.v`` and SS Liberty view are
+byte-identical to those of the signed-off sixth run.
