@@ -25,6 +25,14 @@ read_slang --unroll-limit 100000 --top $top_module --keep-hierarchy --ignore-ass
 setattr -unset init
 hierarchy -check -top $top_module
 
+# Map each unpacked array to flops one RTL element at a time, before synthesis can merge words
+# (memory_share made the top's entry_group[8] of 68 bits two words of 272, whose flop names then
+# held other elements' bits), so that a flop's name is the RTL element and bit it holds
+if {[info exists synth_map_arrays] && $synth_map_arrays} {
+  yosys proc
+  yosys memory -nowiden
+}
+
 # Keep the units, flatten the wrappers
 synth -top $top_module -run :fine
 # slang names each kept instance's module after its path (kvg_part_fill$kvg_part.u_fill)
