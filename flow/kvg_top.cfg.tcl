@@ -19,6 +19,10 @@ set clock_period_ps 943
 set synth_flavors {LVT RVT}
 set keep_modules {kvg_*}
 set flatten_modules {kvg_sram_* kvg_clock_gate*}
+# Unpacked arrays (entry_group, in_flight, parked) become flops one element at a time (flow/synth.tcl);
+# the partition leaves this unset and keeps the synthesis of its signed-off run, whose arrays are not
+# merged into wider words (its flop names follow the RTL, and its rtl check passes)
+set synth_map_arrays 1
 
 # floorplan
 set core_margin 1.08
@@ -93,6 +97,10 @@ set stage_gap_sites 4
 set stage_drivers {INV INVx4 BUF BUFx4}
 set repeater_buffer BUFx8_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
+# Buffers of the west, north and east ports stand within this depth of their pins (flow/kvg_top.channels.tcl);
+# the clock port has none, since the tree puts its root buffer beside it
+set port_buffer_depth 4.0
+set clock_port clk
 
 # placement
 set place_density 0.62

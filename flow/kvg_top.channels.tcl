@@ -331,3 +331,46 @@ foreach bterm [$block getBTerms] {
   incr band_count
 }
 log_stage "placed $band_count array stream port buffers in the south band"
+
+# Put the buffer of every other port at its pin, fixed, so that the port's own net is a stub and the
+# buffer drives the wire into the logic
+# Left to the placer, the fill port's buffers stood beside their registers, 178 um from the west edge,
+# so the external driver drove that wire itself: 217 ps and 441 ps of slew at SS into a hold chain
+# (fill_data[431], routed sign-off of commit 40d8fe1).
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set edge_depth [ord::microns_to_dbu $port_buffer_depth]
+set edge_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^out[0-3]_} $name] || [$bterm getSigType] ne "SIGNAL"} continue
+  # The scan stitch buffers the chain ports and puts those buffers at their pins (flow/stitch.tcl)
+  if {[regexp {^scan_(in|out)\[} $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set buffer [driver_of $net]
+  } else {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+  }
+  if {$buffer eq "" || ![string match BUF* [master_of $buffer]]} {
+    # The clock port feeds the tree, which places its own root buffer beside the port
+    if {$name eq $clock_port} continue
+    error "$name has no port buffer"
+  }
+  set box [$bterm getBBox]
+  set x [center_x $box]
+  set y [center_y $box]
+  if {[$box xMin] <= [$die xMin]} {
+    place_fixed $buffer [$core xMin] [expr {[$core xMin] + $edge_depth}] $y
+  } elseif {[$box xMax] >= [$die xMax]} {
+    place_fixed $buffer [expr {[$core xMax] - $edge_depth}] [$core xMax] $y
+  } elseif {[$box yMax] >= [$die yMax]} {
+    place_fixed $buffer [expr {$x - $edge_depth / 2}] [expr {$x + $edge_depth / 2}] [expr {[$core yMax] - $row_height / 2}]
+  } else {
+    error "$name is on the south edge but is no array stream port"
+  }
+  incr edge_count
+}
+log_stage "placed $edge_count port buffers at their pins on the west, north and east edges"

@@ -94,6 +94,78 @@ add_pdn_connect -grid blocks -layers {M5 M6}
 
 pdngen
 
+# Tie every rail of the south port band to the mesh. The band's M5 straps stop short of its lowest rails,
+# since the port pins fill the M5 tracks along the south edge, so pdngen stacks M2 to M5 only on the
+# highest rail of each net there, and the lower rails reached the mesh only along up to 210 um of M2
+# (sign-off drop 68 % in the band under u_part3). At each stack, an M3 strap joins the net's lower band
+# rails to the stack's rail, with the stack's own M2-M3 via on each of them.
+proc tie_band_rails {} {
+  set block [ord::get_db_block]
+  set band_top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::block_masters} continue
+    set y [[$inst getBBox] yMin]
+    if {$band_top eq {} || $y < $band_top} { set band_top $y }
+  }
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set added_vias 0
+  set added_straps 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails {}
+    set stacks {}
+    set swire {}
+    foreach sw [$net getSWires] {
+      foreach wire [$sw getWires] {
+        if {[$wire yMax] > $band_top} continue
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via ne "NULL" && [string match VIA23_* [$via getName]]} {
+            lappend stacks [list {*}[$wire getViaXY] $via]
+            set swire $sw
+          }
+        } elseif {[[$wire getTechLayer] getName] eq "M2" && [$wire getWireShapeType] eq "FOLLOWPIN"} {
+          lappend rails [list [expr {([$wire yMin] + [$wire yMax]) / 2}] [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+    set rails [lsort -unique $rails]
+    if {$stacks eq {} || [llength $rails] < 2} {
+      error "band rail ties: $net_name has [llength $stacks] stacks and [llength $rails] rails below y = $band_top"
+    }
+    set stacked {}
+    foreach stack $stacks { dict set stacked [lindex $stack 0],[lindex $stack 1] 1 }
+    foreach stack $stacks {
+      lassign $stack x y via
+      set half_width 0
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M3"} { set half_width [expr {([$box xMax] - [$box xMin]) / 2}] }
+      }
+      set low $y
+      set high $y
+      set tied [list $y]
+      foreach rail_shape $rails {
+        lassign $rail_shape rail rail_x0 rail_x1
+        if {$rail in $tied || $x - $half_width < $rail_x0 || $x + $half_width > $rail_x1} continue
+        lappend tied $rail
+        if {[dict exists $stacked $x,$rail]} continue
+        odb::dbSBox_create $swire $via $x $rail STRIPE
+        incr added_vias
+        if {$rail < $low} { set low $rail }
+        if {$rail > $high} { set high $rail }
+      }
+      if {$low < $high} {
+        odb::dbSBox_create $swire $m3 [expr {$x - $half_width}] [expr {$low - $half_width / 3}] \
+          [expr {$x + $half_width}] [expr {$high + $half_width / 3}] STRIPE
+        incr added_straps
+      }
+    }
+    log_stage [format "%s: %d rail segments below the partitions, %d stacks" $net_name [llength $rails] [llength $stacks]]
+  }
+  log_stage "band rail ties: $added_straps M3 straps, $added_vias M2-M3 vias"
+}
+tie_band_rails
+
 # Collect the strap centres of each rail on M8 and M9
 set straps {}
 foreach net_name {VDD VSS} {
