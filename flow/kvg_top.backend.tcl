@@ -96,3 +96,12 @@ set filler_masters {
 # partition layout, merged into the top's GDS
 set block_views(kvg_part,gds) [file dirname $::env(OUT_DIR)]/kvg_part/final.gds
 set gds_empty_cells {fakeram7_2048x39 fakeram7_64x28 fakeram_256x128}
+
+# repair on the routed database against its extracted wires (flow/route_repair.tcl)
+# worst paths whose cells may be swapped to SLVT, margins in ps, and the clock pin slew above which a
+# leaf driver is sized up
+set eco_swap_paths 40
+set eco_setup_margin 10
+set eco_hold_margin 8
+set eco_slew_margin 20
+set eco_clock_slew 58

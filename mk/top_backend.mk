@@ -1,6 +1,6 @@
 # Top back end: clock tree, routing, final views and sign-off
 
-.PHONY: top-cts top-groute top-route top-final top-signoff top-power-sources top-backend-images
+.PHONY: top-cts top-groute top-route top-eco top-final top-signoff top-power-sources top-backend-images
 
 # Paths are set here, since this file can be read before mk/flow.mk.
 # TOP_THREADS sets OpenROAD's threads in these stages only, so it changes no stamp.
@@ -40,18 +40,28 @@ $(TOP_BACK)/stamps/route: $(TOP_BACK)/7_groute.odb FORCE
 $(TOP_BACK)/7_route.odb: $(TOP_BACK)/stamps/route
 	$(call run_stage,kvg_top,route,ROUTE_ALLOW_OVERFLOW=$(TOP_ROUTE_ALLOW_OVERFLOW) $(TOP_OPENROAD) flow/detail_route.tcl)
 
+# Repair on the routed database against its extracted wires, as at the partition: SLVT swaps that keep
+# the wires, slew and hold repair, and a route of the nets that changed. The extraction runs in a
+# session of its own, since it drops the router's patches.
+$(TOP_BACK)/stamps/eco: $(TOP_BACK)/7_route.odb FORCE
+	$(call stamp,flow/route_repair.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/7_route.odb)
+$(TOP_BACK)/8_eco.odb: $(TOP_BACK)/stamps/eco
+	$(call run_stage,kvg_top,eco_extract,ECO_STEP=extract $(TOP_OPENROAD) flow/route_repair.tcl)
+	$(call run_stage,kvg_top,eco,ECO_STEP=repair $(TOP_OPENROAD) flow/route_repair.tcl)
+
 # Final database, DEF, netlist and GDS with the partition's layout, then the netlist's partition pins
-$(TOP_BACK)/stamps/final: $(TOP_BACK)/7_route.odb FORCE
+$(TOP_BACK)/stamps/final: $(TOP_BACK)/8_eco.odb FORCE
 	$(call stamp,flow/finish.tcl flow/kvg_top.netlist_check.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_PART_GDS) \
-	  $(TOP_BACK)/7_route.odb)
+	  $(TOP_BACK)/8_eco.odb)
 $(TOP_BACK)/final.odb $(TOP_BACK)/final.def $(TOP_BACK)/final.v $(TOP_BACK)/final.gds &: $(TOP_BACK)/stamps/final
-	$(call run_stage,kvg_top,final,QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/finish.tcl)
+	$(call run_stage,kvg_top,final,ROUTED_ODB=$(TOP_BACK)/8_eco.odb QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/finish.tcl)
 	$(call run_stage,kvg_top,pin_list,CHECK_STEP=database openroad -exit -no_splash flow/kvg_top.netlist_check.tcl)
 	$(call run_stage,kvg_top,netlist_check,CHECK_STEP=netlist openroad -exit -no_splash flow/kvg_top.netlist_check.tcl)
 
 top-cts: $(TOP_BACK)/6_cts.odb
 top-groute: $(TOP_BACK)/7_groute.odb
 top-route: $(TOP_BACK)/7_route.odb
+top-eco: $(TOP_BACK)/8_eco.odb
 top-final: $(TOP_BACK)/final.odb $(TOP_BACK)/final.gds
 
 # Copy the bump feed points that the grid stage wrote into the [power] table at the end of

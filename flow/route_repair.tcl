@@ -1,4 +1,5 @@
-# Partition repair on the routed database
+# Repair on the routed database, at either level: SLVT swaps that keep the wires, then slew, capacitance
+# and hold repair against the extracted wires, and an incremental route of the nets that changed
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
