@@ -59,7 +59,7 @@ set hold_buffers {
   HB3xp67_ASAP7_75t_R 31 88
   HB4xp67_ASAP7_75t_R 40 115
 }
-set hold_rounds 2
+set hold_rounds 5
 set cts_setup_margin 10
 
 # global route

@@ -569,24 +569,35 @@ proc insert_hold_chains {round} {
       continue
     }
     set loads {}
+    set start ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
+      # The launch pin: the input port, or the register's or partition's output
+      if {$start eq "" && ([$pin is_top_level_port] || [get_property $pin direction] eq "output")} {
+        set start [get_full_name $pin]
+      }
       if {[$pin is_top_level_port] || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
       lappend loads $pin
     }
-    lappend misses [list [get_property $path slack] $loads]
+    lappend misses [list [get_property $path slack] $loads $start]
   }
   set misses [lsort -real -index 0 $misses]
 
   # Size every chain before the first edit, since each edit would make the next query time again
-  # A chain goes in front of the load pin on the short path that has the most setup room, so that it
-  # stays off the long paths that meet at the endpoint where it can. A path that already passes a
-  # planned chain counts its delay, at FF toward its hold and at SS against its setup room, so that
+  # A chain goes in front of the first load pin of the short path with setup room for it, or else of
+  # the one with the most room, so that it stays off the long paths that meet at the endpoint where it
+  # can. A path that already passes a planned chain counts its delay, at FF toward its hold and at SS against its setup room, so that
   # chains are not stacked on one path.
+  # A round plans one chain for each launch pin, at its worst miss, and the next round times the others
+  # again with that chain in place. Planned together, the chains of one launch pin's endpoints met on
+  # shared paths, whose setup room was read before any of them (rst_n into u_fetch/valid[2]: three
+  # chains in series, 424 ps at SS, setup -235.8 ps after the tree).
   set chains [dict create]
+  set started [dict create]
   set short 0
   foreach miss $misses {
-    lassign $miss slack loads
+    lassign $miss slack loads start
+    if {[dict exists $started $start]} continue
     set credit 0.0
     set penalty 0.0
     foreach pin $loads {
@@ -598,16 +609,37 @@ proc insert_hold_chains {round} {
     }
     set need_total [expr {$hold_margin - $slack - $credit}]
     if {$need_total <= 0} continue
+    # Take the first pin from the start of the path whose setup room holds the whole chain, since the
+    # pins nearest the start are shared by the most endpoints, whose misses the chain then covers too.
+    # Taking the pin with the most room left a later endpoint of the same start no room upstream.
+    set whole 0.0
+    set left $need_total
+    while {$left > 0} {
+      set pick [lrange $hold_buffers end-2 end]
+      foreach {cell fast slow} $hold_buffers {
+        if {$fast >= $left} {
+          set pick [list $cell $fast $slow]
+          break
+        }
+      }
+      set whole [expr {$whole + [lindex $pick 2]}]
+      set left [expr {$left - [lindex $pick 1]}]
+    }
     set best ""
     set best_room -1e9
+    set first ""
     foreach pin $loads {
       if {[dict exists $chains [get_full_name $pin]]} continue
       set room [expr {[get_property $pin slack_max] - $cts_setup_margin - $penalty}]
+      if {$first eq "" && $room >= $whole} {
+        set first [list $pin $room]
+      }
       if {$room > $best_room} {
         set best $pin
         set best_room $room
       }
     }
+    if {$first ne ""} { lassign $first best best_room }
     if {$best eq ""} continue
     set need $need_total
     set room $best_room
@@ -635,6 +667,7 @@ proc insert_hold_chains {round} {
     }
     if {![llength $chain]} continue
     dict set chains [get_full_name $best] [list $best $chain $chain_fast $chain_slow]
+    dict set started $start 1
   }
   set chains [lmap entry [dict values $chains] {lrange $entry 0 1}]
   set cells 0
