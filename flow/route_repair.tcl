@@ -4,6 +4,8 @@
 source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
 source flow/$::env(LEVEL).backend.tcl
+# A level's own settings for this stage, kept apart so that they start no earlier stage again
+if {[file exists flow/$::env(LEVEL).route_repair.tcl]} { source flow/$::env(LEVEL).route_repair.tcl }
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 set corner_names {ss ff tt}
@@ -206,6 +208,13 @@ foreach net [$block getNets] {
   set pins {}
   foreach iterm [$net getITerms] { lappend pins [$iterm getName] }
   dict set pins_before [$net getName] [lsort $pins]
+}
+
+# Take out hold delay cells that the routed wires no longer need, at a level that sets eco_unchain_rounds
+if {[info exists eco_unchain_rounds]} {
+  source flow/hold_unchain.tcl
+  set unchained [unchain_hold $eco_unchain_rounds $eco_setup_margin $eco_hold_margin]
+  log_stage "took out [llength $unchained] hold delay cells on paths that miss setup"
 }
 
 # Upsize the tree buffers that drive slow register clock pins

@@ -1,0 +1,10 @@
+# The top's settings for the repair on the routed database (flow/route_repair.tcl)
+
+# At the top's global route, 843 paths missed setup by more than the margin, so the SLVT swaps go over
+# more of the worst paths than the 40 of flow/kvg_top.backend.tcl.
+set eco_swap_paths 300
+
+# Rounds that take out hold delay cells on failing setup paths where hold allows (flow/hold_unchain.tcl).
+# On the global route of commit 9a3f720 six rounds took out 107 cells and setup TNS went from -12,368 to
+# -8,707 ps at SS, with hold unchanged at -11.3 ps at FF.
+set eco_unchain_rounds 6
