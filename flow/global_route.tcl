@@ -7,42 +7,71 @@ set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 
 set ::clock_tree_built 1
-open_stage $out_dir/6_cts.odb
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
-
-# Route globally
-# A run with overflow allowed only serves to let sign-off judge the rest of the layout, so it takes
-# few congestion passes and few detailed routing passes.
 set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
 set iterations [expr {$allow_overflow ? $overflow_congestion_iterations : $route_congestion_iterations}]
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set route_args [list -congestion_report_file $report_dir/route.congestion.rpt -congestion_iterations $iterations]
 if {[info exists route_global_args]} { lappend route_args {*}$route_global_args }
 if {$allow_overflow} { lappend route_args -allow_congestion }
-file delete $report_dir/route.congestion.rpt
-set failed [catch {global_route {*}$route_args -verbose} message]
 
-# Save the congestion map, then stop on overflow
-save_image -width 900 -display_option {{Heat Maps/Routing Congestion} true} \
-  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $report_dir/route.congestion.png
-set overflowing 0
-if {[file exists $report_dir/route.congestion.rpt]} {
-  set congestion [open $report_dir/route.congestion.rpt]
-  set overflowing [regexp -all {violation type:} [read $congestion]]
-  close $congestion
+# The global route's own inputs: the tree's database and the router's settings. A global route saved from
+# the same inputs (7_groute_global.odb with its key) is read back in place of routing again, since the
+# route takes most of the stage (75 minutes at the top, where the repair after it failed once).
+set route_key [lindex [exec sha256sum $out_dir/6_cts.odb] 0]
+append route_key " $min_layer-$max_layer $min_clock_layer $layer_adjustments $route_args"
+set saved_key ""
+if {[file exists $out_dir/7_groute_global.key] && [file exists $out_dir/7_groute_global.odb]} {
+  set key_file [open $out_dir/7_groute_global.key]
+  set saved_key [string trim [read $key_file]]
+  close $key_file
 }
-log_stage "global route: $overflowing congested places"
-if {$failed} { error "global route failed: $message" }
+if {$saved_key eq $route_key && !$allow_overflow} {
+  open_stage $out_dir/7_groute_global.odb
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+  foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  estimate_parasitics -global_routing
+  log_stage "read the global route of the same inputs from $out_dir/7_groute_global.odb"
+} else {
+  file delete $out_dir/7_groute_global.key
+  open_stage $out_dir/6_cts.odb
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+  foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
 
-# Repair with global route parasitics, and route the moved nets again
-# With overflow the parasitics follow detours that detailed routing will not take, so nothing is repaired.
-estimate_parasitics -global_routing
-set ::env(STAGE) route_global
-source flow/report.tcl
-write_db $out_dir/7_groute_global.odb
+  # Route globally
+  # A run with overflow allowed only serves to let sign-off judge the rest of the layout, so it takes
+  # few congestion passes and few detailed routing passes.
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  file delete $report_dir/route.congestion.rpt
+  set failed [catch {global_route {*}$route_args -verbose} message]
+
+  # Save the congestion map, then stop on overflow
+  save_image -width 900 -display_option {{Heat Maps/Routing Congestion} true} \
+    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $report_dir/route.congestion.png
+  set overflowing 0
+  if {[file exists $report_dir/route.congestion.rpt]} {
+    set congestion [open $report_dir/route.congestion.rpt]
+    set overflowing [regexp -all {violation type:} [read $congestion]]
+    close $congestion
+  }
+  log_stage "global route: $overflowing congested places"
+  if {$failed} { error "global route failed: $message" }
+
+  # Repair with global route parasitics, and route the moved nets again
+  # With overflow the parasitics follow detours that detailed routing will not take, so nothing is repaired.
+  estimate_parasitics -global_routing
+  set ::env(STAGE) route_global
+  source flow/report.tcl
+  write_db $out_dir/7_groute_global.odb
+  if {!$allow_overflow} {
+    set key_file [open $out_dir/7_groute_global.key w]
+    puts $key_file $route_key
+    close $key_file
+  }
+}
 
 # Hold the clock tree in place while the repair's buffers are legalized
 # A tree buffer that the legalizer pushes aside takes its leaf wires with it, and its registers' clock moves
