@@ -343,3 +343,25 @@ What is open
   database, so the goal of 200 cells added or moved is not yet measured.
 - The bench of the revisions still lacks its patch, so ``bench`` judges the
   patched RTL with the base testbench.
+
+Patches on the element-wise synthesis
+-------------------------------------
+
+The top's synthesis now maps its unpacked arrays to flops one RTL element at a
+time (top closure record), so both revisions were derived again with
+``make eco-patch REV=eco1`` and ``REV=eco2`` on the new base synthesis, at the
+flow of commit 50c5a0f:
+
+.. code-block:: text
+
+   eco_derive: eco1 PASS in round 1, 29 cells
+   eco_patch: wrote build/eco/eco2_netlist/eco.patch.new: 308 cells, 1 of them flops, 180 sinks rewired
+   eco_equiv: PASS, 18716 ports and cut points equal
+   eco_derive: eco2 PASS in round 2, 308 cells
+
+Both patches are proven, but eco2 grew from 196 to 308 cells, over the goal of
+200 cells added or moved: 146 of them in ``u_translate`` and 85 in ``u_slots``,
+80 of them ``AO22x1``. Which cones grew was not read yet; the patch lists
+170 nets moved to a new driver and 49 named nets changed, among them
+``slot_index``, ``hit_valid``, ``park_push`` and ``state_we``. This is open
+(``eco2_build``).

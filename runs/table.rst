@@ -321,3 +321,47 @@ macros over its core.
      - 22 added
      - not read
 
+
+   * - :doc:`kvg_top_closure` (chains at most setup room)
+     - ``kvg_top``
+     - tree and its repair, placement parasitics
+     - -235.8
+     - -1,108.3
+     - -65.3
+     - not run
+     - not run
+     - 50,103
+     - 84.12 %
+
+   * - :doc:`kvg_top_closure` (first pin with room)
+     - ``kvg_top``
+     - tree and its repair, placement parasitics
+     - -291.6
+     - -1,443.1
+     - -66.4
+     - not run
+     - not run
+     - 48,865
+     - 84.06 %
+
+   * - :doc:`kvg_top_closure` (one chain per launch pin and round)
+     - ``kvg_top``
+     - tree and its repair, placement parasitics
+     - +19.8
+     - 0
+     - -64.7
+     - not run
+     - not run
+     - 49,046
+     - 84.07 %
+
+   * - :doc:`kvg_top_closure` (the same tree)
+     - ``kvg_top``
+     - global route, stopped in its repair (DPL-0036)
+     - -113.9
+     - -12,368.1
+     - -11.3
+     - 0 after 49 extra iterations
+     - not run
+     - 49,046
+     - 84.07 %

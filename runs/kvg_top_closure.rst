@@ -1,0 +1,237 @@
+Top closure on the passing partition
+====================================
+
+This record follows the top from the routed sign-off of commit 40d8fe1 (top
+sign-off record) through the fixes of its open items, on the partition's
+passing run (partition closure record). The runs were made with
+``make TOP_THREADS=8 THREADS=8 top-...`` pinned to eight cores, with the
+partition's views and GDS held as they are (``make -o``).
+
+Register names and the ``rtl`` check
+------------------------------------
+
+Sign-off's ``rtl`` check failed on the routed top of commit 40d8fe1 with 1,034
+registers whose next state differed. Its ``points.txt`` paired
+``u_park.entry_group[1][0..67]`` with netlist flops of the same name, while the
+netlist held only ``entry_group[0]`` and ``entry_group[1]``, 272 bits each, for
+the RTL's eight entries of 68 bits. Synthesis had inferred the unpacked array
+as a memory, and ``memory_share`` had merged its eight words into two wide ones
+before ``memory_map``, so the flop names that synthesis takes from the wires
+they drive (commit bb2a923) named bits of wide words, not RTL elements. The
+other misses (``u_slots.in_flight``, ``u_translate.replay`` and the rest) lie
+downstream of the wrongly paired registers.
+
+A scratch synthesis of ``kvg_park`` alone showed the cause: with the flow's
+script, two words of 272 flops; with ``proc`` and ``memory -nowiden`` run
+straight after reading the RTL, eight words of 68 flops named
+``entry_group[0..7][0..67]``. The top's synthesis now maps its arrays that way
+(``synth_map_arrays`` in the top's settings). The partition's synthesis, which
+has no merged array and whose ``rtl`` check passes, is left as it was: its
+netlist is byte-identical to the signed-off run's.
+
+``signoff run`` of a scratch copy of the top's configuration, pointed at the
+new synthesis and its scan database (``3_scan.odb``), with ``--only rtl,equiv``::
+
+   PASS  equiv        6 of 6 items passed, 20 s
+   PASS  rtl          7 of 7 items passed, 145 s
+
+with the note that 6 of 25,119 compare points (``u_fetch.gen_entry[1].stored``
+bits) rest on 20,000 random cycles. The failing check had taken 1,730 s.
+
+Power rails of the south port band
+----------------------------------
+
+The database of commit 40d8fe1 was read rail by rail. Under ``u_part3`` the
+band's VSS rails lie at y = 0.54 and 1.08 um and its VDD rails at 0.27 and
+0.81 um. The port pins (M5, 0.192 um apart, 0.48 um long) fill the M5 tracks
+along the south edge, and the partitions' halo takes the rows above 1.16 um,
+so pdngen's M5 straps in the band are stubs from 1.057 to 1.376 um: M2-M5
+stacks stand only on the rails at 0.81 and 1.08 um. The rails at 0.27 and
+0.54 um reached the mesh only along the M2 rail to the channels, up to 210 um,
+which is where sign-off read 35.80 % and 68.45 % (``output4847`` at 1066.58,
+0.54 um). Sign-off's drop map has no node over 2.5 % outside the band (the
+worst elsewhere is 2.15 %, at ``u_fill`` cells in channel 1).
+
+``flow/kvg_top.pdn.tcl`` now ties each rail of the band that an M5 stack
+column crosses without a via to the stack, with an M3 strap and the stack's own
+M2-M3 via (301 straps and 301 vias on the floorplan).
+
+The flow's own IR script (``flow/kvg_top.ir.tcl``) was also run on the placed
+database with ``ODB=``. It is written for the floorplan, with load cells of its
+own, and on a placed database it reported drops of 25 to 36 % in the top
+region where sign-off's map of the earlier route has nothing over 2.15 %, so
+its placed figures are not used.
+
+Port buffers at their pins
+--------------------------
+
+The worst setup path of the routed sign-off was ``fill_data[431]`` into
+``u_fill/port_data[431]_reg`` (-283.7 ps at SS). The port's buffer
+``input376`` stood at x = 178.6 um, beside the register, and the pin is on the
+west edge, so the outside driver drove 52.96 fF of wire itself: 217 ps, with
+441 ps of slew into the hold chain after it (235 ps for one ``HB4xp67``).
+The flow placed only the array stream buffers by script (south band). It now
+also fixes the 685 buffers of the west, north and east ports within 4 um of
+their pins (``flow/kvg_top.channels.tcl``); the scan ports keep the buffers
+that the stitch puts at their pins.
+
+Hold chains planned per launch pin
+----------------------------------
+
+After the tree of the first run with these changes, setup was -235.8 ps at SS
+(TNS -1,108.3 ps): ``rst_n`` into ``u_fetch/valid[2]_reg`` passed three hold
+chains in series (``hold_1_2055`` at the port buffer, two ``HB4xp67`` before
+``u_fetch/_0905_`` and two before ``u_fetch/_0909_``, 424 ps at SS). Each
+chain had been planned for a different endpoint of ``rst_n`` in the same
+round, on the pin with the most setup room as read before any chain, so none
+saw the others on the shared paths. Taking the first pin of the path with room
+for the whole chain alone made it worse (-291.6 ps): the later endpoints still
+found no room upstream.
+
+A round of ``insert_hold_chains`` (``flow/kvg_top.cts.tcl``) now plans one
+chain for each launch pin (input port, register or partition output) at its
+worst miss, on the first pin with room for the whole chain, and five rounds
+re-time the rest:
+
+.. code-block:: text
+
+   [17:40:31] before repair: setup WNS 4.6 ps at SS, hold WNS -91.1 ps at FF
+   [17:41:15] hold round 1: 4460 misses, 3731 chains of 4504 hold buffers, 0 ports left, 1 short of setup room
+   [17:41:57] hold round 2: 536 misses, 494 chains of 504 hold buffers, 0 ports left, 2 short of setup room
+   [17:42:39] hold round 3: 147 misses, 123 chains of 125 hold buffers, 0 ports left, 2 short of setup room
+   [17:43:21] hold round 4: 87 misses, 73 chains of 75 hold buffers, 0 ports left, 0 short of setup room
+   [17:44:05] hold round 5: 69 misses, 57 chains of 57 hold buffers, 0 ports left, 1 short of setup room
+
+.. list-table:: After the tree (placement estimates, routed clock nets)
+   :header-rows: 1
+
+   * - Figure
+     - Most setup room
+     - One chain per launch pin and round
+   * - setup WNS at SS
+     - -235.8 ps
+     - +19.8 ps (``fetch_ready`` into the ``u_fetch`` clock gate enables)
+   * - setup TNS at SS
+     - -1,108.3 ps
+     - 0
+   * - hold WNS at FF
+     - -65.3 ps
+     - -64.7 ps (``fetch_ready`` into ``u_fetch/count[0]_reg``)
+   * - hold TNS at FF
+     - -637.9 ps
+     - -486.8 ps
+   * - hold buffers
+     - 6,322
+     - 5,265
+   * - cells
+     - 50,103
+     - 49,046
+
+The hold misses left are endpoints of ``fetch_ready``, whose shared paths into
+the clock gate enables have 19.8 ps of setup room, so each needs a chain at its
+own register, one a round. They are left to the repair on the routed database.
+
+Global route
+------------
+
+The global route of this tree (``make top-groute``, commit 9a3f720's flow)
+ended with no overflow after 49 of its 50 extra iterations, which run on one
+thread: the stage's route took 75 minutes, where the route of commit 40d8fe1
+ended after 13. A scratch route of the same ``6_cts.odb`` with three extra
+iterations and overflow allowed showed where the demand lies:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              876221        257975           29.44%             1 /  0 / 3680
+   M4              861136        209319           24.31%             1 /  0 / 7459
+   M6             2066419        857739           41.51%             2 /  0 / 13887
+   Total          8339690       1644515           19.72%             4 /  0 / 25026
+
+Its congested places are spread over the partitions (capacity 4, usage 5 on
+M6, on the buffered ``scan_en`` nets among others), not gathered in one spot.
+A second build without the edge port buffers at their pins (the rest the same)
+had not ended its extra iterations either after 27 of them, so those buffers
+are not the cause; it was stopped. The route that ended:
+
+.. code-block:: text
+
+   M6             2066419        866359           41.93%             0 /  0 /  0
+   Total          8339690       1778228           21.32%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1122447 um
+   [19:00:54] global route: 0 congested places
+
+Repair after the global route
+-----------------------------
+
+Before the repair, on the global route's parasitics (``route_global`` report):
+setup WNS -113.9 ps and TNS -12,368.1 ps at SS, hold WNS -11.3 ps and TNS
+-36.8 ps at FF. The worst path was ``fill_data[412]`` into
+``u_fill/port_data[412]_reg``, through an ``HB4xp67`` and an ``HB3xp67`` in
+front of the port buffer (287 ps at SS). A scratch session on the same
+database read that path's hold at FF: slack +145.5 ps, with the reference
+register ``u_config/answer_data[17]_reg`` clocked at 323.0 ps and the port
+register at 357.7 ps. The chain, sized after the tree from placement
+estimates, is not needed on the routed wires.
+
+The stage's ``repair_design`` then stopped in its own legalization, after
+about 25 minutes::
+
+   [INFO DPL-0034] Detailed placement failed on the following 164 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+139 of the 164 are top-level ``wire`` buffers (long-wire repeaters), 22 in
+``u_distributor``, 2 in ``u_slots`` and 1 in ``u_reset``. The repair was
+repeated in a scratch session on ``7_groute_global.odb`` (it failed the same
+way, on 160 cells, in 7 minutes at 4 threads) and its new cells were traced to
+their source: 147 of the 160 are ``BUFx16f`` repeaters on the fill bus spans
+(``part_fill_data`` and ``part_fill_beat``) from the top region to the channel
+west of ``u_part1``, 12 on ``u_distributor`` nets and 1 on a ``u_fill`` net,
+all at x = 242.5 to 343.2 um and y up to 21.9 um, over ``u_part0`` or in the band under it, where the
+legalizer found no free site within 500 sites and 100 rows. The fill bus span
+over ``u_part0`` has no repeater of its own: the flow puts repeaters in the
+channels west of ``u_part1`` to ``u_part3`` only, and the span is driven by a
+``BUFx3`` that the placement repair put 30 um west of the channel stage
+(``place22530`` at x = 157.4 um for ``part_fill_data[32]``).
+
+Most of these repeaters stand at y = 0.81 um, in the south port band, so the
+global route took those spans through the band's lower layers rather than over
+the partition on M6. The band's rows under ``u_part0`` are 48.1 % full (304.2
+of 632.4 um of row), but the fixed port buffers, about 0.6 um apart in each
+row, leave gaps narrower than a ``BUFx16f``, and the rows above are the
+partition's. A scratch repair with ``-max_wire_length 1000`` failed the same
+way on 160 cells, so the repeaters are there for slew, not wire length.
+
+Open, for the next run: a repeater for each fill bus span at the east edge of
+the top region, driven from the channel stage and not from the placement's
+buffer, and a route that keeps those spans on M6 over ``u_part0``. Earlier
+runs with a repeater there (top global route record) were stopped after 13 to
+20 extra iterations, where this route needed 49. The stage wrote no
+``7_groute.odb``, so no detailed route followed. The global route itself is
+saved (``7_groute_global.odb``), and the stage now reads it back when its inputs
+are the same (commit d03de44).
+
+Hold cells on failing setup paths
+---------------------------------
+
+``flow/hold_unchain.tcl`` takes out, on each path that misses setup by more
+than the margin, the first hold delay cell whose removal leaves the hold slack
+through it above the margin, counting the cell's delay at FF as twice the
+level's table figure, and re-times in rounds. It was tried in a scratch
+session on ``7_groute_global.odb`` with the global route's parasitics (the
+changed nets routed incrementally):
+
+.. code-block:: text
+
+   [19:10:23] before: setup WNS -113.9 TNS -12368.1 ps at SS, hold WNS -11.3 TNS -36.8 ps at FF
+   [19:10:33] unchain round 1: 843 paths under 10 ps of setup slack, took out 102 delay cells, setup WNS -110.4 ps at SS, hold WNS -11.3 ps at FF
+   [19:10:38] unchain round 2: 665 paths under 10 ps of setup slack, took out 3 delay cells, setup WNS -107.8 ps at SS, hold WNS -11.3 ps at FF
+   [19:10:59] after: 107 cells out, setup WNS -107.8 TNS -8707.1 ps at SS, hold WNS -11.3 TNS -36.8 ps at FF
+
+The worst path left is logic: ``u_intake/read_pointer[1]_reg`` into the
+enable of ``u_window/gen_entry[12].u_gate.u_icg``, 834 ps from the register's
+clock to the enable, with the gate clocked 147 ps before the registers (400.0
+against 547.0 ps) and 74.1 ps of gate setup: the loop from the intake's read
+pointer into the window's clock gates, which is open. The step is part of the top's repair on the
+routed database (``eco_unchain_rounds`` in ``flow/kvg_top.route_repair.tcl``),
+which has not run yet.

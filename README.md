@@ -24,13 +24,22 @@ run records named beside them.
   global route with no overflow to a detailed route with 0 DRC markers (top
   routing record). Sign-off of that route (top sign-off record) passes
   placement, grid, routing, LVS, DRC, parasitics, equivalence, structure,
-  crossings, power, SDC and exceptions. It is OPEN on setup (-283.7 ps at SS,
-  inputs such as `fill_data` whose hold chains take their setup budget), hold
-  (-14.8 ps at FF, output hold -8.0 ps), slew (1,024 pins at SS, mostly weak
-  hold cells on long wires), one port register's skew (54.8 ps against
-  47.2 ps) and IR drop in the south port band, and FAIL on `rtl`, because
-  the flop names that synthesis now takes from wires do not follow the RTL's
-  array order. The top has no repair on its routed database yet.
+  crossings, power, SDC and exceptions. It is OPEN on setup (-283.7 ps at SS),
+  hold (-14.8 ps at FF, output hold -8.0 ps), slew (1,024 pins at SS), one
+  port register's skew (54.8 ps against 47.2 ps) and IR drop in the south port
+  band, and FAIL on `rtl`. The flow has since changed at each of those causes
+  (top closure record): synthesis maps the top's arrays one RTL element at a
+  time (`rtl` then passes on the new synthesis), the band's lower rails are
+  tied to the power mesh, every edge port's buffer stands at its pin, hold
+  chains are planned one per launch pin and round (setup +19.8 ps and TNS 0
+  after the tree, in place of -235.8 ps), and the routed database gets the
+  partition's repair stage with a step that takes out hold cells the routed
+  wires no longer need. The new top was built on the partition's passing
+  views through the global route (no overflow, after 49 extra iterations),
+  where the route stage's own repair stopped in legalization (DPL-0036: 160
+  long-wire repeaters, 147 of them on the fill bus spans over `u_part0`,
+  found no row within reach), so it has no detailed route and no sign-off
+  yet.
 - Partition: **SIGNOFF PASS** on the sixth closure run, built by the flow
   from committed files in 63 minutes at 4 threads: setup +14.5 ps at SS,
   hold +8.7 ps at FF, port register skew 27.1 ps, no slew miss and every port
@@ -40,9 +49,10 @@ run records named beside them.
   specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
   every seeded fault in the new logic is caught (9 of 9, 25 of 25). Synthesis
   now names each flop after its register, so the patches pair registers by
-  name: eco1 is 23 cells and eco2 196, each proven equivalent to its
-  revision's synthesis at netlist level. Neither has been applied to the
-  routed top yet (ECO record).
+  name. On the element-wise synthesis eco1 is 29 cells and eco2 308 (196 on
+  the earlier one, so eco2 is now over its goal of 200), each proven
+  equivalent to its revision's synthesis at netlist level. Neither has been
+  applied to the routed top yet (ECO record).
 
 **RTL freeze** is declared as of commit fc427b3, the last change to `rtl/`.
 The ECO revisions change the RTL only through the patches in `eco/`.
@@ -67,7 +77,7 @@ views, so slack figures are estimates.
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
 | Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers, sign-off routing and LVS pass | partition closure, top routing |
 | Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top sign-off power passes with each partition at its own run's figure | partition closure, top sign-off |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 35.80% VDD and 68.45% VSS in the south port band, which has no strap of its own | partition closure, top sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 35.80% VDD and 68.45% VSS in the south port band, whose lower rails had no M2-M5 stack (tied by M3 straps since, not yet judged on a routed layout) | partition closure, top sign-off, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
 | Scan shift through every chain | all chains pass | partition 4 of 4 and top 20 of 20 on the routed layouts of commit ac14f16; eco1 20 of 20 | `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
@@ -78,13 +88,16 @@ requirements' estimate of about 112,000 cells because the top is about twice
 its estimate (mostly the window) and the partition about 90% over it, as the
 corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 
-Open, each with its figure in `signoff/pending`: the top's setup, hold,
-slew and port skew on its routed layout, and the repair on its routed
-database that should take the last of them; the spread of the top's clock tree
-between SS and FF, which sets every input's hold need; flat timing; the
-partition items that its closure record lists as open; the hand-off views of
-the new layouts; and the ECO revisions' layout (both patches are proven on
-netlists but not yet applied to the routed top).
+Open, each with its figure in `signoff/pending`: a routed top on the new
+flow, whose global route stage stops in the repair's legalization (the fill
+bus spans over `u_part0` need a repeater of their own and a route that keeps
+them off the port band); the top's setup, hold, slew, port skew, IR drop and
+`rtl` on a routed layout; the spread of the top's clock tree between SS and
+FF, which sets every input's hold need; the loop from the intake's read
+pointer into the window's clock gates (-107.8 ps at global route); flat
+timing; the hand-off views of the new layouts; and the ECO revisions' layout
+(both patches are proven on netlists, eco2 at 308 cells against its goal of
+200, and neither is applied to a routed top).
 
 Surviving mutants, each listed with the reason no test at the pins can see it:
 
