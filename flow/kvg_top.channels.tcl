@@ -156,6 +156,7 @@ proc stronger {inst} {
 # Place the stages that feed each partition in its channel, at the height of their pins
 set gap [expr {$site_width * $stage_gap_sites}]
 set placed_stage 0
+set span_nets {}
 set gates {}
 set repeated_cells {}
 for {set index 0} {$index < [llength $partition_insts]} {incr index} {
@@ -189,7 +190,10 @@ for {set index 0} {$index < [llength $partition_insts]} {incr index} {
     set repeated [regexp $repeated_stage_pins [[$iterm getMTerm] getName]]
     foreach inst [stage_cells $iterm] {
       if {[$inst getPlacementStatus] eq "FIRM"} continue
-      if {$inst eq [driver_of [$iterm getNet]]} { stronger $inst }
+      if {$inst eq [driver_of [$iterm getNet]]} {
+        stronger $inst
+        if {[dict exists $targets $iterm]} { lappend span_nets [list [$iterm getNet] $index $y] }
+      }
       place_fixed $inst $low $high $y $gap
       if {$repeated && $index >= 2} { lappend repeated_cells $inst }
       incr placed_stage
@@ -214,8 +218,10 @@ foreach gate [dict keys $gates] {
 log_stage "placed $placed_stage stage cells in the channels"
 
 # Repeat each net that crosses a partition in every channel it passes
-# A net from the top region to a channel stage gets a buffer in each channel on the way, and so does
-# a partition's output on its way back west, starting at its pin.
+# A net from the top region to a channel stage gets a buffer in each channel on the way, the top region's
+# east strip (channel 0) included, and so does a partition's output on its way back west, starting at its
+# pin. Without the one in channel 0, 12 distributor spans over u_part0 took long-wire repeaters in the port
+# band at the global route's repair (top closure record).
 set repeater_master [$db findMaster $repeater_buffer]
 set repeater_count 0
 
@@ -261,7 +267,7 @@ foreach net [dict keys $east_nets] {
   }
   set last [lindex [lsort -integer [dict keys $by_channel]] end]
   set feed $net
-  for {set channel 1} {$channel <= $last} {incr channel} {
+  for {set channel 0} {$channel <= $last} {incr channel} {
     set loads {}
     set heights {}
     foreach key [dict keys $by_channel] {
@@ -277,6 +283,29 @@ foreach net [dict keys $east_nets] {
     }
   }
 }
+
+# Each fill stage drives the next channel's stage through a repeater of its own, in its channel at the
+# stage's height, and its partition's pin directly
+# Left to the placement repair, each span over a partition got a BUFx3 beside the stage, and the one of the
+# first channel stood 30 um west of it in the top region (place22530 for part_fill_data[32]). The global
+# route's repair then put 147 long-wire repeaters on those spans in the port band under u_part0, where no
+# row had room for them (DPL-0036, top closure record).
+set span_count 0
+foreach entry $span_nets {
+  lassign $entry net index y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ne "FIRM" || [channel_of [center_x [$inst getBBox]]] <= $index} continue
+    lappend far $iterm
+  }
+  if {![llength $far]} continue
+  set feed [add_repeater $index $y $net]
+  move_loads $far $feed
+  incr span_count
+}
+log_stage "placed $span_count repeaters on the fill bus spans"
 
 # Partition outputs back to the top region
 for {set index 1} {$index < [llength $partition_insts]} {incr index} {
