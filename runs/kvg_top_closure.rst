@@ -235,3 +235,55 @@ against 547.0 ps) and 74.1 ps of gate setup: the loop from the intake's read
 pointer into the window's clock gates, which is open. The step is part of the top's repair on the
 routed database (``eco_unchain_rounds`` in ``flow/kvg_top.route_repair.tcl``),
 which has not run yet.
+
+Repeaters on the spans over the partitions
+------------------------------------------
+
+The next run (commit d257b70) gives each fill bus stage a fixed repeater
+(``BUFx8``) in its channel at the stage's height, which takes the next
+channel's stage, so the stage's ``INVx4`` drives only its partition's pin and
+the repeater; the placement repair had given each span a ``BUFx3`` of its own,
+beside the stage in channels 1 and 2 (``place23049``, ``place23567``) and
+30 um west of it for the first channel. The far stages' nets also get their
+first repeater in the top region's east strip. Placement then put 1,566
+repeaters on the fill bus spans and 1,963 in the channels in all (397 before).
+
+.. code-block:: text
+
+   [20:11:17] placed 1566 repeaters on the fill bus spans
+   [20:11:17] placed 1963 repeaters in the channels
+   [20:23:23] before repair: setup WNS 2.6 ps at SS, hold WNS -68.2 ps at FF
+   [20:24:02] hold round 1: 4492 misses, 3716 chains of 4268 hold buffers, 0 ports left, 0 short of setup room
+   [20:26:28] hold round 5: 72 misses, 54 chains of 69 hold buffers, 0 ports left, 0 short of setup room
+
+After its tree: setup WNS +16.2 ps and TNS 0 at SS, hold WNS -34.3 ps and TNS
+-434.5 ps at FF, 49,242 cells. Placement (``5_repair``): setup -13.7 ps with
+ideal clocks.
+
+Its global route did not end: after all 50 extra iterations (77 minutes) 23
+places still overflowed on M6, and the stage stopped (GRT-0116), so it wrote
+no global route database:
+
+.. code-block:: text
+
+   M6             2066419        894015           43.26%             1 /  0 / 23
+   Total          8339651       1875877           22.49%             1 /  0 / 23
+   [21:45:22] global route: 23 congested places
+   Error: global_route.tcl, 74 global route failed: GRT-0116
+
+M6 is the only horizontal signal layer over the partitions (they take M1 to M5,
+and M7 runs north to south), and the top's M6 power straps take 0.672 um of
+every 5.4 um there. The fill bus spans, now each with a repeater, raised M6's
+demand from 866,359 to 894,015. The route needs M6 room over the partitions:
+the next step is fewer M6 straps over them, or the fill bus spread over more
+of the partition's height (``spread_span`` is 60 to 145.8 um). Neither was
+tried in this record.
+
+Landing test
+------------
+
+A clean clone of commit d257b70 (the last flow change of this record) ran
+``.ci/run`` with an empty HOME, pinned to four cores: 10 of 10 steps passed,
+3,502 s in all, of which ``top-synth`` (which builds the partition through its
+views first) took most. An earlier clean clone of commit 50c5a0f had passed
+10 of 10 in 3,672 s.

@@ -365,3 +365,14 @@ macros over its core.
      - not run
      - 49,046
      - 84.07 %
+
+   * - :doc:`kvg_top_closure` (repeaters on the fill bus spans)
+     - ``kvg_top``
+     - global route, stopped with overflow (GRT-0116)
+     - +16.2 (after the tree)
+     - 0 (after the tree)
+     - -34.3 (after the tree)
+     - 23 after 50 extra iterations
+     - not run
+     - 49,242
+     - 84.19 %

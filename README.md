@@ -38,8 +38,11 @@ run records named beside them.
   views through the global route (no overflow, after 49 extra iterations),
   where the route stage's own repair stopped in legalization (DPL-0036: 160
   long-wire repeaters, 147 of them on the fill bus spans over `u_part0`,
-  found no row within reach), so it has no detailed route and no sign-off
-  yet.
+  found no row within reach). With a fixed repeater on every fill bus span
+  (commit d257b70) the tree met setup (+16.2 ps) but the global route kept 23
+  places of M6 overflow after its 50 extra iterations, so the new top has no
+  detailed route and no sign-off yet. M6 is the only horizontal layer over
+  the partitions, and the next step is more room there.
 - Partition: **SIGNOFF PASS** on the sixth closure run, built by the flow
   from committed files in 63 minutes at 4 threads: setup +14.5 ps at SS,
   hold +8.7 ps at FF, port register skew 27.1 ps, no slew miss and every port
@@ -89,9 +92,9 @@ its estimate (mostly the window) and the partition about 90% over it, as the
 corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 
 Open, each with its figure in `signoff/pending`: a routed top on the new
-flow, whose global route stage stops in the repair's legalization (the fill
-bus spans over `u_part0` need a repeater of their own and a route that keeps
-them off the port band); the top's setup, hold, slew, port skew, IR drop and
+flow, whose global route keeps 23 places of M6 overflow once the fill bus
+spans have repeaters of their own (without them, its repair stopped on
+repeaters that found no row in the port band); the top's setup, hold, slew, port skew, IR drop and
 `rtl` on a routed layout; the spread of the top's clock tree between SS and
 FF, which sets every input's hold need; the loop from the intake's read
 pointer into the window's clock gates (-107.8 ps at global route); flat
