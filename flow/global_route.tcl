@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
 source flow/$::env(LEVEL).backend.tcl
+source flow/route_capacity.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 
@@ -18,6 +19,7 @@ if {$allow_overflow} { lappend route_args -allow_congestion }
 # route takes most of the stage (75 minutes at the top, where the repair after it failed once).
 set route_key [lindex [exec sha256sum $out_dir/6_cts.odb] 0]
 append route_key " $min_layer-$max_layer $min_clock_layer $layer_adjustments $route_args"
+if {[info exists block_layer_adjustments]} { append route_key " $block_layer_adjustments $block_region_margin" }
 set saved_key ""
 if {[file exists $out_dir/7_groute_global.key] && [file exists $out_dir/7_groute_global.odb]} {
   set key_file [open $out_dir/7_groute_global.key]
@@ -28,9 +30,7 @@ if {$saved_key eq $route_key && !$allow_overflow} {
   open_stage $out_dir/7_groute_global.odb
   set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
   foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  set_route_capacity
   estimate_parasitics -global_routing
   log_stage "read the global route of the same inputs from $out_dir/7_groute_global.odb"
 } else {
@@ -42,9 +42,7 @@ if {$saved_key eq $route_key && !$allow_overflow} {
   # Route globally
   # A run with overflow allowed only serves to let sign-off judge the rest of the layout, so it takes
   # few congestion passes and few detailed routing passes.
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  set_route_capacity
   file delete $report_dir/route.congestion.rpt
   set failed [catch {global_route {*}$route_args -verbose} message]
 

@@ -66,6 +66,12 @@ set cts_setup_margin 10
 # M6 keeps its full capacity: over the partitions it carries only straight buses with no pin access,
 # and the detailed router found room there for twice what global routing allows at 0.25.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.25}
+# Over the partitions the global router gives M6, the layer above their M5 obstruction, about 4 of the
+# 8.9 tracks of a 0.57 um cell, where the power straps leave 7.8 (flow/route_capacity.tcl). An
+# adjustment of -0.5 there gives it 6. The second run of the passing partition's views kept 23 cells of
+# M6 overflow over u_part1, each of capacity 4 and usage 5, after 50 congestion iterations (GRT-0116).
+set block_layer_adjustments {M6 -0.5}
+set block_region_margin 1.2
 set route_congestion_iterations 50
 # Resistance-aware layer assignment keeps the channel spans on M6. Without it global routing took a
 # third of them partly through the port band on M2 and M4, and a 222 um span then took up to 510 ps.

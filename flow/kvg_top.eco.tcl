@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
 source flow/$::env(LEVEL).backend.tcl
+source flow/route_capacity.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 set revision $::env(REVISION)
@@ -44,9 +45,7 @@ proc existed {inst} {
   if {![dict exists $::before $inst]} { return 0 }
   return [expr {[lindex [dict get $::before $inst] 2] eq [$inst getName]}]
 }
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_capacity
 global_route -start_incremental
 
 # Find the spare cells by function, and the ungated clock that new flops need

@@ -6,6 +6,7 @@ source flow/$::env(LEVEL).cfg.tcl
 source flow/$::env(LEVEL).backend.tcl
 # A level's own settings for this stage, kept apart so that they start no earlier stage again
 if {[file exists flow/$::env(LEVEL).route_repair.tcl]} { source flow/$::env(LEVEL).route_repair.tcl }
+source flow/route_capacity.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 set corner_names {ss ff tt}
@@ -194,6 +195,9 @@ log_stage [format "swapped %d cells to SLVT, setup WNS %.1f ps at SS" [llength $
 # The resizer estimates only the nets that it changes, from placement, and marks them for the global
 # router, so an incremental route is open from here to the detailed route. With detailed routing as the
 # source it builds those nets from stale global routes instead, and stops (RSZ-0074).
+# Over the blocks a level can raise a layer's capacity to what the detailed router finds there
+# (flow/route_capacity.tcl); elsewhere the router keeps its own capacities, as before.
+set_route_capacity blocks
 global_route -start_incremental
 est::set_parasitics_src placement
 

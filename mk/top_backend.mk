@@ -7,7 +7,7 @@
 TOP_BACK := $(BUILD)/kvg_top
 TOP_THREADS ?= 8
 TOP_OPENROAD := openroad -exit -no_splash -threads $(TOP_THREADS)
-TOP_BACKEND_COMMON := flow/platform.tcl flow/report.tcl flow/kvg_top.cfg.tcl flow/kvg_top.backend.tcl \
+TOP_BACKEND_COMMON := flow/platform.tcl flow/report.tcl flow/route_capacity.tcl flow/kvg_top.cfg.tcl flow/kvg_top.backend.tcl \
 	constraints/kvg_top.func.sdc
 # 1 routes through global route overflow with no repair and a capped detailed route, only to let
 # sign-off judge the rest of the layout (ROUTE_ALLOW_OVERFLOW in flow/global_route.tcl and
