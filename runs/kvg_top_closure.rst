@@ -279,6 +279,103 @@ the next step is fewer M6 straps over them, or the fill bus spread over more
 of the partition's height (``spread_span`` is 60 to 145.8 um). Neither was
 tried in this record.
 
+Global router capacity over the partitions
+-------------------------------------------
+
+The overflow of the second run lay in one row of cells over ``u_part1``, each
+reported with a capacity of 4 on M6 where a 0.57 um cell holds 8.9 tracks and
+no strap crosses it:
+
+.. code-block:: text
+
+   srcs: net:req_row_valid\[9\] net:channel_repeater_59_net ...
+   comment: capacity:4 usage:5 overflow:1
+   bbox = (502.7400, 11.4000) - (503.3100, 11.9700) on Layer -
+
+The router's resource table gave M6, which no partition draws on, fewer
+resources than M7 (2,066,419 against 3,831,556) with the same pitch. Scratch
+sessions on the same ``6_cts.odb`` showed the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch case
+     - M6 resources
+   * - top as built
+     - 2,066,419
+   * - top, M6 power straps removed
+     - 2,408,181
+   * - top, the four partitions removed
+     - 3,783,937
+   * - the partition's abstract alone in a 240 x 170 um die
+     - 655,152
+   * - the same abstract without its M5 obstruction
+     - 1,115,520
+
+The global router gives the layer above a block's highest obstruction less
+than half of its tracks over the block. The detailed router has every M6 track
+that the straps leave free there. ``flow/route_capacity.tcl`` (commit
+5c75b97) now sets M6 to an adjustment of -0.5 and takes the parts of the die
+outside the partitions back to the level's figure with region adjustments of
+0.33, held 1.2 um from the partitions' edges. A region adjustment that
+reaches a partition's edge raised the capacity instead (M6 at 5,294,327
+resources with the region west of ``u_part0`` drawn to the edge; 1,829,808
+when it is held clear of it). The same settings serve the repair on the routed
+database and the ECO stage.
+
+The third run (same ``6_cts.odb``, commit 5c75b97's global route stage):
+
+.. code-block:: text
+
+   route capacity: M6 adjustment -0.50 over 4 blocks, 0.33 in 8 regions outside them
+   M6         Horizontal    2066419       2595857          -25.62%
+   [INFO GRT-0102] Start extra iteration 5/50
+   M6             2595857        948091           36.52%             0 /  0 /  0
+   Total          8869089       1732444           19.53%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1089436 um
+   [23:05:46] global route: 0 congested places
+
+The route took 6 minutes, against 77. Its repair (slew, capacitance and
+fanout only) then legalized every new cell, so the stage wrote
+``7_groute.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - route_global
+     - -157.2 / -41,815.1
+     - +2.7
+   * - route_repaired
+     - -160.9 / -44,520.4
+     - +2.8
+
+840 endpoints miss setup, and 828 of their worst paths run through hold delay
+cells. A scratch session on ``7_groute.odb`` summed each path's delay-cell
+delay: 825 of the 840 would meet setup without it. The worst path,
+``u_intake/entry[247]_reg`` into the enable of
+``u_window/gen_entry[11].u_gate.u_icg``, carries an ``HB4xp67`` and an
+``HB1xp67`` (168.5 ps at SS) on the register's output. That chain serves the
+block table's write data (hold time 55 ps), whose clock comes 73.6 ps after
+the register's at FF, and the same output feeds the window's clock gate
+enables, clocked 150 ps early. Hold at FF through that chain is +85.8 ps to
+the table, so the routed-database repair's unchain step can take it out. By
+group (worst slack, endpoints):
+
+.. code-block:: text
+
+     276   -128.7  u_intake/entry[*] -> u_window
+     207    -93.7  u_window/entry_valid[*] -> u_translate
+     148    -64.7  u_slots/allocation_pointer[*] -> u_translate
+     129    -94.0  u_slots/allocation_pointer[*] -> u_slots
+      14   -160.9  u_intake/entry[*] -> u_window/gen_entry[*].u_gate.u_icg
+
+The detailed route was started on this database with these misses, so that
+routing, DRC and LVS could be judged while the repair on the routed database
+takes the chains out.
+
 Landing test
 ------------
 
