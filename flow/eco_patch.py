@@ -605,6 +605,38 @@ class Comparison:
                            enumerate(sorted(set(self.base_keys.values()) | set(self.eco_keys.values())))}
         self.eco_support, _ = self.supports(self.eco_comb, self.eco_keys, {})
         self.sink_pairs = self.pair_sinks()
+        self.eco_bits = defaultdict(list)
+        for bit, key in self.eco_keys.items():
+            self.eco_bits[self.source_ids[key]].append(bit)
+        self.eco_reference = None
+        self.flipped = {}
+
+    def ignores(self, eco_bit, sources):
+        # Whether a synthesis net keeps its value in every state when the given sources all flip
+        # Synthesis can leave a source in a net's cone that no state lets through (the element-wise synthesis
+        # of eco2 puts replay[2] in the cone of replay[0]'s input), and such a source is no difference.
+        if sources not in self.flipped:
+            values = list(self.eco_reference)
+            index = 0
+            rest = sources
+            while rest:
+                if rest & 1:
+                    for bit in self.eco_bits[index]:
+                        values[bit] ^= self.mask
+                rest >>= 1
+                index += 1
+            self.eco_comb.run(values, self.mask)
+            self.flipped[sources] = {bit for bit in self.eco_comb.outputs if values[bit] != self.eco_reference[bit]}
+        return eco_bit not in self.flipped[sources]
+
+    def matches(self, support, eco_bit):
+        # Whether a base net rests on the sources of a synthesis net, less those that the synthesis net ignores
+        eco_support = self.eco_support.get(eco_bit, 0)
+        if support == eco_support:
+            return True
+        if support & ~eco_support:
+            return False
+        return self.ignores(eco_bit, eco_support & ~support)
 
     def supports(self, simulator, keys, overrides, kept=None):
         # The sources of every net as a bit set, with the overridden nets taking the given sets
@@ -637,6 +669,8 @@ class Comparison:
             for name, value in self.idle.items():
                 eco_values[self.eco.bit(name, "QN")] = 0 if value else mask
         self.eco_comb.run(eco_values, mask)
+        if not idle and self.eco_reference is None:
+            self.eco_reference = eco_values
         if forced is None:
             self.base_comb.run(base_values, mask)
             return base_values, eco_values, {}
@@ -703,7 +737,7 @@ class Comparison:
             support = base_support.get(base_bit, 0)
             if base_bit in kept.get(target, ()):
                 value, support = computed[base_bit], own[base_bit]
-            if self.value_of(eco_values, eco_bit) != value or self.eco_support.get(eco_bit, 0) != support:
+            if self.value_of(eco_values, eco_bit) != value or not self.matches(support, eco_bit):
                 sinks.append((target, pin, eco_bit))
         return sinks
 
@@ -740,14 +774,14 @@ def find_forced(comparison, sinks, origin):
             base_values, eco_values, computed = comparison.evaluate(forced or None)
             support, _ = comparison.base_supports(forced)
             added = {bit: source for bit, source in candidates.items() if bit not in forced and (
-                base_values[bit] != eco_values[source] or support[bit] != comparison.eco_support.get(source, 0))}
+                base_values[bit] != eco_values[source] or not comparison.matches(support[bit], source))}
             forced = {**forced, **added}
             if not forced:
                 break
             base_values, eco_values, computed = comparison.evaluate(forced)
             _, own = comparison.base_supports(forced)
             kept = {bit: source for bit, source in forced.items() if computed[bit] != eco_values[source]
-                    or own[bit] != comparison.eco_support.get(source, 0)}
+                    or not comparison.matches(own[bit], source)}
             log(f"  round {round_index + 1}: {len(kept)} of {len(forced)} forced nets still differ")
             if len(kept) == len(forced) and not added:
                 break
@@ -810,7 +844,7 @@ def find_forced(comparison, sinks, origin):
                              if original_support[candidate] & ~support == 0),
                             key=lambda candidate: (base.unit(base.driver[candidate][0]) != unit, candidate))
         if candidates and (eco_values[bit] != original[candidates[0]]
-                           or comparison.eco_support.get(bit, 0) != original_support[candidates[0]]):
+                           or not comparison.matches(original_support[candidates[0]], bit)):
             near.setdefault(candidates[0], bit)
         for pin, bits in pins.items():
             if directions.get(pin) == "input":
@@ -932,10 +966,11 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         names.add(name)
         return name
 
-    def existing(value, support, unit, limit):
-        # The base net of a value and of the same sources, below the rank limit, in the unit where it can be
+    def existing(value, eco_bit, unit, limit):
+        # The base net of a value and of the synthesis net's sources, below the rank limit, in the unit where
+        # it can be
         candidates = [bit for bit in table.get(value, []) if blocked.get(bit, -1) < limit
-                      and base_support.get(bit, 0) == support]
+                      and comparison.matches(base_support.get(bit, 0), eco_bit)]
         if not candidates:
             return None
         return sorted(candidates, key=lambda bit: (unit_of_net(bit) != unit, is_buffered(bit), bit))[0]
@@ -963,12 +998,11 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
             commands.append(f"connect {new_flop_names[cell]} QN {name}")
             built[bit] = (name, -1)
             return built[bit]
-        support = comparison.eco_support.get(bit, 0)
-        match = existing(eco_values[bit], support, unit, limit)
+        match = existing(eco_values[bit], bit, unit, limit)
         if match is not None:
             built[bit] = (base.names[match], blocked.get(match, -1))
             return built[bit]
-        inverse = existing(mask ^ eco_values[bit], support, unit, limit)
+        inverse = existing(mask ^ eco_values[bit], bit, unit, limit)
         if inverse is not None and master in functions and not FLOP.match(master):
             name = new_net(unit)
             inverter = unique(f"{unit or 'top'}/{revision}_inv_{counter[0]}")
@@ -1001,8 +1035,7 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         # Cells for the inverse of a net: an inverted base net, the complement of its driver, or an inverter
         if not isinstance(bit, int) or (("not", bit) in built and built[("not", bit)][1] < limit):
             return 0
-        support = comparison.eco_support.get(bit, 0)
-        if existing(mask ^ eco_values[bit], support, "", limit) is not None:
+        if existing(mask ^ eco_values[bit], bit, "", limit) is not None:
             return 0
         driver = eco.driver.get(bit)
         if driver and driver[0] != "port" and driver[0] not in new_flop_names \
@@ -1015,8 +1048,7 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         key = ("not", bit)
         if key in built and built[key][1] < limit:
             return built[key]
-        support = comparison.eco_support.get(bit, 0)
-        match = existing(mask ^ eco_values[bit], support, unit, limit)
+        match = existing(mask ^ eco_values[bit], bit, unit, limit)
         if match is not None:
             built[key] = (base.names[match], blocked.get(match, -1))
             return built[key]
@@ -1052,10 +1084,9 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         driver = eco.driver.get(bit)
         if driver is None or driver[0] == "port" or driver[0] in new_flop_names:
             return 0
-        support = comparison.eco_support.get(bit, 0)
-        if existing(eco_values[bit], support, "", limit) is not None:
+        if existing(eco_values[bit], bit, "", limit) is not None:
             return 0
-        if existing(mask ^ eco_values[bit], support, "", limit) is not None:
+        if existing(mask ^ eco_values[bit], bit, "", limit) is not None:
             return 1
         master, pins, directions = eco.cells[driver[0]]
         return 1 + sum(cost(bits[0], limit, seen) for pin, bits in pins.items() if directions.get(pin) == "input")
@@ -1112,7 +1143,6 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
     def delta(own, own_support, bit, limit):
         # The cheapest form of the new function on the own net, if any, as (cells, master, pins, terms)
         target = eco_values[bit]
-        support = comparison.eco_support.get(bit, 0)
         singles = [(term[0], value) for term, value in terms(bit, 3) if len(term) == 1]
         candidates = [(form, (term,)) for term, _ in singles for form in single_forms]
         candidates += [(form, term) for term, _ in terms(bit, 3) if len(term) == 2 for form in pair_forms[:4]]
@@ -1125,7 +1155,7 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
             term_support = own_support
             for term_bit in term:
                 term_support |= comparison.eco_support.get(term_bit, 0)
-            if term_support != support:
+            if not comparison.matches(term_support, bit):
                 continue
             seen = set()
             price = 1
@@ -1266,6 +1296,7 @@ def main():
     cells = sum(1 for line in patch if line.startswith(("cell ", "flop ", "tie ")))
     with open(arguments.out, "w") as file:
         file.write("\n".join(patch) + "\n")
+    log(f"{len(comparison.flipped)} sets of sources flipped to find the sources that a synthesis net ignores")
     log(f"wrote {arguments.out}: {cells} cells, {len(new_flops)} of them flops, {len(sinks)} sinks rewired")
 
 
