@@ -17,15 +17,24 @@ COMPLEMENTS = {"AND2": "NAND2x1", "AND3": "NAND3x1", "OR2": "NOR2x1", "OR3": "NO
                "OA21": "OAI21x1", "AO22": "AOI22x1", "OA22": "OAI22x1", "AO211": "AOI211x1", "AO221": "AOI221x1",
                "NAND2": "AND2x2", "NAND3": "AND3x1", "NOR2": "OR2x2", "NOR3": "OR3x1", "AOI21": "AO21x1",
                "OAI21": "OA21x2", "AOI22": "AO22x1", "OAI22": "OA22x2", "AOI211": "AO211x2", "AOI221": "AO221x1",
-               "INV": "BUFx2"}
+               "INV": "BUFx2", "AND4": "NAND4xp75", "AND5": "NAND5xp2", "OR4": "NOR4xp75", "OR5": "NOR5xp2",
+               "NAND4": "AND4x1", "NOR4": "OR4x1", "AO31": "AOI31xp67", "AOI31": "AO31x2", "AO32": "AOI32xp33",
+               "AOI32": "AO32x1", "OA211": "OAI211xp5", "OAI211": "OA211x2"}
 
 
-def complement(master):
-    # The cell of the inverted function on the same pins, where the kit has one in use
+def complement(master, functions):
+    # The cell of the inverted function on the same pins, where the kit has one
     match = re.match(r"^([A-Z]+\d*)x\w+_ASAP7_75t_(L|R|SL)$", master)
-    if match and match.group(1) in COMPLEMENTS:
-        return f"{COMPLEMENTS[match.group(1)]}_ASAP7_75t_L"
-    return None
+    if not match or match.group(1) not in COMPLEMENTS or master not in functions:
+        return None
+    other = f"{COMPLEMENTS[match.group(1)]}_ASAP7_75t_L"
+    if other not in functions or set(functions[other]) != set(functions[master]):
+        return None
+    pins = [set(re.findall(r"\[(\w+)\]", expression)) for expression in
+            (functions[master][pin] for pin in sorted(functions[master]))]
+    other_pins = [set(re.findall(r"\[(\w+)\]", expression)) for expression in
+                  (functions[other][pin] for pin in sorted(functions[other]))]
+    return other if pins == other_pins else None
 
 
 def log(text):
@@ -975,6 +984,18 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
             return None
         return sorted(candidates, key=lambda bit: (unit_of_net(bit) != unit, is_buffered(bit), bit))[0]
 
+    made = defaultdict(list)
+
+    def reuse(value, bit, limit):
+        # A net that the patch already built with this value and the synthesis net's sources
+        # Synthesis can give one function two nets (a NAND2 beside the AND2 of the same inputs), and the
+        # patch then builds it once.
+        support = comparison.eco_support.get(bit, 0)
+        for name, level, source in made.get(value, ()):
+            if level < limit and comparison.eco_support.get(source, 0) == support:
+                return name, level
+        return None
+
     def build(bit, unit, limit):
         # A base net with the same value, an inverter of one, or a copy of the driving gate, returned with
         # the highest rank that it rests on
@@ -1002,6 +1023,10 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         if match is not None:
             built[bit] = (base.names[match], blocked.get(match, -1))
             return built[bit]
+        again = reuse(eco_values[bit], bit, limit)
+        if again:
+            built[bit] = again
+            return built[bit]
         inverse = existing(mask ^ eco_values[bit], bit, unit, limit)
         if inverse is not None and master in functions and not FLOP.match(master):
             name = new_net(unit)
@@ -1010,6 +1035,7 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
             commands.append(f"connect {inverter} A {base.names[inverse]}")
             commands.append(f"connect {inverter} Y {name}")
             built[bit] = (name, blocked.get(inverse, -1))
+            made[eco_values[bit]].append((*built[bit], bit))
             return built[bit]
         if master not in functions or FLOP.match(master) or GATE.match(master):
             sys.exit(f"eco_patch: {eco.canonical[cell]} ({master}) drives a changed cone but has no match in the base")
@@ -1029,17 +1055,18 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         output = [pin for pin, direction in directions.items() if direction == "output"][0]
         commands.append(f"connect {instance} {output} {name}")
         built[bit] = (name, rank)
+        made[eco_values[bit]].append((*built[bit], bit))
         return built[bit]
 
     def cost_inverse(bit, limit, seen):
         # Cells for the inverse of a net: an inverted base net, the complement of its driver, or an inverter
         if not isinstance(bit, int) or (("not", bit) in built and built[("not", bit)][1] < limit):
             return 0
-        if existing(mask ^ eco_values[bit], bit, "", limit) is not None:
+        if existing(mask ^ eco_values[bit], bit, "", limit) is not None or reuse(mask ^ eco_values[bit], bit, limit):
             return 0
         driver = eco.driver.get(bit)
         if driver and driver[0] != "port" and driver[0] not in new_flop_names \
-                and complement(eco.cells[driver[0]][0]) in functions:
+                and complement(eco.cells[driver[0]][0], functions):
             master, pins, directions = eco.cells[driver[0]]
             return 1 + sum(cost(bits[0], limit, seen) for pin, bits in pins.items() if directions.get(pin) == "input")
         return 1 + cost(bit, limit, seen)
@@ -1052,20 +1079,25 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         if match is not None:
             built[key] = (base.names[match], blocked.get(match, -1))
             return built[key]
+        again = reuse(mask ^ eco_values[bit], bit, limit)
+        if again:
+            built[key] = again
+            return built[key]
         driver = eco.driver.get(bit)
         if driver and driver[0] != "port" and driver[0] not in new_flop_names \
-                and complement(eco.cells[driver[0]][0]) in functions:
+                and complement(eco.cells[driver[0]][0], functions):
             master, pins, directions = eco.cells[driver[0]]
             inputs = [(pin, build(bits[0], unit, limit)) for pin, bits in pins.items()
                       if directions.get(pin) == "input"]
             instance = unique(f"{unit or 'top'}/{revision}_not_{eco.canonical[driver[0]].split('/')[-1].strip('_')}")
             name = new_net(unit)
-            commands.append(f"cell {instance} {complement(master)}")
+            commands.append(f"cell {instance} {complement(master, functions)}")
             for pin, (net, _) in inputs:
                 commands.append(f"connect {instance} {pin} {net}")
             output = [pin for pin, direction in directions.items() if direction == "output"][0]
             commands.append(f"connect {instance} {output} {name}")
             built[key] = (name, max([level for _, (_, level) in inputs] + [-1]))
+            made[mask ^ eco_values[bit]].append((*built[key], bit))
             return built[key]
         net, level = build(bit, unit, limit)
         name = new_net(unit)
@@ -1074,6 +1106,7 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         commands.append(f"connect {instance} A {net}")
         commands.append(f"connect {instance} Y {name}")
         built[key] = (name, level)
+        made[mask ^ eco_values[bit]].append((*built[key], bit))
         return built[key]
 
     def cost(bit, limit, seen):
@@ -1084,7 +1117,7 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         driver = eco.driver.get(bit)
         if driver is None or driver[0] == "port" or driver[0] in new_flop_names:
             return 0
-        if existing(eco_values[bit], bit, "", limit) is not None:
+        if existing(eco_values[bit], bit, "", limit) is not None or reuse(eco_values[bit], bit, limit):
             return 0
         if existing(mask ^ eco_values[bit], bit, "", limit) is not None:
             return 1
@@ -1182,10 +1215,120 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         commands.append(f"connect {cell} {output} {net}")
         return net, (cell, [pin for pin, use in pins.items() if use == "own"][0])
 
-    # Build the new flops' inputs, the moved nets' new drivers, then the changed sinks' cones
+    def cell_value(cell, pin, value):
+        # A base cell's output in every state, with one input pin held at the given value
+        master, pins, directions = base.cells[cell]
+        inputs = defaultdict(int)
+        for name, bits in pins.items():
+            if directions.get(name) != "output":
+                bit = bits[0]
+                inputs[name] = computed[bit] if bit in kept.get(cell, ()) else comparison.value_of(base_values, bit)
+        inputs[pin] = value
+        output = [name for name, direction in directions.items() if direction == "output"][0]
+        text = re.sub(r"\[(\w+)\]", lambda match: f"x[{match.group(1)!r}]", functions[master][output])
+        return eval(text, {"M": mask, "x": inputs}) & mask
+
+    share_forms = (
+        ("copy", lambda own, term: term, None, False),
+        ("copy_not", lambda own, term: mask ^ term, None, True),
+        ("and", lambda own, term: own & term, "AND2x2", False),
+        ("and_not", lambda own, term: own & ~term, "AND2x2", True),
+        ("or", lambda own, term: own | term, "OR2x2", False),
+        ("or_not", lambda own, term: own | (mask ^ term), "OR2x2", True),
+    )
+
+    def share_inputs(sinks):
+        # Give a net that the drivers of several moved nets read a new function at those pins, where one
+        # cell there is cheaper than a new driver for each moved net. The frame bits of the fetch port's
+        # word all read ~answer_valid, and one cell on it masks all of them for an acknowledge.
+        moved = {pin: bit for target, pin, bit in sinks if target == "net"}
+        kept_bits = {bit for bits in kept.values() for bit in bits}
+        groups = defaultdict(list)
+        for net in moved:
+            driver = base.driver.get(net)
+            if net in kept_bits or driver is None or driver[0] == "port":
+                continue
+            master, pins, directions = base.cells[driver[0]]
+            if master not in functions or FLOP.match(master) or list(directions.values()).count("output") != 1:
+                continue
+            reads = defaultdict(list)
+            for name, bits in pins.items():
+                if directions.get(name) != "output" and isinstance(bits[0], int):
+                    reads[bits[0]].append(name)
+            for bit, names in reads.items():
+                if len(names) == 1 and bit not in moved and bit in base.names:
+                    groups[bit].append((net, driver[0], names[0]))
+        done = set()
+        for shared, members in sorted(groups.items(), key=lambda item: (-len(item[1]), item[0])):
+            members = [member for member in members if member[0] not in done]
+            if len(members) < 3:
+                continue
+
+            # Find the value that the shared pin needs in each state, where one value gives every target
+            care = value = 0
+            usable = []
+            for net, cell, pin in members:
+                target = eco_values[moved[net]]
+                one = ~(cell_value(cell, pin, mask) ^ target) & mask
+                zero = ~(cell_value(cell, pin, 0) ^ target) & mask
+                member_care = one ^ zero
+                if one | zero != mask or (one ^ value) & care & member_care:
+                    continue
+                care |= member_care
+                value |= one & member_care
+                usable.append((net, cell, pin))
+            if len(usable) < 3:
+                continue
+
+            # Price the moved nets' own drivers against one new net for the shared pins
+            limit = min(order[moved[net]] for net, _, _ in usable)
+            support = 0
+            for net, _, _ in usable:
+                support |= comparison.eco_support.get(moved[net], 0)
+            price = 0
+            for net, _, _ in usable:
+                form = delta(computed.get(net, base_values[net]), own_support[net], moved[net], order[moved[net]])
+                price += min(form[0] if form else infinite, cost(moved[net], order[moved[net]], set()))
+            own = base_values[shared]
+            best = None
+            for term in eco_comb.outputs:
+                if comparison.eco_support.get(term, 0) & ~support:
+                    continue
+                for name, function, master, inverted in share_forms:
+                    if (function(own, eco_values[term]) ^ value) & care:
+                        continue
+                    cells = (0 if master is None else 1) + (cost_inverse if inverted else cost)(term, limit, set())
+                    if best is None or cells < best[0]:
+                        best = (cells, name, master, inverted, term)
+            if best is None or best[0] >= price:
+                continue
+
+            # Build the new net and move the shared pins onto it
+            cells, name, master, inverted, term = best
+            before = sum(1 for line in commands if line.startswith("cell "))
+            unit = unit_of_net(usable[0][0])
+            net = (build_inverse if inverted else build)(term, unit, limit)[0]
+            if master:
+                output = new_net(unit)
+                cell = unique(f"{unit or 'top'}/{revision}_share_{counter[0]}")
+                commands.append(f"cell {cell} {master}_ASAP7_75t_L")
+                commands.append(f"connect {cell} A {net}")
+                commands.append(f"connect {cell} B {base.names[shared]}")
+                commands.append(f"connect {cell} Y {output}")
+                net = output
+            for moved_net, cell, pin in usable:
+                commands.append(f"connect {cell} {pin} {net}")
+                done.add(moved_net)
+            log(f"  net {base.names[shared]} at the inputs of {len(usable)} moved nets' drivers ({name}): "
+                f"{sum(1 for line in commands if line.startswith('cell ')) - before} cells in place of {price}")
+        return [sink for sink in sinks if sink[0] != "net" or sink[1] not in done]
+
+    # Build the new flops' inputs, the shared inputs of moved nets, the moved nets' new drivers, then the
+    # changed sinks' cones
     for name in comparison.new_flops:
         net, _ = build(eco.bit(name, "D"), eco.unit(name), infinite)
         commands.append(f"connect {new_flop_names[name]} D {net}")
+    sinks = share_inputs(sinks)
     for target, pin, bit in sinks:
         before = sum(1 for line in commands if line.startswith("cell "))
         if target == "net":
