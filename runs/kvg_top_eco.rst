@@ -359,9 +359,99 @@ flow of commit 50c5a0f:
    eco_equiv: PASS, 18716 ports and cut points equal
    eco_derive: eco2 PASS in round 2, 308 cells
 
-Both patches are proven, but eco2 grew from 196 to 308 cells, over the goal of
-200 cells added or moved: 146 of them in ``u_translate`` and 85 in ``u_slots``,
-80 of them ``AO22x1``. Which cones grew was not read yet; the patch lists
-170 nets moved to a new driver and 49 named nets changed, among them
-``slot_index``, ``hit_valid``, ``park_push`` and ``state_we``. This is open
-(``eco2_build``).
+Both patches were proven, but eco2 grew from 196 to 308 cells, over the goal
+of 200 cells added or moved: 146 of them in ``u_translate`` and 85 in
+``u_slots``, 80 of them ``AO22x1``, with 170 nets moved to a new driver.
+
+Cause. The patch script takes a base net for a synthesis net only where both
+have the same value and rest on the same sources, and it reads the sources
+from the structure of each cone. In the element-wise synthesis of eco2, the
+input of each ``replay[0]`` bit of ``u_translate`` holds the same bit of
+``replay[2]`` in its cone, although no state lets it through, and the base's
+cone holds no such source. The 63 inputs of ``replay[0]``, and 23 other nets
+of ``u_translate`` whose cones hold a ``replay[1]`` bit in the same way,
+therefore counted as changed although their values were right, and each was
+moved to a new driver: a select on the net's own function (63 of the
+``AO22x1`` cells) or an ``OR2x2`` with a copied term, 110 cells that the
+eviction does not need. eco1 showed the same on six ``u_translate`` sinks, which it
+rebuilt for nothing.
+
+Fix. Commits b7cb84a and 9ef04e1 change ``flow/eco_patch.py`` in three ways:
+
+- A source that only the synthesis net rests on is no difference where
+  inverting all such sources together, in every one of the 65,536 random
+  states, leaves the synthesis net's value unchanged. eco2 needs 89 such runs.
+  A source that a net does let through in a state that the random states miss
+  is left to the proof, like any other rare difference.
+- A function is built once per patch, so a ``NAND2x1`` beside the ``AND2x2``
+  of the same inputs comes from one cell and its inverse. An inverse is taken
+  from the complement cell for the ``AND4``, ``AND5``, ``OR4``, ``OR5``,
+  ``AO31``, ``AO32`` and ``OA211`` families as well, where the pins match.
+- Where the drivers of three or more moved nets read one base net, the script
+  finds the value that this net needs at those pins in each state, and builds
+  it from the net and one net of the synthesis if that costs less than the
+  moved nets' own drivers. The 32 frame bits of the fetch port's word all read
+  ``~answer_valid`` (``_057_``), so one ``AND2x2`` with the inverse of
+  ``evict_acknowledge`` takes the place of 32 masking cells.
+
+Both revisions were derived again with ``make eco-patch REV=eco1`` and
+``REV=eco2`` at commit 9ef04e1, on cores 11 to 14, with the base synthesis of
+commit 8b2c56c. The revisions' synthesis was run again and came out identical:
+
+.. code-block:: text
+
+   eco_patch: 2 changed sinks: u_config 2
+   eco_equiv: PASS, 18695 ports and cut points equal
+   eco_derive: eco1 PASS in round 1, 23 cells
+   eco_patch: 84 nets moved to a new driver, 10 sinks rebuilt
+   eco_patch:   net _057_ at the inputs of 32 moved nets' drivers (and): 8 cells in place of 256
+   eco_patch: wrote build/eco/eco2_netlist/eco.patch.new: 156 cells, 1 of them flops, 94 sinks rewired
+   eco_equiv: PASS, 18716 ports and cut points equal
+   eco_derive: eco2 PASS in round 2, 156 cells
+
+The 8 cells of the shared net include the acknowledge term, which the fetch
+port's other inputs use as well. The first round's patch (152 cells) failed
+the proof on ``decision_hit`` and ``decision_miss`` of ``u_translate``, as it
+did before the change, and the second round learned the counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 50c5a0f
+     - Commit 9ef04e1
+   * - eco1 patch
+     - 29 cells: 22 ``u_config``, 7 ``u_translate``
+     - 23 cells: 22 ``u_config``, 1 ``u_translate``
+   * - eco2 patch
+     - 308 cells: 146 ``u_translate``, 85 ``u_slots``, 40 top,
+       21 ``u_fill``, 13 ``u_config``, 3 ``u_fetch``
+     - 156 cells: 73 ``u_slots``, 39 ``u_translate``, 21 ``u_fill``,
+       13 ``u_config``, 7 top, 3 ``u_fetch``
+   * - eco2 nets moved to a new driver
+     - 170
+     - 84 found, 52 of them moved (the 32 frame bits take the shared net)
+   * - eco2 proof
+     - PASS in round 2
+     - PASS in round 2
+   * - ``make eco-patch``, with the revision's synthesis
+     - not timed
+     - 139 s for eco1 (54 s synthesis), 296 s for eco2 (54 s synthesis,
+       two rounds)
+
+The proof was seen to fail on a deliberately wrong patch after the change: a
+copy of eco2's patch (``build/eco/eco2_wrong``) whose release decode of slot 25
+reads the ``beat_slot[3:2] == 0`` predecode in place of ``== 2``::
+
+    eco_equiv: Networks are NOT EQUIVALENT.  Time =     2.85 sec
+    eco_equiv: Verification failed for at least 1 outputs:  u_slots.state[25][1]_reg.state.d
+
+Still open:
+
+- ``u_slots`` takes two cells for each of the 32 ready bits, a decode of
+  ``beat_slot`` and the release clear. A decode shared with the release across
+  the slots, on the base's two-bit predecodes, would need about 43 cells.
+- Neither patch has been applied to a database, so the cells added or moved on
+  the routed top are not yet counted against the goal of 200.
+- The first round of eco2 still misses the release at the decision edge, so
+  eco2 depends on the proof's counterexample for its second round.
