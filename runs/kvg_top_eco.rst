@@ -373,8 +373,8 @@ of ``u_translate`` whose cones hold a ``replay[1]`` bit in the same way,
 therefore counted as changed although their values were right, and each was
 moved to a new driver: a select on the net's own function (63 of the
 ``AO22x1`` cells) or an ``OR2x2`` with a copied term, 110 cells that the
-eviction does not need. eco1 showed the same on six ``u_translate`` sinks, which it
-rebuilt for nothing.
+eviction does not need. eco1 showed the same on six ``u_translate`` sinks,
+which it rebuilt for nothing.
 
 Fix. Commits b7cb84a and 9ef04e1 change ``flow/eco_patch.py`` in three ways:
 
