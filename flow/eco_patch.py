@@ -17,15 +17,24 @@ COMPLEMENTS = {"AND2": "NAND2x1", "AND3": "NAND3x1", "OR2": "NOR2x1", "OR3": "NO
                "OA21": "OAI21x1", "AO22": "AOI22x1", "OA22": "OAI22x1", "AO211": "AOI211x1", "AO221": "AOI221x1",
                "NAND2": "AND2x2", "NAND3": "AND3x1", "NOR2": "OR2x2", "NOR3": "OR3x1", "AOI21": "AO21x1",
                "OAI21": "OA21x2", "AOI22": "AO22x1", "OAI22": "OA22x2", "AOI211": "AO211x2", "AOI221": "AO221x1",
-               "INV": "BUFx2"}
+               "INV": "BUFx2", "AND4": "NAND4xp75", "AND5": "NAND5xp2", "OR4": "NOR4xp75", "OR5": "NOR5xp2",
+               "NAND4": "AND4x1", "NOR4": "OR4x1", "AO31": "AOI31xp67", "AOI31": "AO31x2", "AO32": "AOI32xp33",
+               "AOI32": "AO32x1", "OA211": "OAI211xp5", "OAI211": "OA211x2"}
 
 
-def complement(master):
-    # The cell of the inverted function on the same pins, where the kit has one in use
+def complement(master, functions):
+    # The cell of the inverted function on the same pins, where the kit has one
     match = re.match(r"^([A-Z]+\d*)x\w+_ASAP7_75t_(L|R|SL)$", master)
-    if match and match.group(1) in COMPLEMENTS:
-        return f"{COMPLEMENTS[match.group(1)]}_ASAP7_75t_L"
-    return None
+    if not match or match.group(1) not in COMPLEMENTS or master not in functions:
+        return None
+    other = f"{COMPLEMENTS[match.group(1)]}_ASAP7_75t_L"
+    if other not in functions or set(functions[other]) != set(functions[master]):
+        return None
+    pins = [set(re.findall(r"\[(\w+)\]", expression)) for expression in
+            (functions[master][pin] for pin in sorted(functions[master]))]
+    other_pins = [set(re.findall(r"\[(\w+)\]", expression)) for expression in
+                  (functions[other][pin] for pin in sorted(functions[other]))]
+    return other if pins == other_pins else None
 
 
 def log(text):
@@ -605,6 +614,38 @@ class Comparison:
                            enumerate(sorted(set(self.base_keys.values()) | set(self.eco_keys.values())))}
         self.eco_support, _ = self.supports(self.eco_comb, self.eco_keys, {})
         self.sink_pairs = self.pair_sinks()
+        self.eco_bits = defaultdict(list)
+        for bit, key in self.eco_keys.items():
+            self.eco_bits[self.source_ids[key]].append(bit)
+        self.eco_reference = None
+        self.flipped = {}
+
+    def ignores(self, eco_bit, sources):
+        # Whether a synthesis net keeps its value in every state when the given sources all flip
+        # Synthesis can leave a source in a net's cone that no state lets through (the element-wise synthesis
+        # of eco2 puts replay[2] in the cone of replay[0]'s input), and such a source is no difference.
+        if sources not in self.flipped:
+            values = list(self.eco_reference)
+            index = 0
+            rest = sources
+            while rest:
+                if rest & 1:
+                    for bit in self.eco_bits[index]:
+                        values[bit] ^= self.mask
+                rest >>= 1
+                index += 1
+            self.eco_comb.run(values, self.mask)
+            self.flipped[sources] = {bit for bit in self.eco_comb.outputs if values[bit] != self.eco_reference[bit]}
+        return eco_bit not in self.flipped[sources]
+
+    def matches(self, support, eco_bit):
+        # Whether a base net rests on the sources of a synthesis net, less those that the synthesis net ignores
+        eco_support = self.eco_support.get(eco_bit, 0)
+        if support == eco_support:
+            return True
+        if support & ~eco_support:
+            return False
+        return self.ignores(eco_bit, eco_support & ~support)
 
     def supports(self, simulator, keys, overrides, kept=None):
         # The sources of every net as a bit set, with the overridden nets taking the given sets
@@ -637,6 +678,8 @@ class Comparison:
             for name, value in self.idle.items():
                 eco_values[self.eco.bit(name, "QN")] = 0 if value else mask
         self.eco_comb.run(eco_values, mask)
+        if not idle and self.eco_reference is None:
+            self.eco_reference = eco_values
         if forced is None:
             self.base_comb.run(base_values, mask)
             return base_values, eco_values, {}
@@ -703,7 +746,7 @@ class Comparison:
             support = base_support.get(base_bit, 0)
             if base_bit in kept.get(target, ()):
                 value, support = computed[base_bit], own[base_bit]
-            if self.value_of(eco_values, eco_bit) != value or self.eco_support.get(eco_bit, 0) != support:
+            if self.value_of(eco_values, eco_bit) != value or not self.matches(support, eco_bit):
                 sinks.append((target, pin, eco_bit))
         return sinks
 
@@ -740,14 +783,14 @@ def find_forced(comparison, sinks, origin):
             base_values, eco_values, computed = comparison.evaluate(forced or None)
             support, _ = comparison.base_supports(forced)
             added = {bit: source for bit, source in candidates.items() if bit not in forced and (
-                base_values[bit] != eco_values[source] or support[bit] != comparison.eco_support.get(source, 0))}
+                base_values[bit] != eco_values[source] or not comparison.matches(support[bit], source))}
             forced = {**forced, **added}
             if not forced:
                 break
             base_values, eco_values, computed = comparison.evaluate(forced)
             _, own = comparison.base_supports(forced)
             kept = {bit: source for bit, source in forced.items() if computed[bit] != eco_values[source]
-                    or own[bit] != comparison.eco_support.get(source, 0)}
+                    or not comparison.matches(own[bit], source)}
             log(f"  round {round_index + 1}: {len(kept)} of {len(forced)} forced nets still differ")
             if len(kept) == len(forced) and not added:
                 break
@@ -810,7 +853,7 @@ def find_forced(comparison, sinks, origin):
                              if original_support[candidate] & ~support == 0),
                             key=lambda candidate: (base.unit(base.driver[candidate][0]) != unit, candidate))
         if candidates and (eco_values[bit] != original[candidates[0]]
-                           or comparison.eco_support.get(bit, 0) != original_support[candidates[0]]):
+                           or not comparison.matches(original_support[candidates[0]], bit)):
             near.setdefault(candidates[0], bit)
         for pin, bits in pins.items():
             if directions.get(pin) == "input":
@@ -932,13 +975,26 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         names.add(name)
         return name
 
-    def existing(value, support, unit, limit):
-        # The base net of a value and of the same sources, below the rank limit, in the unit where it can be
+    def existing(value, eco_bit, unit, limit):
+        # The base net of a value and of the synthesis net's sources, below the rank limit, in the unit where
+        # it can be
         candidates = [bit for bit in table.get(value, []) if blocked.get(bit, -1) < limit
-                      and base_support.get(bit, 0) == support]
+                      and comparison.matches(base_support.get(bit, 0), eco_bit)]
         if not candidates:
             return None
         return sorted(candidates, key=lambda bit: (unit_of_net(bit) != unit, is_buffered(bit), bit))[0]
+
+    made = defaultdict(list)
+
+    def reuse(value, bit, limit):
+        # A net that the patch already built with this value and the synthesis net's sources
+        # Synthesis can give one function two nets (a NAND2 beside the AND2 of the same inputs), and the
+        # patch then builds it once.
+        support = comparison.eco_support.get(bit, 0)
+        for name, level, source in made.get(value, ()):
+            if level < limit and comparison.eco_support.get(source, 0) == support:
+                return name, level
+        return None
 
     def build(bit, unit, limit):
         # A base net with the same value, an inverter of one, or a copy of the driving gate, returned with
@@ -963,12 +1019,15 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
             commands.append(f"connect {new_flop_names[cell]} QN {name}")
             built[bit] = (name, -1)
             return built[bit]
-        support = comparison.eco_support.get(bit, 0)
-        match = existing(eco_values[bit], support, unit, limit)
+        match = existing(eco_values[bit], bit, unit, limit)
         if match is not None:
             built[bit] = (base.names[match], blocked.get(match, -1))
             return built[bit]
-        inverse = existing(mask ^ eco_values[bit], support, unit, limit)
+        again = reuse(eco_values[bit], bit, limit)
+        if again:
+            built[bit] = again
+            return built[bit]
+        inverse = existing(mask ^ eco_values[bit], bit, unit, limit)
         if inverse is not None and master in functions and not FLOP.match(master):
             name = new_net(unit)
             inverter = unique(f"{unit or 'top'}/{revision}_inv_{counter[0]}")
@@ -976,6 +1035,7 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
             commands.append(f"connect {inverter} A {base.names[inverse]}")
             commands.append(f"connect {inverter} Y {name}")
             built[bit] = (name, blocked.get(inverse, -1))
+            made[eco_values[bit]].append((*built[bit], bit))
             return built[bit]
         if master not in functions or FLOP.match(master) or GATE.match(master):
             sys.exit(f"eco_patch: {eco.canonical[cell]} ({master}) drives a changed cone but has no match in the base")
@@ -995,18 +1055,18 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         output = [pin for pin, direction in directions.items() if direction == "output"][0]
         commands.append(f"connect {instance} {output} {name}")
         built[bit] = (name, rank)
+        made[eco_values[bit]].append((*built[bit], bit))
         return built[bit]
 
     def cost_inverse(bit, limit, seen):
         # Cells for the inverse of a net: an inverted base net, the complement of its driver, or an inverter
         if not isinstance(bit, int) or (("not", bit) in built and built[("not", bit)][1] < limit):
             return 0
-        support = comparison.eco_support.get(bit, 0)
-        if existing(mask ^ eco_values[bit], support, "", limit) is not None:
+        if existing(mask ^ eco_values[bit], bit, "", limit) is not None or reuse(mask ^ eco_values[bit], bit, limit):
             return 0
         driver = eco.driver.get(bit)
         if driver and driver[0] != "port" and driver[0] not in new_flop_names \
-                and complement(eco.cells[driver[0]][0]) in functions:
+                and complement(eco.cells[driver[0]][0], functions):
             master, pins, directions = eco.cells[driver[0]]
             return 1 + sum(cost(bits[0], limit, seen) for pin, bits in pins.items() if directions.get(pin) == "input")
         return 1 + cost(bit, limit, seen)
@@ -1015,25 +1075,29 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         key = ("not", bit)
         if key in built and built[key][1] < limit:
             return built[key]
-        support = comparison.eco_support.get(bit, 0)
-        match = existing(mask ^ eco_values[bit], support, unit, limit)
+        match = existing(mask ^ eco_values[bit], bit, unit, limit)
         if match is not None:
             built[key] = (base.names[match], blocked.get(match, -1))
             return built[key]
+        again = reuse(mask ^ eco_values[bit], bit, limit)
+        if again:
+            built[key] = again
+            return built[key]
         driver = eco.driver.get(bit)
         if driver and driver[0] != "port" and driver[0] not in new_flop_names \
-                and complement(eco.cells[driver[0]][0]) in functions:
+                and complement(eco.cells[driver[0]][0], functions):
             master, pins, directions = eco.cells[driver[0]]
             inputs = [(pin, build(bits[0], unit, limit)) for pin, bits in pins.items()
                       if directions.get(pin) == "input"]
             instance = unique(f"{unit or 'top'}/{revision}_not_{eco.canonical[driver[0]].split('/')[-1].strip('_')}")
             name = new_net(unit)
-            commands.append(f"cell {instance} {complement(master)}")
+            commands.append(f"cell {instance} {complement(master, functions)}")
             for pin, (net, _) in inputs:
                 commands.append(f"connect {instance} {pin} {net}")
             output = [pin for pin, direction in directions.items() if direction == "output"][0]
             commands.append(f"connect {instance} {output} {name}")
             built[key] = (name, max([level for _, (_, level) in inputs] + [-1]))
+            made[mask ^ eco_values[bit]].append((*built[key], bit))
             return built[key]
         net, level = build(bit, unit, limit)
         name = new_net(unit)
@@ -1042,6 +1106,7 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         commands.append(f"connect {instance} A {net}")
         commands.append(f"connect {instance} Y {name}")
         built[key] = (name, level)
+        made[mask ^ eco_values[bit]].append((*built[key], bit))
         return built[key]
 
     def cost(bit, limit, seen):
@@ -1052,10 +1117,9 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         driver = eco.driver.get(bit)
         if driver is None or driver[0] == "port" or driver[0] in new_flop_names:
             return 0
-        support = comparison.eco_support.get(bit, 0)
-        if existing(eco_values[bit], support, "", limit) is not None:
+        if existing(eco_values[bit], bit, "", limit) is not None or reuse(eco_values[bit], bit, limit):
             return 0
-        if existing(mask ^ eco_values[bit], support, "", limit) is not None:
+        if existing(mask ^ eco_values[bit], bit, "", limit) is not None:
             return 1
         master, pins, directions = eco.cells[driver[0]]
         return 1 + sum(cost(bits[0], limit, seen) for pin, bits in pins.items() if directions.get(pin) == "input")
@@ -1112,7 +1176,6 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
     def delta(own, own_support, bit, limit):
         # The cheapest form of the new function on the own net, if any, as (cells, master, pins, terms)
         target = eco_values[bit]
-        support = comparison.eco_support.get(bit, 0)
         singles = [(term[0], value) for term, value in terms(bit, 3) if len(term) == 1]
         candidates = [(form, (term,)) for term, _ in singles for form in single_forms]
         candidates += [(form, term) for term, _ in terms(bit, 3) if len(term) == 2 for form in pair_forms[:4]]
@@ -1125,7 +1188,7 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
             term_support = own_support
             for term_bit in term:
                 term_support |= comparison.eco_support.get(term_bit, 0)
-            if term_support != support:
+            if not comparison.matches(term_support, bit):
                 continue
             seen = set()
             price = 1
@@ -1152,10 +1215,120 @@ def build_patch(comparison, sinks, forced, kept, base_values, eco_values, comput
         commands.append(f"connect {cell} {output} {net}")
         return net, (cell, [pin for pin, use in pins.items() if use == "own"][0])
 
-    # Build the new flops' inputs, the moved nets' new drivers, then the changed sinks' cones
+    def cell_value(cell, pin, value):
+        # A base cell's output in every state, with one input pin held at the given value
+        master, pins, directions = base.cells[cell]
+        inputs = defaultdict(int)
+        for name, bits in pins.items():
+            if directions.get(name) != "output":
+                bit = bits[0]
+                inputs[name] = computed[bit] if bit in kept.get(cell, ()) else comparison.value_of(base_values, bit)
+        inputs[pin] = value
+        output = [name for name, direction in directions.items() if direction == "output"][0]
+        text = re.sub(r"\[(\w+)\]", lambda match: f"x[{match.group(1)!r}]", functions[master][output])
+        return eval(text, {"M": mask, "x": inputs}) & mask
+
+    share_forms = (
+        ("copy", lambda own, term: term, None, False),
+        ("copy_not", lambda own, term: mask ^ term, None, True),
+        ("and", lambda own, term: own & term, "AND2x2", False),
+        ("and_not", lambda own, term: own & ~term, "AND2x2", True),
+        ("or", lambda own, term: own | term, "OR2x2", False),
+        ("or_not", lambda own, term: own | (mask ^ term), "OR2x2", True),
+    )
+
+    def share_inputs(sinks):
+        # Give a net that the drivers of several moved nets read a new function at those pins, where one
+        # cell there is cheaper than a new driver for each moved net. The frame bits of the fetch port's
+        # word all read ~answer_valid, and one cell on it masks all of them for an acknowledge.
+        moved = {pin: bit for target, pin, bit in sinks if target == "net"}
+        kept_bits = {bit for bits in kept.values() for bit in bits}
+        groups = defaultdict(list)
+        for net in moved:
+            driver = base.driver.get(net)
+            if net in kept_bits or driver is None or driver[0] == "port":
+                continue
+            master, pins, directions = base.cells[driver[0]]
+            if master not in functions or FLOP.match(master) or list(directions.values()).count("output") != 1:
+                continue
+            reads = defaultdict(list)
+            for name, bits in pins.items():
+                if directions.get(name) != "output" and isinstance(bits[0], int):
+                    reads[bits[0]].append(name)
+            for bit, names in reads.items():
+                if len(names) == 1 and bit not in moved and bit in base.names:
+                    groups[bit].append((net, driver[0], names[0]))
+        done = set()
+        for shared, members in sorted(groups.items(), key=lambda item: (-len(item[1]), item[0])):
+            members = [member for member in members if member[0] not in done]
+            if len(members) < 3:
+                continue
+
+            # Find the value that the shared pin needs in each state, where one value gives every target
+            care = value = 0
+            usable = []
+            for net, cell, pin in members:
+                target = eco_values[moved[net]]
+                one = ~(cell_value(cell, pin, mask) ^ target) & mask
+                zero = ~(cell_value(cell, pin, 0) ^ target) & mask
+                member_care = one ^ zero
+                if one | zero != mask or (one ^ value) & care & member_care:
+                    continue
+                care |= member_care
+                value |= one & member_care
+                usable.append((net, cell, pin))
+            if len(usable) < 3:
+                continue
+
+            # Price the moved nets' own drivers against one new net for the shared pins
+            limit = min(order[moved[net]] for net, _, _ in usable)
+            support = 0
+            for net, _, _ in usable:
+                support |= comparison.eco_support.get(moved[net], 0)
+            price = 0
+            for net, _, _ in usable:
+                form = delta(computed.get(net, base_values[net]), own_support[net], moved[net], order[moved[net]])
+                price += min(form[0] if form else infinite, cost(moved[net], order[moved[net]], set()))
+            own = base_values[shared]
+            best = None
+            for term in eco_comb.outputs:
+                if comparison.eco_support.get(term, 0) & ~support:
+                    continue
+                for name, function, master, inverted in share_forms:
+                    if (function(own, eco_values[term]) ^ value) & care:
+                        continue
+                    cells = (0 if master is None else 1) + (cost_inverse if inverted else cost)(term, limit, set())
+                    if best is None or cells < best[0]:
+                        best = (cells, name, master, inverted, term)
+            if best is None or best[0] >= price:
+                continue
+
+            # Build the new net and move the shared pins onto it
+            cells, name, master, inverted, term = best
+            before = sum(1 for line in commands if line.startswith("cell "))
+            unit = unit_of_net(usable[0][0])
+            net = (build_inverse if inverted else build)(term, unit, limit)[0]
+            if master:
+                output = new_net(unit)
+                cell = unique(f"{unit or 'top'}/{revision}_share_{counter[0]}")
+                commands.append(f"cell {cell} {master}_ASAP7_75t_L")
+                commands.append(f"connect {cell} A {net}")
+                commands.append(f"connect {cell} B {base.names[shared]}")
+                commands.append(f"connect {cell} Y {output}")
+                net = output
+            for moved_net, cell, pin in usable:
+                commands.append(f"connect {cell} {pin} {net}")
+                done.add(moved_net)
+            log(f"  net {base.names[shared]} at the inputs of {len(usable)} moved nets' drivers ({name}): "
+                f"{sum(1 for line in commands if line.startswith('cell ')) - before} cells in place of {price}")
+        return [sink for sink in sinks if sink[0] != "net" or sink[1] not in done]
+
+    # Build the new flops' inputs, the shared inputs of moved nets, the moved nets' new drivers, then the
+    # changed sinks' cones
     for name in comparison.new_flops:
         net, _ = build(eco.bit(name, "D"), eco.unit(name), infinite)
         commands.append(f"connect {new_flop_names[name]} D {net}")
+    sinks = share_inputs(sinks)
     for target, pin, bit in sinks:
         before = sum(1 for line in commands if line.startswith("cell "))
         if target == "net":
@@ -1266,6 +1439,7 @@ def main():
     cells = sum(1 for line in patch if line.startswith(("cell ", "flop ", "tie ")))
     with open(arguments.out, "w") as file:
         file.write("\n".join(patch) + "\n")
+    log(f"{len(comparison.flipped)} sets of sources flipped to find the sources that a synthesis net ignores")
     log(f"wrote {arguments.out}: {cells} cells, {len(new_flops)} of them flops, {len(sinks)} sinks rewired")
 
 
