@@ -446,6 +446,18 @@ reads the ``beat_slot[3:2] == 0`` predecode in place of ``== 2``::
     eco_equiv: Networks are NOT EQUIVALENT.  Time =     2.85 sec
     eco_equiv: Verification failed for at least 1 outputs:  u_slots.state[25][1]_reg.state.d
 
+Both revisions were derived a second time from a clean copy of commit
+9ef04e1, with ``flow/eco_derive.sh`` and the arguments of ``make eco-patch``
+on the same synthesis netlists, eco2 on that run's eco1 netlist. The patches
+came out as above (eco1 23 cells in round 1, 76 s, and eco2 156 cells in round
+2, 244 s, synthesis not included). The proof also failed on a second wrong
+copy of that eco2 patch (``build/eco/eco2_wrong_stall``), whose stall compare
+in ``u_translate`` reads ``operation_slot[1]`` in place of
+``operation_slot[0]``::
+
+    eco_equiv: Networks are NOT EQUIVALENT.  Time =     0.75 sec
+    eco_equiv: Verification failed for at least 2 outputs:  u_park.entry_group[1][65]_reg.state.d u_park.entry_ready[1]_reg.state.d
+
 Still open:
 
 - ``u_slots`` takes two cells for each of the 32 ready bits, a decode of
