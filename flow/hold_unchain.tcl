@@ -7,6 +7,28 @@
 # the margin, counting the cell's delay at FF as twice the level's table figure. The rounds re-time.
 # Each removed cell's two nets become one, whose wires the caller routes again.
 
+# Take a buffer out on the database
+# remove_buffers on a routed database with an incremental global route open stopped with GRT-0703 (no
+# segment reaches the pin position), so the loads move to the input's net here, and that net loses its
+# wires. A buffer between two ports stays.
+proc take_out_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$input getBTerms]] && [llength [$output getBTerms]]} { return 0 }
+  foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach bterm [$output getBTerms] { $bterm connect $input }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+  return 1
+}
+
 proc unchain_hold {rounds setup_margin hold_margin} {
   set fast_delay {}
   foreach {cell fast slow} $::hold_buffers { dict set fast_delay $cell $fast }
@@ -41,8 +63,8 @@ proc unchain_hold {rounds setup_margin hold_margin} {
       }
     }
     if {![dict size $picks]} break
-    set names [dict keys $picks]
-    remove_buffers {*}$names
+    set names {}
+    foreach name [dict keys $picks] { if {[take_out_buffer $name]} { lappend names $name } }
     lappend removed {*}$names
     log_stage [format "unchain round %d: %d paths under %.0f ps of setup slack, took out %d delay cells, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
       $round [llength $paths] $setup_margin [llength $names] [worst_slack -max -corner ss] [worst_slack -min -corner ff]]

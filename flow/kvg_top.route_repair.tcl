@@ -8,3 +8,7 @@ set eco_swap_paths 300
 # On the global route of commit 9a3f720 six rounds took out 107 cells and setup TNS went from -12,368 to
 # -8,707 ps at SS, with hold unchanged at -11.3 ps at FF.
 set eco_unchain_rounds 6
+
+# The incremental route of the repaired nets had run 32 minutes in its maze passes on the routed top, with
+# 1,254 nets open, before it was stopped; the detailed route clears a few congested cells by itself.
+set eco_congestion_iterations 5

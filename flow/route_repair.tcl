@@ -328,6 +328,12 @@ foreach name [dict keys $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 log_stage "added $added cells, resized or moved $changed, routing [dict size $touched] nets again"
+# Bound the incremental route's congestion passes at a level that sets eco_congestion_iterations, and
+# leave what remains to the detailed route
+if {[info exists eco_congestion_iterations]} {
+  grt::set_congestion_iterations $eco_congestion_iterations
+  grt::set_allow_congestion 1
+}
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 set bare [bare_nets]
 log_stage "[llength $bare] nets without wires after the global route"

@@ -376,6 +376,57 @@ The detailed route was started on this database with these misses, so that
 routing, DRC and LVS could be judged while the repair on the routed database
 takes the chains out.
 
+Detailed route of the third run
+-------------------------------
+
+``make top-route`` on that ``7_groute.odb`` (commit 5c75b97's flow, 8
+threads) ended with no marker after 67 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17216.
+   [INFO DRT-0199]   Number of violations = 2398.
+   [INFO DRT-0199]   Number of violations = 2007.
+   [INFO DRT-0199]   Number of violations = 116.
+   [INFO DRT-0199]   Number of violations = 22.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   [00:20:44] detailed route: 0 DRC markers
+
+Clock trunk on extracted wires
+------------------------------
+
+The repair on the routed database extracts the wires first. There, hold at FF
+read -117.2 ps (TNS -829.4 ps) where the global route had read +2.8 ps, on
+the partitions' ``out_ready`` and ``scan_in`` inputs. The partition's fast
+view asks 113.2 ps of hold at ``out_ready`` after its own clock pin, and on
+the extracted top that pin is clocked at 335.8 ps, where the tree stage had
+balanced it to about 184 ps (355.5 ps mean register latency, less the view's
+171.7 ps). The trunk's spans take 48 to 74 ps each at FF:
+
+.. code-block:: text
+
+   15.74   21.04 ^ clkbuf_trunk_root/Y (BUFx24_ASAP7_75t_SL)
+   48.24   69.28 ^ clkbuf_trunk_top_1/Y (BUFx24_ASAP7_75t_SL)
+   48.42  117.70 ^ clkbuf_trunk_channel_0/Y (BUFx24_ASAP7_75t_SL)
+   72.21  189.91 ^ clkbuf_trunk_channel_1/Y (BUFx24_ASAP7_75t_SL)
+   69.17  259.08 ^ clkbuf_trunk_channel_2/Y (BUFx24_ASAP7_75t_SL)
+   73.62  332.70 ^ clkbuf_trunk_channel_3/Y (BUFx24_ASAP7_75t_SL)
+    3.12  335.83 ^ u_part3/clk (kvg_part)
+
+Each span between channels is 220 um of M6 drawn 0.16 um wide under the
+trunk's rule (the wire's paths carry it). The extracted span has 3.15 to 3.26
+kohm and 24.6 fF; the tree stage's global route estimate of the same span had
+0.91 to 0.98 kohm and 40.0 fF. Extraction gives the wide wire about 14.5 ohm/um,
+more than the platform's 11.9 ohm/um for M6 at its minimum width of 0.032 um, so
+the rule's width buys no resistance there, and the tree was balanced on a trunk
+3.4 times less resistive than the one extracted. This is the same cause as the
+156 ps by which the flat timing of an earlier pass found ``u_part3``'s registers
+late. The tree stage must estimate the trunk as it is extracted, and then
+balance the top region and the near partitions to the far ones. With the far
+partition's view adding 271 ps at SS, that raises the mean latency towards the
+goal of 650 ps at SS. Not done in this run.
+
 Landing test
 ------------
 
