@@ -9,6 +9,7 @@ set eco_swap_paths 300
 # -8,707 ps at SS, with hold unchanged at -11.3 ps at FF.
 set eco_unchain_rounds 6
 
-# The incremental route of the repaired nets had run 32 minutes in its maze passes on the routed top, with
-# 1,254 nets open, before it was stopped; the detailed route clears a few congested cells by itself.
-set eco_congestion_iterations 5
+# The incremental route of the repaired nets ran 32 and 35 minutes in its maze passes on the routed top,
+# with 1,254 nets open, and was stopped both times, so every net is routed globally again (6 minutes at the
+# global route stage) and the detailed route takes only the nets without wires.
+set eco_full_global_route 1

@@ -197,8 +197,13 @@ log_stage [format "swapped %d cells to SLVT, setup WNS %.1f ps at SS" [llength $
 # source it builds those nets from stale global routes instead, and stops (RSZ-0074).
 # Over the blocks a level can raise a layer's capacity to what the detailed router finds there
 # (flow/route_capacity.tcl); elsewhere the router keeps its own capacities, as before.
-set_route_capacity blocks
-global_route -start_incremental
+# A level that sets eco_full_global_route routes every net globally again after the repair instead, since
+# the incremental route of the top's repaired nets ran 35 minutes in its maze passes without ending.
+set full_global_route [expr {[info exists eco_full_global_route] && $eco_full_global_route}]
+if {!$full_global_route} {
+  set_route_capacity blocks
+  global_route -start_incremental
+}
 est::set_parasitics_src placement
 
 # Record each cell and net before the repair
@@ -328,13 +333,14 @@ foreach name [dict keys $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 log_stage "added $added cells, resized or moved $changed, routing [dict size $touched] nets again"
-# Bound the incremental route's congestion passes at a level that sets eco_congestion_iterations, and
-# leave what remains to the detailed route
-if {[info exists eco_congestion_iterations]} {
-  grt::set_congestion_iterations $eco_congestion_iterations
-  grt::set_allow_congestion 1
+if {$full_global_route} {
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+  set_route_capacity
+  global_route -congestion_iterations $route_congestion_iterations {*}$route_global_args \
+    -congestion_report_file $report_dir/eco.congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 set bare [bare_nets]
 log_stage "[llength $bare] nets without wires after the global route"
 file delete $report_dir/eco.drc.rpt

@@ -427,8 +427,68 @@ balance the top region and the near partitions to the far ones. With the far
 partition's view adding 271 ps at SS, that raises the mean latency towards the
 goal of 650 ps at SS. Not done in this run.
 
+Sign-off of the detailed route before its repair
+------------------------------------------------
+
+While the repair stage was worked on, the detailed route itself
+(``7_route.odb``, commit 5c75b97's flow) was written out by
+``flow/finish.tcl`` in a scratch folder and judged by ``signoff run`` with a
+scratch copy of the top's configuration whose ``[files]`` point there, in two
+runs (``--only``, so no sign-off): every layout and timing item, and ``drc``
+alone.
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  equiv        6 of 6 items passed, 54 s
+   PASS  crossings    2 of 2 items passed, 70 s
+   PASS  placement    4 of 4 items passed, 457 s
+   PASS  rtl          7 of 7 items passed, 499 s
+   PASS  parasitics   3 of 3 items passed, 514 s
+   FAIL  electrical   7 of 13 items passed, 514 s
+   FAIL  slack        29 of 36 items passed, 514 s
+   PASS  corners      11 of 11 items passed, 514 s
+   PASS  grid         7 of 7 items passed, 518 s
+   PASS  power        3 of 3 items passed, 590 s
+   PASS  lvs          7 of 7 items passed, 656 s
+   PASS  macros       15 of 15 items passed, 849 s
+   PASS  ir           2 of 2 items passed, 882 s
+   PASS  exceptions   3 of 3 items passed, 900 s
+   FAIL  clocks       6 of 10 items passed, 900 s
+   PASS  constrained  19 of 19 items passed, 901 s
+   PASS  sdc          20 of 20 items passed, 904 s
+   PASS  routing      6 of 6 items passed, 1250 s
+   PASS  levels       1 of 1 items passed, 0 s
+
+The ``drc`` run passed as well, with the kit's deck on the merged GDS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3770 s
+
+``goals`` gave an error only because the bench, which measures the row-pair
+rate, was not in the run. ``rtl`` now passes on a routed top (6 of 25,125
+compare points on random cycles), as do LVS, routing, the grid and IR drop
+(2.09 %, 14.6 mV, against 2.5 %; the band's rails are tied). The misses:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.19784 ns, u_intake/read_pointer[0]_reg/QN to u_window/gen_entry[11].u_gate.u_icg/ENA; 902 of 14856 endpoints miss, by 56.07 ns in all
+   fail hold/func/FF: -0.096473 ns, out3_ready to u_part3/out_ready; 42 of 14856 endpoints miss, by 0.5973 ns in all
+   fail slew/func/SS: 513 pins over; worst u_fill/part_fill_data[1526]_reg/D 0.587 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.054627 ns (at most 0.04715), u_fill/port_data[138]_reg/CLK at 0.5017, mean 0.5563; 39 of 1094 port registers over
+   fail slew/func/TT: 61.088 ps (at most 60), u_fill/stage_valid[1]_reg/CLK; 1 of 6192 pins over
+
+Figures of that run: 49,316 placed cells, 1,002,300 um of signal wire, 666,410
+vias, 321.8 mW, mean clock latency 556.3 ps at SS, setup -197.8 ps at SS and
++45.9 ps at TT.
+
 Landing test
 ------------
+
+A clean clone of commit 706e7da ran ``.ci/run`` with an empty HOME, pinned to
+four cores: 10 of 10 steps passed, 3,736 s in all.
+
 
 A clean clone of commit d257b70 (the last flow change of this record) ran
 ``.ci/run`` with an empty HOME, pinned to four cores: 10 of 10 steps passed,
