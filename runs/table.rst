@@ -376,3 +376,14 @@ macros over its core.
      - not run
      - 49,242
      - 84.19 %
+
+   * - :doc:`kvg_top_closure` (M6 capacity over the partitions)
+     - ``kvg_top``
+     - detailed route, judged by a scratch sign-off run (extracted)
+     - -197.8
+     - -56,070 (sign-off's sum)
+     - -96.5
+     - 0 after 5 extra iterations
+     - 0
+     - 49,316
+     - 84.20 %
