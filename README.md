@@ -18,31 +18,25 @@ register contract in `doc/interface.rst`.
 
 The design is **not signed off** as a whole, and no release is declared. No clean
 `make signoff` run was made in this pass, so the figures below come from the
-run records named beside them.
+run records named beside them. The top's figures come from a scratch sign-off
+run of its detailed route (flow of commit 5c75b97), before its repair stage.
 
-- Top: the flow of commit 40d8fe1 routed the port band layout in full, from a
-  global route with no overflow to a detailed route with 0 DRC markers (top
-  routing record). Sign-off of that route (top sign-off record) passes
-  placement, grid, routing, LVS, DRC, parasitics, equivalence, structure,
-  crossings, power, SDC and exceptions. It is OPEN on setup (-283.7 ps at SS),
-  hold (-14.8 ps at FF, output hold -8.0 ps), slew (1,024 pins at SS), one
-  port register's skew (54.8 ps against 47.2 ps) and IR drop in the south port
-  band, and FAIL on `rtl`. The flow has since changed at each of those causes
-  (top closure record): synthesis maps the top's arrays one RTL element at a
-  time (`rtl` then passes on the new synthesis), the band's lower rails are
-  tied to the power mesh, every edge port's buffer stands at its pin, hold
-  chains are planned one per launch pin and round (setup +19.8 ps and TNS 0
-  after the tree, in place of -235.8 ps), and the routed database gets the
-  partition's repair stage with a step that takes out hold cells the routed
-  wires no longer need. The new top was built on the partition's passing
-  views through the global route (no overflow, after 49 extra iterations),
-  where the route stage's own repair stopped in legalization (DPL-0036: 160
-  long-wire repeaters, 147 of them on the fill bus spans over `u_part0`,
-  found no row within reach). With a fixed repeater on every fill bus span
-  (commit d257b70) the tree met setup (+16.2 ps) but the global route kept 23
-  places of M6 overflow after its 50 extra iterations, so the new top has no
-  detailed route and no sign-off yet. M6 is the only horizontal layer over
-  the partitions, and the next step is more room there.
+- Top: the flow of commit 5c75b97 builds the top on the partition's passing
+  views to a detailed route with 0 DRC markers. Its global route ends with no
+  overflow after 5 extra iterations, since the flow now gives the global router
+  the M6 capacity over the partitions that the detailed router has (top
+  closure record). A scratch sign-off run of that route, before the repair on
+  the routed database, passes placement, grid, routing, DRC, LVS, IR drop
+  (2.09 % against 2.5 %), parasitics, `rtl`, equivalence, structure,
+  crossings, power, SDC, exceptions and levels. It misses setup (-197.8 ps at
+  SS, 902 endpoints, most behind hold delay chains), hold (-96.5 ps at FF, the
+  far partitions' inputs), slew (513 pins at SS) and the clocks (port register
+  skew 54.6 ps against 47.2 ps, clock slew 61.1 ps at TT against 60 ps). The
+  hold misses come from the clock trunk: extraction gives its 220 um M6 spans
+  3.4 times the resistance that the tree stage balanced on, so `u_part3` is
+  clocked about 150 ps later than planned. The repair on the routed database
+  (`make top-eco`) has not yet given a database: its incremental global route
+  did not end, and the stage now routes every net globally again.
 - Partition: **SIGNOFF PASS** on the sixth closure run, built by the flow
   from committed files in 63 minutes at 4 threads: setup +14.5 ps at SS,
   hold +8.7 ps at FF, port register skew 27.1 ps, no slew miss and every port
@@ -50,12 +44,10 @@ run records named beside them.
   closure record). Its timing views are written one corner per session.
 - ECO revisions: `eco1` (pending-fill flag) and `eco2` (eviction stall) are
   specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
-  every seeded fault in the new logic is caught (9 of 9, 25 of 25). Synthesis
-  now names each flop after its register, so the patches pair registers by
-  name. On the element-wise synthesis eco1 is 29 cells and eco2 308 (196 on
-  the earlier one, so eco2 is now over its goal of 200), each proven
-  equivalent to its revision's synthesis at netlist level. Neither has been
-  applied to the routed top yet (ECO record).
+  every seeded fault in the new logic is caught (9 of 9, 25 of 25). Their
+  netlist patches are derived from each revision's synthesis and proven
+  equivalent: eco1 23 cells and eco2 156 cells, against the goal of 200 cells
+  added or moved. Neither has been applied to a routed top yet (ECO record).
 
 **RTL freeze** is declared as of commit fc427b3, the last change to `rtl/`.
 The ECO revisions change the RTL only through the patches in `eco/`.
@@ -65,10 +57,10 @@ views, so slack figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -283.7 ps on its routed layout (inputs whose hold chains take their setup budget) | partition closure, top sign-off |
-| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -14.8 ps, output hold -8.0 ps | partition closure, top sign-off |
-| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 54.8 ps at one of 1,097 port registers | partition closure, top sign-off |
-| Clock slew | 60 ps at TT | partition 36.3 ps; top met at sign-off | partition closure, top sign-off |
+| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -197.8 ps on its detailed route before repair (clock gate enables behind hold chains) | partition closure, top closure |
+| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -96.5 ps (out3_ready into `u_part3`, the late trunk) | partition closure, top closure |
+| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 54.6 ps at 39 of 1,094 port registers | partition closure, top closure |
+| Clock slew | 60 ps at TT | partition 36.3 ps; top 61.1 ps at one pin | partition closure, top closure |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
 | SLVT share of cells | at most 35% | partition 0.19% on its final database; top 4.46% at global route after its repair | partition closure, top global route |
@@ -78,9 +70,9 @@ views, so slack figures are estimates.
 | Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 51,933 at global route after its repair, with the tree, 6,896 hold buffers and about 4,900 port buffers; unit about 141,900, 27% over the estimate, with the window at 16 entries | partition closure, top global route |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers, sign-off routing and LVS pass | partition closure, top routing |
-| Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top sign-off power passes with each partition at its own run's figure | partition closure, top sign-off |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 35.80% VDD and 68.45% VSS in the south port band, whose lower rails had no M2-M5 stack (tied by M3 straps since, not yet judged on a routed layout) | partition closure, top sign-off, top closure |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers, sign-off routing, DRC and LVS pass on its detailed route | partition closure, top closure |
+| Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.8 mW with each partition at its own run's figure | partition closure, top closure |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its detailed route | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
 | Scan shift through every chain | all chains pass | partition 4 of 4 and top 20 of 20 on the routed layouts of commit ac14f16; eco1 20 of 20 | `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
@@ -91,16 +83,12 @@ requirements' estimate of about 112,000 cells because the top is about twice
 its estimate (mostly the window) and the partition about 90% over it, as the
 corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 
-Open, each with its figure in `signoff/pending`: a routed top on the new
-flow, whose global route keeps 23 places of M6 overflow once the fill bus
-spans have repeaters of their own (without them, its repair stopped on
-repeaters that found no row in the port band); the top's setup, hold, slew, port skew, IR drop and
-`rtl` on a routed layout; the spread of the top's clock tree between SS and
-FF, which sets every input's hold need; the loop from the intake's read
-pointer into the window's clock gates (-107.8 ps at global route); flat
-timing; the hand-off views of the new layouts; and the ECO revisions' layout
-(both patches are proven on netlists, eco2 at 308 cells against its goal of
-200, and neither is applied to a routed top).
+Open, each with its figure in `signoff/pending`: the top's setup, hold,
+slew and clocks on a repaired routed layout; the clock trunk's balance on its
+extracted wires; the loop from the intake's read pointer into the window's
+clock gates; flat timing; the hand-off views of the new layouts; and the ECO
+revisions' layout (both patches are proven on netlists and neither is
+applied to a routed top).
 
 Surviving mutants, each listed with the reason no test at the pins can see it:
 
