@@ -63,11 +63,11 @@ views, so slack figures are estimates.
 | Clock slew | 60 ps at TT | partition 36.3 ps; top 61.1 ps at one pin | partition closure, top closure |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 4.46% at global route after its repair | partition closure, top global route |
+| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 5.54% at global route after its repair (third run) | partition closure, top closure |
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
-| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 51,933 at global route after its repair, with the tree, 6,896 hold buffers and about 4,900 port buffers; unit about 141,900, 27% over the estimate, with the window at 16 entries | partition closure, top global route |
+| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 49,316 placed on its detailed route (sign-off's count), with the tree, hold buffers and port buffers; unit 139,248, 24% over the estimate, with the window at 16 entries | partition closure, top closure |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
 | Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers, sign-off routing, DRC and LVS pass on its detailed route | partition closure, top closure |
