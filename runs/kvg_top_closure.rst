@@ -479,6 +479,18 @@ compare points on random cycles), as do LVS, routing, the grid and IR drop
    fail port_skew/func/SS/clk: 0.054627 ns (at most 0.04715), u_fill/port_data[138]_reg/CLK at 0.5017, mean 0.5563; 39 of 1094 port registers over
    fail slew/func/TT: 61.088 ps (at most 60), u_fill/stage_valid[1]_reg/CLK; 1 of 6192 pins over
 
+``make flat-timing``, pointed at that run's netlist and SPEF and at the
+partition's passing sign-off, timed both final netlists flat:
+
+.. code-block:: text
+
+   FAIL  setup all    WNS  -197.8 ps  TNS  -62224.3 ps   1146 endpoints below zero  worst u_intake/read_pointer[0]_reg/QN -> u_window/gen_entry[11].u_gate.u_icg/ENA
+   FAIL  setup out_of WNS   -33.2 ps  TNS     -59.4 ps      2 endpoints below zero  worst u_part3/u_scheduler/req_credit_reg/QN -> u_distributor/credit_back_near[3]_reg/D
+   FAIL  hold  all    WNS   -76.6 ps  TNS    -618.7 ps     52 endpoints below zero  worst out3_ready -> u_part3/u_skid/out_valid_reg/D
+   pass  hold  out_of WNS     8.7 ps  TNS       0.0 ps      0 endpoints below zero  worst u_part0/u_skid/out_key[440]_reg/QN -> out0_key[440]
+
+The first line is at SS, the others at FF but the second (SS).
+
 Figures of that run: 49,316 placed cells, 1,002,300 um of signal wire, 666,410
 vias, 321.8 mW, mean clock latency 556.3 ps at SS, setup -197.8 ps at SS and
 +45.9 ps at TT.

@@ -76,7 +76,7 @@ views, so slack figures are estimates.
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
 | Scan shift through every chain | all chains pass | partition 4 of 4 and top 20 of 20 on the routed layouts of commit ac14f16; eco1 20 of 20 | `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
-| Flat timing across the hierarchy | met | not run on the routed port band layout; -358.9 ps and -218.6 ps on the layouts of commit ac14f16 | flat timing |
+| Flat timing across the hierarchy | met | setup -197.8 ps at SS and hold -76.6 ps at FF on the top's detailed route before its repair | top closure |
 
 The window depth stays at 16 entries. The unit's measured size is above the
 requirements' estimate of about 112,000 cells because the top is about twice
