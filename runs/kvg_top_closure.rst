@@ -489,7 +489,7 @@ partition's passing sign-off, timed both final netlists flat:
    FAIL  hold  all    WNS   -76.6 ps  TNS    -618.7 ps     52 endpoints below zero  worst out3_ready -> u_part3/u_skid/out_valid_reg/D
    pass  hold  out_of WNS     8.7 ps  TNS       0.0 ps      0 endpoints below zero  worst u_part0/u_skid/out_key[440]_reg/QN -> out0_key[440]
 
-The first line is at SS, the others at FF but the second (SS).
+The setup lines are at SS, the hold lines at FF.
 
 Figures of that run: 49,316 placed cells, 1,002,300 um of signal wire, 666,410
 vias, 321.8 mW, mean clock latency 556.3 ps at SS, setup -197.8 ps at SS and
