@@ -491,6 +491,11 @@ partition's passing sign-off, timed both final netlists flat:
 
 The setup lines are at SS, the hold lines at FF.
 
+The scan shift simulation (``scripts/scan_shift_sim.sh``) on that
+database and the partition's final one passed every chain::
+
+   SCAN SIM PASS: kvg_top, 20 passed, 0 failed, 494 s
+
 Figures of that run: 49,316 placed cells, 1,002,300 um of signal wire, 666,410
 vias, 321.8 mW, mean clock latency 556.3 ps at SS, setup -197.8 ps at SS and
 +45.9 ps at TT.

@@ -74,7 +74,7 @@ views, so slack figures are estimates.
 | Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.8 mW with each partition at its own run's figure | partition closure, top closure |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its detailed route | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
-| Scan shift through every chain | all chains pass | partition 4 of 4 and top 20 of 20 on the routed layouts of commit ac14f16; eco1 20 of 20 | `make signoff` scan items, ECO record |
+| Scan shift through every chain | all chains pass | top 20 of 20 on its detailed route of the flow of commit 5c75b97 (494 s); partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 | top closure, `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
 | Flat timing across the hierarchy | met | setup -197.8 ps at SS and hold -76.6 ps at FF on the top's detailed route before its repair | top closure |
 
