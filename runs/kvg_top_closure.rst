@@ -496,6 +496,23 @@ database and the partition's final one passed every chain::
 
    SCAN SIM PASS: kvg_top, 20 passed, 0 failed, 494 s
 
+The project's clock report, flat, on the same files (``make clock-report
+LEVEL=flat CLOCK_FROM=signoff``) shows the trunk's cost across the strip at
+SS: each partition's registers are balanced to the top registers at its pins
+within 12 ps, but those groups lie 100 ps apart from ``u_part0`` to
+``u_part3``, and the trunk's last span arrives with 143 ps of slew:
+
+.. code-block:: text
+
+   FAIL  clock slew at 22798 pins of the tree, worst 143.4 ps at clkbuf_trunk_channel_3/A, 55 over 60.0 ps
+   pass  19344 registers, insertion mean 582.0 ps, from 498.5 to 663.5 ps (skew 165.0 ps), goal at most 650.0 ps
+   FAIL  port registers: 5566, from 501.7 to 655.9 ps, worst 80.3 ps from the mean at u_fill/port_data[138]_reg/CLK, 1652 over 47.2 ps (5% of 943.0 ps)
+   pass  u_part0: registers at its pins 546.7 ps, 602 top registers at its pins 541.5 ps (498.5 to 550.1), +5.2 ps apart, window 30.0 ps
+   pass  u_part3: registers at its pins 645.1 ps, 602 top registers at its pins 656.6 ps (524.6 to 663.5), -11.5 ps apart, window 30.0 ps
+
+The SLVT share (``make vt-share`` on that database) is 5.54 % at the top and
+2.08 % over the unit.
+
 Figures of that run: 49,316 placed cells, 1,002,300 um of signal wire, 666,410
 vias, 321.8 mW, mean clock latency 556.3 ps at SS, setup -197.8 ps at SS and
 +45.9 ps at TT.
