@@ -517,6 +517,108 @@ Figures of that run: 49,316 placed cells, 1,002,300 um of signal wire, 666,410
 vias, 321.8 mW, mean clock latency 556.3 ps at SS, setup -197.8 ps at SS and
 +45.9 ps at TT.
 
+Repair on the routed top
+------------------------
+
+``make top-eco`` ran on the detailed route three times.
+
+The first stopped in the unchain step with ``GRT-0703`` (no segment reaches
+the pin position): ``remove_buffers`` with the incremental global route open on
+a routed database. The step now takes a delay cell out on the database itself
+(loads moved to its input net, whose wires are removed), so the incremental
+route takes the joined net.
+
+The second and third runs stopped in ``global_route -end_incremental`` after
+32 and 35 minutes, in the router's maze passes over the 1,254 repaired nets
+(a debugger's stack showed ``FastRouteCore::mazeRouteMSMD`` under
+``GlobalRouter::updateDirtyRoutes``); a bound of five congestion passes did not
+shorten it. The top's repair now routes every net globally again after its
+edits, with the global route stage's settings (9 minutes), and the detailed
+route takes the nets left without wires.
+
+That fourth run:
+
+.. code-block:: text
+
+   [01:54:11] swapped 84 cells to SLVT, setup WNS -158.0 ps at SS
+   [01:54:53] took out 41 hold delay cells on paths that miss setup
+   [INFO RSZ-0038] Inserted 462 buffers in 471 nets.
+   [INFO RSZ-0046] Found 140 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 37 hold buffers.
+   [01:56:11] added 623 cells, resized or moved 3, routing 1254 nets again
+   [02:05:31] 1254 nets without wires after the global route
+   [INFO DRT-0199]   Number of violations = 8520.
+   [INFO DRT-0199]   Number of violations = 1828.
+   [INFO DRT-0199]   Number of violations = 1728.
+   [INFO DRT-0199]   Number of violations = 26.
+   [INFO DRT-0199]   Number of violations = 12.
+
+The unchain step took out only 41 cells, since on the extracted wires most
+chains still carry hold: it keeps a cell only where the hold slack through it
+exceeds the margin plus twice the cell's fast delay. The hold repair could not
+give the far partitions' inputs the 100 ps or more that the late trunk asks.
+The detailed route went over the whole top, as the stage's comment warns,
+stayed at 12 markers for several passes, and ended clean after 91 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [03:36:26] repair route: 0 DRC markers
+   [03:40:37] worst register clock pin slew 74.3 ps over the corners
+
+On the stage's own extraction (``eco`` report against ``eco_before``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the repair
+     - After
+   * - setup WNS / TNS at SS (ps)
+     - -197.8 / -54,848.8
+     - -181.5 / -33,060.4
+   * - hold WNS / TNS at FF (ps)
+     - -117.2 / -829.4
+     - -83.2 / -3,858.3
+   * - cells
+     - 49,316
+     - 49,898
+
+``make top-final`` then wrote the final database and GDS from it (every one
+of the 6,640 connected partition pins is connected in ``final.v``).
+
+``signoff run signoff/kvg_top.toml --only ...`` on that final database (every
+layout and timing item but ``drc``, which takes an hour here and was not run):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 156 s
+   PASS  grid         7 of 7 items passed, 347 s
+   FAIL  parasitics   0 of 3 items passed, 413 s
+   OPEN  electrical   7 of 13 items passed, 414 s
+   OPEN  slack        31 of 36 items passed, 414 s
+   PASS  rtl          7 of 7 items passed, 457 s
+   FAIL  lvs          6 of 7 items passed, 581 s
+   OPEN  clocks       7 of 10 items passed, 743 s
+   PASS  ir           2 of 2 items passed, 792 s
+           fail SS: 1 of 54787 loaded nets have no or partial parasitics (unrouted or open?): clknet_region_0
+           fail opens: 1 of 54807 nets open: clknet_region_0 (clkbuf_region_0/Y on M1 at 2.144 23.454 um does not reach clkbuf_pad_region_0_1/A)
+           fail setup/func/SS: -0.1815 ns, u_intake/read_pointer[0]_reg/QN to u_window/gen_entry[11].u_gate.u_icg/ENA; 739 of 14856 endpoints miss, by 34.88 ns in all
+           fail hold/func/FF: -0.064512 ns, out3_ready to u_part3/out_ready; 222 of 14856 endpoints miss, by 3.72 ns in all
+           fail slew/func/SS: 295 pins over; worst u_fill/part_fill_data[617]_reg/D 0.9104 ns (at most 0.32)
+           fail port_skew/func/SS/clk: 0.079177 ns (at most 0.04715), u_fill/port_data[138]_reg/CLK at 0.4565, mean 0.5356; 525 of 1094 port registers over
+
+The repair's route left the region 0 clock net open at its driver's pin:
+that net's wire has one path more than in ``7_route.odb``, so the repair
+routed it again, and the two clock buffers on it kept their masters and
+places. Why the net was routed again and left open was not found. With that
+net open, region 0's registers have no clock wire parasitics, which the port
+skew figure (525 registers over, against 39 before the repair) reflects. The
+repair took setup from -197.8 to -181.5 ps and the slew misses from 513 to
+295 pins, and hold from -96.5 to -64.5 ps at FF but from 42 to 222 endpoints.
+The ``routing`` item had not finished when this record was written.
+
 Landing test
 ------------
 
