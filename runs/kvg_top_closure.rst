@@ -617,7 +617,23 @@ net open, region 0's registers have no clock wire parasitics, which the port
 skew figure (525 registers over, against 39 before the repair) reflects. The
 repair took setup from -197.8 to -181.5 ps and the slew misses from 513 to
 295 pins, and hold from -96.5 to -64.5 ps at FF but from 42 to 222 endpoints.
-The ``routing`` item had not finished when this record was written.
+The ``routing`` item then failed as well, on the clock nets only:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 12 items passed, 1270 s
+           fail rules/Metal_Spacing/M4: 7 ... clknet_trunk_channel_0 and net23321 at 185.728 73.044 um, ...
+           fail rules/Metal_Spacing/M5: 3 ... clknet_trunk_channel_0 and net23319 at 400.452 74.726 um, ...
+           fail rules/Metal_Spacing/M6: 2 ... clknet_trunk_channel_0 and net23666 at 225.834 76.336 um, ...
+           fail rules/Min_Area/M5: 2 ... clknet_region_0 at 2.268 23.436 um, clknet_region_0 at 2.268 30.924 um
+           fail rules/Short/M4: 2 ... clknet_trunk_channel_3 and inst:u_part3 at 857.526 73.368 um, ...
+
+The detailed route before the repair passed the same item, so the repair's
+route (a full global route followed by the detailed route of the bare nets)
+disturbed the trunk and region nets, which carry the trunk's wide rule; the
+detailed router counted no violation there. This is open with the open net,
+and the repair's routing needs another way that leaves the clock nets alone.
+``levels`` now passes on the routed top, so its pending row goes.
 
 Landing test
 ------------

@@ -38,8 +38,9 @@ run of its detailed route (flow of commit 5c75b97), before its repair stage.
   (`make top-eco`) now routes every net globally again, since its incremental
   route did not end, and gives a database with 0 DRC markers: setup -181.5 ps,
   hold -64.5 ps (222 endpoints) and 295 slew pins at sign-off, but it leaves
-  the region 0 clock net open at its driver, so LVS and parasitics fail there
-  (cause not found). DRC was not run on the repaired route.
+  the region 0 clock net open at its driver and 17 rule markers on the clock
+  trunk nets, so routing, LVS and parasitics fail there (cause not found).
+  DRC was not run on the repaired route.
 - Partition: **SIGNOFF PASS** on the sixth closure run, built by the flow
   from committed files in 63 minutes at 4 threads: setup +14.5 ps at SS,
   hold +8.7 ps at FF, port register skew 27.1 ps, no slew miss and every port
