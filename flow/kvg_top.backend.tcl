@@ -111,3 +111,10 @@ set eco_setup_margin 10
 set eco_hold_margin 8
 set eco_slew_margin 20
 set eco_clock_slew 58
+
+# Clock net estimates in the tree stage, scaled to extraction: {resistance capacitance} for nets on a
+# rule (trunk, region and tap nets) and for plain nets. Each figure is the extracted over the estimated
+# total, summed over the clock nets of each kind, on the third run's detailed route (the trunk's rule
+# taken off for the estimate, see flow/kvg_top.cts.tcl): 1.055 and 0.655 for 18 ruled nets, 0.759 and
+# 0.894 for 402 plain ones. runs/kvg_top_closure.rst, "Clock estimates against extraction".
+set clock_estimate_scale {ruled {1.055 0.655} plain {0.759 0.894}}

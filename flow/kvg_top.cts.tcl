@@ -6,6 +6,71 @@ source flow/$::env(LEVEL).backend.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 
+# Scale the resistance and capacitance of each net in a SPEF file by its kind: "ruled" for the nets
+# named in the dict ruled, "plain" for the others. Returns the number of nets.
+proc scale_spef {file ruled scale} {
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+  set out {}
+  set section ""
+  set factors {1.0 1.0}
+  set nets 0
+  foreach line $lines {
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
+      set kind [expr {[dict exists $ruled [string map {\\ {}} $name]] ? "ruled" : "plain"}]
+      set factors [dict get $scale $kind]
+      set line "*D_NET $name [expr {$total * [lindex $factors 1]}]"
+      set section ""
+      incr nets
+    } elseif {[regexp {^\*(CAP|RES|CONN|END)} $line -> section]} {
+    } elseif {$section in {CAP RES} && [regexp {^(.*\s)(\S+)$} $line -> head value]} {
+      # Lines are split as text: names carry backslashes that a Tcl list would take as escapes
+      set fields [regexp -all {\S+} $line]
+      if {$section eq "CAP" && $fields in {3 4}} {
+        set line "$head[expr {$value * [lindex $factors 1]}]"
+      } elseif {$section eq "RES" && $fields == 4} {
+        set line "$head[expr {$value * [lindex $factors 0]}]"
+      } else {
+        error "scale_spef: unparsed $section line in $file: $line"
+      }
+    }
+    lappend out $line
+  }
+  set file_out [open $file w]
+  puts -nonewline $file_out [join $out \n]
+  close $file_out
+  return $nets
+}
+
+# Write a SPEF file of every net: the nets of the file clock with their parasitics there, and every
+# other net of the file signal
+proc merge_spef {signal clock merged} {
+  set in [open $clock]
+  set clock_text [read $in]
+  close $in
+  set start [string first "\n*D_NET " $clock_text]
+  if {$start < 0} { error "merge_spef: no net in $clock" }
+  set clock_nets [string range $clock_text [expr {$start + 1}] end]
+  set names [dict create]
+  foreach {- name} [regexp -all -inline -line {^\*D_NET (\S+) } $clock_nets] { dict set names $name 1 }
+  set in [open $signal]
+  set out [open $merged w]
+  set keep 1
+  set nets 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set keep [expr {![dict exists $names [lindex [split $line] 1]]}]
+      incr nets $keep
+    }
+    if {$keep} { puts $out $line }
+  }
+  close $in
+  puts -nonewline $out $clock_nets
+  close $out
+  return [list $nets [dict size $names]]
+}
+
 # Route only the clock nets of a copy of the database and write their parasitics
 if {[info exists ::env(CLOCK_ROUTE_ODB)]} {
   set ::clock_tree_built 1
@@ -16,7 +81,39 @@ if {[info exists ::env(CLOCK_ROUTE_ODB)]} {
   }
   foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
   global_route -allow_congestion
+
+  # Estimate the clock nets as extraction finds them
+  # The estimate divides a wire's resistance by its rule's width, but the extraction rules give a wide
+  # wire the resistance of a narrow one, so the trunk's 220 um M6 spans were balanced on 0.9 to 1.0 kohm
+  # and extracted at 3.15 to 3.26 kohm, and u_part3's clock pin came about 150 ps later than planned.
+  # The rule is taken off the nets for the estimate, and each net's resistance and capacitance are then
+  # scaled by the ratio of extracted to estimated figures for its kind (clock_estimate_scale).
+  set ruled [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    dict set ruled [string map {\\ {}} [$net getName]] 1
+    $net setNonDefaultRule NULL
+  }
   estimate_parasitics -global_routing -spef_file $::env(CLOCK_ROUTE_SPEF)
+  foreach corner $corner_names {
+    set written [scale_spef [file rootname $::env(CLOCK_ROUTE_SPEF)]_$corner.spef $ruled $clock_estimate_scale]
+  }
+  puts "scaled the estimates of [dict size $ruled] nets on a rule and [expr {$written - [dict size $ruled]}] without"
+
+  # Every other net takes its placement estimate, in the same file
+  # Read alone, the clock nets' file left every signal net without parasitics in the stage: 53,386
+  # drivers unannotated, and setup at the tree stage read 221 ps better than at global route on the
+  # worst path (u_intake into a u_window clock gate enable, 13.9 fF on a net of 22 loads with 13.1 fF
+  # of its own wire).
+  set signal_spef [file rootname $::env(CLOCK_NETS_SPEF)]_signal.spef
+  estimate_parasitics -placement -spef_file $signal_spef
+  foreach corner $corner_names {
+    set signal_file [file rootname $signal_spef]_$corner.spef
+    lassign [merge_spef $signal_file [file rootname $::env(CLOCK_ROUTE_SPEF)]_$corner.spef \
+      [file rootname $::env(CLOCK_NETS_SPEF)]_$corner.spef] signals clocks
+    file delete $signal_file
+  }
+  puts "wrote $signals nets from placement and $clocks clock nets from global routes"
 
   # Log the trunk's layers
   report_wire_length -net [lmap net [[ord::get_db_block] getNets] {
@@ -397,17 +494,19 @@ proc group_latency {group corner} {
 
 # Route the clock nets globally, and take their parasitics from the routes
 # The router runs in a session of its own on a copy of the database, since it can't route again in
-# a session where it routed only some of the nets. Signal nets keep their placement estimate.
+# a session where it routed only some of the nets. The same session writes every other net's placement
+# estimate into one file with them (merge_spef).
 proc route_clock_nets {} {
   set copy $::out_dir/6_cts_clock_nets.odb
   set spef $::report_dir/cts_clock.spef
+  set nets $::report_dir/cts_nets.spef
   write_db $copy
-  exec env CLOCK_ROUTE_ODB=$copy CLOCK_ROUTE_SPEF=$spef openroad -exit -no_splash -threads [ord::thread_count] \
-    flow/kvg_top.cts.tcl > $::report_dir/cts_clock_route.log 2>@1
+  exec env CLOCK_ROUTE_ODB=$copy CLOCK_ROUTE_SPEF=$spef CLOCK_NETS_SPEF=$nets openroad -exit -no_splash \
+    -threads [ord::thread_count] flow/kvg_top.cts.tcl > $::report_dir/cts_clock_route.log 2>@1
   file delete $copy
   estimate_parasitics -placement
   foreach corner $::corner_names {
-    read_spef -corner $corner [file rootname $spef]_$corner.spef
+    read_spef -corner $corner [file rootname $nets]_$corner.spef
   }
   return [exec grep -c {^\*D_NET} [file rootname $spef]_[lindex $::corner_names 0].spef]
 }

@@ -409,7 +409,11 @@ puts $counts "spares [llength $used_spares]"
 puts $counts "removed $removed"
 puts $counts "nets [llength $changed]"
 close $counts
-global_route -end_incremental -congestion_report_file $report_dir/$revision.congestion.rpt
+# The congestion passes are bounded as in the repair on the routed top (flow/kvg_top.route_repair.tcl),
+# whose unbounded incremental route ran over 30 minutes in its maze passes; the detailed route clears
+# what overflow is left.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $report_dir/$revision.congestion.rpt
 
 # Keep the guides of the changed nets only
 # With guides on every net the detailed router takes up the whole top again (10 % of its first pass in
@@ -456,7 +460,7 @@ if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
       if {$stuck ne "NULL" && [$stuck getWire] ne "NULL"} { odb::dbWire_destroy [$stuck getWire] }
     }
     global_route -start_incremental
-    global_route -end_incremental
+    global_route -end_incremental -congestion_iterations 5 -allow_congestion
     detailed_route {*}$route_args
   }
 } else {

@@ -10,6 +10,9 @@ set eco_swap_paths 300
 set eco_unchain_rounds 6
 
 # The incremental route of the repaired nets ran 32 and 35 minutes in its maze passes on the routed top,
-# with 1,254 nets open, and was stopped both times, so every net is routed globally again (6 minutes at the
-# global route stage) and the detailed route takes only the nets without wires.
-set eco_full_global_route 1
+# with 1,254 nets open, and was stopped both times, so its congestion passes are bounded, and the
+# detailed route clears what overflow is left (flow/route_repair.tcl).
+set eco_congestion_iterations 5
+
+# The clock nets that the repair leaves alone keep their wires through its detailed route
+set eco_keep_clock_wires 1

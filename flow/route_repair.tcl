@@ -197,13 +197,8 @@ log_stage [format "swapped %d cells to SLVT, setup WNS %.1f ps at SS" [llength $
 # source it builds those nets from stale global routes instead, and stops (RSZ-0074).
 # Over the blocks a level can raise a layer's capacity to what the detailed router finds there
 # (flow/route_capacity.tcl); elsewhere the router keeps its own capacities, as before.
-# A level that sets eco_full_global_route routes every net globally again after the repair instead, since
-# the incremental route of the top's repaired nets ran 35 minutes in its maze passes without ending.
-set full_global_route [expr {[info exists eco_full_global_route] && $eco_full_global_route}]
-if {!$full_global_route} {
-  set_route_capacity blocks
-  global_route -start_incremental
-}
+set_route_capacity blocks
+global_route -start_incremental
 est::set_parasitics_src placement
 
 # Record each cell and net before the repair
@@ -333,13 +328,28 @@ foreach name [dict keys $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 log_stage "added $added cells, resized or moved $changed, routing [dict size $touched] nets again"
-if {$full_global_route} {
-  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-  set_route_capacity
-  global_route -congestion_iterations $route_congestion_iterations {*}$route_global_args \
+# A level that sets eco_congestion_iterations bounds the incremental route's congestion passes and lets
+# it end with overflow, which the detailed router then clears. At the top the unbounded incremental route
+# of 1,254 repaired nets ran 32 and 35 minutes in its maze passes without ending. A full global route in
+# its place gave every net new guides (runs/kvg_top_closure.rst, "Repair on the routed top").
+if {[info exists eco_congestion_iterations]} {
+  global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
     -congestion_report_file $report_dir/eco.congestion.rpt
 } else {
   global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+}
+# At a level that sets eco_keep_clock_wires, the clock nets that the repair did not touch lose their
+# guides, so that the detailed router keeps their wires as they are. At the top it otherwise routed 63
+# such nets again on their rule and left an open and 17 rule markers on them that only sign-off found.
+if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[dict exists $touched [$net getName]]} continue
+    $net clearGuides
+    incr kept
+  }
+  log_stage "$kept clock nets keep their wires and have no guides"
 }
 set bare [bare_nets]
 log_stage "[llength $bare] nets without wires after the global route"
