@@ -78,6 +78,8 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
     incr listed
     set pins [get_pins -quiet $name]
     set net [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : [get_nets -quiet $name]}]
+    # An output pin on no net reads back as the net NULL, which has nothing to load.
+    set net [lsearch -all -inline -not -exact $net NULL]
     if {![llength $net]} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
