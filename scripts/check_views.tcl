@@ -6,8 +6,8 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set view_dir $::env(VIEW_DIR)
 set failures 0
-set label "$top_module at $corner, $mode mode"
-puts "reading back the views of $label from $view_dir"
+set label "$::env(REVISION) at $corner, $mode mode"
+puts "reading back the views of $label ($top_module) from $view_dir"
 
 proc result {ok text} {
   if {$ok} {
