@@ -84,6 +84,11 @@ item "flow kvg_top" '' 0 run_make top-final
 item "signoff kvg_part" '^SIGNOFF ' 1 run_make signoff-kvg_part
 item "signoff kvg_top" '^SIGNOFF ' 1 run_make signoff-kvg_top
 
+# Write each level's hand-off views from its sign-off and read them back
+for level in kvg_part kvg_top; do
+  item "views $level" 'read-backs pass' 0 run_make views-$level
+done
+
 # Compare the flow's and sign-off's netlists with the final database
 for level in kvg_part kvg_top; do
   for from in flow signoff; do
@@ -127,6 +132,9 @@ for rev in eco1 eco2; do
   item "signoff kvg_top-$rev" '^SIGNOFF ' 1 run_make eco-signoff-$rev
   item "checks kvg_top-$rev" '' 0 run_make eco-checks-$rev
 done
+
+# Hand off the last revision as well, from its own sign-off
+item "views kvg_top-eco2" 'read-backs pass' 0 run_make views-kvg_top-eco2
 
 # Print the summary of every item
 {
