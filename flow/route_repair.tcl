@@ -338,18 +338,21 @@ if {[info exists eco_congestion_iterations]} {
 } else {
   global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 }
-# At a level that sets eco_keep_clock_wires, the clock nets that the repair did not touch lose their
-# guides, so that the detailed router keeps their wires as they are. At the top it otherwise routed 63
-# such nets again on their rule and left an open and 17 rule markers on them that only sign-off found.
+# At a level that sets eco_keep_clock_wires, the clock nets on a non-default rule that the repair did
+# not touch lose their guides, so that the detailed router keeps their wires as they are. At the top it
+# otherwise routed 49 such nets again and left an open and 17 rule markers on them that only sign-off
+# found. With every clock net held so, the router stayed at 194 markers from its fourth pass on, so the
+# leaf nets, which carry no rule, keep their guides.
 if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires} {
   set kept 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getNonDefaultRule] eq "NULL"} continue
     if {[dict exists $touched [$net getName]]} continue
     $net clearGuides
     incr kept
   }
-  log_stage "$kept clock nets keep their wires and have no guides"
+  log_stage "$kept clock nets on a rule keep their wires and have no guides"
 }
 set bare [bare_nets]
 log_stage "[llength $bare] nets without wires after the global route"

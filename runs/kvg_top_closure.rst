@@ -635,6 +635,128 @@ detailed router counted no violation there. This is open with the open net,
 and the repair's routing needs another way that leaves the clock nets alone.
 ``levels`` now passes on the routed top, so its pending row goes.
 
+Tree stage on every net's estimate
+----------------------------------
+
+Two faults in the tree stage's timing explain most of what the third run left.
+
+The stage times the tree on the clock nets' global routes, which a session of
+its own routes and writes as SPEF. The main session ran
+``estimate_parasitics -placement`` and then ``read_spef`` for each corner, and
+the read took the place of the estimates for every net:
+``report_parasitic_annotation`` on ``6_cts.odb`` counts 78 unannotated drivers
+after the estimate and 53,386 after the read, and ``u_window/net17847`` (22
+loads) shows 13.08 fF of wire after the estimate and none after the read. The
+balance, the setup repair and the hold chains of the stage therefore saw no
+signal wire at all. The worst path of the global route
+(``u_intake/entry[247]_reg`` into ``u_window/gen_entry[11].u_gate.u_icg/ENA``)
+arrives at 1,236.9 ps on the tree stage's parasitics and 1,458.4 ps on the
+global route's, with the same cells, and its hold chain (an HB4 and an HB1,
+168 ps at SS) had been placed at the head of the path on setup room that did
+not exist: 825 of the global route's 840 setup misses would have passed
+without their hold cells.
+
+The clock-route session now writes one SPEF file with every net: the clock
+nets from their global routes, every other net from its placement estimate
+(``merge_spef`` in ``flow/kvg_top.cts.tcl``).
+
+The second fault is the trunk's resistance (see "Clock trunk on extracted
+wires"). The same session now takes the rule off the clock nets before the
+estimate, so that the resistance is not divided by the rule's width, and
+scales each net by the ratio of extracted to estimated figures for its kind,
+measured by estimating the clock nets of the third run's ``7_route.odb`` in the
+tree stage's way and comparing them with that route's extraction
+(``eco_before.spef``), net by net and summed over each kind:
+
+.. code-block:: text
+
+   kind     nets   R extracted/estimate   C extracted/estimate
+   ruled      18                  1.055                  0.655
+   plain     402                  0.759                  0.894
+
+   clknet_trunk_channel_0   estimate with rule 0.9 kohm, without 3.1 kohm, extracted 3.26 kohm
+
+Run of commit 119b44b's tree and global route stages on the same
+``5_repair.odb`` (``make top-cts``, ``make top-groute``):
+
+.. code-block:: text
+
+   [05:19:39] target 649.4 ps at SS, set by partition_3
+   [05:21:40] pass 3: worst gate_u_window_gen_entry13_u_gate_u_icg at 635.0 ps, 10.9 ps from its aim, 159 pads
+   [05:22:07] before repair: setup WNS -116.4 ps at SS, hold WNS -63.7 ps at FF
+   [05:23:57] hold round 1: 1846 misses, 1517 chains of 1838 hold buffers, 0 ports left, 3 short of setup room
+   [05:28:28] hold round 5: 3 misses, 0 chains of 0 hold buffers, 0 ports left, 3 short of setup room
+   register_mean_latency_ps ss 619.1
+   register_mean_latency_ps ff 420.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+     - This run
+   * - hold buffers, first round
+     - 4,268 (4,492 misses)
+     - 1,838 (1,846 misses)
+   * - tree stage end, setup / hold
+     - +16.2 / -34.3 ps (no signal wires)
+     - -30.3 / -13.2 ps
+   * - global route overflow
+     - 0 after 5 extra iterations
+     - 0 after 3
+   * - global route, setup WNS / TNS
+     - -157.2 / -41,815 ps
+     - -91.9 / -5,789 ps
+   * - after the route stage's repair
+     - -160.9 / -44,520 ps, hold +2.8 ps
+     - -64.0 / -2,882 ps, hold -11.7 ps
+
+The partitions are balanced with partition 3 now the latest (624.1 ps at SS,
+450.4 ps at FF, against 411.3 ps for partition 0 at FF), so the mean latency
+rises to 619.1 ps at SS against the goal of 650 ps. The worst path after the
+route stage's repair is the window loop, ``u_intake/read_pointer[0]_reg``
+through a 68-load buffer into ``u_window/entry_row[20]_reg``, 26 cells deep.
+
+Detailed route of the fourth run
+--------------------------------
+
+The detailed route of that global route (``make top-route``, 8 threads) ended
+with 0 markers in 82 minutes (``route 4923 s``), with 0 antenna violations.
+The repair stage's extraction of it (``eco_before`` reports) reads:
+
+.. code-block:: text
+
+   setup_wns_ps -124.5     (u_intake/read_pointer[0]_reg into u_window/gen_entry[11].u_gate.u_icg/ENA)
+   setup_tns_ps -12863.9
+   hold_wns_ps -68.3       (out3_ready into u_part3/out_ready)
+   hold_tns_ps -901.3
+   max_slew: worst 593.5 ps at u_fill/part_fill_data[1518]_reg/D, against 320 ps
+
+against -197.8 ps, -54,849 ps and -117.2 ps on the third run's route.
+
+The trunk still arrives late at the far partition, by less. Extraction and the
+tree stage's scaled estimate now agree on the trunk's wires within about 10 %
+(``clknet_trunk_channel_1``: 3.3 kohm and 26.3 fF estimated, 3.57 kohm and
+28.4 fF extracted), but the spans' delays at FF do not:
+
+.. code-block:: text
+
+   span (driver)             estimated   extracted (ps, FF)
+   clkbuf_trunk_top_1             41.4        47.8
+   clkbuf_trunk_channel_0         42.8        48.9
+   clkbuf_trunk_channel_1         61.9        73.9
+   clkbuf_trunk_channel_2         62.1        70.2
+   clkbuf_trunk_channel_3         62.4        83.9
+   u_part3/clk arrival           296.7       348.9
+
+The estimate's network places its capacitance nearer the driver than the
+extracted one, so equal totals give less delay. ``u_part3`` is clocked 52 ps
+later than balanced, against about 150 ps in the third run, and its
+``out_ready`` input needs 68 ps more hold at FF. The tree stage had already
+read -25.2 ps there and left it: its hold chains found no setup room on that
+input (the three "short of setup room" of its log). A calibration on the
+spans' delays, not their totals, is the next step for the tree stage.
+
 Landing test
 ------------
 
