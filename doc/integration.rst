@@ -166,12 +166,14 @@ The final lengths come with the final netlist.
 
 The clock enters on the west edge and runs east along the strip on an M6
 trunk with a wide rule and a buffer in the channel west of each partition. On
-the rebuilt tree the registers sit about 592 ps after the ``clk`` port at SS
-and 390 ps at FF, measured at placement with the clock nets routed globally
-(top clock tree record). The port budgets below count from that mean arrival,
-so the chip's clock tree should balance ``clk`` against its own registers with
-this insertion delay. The figure will be given again from the routed and
-extracted top.
+the routed and extracted top (fourth run, before its repair) the top's
+registers sit 633.9 ps after the ``clk`` port at SS, 505.6 ps at TT and
+435.4 ps at FF on average, the port registers within 28.1 ps of each other
+(top closure record). The port budgets below count from that mean arrival, so
+the chip's clock tree should balance ``clk`` against its own registers with
+this insertion delay. The far partition's inputs still miss hold by up to
+50.1 ps at FF on that layout, so these figures will be given again from the
+signed-off top.
 
 Port timing budgets
 -------------------
@@ -231,8 +233,9 @@ the die, and takes nine feed points under every 16 um pad where the M8 and M9
 straps cross. The feed points are listed in the ``[power]`` table of
 ``signoff/kvg_top.toml``. The flow's own static IR run on that grid, with each
 partition drawn as one terminal at its signed-off power, reads 2.01% on VDD and
-2.10% on VSS against the top's 2.5% (top power record). Sign-off has not yet
-measured this grid. Each level's power, and the top's analysis with the
+2.10% on VSS against the top's 2.5% (top power record). Sign-off measured
+1.94% on VDD and 1.95% on VSS on the routed top of the fourth run, from the
+same feed points (top closure record). Each level's power, and the top's analysis with the
 partitions' current included, come from their sign-off runs. Macro power is
 listed in the Specification (Memories).
 

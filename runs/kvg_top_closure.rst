@@ -757,6 +757,103 @@ read -25.2 ps there and left it: its hold chains found no setup room on that
 input (the three "short of setup room" of its log). A calibration on the
 spans' delays, not their totals, is the next step for the tree stage.
 
+Repair of the fourth run's route
+--------------------------------
+
+The repair stage now keeps the incremental global route, with its congestion
+passes bounded to 5 and overflow allowed: on the third run's route the 1,254
+repaired nets took 12.8 minutes (a scratch run that stopped after the global
+route), and on the fourth run's 1,546 nets 10.9 minutes, where the unbounded
+route had run past 32 minutes. The incremental route leaves every other net
+its old guides. The full global route of the third run's repair had given
+every net new guides, and the detailed router then rewrote 63 clock nets that
+the repair had not touched (49 on the trunk's rule, 14 leaf nets; a comparison
+of each clock net's wire in ``7_route.odb`` and ``8_eco.odb``). Sign-off's
+markers and the open lay on the ruled nets.
+
+The first repair of the fourth run's route also took the guides off every
+untouched clock net, so that the detailed router could not move them. The
+router then stopped improving:
+
+.. code-block:: text
+
+   pass            0      1     2     3     4     5     6     7
+   violations  10507    702   594   197   194   194   194   194
+
+and the run was stopped in its ninth pass. The second took the guides off the
+82 clock nets on the trunk's rule only (commit 4fd3e8f), and its router went
+the same way (10,218, 651, 537, 196, then 194 in the fifth and sixth passes),
+so it was stopped in its eighth pass as well, before the end of this record's
+time. The 194 markers are therefore not on the leaf clock nets. Where they lie
+was not found, since the router writes its marker file only when it ends; the
+trunk and region nets that it may not move are the first suspects, because the
+third run's repair, which let the router move every net, ended with none. The
+repair on the routed top stays open, and the figures below come from the
+fourth run's detailed route before any repair.
+
+Sign-off of the fourth run's route before its repair
+----------------------------------------------------
+
+With no repaired database, the fourth run's ``7_route.odb`` went through the
+final stage into a scratch folder (``flow/finish.tcl`` with ``ROUTED_ODB``
+set to it) and was judged by a scratch configuration that differs from
+``signoff/kvg_top.toml`` only in its ``[files]`` paths, with every check but
+the function group, ``drc`` and the revision checks:
+
+.. code-block:: text
+
+   PASS  size, structure, equiv, crossings, placement, grid, power, rtl,
+         macros, parasitics, corners, ir, lvs, exceptions, clocks,
+         constrained, sdc, routing
+   FAIL  electrical   fail slew/func/SS: 489 pins over; worst u_fill/part_fill_data[1518]_reg/D 0.5935 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.12445 ns, u_intake/read_pointer[0]_reg/QN to u_window/gen_entry[11].u_gate.u_icg/ENA; 324 of 14856 endpoints miss
+                      fail hold/func/FF: -0.050123 ns, out3_ready to u_part3/out_ready; 12 of 14856 endpoints miss
+   FAIL  levels       fail kvg_part: no run of its own has judged this GDS
+
+``levels`` failed because the partition's final stage had been run again
+that morning on the same routed database (its repair stage found nothing to
+change, and ``final.v`` is byte-identical to the signed-off one), which gave
+its GDS a new stream date. The partition's own sign-off was then run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run, before repair
+     - Fourth run, before repair
+   * - setup at SS
+     - -197.8 ps, 902 endpoints
+     - -124.5 ps, 324 endpoints
+   * - hold at FF
+     - -96.5 ps, 42 endpoints
+     - -50.1 ps, 12 endpoints
+   * - slew pins over at SS
+     - 513, worst 587 ps
+     - 489, worst 593.5 ps
+   * - port register skew
+     - 54.6 ps
+     - 28.1 ps (at most 47.2)
+   * - clock slew at TT
+     - 61.1 ps
+     - 44.4 ps (at most 60)
+   * - register latency at SS
+     - 546.7 to 645.1 ps by partition group (flat clock report)
+     - 633.9 ps mean (goal at most 650)
+   * - IR drop
+     - 2.09 %
+     - 1.95 % VSS, 1.94 % VDD (at most 2.5)
+   * - placed cells
+     - 49,316
+     - 46,103
+
+The project's own checks on the same files: scan shift through the 20 chains
+passes (``make scan-sim-top-final`` on the scratch database, 439 s), the SLVT
+share is 7.54 % at the top and 2.68 % over the unit (``make vt-share``), and
+flat timing (``make flat-timing FLAT_FROM=signoff`` on the scratch run) reads
+setup -124.5 ps at SS and hold -57.3 ps at FF (17 endpoints, ``out3_ready``
+into ``u_part3/u_skid/out_valid_reg``). DRC was started on the same GDS (see
+below).
+
 Landing test
 ------------
 

@@ -387,3 +387,25 @@ macros over its core.
      - 0
      - 49,316
      - 84.20 %
+
+   * - :doc:`kvg_top_closure` (tree stage on every net's estimate, fourth run)
+     - ``kvg_top``
+     - global route, after its repair
+     - -64.0
+     - -2,882.0
+     - -11.7
+     - 0 after 3 extra iterations
+     - not run
+     - 46,103
+     - 84.07 %
+
+   * - :doc:`kvg_top_closure` (fourth run)
+     - ``kvg_top``
+     - detailed route, judged by a scratch sign-off run (extracted)
+     - -124.5
+     - -12,890 (sign-off's sum)
+     - -50.1
+     - 0 after 3 extra iterations
+     - 0
+     - 46,103
+     - 84.07 %

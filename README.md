@@ -9,7 +9,7 @@ up to two row pairs a cycle. It is built in ASAP7 at 1.06 GHz as one top level,
 `kvg_top`, over four copies of a hardened gather partition, `kvg_part`, with 34
 SRAM macros.
 
-![Placed top level: the top region at the west end, then the four partitions with their channel stages, over the south port band](runs/kvg_top.png)
+![Routed top level: the top region at the west end, then the four partitions, over the south port band (fourth run, before its repair)](runs/kvg_top_routed.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), and the port and
 register contract in `doc/interface.rst`.
@@ -19,28 +19,25 @@ register contract in `doc/interface.rst`.
 The design is **not signed off** as a whole, and no release is declared. No clean
 `make signoff` run was made in this pass, so the figures below come from the
 run records named beside them. The top's figures come from a scratch sign-off
-run of its detailed route (flow of commit 5c75b97), before its repair stage.
+run of its detailed route (flow of commit 4fd3e8f), before its repair stage.
 
-- Top: the flow of commit 5c75b97 builds the top on the partition's passing
-  views to a detailed route with 0 DRC markers. Its global route ends with no
-  overflow after 5 extra iterations, since the flow now gives the global router
-  the M6 capacity over the partitions that the detailed router has (top
-  closure record). A scratch sign-off run of that route, before the repair on
-  the routed database, passes placement, grid, routing, DRC, LVS, IR drop
-  (2.09 % against 2.5 %), parasitics, `rtl`, equivalence, structure,
-  crossings, power, SDC, exceptions and levels. It misses setup (-197.8 ps at
-  SS, 902 endpoints, most behind hold delay chains), hold (-96.5 ps at FF, the
-  far partitions' inputs), slew (513 pins at SS) and the clocks (port register
-  skew 54.6 ps against 47.2 ps, clock slew 61.1 ps at TT against 60 ps). The
-  hold misses come from the clock trunk: extraction gives its 220 um M6 spans
-  3.4 times the resistance that the tree stage balanced on, so `u_part3` is
-  clocked about 150 ps later than planned. The repair on the routed database
-  (`make top-eco`) now routes every net globally again, since its incremental
-  route did not end, and gives a database with 0 DRC markers: setup -181.5 ps,
-  hold -64.5 ps (222 endpoints) and 295 slew pins at sign-off, but it leaves
-  the region 0 clock net open at its driver and 17 rule markers on the clock
-  trunk nets, so routing, LVS and parasitics fail there (cause not found).
-  DRC was not run on the repaired route.
+- Top: the flow of commit 4fd3e8f builds the top on the partition's passing
+  views to a detailed route with 0 DRC markers (82 minutes), after a global
+  route with no overflow. Its tree stage now times on every net's estimate
+  and on a trunk estimated as extraction gives it (top closure record), which
+  took setup at global route from -160.9 to -64.0 ps and the tree's hold
+  buffers from 4,268 to 1,838. A scratch sign-off run of that detailed route,
+  before the repair on the routed database, passes size, structure,
+  equivalence, crossings, placement, grid, power, `rtl`, macros, parasitics,
+  corners, IR drop and LVS (the rest of its figures are in the record). It
+  misses setup (-124.5 ps at SS, 324 endpoints, the loop from the intake's
+  read pointer into the window), hold (-50.1 ps at FF, 12 endpoints, the far
+  partition's inputs, since its clock pin still comes 52 ps later than the
+  tree stage planned) and slew (489 pins at SS, worst 593.5 ps on the fill
+  bus spans over the partitions). The repair on the routed database
+  (`make top-eco`) does not end: its detailed route stays at 194 markers from
+  its fifth pass on, and both runs of it were stopped, so no repaired top and
+  no ECO layout exists.
 - Partition: **SIGNOFF PASS** on the sixth closure run, built by the flow
   from committed files in 63 minutes at 4 threads: setup +14.5 ps at SS,
   hold +8.7 ps at FF, port register skew 27.1 ps, no slew miss and every port
@@ -61,38 +58,39 @@ views, so slack figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -197.8 ps on its detailed route before repair (clock gate enables behind hold chains) | partition closure, top closure |
-| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -96.5 ps (out3_ready into `u_part3`, the late trunk) | partition closure, top closure |
-| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 54.6 ps at 39 of 1,094 port registers | partition closure, top closure |
-| Clock slew | 60 ps at TT | partition 36.3 ps; top 61.1 ps at one pin | partition closure, top closure |
+| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -124.5 ps on its detailed route before repair (the window loop from the intake's read pointer) | partition closure, top closure |
+| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -50.1 ps (out3_ready into `u_part3`, the trunk 52 ps late at FF) | partition closure, top closure |
+| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 28.1 ps | partition closure, top closure |
+| Clock slew | 60 ps at TT | partition 36.3 ps; top 44.4 ps | partition closure, top closure |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 5.54% at global route after its repair (third run) | partition closure, top closure |
+| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 7.54% and unit 2.68% on the top's detailed route (fourth run) | partition closure, top closure |
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
-| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 49,316 placed on its detailed route (sign-off's count), with the tree, hold buffers and port buffers; unit 139,248, 24% over the estimate, with the window at 16 entries | partition closure, top closure |
+| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 46,103 placed on its detailed route (sign-off's count), with the tree, hold buffers and port buffers; unit 136,035 (the SLVT check's count), 21% over the estimate, with the window at 16 entries | partition closure, top closure |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
 | Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers, sign-off routing, DRC and LVS pass on its detailed route | partition closure, top closure |
 | Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.8 mW with each partition at its own run's figure | partition closure, top closure |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its detailed route | partition closure, top closure |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 1.95% (13.7 mV) on its detailed route | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
-| Scan shift through every chain | all chains pass | top 20 of 20 on its detailed route of the flow of commit 5c75b97 (494 s); partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 | top closure, `make signoff` scan items, ECO record |
+| Scan shift through every chain | all chains pass | top 20 of 20 on its detailed route of the flow of commit 4fd3e8f (439 s); partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 | top closure, `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
-| Flat timing across the hierarchy | met | setup -197.8 ps at SS and hold -76.6 ps at FF on the top's detailed route before its repair | top closure |
+| Flat timing across the hierarchy | met | setup -124.5 ps at SS and hold -57.3 ps at FF on the top's detailed route before its repair (fourth run) | top closure |
 
 The window depth stays at 16 entries. The unit's measured size is above the
 requirements' estimate of about 112,000 cells because the top is about twice
 its estimate (mostly the window) and the partition about 90% over it, as the
 corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 
-Open, each with its figure in `signoff/pending`: the top's setup, hold,
-slew and clocks on a repaired routed layout; the clock trunk's balance on its
-extracted wires; the loop from the intake's read pointer into the window's
-clock gates; flat timing; the hand-off views of the new layouts; and the ECO
-revisions' layout (both patches are proven on netlists and neither is
-applied to a routed top).
+Open, each with its figure in `signoff/pending`: the repair on the routed
+top, whose detailed route does not end; the top's setup (the loop from the
+intake's read pointer into the window), hold at the far partition's inputs
+(the trunk's spans are still later once extracted than the tree stage
+estimates), and slew on the fill bus spans over the partitions; flat timing;
+the hand-off views of the new layouts; and the ECO revisions' layout (both
+patches are proven on netlists and neither is applied to a routed top).
 
 Surviving mutants, each listed with the reason no test at the pins can see it:
 
@@ -131,7 +129,7 @@ its constraint and floorplan checks, and `signoff --early` at both levels.
 | `make scan-sim-part`, `make scan-sim-top` | scan shift through every chain of a placed level (`-final` for the routed one) |
 | `make flat-timing`, `make clock-report`, `make vt-share` | flat timing of both levels in one timer, clock arrival at port registers, and the SLVT share |
 | `make signoff` | both levels rebuilt to GDS, sign-off of each, then the project's own checks on the routed layout, with a PASS or FAIL line for every item |
-| `make views` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/`, read back to check them |
+| `make views` | the hand-off views of each level and of the ECO revision `kvg_top-eco2` (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/`, read back to check them |
 | `make top-ir` | the flow's own static IR run of the top on its floorplan grid, which sizes the grid |
 | `make eco-sim REV=eco1` (or `eco2`) | the ECO revision's RTL and bench patches applied to a copy in `build/eco/`, and its bench runs |
 | `REV=eco2 eco/mutants.sh` | the seeded faults in an ECO revision's new logic, each of which a bench run must catch |
