@@ -813,7 +813,11 @@ the function group, ``drc`` and the revision checks:
 ``levels`` failed because the partition's final stage had been run again
 that morning on the same routed database (its repair stage found nothing to
 change, and ``final.v`` is byte-identical to the signed-off one), which gave
-its GDS a new stream date. The partition's own sign-off was then run again.
+its GDS a new stream date. The partition's own sign-off was then run again
+(``make signoff-kvg_part``): ``SIGNOFF PASS kvg_part: 28 passed``, in 10
+minutes, with every recorded figure equal to the signed-off run's (no change
+to ``runs/signoff.csv``). ``levels`` on the scratch top then passed
+(``PASS  levels 1 of 1 items passed``).
 
 .. list-table::
    :header-rows: 1
