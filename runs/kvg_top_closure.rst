@@ -855,8 +855,10 @@ passes (``make scan-sim-top-final`` on the scratch database, 439 s), the SLVT
 share is 7.54 % at the top and 2.68 % over the unit (``make vt-share``), and
 flat timing (``make flat-timing FLAT_FROM=signoff`` on the scratch run) reads
 setup -124.5 ps at SS and hold -57.3 ps at FF (17 endpoints, ``out3_ready``
-into ``u_part3/u_skid/out_valid_reg``). DRC was started on the same GDS (see
-below).
+into ``u_part3/u_skid/out_valid_reg``). DRC was started on the same GDS
+beside these runs (``--only drc``, 3 cores); it had judged 143 of its 321
+windows after 48 minutes and was stopped unfinished, so DRC of the fourth
+run's layout is not known.
 
 Landing test
 ------------

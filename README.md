@@ -71,7 +71,7 @@ views, so slack figures are estimates.
 | Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 46,103 placed on its detailed route (sign-off's count), with the tree, hold buffers and port buffers; unit 136,035 (the SLVT check's count), 21% over the estimate, with the window at 16 entries | partition closure, top closure |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers, sign-off routing, DRC and LVS pass on its detailed route | partition closure, top closure |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers by the router, sign-off routing and LVS pass on its detailed route (DRC passed on the third run's route and was not finished on the fourth's) | partition closure, top closure |
 | Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.8 mW with each partition at its own run's figure | partition closure, top closure |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 1.95% (13.7 mV) on its detailed route | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
