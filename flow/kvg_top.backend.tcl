@@ -37,7 +37,11 @@ set trunk_max_span 120.0
 set pad_buffer BUFx12_ASAP7_75t_SL
 set pad_delay_guess 20.0
 set pad_max_count 40
-set partition_offset 0.0
+# The partitions aim 20 ps later than the top's registers. With the trunk estimated as extracted, the far
+# partition sets a target about 50 ps later at SS than the fourth run's, and 20 ps of that are kept off
+# the top's latency, inside the 30 ps goal for boundary registers. The hold this costs at the
+# partitions' inputs is repaired after the route.
+set partition_offset 20.0
 set balance_passes 8
 set balance_tolerance 12.0
 
@@ -112,9 +116,12 @@ set eco_hold_margin 8
 set eco_slew_margin 20
 set eco_clock_slew 58
 
-# Clock net estimates in the tree stage, scaled to extraction: {resistance capacitance} for nets on a
-# rule (trunk, region and tap nets) and for plain nets. Each figure is the extracted over the estimated
-# total, summed over the clock nets of each kind, on the third run's detailed route (the trunk's rule
-# taken off for the estimate, see flow/kvg_top.cts.tcl): 1.055 and 0.655 for 18 ruled nets, 0.759 and
-# 0.894 for 402 plain ones. runs/kvg_top_closure.rst, "Clock estimates against extraction".
-set clock_estimate_scale {ruled {1.055 0.655} plain {0.759 0.894}}
+# Clock net estimates in the tree stage, scaled to extraction: {resistance capacitance} for the trunk's
+# nets, for the other nets on a rule (region and tap nets) and for plain nets. The capacitance figures
+# and the resistance of ruled and plain nets are the extracted over the estimated totals on the third
+# run's detailed route (the trunk's rule taken off for the estimate, see flow/kvg_top.cts.tcl). With the
+# trunk's resistance at that ratio (1.055) the fourth run's spans still took 6 to 22 ps more each at FF
+# once extracted, and u_part3's clock pin came 52 ps late, so the trunk's resistance is fitted to the
+# spans' delays instead: 1.39 gives that pin within 1 ps of its extracted arrival (runs/kvg_top_closure.rst,
+# "Trunk spans calibrated on delay").
+set clock_estimate_scale {trunk {1.39 0.655} ruled {1.055 0.655} plain {0.759 0.894}}

@@ -6,8 +6,9 @@ source flow/$::env(LEVEL).backend.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 
-# Scale the resistance and capacitance of each net in a SPEF file by its kind: "ruled" for the nets
-# named in the dict ruled, "plain" for the others. Returns the number of nets.
+# Scale the resistance and capacitance of each net in a SPEF file by its kind: "trunk" for the trunk's
+# nets where the scale names that kind, "ruled" for the other nets named in the dict ruled, "plain" for
+# the rest. Returns the number of nets.
 proc scale_spef {file ruled scale} {
   set in [open $file]
   set lines [split [read $in] \n]
@@ -19,6 +20,7 @@ proc scale_spef {file ruled scale} {
   foreach line $lines {
     if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
       set kind [expr {[dict exists $ruled [string map {\\ {}} $name]] ? "ruled" : "plain"}]
+      if {$kind eq "ruled" && [dict exists $scale trunk] && [string match clknet_trunk_* $name]} { set kind trunk }
       set factors [dict get $scale $kind]
       set line "*D_NET $name [expr {$total * [lindex $factors 1]}]"
       set section ""
