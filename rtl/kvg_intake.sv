@@ -25,11 +25,21 @@ module kvg_intake #(
 
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] second_pointer;
   logic [COUNT_WIDTH-1:0]   count;
+  logic [COUNT_WIDTH-1:0]   count_next;
   logic                     push;
+  logic                     advance;
   logic [COUNT_WIDTH:0]     free_after_pop;
+  logic [96:0]              incoming;
   logic [96:0]              entry [DEPTH];
   logic [DEPTH-1:0]         entry_clk;
+  logic                     head_written;
+  logic                     second_written;
+  logic [96:0]              head_held;
+  logic [96:0]              second_word;
+  logic [96:0]              head;
+  logic                     head_present;
 
   function automatic logic [POINTER_WIDTH-1:0] next_pointer(input logic [POINTER_WIDTH-1:0] pointer);
     if (pointer == POINTER_WIDTH'(DEPTH - 1)) begin
@@ -39,6 +49,7 @@ module kvg_intake #(
   endfunction
 
   assign push = idx_valid & idx_ready;
+  assign incoming = {idx_config, idx_data};
 
   // Entries, written straight from the pins
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
@@ -52,26 +63,32 @@ module kvg_intake #(
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      word <= {idx_config, idx_data};
+      word <= incoming;
     end
 
     assign entry[i] = word;
   end
 
   // Pointers and count
+  // The second pointer runs one entry ahead of the read pointer, so the
+  // entry behind the head is selected straight from flops.
+  assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      second_pointer <= next_pointer('0);
       count <= '0;
     end else begin
       if (push) begin
         write_pointer <= next_pointer(write_pointer);
       end
       if (pop) begin
-        read_pointer <= next_pointer(read_pointer);
+        read_pointer <= second_pointer;
+        second_pointer <= next_pointer(second_pointer);
       end
-      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+      count <= count_next;
     end
   end
 
@@ -89,10 +106,46 @@ module kvg_intake #(
     end
   end
 
-  // Head of the queue
-  assign head_valid = (count != '0);
-  assign head_config = entry[read_pointer][96];
-  assign head_data = entry[read_pointer][95:0];
+  // Head register
+  // The head register holds entry[read_pointer] in every cycle. A pop loads
+  // it from the entry behind the head, and an entry written at the same
+  // edge loads it from the pins. Reset loads entry 0, because the entries
+  // themselves are not reset. With scan_en high every entry gate is open,
+  // so every entry takes the incoming word.
+  assign advance = pop & rst_n;
+  assign second_word = entry[second_pointer];
+  assign second_written = scan_en | (push & (write_pointer == second_pointer));
+
+  always_comb begin
+    if (!rst_n) begin
+      head_held = entry[0];
+      head_written = scan_en | (push & (write_pointer == '0));
+    end else begin
+      head_held = head;
+      head_written = scan_en | (push & (write_pointer == read_pointer));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      head <= second_written ? incoming : second_word;
+    end else begin
+      head <= head_written ? incoming : head_held;
+    end
+  end
+
+  // Valid flag
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_present <= 1'b0;
+    end else begin
+      head_present <= (count_next != '0);
+    end
+  end
+
+  assign head_valid = head_present;
+  assign head_config = head[96];
+  assign head_data = head[95:0];
 
   // Check no push into a full queue and no pop from an empty one
   always_ff @(posedge clk) begin
