@@ -10,12 +10,13 @@ TOP_UNITS_PART_RTL := rtl/kvg_part.sv $(sort $(wildcard rtl/kvg_part_*.sv)) rtl/
 TOP_UNITS_MODELS := $(sort $(wildcard tb/models/*.v))
 
 .PHONY: top_units top_units_lint top_units_build top_units_mutants \
-        top_units_window top_units_window8 top_units_window32 top_units_intake top_units_fetch \
+        top_units_window top_units_window8 top_units_window32 top_units_intake top_units_intake_equiv \
+        top_units_intake_equiv_faults top_units_fetch \
         top_units_distributor top_units_fill top_units_config top_units_translate
 
 top_units: top_units_lint top_units_window top_units_window8 top_units_window32 top_units_intake \
-           top_units_fetch top_units_distributor top_units_fill top_units_config top_units_translate \
-           top_units_build
+           top_units_intake_equiv top_units_intake_equiv_faults top_units_fetch top_units_distributor \
+           top_units_fill top_units_config top_units_translate top_units_build
 
 top_units_window:
 	BUILD=$(BUILD) $(TOP_UNITS_RUN) window window_tb "DEPTH=16 CYCLES=800 SEED=1" \
@@ -32,6 +33,14 @@ top_units_window32:
 top_units_intake:
 	BUILD=$(BUILD) $(TOP_UNITS_RUN) intake intake_tb "" \
 	  $(TOP_UNITS_GATE) rtl/kvg_intake.sv tests/top_units/intake_tb.sv
+
+# The intake equal at its ports to its copy before the head register, by k-induction
+top_units_intake_equiv:
+	BUILD=$(BUILD) tests/top_units/intake_equiv.sh
+
+# The same proof must fail on each seeded fault of the intake
+top_units_intake_equiv_faults:
+	BUILD=$(BUILD) tests/top_units/intake_equiv.sh faults
 
 top_units_fetch:
 	BUILD=$(BUILD) $(TOP_UNITS_RUN) fetch fetch_tb "" \
