@@ -38,6 +38,8 @@ step sram-models make test-sram-models
 step sram-models-kit-fails bash -c '! make test-sram-models-kit'
 step part-unit make test-part
 step xcheck make xcheck
+step intake-equiv make top_units_intake_equiv
+step intake-equiv-faults make top_units_intake_equiv_faults
 
 # Partition flow through global placement, its constraints and floorplan
 step flow-part make ci-flow THREADS="$THREADS"
