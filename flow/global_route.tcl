@@ -8,6 +8,23 @@ set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 
 set ::clock_tree_built 1
+
+# Estimate the global routes with the clock nets off their rules
+# The estimate divides a wire's resistance by its rule's width, which extraction does not, so on the
+# fifth run's trunk u_part3's clock pin read 246.6 ps at SS here against about 406 ps in the tree
+# stage's calibrated estimate, and the repair worked on paths into and out of u_part3 that were not
+# its misses.
+proc estimate_global_routes {} {
+  set ruled {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set rule [$net getNonDefaultRule]] eq "NULL"} continue
+    lappend ruled $net $rule
+    $net setNonDefaultRule NULL
+  }
+  estimate_parasitics -global_routing
+  foreach {net rule} $ruled { $net setNonDefaultRule $rule }
+}
+
 set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
 set iterations [expr {$allow_overflow ? $overflow_congestion_iterations : $route_congestion_iterations}]
 set route_args [list -congestion_report_file $report_dir/route.congestion.rpt -congestion_iterations $iterations]
@@ -31,7 +48,7 @@ if {$saved_key eq $route_key && !$allow_overflow} {
   set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
   foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
   set_route_capacity
-  estimate_parasitics -global_routing
+  estimate_global_routes
   log_stage "read the global route of the same inputs from $out_dir/7_groute_global.odb"
 } else {
   file delete $out_dir/7_groute_global.key
@@ -60,7 +77,7 @@ if {$saved_key eq $route_key && !$allow_overflow} {
 
   # Repair with global route parasitics, and route the moved nets again
   # With overflow the parasitics follow detours that detailed routing will not take, so nothing is repaired.
-  estimate_parasitics -global_routing
+  estimate_global_routes
   set ::env(STAGE) route_global
   source flow/report.tcl
   write_db $out_dir/7_groute_global.odb
@@ -114,7 +131,7 @@ if {!$allow_overflow} {
     detailed_placement -max_displacement $backend_displacement
     global_connect
     global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repaired.rpt
-    estimate_parasitics -global_routing
+    estimate_global_routes
     if {$rounds > 1} {
       log_stage [format "repair round %d: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $round \
         [worst_slack -max -corner ss] [worst_slack -min -corner ff]]

@@ -418,13 +418,20 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion \
 # Keep the guides of the changed nets only
 # With guides on every net the detailed router takes up the whole top again (10 % of its first pass in
 # 16 minutes at 27 GB), so the untouched nets keep their wires as they are and get no guide.
+# An untouched net on a rule is taken off it until the route ends, since the router checks the wires of
+# a net without guides against its rule's doubled spacing down to the pins (flow/route_repair.tcl).
 set guided 0
+set held_rules {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {$net in $changed} { incr guided ; continue }
   $net clearGuides
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend held_rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
 }
-log_stage "guides kept on $guided changed nets"
+log_stage "guides kept on $guided changed nets, [expr {[llength $held_rules] / 2}] untouched nets off their rule"
 
 # Route the changed nets in detail, or leave them globally routed
 # On the top the detailed router takes up every net again whatever guides it is given (past 17 minutes of
@@ -466,6 +473,7 @@ if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
 } else {
   log_stage "detailed route skipped: [llength $changed] nets are left with global route guides only"
 }
+foreach {net rule} $held_rules { $net setNonDefaultRule $rule }
 
 # Fill the rows again
 filler_placement $filler_masters

@@ -341,24 +341,28 @@ if {[info exists eco_congestion_iterations]} {
 # At a level that sets eco_keep_clock_wires, the clock nets on a non-default rule that the repair did
 # not touch lose their guides, so that the detailed router keeps their wires as they are. At the top it
 # otherwise routed 49 such nets again and left an open and 17 rule markers on them that only sign-off
-# found. With every clock net held so, the router stayed at 194 markers from its fourth pass on, so the
-# leaf nets, which carry no rule, keep their guides.
+# found. A held net is also taken off its rule until the route ends: the router checks the wires of a
+# net without guides against its rule's doubled spacing down to the pins, and stayed at 194 such
+# markers (M1 and M2, clock wires against the rails and their own cells' pins) from its fourth pass on,
+# where the route that drew those wires had ended with none.
+set held_rules {}
 if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires} {
-  set kept 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     if {[$net getNonDefaultRule] eq "NULL"} continue
     if {[dict exists $touched [$net getName]]} continue
+    lappend held_rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
     $net clearGuides
-    incr kept
   }
-  log_stage "$kept clock nets on a rule keep their wires and have no guides"
+  log_stage "[expr {[llength $held_rules] / 2}] clock nets on a rule keep their wires, without guides or rule"
 }
 set bare [bare_nets]
 log_stage "[llength $bare] nets without wires after the global route"
-file delete $report_dir/eco.drc.rpt
+file delete $report_dir/eco.drc.rpt {*}[glob -nocomplain $report_dir/eco.drc.rpt-*]
 if {[llength $bare]} {
-  detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/eco.drc.rpt -drc_report_iter_step 1 -verbose 1
+  foreach {net rule} $held_rules { $net setNonDefaultRule $rule }
   if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
     error "antenna violations after the repair's route, see $report_dir/eco.antenna.txt"
   }
