@@ -233,7 +233,9 @@ foreach pin [all_registers -clock_pins] {
   if {$name in $upsized || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [get_property $driver ref_name] -> size flavor]} continue
   set next [lindex $clock_sizes [expr {[lsearch $clock_sizes $size] + 1}]]
   if {$next eq ""} { set next $size }
-  replace_cell $name ${next}_ASAP7_75t_SL
+  # The tree names some buffers after their nets, with a slash that a name lookup reads as hierarchy,
+  # so the cell is passed as an object.
+  replace_cell $driver ${next}_ASAP7_75t_SL
   lappend upsized $name
 }
 log_stage "upsized [llength $upsized] tree buffers to SLVT for clock pin slew above $eco_clock_slew ps at SS"
