@@ -32,7 +32,11 @@ Intake
    free after this cycle's pop. The register is computed without
    ``idx_valid``, so it must leave room for a transfer at the coming edge and
    one at the edge after. The head group moves into the dedup window when
-   every one of its distinct lanes has a candidate entry (below).
+   every one of its distinct lanes has a candidate entry (below). The head is
+   held in a register of its own, a copy of the oldest entry that is loaded
+   from the entry behind it on a pop, so the window reads its group from flops
+   and not through the FIFO's read select. The copy changes no cycle of the
+   FIFO's behaviour at its ports.
 
 Dedup window
    ``WINDOW_DEPTH`` entries, at most one per (token, head). Each cycle the lanes

@@ -50,8 +50,12 @@ run of its detailed route (flow of commit 4fd3e8f), before its repair stage.
   equivalent: eco1 23 cells and eco2 156 cells, against the goal of 200 cells
   added or moved. Neither has been applied to a routed top yet (ECO record).
 
-**RTL freeze** is declared as of commit fc427b3, the last change to `rtl/`.
-The ECO revisions change the RTL only through the patches in `eco/`.
+**RTL freeze** was declared at commit fc427b3. One change was made after it,
+at the cause that the top closure record names for the window loop: the intake
+holds the head of its queue in a register of its own (commit 6bcb6ff), proven
+equal at its ports, cycle by cycle, to the frozen intake
+(`make top_units_intake_equiv`, window loop record). The ECO revisions change
+the RTL only through the patches in `eco/`.
 
 Targets against measured results. Every SRAM timing rests on typical-only
 views, so slack figures are estimates.
