@@ -258,8 +258,13 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   lappend untouched $net
 }
-log_stage "repairing [dict size $missing] nets over the slew or capacitance limit"
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+# A level that sets eco_repair_design to 0 leaves these nets as they are
+if {![info exists eco_repair_design] || $eco_repair_design} {
+  log_stage "repairing [dict size $missing] nets over the slew or capacitance limit"
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+} else {
+  log_stage "[dict size $missing] nets over the slew or capacitance limit left as they are"
+}
 foreach net $untouched { $net setDoNotTouch 0 }
 
 # Repair hold with margin, since flat timing reads hold a few picoseconds worse than the block alone
