@@ -147,14 +147,21 @@ from 171.1 to 254.8 um2. The whole top goes from 30,251 to 30,955 cells.
 The other 3 cells of difference lie in ``u_slots`` (+4) and
 ``u_distributor`` (-1), whose RTL did not change.
 
+Layout
+------
+
+The top's fifth run was built on this RTL (top closure record). The window
+loop leads at no stage: placement reads setup +22.6 ps at SS with ideal
+clocks and 1.31 % SLVT, against -13.7 ps and 4.46 % on the fourth run, and the
+scratch sign-off of its detailed route reads -86.5 ps, on the distributor's
+far stages, against -124.5 ps on the window loop. The pop's select into the
+head register does not appear among the worst paths of any stage. The same
+scratch sign-off passes ``rtl`` and ``equiv`` on the fifth run's final netlist.
+
 Not run
 -------
 
-The top was not placed, repaired or routed on the new RTL, so the placed and
-routed slack of the window loop is not known. The pop's select of the head
-register is a new path into ``u_intake`` with a load of about 194 pins, and
-its placed slack, once the net is buffered, is not known either. No power figure, scan shift run
-or sign-off ``rtl`` or ``equiv`` check was made on a new netlist. The ECO
-patches still apply and their benches pass, but their netlist patches and
-cell figures were derived against the old top synthesis and were not
-derived again.
+No power figure of the intake alone and no scan shift run were made on the
+new netlist. The ECO patches still apply and their benches pass, but their
+netlist patches and cell figures were derived against the old top synthesis
+and were not derived again.

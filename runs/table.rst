@@ -409,3 +409,25 @@ macros over its core.
      - 0
      - 46,103
      - 84.07 %
+
+   * - :doc:`kvg_top_closure` (fifth run: intake head register, trunk calibrated on span delays)
+     - ``kvg_top``
+     - global route, after its repair
+     - -53.9
+     - -3,742.6
+     - -44.3
+     - 0
+     - not run
+     - 45,957
+     - 84.06 %
+
+   * - :doc:`kvg_top_closure` (fifth run, detailed route at 14 threads)
+     - ``kvg_top``
+     - detailed route, judged by a scratch sign-off run (extracted)
+     - -86.5
+     - -3,507 (sign-off's sum)
+     - -53.6
+     - 0
+     - 0
+     - 45,957
+     - 84.18 %

@@ -9,7 +9,7 @@ up to two row pairs a cycle. It is built in ASAP7 at 1.06 GHz as one top level,
 `kvg_top`, over four copies of a hardened gather partition, `kvg_part`, with 34
 SRAM macros.
 
-![Routed top level: the top region at the west end, then the four partitions, over the south port band (fourth run, before its repair)](runs/kvg_top_routed.png)
+![Routed top level: the top region at the west end, then the four partitions, over the south port band (fifth run, before its repair)](runs/kvg_top_routed.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), and the port and
 register contract in `doc/interface.rst`.
@@ -18,26 +18,23 @@ register contract in `doc/interface.rst`.
 
 The design is **not signed off** as a whole, and no release is declared. No clean
 `make signoff` run was made in this pass, so the figures below come from the
-run records named beside them. The top's figures come from a scratch sign-off
-run of its detailed route (flow of commit 4fd3e8f), before its repair stage.
+run records named beside them. The top's sign-off figures come from a scratch
+sign-off run of its fifth run's detailed route (flow of commit a8cacf1), before
+its repair stage.
 
-- Top: the flow of commit 4fd3e8f builds the top on the partition's passing
-  views to a detailed route with 0 DRC markers (82 minutes), after a global
-  route with no overflow. Its tree stage now times on every net's estimate
-  and on a trunk estimated as extraction gives it (top closure record), which
-  took setup at global route from -160.9 to -64.0 ps and the tree's hold
-  buffers from 4,268 to 1,838. A scratch sign-off run of that detailed route,
-  before the repair on the routed database, passes size, structure,
-  equivalence, crossings, placement, grid, power, `rtl`, macros, parasitics,
-  corners, IR drop and LVS (the rest of its figures are in the record). It
-  misses setup (-124.5 ps at SS, 324 endpoints, the loop from the intake's
-  read pointer into the window), hold (-50.1 ps at FF, 12 endpoints, the far
-  partition's inputs, since its clock pin still comes 52 ps later than the
-  tree stage planned) and slew (489 pins at SS, worst 593.5 ps on the fill
-  bus spans over the partitions). The repair on the routed database
-  (`make top-eco`) does not end: its detailed route stays at 194 markers from
-  its fifth pass on, and both runs of it were stopped, so no repaired top and
-  no ECO layout exists.
+- Top: the fifth run (flow of commit a8cacf1, RTL with the intake's head
+  register) builds the top on the partition's passing views to a detailed
+  route with 0 DRC markers, after a global route with no overflow. The window
+  loop, the worst path of every earlier run, is gone from the worst paths at
+  every stage. A scratch sign-off run of that detailed route passes size,
+  structure, equivalence, crossings, placement, grid, power, `rtl`, macros,
+  parasitics, corners, IR drop, LVS, routing and the timing constraint checks.
+  It misses setup (-86.5 ps at SS, 211 endpoints, the distributor's far stages
+  over three channel repeater spans), hold (-53.6 ps at FF, 156 endpoints,
+  mostly scan-in pins), slew (845 pins at SS, the fill bus), the port register
+  skew (59.2 ps against 47.2 ps, the fill port's registers) and clock slew
+  (83.4 ps at TT on two pins). REPAIR_SENTENCE DRC was not run on the fifth
+  run's layout.
 - Partition: **SIGNOFF PASS** on the sixth closure run, built by the flow
   from committed files in 63 minutes at 4 threads: setup +14.5 ps at SS,
   hold +8.7 ps at FF, port register skew 27.1 ps, no slew miss and every port
@@ -62,39 +59,39 @@ views, so slack figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -124.5 ps on its detailed route before repair (the window loop from the intake's read pointer) | partition closure, top closure |
-| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -50.1 ps (out3_ready into `u_part3`, the trunk 52 ps late at FF) | partition closure, top closure |
-| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 28.1 ps | partition closure, top closure |
-| Clock slew | 60 ps at TT | partition 36.3 ps; top 44.4 ps | partition closure, top closure |
+| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -86.5 ps on its fifth run's detailed route before repair (the distributor's far stages over three channel repeater spans) | partition closure, top closure |
+| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -53.6 ps (156 endpoints, mostly scan-in pins of the fill port's registers), fifth run before repair | partition closure, top closure |
+| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 59.2 ps (the fill port's registers), fifth run before repair | partition closure, top closure |
+| Clock slew | 60 ps at TT | partition 36.3 ps; top 83.4 ps on two pins, fifth run before repair | partition closure, top closure |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 7.54% and unit 2.68% on the top's detailed route (fourth run) | partition closure, top closure |
+| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 5.41% and unit 1.95% on the top's fifth run before repair | partition closure, top closure |
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
-| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 46,103 placed on its detailed route (sign-off's count), with the tree, hold buffers and port buffers; unit 136,035 (the SLVT check's count), 21% over the estimate, with the window at 16 entries | partition closure, top closure |
+| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 45,957 placed on its fifth run's detailed route (sign-off's count), with the tree, hold buffers and port buffers; unit 135,889 (the SLVT check's count), 21% over the estimate, with the window at 16 entries | partition closure, top closure |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers by the router, sign-off routing and LVS pass on its detailed route (DRC passed on the third run's route and was not finished on the fourth's) | partition closure, top closure |
-| Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.8 mW with each partition at its own run's figure | partition closure, top closure |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 1.95% (13.7 mV) on its detailed route | partition closure, top closure |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers by the router, sign-off routing and LVS pass on its fifth run's detailed route; DRC passed on the third run's route and was not run on the fifth's | partition closure, top closure |
+| Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.5 mW with each partition at its own run's figure | partition closure, top closure |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its fifth run's detailed route | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
-| Scan shift through every chain | all chains pass | top 20 of 20 on its detailed route of the flow of commit 4fd3e8f (439 s); partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 | top closure, `make signoff` scan items, ECO record |
+| Scan shift through every chain | all chains pass | top 20 of 20 on the fourth run's detailed route (439 s), not run on the fifth's; partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 | top closure, `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
-| Flat timing across the hierarchy | met | setup -124.5 ps at SS and hold -57.3 ps at FF on the top's detailed route before its repair (fourth run) | top closure |
+| Flat timing across the hierarchy | met | setup -88.4 ps at SS and hold -53.6 ps at FF on the top's fifth run before its repair | top closure |
 
 The window depth stays at 16 entries. The unit's measured size is above the
 requirements' estimate of about 112,000 cells because the top is about twice
 its estimate (mostly the window) and the partition about 90% over it, as the
 corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 
-Open, each with its figure in `signoff/pending`: the repair on the routed
-top, whose detailed route does not end; the top's setup (the loop from the
-intake's read pointer into the window), hold at the far partition's inputs
-(the trunk's spans are still later once extracted than the tree stage
-estimates), and slew on the fill bus spans over the partitions; flat timing;
-the hand-off views of the new layouts; and the ECO revisions' layout (both
-patches are proven on netlists and neither is applied to a routed top).
+Open, each with its figure in `signoff/pending`: the top's setup (the
+distributor's far stages over the channel repeater spans), hold (scan-in pins
+and the far partition's inputs), slew on the fill bus and its spans over the
+partitions, port register skew and clock slew; DRC of the fifth run's layout;
+flat timing; the hand-off views of the new layouts; and the ECO revisions'
+layout (both patches are proven on netlists and neither is applied to a
+routed top).
 
 Surviving mutants, each listed with the reason no test at the pins can see it:
 
