@@ -431,3 +431,14 @@ macros over its core.
      - 0
      - 45,957
      - 84.18 %
+
+   * - :doc:`kvg_top_closure` (fifth run, repair on the routed database at 10 threads)
+     - ``kvg_top``
+     - repair stage, its own extraction
+     - -122.7
+     - -6,820.3
+     - -29.7
+     - 0
+     - 0
+     - 46,416
+     - 84.08 %

@@ -33,8 +33,12 @@ its repair stage.
   over three channel repeater spans), hold (-53.6 ps at FF, 156 endpoints,
   mostly scan-in pins), slew (845 pins at SS, the fill bus), the port register
   skew (59.2 ps against 47.2 ps, the fill port's registers) and clock slew
-  (83.4 ps at TT on two pins). REPAIR_SENTENCE DRC was not run on the fifth
-  run's layout.
+  (83.4 ps at TT on two pins). The repair on the routed database now ends
+  (its detailed route with 0 markers, after a fault in how it held the clock
+  nets was found), but its result is worse than the route it started from
+  (setup -122.7 ps, hold TNS -19,780 ps in its own extraction), so no
+  repaired top is taken as the base and no ECO layout exists. DRC was not run
+  on the fifth run's layout.
 - Partition: **SIGNOFF PASS** on the sixth closure run, built by the flow
   from committed files in 63 minutes at 4 threads: setup +14.5 ps at SS,
   hold +8.7 ps at FF, port register skew 27.1 ps, no slew miss and every port
@@ -88,7 +92,9 @@ corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 Open, each with its figure in `signoff/pending`: the top's setup (the
 distributor's far stages over the channel repeater spans), hold (scan-in pins
 and the far partition's inputs), slew on the fill bus and its spans over the
-partitions, port register skew and clock slew; DRC of the fifth run's layout;
+partitions, port register skew and clock slew; the repair on the routed
+top, which now ends but leaves the top worse than its input; DRC of the
+fifth run's layout;
 flat timing; the hand-off views of the new layouts; and the ECO revisions'
 layout (both patches are proven on netlists and neither is applied to a
 routed top).
