@@ -4,6 +4,10 @@ source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
 source flow/$::env(LEVEL).backend.tcl
 source flow/route_capacity.tcl
+source flow/spans.tcl
+# A level's own settings for this stage, kept out of its back-end settings so that a change starts from
+# the tree's database
+if {[file exists flow/$::env(LEVEL).groute.tcl]} { source flow/$::env(LEVEL).groute.tcl }
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 
@@ -25,6 +29,45 @@ proc estimate_global_routes {} {
   foreach {net rule} $ruled { $net setNonDefaultRule $rule }
 }
 
+# Put the nets that cross a partition on a rule of their own (span_rule_spacing), which keeps the tracks
+# beside them free on M6. Over a partition the spans run side by side on M6, and most of their
+# capacitance is coupling to the neighbours: on the fifth run's route a 222 um fill bus span had 49.8 fF,
+# 44.7 fF of it coupled, and the spans' slew at SS read 330 to 420 ps against the limit of 320 ps. The
+# extraction rules give M6 0.12 fF/um of coupling to a neighbour at the least spacing and 0.05 fF/um at
+# three times it.
+proc assign_span_rule {} {
+  if {![info exists ::span_rule_name]} return
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule $::span_rule_name] eq "NULL"} {
+    create_ndr -name $::span_rule_name -spacing $::span_rule_spacing
+  }
+  set rule [$block findNonDefaultRule $::span_rule_name]
+  set spans [partition_span_nets]
+  foreach net $spans { $net setNonDefaultRule $rule }
+  log_stage "[llength $spans] nets across a partition on rule $::span_rule_name"
+}
+
+# Take the lower layers (strip_layers) out of the strip along each partition's north edge that its
+# abstract leaves free (0.61 um, above its obstructions), where no cell or pin stands. Held at the M6
+# congestion of the fifth run, the global router took fill bus spans there, and 211 um of M2 gave one of
+# them 6,284 ohm and 709 ps of slew at SS.
+proc set_strip_capacity {} {
+  if {![info exists ::strip_layers]} return
+  set margin [ord::microns_to_dbu $::block_region_margin]
+  set depth [ord::microns_to_dbu $::strip_depth]
+  set strips 0
+  foreach extent [partition_x_extents] {
+    lassign $extent x0 x1 y0 y1
+    set box [list [ord::dbu_to_microns [expr {$x0 + $margin}]] [ord::dbu_to_microns [expr {$y1 - $depth}]] \
+      [ord::dbu_to_microns [expr {$x1 - $margin}]] [ord::dbu_to_microns $y1]]
+    foreach layer $::strip_layers {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment $::strip_adjustment
+    }
+    incr strips
+  }
+  log_stage "no [join $::strip_layers /] along the north edges of $strips partitions"
+}
+
 set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
 set iterations [expr {$allow_overflow ? $overflow_congestion_iterations : $route_congestion_iterations}]
 set route_args [list -congestion_report_file $report_dir/route.congestion.rpt -congestion_iterations $iterations]
@@ -37,6 +80,8 @@ if {$allow_overflow} { lappend route_args -allow_congestion }
 set route_key [lindex [exec sha256sum $out_dir/6_cts.odb] 0]
 append route_key " $min_layer-$max_layer $min_clock_layer $layer_adjustments $route_args"
 if {[info exists block_layer_adjustments]} { append route_key " $block_layer_adjustments $block_region_margin" }
+if {[info exists span_rule_spacing]} { append route_key " span $span_rule_spacing" }
+if {[info exists strip_layers]} { append route_key " strip $strip_layers $strip_depth $strip_adjustment" }
 set saved_key ""
 if {[file exists $out_dir/7_groute_global.key] && [file exists $out_dir/7_groute_global.odb]} {
   set key_file [open $out_dir/7_groute_global.key]
@@ -48,6 +93,7 @@ if {$saved_key eq $route_key && !$allow_overflow} {
   set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
   foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
   set_route_capacity
+  set_strip_capacity
   estimate_global_routes
   log_stage "read the global route of the same inputs from $out_dir/7_groute_global.odb"
 } else {
@@ -60,6 +106,8 @@ if {$saved_key eq $route_key && !$allow_overflow} {
   # A run with overflow allowed only serves to let sign-off judge the rest of the layout, so it takes
   # few congestion passes and few detailed routing passes.
   set_route_capacity
+  set_strip_capacity
+  assign_span_rule
   file delete $report_dir/route.congestion.rpt
   set failed [catch {global_route {*}$route_args -verbose} message]
 
@@ -115,6 +163,7 @@ if {!$allow_overflow} {
   set setup_margin_here [expr {[info exists route_setup_margin] ? $route_setup_margin : $cts_setup_margin}]
   set hold_margin_here [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
   set design_args [expr {[info exists route_slew_margin] ? [list -slew_margin $route_slew_margin] : {}}]
+  if {[info exists route_cap_margin]} { lappend design_args -cap_margin $route_cap_margin }
   set rounds [expr {[info exists route_repair_rounds] ? $route_repair_rounds : 1}]
   set steps [expr {[info exists route_repair_steps] ? $route_repair_steps : {design setup hold}}]
   set setup_args {}
@@ -122,7 +171,16 @@ if {!$allow_overflow} {
     set setup_args [list -max_passes $route_repair_passes -max_iterations $route_repair_iterations -skip_last_gasp]
   }
   for {set round 1} {$round <= $rounds} {incr round} {
-    if {"design" in $steps} { repair_design {*}$design_args }
+    if {"design" in $steps} {
+      # The nets across a partition are held: a buffer on one has no row until the next channel, and the
+      # legalizer moves it there (flow/spans.tcl).
+      set spans {}
+      foreach net [partition_span_nets] {
+        if {![$net isDoNotTouch]} { $net setDoNotTouch 1; lappend spans $net }
+      }
+      repair_design {*}$design_args
+      foreach net $spans { $net setDoNotTouch 0 }
+    }
     if {"setup" in $steps} { repair_timing -setup -setup_margin $setup_margin_here {*}$setup_args }
     if {"hold" in $steps} {
       repair_timing -hold -hold_margin $hold_margin_here -max_buffer_percent $hold_max_buffer_percent

@@ -17,8 +17,8 @@ set eco_congestion_iterations 5
 # The clock nets that the repair leaves alone keep their wires through its detailed route
 set eco_keep_clock_wires 1
 
-# No slew and capacitance repair on the routed top. The nets that miss are long spans over the
-# partitions, where no row lies, and on the fifth run's route the repair's 981 new cells were legalized
-# up to 108 um from where it put them: u_distributor/req_row_valid[11] then took 1,819 ps through four
-# BUFx16f long-wire buffers and missed setup by 1,055 ps, against -86.5 ps before the repair.
-set eco_repair_design 0
+# Slew and capacitance repair on the routed top, on the nets that miss a limit and do not cross a
+# partition (flow/spans.tcl). With the spans in it, on the fifth run's route, the repair's 981 new cells
+# were legalized up to 108 um from where it put them, and u_distributor/req_row_valid[11] then took
+# 1,819 ps through four BUFx16f long-wire buffers and missed setup by 1,055 ps, against -86.5 ps before.
+set eco_repair_design 1

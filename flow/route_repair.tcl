@@ -5,8 +5,11 @@ source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
 source flow/$::env(LEVEL).backend.tcl
 # A level's own settings for this stage, kept apart so that they start no earlier stage again
+# The global route's settings (its capacities and the spans' rule) hold for the incremental route here
+if {[file exists flow/$::env(LEVEL).groute.tcl]} { source flow/$::env(LEVEL).groute.tcl }
 if {[file exists flow/$::env(LEVEL).route_repair.tcl]} { source flow/$::env(LEVEL).route_repair.tcl }
 source flow/route_capacity.tcl
+source flow/spans.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 set corner_names {ss ff tt}
@@ -231,8 +234,12 @@ foreach pin [all_registers -clock_pins] {
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
   set name [get_full_name $driver]
   if {$name in $upsized || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [get_property $driver ref_name] -> size flavor]} continue
-  set next [lindex $clock_sizes [expr {[lsearch $clock_sizes $size] + 1}]]
-  if {$next eq ""} { set next $size }
+  # A size outside the list (the trunk's BUFx24) keeps its size and only takes SLVT. lsearch gives -1
+  # for it, and the index 0 that follows once replaced a BUFx24 trunk buffer by a BUFx4.
+  set index [lsearch -exact $clock_sizes $size]
+  set next [lindex $clock_sizes [expr {$index + 1}]]
+  if {$index < 0 || $next eq ""} { set next $size }
+  if {$next eq $size && $flavor eq "SL"} continue
   # The tree names some buffers after their nets, with a slash that a name lookup reads as hierarchy,
   # so the cell is passed as an object.
   replace_cell $driver ${next}_ASAP7_75t_SL
@@ -252,12 +259,18 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOL
   if {[llength $pin]} { set net [[sta::sta_to_db_pin $pin] getNet] } else { set net [[$block findBTerm $name] getNet] }
   dict set missing [$net getName] 1
 }
+# The nets across a partition are held too: no row lies under them until the next channel, and on the
+# fifth run's route the legalizer moved the 981 buffers that this repair put on them up to 108 um.
+set spans [dict create]
+foreach net [partition_span_nets] { dict set spans [$net getName] 1 }
 set untouched {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $missing [$net getName]]} continue
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  if {[dict exists $missing [$net getName]] && ![dict exists $spans [$net getName]]} continue
   $net setDoNotTouch 1
   lappend untouched $net
 }
+foreach name [dict keys $spans] { dict unset missing $name }
 # A level that sets eco_repair_design to 0 leaves these nets as they are
 if {![info exists eco_repair_design] || $eco_repair_design} {
   log_stage "repairing [dict size $missing] nets over the slew or capacitance limit"

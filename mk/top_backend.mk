@@ -30,7 +30,7 @@ $(TOP_BACK)/6_cts.odb: $(TOP_BACK)/stamps/cts
 # Global route and its repair, saved before the detailed route so that either can start again alone.
 # The congestion map needs Qt, which runs here without a display.
 $(TOP_BACK)/stamps/groute: $(TOP_BACK)/6_cts.odb FORCE
-	$(call stamp,flow/global_route.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/6_cts.odb,allow_overflow=$(TOP_ROUTE_ALLOW_OVERFLOW))
+	$(call stamp,flow/global_route.tcl flow/spans.tcl flow/kvg_top.groute.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/6_cts.odb,allow_overflow=$(TOP_ROUTE_ALLOW_OVERFLOW))
 $(TOP_BACK)/7_groute.odb: $(TOP_BACK)/stamps/groute
 	$(call run_stage,kvg_top,groute,ROUTE_ALLOW_OVERFLOW=$(TOP_ROUTE_ALLOW_OVERFLOW) QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) flow/global_route.tcl)
@@ -44,7 +44,8 @@ $(TOP_BACK)/7_route.odb: $(TOP_BACK)/stamps/route
 # the wires, slew and hold repair, and a route of the nets that changed. The extraction runs in a
 # session of its own, since it drops the router's patches.
 $(TOP_BACK)/stamps/eco: $(TOP_BACK)/7_route.odb FORCE
-	$(call stamp,flow/route_repair.tcl flow/hold_unchain.tcl flow/kvg_top.route_repair.tcl $(TOP_BACKEND_COMMON) \
+	$(call stamp,flow/route_repair.tcl flow/hold_unchain.tcl flow/spans.tcl flow/kvg_top.groute.tcl \
+	  flow/kvg_top.route_repair.tcl $(TOP_BACKEND_COMMON) \
 	  $(TOP_PART_VIEWS) $(TOP_BACK)/7_route.odb)
 $(TOP_BACK)/8_eco.odb: $(TOP_BACK)/stamps/eco
 	$(call run_stage,kvg_top,eco_extract,ECO_STEP=extract $(TOP_OPENROAD) flow/route_repair.tcl)

@@ -1,0 +1,26 @@
+# The top's settings for the global route stage (flow/global_route.tcl)
+# They stand apart from flow/kvg_top.backend.tcl, which the tree stage reads too.
+
+# Nets across a partition (flow/spans.tcl) on a rule of twice the least spacing on M6, which keeps the
+# tracks beside each of them free. 806 nets cross u_part0, and at two tracks each they take 1,612 of
+# the 1,996 M6 tracks that the straps leave over a partition (runs/kvg_top_closure.rst, "Spans on a
+# rule of their own").
+set span_rule_name partition_span
+set span_rule_spacing {M1:M5 *1 M6:M6 *2 M7:M9 *1}
+
+# The global router's M6 capacity over the partitions: the -0.5 of flow/kvg_top.backend.tcl gives it 6
+# of the 8.9 tracks of a routing cell, and the spans on their rule need 7.1 of them there. -0.95 gives
+# it 7.8, the tracks that the straps leave free.
+set block_layer_adjustments {M6 -0.95}
+
+# No M2 to M4 along the partitions' north edges, above their abstracts' obstructions (0.61 um free)
+set strip_layers {M2 M3 M4}
+set strip_depth 1.2
+set strip_adjustment 1.0
+
+# Slew and capacitance repair at global route with margins, on every net but the spans: the estimate
+# gives M6 0.176 fF/um where a bus wire between two neighbours extracts at about 0.26 fF/um, and on the
+# fifth run's route the scan enable trees of u_intake and u_window (71 and 49 loads) read up to 414 ps
+# at SS after the repair had found them within the limit.
+set route_slew_margin 30
+set route_cap_margin 20
