@@ -47,21 +47,24 @@ proc assign_span_rule {} {
   log_stage "[llength $spans] nets across a partition on rule $::span_rule_name"
 }
 
-# Take the lower layers (strip_layers) out of the strip along each partition's north edge that its
-# abstract leaves free (0.61 um, above its obstructions), where no cell or pin stands. Held at the M6
-# congestion of the fifth run, the global router took fill bus spans there, and 211 um of M2 gave one of
-# them 6,284 ohm and 709 ps of slew at SS.
-proc set_strip_capacity {} {
+# Block the lower layers (strip_layers) in the strip along each partition's north edge that its abstract
+# leaves free (0.61 um, above its obstructions), where no cell or pin stands. Held at the M6 congestion of
+# the fifth run, the global router took fill bus spans there, and 211 um of M2 gave one of them
+# 6,284 ohm and 709 ps of slew at SS. A region adjustment of 1.0 there underflowed the router's
+# capacity (GRT-0113, then GRT-0228), so the strip gets routing obstructions, which the detailed router
+# keeps too. The saved global route holds them already.
+proc add_strip_blockages {} {
   if {![info exists ::strip_layers]} return
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
   set margin [ord::microns_to_dbu $::block_region_margin]
   set depth [ord::microns_to_dbu $::strip_depth]
   set strips 0
   foreach extent [partition_x_extents] {
     lassign $extent x0 x1 y0 y1
-    set box [list [ord::dbu_to_microns [expr {$x0 + $margin}]] [ord::dbu_to_microns [expr {$y1 - $depth}]] \
-      [ord::dbu_to_microns [expr {$x1 - $margin}]] [ord::dbu_to_microns $y1]]
     foreach layer $::strip_layers {
-      set_global_routing_region_adjustment $box -layer $layer -adjustment $::strip_adjustment
+      odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$x0 + $margin}] [expr {$y1 - $depth}] \
+        [expr {$x1 - $margin}] $y1
     }
     incr strips
   }
@@ -81,7 +84,7 @@ set route_key [lindex [exec sha256sum $out_dir/6_cts.odb] 0]
 append route_key " $min_layer-$max_layer $min_clock_layer $layer_adjustments $route_args"
 if {[info exists block_layer_adjustments]} { append route_key " $block_layer_adjustments $block_region_margin" }
 if {[info exists span_rule_spacing]} { append route_key " span $span_rule_spacing" }
-if {[info exists strip_layers]} { append route_key " strip $strip_layers $strip_depth $strip_adjustment" }
+if {[info exists strip_layers]} { append route_key " strip $strip_layers $strip_depth" }
 set saved_key ""
 if {[file exists $out_dir/7_groute_global.key] && [file exists $out_dir/7_groute_global.odb]} {
   set key_file [open $out_dir/7_groute_global.key]
@@ -93,7 +96,6 @@ if {$saved_key eq $route_key && !$allow_overflow} {
   set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
   foreach pattern $dont_use_cells { set_dont_use [get_lib_cells */$pattern] }
   set_route_capacity
-  set_strip_capacity
   estimate_global_routes
   log_stage "read the global route of the same inputs from $out_dir/7_groute_global.odb"
 } else {
@@ -106,7 +108,7 @@ if {$saved_key eq $route_key && !$allow_overflow} {
   # A run with overflow allowed only serves to let sign-off judge the rest of the layout, so it takes
   # few congestion passes and few detailed routing passes.
   set_route_capacity
-  set_strip_capacity
+  add_strip_blockages
   assign_span_rule
   file delete $report_dir/route.congestion.rpt
   set failed [catch {global_route {*}$route_args -verbose} message]

@@ -15,8 +15,7 @@ set block_layer_adjustments {M6 -0.95}
 
 # No M2 to M4 along the partitions' north edges, above their abstracts' obstructions (0.61 um free)
 set strip_layers {M2 M3 M4}
-set strip_depth 1.2
-set strip_adjustment 1.0
+set strip_depth 0.8
 
 # Slew and capacitance repair at global route with margins, on every net but the spans: the estimate
 # gives M6 0.176 fF/um where a bus wire between two neighbours extracts at about 0.26 fF/um, and on the

@@ -14,8 +14,8 @@ set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 set corner_names {ss ff tt}
 
-proc read_routed {} {
-  read_db $::out_dir/7_route.odb
+proc read_routed {{odb 7_route.odb}} {
+  read_db $::out_dir/$odb
   read_libs
   set_parasitic_estimates
   set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
@@ -155,6 +155,32 @@ proc drop_stub_paths {net} {
 if {$::env(ECO_STEP) eq "extract"} {
   read_routed
   extract_wires $report_dir/eco_before.spef
+  exit
+}
+
+# Report on the repaired database's extracted wires in a session of its own
+# In the repair's session a net whose rule was taken off and put back is estimated again whenever timing
+# is updated, over the parasitics read from the extraction, and an estimate divides a wire's resistance by
+# its rule's width. On the fifth run's repair the trunk then reached u_part3 106 ps early at FF (176.2
+# against 282.6 ps), which read as 19,779 ps of hold misses at its outputs.
+if {$::env(ECO_STEP) eq "report"} {
+  read_routed 8_eco.odb
+  set ::clock_tree_built 1
+  read_flow_constraints
+  extract_wires $report_dir/eco.spef
+  foreach corner $corner_names { read_spef -corner $corner $report_dir/eco.spef }
+  # The fillers count as no cells
+  remove_fillers
+  set ::env(STAGE) eco
+  source flow/report.tcl
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/eco.electrical.txt
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  log_stage [format "worst register clock pin slew %.1f ps over the corners" $worst]
+
+  # Stop if SLVT takes more than its share of the cells
+  set slvt [lindex [exec grep slvt_pct $report_dir/$stage.summary.txt] 1]
+  if {$slvt > $max_slvt_pct} { error "SLVT is $slvt % of the cells, above $max_slvt_pct %" }
   exit
 }
 
@@ -412,20 +438,5 @@ check_placement -verbose
 set bare [bare_nets]
 if {[llength $bare]} { error "[llength $bare] nets have no wires: [lrange $bare 0 9]" }
 
-# Write the database before the extraction, which would drop the patches
+# Write the database; the report on its extracted wires follows in a session of its own (above)
 write_db $out_dir/8_eco.odb
-
-# Report on the extracted wires, with the fillers taken out again so that they count as no cells
-extract_wires $report_dir/eco.spef
-foreach corner $corner_names { read_spef -corner $corner $report_dir/eco.spef }
-remove_fillers
-set ::env(STAGE) eco
-source flow/report.tcl
-report_check_types -max_slew -max_capacitance -violators > $report_dir/eco.electrical.txt
-set worst 0.0
-foreach pin [all_registers -clock_pins] { set worst [expr {max($worst, [get_property $pin slew_max])}] }
-log_stage [format "worst register clock pin slew %.1f ps over the corners" $worst]
-
-# Stop if SLVT takes more than its share of the cells
-set slvt [lindex [exec grep slvt_pct $report_dir/$stage.summary.txt] 1]
-if {$slvt > $max_slvt_pct} { error "SLVT is $slvt % of the cells, above $max_slvt_pct %" }

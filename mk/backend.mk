@@ -35,6 +35,7 @@ $(PART_BACK)/8_eco.odb: $(PART_BACK)/stamps/eco
 	$(call snapshot,route_repair.tcl)
 	$(call run_stage,kvg_part,eco_extract,ECO_STEP=extract $(BACKEND_OPENROAD) $(PART_BACK)/scripts/route_repair.tcl)
 	$(call run_stage,kvg_part,eco,ECO_STEP=repair $(BACKEND_OPENROAD) $(PART_BACK)/scripts/route_repair.tcl)
+	$(call run_stage,kvg_part,eco_report,ECO_STEP=report $(BACKEND_OPENROAD) $(PART_BACK)/scripts/route_repair.tcl)
 
 # The netlist check compares every port's pins in final.v with those in final.odb.
 $(PART_BACK)/stamps/final: $(PART_BACK)/8_eco.odb FORCE

@@ -16,6 +16,9 @@ TOP_ROUTE_ALLOW_OVERFLOW ?= 0
 
 # The partition's views and GDS are read by content only. A top target never makes them, since their
 # rules would start the partition's own flow.
+# Stages run from a copy of their script, since OpenROAD reads its main script as it goes, and an edit
+# during a run broke the fifth run's repair stage ("invalid command name").
+top_snapshot = @mkdir -p $(TOP_BACK)/scripts && cp flow/$(1) $(TOP_BACK)/scripts/$(1)
 TOP_PART_VIEWS := $(addprefix $(BUILD)/kvg_part/views/,kvg_part.lef kvg_part_ss.lib kvg_part_tt.lib kvg_part_ff.lib)
 TOP_PART_GDS := $(BUILD)/kvg_part/final.gds
 TOP_PLACE_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(TOP_PART_VIEWS))
@@ -32,8 +35,9 @@ $(TOP_BACK)/6_cts.odb: $(TOP_BACK)/stamps/cts
 $(TOP_BACK)/stamps/groute: $(TOP_BACK)/6_cts.odb FORCE
 	$(call stamp,flow/global_route.tcl flow/spans.tcl flow/kvg_top.groute.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/6_cts.odb,allow_overflow=$(TOP_ROUTE_ALLOW_OVERFLOW))
 $(TOP_BACK)/7_groute.odb: $(TOP_BACK)/stamps/groute
+	$(call top_snapshot,global_route.tcl)
 	$(call run_stage,kvg_top,groute,ROUTE_ALLOW_OVERFLOW=$(TOP_ROUTE_ALLOW_OVERFLOW) QT_QPA_PLATFORM=offscreen \
-	  $(TOP_OPENROAD) flow/global_route.tcl)
+	  $(TOP_OPENROAD) $(TOP_BACK)/scripts/global_route.tcl)
 
 $(TOP_BACK)/stamps/route: $(TOP_BACK)/7_groute.odb FORCE
 	$(call stamp,flow/detail_route.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/7_groute.odb,allow_overflow=$(TOP_ROUTE_ALLOW_OVERFLOW))
@@ -48,8 +52,10 @@ $(TOP_BACK)/stamps/eco: $(TOP_BACK)/7_route.odb FORCE
 	  flow/kvg_top.route_repair.tcl $(TOP_BACKEND_COMMON) \
 	  $(TOP_PART_VIEWS) $(TOP_BACK)/7_route.odb)
 $(TOP_BACK)/8_eco.odb: $(TOP_BACK)/stamps/eco
-	$(call run_stage,kvg_top,eco_extract,ECO_STEP=extract $(TOP_OPENROAD) flow/route_repair.tcl)
-	$(call run_stage,kvg_top,eco,ECO_STEP=repair $(TOP_OPENROAD) flow/route_repair.tcl)
+	$(call top_snapshot,route_repair.tcl)
+	$(call run_stage,kvg_top,eco_extract,ECO_STEP=extract $(TOP_OPENROAD) $(TOP_BACK)/scripts/route_repair.tcl)
+	$(call run_stage,kvg_top,eco,ECO_STEP=repair $(TOP_OPENROAD) $(TOP_BACK)/scripts/route_repair.tcl)
+	$(call run_stage,kvg_top,eco_report,ECO_STEP=report $(TOP_OPENROAD) $(TOP_BACK)/scripts/route_repair.tcl)
 
 # Final database, DEF, netlist and GDS with the partition's layout, then the netlist's partition pins
 $(TOP_BACK)/stamps/final: $(TOP_BACK)/8_eco.odb FORCE
