@@ -30,7 +30,7 @@ proc estimate_global_routes {} {
 }
 
 # Put the nets that cross a partition on a rule of their own (span_rule_spacing), which keeps the tracks
-# beside them free on M6. Over a partition the spans run side by side on M6, and most of their
+# beside them free on M6 in the detailed route. Over a partition the spans run side by side on M6, and most of their
 # capacitance is coupling to the neighbours: on the fifth run's route a 222 um fill bus span had 49.8 fF,
 # 44.7 fF of it coupled, and the spans' slew at SS read 330 to 420 ps against the limit of 320 ps. The
 # extraction rules give M6 0.12 fF/um of coupling to a neighbour at the least spacing and 0.05 fF/um at
@@ -109,7 +109,6 @@ if {$saved_key eq $route_key && !$allow_overflow} {
   # few congestion passes and few detailed routing passes.
   set_route_capacity
   add_strip_blockages
-  assign_span_rule
   file delete $report_dir/route.congestion.rpt
   set failed [catch {global_route {*}$route_args -verbose} message]
 
@@ -124,6 +123,10 @@ if {$saved_key eq $route_key && !$allow_overflow} {
   }
   log_stage "global route: $overflowing congested places"
   if {$failed} { error "global route failed: $message" }
+  # The rule is for the detailed router only. With it on the nets, the global router stopped in its
+  # second pass on an edge whose usage had gone below zero (GRT-0228 at the die's north-east corner),
+  # so it plans the spans at one track each, and the level's M6 capacity leaves room for the second.
+  assign_span_rule
 
   # Repair with global route parasitics, and route the moved nets again
   # With overflow the parasitics follow detours that detailed routing will not take, so nothing is repaired.

@@ -8,14 +8,9 @@
 set span_rule_name partition_span
 set span_rule_spacing {M1:M5 *1 M6:M6 *2 M7:M9 *1}
 
-# The global router's M6 capacity over the partitions: the -0.5 of flow/kvg_top.backend.tcl gives it 6
-# of the 8.9 tracks of a routing cell, and the spans on their rule need 7.1 of them there. -0.95 gives
-# it 7.8, the tracks that the straps leave free.
-set block_layer_adjustments {M6 -0.95}
-
 # No M2 to M4 along the partitions' north edges, above their abstracts' obstructions (0.61 um free)
 set strip_layers {M2 M3 M4}
-set strip_depth 0.8
+set strip_depth 0.6
 
 # Slew and capacitance repair at global route with margins, on every net but the spans: the estimate
 # gives M6 0.176 fF/um where a bus wire between two neighbours extracts at about 0.26 fF/um, and on the
@@ -23,3 +18,6 @@ set strip_depth 0.8
 # at SS after the repair had found them within the limit.
 set route_slew_margin 30
 set route_cap_margin 20
+
+# The global router's M6 capacity is the back-end settings' (flow/kvg_top.backend.tcl): it plans the
+# spans at one track each (flow/global_route.tcl), and the detailed router spreads them over the tracks.
