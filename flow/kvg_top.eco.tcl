@@ -4,6 +4,7 @@ source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
 source flow/$::env(LEVEL).backend.tcl
 source flow/route_capacity.tcl
+source flow/wires.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 set revision $::env(REVISION)
@@ -420,14 +421,18 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion \
 # 16 minutes at 27 GB), so the untouched nets keep their wires as they are and get no guide.
 # An untouched net on a rule is taken off it until the route ends, since the router checks the wires of
 # a net without guides against its rule's doubled spacing down to the pins (flow/route_repair.tcl).
+# The router still changed such wires on the repair of the fifth run (two trunk spans cut at their M5
+# joins), so each untouched net on a rule is written again after the route as it was (flow/wires.tcl).
 set guided 0
 set held_rules {}
+set held_steps [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {$net in $changed} { incr guided ; continue }
   $net clearGuides
   if {[$net getNonDefaultRule] ne "NULL"} {
     lappend held_rules $net [$net getNonDefaultRule]
+    dict set held_steps [$net getName] [wire_steps $net]
     $net setNonDefaultRule NULL
   }
 }
@@ -473,7 +478,16 @@ if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
 } else {
   log_stage "detailed route skipped: [llength $changed] nets are left with global route guides only"
 }
-foreach {net rule} $held_rules { $net setNonDefaultRule $rule }
+set rewritten 0
+foreach {net rule} $held_rules {
+  set steps [dict get $held_steps [$net getName]]
+  if {[wire_steps $net] ne $steps} {
+    write_wire_steps $net $steps
+    incr rewritten
+  }
+  $net setNonDefaultRule $rule
+}
+log_stage "wrote the wires of $rewritten untouched nets on a rule again, which the route had changed"
 
 # Fill the rows again
 filler_placement $filler_masters

@@ -10,6 +10,7 @@ if {[file exists flow/$::env(LEVEL).groute.tcl]} { source flow/$::env(LEVEL).gro
 if {[file exists flow/$::env(LEVEL).route_repair.tcl]} { source flow/$::env(LEVEL).route_repair.tcl }
 source flow/route_capacity.tcl
 source flow/spans.tcl
+source flow/wires.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 set corner_names {ss ff tt}
@@ -174,6 +175,14 @@ if {$::env(ECO_STEP) eq "report"} {
   set ::env(STAGE) eco
   source flow/report.tcl
   report_check_types -max_slew -max_capacitance -violators > $report_dir/eco.electrical.txt
+
+  # Stop on an open: a driver whose wire reaches some of its loads only
+  report_parasitic_annotation -report_unannotated > $report_dir/eco.annotation.txt
+  set annotation [exec cat $report_dir/eco.annotation.txt]
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "no count of partially unannotated drivers in $report_dir/eco.annotation.txt"
+  }
+  if {$partial} { error "$partial drivers reach only some of their loads through the extracted wires, see $report_dir/eco.annotation.txt" }
   set worst 0.0
   foreach pin [all_registers -clock_pins] { set worst [expr {max($worst, [get_property $pin slew_max])}] }
   log_stage [format "worst register clock pin slew %.1f ps over the corners" $worst]
@@ -391,13 +400,17 @@ if {[info exists eco_congestion_iterations]} {
 # net without guides against its rule's doubled spacing down to the pins, and stayed at 194 such
 # markers (M1 and M2, clock wires against the rails and their own cells' pins) from its fourth pass on,
 # where the route that drew those wires had ended with none.
+# The router still changed such wires: on the fifth run's repair it cut two trunk spans at their 60 nm
+# M5 joins, so each held net's wire is written again after the route as it was before (flow/wires.tcl).
 set held_rules {}
+set held_steps [dict create]
 if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     if {[$net getNonDefaultRule] eq "NULL"} continue
     if {[dict exists $touched [$net getName]]} continue
     lappend held_rules $net [$net getNonDefaultRule]
+    dict set held_steps [$net getName] [wire_steps $net]
     $net setNonDefaultRule NULL
     $net clearGuides
   }
@@ -408,7 +421,16 @@ log_stage "[llength $bare] nets without wires after the global route"
 file delete $report_dir/eco.drc.rpt {*}[glob -nocomplain $report_dir/eco.drc.rpt-*]
 if {[llength $bare]} {
   detailed_route -output_drc $report_dir/eco.drc.rpt -drc_report_iter_step 1 -verbose 1
-  foreach {net rule} $held_rules { $net setNonDefaultRule $rule }
+  set rewritten 0
+  foreach {net rule} $held_rules {
+    set steps [dict get $held_steps [$net getName]]
+    if {[wire_steps $net] ne $steps} {
+      write_wire_steps $net $steps
+      incr rewritten
+    }
+    $net setNonDefaultRule $rule
+  }
+  log_stage "wrote the wires of $rewritten held clock nets again, which the route had changed"
   if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
     error "antenna violations after the repair's route, see $report_dir/eco.antenna.txt"
   }
