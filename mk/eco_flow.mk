@@ -34,9 +34,11 @@ $(BUILD)/kvg_top-$(1)/stamps/eco: $(BUILD)/kvg_top-$(1)/eco.patch $(ECO_START_$(
 $(BUILD)/kvg_top-$(1)/8_eco.odb: $(BUILD)/kvg_top-$(1)/stamps/eco
 	@mkdir -p $$(@D)/logs
 	@echo "== kvg_top-$(1) eco"
+	@mkdir -p $$(@D)/scripts && cp flow/kvg_top.eco.tcl $$(@D)/scripts/kvg_top.eco.tcl
 	@set -o pipefail; start=$$$$(date +%s); \
 	LEVEL=kvg_top REVISION=$(1) OUT_DIR=$$(@D) START_ODB=$(ECO_START_$(1))/final.odb START_SPEF_DIR=$(ECO_SPEF_$(1)) \
-	  PATCH=$$(@D)/eco.patch ECO_DETAILED_ROUTE=$$(ECO_DETAILED_ROUTE) QT_QPA_PLATFORM=offscreen $$(ECO_OPENROAD) flow/kvg_top.eco.tcl 2>&1 | tee $$(@D)/logs/eco.log && \
+	  PATCH=$$(@D)/eco.patch ECO_DETAILED_ROUTE=$$(ECO_DETAILED_ROUTE) QT_QPA_PLATFORM=offscreen $$(ECO_OPENROAD) \
+	  $$(@D)/scripts/kvg_top.eco.tcl 2>&1 | tee $$(@D)/logs/eco.log && \
 	echo "eco $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/logs/eco.time
 
 # Final database, DEF, netlist and GDS of the revision, written by the base's final stage
