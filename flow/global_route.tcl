@@ -177,11 +177,13 @@ if {!$allow_overflow} {
   }
   for {set round 1} {$round <= $rounds} {incr round} {
     if {"design" in $steps} {
-      # The nets across a partition are held: a buffer on one has no row until the next channel, and the
-      # legalizer moves it there (flow/spans.tcl).
+      # With the spans' rule the nets across a partition are held: a buffer on one has no row until the
+      # next channel, and the legalizer moves it there (flow/spans.tcl).
       set spans {}
-      foreach net [partition_span_nets] {
-        if {![$net isDoNotTouch]} { $net setDoNotTouch 1; lappend spans $net }
+      if {[info exists span_rule_name]} {
+        foreach net [partition_span_nets] {
+          if {![$net isDoNotTouch]} { $net setDoNotTouch 1; lappend spans $net }
+        }
       }
       repair_design {*}$design_args
       foreach net $spans { $net setDoNotTouch 0 }

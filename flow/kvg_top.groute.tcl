@@ -1,10 +1,15 @@
 # The top's settings for the global route stage (flow/global_route.tcl)
 # They stand apart from flow/kvg_top.backend.tcl, which the tree stage reads too.
+#
+# The settings below are the sixth run's, taken only with TOP_SPAN_RULE=1 on make's command line. Its
+# detailed route was stopped in its first pass, which ran five times slower than without them, so the
+# flow builds the top without them until that route is judged (runs/kvg_top_closure.rst, "Spans on a
+# rule of their own").
+if {![info exists ::env(TOP_SPAN_RULE)] || !$::env(TOP_SPAN_RULE)} return
 
 # Nets across a partition (flow/spans.tcl) on a rule of twice the least spacing on M6, which keeps the
 # tracks beside each of them free. 806 nets cross u_part0, and at two tracks each they take 1,612 of
-# the 1,996 M6 tracks that the straps leave over a partition (runs/kvg_top_closure.rst, "Spans on a
-# rule of their own").
+# the 1,996 M6 tracks that the straps leave over a partition.
 set span_rule_name partition_span
 set span_rule_spacing {M1:M5 *1 M6:M6 *2 M7:M9 *1}
 

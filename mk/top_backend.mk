@@ -13,6 +13,8 @@ TOP_BACKEND_COMMON := flow/platform.tcl flow/report.tcl flow/route_capacity.tcl 
 # sign-off judge the rest of the layout (ROUTE_ALLOW_OVERFLOW in flow/global_route.tcl and
 # flow/detail_route.tcl).
 TOP_ROUTE_ALLOW_OVERFLOW ?= 0
+# 1 puts the nets across a partition on a rule of their own at global route (flow/kvg_top.groute.tcl)
+TOP_SPAN_RULE ?= 0
 
 # The partition's views and GDS are read by content only. A top target never makes them, since their
 # rules would start the partition's own flow.
@@ -33,10 +35,10 @@ $(TOP_BACK)/6_cts.odb: $(TOP_BACK)/stamps/cts
 # Global route and its repair, saved before the detailed route so that either can start again alone.
 # The congestion map needs Qt, which runs here without a display.
 $(TOP_BACK)/stamps/groute: $(TOP_BACK)/6_cts.odb FORCE
-	$(call stamp,flow/global_route.tcl flow/spans.tcl flow/kvg_top.groute.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/6_cts.odb,allow_overflow=$(TOP_ROUTE_ALLOW_OVERFLOW))
+	$(call stamp,flow/global_route.tcl flow/spans.tcl flow/kvg_top.groute.tcl $(TOP_BACKEND_COMMON) $(TOP_PART_VIEWS) $(TOP_BACK)/6_cts.odb,allow_overflow=$(TOP_ROUTE_ALLOW_OVERFLOW) span_rule=$(TOP_SPAN_RULE))
 $(TOP_BACK)/7_groute.odb: $(TOP_BACK)/stamps/groute
 	$(call top_snapshot,global_route.tcl)
-	$(call run_stage,kvg_top,groute,ROUTE_ALLOW_OVERFLOW=$(TOP_ROUTE_ALLOW_OVERFLOW) QT_QPA_PLATFORM=offscreen \
+	$(call run_stage,kvg_top,groute,ROUTE_ALLOW_OVERFLOW=$(TOP_ROUTE_ALLOW_OVERFLOW) TOP_SPAN_RULE=$(TOP_SPAN_RULE) QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) $(TOP_BACK)/scripts/global_route.tcl)
 
 $(TOP_BACK)/stamps/route: $(TOP_BACK)/7_groute.odb FORCE
