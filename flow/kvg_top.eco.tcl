@@ -421,22 +421,18 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion \
 # 16 minutes at 27 GB), so the untouched nets keep their wires as they are and get no guide.
 # An untouched net on a rule is taken off it until the route ends, since the router checks the wires of
 # a net without guides against its rule's doubled spacing down to the pins (flow/route_repair.tcl).
-# The router still changed such wires on the repair of the fifth run (two trunk spans cut at their M5
-# joins), so each untouched net on a rule is written again after the route as it was (flow/wires.tcl).
+# An untouched net on a rule that the route leaves open is routed again with its guides and rule
+# (flow/wires.tcl).
 set guided 0
-set held_rules {}
-set held_steps [dict create]
+set hold {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {$net in $changed} { incr guided ; continue }
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { lappend hold $net; continue }
   $net clearGuides
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend held_rules $net [$net getNonDefaultRule]
-    dict set held_steps [$net getName] [wire_steps $net]
-    $net setNonDefaultRule NULL
-  }
 }
-log_stage "guides kept on $guided changed nets, [expr {[llength $held_rules] / 2}] untouched nets off their rule"
+set held [hold_wires $hold]
+log_stage "guides kept on $guided changed nets, [dict size $held] untouched nets on a rule held without guides or rule"
 
 # Route the changed nets in detail, or leave them globally routed
 # On the top the detailed router takes up every net again whatever guides it is given (past 17 minutes of
@@ -478,16 +474,11 @@ if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
 } else {
   log_stage "detailed route skipped: [llength $changed] nets are left with global route guides only"
 }
-set rewritten 0
-foreach {net rule} $held_rules {
-  set steps [dict get $held_steps [$net getName]]
-  if {[wire_steps $net] ne $steps} {
-    write_wire_steps $net $steps
-    incr rewritten
-  }
-  $net setNonDefaultRule $rule
+if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
+  mend_held_wires $held [list detailed_route {*}$route_args]
+} else {
+  mend_held_wires $held {}
 }
-log_stage "wrote the wires of $rewritten untouched nets on a rule again, which the route had changed"
 
 # Fill the rows again
 filler_placement $filler_masters

@@ -394,43 +394,31 @@ if {[info exists eco_congestion_iterations]} {
   global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 }
 # At a level that sets eco_keep_clock_wires, the clock nets on a non-default rule that the repair did
-# not touch lose their guides, so that the detailed router keeps their wires as they are. At the top it
-# otherwise routed 49 such nets again and left an open and 17 rule markers on them that only sign-off
-# found. A held net is also taken off its rule until the route ends: the router checks the wires of a
-# net without guides against its rule's doubled spacing down to the pins, and stayed at 194 such
-# markers (M1 and M2, clock wires against the rails and their own cells' pins) from its fourth pass on,
-# where the route that drew those wires had ended with none.
-# The router still changed such wires: on the fifth run's repair it cut two trunk spans at their 60 nm
-# M5 joins, so each held net's wire is written again after the route as it was before (flow/wires.tcl).
-set held_rules {}
-set held_steps [dict create]
+# not touch keep their wires through the route, without guides or rule (flow/wires.tcl). With guides the
+# router routed 49 such nets again at the top and left an open and 17 rule markers that only sign-off
+# found; with the rule and no guides it checked their wires against the rule's doubled spacing down to
+# the pins and stayed at 194 such markers (M1 and M2, clock wires against the rails and their own cells'
+# pins) from its fourth pass on, where the route that drew those wires had ended with none. A held net
+# that the route leaves open is routed again with its guides and rule.
+set held [dict create]
 if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires} {
+  set hold {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     if {[$net getNonDefaultRule] eq "NULL"} continue
     if {[dict exists $touched [$net getName]]} continue
-    lappend held_rules $net [$net getNonDefaultRule]
-    dict set held_steps [$net getName] [wire_steps $net]
-    $net setNonDefaultRule NULL
-    $net clearGuides
+    lappend hold $net
   }
-  log_stage "[expr {[llength $held_rules] / 2}] clock nets on a rule keep their wires, without guides or rule"
+  set held [hold_wires $hold]
+  log_stage "[dict size $held] clock nets on a rule keep their wires, without guides or rule"
 }
 set bare [bare_nets]
 log_stage "[llength $bare] nets without wires after the global route"
 file delete $report_dir/eco.drc.rpt {*}[glob -nocomplain $report_dir/eco.drc.rpt-*]
 if {[llength $bare]} {
-  detailed_route -output_drc $report_dir/eco.drc.rpt -drc_report_iter_step 1 -verbose 1
-  set rewritten 0
-  foreach {net rule} $held_rules {
-    set steps [dict get $held_steps [$net getName]]
-    if {[wire_steps $net] ne $steps} {
-      write_wire_steps $net $steps
-      incr rewritten
-    }
-    $net setNonDefaultRule $rule
-  }
-  log_stage "wrote the wires of $rewritten held clock nets again, which the route had changed"
+  set route [list detailed_route -output_drc $report_dir/eco.drc.rpt -drc_report_iter_step 1 -verbose 1]
+  {*}$route
+  mend_held_wires $held $route
   if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
     error "antenna violations after the repair's route, see $report_dir/eco.antenna.txt"
   }
@@ -441,6 +429,7 @@ if {[llength $bare]} {
   log_stage "repair route: $markers DRC markers"
   if {$markers} { error "the repair's detailed route left $markers DRC markers, see $report_dir/eco.drc.rpt" }
 } else {
+  mend_held_wires $held {}
   log_stage "no net changed, so the routed wires stand"
 }
 

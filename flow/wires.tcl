@@ -1,9 +1,14 @@
-# A net's wire as a list of encoder steps, and the same wire written again from them
+# Held wires through a detailed route of a repair or an ECO
 #
-# The detailed router of a repair can change the wires of a net that it was meant to keep: on the fifth
-# run's repair it cut two trunk spans at their 60 nm M5 joins (M6 to M4) beside the channel buffers, and
-# the far partition's clock pin then read no wire at all. A stage keeps such a net's steps before the
-# route and writes them again after it.
+# A stage that routes a few changed nets keeps the wires of the nets on a rule that it did not touch: it
+# takes their guides and their rule off until the route ends, so that the router neither routes them
+# again nor checks their wires against the rule's doubled spacing down to the pins (flow/route_repair.tcl).
+# The router still cut some of them: on the fifth run's repair two trunk spans lost their 60 nm M5 joins
+# (M6 to M4) beside the channel buffers, and the far partition's clock pin then read no wire at all.
+# Writing every held wire back as it was before the route put clknet_region_2 over channel repeater wires
+# that the router had drawn where it had cut it, an LVS short. So a held net is checked after the route,
+# and one whose wire no longer joins its pins gets its guides and rule back, loses its wire, and is routed
+# again in a second pass.
 
 # Read a net's wire as a list of encoder steps
 proc wire_steps {net} {
@@ -82,4 +87,182 @@ proc write_wire_steps {net steps} {
     }
   }
   $encoder end
+}
+
+# Whether a net's wire joins all of its pins
+# The wire is read as shapes: each segment a rectangle of the layer's width (ends extended by half of
+# it), each via a square of that width on both of its layers, each patch its rectangle. Shapes on one
+# layer that touch are joined, and a pin is joined to the shapes that touch its outline on any layer,
+# which is close enough for cell and block pins reached from above. Returns the pins left apart.
+proc wire_unjoined_pins {net} {
+  set wire [$net getWire]
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [list [$iterm getName] [$iterm getBBox]] }
+  foreach bterm [$net getBTerms] { lappend pins [list [$bterm getName] [$bterm getBBox]] }
+  if {$wire eq "NULL"} { return [lmap pin $pins { lindex $pin 0 }] }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set points [dict create]
+  set layer ""
+  set previous {}
+  proc ::wire_shape_box {layer x1 y1 x2 y2} {
+    set half [expr {[$layer getWidth] / 2}]
+    return [list [$layer getName] [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+      [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+  }
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH { set layer [$decoder getLayer]; set previous {} } \
+      $odb::dbWireDecoder_JUNCTION - \
+      $odb::dbWireDecoder_SHORT - \
+      $odb::dbWireDecoder_VWIRE {
+        set layer [$decoder getLayer]
+        set previous [dict get $points [$decoder getJunctionValue]]
+      } \
+      $odb::dbWireDecoder_POINT - \
+      $odb::dbWireDecoder_POINT_EXT {
+        set point [lrange [$decoder getPoint] 0 1]
+        dict set points [$decoder getJunctionId] $point
+        if {[llength $previous]} {
+          lappend shapes [wire_shape_box $layer {*}$previous {*}$point]
+        } else {
+          lappend shapes [wire_shape_box $layer {*}$point {*}$point]
+        }
+        set previous $point
+      } \
+      $odb::dbWireDecoder_TECH_VIA - \
+      $odb::dbWireDecoder_VIA {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [$via getBottomLayer]
+        set top [$via getTopLayer]
+        dict set points [$decoder getJunctionId] $previous
+        set box1 [wire_shape_box $bottom {*}$previous {*}$previous]
+        set box2 [wire_shape_box $top {*}$previous {*}$previous]
+        # The two squares of one via are one shape
+        lappend shapes [list via $box1 $box2]
+        set layer [expr {[$layer getName] eq [$bottom getName] ? $top : $bottom}]
+      } \
+      $odb::dbWireDecoder_RECT {
+        set at [$decoder getJunctionId]
+        lassign [lmap k {0 1 2 3} { $wire getData [expr {$at + $k}] }] dx1 dy1 dx2 dy2
+        lassign $previous x y
+        lappend shapes [list [$layer getName] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      } \
+      default {}
+  }
+  # Each shape as a list of boxes, then join those that touch
+  set boxes {}
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} { lappend boxes [lrange $shape 1 2] } else { lappend boxes [list $shape] }
+  }
+  set count [llength $boxes]
+  set parent {}
+  for {set i 0} {$i < $count} {incr i} { lappend parent $i }
+  proc ::wire_find {parentVar i} {
+    upvar $parentVar parent
+    while {[lindex $parent $i] != $i} { set i [lindex $parent $i] }
+    return $i
+  }
+  proc ::wire_touch {a b} {
+    lassign $a la ax1 ay1 ax2 ay2
+    lassign $b lb bx1 by1 bx2 by2
+    return [expr {$la eq $lb && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set touching 0
+      foreach a [lindex $boxes $i] { foreach b [lindex $boxes $j] { if {[wire_touch $a $b]} { set touching 1 } } }
+      if {$touching} { lset parent [wire_find parent $i] [wire_find parent $j] }
+    }
+  }
+  # The group that each pin touches
+  set groups [dict create]
+  set apart {}
+  foreach pin $pins {
+    lassign $pin name box
+    set found {}
+    for {set i 0} {$i < $count} {incr i} {
+      foreach b [lindex $boxes $i] {
+        lassign $b l x1 y1 x2 y2
+        if {$x1 <= [$box xMax] && [$box xMin] <= $x2 && $y1 <= [$box yMax] && [$box yMin] <= $y2} {
+          lappend found [wire_find parent $i]
+        }
+      }
+    }
+    if {![llength $found]} { lappend apart $name; continue }
+    dict lappend groups [lindex $found 0] $name
+    # A pin that touches several groups joins them
+    foreach g [lrange $found 1 end] { lset parent [wire_find parent $g] [wire_find parent [lindex $found 0]] }
+  }
+  # Pins are joined when all that touch the wire reach one group
+  set reached [dict create]
+  foreach pin $pins {
+    lassign $pin name box
+    if {$name in $apart} continue
+    for {set i 0} {$i < $count} {incr i} {
+      foreach b [lindex $boxes $i] {
+        lassign $b l x1 y1 x2 y2
+        if {$x1 <= [$box xMax] && [$box xMin] <= $x2 && $y1 <= [$box yMax] && [$box yMin] <= $y2} {
+          dict set reached $name [wire_find parent $i]
+        }
+      }
+    }
+  }
+  set main [lindex [lsort -unique [dict values $reached]] 0]
+  if {[llength [lsort -unique [dict values $reached]]] > 1} {
+    dict for {name group} $reached { if {$group != $main} { lappend apart $name } }
+  }
+  return $apart
+}
+
+# Take the guides and the rule off each net, keeping what is needed to put them back
+proc hold_wires {nets} {
+  set held [dict create]
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    dict set held [$net getName] [list $net [$net getNonDefaultRule] $guides [wire_steps $net]]
+    $net clearGuides
+    $net setNonDefaultRule NULL
+  }
+  return $held
+}
+
+# After the route: route again the held nets whose wires no longer join their pins, with their guides and
+# rule, by the command given; then put every rule back. Stops if a held net is still open.
+proc mend_held_wires {held route} {
+  set changed 0
+  set open {}
+  dict for {name entry} $held {
+    lassign $entry net rule guides steps
+    if {[wire_steps $net] eq $steps} continue
+    incr changed
+    if {![llength [wire_unjoined_pins $net]]} continue
+    lappend open $name
+    odb::dbWire_destroy [$net getWire]
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+    $net setNonDefaultRule $rule
+  }
+  log_stage "the route changed the wires of $changed held nets on a rule, and left [llength $open] of them open: [lrange $open 0 9]"
+  if {[llength $open]} {
+    uplevel #0 $route
+    dict for {name entry} $held {
+      set apart [wire_unjoined_pins [lindex $entry 0]]
+      if {[llength $apart]} { error "held net $name is open after the second route: $apart" }
+    }
+    log_stage "routed [llength $open] held nets again with their guides and rule"
+  }
+  dict for {name entry} $held {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
+  return [llength $open]
 }
