@@ -442,3 +442,36 @@ macros over its core.
      - 0
      - 46,416
      - 84.08 %
+
+   * - :doc:`kvg_top_closure` (fifth run, repair with the trunk buffer fix, slew repair on non-span nets, report in its own session)
+     - ``kvg_top``
+     - repair stage, its own extraction (two trunk spans cut by its route)
+     - -123.5
+     - -6,886.5
+     - -30.7
+     - 0
+     - 0
+     - 46,464
+     - 84.09 %
+
+   * - :doc:`kvg_top_closure` (fifth run, repair writing the held clock wires back)
+     - ``kvg_top``
+     - repair stage, its own extraction; sign-off: LVS short and 12 spacing markers
+     - -32.1
+     - -1,704.6
+     - -9.3 (sign-off -12.0)
+     - 0
+     - 0
+     - 46,464
+     - 84.09 %
+
+   * - :doc:`kvg_top_closure` (sixth run, spans on a rule, ``TOP_SPAN_RULE=1``)
+     - ``kvg_top``
+     - global route and its repair; detailed route stopped in its first pass
+     - -35.7
+     - -193.7
+     - -43.8
+     - 0
+     - not run
+     - 46,256
+     - 84.12 %
