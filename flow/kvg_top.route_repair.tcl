@@ -14,8 +14,12 @@ set eco_unchain_rounds 6
 # detailed route clears what overflow is left (flow/route_repair.tcl).
 set eco_congestion_iterations 5
 
-# The clock nets that the repair leaves alone keep their wires through its detailed route
-set eco_keep_clock_wires 1
+# The clock nets that the repair leaves alone are not held without guides through its detailed route.
+# Held so, the router drew other wires over theirs: the fifth run's repaired top had LVS shorts from
+# clknet_region_2, clknet_pad_region_2_3 and clknet_trunk_channel_1 to channel repeater wires, with 0
+# markers in the router's own check. They keep their guides and rule, and one that the route leaves open
+# is routed again (flow/wires.tcl).
+set eco_keep_clock_wires 0
 
 # Slew and capacitance repair on the routed top, on the nets that miss a limit and do not cross a
 # partition (flow/spans.tcl). With the spans in it, on the fifth run's route, the repair's 981 new cells

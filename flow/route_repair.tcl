@@ -419,6 +419,14 @@ if {[llength $bare]} {
   set route [list detailed_route -output_drc $report_dir/eco.drc.rpt -drc_report_iter_step 1 -verbose 1]
   {*}$route
   mend_held_wires $held $route
+  # With the clock nets not held, each clock net on a rule is checked, and routed again where open
+  if {![info exists eco_keep_clock_wires] || !$eco_keep_clock_wires} {
+    set ruled {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} { lappend ruled $net }
+    }
+    reroute_open_nets $ruled $route
+  }
   if {[check_antennas -report_file $report_dir/eco.antenna.txt]} {
     error "antenna violations after the repair's route, see $report_dir/eco.antenna.txt"
   }

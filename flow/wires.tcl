@@ -266,3 +266,23 @@ proc mend_held_wires {held route} {
   }
   return [llength $open]
 }
+
+# Route again the nets whose wires no longer join their pins, by the command given, once; stops if one
+# is still open after it. The nets keep their guides and rule.
+proc reroute_open_nets {nets route} {
+  set open {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL" || ![llength [wire_unjoined_pins $net]]} continue
+    lappend open $net
+    odb::dbWire_destroy [$net getWire]
+  }
+  log_stage "[llength $open] of [llength $nets] checked nets left open by the route: [lrange [lmap net $open { $net getName }] 0 9]"
+  if {![llength $open]} { return 0 }
+  uplevel #0 $route
+  foreach net $nets {
+    set apart [wire_unjoined_pins $net]
+    if {[llength $apart]} { error "net [$net getName] is open after the second route: $apart" }
+  }
+  log_stage "routed [llength $open] open nets again"
+  return [llength $open]
+}
