@@ -467,3 +467,22 @@ Still open:
   the routed top are not yet counted against the goal of 200.
 - The first round of eco2 still misses the release at the decision edge, so
   eco2 depends on the proof's counterexample for its second round.
+
+Patches on the netlist of the intake's head register
+----------------------------------------------------
+
+The RTL change of the intake's head register gives a new base synthesis, so
+both patches were derived again (``make eco-patch REV=eco1`` and ``REV=eco2``
+on the current ``build/kvg_top/1_synth.v``):
+
+.. code-block:: text
+
+   eco_derive: eco1 PASS in round 1, 23 cells
+   eco_derive: eco2 PASS in round 3, 158 cells
+
+eco2 now needs a third round (its proof failed on rounds 1 and 2, each giving
+the counterexample for the next). eco1's patch was also derived on the final
+netlist of the fifth run after its repair stage (``make
+build/kvg_top-eco1/eco.patch``), the database that an ECO would start from:
+23 cells, proven equal to the revision's synthesis (18,995 ports and cut
+points). Neither patch has been applied to a routed database in this pass.

@@ -9,7 +9,7 @@ up to two row pairs a cycle. It is built in ASAP7 at 1.06 GHz as one top level,
 `kvg_top`, over four copies of a hardened gather partition, `kvg_part`, with 34
 SRAM macros.
 
-![Routed top level: the top region at the west end, then the four partitions, over the south port band (fifth run, before its repair)](runs/kvg_top_routed.png)
+![Routed top level: the top region at the west end, then the four partitions, over the south port band (fifth run, after its repair)](runs/kvg_top_routed.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), and the port and
 register contract in `doc/interface.rst`.
@@ -18,27 +18,36 @@ register contract in `doc/interface.rst`.
 
 The design is **not signed off** as a whole, and no release is declared. No clean
 `make signoff` run was made in this pass, so the figures below come from the
-run records named beside them. The top's sign-off figures come from a scratch
-sign-off run of its fifth run's detailed route (flow of commit a8cacf1), before
-its repair stage.
+run records named beside them. The top's sign-off figures come from a sign-off
+run (every check but the bench group and DRC) of its fifth run's detailed route
+after the repair stage of commit 22c6cb9 (`build/kvg_top/final.*` built by make
+from that stage).
 
-- Top: the fifth run (flow of commit a8cacf1, RTL with the intake's head
-  register) builds the top on the partition's passing views to a detailed
-  route with 0 DRC markers, after a global route with no overflow. The window
-  loop, the worst path of every earlier run, is gone from the worst paths at
-  every stage. A scratch sign-off run of that detailed route passes size,
-  structure, equivalence, crossings, placement, grid, power, `rtl`, macros,
-  parasitics, corners, IR drop, LVS, routing and the timing constraint checks.
-  It misses setup (-86.5 ps at SS, 211 endpoints, the distributor's far stages
-  over three channel repeater spans), hold (-53.6 ps at FF, 156 endpoints,
-  mostly scan-in pins), slew (845 pins at SS, the fill bus), the port register
-  skew (59.2 ps against 47.2 ps, the fill port's registers) and clock slew
-  (83.4 ps at TT on two pins). The repair on the routed database now ends
-  (its detailed route with 0 markers, after a fault in how it held the clock
-  nets was found), but its result is worse than the route it started from
-  (setup -122.7 ps, hold TNS -19,780 ps in its own extraction), so no
-  repaired top is taken as the base and no ECO layout exists. DRC was not run
-  on the fifth run's layout.
+- Top: the fifth run (flow of commit a8cacf1 up to the detailed route, RTL with
+  the intake's head register) builds the top on the partition's passing views
+  to a detailed route with 0 DRC markers, after a global route with no
+  overflow. The repair on the routed database, which had read worse than its
+  input, was traced to three faults of the stage (a trunk buffer made
+  smaller, trunk spans cut by its route with no marker, a script edited under
+  a run), each fixed. Repaired, the top's sign-off reads setup -35.5 ps at SS
+  (143 endpoints, the intake's head register into a window clock gate), hold
+  -13.8 ps at FF (4 endpoints, `out3_ready` into `u_part3`), slew 542 pins at
+  SS (the fill bus spans over the partitions), port register skew 56.1 ps
+  against 47.2 ps (the fill port's registers) and clock slew 81.4 ps at TT on
+  two pins. Sign-off's routing and LVS checks fail on that database: the
+  repair's route left three held clock nets open, and routing them again
+  beside the channel repeater wires gave 2 LVS shorts and spacing markers that
+  the router did not report. The next repair (commit 7111473) keeps the clock
+  nets' guides and rule instead of holding their wires; its sign-off is in the
+  top closure record if it ran. Size, structure, equivalence, `rtl`,
+  crossings, placement, grid, power, IR drop (2.5% limit), macros,
+  parasitics, corners, levels and the timing constraint checks pass. DRC was
+  not run on the fifth run's layout.
+- Sixth run (`TOP_SPAN_RULE=1`, not the default): the nets across a partition
+  on a rule of double M6 spacing, to cut the spans' coupling. Its global route
+  ends with no overflow, but its detailed route ran five times slower than
+  the fifth's and was stopped in its first pass, so its effect on slew is not
+  known (top closure record).
 - Partition: **SIGNOFF PASS** on the sixth closure run, built by the flow
   from committed files in 63 minutes at 4 threads: setup +14.5 ps at SS,
   hold +8.7 ps at FF, port register skew 27.1 ps, no slew miss and every port
@@ -48,7 +57,7 @@ its repair stage.
   specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
   every seeded fault in the new logic is caught (9 of 9, 25 of 25). Their
   netlist patches are derived from each revision's synthesis and proven
-  equivalent: eco1 23 cells and eco2 156 cells, against the goal of 200 cells
+  equivalent: eco1 23 cells and eco2 158 cells, against the goal of 200 cells
   added or moved. Neither has been applied to a routed top yet (ECO record).
 
 **RTL freeze** was declared at commit fc427b3. One change was made after it,
@@ -63,22 +72,22 @@ views, so slack figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -86.5 ps on its fifth run's detailed route before repair (the distributor's far stages over three channel repeater spans) | partition closure, top closure |
-| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -53.6 ps (156 endpoints, mostly scan-in pins of the fill port's registers), fifth run before repair | partition closure, top closure |
-| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 59.2 ps (the fill port's registers), fifth run before repair | partition closure, top closure |
-| Clock slew | 60 ps at TT | partition 36.3 ps; top 83.4 ps on two pins, fifth run before repair | partition closure, top closure |
+| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -35.5 ps on its fifth run after the repair stage (143 endpoints, the intake's head register into a window clock gate) | partition closure, top closure |
+| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -13.8 ps (4 endpoints, `out3_ready` into `u_part3`), fifth run after repair | partition closure, top closure |
+| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 56.1 ps (the fill port's registers), fifth run after repair | partition closure, top closure |
+| Clock slew | 60 ps at TT | partition 36.3 ps; top 81.4 ps on two pins, fifth run after repair | partition closure, top closure |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 5.41% and unit 1.95% on the top's fifth run before repair | partition closure, top closure |
+| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 5.59% after the repair stage (its report); unit 1.95% on the fifth run before repair | partition closure, top closure |
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
-| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 45,957 placed on its fifth run's detailed route (sign-off's count), with the tree, hold buffers and port buffers; unit 135,889 (the SLVT check's count), 21% over the estimate, with the window at 16 entries | partition closure, top closure |
+| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 46,464 placed on its fifth run after repair (sign-off's count), with the tree, hold buffers and port buffers; unit 135,889 (the SLVT check's count on the fifth run before repair), 21% over the estimate, with the window at 16 entries | partition closure, top closure |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers by the router, sign-off routing and LVS pass on its fifth run's detailed route; DRC passed on the third run's route and was not run on the fifth's | partition closure, top closure |
-| Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.5 mW with each partition at its own run's figure | partition closure, top closure |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its fifth run's detailed route | partition closure, top closure |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers by the router, but sign-off's routing (spacing and shorts) and LVS (2 shorts) fail on the fifth run after its repair, at clock nets that the repair routed again; DRC passed on the third run's route and was not run on the fifth's | partition closure, top closure |
+| Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.6 mW with each partition at its own run's figure | partition closure, top closure |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its fifth run after repair | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
 | Scan shift through every chain | all chains pass | top 20 of 20 on the fourth run's detailed route (439 s), not run on the fifth's; partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 | top closure, `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
@@ -90,14 +99,16 @@ its estimate (mostly the window) and the partition about 90% over it, as the
 corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 
 Open, each with its figure in `signoff/pending`: the top's setup (the
-distributor's far stages over the channel repeater spans), hold (scan-in pins
-and the far partition's inputs), slew on the fill bus and its spans over the
-partitions, port register skew and clock slew; the repair on the routed
-top, which now ends but leaves the top worse than its input; DRC of the
-fifth run's layout;
-flat timing; the hand-off views of the new layouts; and the ECO revisions'
-layout (both patches are proven on netlists and neither is applied to a
-routed top).
+intake's head register into the window's clock gates, and the distributor's
+far stages over the channel repeater spans), hold (the far partition's
+`out_ready` input, whose clock pin the trunk reaches about 100 ps before the
+input's reference register at FF), slew on the fill bus spans over the
+partitions, port register skew and clock slew; sign-off's routing and LVS on
+the repaired top (clock nets routed again by the repair); DRC of the fifth
+run's layout; flat timing; the hand-off views of the new layouts; and the ECO
+revisions' layout (eco1's patch is derived and proven on the repaired top's
+final netlist, 23 cells, and eco2's on the synthesis netlist, 158 cells;
+neither is applied to a routed top yet).
 
 Surviving mutants, each listed with the reason no test at the pins can see it:
 
