@@ -37,9 +37,10 @@ from that stage).
   two pins. Sign-off's routing and LVS checks fail on that database: the
   repair's route left three held clock nets open, and routing them again
   beside the channel repeater wires gave 2 LVS shorts and spacing markers that
-  the router did not report. The next repair (commit 7111473) keeps the clock
-  nets' guides and rule instead of holding their wires; its sign-off is in the
-  top closure record if it ran. Size, structure, equivalence, `rtl`,
+  the router did not report. The next repair (commit 7111473), which keeps the
+  clock nets' guides and rule instead of holding their wires, stopped in its
+  route on a pin without access (DRT-1231); the stage now routes such a net
+  again (not yet run). Size, structure, equivalence, `rtl`,
   crossings, placement, grid, power, IR drop (2.5% limit), macros,
   parasitics, corners, levels and the timing constraint checks pass. DRC was
   not run on the fifth run's layout.
