@@ -161,11 +161,10 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
-# Report on the repaired database's extracted wires in a session of its own
-# In the repair's session a net whose rule was taken off and put back is estimated again whenever timing
-# is updated, over the parasitics read from the extraction, and an estimate divides a wire's resistance by
-# its rule's width. On the fifth run's repair the trunk then reached u_part3 106 ps early at FF (176.2
-# against 282.6 ps), which read as 19,779 ps of hold misses at its outputs.
+# Report on the repaired database's extracted wires in a session of its own, from the written database,
+# so that the report reads what the final stage takes. It stops on an open: on the fifth run's repair the
+# route had cut two trunk spans, u_part3's clock pin read 176.2 ps at FF instead of 282.6 ps, and that
+# read as 19,779 ps of hold misses at its outputs (runs/kvg_top_closure.rst).
 if {$::env(ECO_STEP) eq "report"} {
   read_routed 8_eco.odb
   set ::clock_tree_built 1
