@@ -5,6 +5,7 @@ source flow/$::env(LEVEL).cfg.tcl
 source flow/$::env(LEVEL).backend.tcl
 source flow/route_capacity.tcl
 source flow/wires.tcl
+source flow/route_retry.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 set revision $::env(REVISION)
@@ -416,31 +417,17 @@ close $counts
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $report_dir/$revision.congestion.rpt
 
-# Keep the guides of the changed nets only
-# With guides on every net the detailed router takes up the whole top again (10 % of its first pass in
-# 16 minutes at 27 GB), so the untouched nets keep their wires as they are and get no guide.
-# An untouched net on a rule is taken off it until the route ends, since the router checks the wires of
-# a net without guides against its rule's doubled spacing down to the pins (flow/route_repair.tcl).
-# An untouched net on a rule that the route leaves open is routed again with its guides and rule
-# (flow/wires.tcl).
-set guided 0
-set hold {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {$net in $changed} { incr guided ; continue }
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { lappend hold $net; continue }
-  $net clearGuides
-}
-set held [hold_wires $hold]
-log_stage "guides kept on $guided changed nets, [dict size $held] untouched nets on a rule held without guides or rule"
-
-# Route the changed nets in detail, or leave them globally routed
-# On the top the detailed router takes up every net again whatever guides it is given (past 17 minutes of
-# its first pass at 25 GB on 3 threads, without reaching 10 %), so ECO_DETAILED_ROUTE=0 skips it.
+# Route in detail with every net on its guides and rule
+# The untouched nets keep their guides and rules, as in the repair on the routed top: holding nets
+# without guides there let the router cut clock spans and draw other wires over them, with no marker
+# (runs/kvg_top_closure.rst). Each clock net on a rule is then checked for wires that no longer join its
+# pins, and routed again where open (flow/wires.tcl).
+set log_file $out_dir/logs/eco.log
+file delete $report_dir/$revision.drc.rpt {*}[glob -nocomplain $report_dir/$revision.drc.rpt-*]
 if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
   # Wait for memory before the detailed route
-  # A top detailed route holds up to 28 GB and the machine is shared, so the route starts only with more
-  # than 25 GB available and no other detailed route running.
+  # A top detailed route holds up to 33 GB, so the route starts only with more than 33 GB available and
+  # no other detailed route running.
   proc wait_for_memory {} {
     while 1 {
       set info [open /proc/meminfo]
@@ -448,36 +435,25 @@ if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
       close $info
       set others [lsearch -all -inline -not -exact [split [exec sh -c {pgrep -f '[d]etailed_route' || true}] \n] [pid]]
       set others [lsearch -all -inline -not -exact $others ""]
-      if {$available > 25 * 1024 * 1024 && ![llength $others]} return
+      if {$available > 33 * 1024 * 1024 && ![llength $others]} return
       log_stage "waiting: [expr {$available / 1048576}] GB available, other routes: [join $others]"
       after 60000
     }
   }
   wait_for_memory
 
-  # Route the changed nets in detail
-  # The router can stop on a pin without access (DRT-1231) on nets that the change did not touch: their
-  # wires are then dropped too, and the route runs once more.
-  set eco_route_passes 3
-  set route_args [list -output_drc $report_dir/$revision.drc.rpt -verbose 1 -droute_end_iter $eco_route_passes]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} { error $message }
-    log_stage "detailed route stopped on a pin without access, rerouting its nets: $message"
-    foreach net [regexp -all -inline {net \S+} $message] {
-      set stuck [$block findNet [lindex $net 1]]
-      if {$stuck ne "NULL" && [$stuck getWire] ne "NULL"} { odb::dbWire_destroy [$stuck getWire] }
-    }
-    global_route -start_incremental
-    global_route -end_incremental -congestion_iterations 5 -allow_congestion
-    detailed_route {*}$route_args
+  set route [list detailed_route -output_drc $report_dir/$revision.drc.rpt -drc_report_iter_step 1 -verbose 1]
+  route_past_unreachable_pins $route $log_file
+  set ruled {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} { lappend ruled $net }
+  }
+  reroute_open_nets $ruled $route
+  if {[check_antennas -report_file $report_dir/$revision.antenna.txt]} {
+    error "antenna violations after the ECO's route, see $report_dir/$revision.antenna.txt"
   }
 } else {
   log_stage "detailed route skipped: [llength $changed] nets are left with global route guides only"
-}
-if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
-  mend_held_wires $held [list detailed_route {*}$route_args]
-} else {
-  mend_held_wires $held {}
 }
 
 # Fill the rows again
@@ -494,5 +470,15 @@ if {[file exists $report_dir/$revision.drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type:} [exec cat $report_dir/$revision.drc.rpt]]]
 }
 log_stage "$revision route: $markers DRC markers"
+
+# Stop on a net without wires after a detailed route
+if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
+  set bare {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend bare [$net getName]
+  }
+  if {[llength $bare]} { error "[llength $bare] nets have no wires: [lrange $bare 0 9]" }
+}
 
 write_db $out_dir/8_eco.odb

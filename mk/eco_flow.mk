@@ -30,7 +30,7 @@ $(BUILD)/kvg_top-$(1)/eco.patch: $(BUILD)/kvg_top-$(1)/stamps/patch
 	  $(BUILD)/eco/$(1)/1_synth.v $$(@D) $(ECO_ORIGIN) 2>&1 | tee $$(@D)/patch.log
 
 $(BUILD)/kvg_top-$(1)/stamps/eco: $(BUILD)/kvg_top-$(1)/eco.patch $(ECO_START_$(1))/final.odb FORCE
-	$$(call stamp,flow/kvg_top.eco.tcl flow/wires.tcl $$(TOP_BACKEND_COMMON) $$(TOP_PART_VIEWS) $$< $(ECO_START_$(1))/final.odb,detailed_route=$$(ECO_DETAILED_ROUTE))
+	$$(call stamp,flow/kvg_top.eco.tcl flow/wires.tcl flow/route_retry.tcl $$(TOP_BACKEND_COMMON) $$(TOP_PART_VIEWS) $$< $(ECO_START_$(1))/final.odb,detailed_route=$$(ECO_DETAILED_ROUTE))
 $(BUILD)/kvg_top-$(1)/8_eco.odb: $(BUILD)/kvg_top-$(1)/stamps/eco
 	@mkdir -p $$(@D)/logs
 	@echo "== kvg_top-$(1) eco"
