@@ -4,6 +4,13 @@
 # more of the worst paths than the 40 of flow/kvg_top.backend.tcl.
 set eco_swap_paths 300
 
+# Each round takes the worst paths of up to 200 endpoints, and swaps their registers and clock gates too
+# (flow/route_repair.tcl): on the fifth run's repair the swaps stopped after 110 cells at a path with no
+# combinational cell left to swap, from an LVT flop into an RVT clock gate, with 143 endpoints under
+# the margin.
+set eco_swap_endpoints 200
+set eco_swap_sequential 1
+
 # Rounds that take out hold delay cells on failing setup paths where hold allows (flow/hold_unchain.tcl).
 # On the global route of commit 9a3f720 six rounds took out 107 cells and setup TNS went from -12,368 to
 # -8,707 ps at SS, with hold unchanged at -11.3 ps at FF.

@@ -207,24 +207,49 @@ source flow/report.tcl
 # that it swaps (two nets of the first trial reached sign-off open), so the swaps are made here on the
 # database, before the incremental route opens. Each round takes the worst path under the margin and
 # swaps every LVT or RVT cell on it that has an SLVT twin in use. The swaps keep every pin in place.
+# A level that sets eco_swap_endpoints takes that many endpoints' worst paths in each round, and goes
+# on while a round swaps a cell: with one path a round, the swaps stopped at the first path with no cell
+# left to swap (the fifth run's repair: 110 cells, then 143 endpoints still under the margin).
+# A level that sets eco_swap_sequential also swaps the path's launch register and its endpoint's
+# register or clock gate to their SLVT twins. The kit's flops and clock gates are kept from the
+# resizer's own choices (dont_use in flow/platform.tcl) so that it adds none; a swap of one in place
+# keeps its function, pins and outline. On that repair the worst path launched from an LVT flop
+# (71 ps clock to output at SS) into an RVT clock gate's enable (76 ps setup).
 set block [ord::get_db_block]
 set swapped {}
+set swap_endpoints [expr {[info exists eco_swap_endpoints] ? $eco_swap_endpoints : 1}]
+set swap_sequential [expr {[info exists eco_swap_sequential] && $eco_swap_sequential}]
+proc swap_to_slvt {inst sequential} {
+  if {[[$inst getMaster] isSequential] && !$sequential} { return 0 }
+  if {![regexp {^(.*_ASAP7_75t)_[LR]$} [[$inst getMaster] getName] -> base]} { return 0 }
+  set faster [[ord::get_db] findMaster ${base}_SL]
+  if {$faster eq "NULL"} { return 0 }
+  if {![[$inst getMaster] isSequential]} {
+    foreach pattern $::dont_use_cells { if {[string match $pattern ${base}_SL]} { return 0 } }
+  }
+  $inst swapMaster $faster
+  return 1
+}
 for {set round 0} {$round < $eco_swap_paths} {incr round} {
-  set path [find_timing_paths -path_delay max -corner ss -slack_max $eco_setup_margin]
-  if {![llength $path]} break
+  set paths [find_timing_paths -path_delay max -corner ss -slack_max $eco_setup_margin \
+    -group_path_count $swap_endpoints -endpoint_path_count 1]
+  if {![llength $paths]} break
   set count [llength $swapped]
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isSequential] || ![regexp {^(.*_ASAP7_75t)_[LR]$} [[$inst getMaster] getName] -> base]} continue
-    set faster [[ord::get_db] findMaster ${base}_SL]
-    if {$faster eq "NULL"} continue
-    set banned 0
-    foreach pattern $dont_use_cells { if {[string match $pattern ${base}_SL]} { set banned 1 } }
-    if {$banned} continue
-    $inst swapMaster $faster
-    lappend swapped [$inst getName]
+  foreach path $paths {
+    set insts {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    set endpoint [get_property $path endpoint]
+    if {$swap_sequential && ![get_property $endpoint is_port]} {
+      lappend insts [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+    }
+    foreach inst $insts {
+      if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} continue
+      if {[swap_to_slvt $inst $swap_sequential]} { lappend swapped [$inst getName] }
+    }
   }
   if {[llength $swapped] == $count} break
 }
