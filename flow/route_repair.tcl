@@ -11,6 +11,7 @@ if {[file exists flow/$::env(LEVEL).route_repair.tcl]} { source flow/$::env(LEVE
 source flow/route_capacity.tcl
 source flow/spans.tcl
 source flow/wires.tcl
+source flow/route_retry.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 # The stage's log, which make writes as it runs (the reports below set STAGE for their own names)
@@ -444,28 +445,8 @@ file delete $report_dir/eco.drc.rpt {*}[glob -nocomplain $report_dir/eco.drc.rpt
 if {[llength $bare]} {
   set route [list detailed_route -output_drc $report_dir/eco.drc.rpt -drc_report_iter_step 1 -verbose 1]
   # The router can stop on a pin that it finds without access (DRT-1231), on a net that the repair did
-  # not touch: on the fifth run's repair with the clock nets on their rules, u_intake/head_data[22]_reg/SI
-  # in its third pass. That pin's net loses its wire and gets a global route, and the route runs again.
-  # (Written after that run; not yet run.)
-  if {[catch {{*}$route} message]} {
-    if {![string match *DRT-1231* $message]} { error $message }
-    flush stdout
-    after 2000
-    set log [exec cat $::stage_log]
-    set stuck {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-      if {$iterm eq "NULL"} { set iterm [$block findITerm $pin] }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 on $pin, whose net is not found" }
-      lappend stuck [$iterm getNet]
-    }
-    if {![llength $stuck]} { error "DRT-1231 without a pin in the stage's log: $message" }
-    log_stage "detailed route stopped on a pin without access; routing [llength $stuck] nets again: [lmap net $stuck { $net getName }]"
-    global_route -start_incremental
-    foreach net [lsort -unique $stuck] { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
-    global_route -end_incremental -congestion_iterations 5 -allow_congestion
-    {*}$route
-  }
+  # not touch (flow/route_retry.tcl).
+  route_past_unreachable_pins $route $::stage_log
   mend_held_wires $held $route
   # With the clock nets not held, each clock net on a rule is checked, and routed again where open
   if {![info exists eco_keep_clock_wires] || !$eco_keep_clock_wires} {

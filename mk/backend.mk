@@ -30,7 +30,7 @@ $(PART_BACK)/7_route.odb: $(PART_BACK)/stamps/route
 # Repair the routed database against its extracted wires, route the touched nets again, and fill the
 # rows. The extraction runs in a session of its own, since it drops the router's patches.
 $(PART_BACK)/stamps/eco: $(PART_BACK)/7_route.odb FORCE
-	$(call stamp,flow/route_repair.tcl flow/spans.tcl flow/wires.tcl $(BACKEND_COMMON) $(PART_BACK)/7_route.odb,,$(PART_THREADS))
+	$(call stamp,flow/route_repair.tcl flow/spans.tcl flow/wires.tcl flow/route_retry.tcl $(BACKEND_COMMON) $(PART_BACK)/7_route.odb,,$(PART_THREADS))
 $(PART_BACK)/8_eco.odb: $(PART_BACK)/stamps/eco
 	$(call snapshot,route_repair.tcl)
 	$(call run_stage,kvg_part,eco_extract,ECO_STEP=extract $(BACKEND_OPENROAD) $(PART_BACK)/scripts/route_repair.tcl)

@@ -50,7 +50,7 @@ $(TOP_BACK)/7_route.odb: $(TOP_BACK)/stamps/route
 # the wires, slew and hold repair, and a route of the nets that changed. The extraction runs in a
 # session of its own, since it drops the router's patches.
 $(TOP_BACK)/stamps/eco: $(TOP_BACK)/7_route.odb FORCE
-	$(call stamp,flow/route_repair.tcl flow/hold_unchain.tcl flow/spans.tcl flow/wires.tcl flow/kvg_top.groute.tcl \
+	$(call stamp,flow/route_repair.tcl flow/hold_unchain.tcl flow/spans.tcl flow/wires.tcl flow/route_retry.tcl flow/kvg_top.groute.tcl \
 	  flow/kvg_top.route_repair.tcl $(TOP_BACKEND_COMMON) \
 	  $(TOP_PART_VIEWS) $(TOP_BACK)/7_route.odb)
 $(TOP_BACK)/8_eco.odb: $(TOP_BACK)/stamps/eco
