@@ -417,8 +417,8 @@ close $counts
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $report_dir/$revision.congestion.rpt
 
-# Route in detail with every net on its guides and rule
-# The untouched nets keep their guides and rules, as in the repair on the routed top: holding nets
+# Route in detail with every net on its guides
+# The untouched nets keep their guides, as in the repair on the routed top: holding nets
 # without guides there let the router cut clock spans and draw other wires over them, with no marker
 # (runs/kvg_top_closure.rst). Each clock net on a rule is then checked for wires that no longer join its
 # pins, and routed again where open (flow/wires.tcl).
@@ -442,7 +442,11 @@ if {![info exists ::env(ECO_DETAILED_ROUTE)] || $::env(ECO_DETAILED_ROUTE)} {
   }
   wait_for_memory
 
-  set route [list detailed_route -output_drc $report_dir/$revision.drc.rpt -drc_report_iter_step 1 -verbose 1]
+  # The clock nets keep their guides and go off their rule while the router runs, as in the repair on
+  # the routed top, where with the rule on the route stalled at 488 markers on the clock wires' pin
+  # access against the rails (route_off_clock_rules in flow/wires.tcl).
+  set route [list route_off_clock_rules \
+    [list detailed_route -output_drc $report_dir/$revision.drc.rpt -drc_report_iter_step 1 -verbose 1]]
   route_past_unreachable_pins $route $log_file
   set ruled {}
   foreach net [$block getNets] {

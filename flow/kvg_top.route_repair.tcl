@@ -28,6 +28,12 @@ set eco_congestion_iterations 5
 # is routed again (flow/wires.tcl).
 set eco_keep_clock_wires 0
 
+# With their guides and rule kept, the route stalled at 488 markers over nine passes, 226 of them clock
+# wires against the rails at their pins, checked against the rule's doubled spacing, which the route that
+# drew them had met without it there. The clock nets keep their guides and go off their rule while the
+# router runs (flow/route_repair.tcl).
+set eco_lift_clock_rules 1
+
 # Slew and capacitance repair on the routed top, on the nets that miss a limit and do not cross a
 # partition (flow/spans.tcl). With the spans in it, on the fifth run's route, the repair's 981 new cells
 # were legalized up to 108 um from where it put them, and u_distributor/req_row_valid[11] then took

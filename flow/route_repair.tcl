@@ -446,6 +446,15 @@ if {[llength $bare]} {
   set route [list detailed_route -output_drc $report_dir/eco.drc.rpt -drc_report_iter_step 1 -verbose 1]
   # The router can stop on a pin that it finds without access (DRT-1231), on a net that the repair did
   # not touch (flow/route_retry.tcl).
+  # At a level that sets eco_lift_clock_rules, every clock net on a rule keeps its guides but goes off
+  # its rule while the router runs (route_off_clock_rules in flow/wires.tcl). The router checks a routed
+  # net's wires against its rule's doubled spacing down to the pin access, which the route that drew
+  # them had not: the fifth run's repair with the rules on stayed at 488 markers from its 9th pass to its
+  # 17th, 226 of them clock wires against the rails at their pins on M1 and M2
+  # (runs/kvg_top_closure.rst).
+  if {[info exists eco_lift_clock_rules] && $eco_lift_clock_rules} {
+    set route [list route_off_clock_rules $route [dict keys $held]]
+  }
   route_past_unreachable_pins $route $::stage_log
   mend_held_wires $held $route
   # With the clock nets not held, each clock net on a rule is checked, and routed again where open

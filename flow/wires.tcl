@@ -286,3 +286,38 @@ proc reroute_open_nets {nets route} {
   log_stage "routed [llength $open] open nets again"
   return [llength $open]
 }
+
+# Take the rule off each net, keeping its guides and wires; returns what restore_rules needs to put the
+# rules back after the route
+proc lift_rules {nets} {
+  set lifted {}
+  foreach net $nets {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend lifted [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+  return $lifted
+}
+
+proc restore_rules {lifted} {
+  foreach entry $lifted {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
+}
+
+# Run the route command given with every clock net on a rule off it, but for the names given (held
+# nets), and put the rules back after, also when the route stops with an error
+proc route_off_clock_rules {route {keep {}}} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getName] in $keep} continue
+    lappend nets $net
+  }
+  set lifted [lift_rules $nets]
+  log_stage "[llength $lifted] clock nets off their rule for the route, with their guides"
+  set failed [catch {uplevel #0 $route} message options]
+  restore_rules $lifted
+  return -options $options $message
+}
