@@ -28,8 +28,8 @@ set eco_congestion_iterations 5
 # is routed again (flow/wires.tcl).
 set eco_keep_clock_wires 0
 
-# With their guides and rule kept, the route stalled at 488 markers over nine passes, 226 of them clock
-# wires against the rails at their pins, checked against the rule's doubled spacing, which the route that
+# With their guides and rule kept, the route stalled at 488 markers over nine passes, 165 of them clock
+# wires against the rails at their pins on M1 and M2, checked against the rule's doubled spacing, which the route that
 # drew them had met without it there. The clock nets keep their guides and go off their rule while the
 # router runs (flow/route_repair.tcl).
 set eco_lift_clock_rules 1

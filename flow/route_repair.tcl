@@ -450,7 +450,7 @@ if {[llength $bare]} {
   # its rule while the router runs (route_off_clock_rules in flow/wires.tcl). The router checks a routed
   # net's wires against its rule's doubled spacing down to the pin access, which the route that drew
   # them had not: the fifth run's repair with the rules on stayed at 488 markers from its 9th pass to its
-  # 17th, 226 of them clock wires against the rails at their pins on M1 and M2
+  # 17th, 165 of them clock wires against the rails at their pins on M1 and M2
   # (runs/kvg_top_closure.rst).
   if {[info exists eco_lift_clock_rules] && $eco_lift_clock_rules} {
     set route [list route_off_clock_rules $route [dict keys $held]]
