@@ -1,6 +1,69 @@
 Top sign-off
 ============
 
+Repaired fifth run (repair stage of commit db81b86)
+---------------------------------------------------
+
+``signoff run signoff/kvg_top.toml -j 10 --only`` with every check but the
+bench group (``lock,size,equiv,rtl,structure,crossings,placement,macros,grid,
+routing,antenna,power,ir,lvs,drc,corners,parasitics,slack,clocks,electrical,
+sdc,constrained,exceptions,levels``), on ``build/kvg_top/final.*`` built by make
+from the fifth run's detailed route and the repair stage of commit db81b86
+(top closure record), with the partition's passing run. 2,447 s, DRC the
+longest. Verdict lines, as printed (figures line left out)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    6 of 6 items passed, 48 s
+   PASS  equiv        6 of 6 items passed, 58 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    2 of 2 items passed, 82 s
+   PASS  placement    4 of 4 items passed, 476 s
+   PASS  grid         7 of 7 items passed, 525 s
+   PASS  power        3 of 3 items passed, 569 s
+   PASS  parasitics   3 of 3 items passed, 589 s
+   OPEN  electrical   7 of 13 items passed, 590 s
+   OPEN  slack        33 of 36 items passed, 592 s
+   PASS  corners      11 of 11 items passed, 595 s
+   PASS  rtl          7 of 7 items passed, 603 s
+   PASS  macros       15 of 15 items passed, 641 s
+   FAIL  lvs          7 of 8 items passed, 885 s
+           fail pending/*: nothing fails under the pending row kvg_top:lvs: remove the row
+   PASS  ir           2 of 2 items passed, 1042 s
+   PASS  exceptions   3 of 3 items passed, 1394 s
+   OPEN  clocks       5 of 10 items passed, 1394 s
+   PASS  constrained  19 of 19 items passed, 1394 s
+   PASS  sdc          20 of 20 items passed, 1399 s
+   FAIL  routing      6 of 7 items passed, 1667 s
+           fail pending/*: nothing fails under the pending row kvg_top:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 2447 s
+           fail pending/*: nothing fails under the pending row kvg_top:drc: remove the row
+           note: the deck ran on 321 of the die's 1605 windows; --seed draws others
+           note: 277870 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL kvg_top-base (not signed off): 17 passed; failed: routing, drc, lvs;
+   open: slack, clocks, electrical; not applicable: antenna; not run: design,
+   bench, coverage, mutants, gatesim, frozen, rebuilt, faults, record
+
+Routing, LVS and DRC failed only because their pending rows had nothing left
+under them; the rows were then removed from ``signoff/pending`` (this run was
+not repeated after that). DRC ran on 321 of the die's 1,605 windows, the
+sign-off command's own draw. The open items:
+
+.. code-block:: text
+
+   setup/func/SS   -12.9 ps  u_distributor/req_row_valid[11]_reg into itself; 3 of 15,056 endpoints
+   hold/func/FF     -9.3 ps  fill_data[492] into u_fill/port_data[492]_reg; 4 endpoints
+                             (out3_ready into u_part3 -7.6 ps, fill_data[466] -4.0, fill_data[462] -0.4)
+   slew SS/TT/FF   542/510/506 pins, worst u_fill/_5619_/A 864.1 ps at SS
+   port_skew       58.3 ps at SS (29 of 1,192 port registers), 51.6 ps at TT, 48.4 ps at FF,
+                   against 47.2 ps; u_fill/port_data[462]_reg
+   clock slew      83.9 ps at TT, u_fill/stage_valid[2]_reg/CLK, 2 pins
+
+Power 321.6 mW at TT on the workload, IR drop 2.05 % on VDD and 2.09 % on VSS
+(14.6 mV, at ``u_part3``) against 2.5 %, cell area 6,368.1 um2, wire length
+948,210 um.
+
 Routed port band layout (commit 40d8fe1)
 ----------------------------------------
 

@@ -465,6 +465,17 @@ macros over its core.
      - 46,464
      - 84.09 %
 
+   * - :doc:`kvg_top_closure` (fifth run, repair of commit db81b86: guides kept, clock rules off in the route, wider SLVT swaps)
+     - ``kvg_top``
+     - repair stage, its own extraction; sign-off: setup -12.9, hold -9.3, routing, LVS and DRC pass
+     - -19.4
+     - -89.4
+     - -7.6 (sign-off -9.3)
+     - 0
+     - 0
+     - 46,479
+     - 84.09 %
+
    * - :doc:`kvg_top_closure` (sixth run, spans on a rule, ``TOP_SPAN_RULE=1``)
      - ``kvg_top``
      - global route and its repair; detailed route stopped in its first pass

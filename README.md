@@ -19,31 +19,26 @@ register contract in `doc/interface.rst`.
 The design is **not signed off** as a whole, and no release is declared. No clean
 `make signoff` run was made in this pass, so the figures below come from the
 run records named beside them. The top's sign-off figures come from a sign-off
-run (every check but the bench group and DRC) of its fifth run's detailed route
-after the repair stage of commit 22c6cb9 (`build/kvg_top/final.*` built by make
-from that stage).
+run (every check but the bench group) of its fifth run's detailed route after
+the repair stage of commit db81b86 (`build/kvg_top/final.*` built by make from
+that stage; top sign-off record).
 
 - Top: the fifth run (flow of commit a8cacf1 up to the detailed route, RTL with
   the intake's head register) builds the top on the partition's passing views
   to a detailed route with 0 DRC markers, after a global route with no
-  overflow. The repair on the routed database, which had read worse than its
-  input, was traced to three faults of the stage (a trunk buffer made
-  smaller, trunk spans cut by its route with no marker, a script edited under
-  a run), each fixed. Repaired, the top's sign-off reads setup -35.5 ps at SS
-  (143 endpoints, the intake's head register into a window clock gate), hold
-  -13.8 ps at FF (4 endpoints, `out3_ready` into `u_part3`), slew 542 pins at
-  SS (the fill bus spans over the partitions), port register skew 56.1 ps
-  against 47.2 ps (the fill port's registers) and clock slew 81.4 ps at TT on
-  two pins. Sign-off's routing and LVS checks fail on that database: the
-  repair's route left three held clock nets open, and routing them again
-  beside the channel repeater wires gave 2 LVS shorts and spacing markers that
-  the router did not report. The next repair (commit 7111473), which keeps the
-  clock nets' guides and rule instead of holding their wires, stopped in its
-  route on a pin without access (DRT-1231); the stage now routes such a net
-  again (not yet run). Size, structure, equivalence, `rtl`,
-  crossings, placement, grid, power, IR drop (2.5% limit), macros,
-  parasitics, corners, levels and the timing constraint checks pass. DRC was
-  not run on the fifth run's layout.
+  overflow. The repair stage on the routed database now keeps every net's
+  guides, takes the clock nets off their rule while the router runs, gets past
+  a pin without access by routing its net again, and swaps the worst paths of
+  up to 200 endpoints to SLVT, registers and clock gates included. Its
+  sign-off passes routing, LVS and DRC (on the command's draw of 321 of 1,605
+  windows), IR drop (2.09 %, limit 2.5 %), size, structure, equivalence,
+  `rtl`, crossings, placement, grid, power, macros, parasitics, corners, levels
+  and the timing constraint checks. Open: setup -12.9 ps at SS (3 endpoints,
+  the distributor's far stage over the channel spans), hold -9.3 ps at FF (4
+  endpoints: fill port inputs and `out3_ready` into `u_part3`), slew 542 pins
+  at SS (the fill bus spans over the partitions), port register skew 58.3 ps
+  against 47.2 ps (the fill port's registers) and clock slew 83.9 ps at TT on
+  two pins.
 - Sixth run (`TOP_SPAN_RULE=1`, not the default): the nets across a partition
   on a rule of double M6 spacing, to cut the spans' coupling. Its global route
   ends with no overflow, but its detailed route ran five times slower than
@@ -73,22 +68,22 @@ views, so slack figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -35.5 ps on its fifth run after the repair stage (143 endpoints, the intake's head register into a window clock gate) | partition closure, top closure |
-| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -13.8 ps (4 endpoints, `out3_ready` into `u_part3`), fifth run after repair | partition closure, top closure |
-| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 56.1 ps (the fill port's registers), fifth run after repair | partition closure, top closure |
-| Clock slew | 60 ps at TT | partition 36.3 ps; top 81.4 ps on two pins, fifth run after repair | partition closure, top closure |
+| Clock, `func` mode at SS, 5% OCV, 28 ps uncertainty | 943 ps | partition +14.5 ps; top -12.9 ps on its fifth run after the repair stage of commit db81b86 (3 endpoints, the distributor's far stage into itself) | partition closure, top closure |
+| Hold at FF, 8 ps uncertainty | 0 ps | partition +8.7 ps; top -9.3 ps (4 endpoints, fill port inputs and `out3_ready` into `u_part3`), fifth run after repair | partition closure, top closure |
+| Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 58.3 ps at SS (the fill port's registers), fifth run after repair | partition closure, top closure |
+| Clock slew | 60 ps at TT | partition 36.3 ps; top 83.9 ps on two pins, fifth run after repair | partition closure, top closure |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 5.59% after the repair stage (its report); unit 1.95% on the fifth run before repair | partition closure, top closure |
+| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 7.85% after the repair stage of commit db81b86 (its report); unit 1.95% on the fifth run before repair | partition closure, top closure |
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
-| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 46,464 placed on its fifth run after repair (sign-off's count), with the tree, hold buffers and port buffers; unit 135,889 (the SLVT check's count on the fifth run before repair), 21% over the estimate, with the window at 16 entries | partition closure, top closure |
+| Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 46,479 placed on its fifth run after repair (the repair stage's report), with the tree, hold buffers and port buffers; unit 135,889 (the SLVT check's count on the fifth run before repair), 21% over the estimate, with the window at 16 entries | partition closure, top closure |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
 | Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7 with 0 DRC markers by the router, but sign-off's routing (spacing and shorts) and LVS (2 shorts) fail on the fifth run after its repair, at clock nets that the repair routed again; DRC passed on the third run's route and was not run on the fifth's | partition closure, top closure |
-| Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.6 mW with each partition at its own run's figure | partition closure, top closure |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its fifth run after repair | partition closure, top closure |
+| Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7, and sign-off's routing, LVS and DRC pass on the fifth run after the repair of commit db81b86 | partition closure, top closure |
+| Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.6 mW with each partition at its own run's figure (fifth run after repair) | partition closure, top closure |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its fifth run after the repair of commit db81b86 | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
 | Scan shift through every chain | all chains pass | top 20 of 20 on the fourth run's detailed route (439 s), not run on the fifth's; partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 | top closure, `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
