@@ -294,6 +294,42 @@ foreach command $commands {
 }
 log_stage "$registers registers keep their database names where the synthesis names them otherwise"
 
+# Place each new gate at the middle of the cells that it connects to
+# At the unit's middle alone, eco1's read-back gates on the fifth run sat 53 um from
+# u_config/answer_data[0]_reg and from the gate before them, and sign-off read setup -223.7 ps into
+# that register over the two wires (ECO record). Each pass puts every new gate (not a flop, which sits on
+# the clk leaf found for it, and not a spare, which stays where it is) at the mean of the centers of
+# the other cells on its nets, leaving out nets of more than 50 pins; twenty passes let a chain of new
+# gates settle between the cells at its ends. The legalizer then finds each a row.
+set movable {}
+foreach inst $new_cells {
+  if {[[$inst getMaster] isSequential]} continue
+  lappend movable $inst
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $movable {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 50} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+        lassign [center $cell] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set master [$inst getMaster]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+    $inst setLocation $x $y
+  }
+}
+log_stage "placed [llength $movable] new gates at the middle of the cells they connect to"
+
 dict for {inst neighbour} $chain_neighbours {
   set scan_in [$neighbour findITerm SI]
   set chain_net [$scan_in getNet]
