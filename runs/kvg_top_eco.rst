@@ -486,3 +486,80 @@ netlist of the fifth run after its repair stage (``make
 build/kvg_top-eco1/eco.patch``), the database that an ECO would start from:
 23 cells, proven equal to the revision's synthesis (18,995 ports and cut
 points). Neither patch has been applied to a routed database in this pass.
+
+eco1 on the repaired fifth run
+------------------------------
+
+With the base's route clean (top closure record, repair of commit db81b86),
+``make eco1`` ran at 14 threads from the base's final database and the
+extracted wires of its sign-off run. The patch, derived and proven on the
+base's final netlist (``make build/kvg_top-eco1/eco.patch``)::
+
+   eco_derive: eco1 PASS in round 1, 23 cells
+
+The ECO stage (the script of commit db81b86: every net keeps its guides, the
+clock nets go off their rule while the router runs, a pin without access is
+routed again):
+
+.. code-block:: text
+
+   [04:01:35] u_config/eco1_pending_seen_reg on clknet_leaf_36_clknet_tap_0, in the scan chain ahead of u_window/entry_same_page\[100\]_reg
+   [04:01:35] patch: 22 new cells (0 ties), 1 spares used
+   [04:01:35] swept 2 cells that drove nothing
+   [04:01:55] 22 cells added, 0 moved, 1 spares used, 2 removed, 66 nets to route again
+   [04:33:56] 86 clock nets off their rule for the route, with their guides
+   [05:05:22] 0 of 86 checked nets left open by the route:
+   [05:05:52] eco1 route: 0 DRC markers
+
+The route waited 32 minutes for memory while the base's sign-off ran, then
+took 31 minutes over the whole die (960 markers after its first pass, 95 after
+the second, 0 at the end), with no pin without access and no clock net left
+open. The stage's own timing report after it reads the new wires from the
+global route's estimate on every net, so its figures (setup -60.4 ps, hold
+-69.5 ps) are not comparable with the extracted ones; sign-off's are below.
+
+Its sign-off (``signoff run signoff/kvg_top.eco1.toml -j 10 --only`` with the
+base's list of checks plus ``frozen`` and ``goals``): routing, LVS, DRC,
+``frozen`` (pins, their order, outline and clock tree kept), equivalence with
+the patched RTL's synthesis, ``rtl``, IR drop and the rest pass as on the
+base (``frozen`` failed only on its pending row, which had nothing left
+under it). Against the base's sign-off:
+
+.. code-block:: text
+
+   figure                     base (repair of db81b86)     eco1
+   setup WNS at SS               -12.9 ps (3)               -223.7 ps (64 endpoints)
+   hold WNS at FF                 -9.3 ps (4)                 -8.9 ps (3)
+   slew pins over, SS              542                         559
+   port register skew, SS         58.3 ps                     58.8 ps
+   clock slew at TT               83.9 ps                     83.9 ps
+
+The setup miss is new and is the patch's: ``u_config/slot_index[0]_reg``
+into ``u_config/answer_data[0]_reg`` through the flag's read-back gates. The
+stage had put every new gate at the middle of the unit's pins on the patch's
+nets; for ``u_config`` that is about (95, 92) um, while ``answer_data[0]_reg``
+and the gate that fed it sit at (42, 96) um, so the path gained two wires of
+about 53 um (17.9 and 19.0 fF; 112 and 152 ps at SS). The 17 new slew pins
+are in ``u_config`` (``capture_table_reg/QN`` and the loads of nets that the
+patch carried out to its gates there) and one hold buffer. The stage now puts each new gate at the middle
+of the cells it connects to, twenty passes so that a chain settles between
+its ends, before legalization (commit 3e22f21). A run of that stage without
+its route (``ECO_DETAILED_ROUTE=0``, scratch folder) took ``answer_data[0]``
+out of the stage's list of worst paths on its estimated wires (-41.6 ps
+before); the revision has not been built again with it.
+
+Verdict line of that sign-off (2,594 s, ``-j 10``)::
+
+   SIGNOFF FAIL kvg_top-eco1 (not signed off): 20 passed; failed: frozen, slack,
+   clocks, electrical; open: goals; not applicable: antenna; not run: design,
+   bench, coverage, mutants, gatesim, rebuilt, faults, record
+
+``goals`` reads 22 cells added or moved (``eco_cells_added_or_moved=22``,
+at most 200) and stays open on the workload figure, which only the bench group
+measures. ``slack``, ``clocks`` and ``electrical`` had no pending rows of this
+revision then; they are now listed. The layout picture is
+``runs/kvg_top_eco1_routed.png``.
+
+eco2's patch was derived on this eco1 final netlist (``make
+build/kvg_top-eco2/eco.patch``): PASS in round 3, 157 cells, proven equal at
+19,016 ports and cut points. It was not applied to a database.

@@ -51,10 +51,15 @@ that stage; top sign-off record).
   closure record). Its timing views are written one corner per session.
 - ECO revisions: `eco1` (pending-fill flag) and `eco2` (eviction stall) are
   specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
-  every seeded fault in the new logic is caught (9 of 9, 25 of 25). Their
-  netlist patches are derived from each revision's synthesis and proven
-  equivalent: eco1 23 cells and eco2 158 cells, against the goal of 200 cells
-  added or moved. Neither has been applied to a routed top yet (ECO record).
+  every seeded fault in the new logic is caught (9 of 9, 25 of 25). `eco1` is
+  built by make on the repaired top (22 cells added, 1 spare used, none
+  moved; routing, LVS, DRC, `frozen` and equivalence pass at sign-off), but
+  its sign-off adds a setup miss of its own, -223.7 ps at SS into
+  `u_config/answer_data[0]_reg`, because the ECO stage put the new gates at
+  the unit's middle, 53 um from that register; the stage now places them
+  among the cells they connect to, not yet built. `eco2`'s patch is derived
+  and proven on `eco1`'s final netlist (157 cells) and not applied to a
+  database (ECO record).
 
 **RTL freeze** was declared at commit fc427b3. One change was made after it,
 at the cause that the top closure record names for the window loop: the intake
@@ -87,7 +92,7 @@ views, so slack figures are estimates.
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
 | Scan shift through every chain | all chains pass | top 20 of 20 on the fourth run's detailed route (439 s), not run on the fifth's; partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 | top closure, `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
-| Flat timing across the hierarchy | met | setup -88.4 ps at SS and hold -53.6 ps at FF on the top's fifth run before its repair | top closure |
+| Flat timing across the hierarchy | met | setup -12.9 ps at SS and hold -24.5 ps at FF on the top's fifth run after the repair of commit db81b86 | top closure |
 
 The window depth stays at 16 entries. The unit's measured size is above the
 requirements' estimate of about 112,000 cells because the top is about twice
@@ -95,16 +100,13 @@ its estimate (mostly the window) and the partition about 90% over it, as the
 corrected sizes in the architecture say. Nothing is padded or cut to meet it.
 
 Open, each with its figure in `signoff/pending`: the top's setup (the
-intake's head register into the window's clock gates, and the distributor's
-far stages over the channel repeater spans), hold (the far partition's
-`out_ready` input, whose clock pin the trunk reaches about 100 ps before the
-input's reference register at FF), slew on the fill bus spans over the
-partitions, port register skew and clock slew; sign-off's routing and LVS on
-the repaired top (clock nets routed again by the repair); DRC of the fifth
-run's layout; flat timing; the hand-off views of the new layouts; and the ECO
-revisions' layout (eco1's patch is derived and proven on the repaired top's
-final netlist, 23 cells, and eco2's on the synthesis netlist, 158 cells;
-neither is applied to a routed top yet).
+distributor's far stage over the channel repeater spans, and a fill port
+input), hold (the fill port's inputs and the far partition's `out_ready`
+input, whose clock pin the trunk reaches about 100 ps before the input's
+reference register at FF), slew on the fill bus spans over the partitions,
+port register skew and clock slew; flat timing (setup -12.9 ps at SS, hold
+-24.5 ps at FF); the hand-off views of the new layouts; `eco1`'s own setup
+miss and slew pins; and `eco2`'s layout.
 
 Surviving mutants, each listed with the reason no test at the pins can see it:
 
