@@ -40,6 +40,7 @@ step part-unit make test-part
 step xcheck make xcheck
 step intake-equiv make top_units_intake_equiv
 step intake-equiv-faults make top_units_intake_equiv_faults
+step integration-tables make test-integration-tables
 
 # Partition flow through global placement, its constraints and floorplan
 step flow-part make ci-flow THREADS="$THREADS"

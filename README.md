@@ -148,6 +148,7 @@ its constraint and floorplan checks, and `signoff --early` at both levels.
 | `make flat-timing`, `make clock-report`, `make vt-share` | flat timing of both levels in one timer, clock arrival at port registers, and the SLVT share |
 | `make signoff` | both levels rebuilt to GDS, sign-off of each, then the project's own checks on the routed layout, with a PASS or FAIL line for every item |
 | `make views` | the hand-off views of each level and of the ECO revision `kvg_top-eco2` (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/`, read back to check them |
+| `make integration-tables` | the outline, pin map by edge and port timing at SS, TT and FF of the top, from its views in `build/views/kvg_top/` (`make views-kvg_top`), into `doc/integration_tables.rst` for the integration notes; `make test-integration-tables` tests the script on a hand-written block |
 | `make top-ir` | the flow's own static IR run of the top on its floorplan grid, which sizes the grid |
 | `make eco-sim REV=eco1` (or `eco2`) | the ECO revision's RTL and bench patches applied to a copy in `build/eco/`, and its bench runs |
 | `REV=eco2 eco/mutants.sh` | the seeded faults in an ECO revision's new logic, each of which a bench run must catch |
