@@ -166,14 +166,16 @@ The final lengths come with the final netlist.
 
 The clock enters on the west edge and runs east along the strip on an M6
 trunk with a wide rule and a buffer in the channel west of each partition. On
-the routed and extracted top (fourth run, before its repair) the top's
-registers sit 633.9 ps after the ``clk`` port at SS, 505.6 ps at TT and
-435.4 ps at FF on average, the port registers within 28.1 ps of each other
-(top closure record). The port budgets below count from that mean arrival, so
-the chip's clock tree should balance ``clk`` against its own registers with
-this insertion delay. The far partition's inputs still miss hold by up to
-50.1 ps at FF on that layout, so these figures will be given again from the
-signed-off top.
+the signed-off top (the fifth run after the repair stage of commit db81b86,
+top sign-off record) the registers sit on average 647.6 ps after the ``clk``
+port at SS, 514.7 ps at TT and 441.7 ps at FF. The port budgets below count
+from that mean arrival, so the chip's clock tree should balance ``clk``
+against its own registers with this insertion delay. On that layout the port
+registers spread up to 58.3 ps from their mean at SS against the
+specification's 47.2 ps (the fill port's registers), and the far partition's
+``out3_ready`` input and some fill port inputs miss hold by up to 9.3 ps at
+FF. Both are listed as open in the README, so recheck these ports' timing
+with the final views before you close the chip's timing.
 
 Port timing budgets
 -------------------
@@ -219,6 +221,20 @@ The minimum delay is 0 on every port. Every input is timed with a
 uncertainty is 28 ps for setup and 8 ps for hold. Setup is signed off at SS,
 0.63 V and 100 C with 5% OCV, and hold also at FF.
 
+Pin map and port timing of the views
+------------------------------------
+
+The tables below are generated from the top's LEF abstract and its three
+timing views (``make views-kvg_top``, then ``make integration-tables``), here
+from the views of the signed-off top, the fifth run after the repair stage of
+commit db81b86. Every time in the timing views counts from the ``clk`` pin, so
+the block's clock insertion delay is part of each setup, hold and
+clock-to-output figure. That makes setup requirements negative and hold
+requirements large, and both are read against the chip's own clock arrival at
+the pin.
+
+.. include:: integration_tables.rst
+
 Power and IR drop
 -----------------
 
@@ -234,8 +250,9 @@ straps cross. The feed points are listed in the ``[power]`` table of
 ``signoff/kvg_top.toml``. The flow's own static IR run on that grid, with each
 partition drawn as one terminal at its signed-off power, reads 2.01% on VDD and
 2.10% on VSS against the top's 2.5% (top power record). Sign-off measured
-1.94% on VDD and 1.95% on VSS on the routed top of the fourth run, from the
-same feed points (top closure record). Each level's power, and the top's analysis with the
+2.05% on VDD and 2.09% on VSS (14.6 mV) on the signed-off top, the fifth run
+after the repair stage of commit db81b86, from the same feed points and with
+the unit at 321.6 mW on the workload at TT (top sign-off record). Each level's power, and the top's analysis with the
 partitions' current included, come from their sign-off runs. Macro power is
 listed in the Specification (Memories).
 
