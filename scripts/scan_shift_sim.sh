@@ -57,8 +57,8 @@ for flavor in LVT RVT SLVT; do
 done
 sram_models=(tb/models/*.v)
 [ -f "${sram_models[0]}" ] || fail "no models in tb/models"
-# Clock gate flavours that only the routed repair brings in (tests/scan/cell_models)
-sram_models+=(tests/scan/cell_models/*.v)
+# Clock gate flavours that only the routed repair brings in (tests/cases/scan/cell_models)
+sram_models+=(tests/cases/scan/cell_models/*.v)
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.svh "$out"/chains.txt "$out"/netlist_*.v "$out"/cells.v "$out"/scan_shift.vvp
 
