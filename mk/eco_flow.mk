@@ -41,9 +41,23 @@ $(BUILD)/kvg_top-$(1)/8_eco.odb: $(BUILD)/kvg_top-$(1)/stamps/eco
 	  $$(@D)/scripts/kvg_top.eco.tcl 2>&1 | tee $$(@D)/logs/eco.log && \
 	echo "eco $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/logs/eco.time
 
+# Setup repair of the paths through the patch, by SLVT swaps on the routed database: extraction in a
+# session of its own, then the swaps (flow/kvg_top.eco_timing.tcl)
+$(BUILD)/kvg_top-$(1)/stamps/timing: $(BUILD)/kvg_top-$(1)/8_eco.odb FORCE
+	$$(call stamp,flow/kvg_top.eco_timing.tcl $$(TOP_BACKEND_COMMON) $$(TOP_PART_VIEWS) $$<)
+$(BUILD)/kvg_top-$(1)/8_timing.odb: $(BUILD)/kvg_top-$(1)/stamps/timing
+	@echo "== kvg_top-$(1) timing"
+	@mkdir -p $$(@D)/scripts && cp flow/kvg_top.eco_timing.tcl $$(@D)/scripts/kvg_top.eco_timing.tcl
+	@set -o pipefail; start=$$$$(date +%s); \
+	for step in extract swap; do \
+	  LEVEL=kvg_top REVISION=$(1) OUT_DIR=$$(@D) ECO_STEP=$$$$step QT_QPA_PLATFORM=offscreen $$(ECO_OPENROAD) \
+	    $$(@D)/scripts/kvg_top.eco_timing.tcl 2>&1 | tee $$(@D)/logs/timing_$$$$step.log || exit 1; \
+	done; \
+	echo "timing $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/logs/timing.time
+
 # Final database, DEF, netlist and GDS of the revision, written by the base's final stage
 $(BUILD)/kvg_top-$(1)/final.odb $(BUILD)/kvg_top-$(1)/final.def $(BUILD)/kvg_top-$(1)/final.v \
-$(BUILD)/kvg_top-$(1)/final.gds &: $(BUILD)/kvg_top-$(1)/8_eco.odb flow/finish.tcl
+$(BUILD)/kvg_top-$(1)/final.gds &: $(BUILD)/kvg_top-$(1)/8_timing.odb flow/finish.tcl
 	@echo "== kvg_top-$(1) final"
 	@set -o pipefail; start=$$$$(date +%s); \
 	LEVEL=kvg_top OUT_DIR=$$(@D) ROUTED_ODB=$$< QT_QPA_PLATFORM=offscreen $$(ECO_OPENROAD) flow/finish.tcl 2>&1 \
