@@ -81,13 +81,13 @@ eco-signoff-$(1): $(1)
 # The project's own checks on the revision: scan shift, four-state run, flat timing and SLVT share
 eco-checks-$(1):
 	@failed=""; \
-	scripts/scan_shift_sim.sh --top kvg_top --odb $(BUILD)/kvg_top-$(1)/final.odb --odb $(FINAL_PART_ODB) \
-	  --out $(SCAN_DIR)/kvg_top-$(1)_final --seed $(SCAN_SEED) --timeout $(SCAN_TIMEOUT) || failed="$$$$failed scan"; \
-	$(MAKE) --no-print-directory xcheck SIM_RTL="$$$$(ls $(BUILD)/eco/$(1)/rtl/*_pkg.sv) \
-	  $$$$(ls $(BUILD)/eco/$(1)/rtl/*.sv | grep -v '_pkg.sv$$$$')" XCHECK_DIR=$(BUILD)/xcheck/$(1) || failed="$$$$failed xcheck"; \
+	scripts/scan_shift_sim.sh --top kvg_top --odb $(BUILD)/kvg_top-$(1)/final.odb --odb $$(FINAL_PART_ODB) \
+	  --out $$(SCAN_DIR)/kvg_top-$(1)_final --seed $$(SCAN_SEED) --timeout $$(SCAN_TIMEOUT) || failed="$$$$failed scan"; \
+	$(MAKE) --no-print-directory xcheck SIM_RTL="$$$$({ ls $(BUILD)/eco/$(1)/rtl/*_pkg.sv; \
+	  ls $(BUILD)/eco/$(1)/rtl/*.sv | grep -v '_pkg.sv$$$$'; } | tr '\n' ' ')" XCHECK_DIR=$(BUILD)/xcheck/$(1) || failed="$$$$failed xcheck"; \
 	$(MAKE) --no-print-directory flat-timing FLAT_FROM=signoff TOP_SIGNOFF=$(BUILD)/signoff/kvg_top-$(1) \
 	  OWN=$(BUILD)/own_checks/kvg_top-$(1) || failed="$$$$failed flat-timing"; \
-	$(MAKE) --no-print-directory vt-share VT_PART_ODB=$(FINAL_PART_ODB) VT_TOP_ODB=$(BUILD)/kvg_top-$(1)/final.odb \
+	$(MAKE) --no-print-directory vt-share VT_PART_ODB=$$(FINAL_PART_ODB) VT_TOP_ODB=$(BUILD)/kvg_top-$(1)/final.odb \
 	  OWN=$(BUILD)/own_checks/kvg_top-$(1) || failed="$$$$failed vt-share"; \
 	echo "kvg_top-$(1) own checks failed:$$$${failed:- none}"; \
 	[ -z "$$$$failed" ]
