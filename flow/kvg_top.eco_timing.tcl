@@ -1,4 +1,4 @@
-# Setup repair of an ECO's paths on its routed database
+# Setup repair of an ECO revision on its routed database
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
@@ -61,27 +61,25 @@ log_stage "$new_count new cells and [expr {[dict size $patch] - $new_count}] use
 set ::env(STAGE) ${revision}_timing_before
 source flow/report.tcl
 
-# Swap the cells on the patch's slow paths to SLVT
-# The ECO's route leaves a new gate's nets longer than placement estimated, and only a path through a
-# new cell belongs to the change: the base's own misses stay as the base has them. A swap keeps every
-# pin and outline, so the routed wires stand. Combinational cells go first; the path's registers follow
-# only while a path through the patch still misses after a round with nothing left to swap.
-proc slvt_twin {inst sequential} {
+# Swap the cells on the slow paths to SLVT
+# The ECO's detailed route runs over the whole die and moves wires beside the patch too: on eco1 a base
+# path into the block table, through no new cell, fell from above +2.9 ps to -9.0 ps at sign-off. So
+# every path under the margin is taken, as in the base's repair, and the paths through the patch are
+# counted. Only combinational cells are swapped: a register or clock gate belongs to the frozen clock
+# tree. A swap keeps every pin and outline, so the routed wires stand.
+proc slvt_twin {inst} {
   set master [$inst getMaster]
-  if {$master eq "NULL" || [$master isBlock]} { return "" }
-  if {[$master isSequential] && !$sequential} { return "" }
+  if {$master eq "NULL" || [$master isBlock] || [$master isSequential]} { return "" }
   if {![regexp {^(.*_ASAP7_75t)_[LR]$} [$master getName] -> base]} { return "" }
+  foreach pattern $::dont_use_cells { if {[string match $pattern ${base}_SL]} { return "" } }
   set faster [[ord::get_db] findMaster ${base}_SL]
   if {$faster eq "NULL"} { return "" }
-  if {![$master isSequential]} {
-    foreach pattern $::dont_use_cells { if {[string match $pattern ${base}_SL]} { return "" } }
-  }
   return $faster
 }
 
-proc patch_paths {path_delay corner slack_max} {
+proc slow_paths {slack_max} {
   set found {}
-  foreach path [find_timing_paths -path_delay $path_delay -corner $corner -slack_max $slack_max \
+  foreach path [find_timing_paths -path_delay max -corner ss -slack_max $slack_max \
                   -group_path_count 2000 -endpoint_path_count 4] {
     set insts {}
     set through 0
@@ -92,37 +90,33 @@ proc patch_paths {path_delay corner slack_max} {
       if {[dict exists $::patch [$inst getName]]} { set through 1 }
       if {[get_property $pin direction] eq "output" && $inst ni $insts} { lappend insts $inst }
     }
-    if {!$through} continue
-    set endpoint [get_property $path endpoint]
-    if {![get_property $endpoint is_port]} {
-      set capture [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
-      if {$capture ni $insts} { lappend insts $capture }
-    }
-    lappend found [list [get_property $path slack] $insts]
+    lappend found [list [get_property $path slack] $through $insts]
   }
   return $found
 }
 
+proc count_through {paths} {
+  set count 0
+  foreach path $paths { incr count [lindex $path 1] }
+  return $count
+}
+
 set original [dict create]
-set sequential 0
 for {set round 0} {$round < 20} {incr round} {
-  set paths [patch_paths max ss $eco_setup_margin]
+  set paths [slow_paths $eco_setup_margin]
   if {![llength $paths]} break
   set count [dict size $original]
   foreach path $paths {
-    foreach inst [lindex $path 1] {
-      set twin [slvt_twin $inst $sequential]
+    foreach inst [lindex $path 2] {
+      set twin [slvt_twin $inst]
       if {$twin eq ""} continue
       if {![dict exists $original [$inst getName]]} { dict set original [$inst getName] [[$inst getMaster] getName] }
       $inst swapMaster $twin
     }
   }
-  log_stage [format "round %d: %d paths through the patch under %s ps, %d cells swapped so far" \
-    $round [llength $paths] $eco_setup_margin [dict size $original]]
-  if {[dict size $original] == $count} {
-    if {$sequential} break
-    set sequential 1
-  }
+  log_stage [format "round %d: %d paths under %s ps, %d through the patch, %d cells swapped so far" \
+    $round [llength $paths] $eco_setup_margin [count_through $paths] [dict size $original]]
+  if {[dict size $original] == $count} break
 }
 
 # Take back a swap that a hold path now misses on
@@ -141,9 +135,10 @@ foreach path [find_timing_paths -path_delay min -corner ff -slack_max $eco_hold_
   }
 }
 log_stage "[dict size $original] cells swapped to SLVT, [llength $restored] taken back for hold at FF"
-set remaining [patch_paths max ss 0]
-log_stage [format "%d paths through the patch miss setup at SS on the ECO's own extraction, worst %s" \
-  [llength $remaining] [expr {[llength $remaining] ? [format "%.1f ps" [lindex $remaining 0 0]] : "none"}]]
+set remaining [slow_paths 0]
+log_stage [format "%d paths miss setup at SS on the ECO's own extraction, %d through the patch, worst %s" \
+  [llength $remaining] [count_through $remaining] \
+  [expr {[llength $remaining] ? [format "%.1f ps" [lindex $remaining 0 0]] : "none"}]]
 
 set swaps [open $report_dir/$revision.timing_swaps.txt w]
 dict for {name master} $original {
