@@ -563,3 +563,79 @@ revision then; they are now listed. The layout picture is
 eco2's patch was derived on this eco1 final netlist (``make
 build/kvg_top-eco2/eco.patch``): PASS in round 3, 157 cells, proven equal at
 19,016 ports and cut points. It was not applied to a database.
+
+eco1 built again, with the placement of new gates and a timing stage
+---------------------------------------------------------------------
+
+``make eco1`` ran again on the same base database (the repair of commit
+db81b86) with the ECO stage of commit 3e22f21, which puts each new gate at the
+middle of the cells it connects to. The patch was unchanged (its stamp held),
+and the stage gave the same counts as before::
+
+   [07:37:40] placed 21 new gates at the middle of the cells they connect to
+   [07:37:40] patch: 22 new cells (0 ties), 1 spares used
+   [07:38:02] 22 cells added, 0 moved, 1 spares used, 2 removed, 66 nets to route again
+   [08:25:55] eco1 route: 0 DRC markers
+
+The detailed route took 45 minutes at 8 threads (peak 30.4 GB), from 955
+markers after its first pass through 144, 124 and 10 to none, with no pin
+without access and no ruled clock net left open.
+
+Sign-off of that build (``signoff run signoff/kvg_top.eco1.toml -j 12``,
+stopped after its timing checks) moved the setup miss from -223.7 ps to
+-21.1 ps at SS, still the patch's own path: ``u_config/slot_index[0]_reg`` to
+``u_config/answer_data[24]_reg`` through the new gates ``eco1_553``,
+``eco1_554`` and ``eco1_556``. The gates now sit beside their register, but
+the path crosses ``u_slots`` on LVT cells and the new read-back gates add
+three stages to it.
+
+The ECO stage had no timing repair after its route, so a stage of its own now
+follows it (``flow/kvg_top.eco_timing.tcl``, ``8_timing.odb``): an extraction
+of the routed database in a session of its own, then SLVT swaps of the
+combinational cells on every path under the setup margin (10 ps) at SS, and a
+swap taken back where a hold path at FF through it falls under the hold
+margin. A swap keeps every pin and outline, so no wire changes, and no
+register or clock gate is swapped since they belong to the frozen clock tree.
+A first version took only the paths through the patch. Its sign-off
+(stopped after the timing checks) showed a base path at -9.0 ps,
+``u_intake/head_data[0]_reg`` into the block table's ``wd_in``, that read
+above +2.9 ps on the base: it passes no new cell, but the ECO's route redraws
+wires beside the patch across the die. The stage therefore takes every path
+under the margin and counts those through the patch:
+
+.. code-block:: text
+
+   [09:17:11] 22 new cells and 1 used spares in the patch
+   setup_wns_ps -21.1
+   [09:17:55] round 0: 133 paths under 10 ps, 4 through the patch, 47 cells swapped so far
+   [09:18:08] round 3: 68 paths under 10 ps, 0 through the patch, 61 cells swapped so far
+   [09:18:09] 61 cells swapped to SLVT, 0 taken back for hold at FF
+   [09:18:12] 48 paths miss setup at SS on the ECO's own extraction, 0 through the patch, worst -12.9 ps
+
+The stage's extraction read the patch's path at -21.1 ps, as sign-off did.
+Against the base's sign-off:
+
+.. code-block:: text
+
+   figure                  base           eco1, stage of db81b86   eco1, stage of 3e22f21   and the timing stage
+   setup WNS at SS         -12.9 ps (3)   -223.7 ps (64)           -21.1 ps (11)            -12.9 ps (2), the base's loop
+   hold WNS at FF           -9.3 ps (4)     -8.9 ps (3)             -8.8 ps (3)              -8.8 ps (3), fill_data[492]
+   slew pins over, SS        542             559                      542                      542
+   port register skew, SS   58.3 ps         58.8 ps                  58.6 ps                  58.6 ps
+   clock slew at TT         83.9 ps         83.9 ps                  83.9 ps                  83.9 ps
+
+Verdict line of its sign-off (``signoff run signoff/kvg_top.eco1.toml -j 12``,
+every check, 2,275 s)::
+
+   SIGNOFF FAIL kvg_top-eco1 (not signed off): 26 passed; failed: goals, record;
+   open: slack, clocks, electrical; not applicable: antenna, rebuilt, faults
+
+Every check but these passes, the bench group, ``gatesim`` on the final
+netlist, DRC on the command's draw, LVS, ``frozen`` and equivalence with the
+patched RTL's synthesis among them. ``goals`` failed only on its pending
+row (22 cells added and 0 moved against 200, and the workload figure within
+its bound), which is now removed. ``record`` failed because
+``runs/signoff.csv`` had no row for the revision. ``slack``, ``clocks`` and
+``electrical`` are open on the base's own misses only. ``frozen`` counts 58
+cells resized (the timing stage's swaps) and 216 nets rerouted. The layout
+picture is ``runs/kvg_top_eco1_routed.png``.
