@@ -67,12 +67,13 @@ $(BUILD)/kvg_top-$(1)/final.gds &: $(BUILD)/kvg_top-$(1)/8_timing.odb flow/finis
 $(1): $(BUILD)/kvg_top-$(1)/final.odb $(BUILD)/kvg_top-$(1)/final.gds
 
 # Sign-off of the revision into its own folder, with the log beside it
+# --record writes its figures to runs/signoff.csv, as the levels' own sign-off does (mk/signoff.mk).
 eco-signoff-$(1): $(1)
 	@$(MAKE) --no-print-directory eco-rtl REV=$(1)
 	@mkdir -p $(BUILD)/signoff
 	@echo "== signoff kvg_top-$(1), log in $(BUILD)/signoff/kvg_top-$(1).log"
 	@set -o pipefail; start=$$$$(date +%s); status=0; \
-	signoff run signoff/kvg_top.$(1).toml -j $$(ECO_THREADS) --out $(BUILD)/signoff/kvg_top-$(1) \
+	signoff run signoff/kvg_top.$(1).toml -j $$(ECO_THREADS) --record --out $(BUILD)/signoff/kvg_top-$(1) \
 	  > $(BUILD)/signoff/kvg_top-$(1).log 2>&1 || status=$$$$?; \
 	echo "signoff $$$$(( $$$$(date +%s) - start )) s, exit $$$$status"; \
 	tail -n 1 $(BUILD)/signoff/kvg_top-$(1).log; \
