@@ -64,6 +64,29 @@ Power 321.6 mW at TT on the workload, IR drop 2.05 % on VDD and 2.09 % on VSS
 (14.6 mV, at ``u_part3``) against 2.5 %, cell area 6,368.1 um2, wire length
 948,210 um.
 
+Bench group on the same database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks left out above ran afterwards on the same ``build/kvg_top/final.*``
+(``signoff run signoff/kvg_top.toml -j 6 --only
+design,bench,coverage,mutants,gatesim,rebuilt,goals,faults,record``)::
+
+   PASS  design       14 of 14 items passed, 37 s
+   PASS  bench        15 of 15 items passed, 72 s
+   PASS  coverage     3 of 3 items passed, 78 s
+   PASS  gatesim      24 of 24 items passed, 162 s
+   PASS  mutants      2 of 2 items passed, 326 s
+   PASS  record       5 of 5 items passed, 0 s
+   SIGNOFF FAIL kvg_top-base (not signed off): 6 passed; failed: goals; not
+   applicable: rebuilt, faults; not run: lock, size, equiv, ...
+
+The gate-level run passes on the final netlist, SLVT clock gates from the
+repair's swaps included. ``goals`` failed
+only because this run measured no layout figure (``die_area_um2``), which the
+run above gave within its bound. ``runs/signoff.csv`` was then brought up to
+this database's figures by runs of the same configuration with ``--only`` and
+``--record``.
+
 Routed port band layout (commit 40d8fe1)
 ----------------------------------------
 

@@ -19,15 +19,23 @@ kvg_top-base,bench_cycles,25587
 kvg_top-base,bench_latency_max_cycles,88
 kvg_top-base,bench_latency_unloaded_max_cycles,15
 kvg_top-base,bench_row_pairs_per_kcycle,1999
-kvg_top-base,cell_area_um2,5563.54
-kvg_top-base,core_area_um2,155606
-kvg_top-base,die_area_um2,155763
+kvg_top-base,cell_area_um2,6368.12
+kvg_top-base,core_area_um2,157911
+kvg_top-base,die_area_um2,158071
 kvg_top-base,excepted_endpoints,0
 kvg_top-base,exceptions,2
 kvg_top-base,hold_slack_ns,-0.229806
 kvg_top-base,period_ns,0.943
 kvg_top-base,power_mw,317.117
 kvg_top-base,setup_slack_ns,-0.374024
-kvg_top-base,synth_cells,30100
+kvg_top-base,synth_cells,30949
 kvg_top-base,timed_endpoints,38262
 kvg_top-base,wire_length_um,1.00657e+06
+kvg_top-eco1,bench_cycles,25587
+kvg_top-eco1,bench_latency_max_cycles,88
+kvg_top-eco1,bench_latency_unloaded_max_cycles,15
+kvg_top-eco1,bench_row_pairs_per_kcycle,1999
+kvg_top-eco1,cell_area_um2,6370.25
+kvg_top-eco1,core_area_um2,157911
+kvg_top-eco1,die_area_um2,158071
+kvg_top-eco1,synth_cells,30931

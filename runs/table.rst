@@ -486,3 +486,14 @@ macros over its core.
      - not run
      - 46,256
      - 84.12 %
+
+   * - :doc:`kvg_top_eco` (eco1 on the repaired fifth run, ECO stage of commit 3e22f21 and the ECO timing stage)
+     - ``kvg_top``
+     - ECO timing stage, its own extraction; sign-off: setup -12.9, hold -8.8, open only on the base's misses
+     - -12.9
+     - -77.9
+     - -7.4 (sign-off -8.8)
+     - 0
+     - 0
+     - 46,499
+     - 84.20 %

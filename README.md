@@ -16,29 +16,31 @@ register contract in `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off** as a whole, and no release is declared. No clean
-`make signoff` run was made in this pass, so the figures below come from the
-run records named beside them. The top's sign-off figures come from a sign-off
-run (every check but the bench group) of its fifth run's detailed route after
-the repair stage of commit db81b86 (`build/kvg_top/final.*` built by make from
-that stage; top sign-off record).
+The design is **not signed off** as a whole, and release 1.0 is not declared:
+the top and its ECO revisions stay open on the misses listed below, and no
+clean `make signoff` run of a release commit has been made (its chain of
+stages, from the partition through both ECO revisions and their sign-offs,
+takes about seven hours at 8 threads by the stage times in the run records).
+The figures below come from the sign-off runs named beside them.
 
 - Top: the fifth run (flow of commit a8cacf1 up to the detailed route, RTL with
   the intake's head register) builds the top on the partition's passing views
   to a detailed route with 0 DRC markers, after a global route with no
-  overflow. The repair stage on the routed database now keeps every net's
-  guides, takes the clock nets off their rule while the router runs, gets past
-  a pin without access by routing its net again, and swaps the worst paths of
-  up to 200 endpoints to SLVT, registers and clock gates included. Its
-  sign-off passes routing, LVS and DRC (on the command's draw of 321 of 1,605
-  windows), IR drop (2.09 %, limit 2.5 %), size, structure, equivalence,
-  `rtl`, crossings, placement, grid, power, macros, parasitics, corners, levels
-  and the timing constraint checks. Open: setup -12.9 ps at SS (3 endpoints,
-  the distributor's far stage over the channel spans), hold -9.3 ps at FF (4
-  endpoints: fill port inputs and `out3_ready` into `u_part3`), slew 542 pins
-  at SS (the fill bus spans over the partitions), port register skew 58.3 ps
-  against 47.2 ps (the fill port's registers) and clock slew 83.9 ps at TT on
-  two pins.
+  overflow. The repair stage on the routed database keeps every net's guides,
+  takes the clock nets off their rule while the router runs, gets past a pin
+  without access by routing its net again, and swaps the worst paths of up to
+  200 endpoints to SLVT, registers and clock gates included. Its sign-off
+  (repair stage of commit db81b86; every check but the bench group, and the
+  bench group in a run of its own on the same database) passes routing, LVS
+  and DRC (on the command's draw of 321 of 1,605 windows), IR drop (2.09 %,
+  limit 2.5 %), the bench, coverage, mutants, the gate-level run of the final
+  netlist, size, structure, equivalence, `rtl`, crossings, placement, grid,
+  power, macros, parasitics, corners, levels and the timing constraint checks.
+  Open: setup -12.9 ps at SS (3 endpoints, the distributor's far stage over
+  the channel spans), hold -9.3 ps at FF (4 endpoints: fill port inputs and
+  `out3_ready` into `u_part3`), slew 542 pins at SS (the fill bus spans over
+  the partitions), port register skew 58.3 ps against 47.2 ps (the fill
+  port's registers) and clock slew 83.9 ps at TT on two pins.
 - Sixth run (`TOP_SPAN_RULE=1`, not the default): the nets across a partition
   on a rule of double M6 spacing, to cut the spans' coupling. Its global route
   ends with no overflow, but its detailed route ran five times slower than
@@ -52,14 +54,20 @@ that stage; top sign-off record).
 - ECO revisions: `eco1` (pending-fill flag) and `eco2` (eviction stall) are
   specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
   every seeded fault in the new logic is caught (9 of 9, 25 of 25). `eco1` is
-  built by make on the repaired top (22 cells added, 1 spare used, none
-  moved; routing, LVS, DRC, `frozen` and equivalence pass at sign-off), but
-  its sign-off adds a setup miss of its own, -223.7 ps at SS into
-  `u_config/answer_data[0]_reg`, because the ECO stage put the new gates at
-  the unit's middle, 53 um from that register; the stage now places them
-  among the cells they connect to, not yet built. `eco2`'s patch is derived
-  and proven on `eco1`'s final netlist (157 cells) and not applied to a
-  database (ECO record).
+  built by make on the base's final database (22 cells added, 0 moved, 1
+  spare used) and its sign-off with every check is open only on the base's
+  own misses (setup -12.9 ps, hold -8.8 ps, 542 slew pins, port register skew
+  58.6 ps, clock slew 83.9 ps); routing, LVS, DRC, `frozen`, equivalence with
+  the patched RTL, the bench group and the gate-level run pass, and its goal
+  of at most 200 cells added or moved is met. After its route, an ECO timing
+  stage swaps the combinational cells of every path under the setup margin to
+  SLVT on the routed database (61 cells for `eco1`). ECO_ETWO_STATUS
+- Hand-off views: the base views of both levels (GDS, LEF, Liberty at SS, TT
+  and FF, netlist, SPEF per corner, SDC of each mode) are written from the
+  signed-off databases and read back, 4 of 4 at each level. VIEWS_ETWO_STATUS
+  `doc/integration.rst` gives the outline, the pin map by edge and the port
+  timing at each corner, generated from these views, with the clock
+  insertion delay and IR drop of the signed-off top.
 
 **RTL freeze** was declared at commit fc427b3. One change was made after it,
 at the cause that the top closure record names for the window loop: the intake
@@ -90,7 +98,7 @@ views, so slack figures are estimates.
 | Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.6 mW with each partition at its own run's figure (fifth run after repair) | partition closure, top closure |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its fifth run after the repair of commit db81b86 | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
-| Scan shift through every chain | all chains pass | top 20 of 20 on the fifth run after the repair of commit db81b86 (569 s); partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 on its build of commit ac14f16, not run on the current one | top closure, `make signoff` scan items, ECO record |
+| Scan shift through every chain | all chains pass | top 20 of 20 on the fifth run after the repair of commit db81b86 (569 s); partition 4 of 4 on the routed layout of commit ac14f16; SCAN_ECO | top closure, `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
 | Flat timing across the hierarchy | met | setup -12.9 ps at SS and hold -24.5 ps at FF on the top's fifth run after the repair of commit db81b86 | top closure |
 
@@ -104,11 +112,11 @@ distributor's far stage over the channel repeater spans, and a fill port
 input), hold (the fill port's inputs and the far partition's `out_ready`
 input, whose clock pin the trunk reaches about 100 ps before the input's
 reference register at FF), slew on the fill bus spans over the partitions,
-port register skew and clock slew; flat timing (setup -12.9 ps at SS, hold
--24.5 ps at FF); the hand-off views of the new layouts; `eco1`'s own setup
-miss and slew pins; and `eco2`'s layout. The sign-off's gate-level run was
-not made on the repaired top, whose SLVT clock gates have no function in the
-kit's Liberty (the scan shift run needed a model of its own for them).
+port register skew and clock slew, each also in the ECO revisions; flat
+timing (setup -12.9 ps at SS, hold -24.5 ps at FF); OPEN_ETWO and release 1.0.
+The ECO timing stage's extraction repeats the one of the base's repair stage
+(`flow/route_repair.tcl`) in a file of its own, since a change to the
+repair's script would run the base's repair again.
 
 Surviving mutants, each listed with the reason no test at the pins can see it:
 
