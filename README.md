@@ -61,10 +61,14 @@ The figures below come from the sign-off runs named beside them.
   the patched RTL, the bench group and the gate-level run pass, and its goal
   of at most 200 cells added or moved is met. After its route, an ECO timing
   stage swaps the combinational cells of every path under the setup margin to
-  SLVT on the routed database (61 cells for `eco1`). ECO_ETWO_STATUS
+  SLVT on the routed database (61 cells for `eco1`).
+  `eco2` is built by make on `eco1`'s final database (149 cells added, 13
+  spares used, patch proven on `eco1`'s final netlist); its route and
+  sign-off had not ended when this was written (ECO record).
 - Hand-off views: the base views of both levels (GDS, LEF, Liberty at SS, TT
   and FF, netlist, SPEF per corner, SDC of each mode) are written from the
-  signed-off databases and read back, 4 of 4 at each level. VIEWS_ETWO_STATUS
+  signed-off databases and read back, 4 of 4 at each level.
+  The ECO revision's views wait for `eco2`'s final database.
   `doc/integration.rst` gives the outline, the pin map by edge and the port
   timing at each corner, generated from these views, with the clock
   insertion delay and IR drop of the signed-off top.
@@ -98,7 +102,7 @@ views, so slack figures are estimates.
 | Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.6 mW with each partition at its own run's figure (fifth run after repair) | partition closure, top closure |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its fifth run after the repair of commit db81b86 | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
-| Scan shift through every chain | all chains pass | top 20 of 20 on the fifth run after the repair of commit db81b86 (569 s); partition 4 of 4 on the routed layout of commit ac14f16; SCAN_ECO | top closure, `make signoff` scan items, ECO record |
+| Scan shift through every chain | all chains pass | top 20 of 20 on the fifth run after the repair of commit db81b86 (569 s); partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 on its final database with the ECO timing stage (624 s) | top closure, `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
 | Flat timing across the hierarchy | met | setup -12.9 ps at SS and hold -24.5 ps at FF on the top's fifth run after the repair of commit db81b86 | top closure |
 
@@ -113,7 +117,7 @@ input), hold (the fill port's inputs and the far partition's `out_ready`
 input, whose clock pin the trunk reaches about 100 ps before the input's
 reference register at FF), slew on the fill bus spans over the partitions,
 port register skew and clock slew, each also in the ECO revisions; flat
-timing (setup -12.9 ps at SS, hold -24.5 ps at FF); OPEN_ETWO and release 1.0.
+timing (setup -12.9 ps at SS, hold -24.5 ps at FF); the layout and sign-off of `eco2`, its views, and release 1.0.
 The ECO timing stage's extraction repeats the one of the base's repair stage
 (`flow/route_repair.tcl`) in a file of its own, since a change to the
 repair's script would run the base's repair again.
