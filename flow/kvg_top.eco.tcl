@@ -393,9 +393,42 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   lappend held_nets $net
 }
+
+# Free the cells on the patch's nets for the repair
+# A buffer cannot go in front of a held load (RSZ-3006), and the error ends the whole repair: on eco2
+# it stopped at the first of its nets and left the patch's high-fanout nets unbuffered (460 to 528 ps
+# of slew at SS). So the cells on the patch's nets are freed; a clock gate, a block or a cell that
+# drives a clock stays held, and a net that reaches one keeps the patch's own drive.
+proc holds_clock {inst} {
+  if {[[$inst getMaster] isBlock] || [regexp {^ICG} [[$inst getMaster] getName]]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+set freed 0
+set kept_nets 0
+foreach net $patch_nets {
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} continue
+    if {[holds_clock $inst]} {
+      set clocked 1
+    } elseif {$inst in $held} {
+      $inst setDoNotTouch 0
+      incr freed
+    }
+  }
+  if {$clocked && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    incr kept_nets
+  }
+}
+log_stage "repair on the patch: $freed held cells freed on its nets, $kept_nets nets reach a clock gate or block and keep their drive"
 estimate_parasitics -placement
 if {[catch {repair_design} message]} {
-  # A buffer cannot go in front of a held load (RSZ-3006), so such a net stays as the patch built it
   log_stage "repair_design stopped: $message"
 }
 foreach inst $held { $inst setDoNotTouch 0 }
