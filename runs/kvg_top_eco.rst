@@ -639,3 +639,66 @@ its bound), which is now removed. ``record`` failed because
 ``electrical`` are open on the base's own misses only. ``frozen`` counts 58
 cells resized (the timing stage's swaps) and 216 nets rerouted. The layout
 picture is ``runs/kvg_top_eco1_routed.png``.
+
+eco2 on eco1's final database
+-----------------------------
+
+``make eco2`` derived the patch on eco1's final netlist of the timing stage
+and proved it there (``eco_derive: eco2 PASS in round 3, 157 cells``), then
+ran the ECO stage from eco1's final database and the extracted wires of
+eco1's sign-off:
+
+.. code-block:: text
+
+   [09:40:03] placed 143 new gates at the middle of the cells they connect to
+   [09:40:03] u_fill/eco2_evict_open_reg on clknet_leaf_67_clknet_tap_0, in the scan chain ahead of u_slots/beats\[6\]\[0\]_reg
+   [09:40:03] patch: 144 new cells (0 ties), 13 spares used
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net top/eco2_net_27
+   [09:40:27] repair_design stopped: RSZ-3006
+   [09:40:31] 149 cells added, 0 moved, 13 spares used, 10 removed, 316 nets to route again
+   [10:48:18] eco2 route: 0 DRC markers
+
+The route waited 20 minutes for memory while eco1's sign-off ran, then took 48
+minutes (2,103 markers after the first pass, then 287, 201, 25 and none). The
+ECO timing stage then found the patch's paths far beyond what swaps can mend,
+and stopped at its twentieth round with every one of the 2,000 paths it reads
+still under the margin:
+
+.. code-block:: text
+
+   setup_wns_ps -1952.7
+   [10:53:52] 2589 cells swapped to SLVT, 9 taken back for hold at FF
+   [10:54:02] 2000 paths miss setup at SS on the ECO's own extraction, 1994 through the patch, worst -1472.7 ps
+
+Sign-off (``signoff run signoff/kvg_top.eco2.toml -j 12 --record``) reads
+setup -1,577.4 ps at SS (1,618 endpoints), -915.2 ps at TT and -576.3 ps at
+FF, from ``u_config/capture_reg`` into ``u_fetch/fetch_kind[1]_reg``. The path
+is the eviction acknowledge of the revision's RTL: the slot select of the
+read-back (``capture ? capture_address : evict_slot``) feeds the slot manager's
+32-way field mux, the acknowledge compares the selected slot's state and
+counts, and the acknowledge then selects the fetch port's push kind, slot and
+data in the same cycle. Before the timing stage it ran about 30 cells deep
+from ``u_config`` through ``u_slots`` and back to ``u_fetch``, with 2.8 ns
+of data delay at SS. Two causes add up:
+
+- The ECO stage's slew repair stopped at its first net. A buffer cannot go in
+  front of a held load (RSZ-3006), and the error ends ``repair_design``
+  altogether, so the patch's high-fanout nets kept the patch's own drive (460
+  to 528 ps of slew at SS on ``eco2_select_39`` and ``spare_33``). The stage
+  now frees the held cells on the patch's nets for that repair, keeping clock
+  gates, blocks and cells that drive a clock held (commit 8300975). A run
+  of the stage without its route (``ECO_DETAILED_ROUTE=0``, scratch folder)
+  then repaired 17 nets with 32 buffers and 10 resized cells (176 cells added,
+  4 moved), and the path's arrival on the stage's estimate fell from 3,466 ps
+  to 2,590 ps, still about 1.2 ns short. The same run for eco1 left its
+  counts as they were (22 cells added, 0 moved, 66 nets to route, nothing to
+  repair), so eco1's build stands for the stage as it is now, up to its
+  route; eco2 has not been built again with it.
+- The rest is the RTL: the acknowledge is one combinational cycle from the
+  read-back select through the slot manager into the fetch port's push
+  select. The revision needs a register in that path (the acknowledge from a
+  registered "evicting slot free" a cycle later), which changes its RTL
+  patch, its bench runs and mutants, and a new build. None of that was done.
+
+eco2's sign-off is therefore open on a setup miss of its own, and the
+revision is not done.

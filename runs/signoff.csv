@@ -24,13 +24,13 @@ kvg_top-base,core_area_um2,157911
 kvg_top-base,die_area_um2,158071
 kvg_top-base,excepted_endpoints,0
 kvg_top-base,exceptions,2
-kvg_top-base,hold_slack_ns,-0.229806
+kvg_top-base,hold_slack_ns,-0.009341
 kvg_top-base,period_ns,0.943
-kvg_top-base,power_mw,317.117
-kvg_top-base,setup_slack_ns,-0.374024
+kvg_top-base,power_mw,321.623
+kvg_top-base,setup_slack_ns,-0.012861
 kvg_top-base,synth_cells,30949
-kvg_top-base,timed_endpoints,38262
-kvg_top-base,wire_length_um,1.00657e+06
+kvg_top-base,timed_endpoints,38660
+kvg_top-base,wire_length_um,948214
 kvg_top-eco1,bench_cycles,25587
 kvg_top-eco1,bench_latency_max_cycles,88
 kvg_top-eco1,bench_latency_unloaded_max_cycles,15

@@ -61,14 +61,20 @@ The figures below come from the sign-off runs named beside them.
   the patched RTL, the bench group and the gate-level run pass, and its goal
   of at most 200 cells added or moved is met. After its route, an ECO timing
   stage swaps the combinational cells of every path under the setup margin to
-  SLVT on the routed database (61 cells for `eco1`).
-  `eco2` is built by make on `eco1`'s final database (149 cells added, 13
-  spares used, patch proven on `eco1`'s final netlist); its route and
-  sign-off had not ended when this was written (ECO record).
+  SLVT on the routed database (61 cells for `eco1`). `eco2` is built
+  by make on `eco1`'s final database (patch of 157 cells proven on `eco1`'s
+  final netlist; 149 cells added, 13 spares used, 0 DRC markers) and its
+  sign-off passes routing, LVS, DRC, `frozen`, equivalence, the bench group
+  and the gate-level run, but it has a setup miss of its own, -1,577 ps at
+  SS, through the eviction acknowledge: the revision's RTL computes it in one
+  cycle from the read-back slot select through the slot manager's field mux
+  into the fetch port's push select, and the ECO stage's slew repair had
+  stopped at its first net (now fixed, not rebuilt). The revision's RTL needs
+  a register in that path (ECO record), so `eco2` is not done.
 - Hand-off views: the base views of both levels (GDS, LEF, Liberty at SS, TT
   and FF, netlist, SPEF per corner, SDC of each mode) are written from the
-  signed-off databases and read back, 4 of 4 at each level.
-  The ECO revision's views wait for `eco2`'s final database.
+  signed-off databases and read back, 4 of 4 at each level. The views of
+  `eco2`, the revision handed off, are written from its final database and read back, 4 of 4, with its timing misses as they stand.
   `doc/integration.rst` gives the outline, the pin map by edge and the port
   timing at each corner, generated from these views, with the clock
   insertion delay and IR drop of the signed-off top.
@@ -117,7 +123,7 @@ input), hold (the fill port's inputs and the far partition's `out_ready`
 input, whose clock pin the trunk reaches about 100 ps before the input's
 reference register at FF), slew on the fill bus spans over the partitions,
 port register skew and clock slew, each also in the ECO revisions; flat
-timing (setup -12.9 ps at SS, hold -24.5 ps at FF); the layout and sign-off of `eco2`, its views, and release 1.0.
+timing (setup -12.9 ps at SS, hold -24.5 ps at FF); `eco2`'s own setup miss (-1,577 ps at SS, the eviction acknowledge) with its slew and capacitance pins, and release 1.0.
 The ECO timing stage's extraction repeats the one of the base's repair stage
 (`flow/route_repair.tcl`) in a file of its own, since a change to the
 repair's script would run the base's repair again.
