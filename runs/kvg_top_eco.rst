@@ -702,3 +702,42 @@ of data delay at SS. Two causes add up:
 
 eco2's sign-off is therefore open on a setup miss of its own, and the
 revision is not done.
+
+Verdict line of eco2's sign-off (every check, 2,712 s)::
+
+   SIGNOFF FAIL kvg_top-eco2 (not signed off): 27 passed; failed: slack, clocks,
+   electrical; not applicable: antenna, rebuilt, faults, record
+
+Routing, LVS, DRC on the command's draw, ``frozen``, equivalence with the
+patched RTL's synthesis, ``rtl``, IR drop (2.09 %), the bench group and the
+gate-level run pass, and ``goals`` passes with 149 cells added and 0 moved
+(``frozen`` also counts 2,519 cells resized, the timing stage's swaps, and
+501 nets rerouted). ``slack``, ``clocks`` and ``electrical`` failed because
+the revision had no pending rows then; they are now listed with the figures
+above. Besides the setup miss, slew is over at 777 pins at SS (the base's 542
+and the patch's unbuffered nets), ``u_config/eco2_select_39/Y`` is over its
+capacitance limit (48.1 fF against 46.1 fF), hold is -9.8 ps at FF as on the
+base, and the port register skew is 59.6 ps at SS. The layout picture is
+``runs/kvg_top_eco2_routed.png``.
+
+Hand-off views
+--------------
+
+``make views-kvg_part views-kvg_top`` wrote the base views of both levels
+from their final databases and sign-off extractions, and ``make
+views-kvg_top-eco2`` those of eco2, each Liberty view in a session of its
+own. Each set was read back at SS, TT and FF in the functional mode and at SS
+in shift mode, with every loaded driver's parasitics: 4 of 4 pass at each
+level and revision. The first base run read back stale files (the netlist and
+SPEF of an earlier layout, 4,200 loaded drivers without parasitics), because
+make had been given the final database as old (``-o``) and so kept the views
+that depend on it; with those files removed and make run without that flag,
+the views were written again from the current database and passed. Worst
+slack as the views read back (the timing views' own arcs, without sign-off's
+OCV):
+
+.. code-block:: text
+
+   view set        setup SS     hold FF
+   kvg_top          -12.9 ps    -19.0 ps
+   kvg_top-eco2   -1577.4 ps    -19.3 ps

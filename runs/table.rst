@@ -497,3 +497,14 @@ macros over its core.
      - 0
      - 46,499
      - 84.20 %
+
+   * - :doc:`kvg_top_eco` (eco2 on eco1's final database, ECO stage of commit 3e22f21 and the ECO timing stage)
+     - ``kvg_top``
+     - ECO timing stage, its own extraction; sign-off: setup -1,577.4 (the eviction acknowledge), hold -9.8
+     - -1,472.7
+     - not read
+     - -7.7 (sign-off -9.8)
+     - 0
+     - 0
+     - 46,638
+     - 84.22 %
