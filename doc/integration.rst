@@ -275,7 +275,10 @@ Hand-off views
 --------------
 
 ``make views`` builds these views for both levels, in the base and in the ECO
-revision.
+revision ``eco2``. Every set is read back with its parasitics. The ``eco2``
+set is not signed off: its timing views carry a setup miss of about 1.6 ns at
+SS on the eviction acknowledge into the fetch port (see the README), so time
+the chip against the base views until that revision is built again.
 
 .. list-table::
    :header-rows: 1
