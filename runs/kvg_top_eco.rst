@@ -741,3 +741,23 @@ OCV):
    view set        setup SS     hold FF
    kvg_top          -12.9 ps    -19.0 ps
    kvg_top-eco2   -1577.4 ps    -19.3 ps
+
+Own checks of the revisions
+---------------------------
+
+``make eco-checks-eco2``, and the same checks run one by one for eco1, on the
+final databases above (the target's scan, partition and timeout settings had
+been empty, and its RTL list broken over lines, until commit da46cd4):
+
+.. code-block:: text
+
+   check                  eco1                                  eco2
+   scan shift             20 of 20 chains pass (624 s)          20 of 20 chains pass (685 s)
+   four-state run         XCHECK PASS                           XCHECK PASS
+   SLVT share             top 7.98 %, unit 2.84 %               top 13.48 %, unit 4.73 %
+   flat timing, SS        setup -12.9 ps (2), hold -4.8 ps      setup -1,577.4 ps (1,618), hold -8.5 ps
+   flat timing, FF        setup +131.7 ps, hold -24.5 ps        setup -576.3 ps, hold -24.1 ps
+
+Flat timing fails on eco1 as on the base (the distributor's loop at SS and
+``out3_ready`` into ``u_part3`` at FF), and on eco2 also on its own setup
+miss.

@@ -97,7 +97,7 @@ views, so slack figures are estimates.
 | Clock slew | 60 ps at TT | partition 36.3 ps; top 83.9 ps on two pins, fifth run after repair | partition closure, top closure |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 7.85% after the repair stage of commit db81b86, unit 2.80% (`make vt-share`) | partition closure, top closure |
+| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 7.85% after the repair stage of commit db81b86, unit 2.80%; eco1 7.98% (unit 2.84%), eco2 13.48% (unit 4.73%) after their timing stages (`make vt-share`) | partition closure, top closure, ECO record |
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
@@ -108,9 +108,9 @@ views, so slack figures are estimates.
 | Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.6 mW with each partition at its own run's figure (fifth run after repair) | partition closure, top closure |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its fifth run after the repair of commit db81b86 | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
-| Scan shift through every chain | all chains pass | top 20 of 20 on the fifth run after the repair of commit db81b86 (569 s); partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 on its final database with the ECO timing stage (624 s) | top closure, `make signoff` scan items, ECO record |
+| Scan shift through every chain | all chains pass | top 20 of 20 on the fifth run after the repair of commit db81b86 (569 s); partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 (624 s) and eco2 20 of 20 (685 s) on their final databases | top closure, `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
-| Flat timing across the hierarchy | met | setup -12.9 ps at SS and hold -24.5 ps at FF on the top's fifth run after the repair of commit db81b86 | top closure |
+| Flat timing across the hierarchy | met | setup -12.9 ps at SS and hold -24.5 ps at FF on the top's fifth run after the repair of commit db81b86; eco1 the same; eco2 setup -1,577.4 ps at SS (its acknowledge path), hold -24.1 ps at FF | top closure, ECO record |
 
 The window depth stays at 16 entries. The unit's measured size is above the
 requirements' estimate of about 112,000 cells because the top is about twice
