@@ -635,7 +635,11 @@ netlist, DRC on the command's draw, LVS, ``frozen`` and equivalence with the
 patched RTL's synthesis among them. ``goals`` failed only on its pending
 row (22 cells added and 0 moved against 200, and the workload figure within
 its bound), which is now removed. ``record`` failed because
-``runs/signoff.csv`` had no row for the revision. ``slack``, ``clocks`` and
+``runs/signoff.csv`` had no row for the revision; its figures were then
+written by runs of the same configuration with ``--only`` and ``--record``
+(bench, size and placement; slack, power, routing, exceptions and
+constrained; frozen and goals), and the ECO sign-off target now records as a
+level's does, as eco2's run below did. ``slack``, ``clocks`` and
 ``electrical`` are open on the base's own misses only. ``frozen`` counts 58
 cells resized (the timing stage's swaps) and 216 nets rerouted. The layout
 picture is ``runs/kvg_top_eco1_routed.png``.
