@@ -160,13 +160,13 @@ shift, on the same port. It has no other clock and no divider. There are 20
 scan chains, numbered as on the Interface page. The pins of chains 16 to 19 are
 on the west edge with ``clk``, and those of each partition's four chains on the
 north edge just west of that partition. Hold ``scan_en`` high only in shift,
-where it also opens every clock gate, and low in functional mode. In the first
-placement runs a partition chain holds 822 flops and a top chain about 1,500.
-The final lengths come with the final netlist.
+where it also opens every clock gate, and low in functional mode. On the top's
+final database the 20 chains hold up to 1,573 flops each (the scan shift run
+of the top closure record), so a shift takes about 1,600 cycles.
 
 The clock enters on the west edge and runs east along the strip on an M6
 trunk with a wide rule and a buffer in the channel west of each partition. On
-the signed-off top (the fifth run after the repair stage of commit db81b86,
+the top's final database (the fifth run after the repair stage of commit db81b86,
 top sign-off record) the registers sit on average 647.6 ps after the ``clk``
 port at SS, 514.7 ps at TT and 441.7 ps at FF. The port budgets below count
 from that mean arrival, so the chip's clock tree should balance ``clk``
@@ -226,7 +226,7 @@ Pin map and port timing of the views
 
 The tables below are generated from the top's LEF abstract and its three
 timing views (``make views-kvg_top``, then ``make integration-tables``), here
-from the views of the signed-off top, the fifth run after the repair stage of
+from the base views of the top, the fifth run after the repair stage of
 commit db81b86. Every time in the timing views counts from the ``clk`` pin, so
 the block's clock insertion delay is part of each setup, hold and
 clock-to-output figure. That makes setup requirements negative and hold
@@ -250,7 +250,7 @@ straps cross. The feed points are listed in the ``[power]`` table of
 ``signoff/kvg_top.toml``. The flow's own static IR run on that grid, with each
 partition drawn as one terminal at its signed-off power, reads 2.01% on VDD and
 2.10% on VSS against the top's 2.5% (top power record). Sign-off measured
-2.05% on VDD and 2.09% on VSS (14.6 mV) on the signed-off top, the fifth run
+2.05% on VDD and 2.09% on VSS (14.6 mV) on the top's final database, the fifth run
 after the repair stage of commit db81b86, from the same feed points and with
 the unit at 321.6 mW on the workload at TT (top sign-off record). Each level's power, and the top's analysis with the
 partitions' current included, come from their sign-off runs. Macro power is

@@ -72,12 +72,17 @@ The figures below come from the sign-off runs named beside them.
   stopped at its first net (now fixed, not rebuilt). The revision's RTL needs
   a register in that path (ECO record), so `eco2` is not done.
 - Hand-off views: the base views of both levels (GDS, LEF, Liberty at SS, TT
-  and FF, netlist, SPEF per corner, SDC of each mode) are written from the
-  signed-off databases and read back, 4 of 4 at each level. The views of
-  `eco2`, the revision handed off, are written from its final database and read back, 4 of 4, with its timing misses as they stand.
+  and FF, netlist, SPEF per corner, SDC of each mode) are written from their
+  final databases and sign-off extractions and read back, 4 of 4 at each
+  level. The views of `eco2`, the revision handed off, are written and read
+  back the same way, 4 of 4, with its timing misses as they stand.
   `doc/integration.rst` gives the outline, the pin map by edge and the port
-  timing at each corner, generated from these views, with the clock
-  insertion delay and IR drop of the signed-off top.
+  timing at each corner, generated from the base views, with the clock
+  insertion delay and IR drop of the top's sign-off run.
+- Builds on record: the base top from the repair stage of commit db81b86;
+  `eco1` and `eco2` from the ECO stage of commit 3e22f21 and the ECO timing
+  stage of commit 3b05750. The ECO stage's slew repair changed after them
+  (commit 8300975); a run of it without its route gave `eco1` the same cells.
 
 **RTL freeze** was declared at commit fc427b3. One change was made after it,
 at the cause that the top closure record names for the window loop: the intake
