@@ -13,27 +13,52 @@ diff -ruN b/rtl/kvg_config.sv c2/rtl/kvg_config.sv
    input  logic        fetch_full,
    output logic        answer_valid,
    output logic [7:0]  answer_tag,
-@@ -115,8 +120,9 @@
+@@ -62,6 +67,9 @@
+   logic [11:0] capture_address;
+   logic [7:0]  capture_tag;
+   logic [31:0] register_value;
++  logic [4:0]  slot_select;
++  logic        slot_selected;
++  logic        evict_free;
+ 
+   logic [3:0]  error;
+   logic [3:0]  error_clear;
+@@ -115,8 +123,15 @@
      end
    end
  
 -  // Read the registers
 -  assign slot_index = capture_address[4:0];
-+  // Read the registers. The slot select follows the evicting slot while no
-+  // read uses it, so the acknowledge needs no selector of its own.
-+  assign slot_index = capture ? capture_address[4:0] : evict_slot;
++  // Register the read-back slot select
++  // It takes a read's slot as the read takes effect and the evicting slot in
++  // every other cycle, so the acknowledge shares the read-back fields and the
++  // read-back path still starts at a register.
++  always_ff @(posedge clk) begin
++    slot_select <= (execute & is_read) ? address[4:0] : evict_slot;
++  end
++
++  assign slot_index = slot_select;
  
    always_comb begin
      register_value = '0;
-@@ -136,6 +142,12 @@
+@@ -136,6 +151,21 @@
      end
    end
  
-+  // Queue the acknowledge once the evicting slot is free, after page fetches
-+  // and answers. It also waits while a packet takes effect, so that a read
-+  // keeps the fetch port word it found free.
-+  assign evict_acknowledge = evict_waiting & ~capture & ~execute & ~answer_valid & ~page_fetch & ~fetch_full
-+                             & (slot_fields[1:0] != kvg_pkg::SLOT_FILLING) & (slot_fields[19:9] == '0);
++  // Test the evicting slot
++  // The result is a cycle old when the acknowledge uses it. No row group can
++  // join the slot while its eviction waits, so a slot found free stays free.
++  // A result taken in a capture cycle belongs to the read's slot, and the
++  // answer that follows holds the acknowledge back for that cycle.
++  always_ff @(posedge clk) begin
++    slot_selected <= evict_waiting;
++    evict_free <= slot_selected & (slot_fields[1:0] != kvg_pkg::SLOT_FILLING) & (slot_fields[19:9] == '0);
++  end
++
++  // Queue the acknowledge after page fetches and answers
++  // It also waits while a packet takes effect or its read data is taken, so
++  // that a read keeps the fetch port word it found free.
++  assign evict_acknowledge = evict_waiting & evict_free & ~capture & ~execute & ~answer_valid & ~page_fetch & ~fetch_full;
 +
    // Hold the answer until it is pushed into the fetch port
    always_ff @(posedge clk) begin
