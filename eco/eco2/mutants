@@ -11,9 +11,8 @@ kvg_config.sv :: s/\& ~answer_valid \& ~page_fetch \& ~fetch_full/\& ~page_fetch
 kvg_config.sv :: s/\& ~answer_valid \& ~page_fetch \& ~fetch_full/\& ~answer_valid \& ~page_fetch/
 kvg_config.sv :: s/assign evict_acknowledge = evict_waiting \& evict_free \& ~capture \& ~execute/assign evict_acknowledge = evict_waiting \& evict_free \& ~execute/
 kvg_config.sv :: s/assign evict_acknowledge = evict_waiting \& evict_free \& ~capture \& ~execute/assign evict_acknowledge = evict_waiting \& evict_free \& ~capture/
-kvg_config.sv :: s/slot_select <= (execute \& is_read) ? address\[4:0\] : evict_slot;/slot_select <= address[4:0];/
-kvg_config.sv :: s/slot_select <= (execute \& is_read) ? address\[4:0\] : evict_slot;/slot_select <= capture ? address[4:0] : evict_slot;/
-kvg_config.sv :: s/slot_selected <= evict_waiting;/slot_selected <= 1'b1;/
+kvg_config.sv :: s/assign slot_index = capture ? capture_address\[4:0\] : evict_slot;/assign slot_index = capture_address[4:0];/
+kvg_config.sv :: s/evict_free <= evict_waiting \& /evict_free <= /
 kvg_config.sv :: s/evict_waiting \& evict_free \& ~capture/evict_waiting \& ~capture/
 kvg_translate.sv :: s/ \& ~(evict_open \& (allocation_pointer == evict_slot));/;/
 kvg_translate.sv :: s/assign stall = evict_open \& (decision_hit | decision_pending) \& (decision_slot == evict_slot);/assign stall = evict_open \& decision_hit \& (decision_slot == evict_slot);/

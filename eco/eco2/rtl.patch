@@ -13,35 +13,27 @@ diff -ruN b/rtl/kvg_config.sv c2/rtl/kvg_config.sv
    input  logic        fetch_full,
    output logic        answer_valid,
    output logic [7:0]  answer_tag,
-@@ -62,6 +67,9 @@
+@@ -62,6 +67,7 @@
    logic [11:0] capture_address;
    logic [7:0]  capture_tag;
    logic [31:0] register_value;
-+  logic [4:0]  slot_select;
-+  logic        slot_selected;
 +  logic        evict_free;
  
    logic [3:0]  error;
    logic [3:0]  error_clear;
-@@ -115,8 +123,15 @@
+@@ -115,8 +121,9 @@
      end
    end
  
 -  // Read the registers
 -  assign slot_index = capture_address[4:0];
-+  // Register the read-back slot select
-+  // It takes a read's slot as the read takes effect and the evicting slot in
-+  // every other cycle, so the acknowledge shares the read-back fields and the
-+  // read-back path still starts at a register.
-+  always_ff @(posedge clk) begin
-+    slot_select <= (execute & is_read) ? address[4:0] : evict_slot;
-+  end
-+
-+  assign slot_index = slot_select;
++  // Read the registers. The slot select follows the evicting slot while no
++  // read uses it, so the acknowledge needs no selector of its own.
++  assign slot_index = capture ? capture_address[4:0] : evict_slot;
  
    always_comb begin
      register_value = '0;
-@@ -136,6 +151,21 @@
+@@ -136,6 +143,20 @@
      end
    end
  
@@ -51,8 +43,7 @@ diff -ruN b/rtl/kvg_config.sv c2/rtl/kvg_config.sv
 +  // A result taken in a capture cycle belongs to the read's slot, and the
 +  // answer that follows holds the acknowledge back for that cycle.
 +  always_ff @(posedge clk) begin
-+    slot_selected <= evict_waiting;
-+    evict_free <= slot_selected & (slot_fields[1:0] != kvg_pkg::SLOT_FILLING) & (slot_fields[19:9] == '0);
++    evict_free <= evict_waiting & (slot_fields[1:0] != kvg_pkg::SLOT_FILLING) & (slot_fields[19:9] == '0);
 +  end
 +
 +  // Queue the acknowledge after page fetches and answers

@@ -137,7 +137,7 @@ diff -ruN a/model/kvg_ref_pkg.sv b/model/kvg_ref_pkg.sv
 +      end
 +      if (slot != evict_slot)
 +        error($sformatf("eviction acknowledge for slot %0d, slot %0d is evicting", slot, evict_slot));
-+      if (cycle < evict_edge + 4)
++      if (cycle < evict_edge + 3)
 +        error($sformatf("eviction acknowledge for slot %0d %0d cycles after the eviction", slot, cycle - evict_edge));
 +      if (slot_state[slot] == SLOT_FILLING)
 +        error($sformatf("eviction acknowledge for slot %0d while it is filling, %0d of 64 beats", slot,
@@ -551,7 +551,7 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 +      wait_fill_sent();
 +      evict_edge = model.evict_edge;
 +      wait_acknowledge(0, 40);
-+      if (cycle != evict_edge + 4)
++      if (cycle != evict_edge + 3)
 +        fail($sformatf("acknowledge of an empty slot %0d cycles after the eviction, the fetch port was free",
 +                       cycle - evict_edge));
 +      fetches = model.fetches;
