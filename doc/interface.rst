@@ -587,7 +587,7 @@ Fill of S
 The acknowledge
    Exactly one acknowledge is queued for each eviction that is taken. The unit
    tests S one cycle ahead, so the acknowledge is queued at the first edge X,
-   from E+4 on, such that after edge X-2 S was not filling and no row group of S
+   from E+3 on, such that after edge X-2 S was not filling and no row group of S
    was parked, in the distributor, queued in a partition or still being read
    from the banks. A stalled lookup has not left translation, so it never delays
    the acknowledge. The acknowledge is not queued in a cycle in
@@ -628,12 +628,12 @@ The table gives the outcome wherever an eviction meets another request.
      - Outcome in ``eco2``
    * - Release transferred back to back with its eviction (T = E+1)
      - The release is ignored, because the acknowledge cannot be queued before
-       edge E+4. The acknowledge follows as usual, and the eviction stays open
+       edge E+3. The acknowledge follows as usual, and the eviction stays open
        until the DMA sends the release again.
    * - Release after the DMA has taken the acknowledge
      - Always taken.
    * - Eviction of an empty slot
-     - The acknowledge is queued at edge E+4 if the fetch port is free for it.
+     - The acknowledge is queued at edge E+3 if the fetch port is free for it.
        S stays empty. Lookups whose entry names S miss as in the base revision,
        and a miss with the pointer at S waits for the release.
    * - Eviction of a ready slot with rows queued or parked

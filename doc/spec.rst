@@ -1162,17 +1162,15 @@ Eviction stall (eco2)
    registers only, so they stay off the memory address paths.
 
    The acknowledge needs the state of S, its rows in flight and its parked
-   groups. The configuration block's read-back slot select becomes a 5-bit
-   register (``slot_select``). It loads the slot of a read as the read takes
-   effect, and S in every other cycle, so the slot manager's read-back fields
-   give these values without a selector of their own, and the read-back path
-   still starts at a register. ``slot_selected`` marks a cycle in which the
-   select holds S, which is the cycle after one with ``evict_valid`` high.
-   In such a cycle ``evict_free`` registers whether S is not filling and both
-   counts are zero. The acknowledge is queued in a cycle in which
-   ``evict_valid`` and ``evict_free`` are high, and it clears ``evict_valid``.
-   It is held back in the cycles that the Interface page (ECO revisions, The
-   acknowledge) lists, which are those with one of these signals high.
+   groups. The configuration block's read-back select points at S in every
+   cycle in which no configuration read uses it, and the slot manager's
+   read-back fields then give these values without a selector of their own.
+   In every cycle in which ``evict_valid`` is high, ``evict_free`` registers
+   whether S is not filling and both counts are zero. The acknowledge is queued
+   in a cycle in which ``evict_valid`` and ``evict_free`` are high, and it
+   clears ``evict_valid``. It is held back in the cycles that the Interface
+   page (ECO revisions, The acknowledge) lists, which are those with one of
+   these signals high.
 
    .. list-table::
       :header-rows: 1
@@ -1191,17 +1189,18 @@ Eviction stall (eco2)
         - the fetch port is full
 
    Waiting while a packet takes effect keeps the word that a read has found
-   free for its answer. In a capture cycle the select holds the read's slot,
-   so the ``evict_free`` taken then belongs to another slot. It is used only in
-   the answer cycle that follows, which holds the acknowledge back. A filling
-   slot always has a parked group, the one of the miss that allocated it, so the
-   state test only repeats what the parked count already shows.
+   free for its answer. In a capture cycle the read-back select points at the
+   read's slot, so the ``evict_free`` taken then belongs to another slot. It is
+   used only in the answer cycle that follows, which holds the acknowledge
+   back. A filling slot always has a parked group, the one of the miss that
+   allocated it, so the state test only repeats what the parked count already
+   shows.
 
    The test result is one cycle old when the acknowledge uses it. While the
    eviction waits, no row group joins S, because a hit or pending lookup on S
    stalls and S is not allocated, so the counts only fall and a slot found free
-   stays free. The registered test keeps the 32-way field select off the fetch
-   port's word select.
+   stays free. The register keeps the 32-way field select off the fetch port's
+   word select.
 
    A release operation in the port register is taken when ``evict_open`` is
    high, ``evict_valid`` is low and its slot equals S (``release_take``). At the
@@ -1228,17 +1227,17 @@ Eviction stall (eco2)
    The decision register first sees the eviction in the cycle after edge E+1.
    A row group that leaves translation at edge E+1 therefore counts in flight,
    and a miss can still allocate S at that edge. The first test of S reads the
-   counts after edge E+2, so they already hold every row group that the stall
-   lets through, and the first acknowledge can be queued at edge E+4.
+   counts after edge E+1, so they already hold every row group that the stall
+   lets through, and the first acknowledge can be queued at edge E+3.
 
 Sizes
-   ``eco1`` adds one flop and ``eco2`` eight (``evict_open``, the five of
-   ``slot_select``, ``slot_selected`` and ``evict_free``). The spare flops
-   placed for the late changes number 10. The patched RTL is synthesized with
-   the top's own script by ``make eco-synth`` for the equivalence check of the
-   final netlist, and ``make eco-cells`` counts the cells of each unit against
-   the synthesis it builds on. The table gives the counts of ``make eco-cells``
-   for each revision with the patches of commit f81f7c7.
+   ``eco1`` adds one flop and ``eco2`` two (``evict_open`` and
+   ``evict_free``). The spare flops placed for the late changes number 10. The
+   patched RTL is synthesized with the top's own script by ``make eco-synth``
+   for the equivalence check of the final netlist, and ``make eco-cells``
+   counts the cells of each unit against the synthesis it builds on. The table
+   gives the counts of ``make eco-cells`` for each revision with the patches of
+   commit fa0d471.
 
    .. list-table::
       :header-rows: 1
@@ -1248,7 +1247,7 @@ Sizes
         - ``eco2`` against ``eco1``
       * - configuration
         - +8, one flop
-        - +30, seven flops
+        - +16, one flop
       * - distributor
         - +1
         - 0
@@ -1266,7 +1265,7 @@ Sizes
         - -30
       * - total
         - -18
-        - +293
+        - +279
 
    A new synthesis maps a changed unit afresh, and even a unit that the patch
    leaves alone can move, as translation does in ``eco1``. These figures
@@ -1274,8 +1273,8 @@ Sizes
    its sign-off counts against the goal of 200 cells. The function added by
    ``eco2`` is smaller. It is one gate and one decode term for the ready bit of
    each of the 32 slots, four 5-bit compares with S, the two gates that turn a
-   hit on S into a miss at the release, the slot select register and its input
-   select, the registered test of S, the acknowledge, the fetch port's word
+   hit on S into a miss at the release, the select of S into the read-back
+   fields, the registered test of S, the acknowledge, the fetch port's word
    select and the next-state logic of the three eviction registers.
 
 Building a revision
