@@ -724,6 +724,83 @@ capacitance limit (48.1 fF against 46.1 fF), hold is -9.8 ps at FF as on the
 base, and the port register skew is 59.6 ps at SS. The layout picture is
 ``runs/kvg_top_eco2_routed.png``.
 
+eco2 with a registered test of the evicting slot
+------------------------------------------------
+
+The acknowledge of the first eco2 build ran in one cycle from the read-back
+slot select through the slot manager's 32-way field mux into the fetch port's
+push select. Two new forms of the RTL patch were written and run here, each
+with its bench and mutant runs.
+
+The first (commit f81f7c7) made the read-back select a register of its own
+(``field_slot``), loaded with a read's slot as it takes effect and with S
+otherwise, and registered the test of S. Its bench runs passed (21 of 21) and
+its mutants were caught (28 of 28), but its netlist patch did not suit the
+database. Synthesis names the base's select bits after the port they drive
+(``u_config/slot_index[k]_reg``), so the new register took those names and
+paired with flops that sit behind the ``capture_address`` clock gate. With the
+port renamed, the patch paired correctly and was proven, but at 221 cells
+against the 200-cell goal, most of them a rebuilt read-back cone
+(``eco_derive: eco2 PASS in round 5, 221 cells``). It was not built.
+
+The second (commit fa0d471) keeps the shared select of the first build and
+registers only the test (``evict_free``, one flop), so the acknowledge is
+queued from edge E+3 on. Two mutants of an intermediate form of it survived,
+because its capture-cycle term in the test and the answer term in the
+acknowledge covered the same cycle, and the test's term was dropped before
+the commit. Bench 21 of 21, mutants 27 of 27, and the patch was proven in
+round 3 at 172 cells. ``make eco2`` then ran eco1's ECO stage again, since
+its script had changed in commit 8300975, and the route gave a database
+byte-identical to eco1's earlier one (``8_eco.odb`` md5 b8a0a542...), so eco1's
+timing stage, final database and sign-off stand. The ECO stage of eco2:
+
+.. code-block:: text
+
+   [15:32:47] patch: 158 new cells (0 ties), 14 spares used
+   [15:32:48] repair on the patch: 860 held cells freed on its nets, 2 nets reach a clock gate or block and keep their drive
+   [INFO RSZ-0038] Inserted 43 buffers in 22 nets.
+   [15:33:11] 201 cells added, 2 moved, 14 spares used, 15 removed, 394 nets to route again
+   [16:12:22] eco2 route: 0 DRC markers
+
+The slew repair now ran over the patch's nets (43 buffers, 8 resized cells),
+and the route took 39 minutes to 0 markers. The ECO timing stage read setup
+-559.3 ps before its swaps and -377.1 ps after them, with 2,330 cells swapped
+to SLVT over 12 rounds and every one of the 2,000 paths it reads still under
+its margin.
+
+Sign-off (``signoff run signoff/kvg_top.eco2.toml -j 12 --record``):
+
+
+.. code-block:: text
+
+   SIGNOFF FAIL kvg_top-eco2 (not signed off): 26 passed; failed: goals; open:
+   slack, clocks, electrical; not applicable: antenna, rebuilt, faults, record
+
+It ran every check in 1,751 s. Routing, LVS, DRC on the command's draw,
+``frozen``, equivalence with the patched RTL's synthesis, ``rtl``, IR drop, the
+bench group, mutants and the gate-level run pass. ``goals`` fails at 203 cells
+added or moved against 200. ``slack``, ``clocks`` and ``electrical`` are open
+on the rows of the first build, and their figures are now these.
+
+Setup misses at SS by -459.3 ps (1,436 endpoints), at TT by -95.8 ps and at
+FF by -12.9 ps. The worst paths read:
+
+.. code-block:: text
+
+   -459.3 ps  u_park/entry_valid[1]_reg -> u_fetch/fetch_kind[1]_reg  (page fetch, acknowledge, push select)
+   -299.6 ps  u_config/capture_reg -> u_config/eco2_evict_free_reg     (select, field mux, test)
+   -154.6 ps  u_config/capture_reg -> u_config/answer_data[24]_reg     (read-back through the new select)
+   -117.4 ps  u_park/entry_valid[1]_reg -> u_park/entry_group[7][28]_reg (parking full, allocation)
+
+Three causes are visible in these paths. The acknowledge waits for
+``page_fetch``, so the allocation's path into the fetch port gains the
+acknowledge's gates and its 11-load net. The test of S still starts at the
+select mux, whose select, ``capture``, reaches it through two buffers of 55
+and 14 loads (270 ps at SS), and then runs the 32-way field mux and an 11-bit
+compare of patch cells. The same select costs the read-back about 150 ps.
+Slew is over at 582 pins at SS (the base's 542 and 40 on the patch's nets),
+and the ECO adds 203 cells (201 new and 2 moved) against the goal of 200.
+
 Hand-off views
 --------------
 

@@ -52,16 +52,16 @@ kvg_top-eco2,bench_cycles,25587
 kvg_top-eco2,bench_latency_max_cycles,88
 kvg_top-eco2,bench_latency_unloaded_max_cycles,15
 kvg_top-eco2,bench_row_pairs_per_kcycle,1999
-kvg_top-eco2,cell_area_um2,6386.38
+kvg_top-eco2,cell_area_um2,6393.77
 kvg_top-eco2,core_area_um2,157911
 kvg_top-eco2,die_area_um2,158071
-kvg_top-eco2,eco_cells_added_or_moved,149
+kvg_top-eco2,eco_cells_added_or_moved,203
 kvg_top-eco2,excepted_endpoints,0
 kvg_top-eco2,exceptions,2
-kvg_top-eco2,hold_slack_ns,-0.009831
+kvg_top-eco2,hold_slack_ns,-0.009568
 kvg_top-eco2,period_ns,0.943
-kvg_top-eco2,power_mw,321.691
-kvg_top-eco2,setup_slack_ns,-1.57742
-kvg_top-eco2,synth_cells,31194
-kvg_top-eco2,timed_endpoints,38670
-kvg_top-eco2,wire_length_um,957648
+kvg_top-eco2,power_mw,321.69
+kvg_top-eco2,setup_slack_ns,-0.459263
+kvg_top-eco2,synth_cells,31210
+kvg_top-eco2,timed_endpoints,38674
+kvg_top-eco2,wire_length_um,959382

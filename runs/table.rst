@@ -508,3 +508,14 @@ macros over its core.
      - 0
      - 46,638
      - 84.22 %
+
+   * - :doc:`kvg_top_eco` (eco2's second build, patch of commit fa0d471 with its slot test registered, ECO stage of commit 8300975)
+     - ``kvg_top``
+     - ECO timing stage, its own extraction; sign-off: setup -459.3, hold -9.6, 203 cells added or moved
+     - -377.1
+     - -64,991.8
+     - -7.8 (sign-off -9.6)
+     - 0
+     - 0
+     - not read
+     - not read
