@@ -5,16 +5,16 @@ kvg_fill_port.sv :: s/(port_op == 2'd3) \& evict_open \& ~evict_valid/(port_op =
 kvg_fill_port.sv :: s/evict_open <= evict_take | (evict_open \& ~release_take);/evict_open <= evict_take | evict_open;/
 kvg_fill_port.sv :: s/evict_valid <= evict_take | (evict_valid \& ~evict_acknowledge);/evict_valid <= evict_take | evict_valid;/
 kvg_fill_port.sv :: s/    if (evict_take) begin/    if (port_valid) begin/
-kvg_config.sv :: s/(slot_fields\[19:9\] == '0);/(slot_fields[19:16] == '0);/
-kvg_config.sv :: s/\& ~answer_valid \& ~page_fetch \& ~fetch_full/\& ~answer_valid \& ~fetch_full/
-kvg_config.sv :: s/\& ~answer_valid \& ~page_fetch \& ~fetch_full/\& ~page_fetch \& ~fetch_full/
-kvg_config.sv :: s/\& ~answer_valid \& ~page_fetch \& ~fetch_full/\& ~answer_valid \& ~page_fetch/
+kvg_config.sv :: s/evict_free <= evict_waiting \& slot_idle\[evict_slot\];/evict_free <= slot_idle[evict_slot];/
+kvg_config.sv :: s/evict_free <= evict_waiting \& slot_idle\[evict_slot\];/evict_free <= evict_waiting;/
+kvg_config.sv :: s/evict_free <= evict_waiting \& slot_idle\[evict_slot\];/evict_free <= evict_waiting \& slot_idle[0];/
+kvg_config.sv :: s/\& ~answer_valid \& ~fetch_full;/\& ~fetch_full;/
+kvg_config.sv :: s/\& ~answer_valid \& ~fetch_full;/\& ~answer_valid;/
 kvg_config.sv :: s/assign evict_acknowledge = evict_waiting \& evict_free \& ~capture \& ~execute/assign evict_acknowledge = evict_waiting \& evict_free \& ~execute/
 kvg_config.sv :: s/assign evict_acknowledge = evict_waiting \& evict_free \& ~capture \& ~execute/assign evict_acknowledge = evict_waiting \& evict_free \& ~capture/
-kvg_config.sv :: s/assign slot_index = capture ? capture_address\[4:0\] : evict_slot;/assign slot_index = capture_address[4:0];/
-kvg_config.sv :: s/evict_free <= evict_waiting \& /evict_free <= /
 kvg_config.sv :: s/evict_waiting \& evict_free \& ~capture/evict_waiting \& ~capture/
-kvg_translate.sv :: s/ \& ~(evict_open \& (allocation_pointer == evict_slot));/;/
+kvg_translate.sv :: s/ \& ~evict_acknowledge;/;/
+kvg_translate.sv :: s/ \& ~(evict_open \& (allocation_pointer == evict_slot))$//
 kvg_translate.sv :: s/assign stall = evict_open \& (decision_hit | decision_pending) \& (decision_slot == evict_slot);/assign stall = evict_open \& decision_hit \& (decision_slot == evict_slot);/
 kvg_translate.sv :: s/assign stall = evict_open \& (decision_hit | decision_pending) \& (decision_slot == evict_slot);/assign stall = evict_open \& decision_pending \& (decision_slot == evict_slot);/
 kvg_translate.sv :: s/      decision_miss <= 1'b1;/      decision_miss <= 1'b0;/

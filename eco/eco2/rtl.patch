@@ -7,7 +7,7 @@ diff -ruN b/rtl/kvg_config.sv c2/rtl/kvg_config.sv
  
 +  input  logic        evict_waiting,
 +  input  logic [4:0]  evict_slot,
-+  input  logic        page_fetch,
++  input  logic [31:0] slot_idle,
 +  output logic        evict_acknowledge,
 +
    input  logic        fetch_full,
@@ -21,35 +21,23 @@ diff -ruN b/rtl/kvg_config.sv c2/rtl/kvg_config.sv
  
    logic [3:0]  error;
    logic [3:0]  error_clear;
-@@ -115,8 +121,9 @@
-     end
-   end
- 
--  // Read the registers
--  assign slot_index = capture_address[4:0];
-+  // Read the registers. The slot select follows the evicting slot while no
-+  // read uses it, so the acknowledge needs no selector of its own.
-+  assign slot_index = capture ? capture_address[4:0] : evict_slot;
- 
-   always_comb begin
-     register_value = '0;
-@@ -136,6 +143,20 @@
+@@ -136,6 +142,20 @@
      end
    end
  
 +  // Test the evicting slot
 +  // The result is a cycle old when the acknowledge uses it. No row group can
-+  // join the slot while its eviction waits, so a slot found free stays free.
-+  // A result taken in a capture cycle belongs to the read's slot, and the
-+  // answer that follows holds the acknowledge back for that cycle.
++  // join the slot while its eviction waits, so a slot found idle stays idle. A
++  // filling slot always has a parked group, so it is never idle.
 +  always_ff @(posedge clk) begin
-+    evict_free <= evict_waiting & (slot_fields[1:0] != kvg_pkg::SLOT_FILLING) & (slot_fields[19:9] == '0);
++    evict_free <= evict_waiting & slot_idle[evict_slot];
 +  end
 +
-+  // Queue the acknowledge after page fetches and answers
-+  // It also waits while a packet takes effect or its read data is taken, so
-+  // that a read keeps the fetch port word it found free.
-+  assign evict_acknowledge = evict_waiting & evict_free & ~capture & ~execute & ~answer_valid & ~page_fetch & ~fetch_full;
++  // Queue the acknowledge ahead of page fetches
++  // It waits for a read-back answer, and while a packet takes effect or its
++  // read data is taken, so that a read keeps the fetch port word it found
++  // free. Translation holds back an allocation in the acknowledge's cycle.
++  assign evict_acknowledge = evict_waiting & evict_free & ~capture & ~execute & ~answer_valid & ~fetch_full;
 +
    // Hold the answer until it is pushed into the fetch port
    always_ff @(posedge clk) begin
@@ -168,7 +156,7 @@ diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
  
    // Partition pins
    logic [3:0]    req_valid;
-@@ -256,9 +259,9 @@
+@@ -256,9 +259,10 @@
      .page_fetch_frame   (page_fetch_frame),
      .drop_error         (drop_error),
      .pending_outcome    (pending_outcome),
@@ -178,10 +166,11 @@ diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
 +    .evict_open         (evict_open),
 +    .release_take       (release_take),
 +    .evict_slot         (operation_slot),
++    .evict_acknowledge  (evict_acknowledge),
      .idle               (translate_idle)
    );
  
-@@ -302,6 +305,7 @@
+@@ -302,6 +306,7 @@
      .allocate           (allocate),
      .beat_accept        (beat_accept),
      .beat_slot          (beat_slot),
@@ -189,7 +178,7 @@ diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
      .leave_valid        (leave_valid),
      .leave_slot         (leave_slot),
      .leave_rows         (leave_rows),
-@@ -367,6 +371,9 @@
+@@ -367,6 +372,9 @@
      .evict_valid     (evict_valid),
      .release_valid   (evict_release_valid),
      .operation_slot  (operation_slot),
@@ -199,7 +188,7 @@ diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
      .part_fill_valid (part_fill_valid),
      .part_fill_slot  (part_fill_slot),
      .part_fill_beat  (part_fill_beat),
-@@ -379,11 +386,11 @@
+@@ -379,11 +387,11 @@
      .rst_n       (unit_rst_n),
      .rst_n_pin   (rst_n),
      .scan_en     (scan_en),
@@ -215,18 +204,18 @@ diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
      .full        (fetch_full),
      .fetch_valid (fetch_valid),
      .fetch_ready (fetch_ready),
-@@ -428,6 +435,10 @@
+@@ -428,6 +436,10 @@
      .parked_total       (parked_total),
      .error_set          (error_set),
      .pending_set        (pending_outcome),
 +    .evict_waiting      (evict_valid),
 +    .evict_slot         (operation_slot),
-+    .page_fetch         (page_fetch),
++    .slot_idle          (slot_idle),
 +    .evict_acknowledge  (evict_acknowledge),
      .fetch_full         (fetch_full),
      .answer_valid       (answer_valid),
      .answer_tag         (answer_tag),
-@@ -561,7 +572,7 @@
+@@ -561,7 +573,7 @@
  
    // verilator lint_off UNUSEDSIGNAL
    logic unused_bits;
@@ -238,7 +227,7 @@ diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
 diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
 --- b/rtl/kvg_translate.sv
 +++ c2/rtl/kvg_translate.sv
-@@ -56,9 +56,9 @@
+@@ -56,9 +56,10 @@
    output logic        drop_error,
    output logic        pending_outcome,
  
@@ -248,10 +237,11 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
 +  input  logic        evict_open,
 +  input  logic        release_take,
 +  input  logic [4:0]  evict_slot,
++  input  logic        evict_acknowledge,
  
    output logic        idle
  );
-@@ -95,12 +95,14 @@
+@@ -95,12 +96,14 @@
    logic [LOOKUP_WIDTH-1:0] issue_lookup;
    logic                    allocation_ready;
    logic [10:0]             decision_key;
@@ -266,12 +256,13 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
    logic                    owner_match;
    logic                    outcome_hit;
    logic                    outcome_pending;
-@@ -109,16 +111,20 @@
+@@ -109,16 +112,21 @@
    // Decision register actions
    assign decision_key = decision_lookup[62:52];
    assign decision_rows = 3'(decision_lookup[51]) + 3'(decision_lookup[50]) + 3'(decision_lookup[49]) + 3'(decision_lookup[48]);
 -  assign allocation_ready = pointer_free & ~fetch_full & ~park_full;
-+  assign allocation_ready = pointer_free & ~fetch_full & ~park_full & ~(evict_open & (allocation_pointer == evict_slot));
++  assign allocation_ready = pointer_free & ~fetch_full & ~park_full & ~(evict_open & (allocation_pointer == evict_slot))
++                            & ~evict_acknowledge;
    assign allocate = decision_valid & decision_miss & allocation_ready;
  
 +  // Stall a hit or a pending lookup on the evicting slot until the release.
@@ -289,7 +280,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
        end else if (decision_miss) begin
          advance = allocation_ready;
        end
-@@ -186,7 +192,13 @@
+@@ -186,7 +194,13 @@
    assign entry_resident = owner_entry[37];
    assign entry_slot = owner_entry[36:32];
    assign owner_match = state_rdata[11] & (state_rdata[10:0] == owner_lookup[62:52]);
@@ -304,7 +295,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
    assign outcome_pending = entry_valid & entry_resident & owner_match & slot_filling[entry_slot];
    assign outcome_miss = entry_valid & ~outcome_hit & ~outcome_pending;
  
-@@ -225,6 +237,13 @@
+@@ -225,6 +239,13 @@
          decision_slot <= entry_slot;
          decision_frame <= owner_entry[31:0];
        end
@@ -318,7 +309,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
      end
    end
  
-@@ -267,9 +286,9 @@
+@@ -267,9 +288,9 @@
    // Row group of the decision register, on its slot or the allocated one
    assign decision_group = {decision_miss ? allocation_pointer : decision_slot, decision_lookup[62:0]};
  
@@ -330,7 +321,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
    assign park_group = decision_group;
  
    // Rows count as in flight from the edge their group leaves translation
-@@ -286,11 +305,9 @@
+@@ -286,11 +307,9 @@
  
    assign idle = ~read_valid & ~owner_valid & ~decision_valid & replay_empty;
  
