@@ -1161,24 +1161,21 @@ Eviction stall (eco2)
    A miss also waits while the allocation pointer equals S. Both compares take
    registers only, so they stay off the memory address paths.
 
-   The acknowledge needs the state of S, its rows in flight and its parked
-   groups. The configuration block's read-back select points at S in every
-   cycle in which no configuration read uses it, and the slot manager's
-   read-back fields then give these values without a selector of their own.
-   In every cycle in which ``evict_valid`` is high, ``evict_free`` registers
-   whether S is not filling and both counts are zero. The acknowledge is queued
-   in a cycle in which ``evict_valid`` and ``evict_free`` are high, and it
-   clears ``evict_valid``. It is held back in the cycles that the Interface
-   page (ECO revisions, The acknowledge) lists, which are those with one of
-   these signals high.
+   The acknowledge needs S to be idle, with no row group in flight and none
+   parked. The slot manager already gives that for every slot
+   (``slot_idle``), for allocation, and a filling slot is never idle, because
+   it always has the parked group of the miss that allocated it. In every cycle
+   in which ``evict_valid`` is high, ``evict_free`` registers the idle bit of
+   S. The acknowledge is queued in a cycle in which ``evict_valid`` and
+   ``evict_free`` are high, and it clears ``evict_valid``. It is held back in
+   the cycles that the Interface page (ECO revisions, The acknowledge) lists,
+   which are those with one of these signals high.
 
    .. list-table::
       :header-rows: 1
 
       * - Signal
         - Cycle
-      * - ``page_fetch``
-        - a page fetch is queued
       * - ``answer_valid``
         - a read-back answer is queued
       * - ``execute``
@@ -1189,18 +1186,17 @@ Eviction stall (eco2)
         - the fetch port is full
 
    Waiting while a packet takes effect keeps the word that a read has found
-   free for its answer. In a capture cycle the read-back select points at the
-   read's slot, so the ``evict_free`` taken then belongs to another slot. It is
-   used only in the answer cycle that follows, which holds the acknowledge
-   back. A filling slot always has a parked group, the one of the miss that
-   allocated it, so the state test only repeats what the parked count already
-   shows.
+   free for its answer. The acknowledge goes ahead of a page fetch.
+   Translation does not allocate in a cycle in which the acknowledge is
+   queued, so the miss waits one cycle, and the acknowledge takes only
+   registers and the packet's own terms, which keeps it off the allocation's
+   path into the fetch port.
 
    The test result is one cycle old when the acknowledge uses it. While the
    eviction waits, no row group joins S, because a hit or pending lookup on S
-   stalls and S is not allocated, so the counts only fall and a slot found free
-   stays free. The register keeps the 32-way field select off the fetch port's
-   word select.
+   stalls and S is not allocated, so the counts only fall and a slot found idle
+   stays idle. The test is a 32-way select of one bit by S, which is a
+   register, so it stays off the read-back path.
 
    A release operation in the port register is taken when ``evict_open`` is
    high, ``evict_valid`` is low and its slot equals S (``release_take``). At the
@@ -1237,7 +1233,7 @@ Sizes
    for the equivalence check of the final netlist, and ``make eco-cells``
    counts the cells of each unit against the synthesis it builds on. The table
    gives the counts of ``make eco-cells`` for each revision with the patches of
-   commit fa0d471.
+   commit 43d8c44.
 
    .. list-table::
       :header-rows: 1
@@ -1247,7 +1243,7 @@ Sizes
         - ``eco2`` against ``eco1``
       * - configuration
         - +8, one flop
-        - +16, one flop
+        - +48, one flop
       * - distributor
         - +1
         - 0
@@ -1259,13 +1255,13 @@ Sizes
         - +38
       * - translation
         - -27
-        - +255
+        - +133
       * - top level glue
         - 0
         - -30
       * - total
         - -18
-        - +279
+        - +189
 
    A new synthesis maps a changed unit afresh, and even a unit that the patch
    leaves alone can move, as translation does in ``eco1``. These figures
@@ -1273,9 +1269,9 @@ Sizes
    its sign-off counts against the goal of 200 cells. The function added by
    ``eco2`` is smaller. It is one gate and one decode term for the ready bit of
    each of the 32 slots, four 5-bit compares with S, the two gates that turn a
-   hit on S into a miss at the release, the select of S into the read-back
-   fields, the registered test of S, the acknowledge, the fetch port's word
-   select and the next-state logic of the three eviction registers.
+   hit on S into a miss at the release, the select of S's idle bit and its
+   register, the acknowledge, the allocation's wait for it, the fetch port's
+   word select and the next-state logic of the three eviction registers.
 
 Building a revision
    The patches are in ``eco/<revision>/``. ``rtl.patch`` changes the RTL and
