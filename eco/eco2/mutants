@@ -8,12 +8,12 @@ kvg_fill_port.sv :: s/    if (evict_take) begin/    if (port_valid) begin/
 kvg_config.sv :: s/evict_free <= evict_waiting \& slot_idle\[evict_slot\];/evict_free <= slot_idle[evict_slot];/
 kvg_config.sv :: s/evict_free <= evict_waiting \& slot_idle\[evict_slot\];/evict_free <= evict_waiting;/
 kvg_config.sv :: s/evict_free <= evict_waiting \& slot_idle\[evict_slot\];/evict_free <= evict_waiting \& slot_idle[0];/
-kvg_config.sv :: s/\& ~answer_valid \& ~fetch_full;/\& ~fetch_full;/
-kvg_config.sv :: s/\& ~answer_valid \& ~fetch_full;/\& ~answer_valid;/
-kvg_config.sv :: s/assign evict_acknowledge = evict_waiting \& evict_free \& ~capture \& ~execute/assign evict_acknowledge = evict_waiting \& evict_free \& ~execute/
-kvg_config.sv :: s/assign evict_acknowledge = evict_waiting \& evict_free \& ~capture \& ~execute/assign evict_acknowledge = evict_waiting \& evict_free \& ~capture/
-kvg_config.sv :: s/evict_waiting \& evict_free \& ~capture/evict_waiting \& ~capture/
-kvg_translate.sv :: s/ \& ~evict_acknowledge;/;/
+kvg_config.sv :: s/assign evict_ready = evict_waiting \& evict_free \& ~capture \& ~answer_valid;/assign evict_ready = evict_waiting \& evict_free \& ~answer_valid;/
+kvg_config.sv :: s/assign evict_ready = evict_waiting \& evict_free \& ~capture \& ~answer_valid;/assign evict_ready = evict_waiting \& evict_free \& ~capture;/
+kvg_config.sv :: s/assign evict_ready = evict_waiting \& evict_free \& ~capture/assign evict_ready = evict_waiting \& ~capture/
+kvg_config.sv :: s/assign evict_acknowledge = evict_ready \& ~fetch_full;/assign evict_acknowledge = evict_ready;/
+kvg_config.sv :: s/^ *\& ~evict_ready;$/;/
+kvg_translate.sv :: s/ \& ~evict_ready;/;/
 kvg_translate.sv :: s/ \& ~(evict_open \& (allocation_pointer == evict_slot))$//
 kvg_translate.sv :: s/assign stall = evict_open \& (decision_hit | decision_pending) \& (decision_slot == evict_slot);/assign stall = evict_open \& decision_hit \& (decision_slot == evict_slot);/
 kvg_translate.sv :: s/assign stall = evict_open \& (decision_hit | decision_pending) \& (decision_slot == evict_slot);/assign stall = evict_open \& decision_pending \& (decision_slot == evict_slot);/

@@ -1,19 +1,20 @@
 diff -ruN b/rtl/kvg_config.sv c2/rtl/kvg_config.sv
 --- b/rtl/kvg_config.sv
 +++ c2/rtl/kvg_config.sv
-@@ -30,6 +30,11 @@
+@@ -30,6 +30,12 @@
    input  logic [3:0]  error_set,
    input  logic        pending_set,
  
 +  input  logic        evict_waiting,
 +  input  logic [4:0]  evict_slot,
 +  input  logic [31:0] slot_idle,
++  output logic        evict_ready,
 +  output logic        evict_acknowledge,
 +
    input  logic        fetch_full,
    output logic        answer_valid,
    output logic [7:0]  answer_tag,
-@@ -62,6 +67,7 @@
+@@ -62,6 +68,7 @@
    logic [11:0] capture_address;
    logic [7:0]  capture_tag;
    logic [31:0] register_value;
@@ -21,7 +22,17 @@ diff -ruN b/rtl/kvg_config.sv c2/rtl/kvg_config.sv
  
    logic [3:0]  error;
    logic [3:0]  error_clear;
-@@ -136,6 +142,20 @@
+@@ -87,7 +94,8 @@
+     end
+   end
+ 
+-  assign execute = head_valid & head_config & waiting_idle & ~capture & ~answer_valid & ~(is_read & fetch_full);
++  assign execute = head_valid & head_config & waiting_idle & ~capture & ~answer_valid & ~(is_read & fetch_full)
++                   & ~evict_ready;
+   assign pop = execute;
+ 
+   assign table_read = execute & (operation == TABLE_READ);
+@@ -136,6 +144,22 @@
      end
    end
  
@@ -33,11 +44,13 @@ diff -ruN b/rtl/kvg_config.sv c2/rtl/kvg_config.sv
 +    evict_free <= evict_waiting & slot_idle[evict_slot];
 +  end
 +
-+  // Queue the acknowledge ahead of page fetches
-+  // It waits for a read-back answer, and while a packet takes effect or its
-+  // read data is taken, so that a read keeps the fetch port word it found
-+  // free. Translation holds back an allocation in the acknowledge's cycle.
-+  assign evict_acknowledge = evict_waiting & evict_free & ~capture & ~execute & ~answer_valid & ~fetch_full;
++  // Queue the acknowledge ahead of page fetches and packets
++  // While it is due, no packet takes effect and translation allocates no slot,
++  // so that it never meets another word or a read's reserved room. It waits
++  // for a read's data and answer. evict_ready takes registers only, to keep it
++  // off the allocation's path into the fetch port.
++  assign evict_ready = evict_waiting & evict_free & ~capture & ~answer_valid;
++  assign evict_acknowledge = evict_ready & ~fetch_full;
 +
    // Hold the answer until it is pushed into the fetch port
    always_ff @(posedge clk) begin
@@ -146,17 +159,18 @@ diff -ruN b/rtl/kvg_slot_manager.sv c2/rtl/kvg_slot_manager.sv
 diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
 --- b/rtl/kvg_top.sv
 +++ c2/rtl/kvg_top.sv
-@@ -141,6 +141,9 @@
+@@ -141,6 +141,10 @@
    logic         evict_valid;
    logic         evict_release_valid;
    logic [4:0]   operation_slot;
 +  logic         evict_open;
 +  logic         release_take;
++  logic         evict_ready;
 +  logic         evict_acknowledge;
  
    // Partition pins
    logic [3:0]    req_valid;
-@@ -256,9 +259,10 @@
+@@ -256,9 +260,10 @@
      .page_fetch_frame   (page_fetch_frame),
      .drop_error         (drop_error),
      .pending_outcome    (pending_outcome),
@@ -166,11 +180,11 @@ diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
 +    .evict_open         (evict_open),
 +    .release_take       (release_take),
 +    .evict_slot         (operation_slot),
-+    .evict_acknowledge  (evict_acknowledge),
++    .evict_ready        (evict_ready),
      .idle               (translate_idle)
    );
  
-@@ -302,6 +306,7 @@
+@@ -302,6 +307,7 @@
      .allocate           (allocate),
      .beat_accept        (beat_accept),
      .beat_slot          (beat_slot),
@@ -178,7 +192,7 @@ diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
      .leave_valid        (leave_valid),
      .leave_slot         (leave_slot),
      .leave_rows         (leave_rows),
-@@ -367,6 +372,9 @@
+@@ -367,6 +373,9 @@
      .evict_valid     (evict_valid),
      .release_valid   (evict_release_valid),
      .operation_slot  (operation_slot),
@@ -188,7 +202,7 @@ diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
      .part_fill_valid (part_fill_valid),
      .part_fill_slot  (part_fill_slot),
      .part_fill_beat  (part_fill_beat),
-@@ -379,11 +387,11 @@
+@@ -379,11 +388,11 @@
      .rst_n       (unit_rst_n),
      .rst_n_pin   (rst_n),
      .scan_en     (scan_en),
@@ -204,18 +218,19 @@ diff -ruN b/rtl/kvg_top.sv c2/rtl/kvg_top.sv
      .full        (fetch_full),
      .fetch_valid (fetch_valid),
      .fetch_ready (fetch_ready),
-@@ -428,6 +436,10 @@
+@@ -428,6 +437,11 @@
      .parked_total       (parked_total),
      .error_set          (error_set),
      .pending_set        (pending_outcome),
 +    .evict_waiting      (evict_valid),
 +    .evict_slot         (operation_slot),
 +    .slot_idle          (slot_idle),
++    .evict_ready        (evict_ready),
 +    .evict_acknowledge  (evict_acknowledge),
      .fetch_full         (fetch_full),
      .answer_valid       (answer_valid),
      .answer_tag         (answer_tag),
-@@ -561,7 +573,7 @@
+@@ -561,7 +575,7 @@
  
    // verilator lint_off UNUSEDSIGNAL
    logic unused_bits;
@@ -237,7 +252,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
 +  input  logic        evict_open,
 +  input  logic        release_take,
 +  input  logic [4:0]  evict_slot,
-+  input  logic        evict_acknowledge,
++  input  logic        evict_ready,
  
    output logic        idle
  );
@@ -262,7 +277,7 @@ diff -ruN b/rtl/kvg_translate.sv c2/rtl/kvg_translate.sv
    assign decision_rows = 3'(decision_lookup[51]) + 3'(decision_lookup[50]) + 3'(decision_lookup[49]) + 3'(decision_lookup[48]);
 -  assign allocation_ready = pointer_free & ~fetch_full & ~park_full;
 +  assign allocation_ready = pointer_free & ~fetch_full & ~park_full & ~(evict_open & (allocation_pointer == evict_slot))
-+                            & ~evict_acknowledge;
++                            & ~evict_ready;
    assign allocate = decision_valid & decision_miss & allocation_ready;
  
 +  // Stall a hit or a pending lookup on the evicting slot until the release.
