@@ -591,15 +591,15 @@ The acknowledge
    S was parked, in the distributor, queued in a partition or still being read
    from the banks. A stalled lookup has not left translation, so it never
    delays the acknowledge. The acknowledge is not queued in a cycle in which a
-   read-back answer is queued, in which a configuration packet of either kind,
-   read or write, takes effect, or in which the read data of a packet is taken,
-   and it waits while the port is full. It goes ahead of a page fetch, and a
-   miss that would be allocated in the acknowledge's cycle is allocated one
-   cycle later. It then leaves in order with the other words. With
-   ``out<p>_ready`` of S's stream held high, every beat of the rows of S has
-   been transferred before the acknowledge appears on the fetch port. While
-   that ready input is low, the two beats that a partition's skid buffer holds
-   can still follow it, since they were read from the banks before.
+   read-back answer is queued or in which the read data of a packet is taken,
+   and it waits while the port is full. It goes ahead of page fetches and
+   configuration packets. While it waits, no slot is allocated and no packet
+   takes effect, and both go on in the cycle after it is queued. It then leaves
+   in order with the other words. With ``out<p>_ready`` of S's stream held
+   high, every beat of the rows of S has been transferred before the
+   acknowledge appears on the fetch port. While that ready input is low, the
+   two beats that a partition's skid buffer holds can still follow it, since
+   they were read from the banks before.
 
 Release
    A release of S is taken if the eviction of S is open and its acknowledge was

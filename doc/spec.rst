@@ -1166,10 +1166,9 @@ Eviction stall (eco2)
    (``slot_idle``), for allocation, and a filling slot is never idle, because
    it always has the parked group of the miss that allocated it. In every cycle
    in which ``evict_valid`` is high, ``evict_free`` registers the idle bit of
-   S. The acknowledge is queued in a cycle in which ``evict_valid`` and
-   ``evict_free`` are high, and it clears ``evict_valid``. It is held back in
-   the cycles that the Interface page (ECO revisions, The acknowledge) lists,
-   which are those with one of these signals high.
+   S. The acknowledge is due (``evict_ready``) in a cycle in which
+   ``evict_valid`` and ``evict_free`` are high and neither of these signals
+   is.
 
    .. list-table::
       :header-rows: 1
@@ -1178,19 +1177,16 @@ Eviction stall (eco2)
         - Cycle
       * - ``answer_valid``
         - a read-back answer is queued
-      * - ``execute``
-        - a configuration packet takes effect, read or write
       * - ``capture``
         - the read data of a packet is taken
-      * - ``fetch_full``
-        - the fetch port is full
 
-   Waiting while a packet takes effect keeps the word that a read has found
-   free for its answer. The acknowledge goes ahead of a page fetch.
-   Translation does not allocate in a cycle in which the acknowledge is
-   queued, so the miss waits one cycle, and the acknowledge takes only
-   registers and the packet's own terms, which keeps it off the allocation's
-   path into the fetch port.
+   The acknowledge is queued while it is due and the fetch port is not full
+   (``fetch_full``), and it clears ``evict_valid``. While it is due, no
+   configuration packet takes effect and translation allocates no slot, so it
+   never meets a page fetch or the room that a read has found for its answer.
+   ``evict_ready`` takes registers only, so the allocation and the packet logic
+   wait for it off their long paths into the fetch port, and the port's full
+   flag passes one gate to the acknowledge.
 
    The test result is one cycle old when the acknowledge uses it. While the
    eviction waits, no row group joins S, because a hit or pending lookup on S
@@ -1233,7 +1229,7 @@ Sizes
    for the equivalence check of the final netlist, and ``make eco-cells``
    counts the cells of each unit against the synthesis it builds on. The table
    gives the counts of ``make eco-cells`` for each revision with the patches of
-   commit 43d8c44.
+   commit 42e80af.
 
    .. list-table::
       :header-rows: 1
@@ -1243,7 +1239,7 @@ Sizes
         - ``eco2`` against ``eco1``
       * - configuration
         - +8, one flop
-        - +48, one flop
+        - +56, one flop
       * - distributor
         - +1
         - 0
@@ -1261,7 +1257,7 @@ Sizes
         - -30
       * - total
         - -18
-        - +189
+        - +197
 
    A new synthesis maps a changed unit afresh, and even a unit that the patch
    leaves alone can move, as translation does in ``eco1``. These figures
@@ -1270,8 +1266,9 @@ Sizes
    ``eco2`` is smaller. It is one gate and one decode term for the ready bit of
    each of the 32 slots, four 5-bit compares with S, the two gates that turn a
    hit on S into a miss at the release, the select of S's idle bit and its
-   register, the acknowledge, the allocation's wait for it, the fetch port's
-   word select and the next-state logic of the three eviction registers.
+   register, the acknowledge, the waits of the allocation and of packets for
+   it, the fetch port's word select and the next-state logic of the three
+   eviction registers.
 
 Building a revision
    The patches are in ``eco/<revision>/``. ``rtl.patch`` changes the RTL and
