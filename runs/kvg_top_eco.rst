@@ -801,6 +801,59 @@ compare of patch cells. The same select costs the read-back about 150 ps.
 Slew is over at 582 pins at SS (the base's 542 and 40 on the patch's nets),
 and the ECO adds 203 cells (201 new and 2 moved) against the goal of 200.
 
+eco2 with the idle bit of the evicting slot
+-------------------------------------------
+
+The third form (commit 43d8c44) takes the test of S from the slot manager's
+idle bits, which allocation already uses: ``evict_free`` registers
+``slot_idle[S]``, a 32-way select of one bit by a register, and the read-back
+select is left as in the base. The acknowledge goes ahead of page fetches, and
+translation holds back an allocation in its cycle. Bench 21 of 21, mutants 27
+of 27 (one pattern had to follow the split line of ``allocation_ready``), and
+the patch was proven in round 5 at 196 cells. ``make eco2`` on eco1's final
+database:
+
+.. code-block:: text
+
+   [17:01:26] patch: 184 new cells (0 ties), 12 spares used
+   [17:01:44] 218 cells added, 1 moved, 12 spares used, 12 removed, 403 nets to route again
+   [17:39:01] eco2 route: 0 DRC markers
+
+The route took 35 minutes. The ECO timing stage read -613.8 ps before its
+swaps and -508.9 ps after them (2,015 cells swapped). A partial sign-off
+(``--only parasitics,slack,clocks,electrical,frozen,equiv,goals``, its own
+folder) reads:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL kvg_top-eco2 (not signed off): 3 passed; open: slack,
+   clocks, electrical, goals
+
+   setup at SS   -556.1 ps, 1,993 endpoints (u_fetch/count[2]_reg -> u_fetch/fetch_kind[1]_reg)
+   setup at TT   -178.7 ps, 96 endpoints
+   hold at FF      -9.3 ps, 4 endpoints, as the base (fill_data[492])
+   slew at SS     546 pins over, as the base's 542 and 4 more
+   port skew      58.9 ps at SS, as the base
+   goals          219 cells added or moved against 200
+   equiv, frozen  pass
+
+The capture-driven select and the read-back penalty are gone, and slew is
+back to the base's pins but 4. The new worst path is the one that the
+acknowledge's place ahead of page fetches made: the fetch port's count and
+full flag run through the packet logic (``execute``) into the acknowledge,
+and from there through translation's allocation back into the fetch port's
+word select, across three units. The acknowledge must therefore take
+registers only where translation and the packet logic read it. Next in line
+are the release's clear of each slot's ready bit behind the reset register's
+net (``u_reset/unit_rst_n_reg`` into ``u_slots/state[10][1]_reg``, -133.0 ps),
+which the timing stage did not reach, since the 2,000 paths it reads were all
+of the first kind.
+
+The fourth form follows from that: ``evict_ready`` (the acknowledge is due)
+takes registers only, the acknowledge is ``evict_ready`` and a free port, and
+both the packet logic and translation wait for ``evict_ready``. Its RTL patch
+is described in the specification and is in the next section.
+
 Hand-off views
 --------------
 

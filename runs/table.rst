@@ -519,3 +519,14 @@ macros over its core.
      - 0
      - not read
      - not read
+
+   * - :doc:`kvg_top_eco` (eco2's third build, patch of commit 43d8c44 on the idle bit of S, ECO stage of commit 8300975)
+     - ``kvg_top``
+     - ECO timing stage, its own extraction; partial sign-off: setup -556.1, hold -9.3, 219 cells added or moved
+     - -508.9
+     - not read
+     - -7.4 (sign-off -9.3)
+     - 0
+     - 0
+     - not read
+     - not read

@@ -53,7 +53,8 @@ The figures below come from the sign-off runs named beside them.
   closure record). Its timing views are written one corner per session.
 - ECO revisions: `eco1` (pending-fill flag) and `eco2` (eviction stall) are
   specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
-  every seeded fault in the new logic is caught (9 of 9, 25 of 25). `eco1` is
+  every seeded fault in the new logic is caught (9 of 9, and 27 of 27 for
+  the patch of `eco2` at the head of `main`). `eco1` is
   built by make on the base's final database (22 cells added, 0 moved, 1
   spare used) and its sign-off with every check is open only on the base's
   own misses (setup -12.9 ps, hold -8.8 ps, 542 slew pins, port register skew
@@ -61,28 +62,35 @@ The figures below come from the sign-off runs named beside them.
   the patched RTL, the bench group and the gate-level run pass, and its goal
   of at most 200 cells added or moved is met. After its route, an ECO timing
   stage swaps the combinational cells of every path under the setup margin to
-  SLVT on the routed database (61 cells for `eco1`). `eco2` is built
-  by make on `eco1`'s final database (patch of 157 cells proven on `eco1`'s
-  final netlist; 149 cells added, 13 spares used, 0 DRC markers) and its
-  sign-off passes routing, LVS, DRC, `frozen`, equivalence, the bench group
-  and the gate-level run, but it has a setup miss of its own, -1,577 ps at
-  SS, through the eviction acknowledge: the revision's RTL computes it in one
-  cycle from the read-back slot select through the slot manager's field mux
-  into the fetch port's push select, and the ECO stage's slew repair had
-  stopped at its first net (now fixed, not rebuilt). The revision's RTL needs
-  a register in that path (ECO record), so `eco2` is not done.
+  SLVT on the routed database (61 cells for `eco1`). `eco2` is not done.
+  Its first build computed the acknowledge in one cycle from the read-back
+  select through the slot manager's field mux into the fetch port (setup
+  -1,577 ps at SS). Three later forms of its RTL patch each pass their bench
+  runs (21 of 21) and mutants (27 or 28 of them, all caught), and each netlist
+  patch is proven. The second (commit fa0d471) was built and signed off with
+  every check: 26 passed, setup -459.3 ps at SS on the allocation's path
+  through the acknowledge, and 203 cells added or moved against the goal of
+  200. The third (commit 43d8c44) was built and partly signed off: setup
+  -556.1 ps at SS on the fetch port's full flag through the packet logic and
+  the acknowledge into the allocation, 219 cells. The fourth, at the head of
+  `main`, takes the acknowledge's waits from registers only, and is proven on the
+  netlist and tested but not built. Every build
+  so far adds more than 200 cells, of which the slew repair's buffers on the
+  patch's nets are 34 to 43 (ECO record).
 - Hand-off views: the base views of both levels (GDS, LEF, Liberty at SS, TT
   and FF, netlist, SPEF per corner, SDC of each mode) are written from their
   final databases and sign-off extractions and read back, 4 of 4 at each
-  level. The views of `eco2`, the revision handed off, are written and read
-  back the same way, 4 of 4, with its timing misses as they stand.
+  level. The views of `eco2`, the revision handed off, are written from its first
+  build and read back the same way, 4 of 4, with its timing misses as they
+  stood; they were not written again from its later builds.
   `doc/integration.rst` gives the outline, the pin map by edge and the port
   timing at each corner, generated from the base views, with the clock
   insertion delay and IR drop of the top's sign-off run.
 - Builds on record: the base top from the repair stage of commit db81b86;
-  `eco1` and `eco2` from the ECO stage of commit 3e22f21 and the ECO timing
-  stage of commit 3b05750. The ECO stage's slew repair changed after them
-  (commit 8300975); a run of it without its route gave `eco1` the same cells.
+  `eco1` from the ECO stage of commit 3e22f21 and the ECO timing stage of
+  commit 3b05750, and built again with the ECO stage of commit 8300975 to a
+  byte-identical database; `eco2` from the ECO stage of commit 8300975, with
+  the RTL patch of each form named above.
 
 **RTL freeze** was declared at commit fc427b3. One change was made after it,
 at the cause that the top closure record names for the window loop: the intake
@@ -102,20 +110,20 @@ views, so slack figures are estimates.
 | Clock slew | 60 ps at TT | partition 36.3 ps; top 83.9 ps on two pins, fifth run after repair | partition closure, top closure |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
 | Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
-| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 7.85% after the repair stage of commit db81b86, unit 2.80%; eco1 7.98% (unit 2.84%), eco2 13.48% (unit 4.73%) after their timing stages (`make vt-share`) | partition closure, top closure, ECO record |
+| SLVT share of cells | at most 35% | partition 0.19% on its final database; top 7.85% after the repair stage of commit db81b86, unit 2.80%; eco1 7.98% (unit 2.84%), eco2's first build 13.48% (unit 4.73%) after their timing stages (`make vt-share`) | partition closure, top closure, ECO record |
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | Outline | strip of about 8:1; at most 164,000 um2 top, 32,000 um2 partition | 1,068.336 x 147.96 um, 7.2:1, 158,071 um2; partition 210.816 x 145.8 um, 30,737 um2 | top floorplan record |
 | Size | about 112,000 placed cells, 34 macros | partition 22,483 placed (sign-off's count); top 46,479 placed on its fifth run after repair (the repair stage's report), with the tree, hold buffers and port buffers; unit 135,889 (the SLVT check's count on the fifth run before repair), 21% over the estimate, with the window at 16 entries | partition closure, top closure |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at each level | top and partition sign-off |
-| Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 25 of 25 | `eco/mutants.sh` |
+| Mutants caught, ECO logic | every seeded fault | eco1 9 of 9, eco2 27 of 27 (the fourth form of its patch) | `eco/mutants.sh` |
 | Routing layers | partition M1 to M5, top M1 to M7 | partition routed with 0 markers; top routed on M2 to M7, and sign-off's routing, LVS and DRC pass on the fifth run after the repair of commit db81b86 | partition closure, top closure |
 | Power on the workload | activity on 95% of pins | partition 70.52 mW at TT; top 321.6 mW with each partition at its own run's figure (fifth run after repair) | partition closure, top closure |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 2.09% (14.6 mV) on its fifth run after the repair of commit db81b86 | partition closure, top closure |
 | Coverage of lines and branches | 90% | partition 100% and 100%; top 100% and 99.6% | `signoff` coverage |
-| Scan shift through every chain | all chains pass | top 20 of 20 on the fifth run after the repair of commit db81b86 (569 s); partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 (624 s) and eco2 20 of 20 (685 s) on their final databases | top closure, `make signoff` scan items, ECO record |
+| Scan shift through every chain | all chains pass | top 20 of 20 on the fifth run after the repair of commit db81b86 (569 s); partition 4 of 4 on the routed layout of commit ac14f16; eco1 20 of 20 (624 s) and eco2's first build 20 of 20 (685 s) on their final databases | top closure, `make signoff` scan items, ECO record |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
-| Flat timing across the hierarchy | met | setup -12.9 ps at SS and hold -24.5 ps at FF on the top's fifth run after the repair of commit db81b86; eco1 the same; eco2 setup -1,577.4 ps at SS (its acknowledge path), hold -24.1 ps at FF | top closure, ECO record |
+| Flat timing across the hierarchy | met | setup -12.9 ps at SS and hold -24.5 ps at FF on the top's fifth run after the repair of commit db81b86; eco1 the same; eco2's first build setup -1,577.4 ps at SS (its acknowledge path), hold -24.1 ps at FF, not run on its later builds | top closure, ECO record |
 
 The window depth stays at 16 entries. The unit's measured size is above the
 requirements' estimate of about 112,000 cells because the top is about twice
@@ -128,7 +136,7 @@ input), hold (the fill port's inputs and the far partition's `out_ready`
 input, whose clock pin the trunk reaches about 100 ps before the input's
 reference register at FF), slew on the fill bus spans over the partitions,
 port register skew and clock slew, each also in the ECO revisions; flat
-timing (setup -12.9 ps at SS, hold -24.5 ps at FF); `eco2`'s own setup miss (-1,577 ps at SS, the eviction acknowledge) with its slew and capacitance pins, and release 1.0.
+timing (setup -12.9 ps at SS, hold -24.5 ps at FF); `eco2`'s own setup miss (-459.3 ps at SS on its last full sign-off, the second form of its patch) and its cell count over the goal, and release 1.0.
 The ECO timing stage's extraction repeats the one of the base's repair stage
 (`flow/route_repair.tcl`) in a file of its own, since a change to the
 repair's script would run the base's repair again.
