@@ -851,8 +851,48 @@ of the first kind.
 
 The fourth form follows from that: ``evict_ready`` (the acknowledge is due)
 takes registers only, the acknowledge is ``evict_ready`` and a free port, and
-both the packet logic and translation wait for ``evict_ready``. Its RTL patch
-is described in the specification and is in the next section.
+both the packet logic and translation wait for ``evict_ready``, as the next
+section describes.
+
+eco2 with the acknowledge due from registers
+--------------------------------------------
+
+The fourth form (commit 42e80af) splits the acknowledge. ``evict_ready``, the
+acknowledge being due, takes only ``evict_valid``, ``evict_free``,
+``capture`` and ``answer_valid``, which are all registers. The acknowledge is
+``evict_ready`` with room on the fetch port. The packet logic (``execute``) and
+translation's allocation both wait for ``evict_ready``, so the acknowledge
+never meets a page fetch or a read's reserved room, and the port's full flag
+passes one gate to it. Bench 21 of 21, mutants 27 of 27, and the patch was
+proven in round 5 at 201 cells. ``make eco2`` on eco1's final database:
+
+.. code-block:: text
+
+   [18:00:10] patch: 191 new cells (0 ties), 10 spares used
+   [INFO RSZ-0038] Inserted 21 buffers in 11 nets.
+   [18:00:27] 212 cells added, 1 moved, 10 spares used, 12 removed, 398 nets to route again
+   [18:35:23] eco2 route: 0 DRC markers
+
+The route took 33 minutes. The ECO timing stage read -407.7 ps before its
+swaps and -268.7 ps after them (1,870 cells swapped). The fetch port's paths
+are gone from the top of its report. The worst path is now the release's clear
+of a slot's ready bit, which the third build showed at -133 ps behind its
+other misses:
+
+.. code-block:: text
+
+   -268.7 ps  u_reset/unit_rst_n_reg -> u_slots/state[8][1]_reg
+              the reset register's net, then 360 ps of wire (wire22802, BUFx16f)
+              to the patch's NAND2 in u_slots with 20 loads, then OR5 and AND2
+
+This form was not signed off in this session, so these are the stage's own
+figures on its own extraction. Its ECO adds 213 cells against the goal of 200,
+with 21 buffers from the slew repair. The release's clear is next: its
+patch cells in the slot manager sit far from the reset register's net that
+they share with the base's next-state logic, and the release term could come
+from a register. The cell count needs the patch to shrink by about 15 cells
+or the repair to size rather than buffer. The layout picture
+``runs/kvg_top_eco2_routed.png`` is of this build.
 
 Hand-off views
 --------------

@@ -530,3 +530,14 @@ macros over its core.
      - 0
      - not read
      - not read
+
+   * - :doc:`kvg_top_eco` (eco2's fourth build, patch of commit 42e80af with the acknowledge due from registers, ECO stage of commit 8300975)
+     - ``kvg_top``
+     - ECO timing stage, its own extraction; not signed off; 213 cells added or moved
+     - -268.7
+     - -128,957.2
+     - -7.7
+     - 0
+     - 0
+     - not read
+     - not read
