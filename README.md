@@ -53,32 +53,32 @@ The figures below come from the sign-off runs named beside them.
   closure record). Its timing views are written one corner per session.
 - ECO revisions: `eco1` (pending-fill flag) and `eco2` (eviction stall) are
   specified, patched and tested on RTL: all 13 and 21 bench runs pass, and
-  every seeded fault in the new logic is caught (9 of 9, and 27 of 27 for
-  the patch of `eco2` at the head of `main`). `eco1` is
-  built by make on the base's final database (22 cells added, 0 moved, 1
-  spare used) and its sign-off with every check is open only on the base's
-  own misses (setup -12.9 ps, hold -8.8 ps, 542 slew pins, port register skew
-  58.6 ps, clock slew 83.9 ps); routing, LVS, DRC, `frozen`, equivalence with
-  the patched RTL, the bench group and the gate-level run pass, and its goal
-  of at most 200 cells added or moved is met. After its route, an ECO timing
-  stage swaps the combinational cells of every path under the setup margin to
-  SLVT on the routed database (61 cells for `eco1`). `eco2` is not done.
-  Its first build computed the acknowledge in one cycle from the read-back
-  select through the slot manager's field mux into the fetch port (setup
-  -1,577 ps at SS). Three later forms of its RTL patch each pass their bench
-  runs (21 of 21) and mutants (27 or 28 of them, all caught), and each netlist
-  patch is proven. The second (commit fa0d471) was built and signed off with
-  every check: 26 passed, setup -459.3 ps at SS on the allocation's path
-  through the acknowledge, and 203 cells added or moved against the goal of
-  200. The third (commit 43d8c44) was built and partly signed off: setup
-  -556.1 ps at SS on the fetch port's full flag through the packet logic and
-  the acknowledge into the allocation, 219 cells. The fourth, at the head of
-  `main`, takes the acknowledge's waits from registers only. It is built but
-  not signed off: the ECO timing stage reads -268.7 ps at SS after its swaps,
-  now on the release's clear of a slot's ready bit, and the ECO adds 213
-  cells. Every build
-  so far adds more than 200 cells, of which the slew repair's buffers on the
-  patch's nets are 34 to 43 (ECO record).
+  every seeded fault in the new logic is caught (9 of 9, and 27 of 27 for the
+  patch of `eco2` at the head of `main`). `eco1` is built by make on the
+  base's final database (22 cells added, 0 moved, 1 spare used) and its
+  sign-off with every check is open only on the base's own misses (setup -12.9
+  ps, hold -8.8 ps, 542 slew pins, port register skew 58.6 ps, clock slew 83.9
+  ps); routing, LVS, DRC, `frozen`, equivalence with the patched RTL, the
+  bench group and the gate-level run pass, and its goal of at most 200 cells
+  added or moved is met. After its route, an ECO timing stage swaps the
+  combinational cells of every path under the setup margin to SLVT on the
+  routed database (61 cells for `eco1`). `eco2` is not done. Its first build
+  computed the acknowledge in one cycle from the read-back select through the
+  slot manager's field mux into the fetch port (setup -1,577 ps at SS). Four
+  later forms of its RTL patch each pass their bench runs (21 of 21) and
+  mutants (27 or 28 of them, all caught), and each netlist patch is proven.
+  The first of them (commit f81f7c7) was proven at 221 cells and not built.
+  The second (commit fa0d471) was built and signed off with every check: 26
+  passed, setup -459.3 ps at SS on the allocation's path through the
+  acknowledge, and 203 cells added or moved against the goal of 200. The third
+  (commit 43d8c44) was built and partly signed off: setup -556.1 ps at SS on
+  the fetch port's full flag through the packet logic and the acknowledge into
+  the allocation, 219 cells. The fourth, at the head of `main`, takes the
+  acknowledge's waits from registers only. It is built but not signed off: the
+  ECO timing stage reads -268.7 ps at SS after its swaps, now on the release's
+  clear of a slot's ready bit, and the ECO adds 213 cells. Every build so far
+  adds more than 200 cells, of which the slew repair's buffers on the patch's
+  nets are 21 to 43 (ECO record).
 - Hand-off views: the base views of both levels (GDS, LEF, Liberty at SS, TT
   and FF, netlist, SPEF per corner, SDC of each mode) are written from their
   final databases and sign-off extractions and read back, 4 of 4 at each
