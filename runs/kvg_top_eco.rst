@@ -885,8 +885,27 @@ other misses:
               the reset register's net, then 360 ps of wire (wire22802, BUFx16f)
               to the patch's NAND2 in u_slots with 20 loads, then OR5 and AND2
 
-This form was not signed off in this session, so these are the stage's own
-figures on its own extraction. Its ECO adds 213 cells against the goal of 200,
+A partial sign-off (the same checks as for the third build, its own folder,
+529 s) reads:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL kvg_top-eco2 (not signed off): 3 passed; open: slack,
+   clocks, electrical, goals
+
+   setup at SS   -286.9 ps, 1,416 endpoints (u_fill/evict_valid_reg -> u_fetch/fetch_kind[1]_reg)
+   setup at TT    -99.6 ps, 27 endpoints (u_reset/unit_rst_n_reg -> u_slots/state[8][1]_reg)
+   setup at FF     -5.4 ps, 3 endpoints, the same path
+   hold at FF      -9.0 ps, 3 endpoints, as the base (fill_data[492])
+   slew at SS     546 pins over, as the third build
+   port skew      59.8 ps at SS, as the base
+   goals          213 cells added or moved against 200
+   equiv, frozen  pass
+
+Sign-off's worst path at SS runs from the fill port's ``evict_valid`` register
+through ``evict_ready`` and the acknowledge into the fetch port's word select,
+across the die from the fill port's column to the fetch port, and the
+release's clear follows it. The ECO adds 213 cells against the goal of 200,
 with 21 buffers from the slew repair. The release's clear is next: its
 patch cells in the slot manager sit far from the reset register's net that
 they share with the base's next-state logic, and the release term could come

@@ -533,10 +533,10 @@ macros over its core.
 
    * - :doc:`kvg_top_eco` (eco2's fourth build, patch of commit 42e80af with the acknowledge due from registers, ECO stage of commit 8300975)
      - ``kvg_top``
-     - ECO timing stage, its own extraction; not signed off; 213 cells added or moved
+     - ECO timing stage, its own extraction; partial sign-off: setup -286.9, hold -9.0, 213 cells added or moved
      - -268.7
      - -128,957.2
-     - -7.7
+     - -7.7 (sign-off -9.0)
      - 0
      - 0
      - not read

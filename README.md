@@ -74,9 +74,10 @@ The figures below come from the sign-off runs named beside them.
   (commit 43d8c44) was built and partly signed off: setup -556.1 ps at SS on
   the fetch port's full flag through the packet logic and the acknowledge into
   the allocation, 219 cells. The fourth, at the head of `main`, takes the
-  acknowledge's waits from registers only. It is built but not signed off: the
-  ECO timing stage reads -268.7 ps at SS after its swaps, now on the release's
-  clear of a slot's ready bit, and the ECO adds 213 cells. Every build so far
+  acknowledge's waits from registers only. It is built and partly signed off:
+  setup -286.9 ps at SS, from the fill port's eviction register through the
+  acknowledge into the fetch port, then the release's clear of a slot's ready
+  bit, and the ECO adds 213 cells. Every build so far
   adds more than 200 cells, of which the slew repair's buffers on the patch's
   nets are 21 to 43 (ECO record).
 - Hand-off views: the base views of both levels (GDS, LEF, Liberty at SS, TT
