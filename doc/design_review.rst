@@ -15,8 +15,6 @@ A finding is high when it loses or corrupts a row, hangs the unit or misses a
 target, and medium when it misses a limit by a small margin. A bench run is one
 run of the testbench (``make sim``). Its runs are workload, duplicates, miss,
 reuse, config, backpressure, fill_errors, reset, latency, invalid and random.
-A sign-off check marked "not run yet" needs a layout stage that the flow has
-not reached.
 
 .. list-table::
    :header-rows: 1
@@ -103,21 +101,21 @@ not reached.
      - protocol model: messages, bench run evict_queued in revision ``eco2``
    * - 9
      - Latency of the fourth row. Four indices of one page share one partition,
-       which starts a row every two cycles, so the rows started at edges 11, 13,
-       15 and 17, against a limit of 16.
+       which starts a row every two cycles, so the rows were transferred at
+       edges 12, 14, 16 and 18, against a limit of 16.
      - high
      - Fixed path cut to 9 edges (block-table address straight from the window
        select, bank address from the partition's pins). The fourth row is valid
-       at edge 15.
-     - bench run latency, which checks the limit on every index, bench run
-       workload
+       after edge 15 and transferred at edge 16.
+     - bench run latency, which checks every index one cycle loose (to the edge
+       after which it is valid), bench run workload
    * - 10
      - IR share. Eight 5 mW banks in 230 x 145 um draw 1.2 W/mm2, which alone read
        about 2% at the top with one feed point per bump, against a 2% share.
      - high
-     - Shares of 0.75% for the partition and 2.25% for the top, and each bump fed
-       at several points under its pad.
-     - signoff ir at both levels, not run yet
+     - Shares of 0.5% (3.5 mV at 0.7 V) for the partition and 2.5% (17.5 mV)
+       for the top, and each bump fed at several points under its pad.
+     - signoff ir at both levels
    * - 11
      - Channel limit. With the top region between P1 and P2, the partitions stood
        190 um apart against at most 12 um.
@@ -129,7 +127,7 @@ not reached.
        middle sat on two clock branches, 33 ps from the mean at FF against 30 ps.
      - medium
      - All top port registers in the top region, on one branch.
-     - signoff clocks at FF, not run yet
+     - signoff clocks at FF (open at the top, see the pending list)
    * - 13
      - Crossbar cut. Pairs of one key and one value bank, with pins in lane order,
        sent 1,024 wires across the middle of the south band, 109% of its tracks.
@@ -199,7 +197,7 @@ not reached.
      - The top's analysis draws each partition's full signed-off power at its M5
        supply pins. Sign-off takes that power from the partition's own run and
        fails the top without it.
-     - signoff ir at both levels, not run yet
+     - signoff ir at both levels
    * - 20
      - Contents of an evicted slot undefined. The DMA evicts slot 5 (page A), gets
        the acknowledge and sends 64 beats to it. The slot is ready, so the beats

@@ -16,9 +16,10 @@ Scoring link
 
 You may send any mix of lanes in a group, duplicates included. ``idx_ready`` is
 high only while at least two intake entries are free, so it falls while the
-intake still has room for one more group. It stays low while the dedup window
-cannot take groups, which happens whenever translation waits for a slot, for
-the fetch port, for a full parking buffer or for a partition's credits.
+intake still has room for one more group. While translation waits (for a
+slot, the fetch port, a full parking buffer or a partition's credits), the
+window goes on taking groups until it lacks the free entries for the next one.
+The intake then fills and ``idx_ready`` falls.
 Configuration packets share the link. Each one is a barrier, so send it between
 index groups where its order against the indices matters, and expect it to
 hold younger groups until every older index has left translation and it has
@@ -239,11 +240,11 @@ Power and IR drop
 -----------------
 
 The static drop limit of 3% per rail runs from the bump feed points to the cells
-and banks, and is shared between the partition and the top as the Specification
-(Power and IR drop) derives. The chip's drop above the bumps is outside it. The
-unit's figures hold for the bump grid and the several feed points per pad given
-there, so a chip plan with sparser bumps or one feed point per pad must run the
-top's analysis again. The top's grid assumes three bump rows for each rail on a
+and banks, and is shared as 0.5% for the partition and 2.5% for the top, as the
+Specification (Power and IR drop) derives. The chip's drop above the bumps is
+outside it. The unit's figures hold for the bump grid and the several feed
+points per pad given there, so a chip plan with sparser bumps or one feed point
+per pad must run the top's analysis again. The top's grid assumes three bump rows for each rail on a
 50 um pitch, VSS offset 25 um east and north of VDD, with the rows centred in
 the die, and takes nine feed points under every 16 um pad where the M8 and M9
 straps cross. The feed points are listed in the ``[power]`` table of

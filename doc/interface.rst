@@ -480,10 +480,10 @@ Latency
 -------
 
 An index that is accepted into an idle unit, for a resident page in a ready
-slot, with its array ready and no fill into its partition, leaves as the first
-beat of its row no later than 16 cycles after the edge that accepted it. This
-holds for each index of a group of four indices of one page. The bound under
-load is derived in the specification.
+slot, with its array ready and no fill into its partition, is transferred as
+the first beat of its row no later than the 16th edge after the edge that
+accepted it. This holds for each index of a group of four indices of one page.
+The bound under load is derived in the specification.
 
 ECO revisions
 -------------
@@ -591,7 +591,8 @@ The acknowledge
    S was parked, in the distributor, queued in a partition or still being read
    from the banks. A stalled lookup has not left translation, so it never
    delays the acknowledge. The acknowledge is not queued in a cycle in which a
-   read-back answer is queued or in which the read data of a packet is taken,
+   read-back answer is queued or in which the read data of a packet is taken
+   (the cycle after the read takes effect, one before its answer is queued),
    and it waits while the port is full. It goes ahead of page fetches and
    configuration packets. While it waits, no slot is allocated and no packet
    takes effect, and both go on in the cycle after it is queued. It then leaves

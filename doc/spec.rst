@@ -300,11 +300,13 @@ its array ready and no fill into its partition, follows this path.
      - south band
 
 Four indices of one page form one row group in one partition, which starts a
-row every two cycles. Row k of the group (k = 0 to 3) is valid from edge 9 + 2k,
-so the fourth row is valid at edge 15, one cycle inside the 16 that the
-Interface page allows. Four resident pages in one partition give the same
-figure, because lookups issue one per cycle and the partition is the slower
-stage. The latency run of the testbench checks this limit on every index.
+row every two cycles. Row k of the group (k = 0 to 3) is valid after edge
+9 + 2k, so the fourth row is valid after edge 15 and transferred at edge 16,
+within the bound of the Interface page with no cycle to spare. Four resident
+pages in one partition give the same figure, because lookups issue one per
+cycle and the partition is the slower stage. The latency run of the testbench
+counts each index to the edge after which its first beat is valid and fails it
+above 16, so it checks this bound one cycle loose.
 
 Bound under load
    Under load, an index X of a resident page waits for the rows that are read
@@ -602,14 +604,13 @@ external delays are the limits' (listed in the Integration notes).
 
 The partition's own constraints carry its port budgets. They allow 400 ps
 outside for ``req_``, ``fill_``, ``done_``, ``req_credit``, ``done_fill_`` and
-its ``rst_n``, and also 400 ps for ``out_``, which is the top's 380 ps plus 20
-ps. So the skid register has 515 ps to the partition's pins, and ``out_ready``
-has 515 ps to the hold. Design review finding 25 raises the ``out_`` and
-``out_ready`` budgets to 410 ps, the top's 380 ps plus the port buffer in the
-south band and its stub to the partition pin (about 30 ps), which leaves 505
-ps inside. The partition's constraints do not carry that yet (pending list). Scan pins get 600
-ps outside, the top's 500 ps plus 100 ps of wire to the north edge. SLVT cells
-are limited to 35% of the cells at each level, and LVT is unrestricted.
+its ``rst_n``. For ``out_`` and ``out_ready`` they allow 410 ps, the top's 380 ps
+plus the port buffer in the south band and its stub to the partition pin (about
+30 ps, design review finding 25). That leaves 505 ps inside, from the skid
+register to the partition's pins and from ``out_ready`` to the hold. Scan pins
+get 600 ps outside, the top's 500 ps plus 100 ps of wire to the north edge.
+SLVT cells are limited to 35% of the cells at each level, and LVT is
+unrestricted.
 
 Floorplan
 ---------
@@ -1009,12 +1010,12 @@ their drops add. At the typical corner's 0.7 V the shares are:
      - Drop at 0.7 V
      - Measured from
    * - ``kvg_part``
-     - 0.75%
-     - 5.25 mV
+     - 0.5%
+     - 3.5 mV
      - its M5 supply pins to its cells and banks
    * - ``kvg_top``
-     - 2.25%
-     - 15.75 mV
+     - 2.5%
+     - 17.5 mV
      - the bump feed points to the partitions' M5 pins and the top's own cells
    * - total
      - 3%
@@ -1277,6 +1278,14 @@ Building a revision
    ``eco2`` is built from the base revision through both ``eco1`` patches.
    A file ``runs`` beside them lists the testbench runs that the revision adds,
    in the form of ``SIM_RUNS``.
+
+   A revision's sign-off bench has room for twelve runs, fewer than the
+   revision has, so its design file joins tests into one run with a
+   comma-separated list (``+test=fill_errors,pending``). The testbench runs the
+   tests of a list in turn. Before each later test it resets the unit through
+   its own reset path and restores the default settings, and that test
+   continues on the random numbers of the run's seed. An error in any test, or
+   an unknown name, fails the run.
 
    .. list-table::
       :header-rows: 1

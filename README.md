@@ -112,7 +112,7 @@ views, so slack figures are estimates.
 | Port register skew | 5% of the period (47.2 ps) | partition 27.1 ps; top 58.3 ps at SS (the fill port's registers), fifth run after repair | partition closure, top closure |
 | Clock slew | 60 ps at TT | partition 36.3 ps; top 83.9 ps on two pins, fifth run after repair | partition closure, top closure |
 | Throughput of the workload | at least 1900 row pairs per 1000 cycles | 1999 | `signoff` bench, run `workload` |
-| Latency, unloaded | 16 cycles | 15 cycles | `signoff` bench, run `latency` |
+| Latency, unloaded | 16 cycles | 16 cycles, first beat valid after edge 15 (the bench's figure) and transferred at edge 16 | `signoff` bench, run `latency` |
 | SLVT share of cells | at most 35% | partition 0.19% on its final database; top 7.85% after the repair stage of commit db81b86, unit 2.80%; eco1 7.98% (unit 2.84%), eco2's first build 13.48% (unit 4.73%) after their timing stages (`make vt-share`) | partition closure, top closure, ECO record |
 | Starting utilization of each partition | 44% | 45.83% (the partition's floorplan did not change in this pass) | partition sign-off record |
 | Channels between partitions | at most 12 um | 11.664 um | floorplan check |
