@@ -56,7 +56,7 @@
       "+test=reuse +seed=4",
       "+test=config +seed=5",
       "+test=backpressure +seed=6",
-      "+test=fill_errors +seed=7",
+      "+test=fill_errors,pending +seed=7",
       "+test=reset +seed=8",
       "+test=latency +seed=9",
       "+test=invalid +seed=10",

@@ -51,17 +51,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=duplicates +seed=2",
-      "+test=miss +seed=3",
+      "+test=duplicates,evict_queued +seed=2",
+      "+test=miss,evict_filling +seed=3",
       "+test=reuse +seed=4",
-      "+test=config +seed=5",
-      "+test=backpressure +seed=6",
-      "+test=fill_errors +seed=7",
+      "+test=config,evict_pointer +seed=5",
+      "+test=backpressure,evict_races +seed=6",
+      "+test=fill_errors,pending +seed=7",
       "+test=reset +seed=8",
-      "+test=latency +seed=9",
-      "+test=invalid +seed=10",
-      "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=latency,evict_port +seed=9",
+      "+test=invalid,evict_release_race +seed=10",
+      "+test=random,evict_random +seed=11",
+      "+test=random,evict_random +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -107,8 +107,8 @@ reuse, config, backpressure, fill_errors, reset, latency, invalid and random.
      - Fixed path cut to 9 edges (block-table address straight from the window
        select, bank address from the partition's pins). The fourth row is valid
        after edge 15 and transferred at edge 16.
-     - bench run latency, which checks every index one cycle loose (to the edge
-       after which it is valid), bench run workload
+     - bench run latency, which checks the bound on every index, bench run
+       workload
    * - 10
      - IR share. Eight 5 mW banks in 230 x 145 um draw 1.2 W/mm2, which alone read
        about 2% at the top with one feed point per bump, against a 2% share.

@@ -306,7 +306,7 @@ within the bound of the Interface page with no cycle to spare. Four resident
 pages in one partition give the same figure, because lookups issue one per
 cycle and the partition is the slower stage. The latency run of the testbench
 counts each index to the edge after which its first beat is valid and fails it
-above 16, so it checks this bound one cycle loose.
+above 15, which is this bound counted at the transfer.
 
 Bound under load
    Under load, an index X of a resident page waits for the rows that are read

@@ -42,6 +42,10 @@ step intake-equiv make top_units_intake_equiv
 step intake-equiv-faults make top_units_intake_equiv_faults
 step integration-tables make test-integration-tables
 
+# Revisions' benches on their patched copies
+step eco1-sim make eco-sim REV=eco1
+step eco2-sim make eco-sim REV=eco2
+
 # Partition flow through global placement, its constraints and floorplan
 step flow-part make ci-flow THREADS="$THREADS"
 step early-part signoff run signoff/kvg_part.toml -j "$THREADS" --early build/kvg_part/4_place.odb --out build/ci/early-part

@@ -5,7 +5,11 @@
   localparam int RESET_SETTLE_STREAMS = 4;
   localparam int RESET_MIN = 16;
   localparam int READY_RISE = 9;
-  localparam int LATENCY_LIMIT = 16;
+
+  // Unloaded latency is counted to the edge after which the first beat is
+  // valid. With its array ready that beat is transferred one edge later, so 15
+  // here is the interface's bound of 16 edges counted at the transfer.
+  localparam int LATENCY_LIMIT = 15;
   localparam int THROUGHPUT_LIMIT = 1900;
   localparam int ERROR_STOP = 40;
 
@@ -203,12 +207,17 @@
       end
     endfunction
 
-    function void finish_bench();
-      $display("FIGURE cycles %0d", cycle);
+    // Totals since the start, and the checks due at the end of every test of a run
+    function void report_counts();
       $display("%s: %0d indices, %0d dropped, %0d rows (%0d %0d %0d %0d by stream)", test_name, model.lanes_accepted,
                model.lanes_dropped, rows_total, stream_rows[0], stream_rows[1], stream_rows[2], stream_rows[3]);
       $display("%s: %0d page fetches, %0d reads, %0d fill beats, %0d resets", test_name, model.fetches, model.reads,
                fill_beats, resets);
+    endfunction
+
+    function void finish_bench();
+      $display("FIGURE cycles %0d", cycle);
+      report_counts();
       if (model.errors == 0) begin
         $display("BENCH PASS");
       end else begin

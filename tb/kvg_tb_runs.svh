@@ -6,9 +6,36 @@
       super.new(test_name, seed);
     endfunction
 
+    // Tests named in a comma-separated list run in turn. Each later test starts
+    // from a reset of the unit and the default settings, and the run fails if
+    // any test of the list reports an error.
     task run();
-      settings_default();
-      case (test_name)
+      string names[$];
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      cycle_limit *= names.size();
+
+      foreach (names[i]) begin
+        settings_default();
+        if (i > 0) begin
+          report_counts();
+          $display("cycle %0d: %s done with %0d errors in the run, reset before %s", cycle, names[i - 1],
+                   model.errors, names[i]);
+          apply_reset(RESET_MIN);
+        end
+        model.context_name = names[i];
+        run_test(names[i]);
+      end
+      finish_bench();
+    endtask
+
+    task run_test(string name);
+      case (name)
         "workload": test_workload();
         "duplicates": test_duplicates();
         "miss": test_miss();
@@ -20,9 +47,8 @@
         "latency": test_latency();
         "invalid": test_invalid();
         "random": test_random();
-        default: fail($sformatf("unknown test %s", test_name));
+        default: fail($sformatf("unknown test %s", name));
       endcase
-      finish_bench();
     endtask
 
     function int page_key(int head, int index);

@@ -191,7 +191,7 @@ diff -ruN a/model/kvg_ref_pkg.sv b/model/kvg_ref_pkg.sv
 diff -ruN a/tb/kvg_tb_env.svh b/tb/kvg_tb_env.svh
 --- a/tb/kvg_tb_env.svh
 +++ b/tb/kvg_tb_env.svh
-@@ -254,6 +254,7 @@
+@@ -259,6 +259,7 @@
          for (int p = 0; p < 4; p++)
            out_ready[p] = ready_force[p] >= 0 ? ready_force[p][0] : chance(ready_permille[p]);
        end
@@ -199,7 +199,7 @@ diff -ruN a/tb/kvg_tb_env.svh b/tb/kvg_tb_env.svh
        drive_link();
        drive_fill();
        if (starting)
-@@ -339,6 +340,30 @@
+@@ -344,6 +345,30 @@
        end
      endfunction
  
@@ -233,15 +233,15 @@ diff -ruN a/tb/kvg_tb_env.svh b/tb/kvg_tb_env.svh
 diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 --- a/tb/kvg_tb_runs.svh
 +++ b/tb/kvg_tb_runs.svh
-@@ -20,6 +20,7 @@
+@@ -47,6 +47,7 @@
          "latency": test_latency();
          "invalid": test_invalid();
          "random": test_random();
 +        "pending": test_pending();
-         default: fail($sformatf("unknown test %s", test_name));
+         default: fail($sformatf("unknown test %s", name));
        endcase
-       finish_bench();
-@@ -116,6 +117,13 @@
+     endtask
+@@ -142,6 +143,13 @@
        item.note = note;
      endfunction
  
@@ -255,7 +255,7 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
      function void read_slot(int slot, int inflight = 0, int parked = 0);
        read_register('h100 + slot, -1, 1, inflight, parked, $sformatf("(SLOT[%0d])", slot));
      endfunction
-@@ -1144,6 +1152,147 @@
+@@ -1170,6 +1178,147 @@
        final_checks();
      endtask
  

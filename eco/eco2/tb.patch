@@ -219,10 +219,10 @@ diff -ruN a/tb/kvg_tb_env.svh b/tb/kvg_tb_env.svh
 +        fail($sformatf("eviction of slot %0d still open at the end of the run", model.evict_slot));
 +      $display("%s: %0d evictions taken, %0d acknowledges, %0d releases taken", test_name, model.evictions,
 +               model.acknowledges, model.releases);
-       if (model.errors == 0) begin
-         $display("BENCH PASS");
-       end else begin
-@@ -251,8 +258,10 @@
+     endfunction
+ 
+     function void finish_bench();
+@@ -256,8 +263,10 @@
          monitor_streams();
        end else begin
          fetch_ready = chance(fetch_ready_permille);
@@ -234,7 +234,7 @@ diff -ruN a/tb/kvg_tb_env.svh b/tb/kvg_tb_env.svh
        end
        track_fill_holds();
        drive_link();
-@@ -489,7 +498,12 @@
+@@ -494,7 +503,12 @@
              fail($sformatf("page fetch with nonzero unused fields: tag %0d data 0x%010h", fetch_tag, fetch_data));
            2'd1: if (fetch_slot !== 5'd0)
              fail($sformatf("read-back answer with nonzero slot %0d", fetch_slot));
@@ -248,7 +248,7 @@ diff -ruN a/tb/kvg_tb_env.svh b/tb/kvg_tb_env.svh
            default: fail($sformatf("fetch word of the reserved kind %0d", fetch_kind));
          endcase
        end
-@@ -522,9 +536,39 @@
+@@ -527,9 +541,39 @@
          dma_jobs.push_back(job);
        end else if (fetch_kind == 2'd1) begin
          model.read_answer(fetch_tag, fetch_data);
@@ -288,7 +288,7 @@ diff -ruN a/tb/kvg_tb_env.svh b/tb/kvg_tb_env.svh
      // Array streams
      function void monitor_streams();
        for (int p = 0; p < 4; p++) begin
-@@ -568,6 +612,10 @@
+@@ -573,6 +617,10 @@
          end
          ready = ready_force[p] >= 0 ? ready_force[p][0] : chance(ready_permille[p]);
          out_ready[p] = ready;
@@ -302,7 +302,7 @@ diff -ruN a/tb/kvg_tb_env.svh b/tb/kvg_tb_env.svh
 diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 --- a/tb/kvg_tb_runs.svh
 +++ b/tb/kvg_tb_runs.svh
-@@ -21,6 +21,13 @@
+@@ -48,6 +48,13 @@
          "invalid": test_invalid();
          "random": test_random();
          "pending": test_pending();
@@ -313,10 +313,10 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
 +        "evict_random": test_evict_random();
 +        "evict_port": test_evict_port();
 +        "evict_release_race": test_evict_release_race();
-         default: fail($sformatf("unknown test %s", test_name));
+         default: fail($sformatf("unknown test %s", name));
        endcase
-       finish_bench();
-@@ -821,7 +828,7 @@
+     endtask
+@@ -847,7 +854,7 @@
        read_register(1);
        drain("after the reserved operation");
  
@@ -325,7 +325,7 @@ diff -ruN a/tb/kvg_tb_runs.svh b/tb/kvg_tb_runs.svh
        slot = slot_of(pages[1]);
        push_fill(2, slot, 0, '0, "evict");
        push_fill(3, slot, 0, '0, "release");
-@@ -1293,6 +1300,560 @@
+@@ -1319,6 +1326,560 @@
        final_checks();
      endtask
  
