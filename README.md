@@ -62,7 +62,17 @@ The figures below come from the sign-off runs named beside them.
   bench group and the gate-level run pass, and its goal of at most 200 cells
   added or moved is met. After its route, an ECO timing stage swaps the
   combinational cells of every path under the setup margin to SLVT on the
-  routed database (61 cells for `eco1`). `eco2` is not done. Its first build
+  routed database (61 cells for `eco1`). Those sign-offs ran the base's
+  twelve bench runs only, so their bench, coverage, mutant and gate-level
+  results never reached the ECO logic. The bench now takes a comma-separated
+  list of tests in one run, and each revision's design file puts its own tests
+  beside the base runs within the command's twelve runs (`eco1`:
+  `fill_errors,pending`; `eco2`: each of its eight tests after a base run).
+  With them, the bench, coverage and mutant checks of both revisions pass on
+  RTL (lines 100 %, branches 99.6 %, mutants 28 of 30 and 19 of 20; function
+  sign-off of the revisions, `--only design,bench,coverage,mutants`, at commit 686f642). The gate-level run with these
+  tests has not yet been run on either revision's final netlist. `eco2` is not
+  done. Its first build
   computed the acknowledge in one cycle from the read-back select through the
   slot manager's field mux into the fetch port (setup -1,577 ps at SS). Four
   later forms of its RTL patch each pass their bench runs (21 of 21) and
@@ -166,8 +176,9 @@ Debian's `rumur`, which it installs when it is missing.
 
 The landing test is `make test` (run by `.ci/run`). It runs `signoff` on both
 levels for the lock, the design description, the bench, coverage and mutants, the
-project's own unit tests, the partition's flow through global placement with
-its constraint and floorplan checks, and `signoff --early` at both levels.
+project's own unit tests, every bench run of both ECO revisions on their
+patched copies (`make eco-sim`), the partition's flow through global placement
+with its constraint and floorplan checks, and `signoff --early` at both levels.
 
 | Command | What it does |
 |---|---|
