@@ -954,3 +954,42 @@ been empty, and its RTL list broken over lines, until commit da46cd4):
 Flat timing fails on eco1 as on the base (the distributor's loop at SS and
 ``out3_ready`` into ``u_part3`` at FF), and on eco2 also on its own setup
 miss.
+
+The revisions' own tests in their sign-off benches
+--------------------------------------------------
+
+Every sign-off of eco1 and eco2 above ran the base's twelve bench runs only,
+since the command takes at most twelve runs and the revisions' design files
+listed those. Their bench, coverage, mutant and gate-level items therefore
+never drove an eviction, a release or the pending-fill flag. With the bench's
+list form (commit 686f642) each revision's own tests run after a base run of
+the same entry (eco1 ``fill_errors,pending``; eco2 ``duplicates,evict_queued``,
+``miss,evict_filling``, ``config,evict_pointer``, ``backpressure,evict_races``,
+``fill_errors,pending``, ``latency,evict_port``, ``invalid,evict_release_race``,
+``random,evict_random`` twice). The own tests now run on the entry's seed,
+not on their own (pending 21 to 7, the eviction tests 31 to 38 to the seeds of
+their base runs). The two ``random,evict_random`` entries took 86 and 98
+evictions, each acknowledged and released.
+
+``signoff run signoff/kvg_top.REV.toml -j 3 --only
+design,bench,coverage,mutants`` on the patched copies (``make eco-sim``),
+each in its own folder, and the base's function checks beside them:
+
+.. code-block:: text
+
+   check        kvg_top-base           kvg_top-eco1           kvg_top-eco2
+   bench        15 of 15 items         15 of 15 items         15 of 15 items
+   lines        100 % (747)            100 % (763)            100 % (775)
+   branches     99.6 % (249 of 250)    99.6 % (253 of 254)    99.6 % (256 of 257)
+   mutants      28 of 30, 19 of 20     28 of 30, 19 of 20     28 of 30, 19 of 20
+   verdict      SIGNOFF PARTIAL, 5 passed (lock included); 4 passed each
+
+The uncovered branch is the window's ``else`` at line 437 in each. The
+survivors are the three the README lists (reset pipe ``settle``, window row
+use, slot manager ``pointer_taken_q``). The one mutant drawn in eco2's own
+logic (``~evict_open`` inverted in ``u_fill.evict_take``) was caught by the
+``fill_errors,pending`` entry. The list form was seen to fail: an unknown name
+anywhere in the list, an empty name, and a later test broken in a scratch copy
+(``pending`` expecting ``PENDING_SEEN`` set) each gave BENCH FAIL. The
+gate-level item with these runs has not been run on either revision's final
+netlist: this record's machine had no eco1 or eco2 layout.
