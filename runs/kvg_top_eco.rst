@@ -979,8 +979,8 @@ each in its own folder, and the base's function checks beside them:
 
    check        kvg_top-base           kvg_top-eco1           kvg_top-eco2
    bench        15 of 15 items         15 of 15 items         15 of 15 items
-   lines        100 % (747)            100 % (763)            100 % (775)
-   branches     99.6 % (249 of 250)    99.6 % (253 of 254)    99.6 % (256 of 257)
+   lines        100 % (757)            100 % (763)            100 % (775)
+   branches     99.6 % (250 of 251)    99.6 % (253 of 254)    99.6 % (256 of 257)
    mutants      28 of 30, 19 of 20     28 of 30, 19 of 20     28 of 30, 19 of 20
    verdict      SIGNOFF PARTIAL, 5 passed (lock included); 4 passed each
 
