@@ -541,3 +541,33 @@ macros over its core.
      - 0
      - not read
      - not read
+   * - :doc:`kvg_part_closure` (rebuild of commit bcdcf8c on a new machine, the sixth closure run again)
+     - ``kvg_part``
+     - sign-off, SIGNOFF PASS
+     - +14.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - not read
+     - not read
+   * - :doc:`kvg_top_closure` (rebuild of commit bcdcf8c on a new machine, detailed route before repair, the repair stage's extraction)
+     - ``kvg_top``
+     - detailed route
+     - -81.9
+     - -2,710.3
+     - -54.1
+     - 0
+     - 0
+     - 45,957
+     - not read
+   * - :doc:`kvg_top_closure` (the same rebuild after its repair stage, whose report stopped on an open trunk span)
+     - ``kvg_top``
+     - repair on the routed database, stopped in its report
+     - -53.3 (open span)
+     - -307.1
+     - -15.7
+     - 0
+     - 0
+     - 46,391
+     - 84.09 %
