@@ -21,7 +21,14 @@ the top and its ECO revisions stay open on the misses listed below, and no
 clean `make signoff` run of a release commit has been made (its chain of
 stages, from the partition through both ECO revisions and their sign-offs,
 takes about seven hours at 8 threads by the stage times in the run records).
-The figures below come from the sign-off runs named beside them.
+The figures below come from the sign-off runs named beside them, on builds
+of an earlier machine. Built again from the committed files on a new machine,
+the partition repeats its signed-off run (SIGNOFF PASS, 29 passed), but the
+top's later tree and global route stages give a new route, and its repair
+stage stops in its report on a trunk span (`clknet_trunk_channel_2`) that the
+extraction finds open while the stage's own check passed. Make therefore gives
+no final top from these files yet, and no top or ECO layout was signed off on
+that machine (top closure record).
 
 - Top: the fifth run (flow of commit a8cacf1 up to the detailed route, RTL with
   the intake's head register) builds the top on the partition's passing views
