@@ -307,8 +307,20 @@ proc restore_rules {lifted} {
   }
 }
 
+# A wire's steps without its rule entries
+proc steps_without_rules {steps} {
+  return [lmap step $steps { if {[lindex $step 0] eq "rule"} continue; set step }]
+}
+
 # Run the route command given with every clock net on a rule off it, but for the names given (held
-# nets), and put the rules back after, also when the route stops with an error
+# nets), and put the rules back after, also when the route stops with an error.
+# The router writes each net back without the rule entries in its paths, also a net whose wire it left
+# where it was, so a lifted net came out drawn at the layers' own width where it had been drawn at the
+# rule's. The extraction then read the rebuilt top's repaired trunk net clknet_trunk_channel_2 with its
+# driver on a via stub (the M3 piece of 9 nm between the via stack at the driver's pin and the M3 wire),
+# and the repair's report stopped. The same database with that net's rule entries written back
+# extracted with every driver whole. So each lifted net whose wire is the same but for its rule entries
+# gets its wire back as it was before the route; a net that the router drew again keeps its new wire.
 proc route_off_clock_rules {route {keep {}}} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -316,8 +328,24 @@ proc route_off_clock_rules {route {keep {}}} {
     lappend nets $net
   }
   set lifted [lift_rules $nets]
+  set before {}
+  foreach entry $lifted { lappend before [wire_steps [lindex $entry 0]] }
   log_stage "[llength $lifted] clock nets off their rule for the route, with their guides"
   set failed [catch {uplevel #0 $route} message options]
   restore_rules $lifted
+  set kept 0
+  set redrawn 0
+  foreach entry $lifted steps $before {
+    set net [lindex $entry 0]
+    set after [wire_steps $net]
+    if {$after eq $steps} continue
+    if {[llength $steps] && $after eq [steps_without_rules $steps]} {
+      write_wire_steps $net $steps
+      incr kept
+    } else {
+      incr redrawn
+    }
+  }
+  log_stage "of the clock nets off their rule, $kept got their wires back with the rule entries, $redrawn were drawn again"
   return -options $options $message
 }
