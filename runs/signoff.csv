@@ -19,35 +19,35 @@ kvg_top-base,bench_cycles,25587
 kvg_top-base,bench_latency_max_cycles,88
 kvg_top-base,bench_latency_unloaded_max_cycles,15
 kvg_top-base,bench_row_pairs_per_kcycle,1999
-kvg_top-base,cell_area_um2,6368.12
+kvg_top-base,cell_area_um2,6358.08
 kvg_top-base,core_area_um2,157911
 kvg_top-base,die_area_um2,158071
 kvg_top-base,excepted_endpoints,0
 kvg_top-base,exceptions,2
-kvg_top-base,hold_slack_ns,-0.009341
+kvg_top-base,hold_slack_ns,-0.01801
 kvg_top-base,period_ns,0.943
-kvg_top-base,power_mw,321.623
-kvg_top-base,setup_slack_ns,-0.012861
+kvg_top-base,power_mw,321.683
+kvg_top-base,setup_slack_ns,0.005964
 kvg_top-base,synth_cells,30949
 kvg_top-base,timed_endpoints,38660
-kvg_top-base,wire_length_um,948214
+kvg_top-base,wire_length_um,950040
 kvg_top-eco1,bench_cycles,25587
 kvg_top-eco1,bench_latency_max_cycles,88
 kvg_top-eco1,bench_latency_unloaded_max_cycles,15
 kvg_top-eco1,bench_row_pairs_per_kcycle,1999
-kvg_top-eco1,cell_area_um2,6370.25
+kvg_top-eco1,cell_area_um2,6360.2
 kvg_top-eco1,core_area_um2,157911
 kvg_top-eco1,die_area_um2,158071
 kvg_top-eco1,eco_cells_added_or_moved,22
 kvg_top-eco1,excepted_endpoints,0
 kvg_top-eco1,exceptions,2
-kvg_top-eco1,hold_slack_ns,-0.008777
+kvg_top-eco1,hold_slack_ns,-0.019355
 kvg_top-eco1,period_ns,0.943
-kvg_top-eco1,power_mw,321.63
-kvg_top-eco1,setup_slack_ns,-0.012861
+kvg_top-eco1,power_mw,321.685
+kvg_top-eco1,setup_slack_ns,0.009712
 kvg_top-eco1,synth_cells,30931
 kvg_top-eco1,timed_endpoints,38664
-kvg_top-eco1,wire_length_um,949764
+kvg_top-eco1,wire_length_um,951700
 kvg_top-eco2,bench_cycles,25587
 kvg_top-eco2,bench_latency_max_cycles,88
 kvg_top-eco2,bench_latency_unloaded_max_cycles,15

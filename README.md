@@ -21,14 +21,22 @@ the top and its ECO revisions stay open on the misses listed below, and no
 clean `make signoff` run of a release commit has been made (its chain of
 stages, from the partition through both ECO revisions and their sign-offs,
 takes about seven hours at 8 threads by the stage times in the run records).
-The figures below come from the sign-off runs named beside them, on builds
-of an earlier machine. Built again from the committed files on a new machine,
-the partition repeats its signed-off run (SIGNOFF PASS, 29 passed), but the
-top's later tree and global route stages give a new route, and its repair
-stage stops in its report on a trunk span (`clknet_trunk_channel_2`) that the
-extraction finds open while the stage's own check passed. Make therefore gives
-no final top from these files yet, and no top or ECO layout was signed off on
-that machine (top closure record).
+Built again from the committed files on a new machine, the partition repeats
+its signed-off run (SIGNOFF PASS, 29 passed). The top's repair stage now
+writes back the rule entries of the clock nets that its route leaves in
+place (commit b6a2d57), and `make top-final` gives a final top. Its sign-off
+(`make signoff-kvg_top`, top closure record) passes 26 checks, DRC, LVS,
+routing, IR drop, the bench group and the gate-level run among them, with
+setup +6.0 ps at SS and no clock slew miss. Open: hold -18.0 ps at FF in both
+modes (9 endpoints, the fill port's inputs such as `fill_data[482]`), slew at
+every corner and in both modes (540 pins at SS, worst 584.9 ps, the fill bus
+spans over the partitions) and port register skew 51.2 ps at SS, 49.5 ps at
+TT, 49.3 ps at FF against 47.2 ps. `eco1` built on it and signed off
+(`make eco-signoff-eco1`) is open on the same items (hold -19.4 ps, 544 slew
+pins, port skew 53.0 ps), and passes the rest, the bench and gate-level runs
+with its own tests on its final netlist included (24 of 24). `eco2` is built on
+that `eco1`; its sign-off had not ended when this record closed. The items
+below the first bullet that name the fifth run are that earlier machine's.
 
 - Top: the fifth run (flow of commit a8cacf1 up to the detailed route, RTL with
   the intake's head register) builds the top on the partition's passing views
@@ -78,7 +86,8 @@ that machine (top closure record).
   With them, the bench, coverage and mutant checks of both revisions pass on
   RTL (lines 100 %, branches 99.6 %, mutants 28 of 30 and 19 of 20; function
   sign-off of the revisions, `--only design,bench,coverage,mutants`, at commit 686f642). The gate-level run with these
-  tests has not yet been run on either revision's final netlist. `eco2` is not
+  tests passes on `eco1`'s final netlist (24 of 24, sign-off of the rebuild);
+  on `eco2`'s it has not ended yet. `eco2` is not
   done. Its first build
   computed the acknowledge in one cycle from the read-back select through the
   slot manager's field mux into the fetch port (setup -1,577 ps at SS). Four
