@@ -35,7 +35,10 @@ TT, 49.3 ps at FF against 47.2 ps. `eco1` built on it and signed off
 (`make eco-signoff-eco1`) is open on the same items (hold -19.4 ps, 544 slew
 pins, port skew 53.0 ps), and passes the rest, the bench and gate-level runs
 with its own tests on its final netlist included (24 of 24). `eco2` is built on
-that `eco1`; its sign-off had not ended when this record closed. The items
+that `eco1` (212 cells added or moved, goal 200). Its sign-off had reported
+up to routing when this record closed: the gate-level run with its own tests
+passes (24 of 24), and setup misses by 354.9 ps at SS on the eviction's
+acknowledge path, besides the base's items (ECO record). The items
 below the first bullet that name the fifth run are that earlier machine's.
 
 - Top: the fifth run (flow of commit a8cacf1 up to the detailed route, RTL with
@@ -86,8 +89,8 @@ below the first bullet that name the fifth run are that earlier machine's.
   With them, the bench, coverage and mutant checks of both revisions pass on
   RTL (lines 100 %, branches 99.6 %, mutants 28 of 30 and 19 of 20; function
   sign-off of the revisions, `--only design,bench,coverage,mutants`, at commit 686f642). The gate-level run with these
-  tests passes on `eco1`'s final netlist (24 of 24, sign-off of the rebuild);
-  on `eco2`'s it has not ended yet. `eco2` is not
+  tests passes on both revisions' final netlists (24 of 24 each, sign-offs of
+  the rebuild; `eco2`'s sign-off had not ended). `eco2` is not
   done. Its first build
   computed the acknowledge in one cycle from the read-back select through the
   slot manager's field mux into the fetch port (setup -1,577 ps at SS). Four
